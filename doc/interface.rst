@@ -1,0 +1,456 @@
+Interface of karshi-fru
+=======================
+
+karshi-fru takes jittered, foveated samples and the previous frame's
+history, and gives full-resolution pixels and the new history. Samples
+and history come in on the west edge, pixels and history leave on the
+east edge, and software programs the unit over APB on the south edge.
+Everything here is seen at the ports of ``karshi_fru``. How the pixels
+are computed is in ``doc/specification.rst``.
+
+Bits are numbered from 0. Colours are three unsigned 12-bit channels
+packed as ``{B, G, R}`` in 36 bits (R in bits 11:0). Motion is two signed
+12-bit components in eighth pixels, x then y. A positive x means that the
+content moved right since the previous frame, so its history lies at a
+smaller column.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.35 GHz (740.7 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous to both clocks, low active
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous, low active
+   * - ``s_smp_tvalid``, ``s_smp_tready``
+     - in, out
+     - 1, 1
+     - Sample stream handshake (AXI4-Stream, ``clk``)
+   * - ``s_smp_tdata``
+     - in
+     - 192
+     - Three sample words, lane k in bits 64k+63:64k
+   * - ``s_smp_tuser``
+     - in
+     - 66
+     - Lane coordinates and beat marks
+   * - ``s_hpf_tvalid``, ``s_hpf_tready``
+     - in, out
+     - 1, 1
+     - History prefetch handshake (AXI4-Stream, ``clk``)
+   * - ``s_hpf_tdata``
+     - in
+     - 256
+     - One 2x2 quad of texels, four 64-bit lanes
+   * - ``s_hpf_tuser``
+     - in
+     - 22
+     - Column-pair marks
+   * - ``m_pix_tvalid``, ``m_pix_tready``
+     - out, in
+     - 1, 1
+     - Pixel stream handshake (AXI4-Stream, ``clk``)
+   * - ``m_pix_tdata``
+     - out
+     - 128
+     - Three pixels of one group
+   * - ``m_pix_tlast``
+     - out
+     - 1
+     - Last beat of a band
+   * - ``m_pix_tuser``
+     - out
+     - 2
+     - Bit 0 first beat of a frame, bit 1 eye
+   * - ``m_hwb_tvalid``, ``m_hwb_tready``
+     - out, in
+     - 1, 1
+     - History write-back handshake (AXI4-Stream, ``clk``)
+   * - ``m_hwb_tdata``
+     - out
+     - 128
+     - Three texels of one group
+   * - ``m_hwb_tlast``
+     - out
+     - 1
+     - Last beat of a band
+   * - ``m_hwb_tuser``
+     - out
+     - 2
+     - Bit 0 first beat of a frame, bit 1 eye
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB3 control (``pclk``)
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address, word aligned
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - APB3 data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - Scan chains (shift mode only)
+
+Every stream output comes straight from a register, and no stream input
+reaches a stream output through logic alone.
+
+Frame, band and group
+---------------------
+
+A frame of each eye is ``W`` columns by ``24 * NB`` rows, with ``W`` a
+multiple of 4 from 32 to 3840 and ``NB`` bands from 1 to 160 (register
+``GEOMETRY``). A band is 24 rows. The unit processes left band 0, right
+band 0, left band 1 and so on, so a frame is ``2 * NB`` bands. Within a
+band it walks the columns from 0 to ``W - 1``, and within a column it
+finishes group 0 to group 7, group ``g`` being band rows ``3g`` to
+``3g + 2``. This band-column order is the order of every stream.
+
+Sample stream
+-------------
+
+Each beat carries up to three samples. A sample word is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 35:0
+     - Colour
+   * - 47:36
+     - Motion x, signed, eighth pixels
+   * - 59:48
+     - Motion y, signed, eighth pixels
+   * - 63:60
+     - Flags, passed unchanged to every pixel of the sample's cell
+
+``s_smp_tuser``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 18k+11:18k
+     - Lane k column (k = 0 to 2)
+   * - 18k+16:18k+12
+     - Lane k band row (0 to 23)
+   * - 18k+17
+     - Lane k valid
+   * - 54
+     - Release: this beat releases the next group
+   * - 55
+     - Band start: first beat of a band; bits 56 to 65 are read only here
+   * - 56
+     - Frame start (band start of left band 0)
+   * - 57
+     - Eye, 0 left and 1 right
+   * - 65:58
+     - Band index within the eye's frame
+
+The column and band row give the pixel on which the sample lies. The
+sample belongs to the cell that holds that pixel (cells are described in
+the specification), and it must lie at the cell's origin plus the jitter
+phase modulo the cell size. Samples come in band-column order of their
+cells (cell column, then cell row), each cell once, each lane filled in
+any order of its beat. A beat may carry no sample, and it may release a
+group with or without samples.
+
+Rules for the render pipe:
+
+* Every sample that a group needs is sent in or before the beat that
+  releases the group.
+* No sample is sent more than 64 columns ahead of the first group that
+  needs it.
+* Exactly ``8 * W`` releases are sent in each band, and the first beat of
+  each band carries band start with its frame start, eye and band index.
+
+The unit accepts and drops, and records in ``ERRORS``, any sample that is
+not in the order above (``SMP_ORDER``), whose column is left of the next
+group to be released or more than 76 columns to its right
+(``SMP_WINDOW``), or whose offset in its cell differs from the jitter
+phase (``SMP_JITTER``). A missing or dropped sample makes the pixels
+whose neighbourhoods use it undefined, and nothing else. A band-start beat
+whose frame start, eye or band index differs from the unit's own count
+sets ``SMP_MARK``, and the unit then drops beats until the next beat with
+frame start, from which it runs normally. A release beyond the band's
+``8 * W`` is dropped in the same way.
+
+``s_smp_tready`` is low for every beat while the next group cannot be
+issued on its fixed schedule. It never depends on ``s_smp_tvalid`` or on
+the beat offered.
+
+History prefetch stream
+-----------------------
+
+A band's history window is band rows -2 to 25. The display processor's
+DMA sends it as column pairs ``p = 0`` to ``W/2 - 1``, each pair as 14
+beats ``q = 0`` to 13. Beat ``q`` of pair ``p`` carries the quad of band
+rows ``2q - 2`` and ``2q - 1`` and columns ``2p`` and ``2p + 1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Texel
+   * - 63:0
+     - Row ``2q - 2``, column ``2p``
+   * - 127:64
+     - Row ``2q - 2``, column ``2p + 1``
+   * - 191:128
+     - Row ``2q - 1``, column ``2p``
+   * - 255:192
+     - Row ``2q - 1``, column ``2p + 1``
+
+A texel lane holds the colour in bits 35:0 and the sample count in bits
+39:36. Bits 63:40 are ignored. Rows -2 and -1 are the last two rows of
+the band above in the same eye, rows 24 and 25 the first two of the band
+below. Rows outside the frame may hold any value, because the unit never
+uses them.
+
+``s_hpf_tuser``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 0
+     - Pair start: first beat of a column pair
+   * - 11:1
+     - Pair index ``p``
+   * - 12
+     - Eye
+   * - 13
+     - Frame start (pair 0 of left band 0)
+   * - 21:14
+     - Band index
+
+The marks are read only on a pair-start beat. Bands follow the sample
+stream's order. A pair is sent as a burst: once its first beat has been
+accepted, ``s_hpf_tvalid`` stays high until its fourteenth. The unit
+raises ``s_hpf_tready`` only at a pair start that it can take whole, and
+then keeps it high for the pair. A gap inside a pair sets ``HPF_GAP``. A
+pair whose marks differ from the unit's count sets ``HPF_MARK``; the unit
+then accepts and drops beats until the next pair with frame start. After a
+core reset, and after the sample stream resynchronizes, prefetch beats are
+likewise accepted and dropped until a pair with frame start, so that both
+streams restart at left band 0.
+
+History memory image
+--------------------
+
+The DMA keeps two history images for each eye, A and B. Frame ``n``'s
+write-back of an eye fills image ``n mod 2`` of that eye, and frame
+``n``'s prefetch reads image ``(n + 1) mod 2``, which holds frame
+``n - 1``. The images are therefore never read and written in the same
+frame, and rows -2 and -1 of a band always come from the previous frame.
+
+An image holds one 64-bit word per texel, laid out in band-column order:
+the texel of column ``x`` and frame row ``y`` is word
+``(y div 24) * 24 * W + 24 * x + (y mod 24)``, its bits 39:0 as in a
+prefetch lane and bits 63:40 zero. The write-back stream writes exactly
+this order, three texels a beat. Software initializes both images of each
+eye before the first frame, normally to zero, in which case the first
+frame blends with count 0 (the weight ``BLEND[0]``).
+
+Pixel and write-back streams
+----------------------------
+
+Each beat carries the three pixels (or texels) of one group, lane k
+holding band row ``3g + k`` in bits 40k+39:40k. Bits 127:120 are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits of a lane
+     - ``m_pix_tdata``
+     - ``m_hwb_tdata``
+   * - 35:0
+     - Colour
+     - Colour
+   * - 39:36
+     - Flags of the pixel's own sample
+     - Sample count, 1 to 15
+
+``tlast`` marks group 7 of column ``W - 1``; ``tuser`` bit 0 marks the
+first beat of left band 0 and bit 1 gives the eye. Both streams carry the
+same groups in the same order. Each has a buffer of its own, so either may
+be held back by its ``tready`` without the other. With both ``tready``
+high, each group leaves on both streams exactly 24 cycles after the beat
+that released it was accepted, for every group (the specification derives
+the figure). While a stream is held back the unit stops releasing groups
+once that stream's buffer cannot take every group in flight; no pixel is
+ever lost.
+
+APB registers
+-------------
+
+APB3 with no wait states: ``apb_pready`` is 1 in every access phase, and
+``apb_pslverr`` is 1 for an address not in the table. Reads of unlisted
+bits return 0 and writes to them are ignored. The settings (``GEOMETRY``
+to ``BLEND3``) are written into a programmed set, which the core takes up
+only when software commits it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields and reset value
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B465255
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - Bit 0 ``COMMIT``: write 1 to commit the programmed set. Bit 1
+       ``CLEAR_ERRORS``: write 1 to clear ``ERRORS``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - Bit 0 ``PENDING``, bit 1 ``CORE_READY``, bits 31:16
+       ``COMMIT_FRAME``. Reset 0
+   * - 0x00C
+     - ``ERRORS``
+     - RO
+     - Sticky: bit 0 ``SMP_WINDOW``, 1 ``SMP_ORDER``, 2 ``SMP_JITTER``,
+       3 ``SMP_MARK``, 4 ``HPF_MARK``, 5 ``HPF_GAP``, 6 ``SMP_OVERFLOW``.
+       Reset 0
+   * - 0x010
+     - ``FRAME_COUNT``
+     - RO
+     - Bits 15:0: frame starts accepted since the core reset. Reset 0
+   * - 0x020
+     - ``GEOMETRY``
+     - RW
+     - Bits 9:0 width in units of 4 pixels (8 to 960), bits 23:16 bands per
+       eye (1 to 160). Reset 960, 160
+   * - 0x024
+     - ``JITTER``
+     - RW
+     - Bits 1:0 x phase, bits 3:2 y phase. Reset 0
+   * - 0x028
+     - ``THRESHOLD``
+     - RW
+     - Bits 11:0 rejection threshold. Reset 256
+   * - 0x030
+     - ``FOVEA_LEFT``
+     - RW
+     - Bits 11:0 centre column, bits 27:16 centre row of the left eye.
+       Reset 1920, 1920
+   * - 0x034
+     - ``FOVEA_RIGHT``
+     - RW
+     - The same for the right eye
+   * - 0x038
+     - ``REGION_LEFT``
+     - RW
+     - In units of 4 pixels: bits 7:0 fovea half width, 15:8 fovea half
+       height, 23:16 middle half width, 31:24 middle half height. Reset
+       16, 16, 64, 64
+   * - 0x03C
+     - ``REGION_RIGHT``
+     - RW
+     - The same for the right eye
+   * - 0x040 to 0x04C
+     - ``BLEND0`` to ``BLEND3``
+     - RW
+     - Entry ``4n + k`` of the blend table in bits 8k+7:8k of
+       ``BLENDn``. Reset 255, 128, 85, 64, 51, 43, 37, 32, 28, 26, 23, 21,
+       20, 18, 17, 16
+
+Writes to ``CTRL`` with both bits 0 do nothing. A write to a setting goes
+to the programmed set at once and reads back from it.
+
+Commit and status
+-----------------
+
+A write of 1 to ``CTRL.COMMIT`` copies the programmed set into a transfer
+set and sets ``STATUS.PENDING``. The core applies the transfer set at the
+next beat with frame start that it accepts on the sample stream, and every
+group of that frame and no earlier group uses it. ``PENDING`` then clears
+and ``COMMIT_FRAME`` shows the core's frame count of that frame (the
+count after the frame start was counted). A commit written while
+``PENDING`` is 1 is ignored. Software therefore writes the settings,
+commits, and can tell from ``COMMIT_FRAME`` which frame took them.
+
+``FRAME_COUNT`` and ``ERRORS`` are core values seen through synchronizers,
+so they can lag the core by about 3 ``pclk`` cycles. ``CTRL.CLEAR_ERRORS``
+clears ``ERRORS`` in the core within 4 ``pclk`` cycles. ``CORE_READY`` is
+1 while the core is out of reset and holds a loaded set.
+
+Resets
+------
+
+Both resets are asynchronous inputs, synchronized inside the unit. Each
+must be held low for at least 4 ``pclk`` cycles (40 ns) and 8 ``clk``
+cycles, which covers both synchronizers and the handshake between the
+clocks. From the third ``clk`` cycle after ``rst_n`` falls until the core
+is ready again, ``s_smp_tready`` and ``s_hpf_tready`` are 0 and
+``m_pix_tvalid`` and ``m_hwb_tvalid`` are 0. While ``presetn`` is low,
+``apb_pready`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - Everything in flight in the core is dropped, the frame count and
+       ``ERRORS`` return to 0, and the core reloads the transfer set (the
+       last committed set, or the reset values) before ``s_smp_tready``
+       first rises. A commit pending at the reset is completed by that
+       reload with ``COMMIT_FRAME`` 0. The programmed set is kept. Both
+       input streams are then dropped until their next frame start.
+   * - ``presetn`` alone
+     - The programmed and transfer sets return to their reset values and
+       ``PENDING`` clears. The core keeps running on the set it has. A
+       commit pending at the reset is either applied whole at the next
+       frame start, if the core had already taken it, or not at all.
+   * - Both
+     - Reset values everywhere.
+
+The first access or beat after a reset ends is taken normally: an APB
+access in the first ``pclk`` cycle after ``presetn`` rises, and a sample
+beat in the first cycle in which ``s_smp_tready`` is 1.

@@ -1,0 +1,11 @@
+// Single-port 256 x 64 SRAM wrapper (fakeram_256x64). Read data appears
+// in the cycle after the access.
+module fru_ram_sp (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+endmodule
