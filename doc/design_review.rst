@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work
+started, by working concrete cases through it. A second set of cases came
+from another reading of the plan, and a few more turned up while we wrote
+the specification. Every case below was fixed in the specification unless
+the last column says otherwise. The runs named here are the testbench
+runs of ``doc/verification.rst`` (``+test=NAME``), the assertions in the
+RTL, and the flow and sign-off runs recorded in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A sample left the neighbourhood buffer at its first release, but
+       reprojection needed the cell's motion up to 56 cycles later.
+       Reading the single-port SRAMs again needed 9 accesses a cycle from
+       8 macros, so throughput fell to 2.67 pixels a cycle.
+     - high
+     - Motion mirror in flops beside the ingest, filled at broadcast.
+       Write queues keep 3 writes and 3 reads a cycle apart.
+     - ``workload`` and ``lead`` (all-foveal band, render pipe 0, 8 and 16
+       beats ahead, every sample with its own motion); macro access
+       assertion in the ingest
+   * - 2
+     - At a fovea edge at column 1600, pixel (1600, 10) asked for 1x1
+       samples in column 1599, which is in the 2x2 region and has none.
+     - high
+     - Nine positions around the own cell, each taking the cell that holds
+       it at its own rate.
+     - ``workload`` and ``coarse`` (vertical and horizontal edges inside
+       bands), sticky errors stay clear
+   * - 3
+     - Pixels without their cell's sample had their weight shifted, so
+       count 1, weight 128, history 1000 and estimate 2000 gave 1031, not
+       1500.
+     - high
+     - The table weight is used unchanged for every pixel.
+     - ``coarse``; model self-test
+   * - 4
+     - With no band marks on the streams, one extra release or a core
+       reset in mid-band misaligned every later group for good.
+     - high
+     - Band marks on the sample stream, pair marks on the prefetch, drop
+       until frame start after a mismatch or a core reset.
+     - ``errors`` (extra and missing release, wrong band mark),
+       ``reset_core``
+   * - 5
+     - A per-frame jitter commit applied at the core's own frame start
+       could land one frame late without any error.
+     - high
+     - Commit applied at the stream's frame-start beat, with ``PENDING``
+       and ``COMMIT_FRAME``.
+     - ``commit`` (offsets -8 to +8 around a frame start)
+   * - 6
+     - A toggle handshake made an APB reset alone load the defaults after
+       an odd number of commits.
+     - high
+     - Level handshake, each reset synchronized into the other domain,
+       outcomes of each reset stated.
+     - ``reset_apb``, ``reset_core``, ``reset_both`` (minimum length, in
+       each cycle of the handshake, random start state)
+   * - 7
+     - A window sliding by column pairs kept history at even columns and
+       rejected it at odd ones for the same motion, and a right-eye pixel
+       at column -3 read the left eye's columns.
+     - high
+     - One fixed band test per pixel after clamping to the frame.
+     - ``motion`` (-10 to +8 pixels at both parities and every frame edge)
+   * - 8
+     - No bound on how early samples may come: a render pipe 86 columns
+       ahead filled the buffer and deadlocked.
+     - high
+     - 64-column lead bound, 85-column window, ``s_smp_tready`` never
+       depends on buffer room, out-of-window samples dropped and flagged.
+     - ``lead`` (maximum lead), ``errors`` (one beyond, dropped, late)
+   * - 9
+     - Refusing only releasing beats put a 119 ps path from a west input to
+       a west output.
+     - medium
+     - ``s_smp_tready`` from a register.
+     - Placed timing of the west port paths at SS (``runs/``)
+   * - 10
+     - In a 4x4 cell all 16 pixels share one last sample, so no order gives
+       them one latency from that sample.
+     - medium
+     - The release beat is the origin; the two readings agree in foveal
+       regions.
+     - ``workload`` prints both latencies
+   * - 11
+     - Write-back and prefetch formats differed, so frame N's write-back
+       did not define frame N+1's prefetch.
+     - medium
+     - Memory image stated in ``doc/interface.rst``.
+     - ``loopback``
+   * - 12
+     - Tiles of 87 x 60 um left no room for growth, and a 437 um die left
+       4 um for the collector.
+     - medium
+     - Tile sized from first synthesis plus 20%, die about 470 x 260 um.
+     - First synthesis and placement records in ``runs/``, floorplan check
+       in CI
+   * - 13
+     - 24 SRAMs at 6 mW in one south strip drew about 6.4 W/mm2, about 4%
+       of drop against a 2% share.
+     - high (estimate)
+     - Split 0.5% tile and 2.5% top, bumps 25 um apart over the SRAM
+       strips, M5 to M7 straps over the macros.
+     - ``signoff ir`` on the placed top (not run yet)
+   * - 14
+     - With clock-gate test enables on ``scan_en`` held at 1, the flow never
+       repaired hold on shift paths between gated groups.
+     - medium
+     - The flow's constraints leave ``scan_en`` free; only sign-off's shift
+       mode holds it.
+     - ``signoff timing`` shift hold at the fast corner (not run yet)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - With one history image per eye, rows -2 and -1 of band 5 were
+       gathered from band 4 after the current frame had overwritten it.
+     - high
+     - Two images per eye, swapped every frame.
+     - ``loopback`` through the bench's memory model at the stated
+       addresses
+   * - 16
+     - With the lead free, eight single-port banks cannot keep 3 writes
+       and 3 reads a cycle apart by mapping alone.
+     - high
+     - A write queue per bank; reads win and search the queue.
+     - ``lead``; macro access and queue assertions in the ingest
+   * - 17
+     - After a core reset in mid-frame, prefetch marks without frame start
+       or band index let history lock 41 bands off.
+     - high
+     - Frame start and band index in the pair marks; prefetch dropped until
+       frame start after a core reset or a resynchronization.
+     - ``reset_core``, ``errors``
+   * - 18
+     - At a fovea's left edge the own cell's motion could still be in SRAM
+       when reprojection needed it, and waiting broke the latency.
+     - high
+     - Own cells of reloading slots pop on a priority lane in cycles 2 and
+       3; reprojection takes the motion in cycle 7.
+     - ``coarse`` and ``lead`` (fovea at the frame's left edge, columns 0
+       and 1 sent early)
+   * - 19
+     - A commit at frame start changed the threshold and blend table of
+       the previous frame's last 39 pixels in flight.
+     - high
+     - The tile settings switch when the new frame's first group reaches
+       the tile inputs.
+     - ``commit`` (settings change every frame, no gap between frames)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A column pair's slot frees only after the last read of the pair it
+       replaces, about 5 cycles after the last release of that column. A
+       release gate that waited for the new pair to be complete left 11 of
+       the 14 beats' time, and throughput fell by a sixth.
+     - high
+     - Prefetch pairs come as bursts, so the release gate may count a pair
+       whose last beat lands before the group's history read.
+     - ``workload`` (pixels_per_cycle), ``backpressure``
+   * - 21
+     - A neighbourhood sample needed by a group can arrive in that group's
+       own releasing beat, so it can never be read ahead of the release.
+     - medium
+     - Broadcast values pop after the release, in cycles 2 to 8; the
+       latency grows from the plan's 21 to 24 cycles, within 26.
+     - ``workload`` (latency figures)
+   * - 22
+     - With more than two bands of one eye in the history window, the base
+       slot of a band is ambiguous.
+     - low
+     - Width of at least 32 pixels, so a window never holds two bands of
+       one eye.
+     - ``apb`` (geometry limits), model cases at W = 32

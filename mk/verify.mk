@@ -1,0 +1,34 @@
+# Model, testbench and sign-off targets
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+LEVELS := fru_tile karshi_fru
+
+.PHONY: model model-test bench signoff-function signoff-early signoff signoff-top signoff-tile ci
+
+model:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+bench:
+	tests/tb/run.sh
+
+signoff-function:
+	$(SIGNOFF) run signoff/karshi_fru.toml --only lock,design,bench --out build/signoff/function_karshi_fru -j $(SIGNOFF_JOBS)
+
+signoff-early:
+	$(SIGNOFF) run signoff/fru_tile.toml --early build/fru_tile/place/fru_tile.def --out build/signoff/early_fru_tile -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/karshi_fru.toml --early build/karshi_fru/place/karshi_fru.def --out build/signoff/early_karshi_fru -j $(SIGNOFF_JOBS)
+
+signoff-tile:
+	$(SIGNOFF) run signoff/fru_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/karshi_fru.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-tile signoff-top
+
+ci:
+	scripts/ci.sh
