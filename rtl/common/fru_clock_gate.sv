@@ -5,4 +5,12 @@ module fru_clock_gate (
   input  logic test_en,
   output logic gclk
 );
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK(gclk),
+    .ENA(en),
+    .SE(test_en),
+    .CLK(clk)
+  );
+
 endmodule
