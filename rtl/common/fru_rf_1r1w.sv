@@ -11,4 +11,17 @@ module fru_rf_1r1w (
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata
 );
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
 endmodule

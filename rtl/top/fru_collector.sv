@@ -28,4 +28,102 @@ module fru_collector
   output logic [5:0]    pix_free,
   output logic [5:0]    hwb_free
 );
+
+  // Group fields, kept from the tile inputs (cycle 12) to the wire stage
+  localparam int DELAY = 10;
+
+  logic [DELAY-1:0] group_valid;
+  logic [1:0]       group_tile_set [DELAY];
+  logic [2:0]       group_tag [DELAY];
+
+  logic [11:0]      res_valid_22;
+  logic [479:0]     res_pixel_22;
+  logic [479:0]     res_texel_22;
+
+  logic [1:0]       tile_set;
+  logic [119:0]     pix_lanes;
+  logic [119:0]     hwb_lanes;
+  logic [122:0]     pix_beat;
+  logic [122:0]     hwb_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= '0;
+    end else begin
+      group_valid <= {group_valid[DELAY-2:0], tgrp_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_tile_set[0] <= tgrp.g[1:0];
+    group_tag[0] <= {tgrp.band_last, tgrp.eye, tgrp.frame_first};
+    for (int stage = 1; stage < DELAY; stage++) begin
+      group_tile_set[stage] <= group_tile_set[stage-1];
+      group_tag[stage] <= group_tag[stage-1];
+    end
+  end
+
+  // Wire stage
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid_22 <= 12'd0;
+    end else begin
+      res_valid_22 <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tile = 0; tile < 12; tile++) begin
+      if (res_valid[tile]) begin
+        res_pixel_22[40*tile +: 40] <= res_pixel[40*tile +: 40];
+        res_texel_22[40*tile +: 40] <= res_texel[40*tile +: 40];
+      end
+    end
+  end
+
+  // Lane k is tile 3 (g mod 4) + k
+
+  assign tile_set = group_tile_set[DELAY-1];
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      pix_lanes[40*lane +: 40] = res_pixel_22[40*(3*tile_set+lane) +: 40];
+      hwb_lanes[40*lane +: 40] = res_texel_22[40*(3*tile_set+lane) +: 40];
+    end
+  end
+
+  assign pix_beat = {group_tag[DELAY-1], pix_lanes};
+  assign hwb_beat = {group_tag[DELAY-1], hwb_lanes};
+
+  // Buffers and port registers
+
+  fru_collector_buffer u_pix (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (group_valid[DELAY-1]),
+    .push_beat (pix_beat),
+    .m_tvalid  (m_pix_tvalid),
+    .m_tready  (m_pix_tready),
+    .m_beat    ({m_pix_tlast, m_pix_tuser, m_pix_tdata[119:0]}),
+    .free      (pix_free)
+  );
+
+  fru_collector_buffer u_hwb (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (group_valid[DELAY-1]),
+    .push_beat (hwb_beat),
+    .m_tvalid  (m_hwb_tvalid),
+    .m_tready  (m_hwb_tready),
+    .m_beat    ({m_hwb_tlast, m_hwb_tuser, m_hwb_tdata[119:0]}),
+    .free      (hwb_free)
+  );
+
+  assign m_pix_tdata[127:120] = 8'd0;
+  assign m_hwb_tdata[127:120] = 8'd0;
+
+  // The three tiles of the group deliver together, and no other tile
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
+
 endmodule

@@ -3,6 +3,13 @@
 // the ingest whether the next group's pairs will be readable in time,
 // gives the window slot of each eye's pair 0, and serves the reads that
 // reprojection issues.
+//
+// Beat q of a pair goes to word 14 slot + q of all 16 macros, lane i to
+// bank i of each copy, two cycles after it is accepted. A read and a write
+// of one word never meet: a pair is written only into a slot whose last
+// reader has read, reprojection reads only for pixels inside the band,
+// whose pairs hist_ok promised complete, and the promise holds unless a
+// gap in the burst made the pair late.
 module fru_history
   import fru_pkg::*;
 (
@@ -34,4 +41,102 @@ module fru_history
 
   output logic [ERRORS-1:0] err_event
 );
+
+  logic [159:0] beat_data;
+  logic         write_en;
+  logic [6:0]   write_addr;
+  logic         late;
+
+  logic         bank_we;
+  logic [6:0]   bank_waddr;
+  logic [159:0] bank_wdata;
+  logic [63:0]  bank_rdata [16];
+  logic [3:0]   read_done;
+
+  fru_history_window u_window (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s_hpf_tvalid (s_hpf_tvalid),
+    .s_hpf_tready (s_hpf_tready),
+    .s_hpf_tuser  (s_hpf_tuser),
+    .smp_dropping (smp_dropping),
+    .width4       (width4),
+    .bands        (bands),
+    .grp_valid    (grp_valid),
+    .grp          (grp),
+    .next_x       (next_x),
+    .next_eye     (next_eye),
+    .hist_ok      (hist_ok),
+    .base_slot    (base_slot),
+    .write_en     (write_en),
+    .write_addr   (write_addr),
+    .late         (late),
+    .err_event    (err_event)
+  );
+
+  // West port register, texel bits only
+
+  always_ff @(posedge clk) begin
+    if (s_hpf_tvalid && s_hpf_tready) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        beat_data[40*lane +: 40] <= s_hpf_tdata[64*lane +: 40];
+      end
+    end
+  end
+
+  // Write stage, driving all 16 macros
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_we <= 1'b0;
+    end else begin
+      bank_we <= write_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_en) begin
+      bank_waddr <= write_addr;
+      bank_wdata <= beat_data;
+    end
+  end
+
+  // Copies and banks
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_copy
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      fru_rf_1r1w u_bank (
+        .clk   (clk),
+        .re    (rd_en[copy]),
+        .raddr (rd_addr[28*copy+7*bank +: 7]),
+        .rdata (bank_rdata[4*copy+bank]),
+        .we    (bank_we),
+        .waddr (bank_waddr),
+        .wdata ({24'd0, bank_wdata[40*bank +: 40]})
+      );
+
+      assert property (@(posedge clk) disable iff (!rst_n) (bank_we && rd_en[copy] && bank_waddr == rd_addr[28*copy+7*bank +: 7]) |-> late);
+    end
+  end
+
+  // Read output register
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 4'd0;
+    end else begin
+      read_done <= rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 4; copy++) begin
+      if (read_done[copy]) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          rd_data[160*copy+40*bank +: 40] <= bank_rdata[4*copy+bank][39:0];
+        end
+      end
+    end
+  end
+
 endmodule
