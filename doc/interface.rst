@@ -267,10 +267,13 @@ accepted, ``s_hpf_tvalid`` stays high until its fourteenth. The unit
 raises ``s_hpf_tready`` only at a pair start that it can take whole, and
 then keeps it high for the pair. A gap inside a pair sets ``HPF_GAP``. A
 pair whose marks differ from the unit's count sets ``HPF_MARK``; the unit
-then accepts and drops beats until the next pair with frame start. After a
-core reset, and after the sample stream resynchronizes, prefetch beats are
-likewise accepted and dropped until a pair with frame start, so that both
-streams restart at left band 0.
+then takes the rest of the frame's pairs at the pace of its window and
+drops them, and after that accepts and drops beats until the next pair
+with frame start. After a core reset, and after the sample stream
+resynchronizes, prefetch beats are accepted and dropped until a pair with
+frame start, so that both streams restart at left band 0. After a core
+reset the DMA must restart the prefetch at a frame's left band 0, because
+pairs of the next frame that it sent before the reset are lost.
 
 History memory image
 --------------------

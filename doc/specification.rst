@@ -58,10 +58,11 @@ phase, and the sample stream gives that pixel. The unit finds the cell by
 clearing the low bits of the position, and drops a sample whose low bits
 differ from the jitter phase.
 
-For example, with jitter ``(3, 1)`` a sample at column 102, band row 9 in
+For example, with jitter ``(3, 1)`` a sample at column 103, band row 9 in
 a 2x2 block belongs to the cell at (102, 8), because
-``102 mod 2 = 3 mod 2`` and ``9 mod 2 = 1 mod 2``. In a 4x4 block the same
-position would be refused, since ``102 mod 4`` is 2, not 3.
+``103 mod 2 = 3 mod 2`` and ``9 mod 2 = 1 mod 2``. In a 4x4 block the same
+position gives the cell at (100, 8), since ``103 mod 4 = 3`` and
+``9 mod 4 = 1``, while a sample at column 102 would be refused there.
 
 The neighbourhood
 -----------------
@@ -155,9 +156,12 @@ port, with ``m_pix_tready`` high. It is exactly 24 cycles for every pixel
 (derived below), against the limit of 26.
 
 The requirement counts latency from the last sample that a pixel needs.
-In foveal regions, with samples sent as late as the release rule allows,
-the releasing beat carries the group's last sample, so both readings give
-24. In 2x2 and 4x4 regions up to 16 pixels share one last sample and
+In a column whose every row is foveal, with samples sent as late as the
+release rule allows, the releasing beat carries the group's last sample,
+so both readings give 24. Where coarse rows share the column with the
+fovea, the cell order makes the render pipe send the foveal samples of the
+next few columns ahead of the 4x4 cell four columns on, so there too the
+release beat is the last input that counts. In 2x2 and 4x4 regions up to 16 pixels share one last sample and
 cannot all leave at once at 3 a cycle, so no order can give them one
 latency from that sample; there the release beat is the last input that a
 pixel depends on, and the fixed figure is counted from it. The testbench
@@ -284,9 +288,9 @@ The cell with origin ``(x, y)`` lives in
 
 which is one word for each of the 24 x 85 positions of a circular window
 over the band. The window covers the 64-column lead plus the
-neighbourhood's reach: a sample is accepted only if its column lies from
-``xr - 8`` to ``xr + 76``, ``xr`` being the column of the next group to
-be released. The mapping puts the rows of a column, the cells of a 4x4 or
+neighbourhood's reach: a sample is accepted only if its cell column lies
+from ``xr`` to ``xr + 76``, ``xr`` being the column of the next group to
+be released, while broadcasts still read cells back to ``xr - 8``. The mapping puts the rows of a column, the cells of a 4x4 or
 2x2 column and the same row of neighbouring columns in different banks.
 
 Writes and broadcast reads can meet on a bank in any cycle, because the
