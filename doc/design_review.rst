@@ -208,3 +208,117 @@ Found while writing the specification
      - Width of at least 32 pixels, so a window never holds two bands of
        one eye.
      - ``apb`` (geometry limits), model cases at W = 32
+   * - 23
+     - A resynchronization or core reset in the last band of a frame, after
+       the DMA had already sent the next frame's first pairs, left the
+       prefetch a frame behind the samples.
+     - medium
+     - After a core reset the DMA restarts at a frame's left band 0
+       (interface rule). After a mark mismatch without reset the case is
+       still open.
+     - ``reset_core``; the mismatch case is not covered yet
+
+Review of the specification
+---------------------------
+
+The specification was then reviewed by working cases through it alone,
+with small scripts enumerating the delivery plan for about 300
+geometries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - At a band turn at rate 4, value (0, 8) went with group 1 and was
+       captured into entry 16 of slot 15 before slot 15's task of column
+       3839 had read that entry, so pixel (3839, 15) of every band took a
+       wrong minimum and maximum. The reload condition had been read for
+       the group's own slots only.
+     - high
+     - The condition holds for every reloading slot in each popped value's
+       enter set, at column 0 against the previous band's last column.
+     - Plan unit bench; ``workload`` and ``coarse``
+   * - 25
+     - ``s_smp_tready`` decided for the next group only let the group after
+       it release unchecked when both came in consecutive beats.
+     - medium
+     - The decision holds for the next group and the one after it.
+     - ``workload``, ``coarse`` at region edges
+   * - 26
+     - A geometry commit applied at the frame-start beat changed the frame
+       clamp of the old frame's last 7 groups still in reprojection.
+     - medium
+     - Every group carries its width, band count and band index.
+     - ``commit`` (not yet with a geometry change)
+   * - 27
+     - With a synchronous APB reset, ``apb_pready`` could not both stay 0
+       during reset and take the first access after it without a lost
+       write.
+     - medium
+     - ``apb_pready`` is 0 until the synchronized reset ends; an access in
+       those two cycles waits.
+     - ``reset_apb``, ``apb``
+   * - 28
+     - After an APB reset, a set the core had taken but not applied could
+       complete the next commit, reporting the wrong set.
+     - medium
+     - The core drops a taken, unapplied set when it sees the APB reset.
+     - ``reset_apb`` (commit, reset, commit sequence)
+   * - 29
+     - Counted from the last needed sample, foveal pixels in columns shared
+       with coarse rows take 27 to 33 cycles, because a coarse slot needs
+       the foveal cell up to 8 groups earlier.
+     - medium
+     - None in the design: the release beat is the latency origin, and the
+       specification says where the two readings differ.
+     - ``workload`` prints both figures
+   * - 30
+     - Requirement 7's register-file region had no size or place in the
+       floorplan plan.
+     - medium
+     - A region for ``u_regfile`` in the tile floorplan, held by the
+       floorplan check.
+     - ``scripts/check_floorplan.py`` on the placed tile
+   * - 31
+     - A beat offered in the first two cycles of a core reset can still be
+       accepted.
+     - low
+     - Stated in the interface; the beat is lost with the rest.
+     - ``reset_core``
+   * - 32
+     - ``COMMIT_FRAME`` and the Gray frame count could be sampled in the
+       middle of a core reset as a mix of old and new bits.
+     - low
+     - ``COMMIT_FRAME`` loads only while the acknowledge is low; the count
+       is masked while the synchronized core reset is asserted.
+     - ``reset_core``
+   * - 33
+     - A 40 ns reset did not cover a full round of the handshake (about
+       60 ns with the worst phase).
+     - low
+     - Minimum reset length raised to 8 ``pclk`` cycles.
+     - Reset runs at 80 ns
+   * - 34
+     - The window check was on the sample's column in one document and on
+       its cell's column in the other.
+     - low
+     - Cell column, taken before the beat's own release.
+     - ``errors``
+   * - 35
+     - East port registers have about 230 ps for clock latency once the
+       370 ps output budget and the flop delay are taken.
+     - low
+     - Clock-tree target for the port registers set in the flow.
+     - Clock tree stage (not reached yet)
+   * - 36
+     - The 3x3 clamp does not see the row below the band.
+     - low
+     - None: positions are clipped to the band by design, which keeps the
+       buffers to one band.
+     - Model and ``workload``

@@ -199,9 +199,9 @@ Rules for the render pipe:
   each band carries band start with its frame start, eye and band index.
 
 The unit accepts and drops, and records in ``ERRORS``, any sample that is
-not in the order above (``SMP_ORDER``), whose column is left of the next
-group to be released or more than 76 columns to its right
-(``SMP_WINDOW``), or whose offset in its cell differs from the jitter
+not in the order above (``SMP_ORDER``), whose cell column is left of the
+next group to be released (taken before the beat's own release) or more
+than 76 columns to its right (``SMP_WINDOW``), or whose offset in its cell differs from the jitter
 phase (``SMP_JITTER``). A missing or dropped sample makes the pixels
 whose neighbourhoods use it undefined, and nothing else. A band-start beat
 whose frame start, eye or band index differs from the unit's own count
@@ -419,19 +419,23 @@ commits, and can tell from ``COMMIT_FRAME`` which frame took them.
 
 ``FRAME_COUNT`` and ``ERRORS`` are core values seen through synchronizers,
 so they can lag the core by about 3 ``pclk`` cycles. ``CTRL.CLEAR_ERRORS``
-clears ``ERRORS`` in the core within 4 ``pclk`` cycles. ``CORE_READY`` is
+clears ``ERRORS`` in the core within 4 ``pclk`` cycles; an error that
+happens in the cycle of the clear stays set. ``CORE_READY`` is
 1 while the core is out of reset and holds a loaded set.
 
 Resets
 ------
 
 Both resets are asynchronous inputs, synchronized inside the unit. Each
-must be held low for at least 4 ``pclk`` cycles (40 ns) and 8 ``clk``
-cycles, which covers both synchronizers and the handshake between the
+must be held low for at least 8 ``pclk`` cycles (80 ns), which covers
+both synchronizers and one full round of the handshake between the
 clocks. From the third ``clk`` cycle after ``rst_n`` falls until the core
 is ready again, ``s_smp_tready`` and ``s_hpf_tready`` are 0 and
-``m_pix_tvalid`` and ``m_hwb_tvalid`` are 0. While ``presetn`` is low,
-``apb_pready`` is 0.
+``m_pix_tvalid`` and ``m_hwb_tvalid`` are 0; a beat offered in the first
+two cycles may be accepted and is then lost with the rest. ``apb_pready``
+is 0 while ``presetn`` is low and for the two ``pclk`` cycles after it
+rises, while the synchronized reset is still asserted, so an access in
+that time waits.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +453,9 @@ is ready again, ``s_smp_tready`` and ``s_hpf_tready`` are 0 and
    * - ``presetn`` alone
      - The programmed and transfer sets return to their reset values and
        ``PENDING`` clears. The core keeps running on the set it has. A
-       commit pending at the reset is either applied whole at the next
-       frame start, if the core had already taken it, or not at all.
+       commit pending at the reset is dropped by the core when it sees the
+       reset, unless it had already applied it at a frame start; it is
+       never applied in part, and never completes a later commit.
    * - Both
      - Reset values everywhere.
 

@@ -6,8 +6,11 @@ display processor. It rebuilds full-resolution frames for both eyes from
 jittered samples, rendered at full rate in the fovea and at half or
 quarter rate per axis outside it, and from the previous frame's output,
 the history. It runs at 1.35 GHz (740.7 ps) in ASAP7 and finishes 3
-pixels a cycle, 4.05 Gpixel/s, against 3.54 Gpixel/s for two 3840 x 3840
-panels at 120 Hz.
+pixels a cycle inside a band, 4.05 Gpixel/s, against 3.54 Gpixel/s for
+two 3840 x 3840 panels at 120 Hz. Band turns and vertical region edges
+cost a few stall cycles each (about 15 at a fully foveal band start and
+up to about 30 at a fovea edge), so the sustained rate over a 3840-wide
+band stays above 2.99.
 
 The unit is a top level, ``karshi_fru``, with 24 SRAM macros and 12
 instances of one hardened tile, ``fru_tile``. The ports, stream formats,
@@ -166,6 +169,13 @@ cannot all leave at once at 3 a cycle, so no order can give them one
 latency from that sample; there the release beat is the last input that a
 pixel depends on, and the fixed figure is counted from it. The testbench
 prints both figures for every pixel.
+
+Note that this is a reading of the requirement, not the requirement's own
+words. Counted from the last needed sample, foveal pixels in a column
+shared with coarse rows take 27 to 33 cycles, because a coarse slot can
+need a foveal cell up to 8 groups before the foveal pixel itself is
+released, and coarse pixels take longer still. Only the release-beat
+figure is constant.
 
 Structure
 ---------
@@ -348,12 +358,20 @@ Release control
 ---------------
 
 ``s_smp_tready`` is set for the next cycle only when the next group can
-issue on the schedule above:
+issue on the schedule above. Because the decision is made a cycle ahead,
+it must hold both for the next group and, should the beat accepted in the
+current cycle release that group, for the one after it. The conditions
+are:
 
 * the delivery plan of the group is ready;
 * its values, with those still queued, can all pop by cycle 8;
-* if the group reloads a slot, that slot's task of the previous column has
-  read the register file before the group's first capture;
+* for every value the group pops, every reloading slot in the value's
+  enter set has had its task of the previous column (at column 0, the
+  last column of the band before) read the register file before the
+  value's capture, which, with the task reading in cycles 13 and 14 of
+  its group, means a pop no earlier than cycle 11 after that task's
+  release;
+* the own cells of the group's reloading slots can pop in cycles 2 and 3;
 * every history pair that the group's column may read is written, or is
   being written in a burst that ends before the group's history read;
 * both output buffers can take every group in flight and this one.
@@ -399,10 +417,13 @@ buffers sit on the east and south sides of the die.
 Settings and commit
 -------------------
 
-The core applies a committed set at the frame-start beat. Geometry,
-regions and jitter change with that beat, ahead of the new frame's first
-release, which comes at least one beat later because group 0 needs at
-least four samples. The threshold and blend table reach the tiles through
+The core applies a committed set at the frame-start beat. The ingest's
+geometry, regions and jitter change with that beat, ahead of the new
+frame's first release, which comes at least one beat later because group
+0 needs at least four samples. Groups of the old frame may still be in
+reprojection then, so every group carries its own width, band count and
+band index down the pixel path, and reprojection and the band test use
+those. The threshold and blend table reach the tiles through
 ``cfg_threshold`` and ``cfg_blend``, which the top switches in the cycle
 in which the new frame's first group reaches the tile inputs (cycle 12),
 so that every pixel uses its own frame's set. The tiles read the settings
@@ -453,10 +474,12 @@ reset of either domain alone. After a core reset the core asks for the
 transfer set by its own handshake and raises ``s_smp_tready`` only when it
 holds it.
 
-Minimum reset lengths (``doc/interface.rst``): 4 ``pclk`` cycles and 8
-``clk`` cycles for either reset. That covers the two-flop synchronizers
-in both domains and one full round of the handshake, which the other
-domain must see end.
+Minimum reset length (``doc/interface.rst``): 8 ``pclk`` cycles, 80 ns,
+for either reset. A round of the handshake takes the request's two
+``pclk``-to-``clk`` synchronizer stages, a few ``clk`` cycles for the
+core, the acknowledge's two stages back, and the same again for the fall,
+about 60 ns with the worst phase. The reset must outlast that, so that the
+other domain sees the handshake end before the reset is released.
 
 Floorplan
 ---------

@@ -1,0 +1,259 @@
+Verification
+============
+
+The top-level testbench, ``karshi_fru_tb``, drives ``karshi_fru`` only at
+its ports and judges it only from its ports, against the specification
+and the expected results that the reference model writes into
+``tests/cases`` (the case files are described in ``model/README.rst``).
+It never looks inside the design, so the same bench runs on the RTL and on
+the netlists.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``tests/tb/karshi_fru_tb.sv``
+     - Top: clocks, resets, the design, the run of each test, the commit
+       and reset sweeps, the final checks and the verdict
+   * - ``tests/tb/fru_tb_pkg.sv``
+     - Case loading, shared run state, register map, check counters
+   * - ``tests/tb/fru_tb_apb.sv``
+     - APB3 master with the ``apb_pready`` and ``apb_pslverr`` checks
+   * - ``tests/tb/fru_tb_sample.sv``
+     - Sample stream driver, one gate at every frame start
+   * - ``tests/tb/fru_tb_dma.sv``
+     - History DMA: two images per eye, column pairs as 14-beat bursts
+   * - ``tests/tb/fru_tb_east.sv``
+     - Checker of one east stream, with its ``tready`` pattern
+   * - ``tests/tb/runs.txt``
+     - The runs, one line of plusargs each
+   * - ``tests/tb/run.sh``
+     - Builds the bench once with Verilator and runs every line of
+       ``runs.txt`` (``tests/tb/run.sh commit apb`` runs two of them)
+
+The simulator that the team uses runs the same lines through
+``tools/bench_sim.sh``, in four states.
+
+``clk`` runs at ``+period_ns`` (0.7407 ns by default) and ``pclk`` at 10 ns,
+with a phase drawn from ``+seed``. The pclk edges are kept off the clk
+edges by at least 5 ps, so that an offset between a commit and a frame
+start is an exact number of cycles. Both resets are held for the minimum
+length of ``doc/interface.rst``, 40 ns, from time 0, and no output is
+judged before they end. Inputs change on the falling edge of their clock.
+
+The control process picks the case frame for every frame of the run and
+opens the gate of the sample driver and of the DMA at that frame's start.
+Before a frame it writes the registers that differ from the programmed
+set and commits, at least 96 cycles (``+commit_margin``) ahead of the
+frame start. Frames are independent given the history image, so a sweep
+can run the same case frame many times. The DMA fills the image that a
+frame reads from the expected write-back of the case frames before it,
+so a defect in one frame does not spread. In the loopback run it uses the
+unit's own write-back instead, and a pair waits until every texel it
+reads has been written.
+
+Outside the sustained run the bench adds what the unit must tolerate:
+random gaps in both input streams (20% of beats), random values in the
+fields that the interface says are ignored (invalid lanes, band marks of
+other beats, prefetch marks of other beats, bits 63:40 of a texel, rows
+outside the frame), and in 10% of cycles a probe that flips every stream
+input for a tenth of the cycle.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Pixels and texels
+     - Every beat on ``m_pix`` and ``m_hwb`` equals the expected group,
+       ``tlast`` and ``tuser`` included, except lanes that ``undef.hex``
+       marks. Bits 127:120 are 0. A frame that took another frame's
+       settings is held to ``pix_b.hex`` and ``hwb_b.hex``
+   * - Groups
+     - Every delivered group arrives once, in order, on both streams. A
+       group of a frame that has not started fails
+   * - Latency
+     - From the acceptance of the releasing beat to the acceptance of the
+       east beat, exactly 24 cycles on both streams while both ``tready``
+       are high, and never below 24 otherwise. The latency from the beat
+       with the group's last sample is recorded for foveal groups
+   * - Stream handshake
+     - An east beat, once valid, stays valid and unchanged until taken
+   * - No path through
+     - The probe must leave ``s_smp_tready``, ``s_hpf_tready`` and both east
+       streams unchanged within the cycle
+   * - Prefetch bursts
+     - Once a pair's first beat is taken, ``s_hpf_tready`` stays 1 for its
+       other 13 beats (not after a core reset until the next frame-start
+       pair)
+   * - Core reset
+     - From the fourth clk edge after ``rst_n`` falls until it rises, both
+       input ``tready`` and both east ``tvalid`` are 0. Once
+       ``s_smp_tready`` rises after the reset it stays 1 until a frame
+       start is taken
+   * - APB
+     - ``apb_pready`` is 1 in every access phase and 0 at every pclk edge
+       while ``presetn`` is low, ``apb_pslverr`` follows the register map,
+       and no read returns an unknown bit
+   * - Status
+     - After every frame start: ``FRAME_COUNT`` equals the frame starts
+       since the last core reset, ``CORE_READY`` is 1, and ``PENDING`` and
+       ``COMMIT_FRAME`` show whether a pending commit was taken there
+   * - Errors
+     - ``ERRORS`` is 0 at the end of the run, or, where ``errors.hex`` has
+       errors, matches it after every frame and clears with
+       ``CLEAR_ERRORS``
+   * - Watchdog
+     - No handshake on any port or APB transfer for 5,000 cycles, or more than 3,000,000
+       cycles, ends the run as failed
+   * - Case files
+     - A missing, short or inconsistent case file fails the run
+
+Runs
+----
+
+Each run ends with a line ``N passed, M failed`` and then ``BENCH PASS``
+or ``BENCH FAIL``. A run's case, frame count and sweep size can be changed
+with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
+``+coarse_ns``, ``+settle`` and ``+commit_margin``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 47 30
+
+   * - Run
+     - Case
+     - What it does
+     - Covers
+   * - ``workload``
+     - workload
+     - Both input streams valid in every cycle and both ``tready`` high.
+       Prints the figures below, and fails if the sample stream had an
+       idle cycle
+     - Req. 1 (3 pixels a cycle), Req. 5 (latency), exit criterion on the
+       sustained run, findings 1 and 10; activity for power
+   * - ``backpressure``
+     - motion
+     - Each east ``tready`` low at random, independently, in holds of up to
+       8 cycles and sometimes 40 to 160
+     - No pixel lost, both streams equal, ``tready`` of one stream holds
+       back only that stream's beats
+   * - ``reset_core``
+     - reset
+     - 20 trials of ``rst_n`` alone, one a frame: two in mid-band with both
+       streams going on, and 18 at 0 to 10 clk cycles and then every 6 ns
+       up to 54 ns after a commit. In those the frame start is offered
+       through the reset and must be the first beat taken
+     - Findings 4 and 6; output matches from the next frame start, the
+       pending commit is completed by the reload with ``COMMIT_FRAME`` 0,
+       ``FRAME_COUNT`` restarts, random start state
+   * - ``reset_apb``
+     - commit
+     - 20 trials of ``presetn`` alone at 0 to 10 clk cycles and then every
+       6 ns up to 54 ns after the commit of frame 3, with frame 2 running.
+       The first access reads ``GEOMETRY``
+     - Finding 6; the core keeps running at 24 cycles, the frame uses the
+       new settings whole or not at all, registers return to reset values
+   * - ``reset_both``
+     - reset
+     - 9 trials of both resets: two in mid-band and 7 every 8 ns after a
+       commit. The settings are written again before the next frame
+     - Finding 6; reset values everywhere, output matches from the next
+       frame start, random start state
+   * - ``errors``
+     - errors
+     - The eight error frames of the case, with ``ERRORS`` read and
+       cleared after each
+     - Findings 4 and 8; the stated pixels undefined and nothing else,
+       recovery at the next frame start
+   * - ``commit``
+     - commit
+     - The commit of frame 3 at every offset from 8 cycles before to 8
+       cycles after the frame start. ``COMMIT_FRAME`` tells which frame
+       took it, and frame 3 is held to the matching expected file
+     - Finding 5; a commit after the frame start is never applied to it,
+       and the earliest late offset lies after the latest taken one
+   * - ``motion``
+     - motion
+     - Motion swept over -10 to +10 pixels at every column and row
+     - Req. 2, finding 7
+   * - ``lead``
+     - lead
+     - Render pipe 0, 8 and 16 beats ahead and at the 64-column bound
+     - Findings 1 and 8
+   * - ``loopback``
+     - loopback
+     - Three frames with the write-back fed back through the two images
+     - Finding 11
+   * - ``coarse``
+     - coarse
+     - All 2x2 and all 4x4 frames, region corners across band and frame
+       edges
+     - Req. 2, findings 2 and 3
+   * - ``apb``
+     - reset
+     - Reset values, every setting written with ones, zeros and a random
+       value and read back, writes to read-only registers, 20 unmapped
+       addresses, ``CTRL`` with 0 and with ``CLEAR_ERRORS``, then a second
+       commit while ``PENDING`` with another ``GEOMETRY``, which frame 0
+       must ignore
+     - Registers and commit in ``doc/interface.rst``
+
+The sweep runs choose their frames from the expected files that exist.
+The commit case has a second result only for frame 3 on frame 2's
+settings, so each commit trial runs frame 3 after frame 2. A late commit
+costs two more frames, frame 3 again to take it and frame 2 to bring the
+core back.
+
+Figures
+-------
+
+The sustained run prints these lines, which sign-off takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Figure
+     - Meaning
+   * - ``pixels_per_cycle``
+     - Three times the pixel beats, over the cycles from the first to the
+       last pixel beat
+   * - ``latency_cycles_max``, ``latency_cycles_min``
+     - Latency from the releasing beat, over every pixel
+   * - ``latency_last_sample_max``, ``latency_last_sample_min``
+     - Latency from the beat with the last needed sample, over foveal
+       groups
+   * - ``cycles``
+     - Length of the run
+   * - ``workload_from_ns``, ``workload_to_ns``
+     - Times of the first and the last pixel beat, the window for power
+
+Not covered
+-----------
+
+The bench has no access inside the design. The access of each SRAM
+macro (finding 1) and the bound on new samples a group (finding 2) are
+left to assertions in the RTL.
+
+No run injects a fault on the prefetch stream, because the model writes no
+expected results for one, so ``HPF_GAP`` and ``HPF_MARK`` are not checked.
+The DMA can drop a beat, open a gap inside a pair or flip the eye mark of
+a pair when the case has a ``faults.hex`` (one 64-bit entry a fault:
+frame in bits 15:0, band in stream order in 23:16, pair in 35:24, beat in
+39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
+
+``ERRORS`` is not judged in the ``reset_core`` and ``reset_both`` runs,
+because the specification does not say whether beats dropped after a core
+reset set ``SMP_ORDER`` or ``SMP_MARK``. The first beat after a reset of
+both domains is not offered in the first cycle of ``s_smp_tready``, since
+the core then holds the reset settings.
