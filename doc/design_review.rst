@@ -268,7 +268,9 @@ geometries.
      - After an APB reset, a set the core had taken but not applied could
        complete the next commit, reporting the wrong set.
      - medium
-     - The core drops a taken, unapplied set when it sees the APB reset.
+     - The APB side waits for an acknowledge left from before its reset to
+       fall before it takes a new one; a set the core had taken is applied
+       whole without an acknowledge.
      - ``reset_apb`` (commit, reset, commit sequence)
    * - 29
      - Counted from the last needed sample, foveal pixels in columns shared

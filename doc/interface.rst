@@ -417,6 +417,11 @@ count after the frame start was counted). A commit written while
 ``PENDING`` is 1 is ignored. Software therefore writes the settings,
 commits, and can tell from ``COMMIT_FRAME`` which frame took them.
 
+``PENDING`` is also 1 while the core reloads after a core reset, and a
+commit written then is ignored, because the reload reads the transfer
+set. ``STATUS`` reads 0 while the core is still in reset. An access whose
+address has bits 1:0 not zero gets ``apb_pslverr``.
+
 ``FRAME_COUNT`` and ``ERRORS`` are core values seen through synchronizers,
 so they can lag the core by about 3 ``pclk`` cycles. ``CTRL.CLEAR_ERRORS``
 clears ``ERRORS`` in the core within 4 ``pclk`` cycles; an error that
@@ -447,15 +452,18 @@ that time waits.
      - Everything in flight in the core is dropped, the frame count and
        ``ERRORS`` return to 0, and the core reloads the transfer set (the
        last committed set, or the reset values) before ``s_smp_tready``
-       first rises. A commit pending at the reset is completed by that
-       reload with ``COMMIT_FRAME`` 0. The programmed set is kept. Both
-       input streams are then dropped until their next frame start.
+       first rises. A commit that the core had not applied by the reset, or
+       that is written while the core is in reset, is completed by that
+       reload with ``COMMIT_FRAME`` 0; one applied before the reset keeps
+       its frame. The programmed set is kept. Both input streams are then
+       dropped until their next frame start.
    * - ``presetn`` alone
-     - The programmed and transfer sets return to their reset values and
-       ``PENDING`` clears. The core keeps running on the set it has. A
-       commit pending at the reset is dropped by the core when it sees the
-       reset, unless it had already applied it at a frame start; it is
-       never applied in part, and never completes a later commit.
+     - The programmed and transfer sets return to their reset values,
+       ``PENDING`` clears and ``COMMIT_FRAME`` reads 0. The core keeps
+       running on the set it has. A commit pending at the reset is applied
+       whole at the next frame start if the core had already taken it, and
+       not at all otherwise; either way it never completes a later commit,
+       and it leaves ``COMMIT_FRAME`` at 0.
    * - Both
      - Reset values everywhere.
 

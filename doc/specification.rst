@@ -340,7 +340,8 @@ mirror by cycle 6. Every value is needed by the group it goes with, so it is nev
 before the render pipe has sent it.
 
 Broadcast is three 64-bit buses to all tiles. A pop reads up to three
-values in distinct banks, and gives each tile at most three captures in a
+values in distinct banks, or two lanes may share a bank when they read the
+same word (the same cell at two positions, as at a fovea corner), and gives each tile at most three captures in a
 cycle and four in two. The tile writes two a cycle and holds the third
 for the next. In a foveal column every group broadcasts three values
 (rows ``3g + 1`` to ``3g + 3`` of column ``x + 1``; four for group 0, two

@@ -5,4 +5,14 @@ module fru_reset_sync (
   input  logic rst_n_async,
   output logic rst_n
 );
+
+  // Plain flops on purpose, because the kit's scan flops have no
+  // asynchronous reset. Both edges of the reset take two cycles.
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= rst_n_async;
+    rst_n <= meta;
+  end
+
 endmodule
