@@ -380,7 +380,12 @@ are:
 A beat that is refused waits; samples are never refused for lack of room,
 since the lead bound keeps every write inside the window. After a band
 mark mismatch or a core reset the ingest accepts and drops beats until
-the next frame start, and ``s_smp_tready`` is 1 meanwhile.
+the next frame start, and ``s_smp_tready`` is 1 meanwhile, except in the
+cycle right after a mismatch, while the plan is flushed. Around a band
+start ``s_smp_tready`` also drops for a cycle or two, so that the plan
+has the new band before any release of its group 0, which costs at most
+about three cycles a band. Each bank's write queue is 4 deep: a bank gets
+at most 2 of any 3 consecutive samples in cell order and 4 of any 9.
 
 History window
 --------------
@@ -420,8 +425,8 @@ Settings and commit
 
 The core applies a committed set at the frame-start beat. The ingest's
 geometry, regions and jitter change with that beat, ahead of the new
-frame's first release, which comes at least one beat later because group
-0 needs at least four samples. Groups of the old frame may still be in
+frame's first release, which comes at least three beats later because group
+0 needs at least seven cells, sent in cell order. Groups of the old frame may still be in
 reprojection then, so every group carries its own width, band count and
 band index down the pixel path, and reprojection and the band test use
 those. The threshold and blend table reach the tiles through

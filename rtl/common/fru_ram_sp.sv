@@ -8,4 +8,14 @@ module fru_ram_sp (
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

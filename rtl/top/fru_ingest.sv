@@ -1,8 +1,10 @@
-// Sample ingest: the west sample port, the neighbourhood buffer, the
-// delivery plan and broadcast into the tiles' register files, the motion
-// mirror and the release control. It decides s_smp_tready one cycle
-// ahead from the next group's needs, hands each released group to the
-// pixel path in cycle 2 and its own motion in cycle 6.
+// Sample ingest: the west sample port, the band and release control, the
+// sample checks, the neighbourhood buffer with its write queues, the
+// broadcast pops of the delivery plan and the motion mirror. A beat sits
+// in the port register in cycle 1, where its marks are checked and its
+// release goes to the plan, so a released group leaves in cycle 2 and
+// its own motion in cycle 7. s_smp_tready is a register, decided one
+// cycle ahead from state alone, never from the beat on offer.
 module fru_ingest
   import fru_pkg::*;
 (
@@ -33,7 +35,7 @@ module fru_ingest
   input  logic [5:0]        pix_free,
   input  logic [5:0]        hwb_free,
 
-  // released groups (cycle 2) and their own motion (cycle 6)
+  // released groups (cycle 2) and their own motion (cycle 7)
   output logic              grp_valid,
   output group_t            grp,
   output logic              mot_valid,
@@ -47,4 +49,628 @@ module fru_ingest
   output logic              smp_dropping,
   output logic [ERRORS-1:0] err_event
 );
+
+  localparam int BANKS = 8;
+
+  // Queue depth. In cell order a bank gets at most two of any three
+  // consecutive samples and four of any nine, so four entries take what
+  // arrives at three samples a cycle while the plan reads that bank in
+  // three cycles running. The plan reads one bank for longer only where
+  // the samples are sparse.
+  localparam int QUEUE_DEPTH = 4;
+
+  // delivery plan
+  logic        band_valid;
+  logic        band_ready;
+  settings_t   band_set;
+  logic        flush;
+  logic        plan_valid;
+  logic        plan_ok;
+  logic [11:0] plan_x;
+  logic [2:0]  plan_g;
+  logic        plan_last;
+  logic [20:0] plan_nb;
+  logic        release_now;
+  logic [2:0]  pop_valid;
+  logic [8:0]  pop_bank;
+  logic [23:0] pop_addr;
+  logic [71:0] mir_mask;
+  logic [2:0]  mir_parity;
+
+  // band and release state
+  logic        dropping;
+  logic        band_open;
+  logic        eye;
+  logic [7:0]  band;
+  logic [11:0] x;
+  logic [2:0]  g;
+  logic [6:0]  x_mod;
+  logic [9:0]  base_mid;
+  logic [9:0]  base_down;
+  logic signed [12:0] window_lo;
+  logic signed [12:0] window_hi;
+  logic [11:0] band_last_x;
+  logic        band_is_last;
+
+  fru_ingest_plan u_plan (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .band_valid  (band_valid),
+    .band_ready  (band_ready),
+    .band_set    (band_set),
+    .band_eye    (eye),
+    .band_index  (band),
+    .flush       (flush),
+    .next_valid  (plan_valid),
+    .next_ok     (plan_ok),
+    .next_x      (plan_x),
+    .next_g      (plan_g),
+    .next_last   (plan_last),
+    .next_nb     (plan_nb),
+    .release_now (release_now),
+    .pop_valid   (pop_valid),
+    .pop_bank    (pop_bank),
+    .pop_addr    (pop_addr),
+    .cap_en      (cap_en),
+    .cap_addr    (cap_addr),
+    .mir_mask    (mir_mask),
+    .mir_parity  (mir_parity)
+  );
+
+  // west port register
+  logic         port_valid;
+  logic [191:0] port_data;
+  logic [65:0]  port_user;
+
+  logic         port_checked;
+  logic         ready_checked;
+  logic         accept;
+  logic         hold;
+
+  assign accept = s_smp_tvalid && s_smp_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end
+    else begin
+      port_valid <= accept || hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_data <= s_smp_tdata;
+      port_user <= s_smp_tuser;
+      port_checked <= ready_checked;
+    end
+  end
+
+  // active settings
+  settings_t  active;
+  logic       beat_take;
+  logic [3:0] pending_delay;
+  logic [2:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (set_load) begin
+      active <= set_now;
+    end
+    else if (beat_take) begin
+      active <= set_next;
+    end
+  end
+
+  // The frame-start bounds trail next_pending by five cycles, so a pending
+  // set counts only once its bounds are out, and the port opens only five
+  // cycles after a load.
+  always_ff @(posedge clk) begin
+    pending_delay <= {pending_delay[2:0], next_pending};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_ready || set_load) begin
+      settle <= 3'd0;
+    end
+    else if (settle != 3'd5) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
+  assign act_width4 = active.width4;
+  assign act_bands = active.bands;
+
+  // the band after the current one
+  logic       upcoming_eye;
+  logic [7:0] upcoming_band;
+  logic       upcoming_frame;
+
+  always_comb begin
+    upcoming_eye = eye;
+    upcoming_band = band;
+    upcoming_frame = !eye && (band == 8'd0);
+    if (band_open) begin
+      upcoming_eye = !eye;
+      upcoming_frame = eye && band_is_last;
+      if (eye) begin
+        upcoming_band = band + 8'd1;
+      end
+    end
+  end
+
+  // rate bounds of the next band and of a frame start
+  logic [23:0]        next_fovea;
+  logic [31:0]        next_region;
+  logic [7:0]         next_band;
+  logic [23:0]        frame_fovea;
+  logic [31:0]        frame_region;
+  logic signed [11:0] next_bounds [4];
+  logic [5:0]         next_fovea_rows;
+  logic [5:0]         next_middle_rows;
+  logic signed [11:0] frame_bounds [4];
+  logic [5:0]         frame_fovea_rows;
+  logic [5:0]         frame_middle_rows;
+
+  logic               next_eye_1;
+  logic [7:0]         next_band_1;
+
+  always_ff @(posedge clk) begin
+    next_eye_1 <= upcoming_eye;
+    next_band_1 <= upcoming_band;
+    next_band <= next_band_1;
+    next_fovea <= next_eye_1 ? active.fovea_right : active.fovea_left;
+    next_region <= next_eye_1 ? active.region_right : active.region_left;
+    frame_fovea <= next_pending ? set_next.fovea_left : active.fovea_left;
+    frame_region <= next_pending ? set_next.region_left : active.region_left;
+  end
+
+  fru_ingest_band u_next_band (
+    .clk         (clk),
+    .fovea       (next_fovea),
+    .region      (next_region),
+    .band        (next_band),
+    .fovea_lo    (next_bounds[0]),
+    .fovea_hi    (next_bounds[1]),
+    .middle_lo   (next_bounds[2]),
+    .middle_hi   (next_bounds[3]),
+    .fovea_rows  (next_fovea_rows),
+    .middle_rows (next_middle_rows)
+  );
+
+  fru_ingest_band u_frame_band (
+    .clk         (clk),
+    .fovea       (frame_fovea),
+    .region      (frame_region),
+    .band        (8'd0),
+    .fovea_lo    (frame_bounds[0]),
+    .fovea_hi    (frame_bounds[1]),
+    .middle_lo   (frame_bounds[2]),
+    .middle_hi   (frame_bounds[3]),
+    .fovea_rows  (frame_fovea_rows),
+    .middle_rows (frame_middle_rows)
+  );
+
+  // Bounds, jitter and width for the next beat in the port register. They
+  // follow the band that is expected next, from registered state alone,
+  // and hold while a band is open or its start waits in the port register.
+  // After the expectation moves on they take a cycle to settle, and a band
+  // start that arrives then waits for them.
+  logic signed [11:0] beat_bounds [4];
+  logic [5:0]         beat_fovea_rows;
+  logic [5:0]         beat_middle_rows;
+  logic [3:0]         beat_jitter;
+  logic [9:0]         beat_width4;
+  logic               beat_may_take;
+  logic               bounds_load;
+  logic               bounds_fresh;
+  logic               open_next;
+  logic               dropping_next;
+
+  assign bounds_load = !band_open && !(port_valid && port_user[55] && bounds_fresh);
+
+  always_ff @(posedge clk) begin
+    if (bounds_load) begin
+      if (dropping || upcoming_frame) begin
+        beat_bounds <= frame_bounds;
+        beat_fovea_rows <= frame_fovea_rows;
+        beat_middle_rows <= frame_middle_rows;
+        beat_may_take <= pending_delay[3];
+        beat_jitter <= pending_delay[3] ? set_next.jitter : active.jitter;
+        beat_width4 <= pending_delay[3] ? set_next.width4 : active.width4;
+      end
+      else begin
+        beat_bounds <= next_bounds;
+        beat_fovea_rows <= next_fovea_rows;
+        beat_middle_rows <= next_middle_rows;
+        beat_may_take <= 1'b0;
+        beat_jitter <= active.jitter;
+        beat_width4 <= active.width4;
+      end
+    end
+  end
+
+  // beat marks
+  logic       beat_release;
+  logic       beat_start;
+  logic       beat_frame;
+  logic       beat_eye;
+  logic [7:0] beat_band;
+  logic       marks_ok;
+  logic       opening;
+  logic       mark_error;
+  logic       processed;
+  logic       band_done;
+
+  assign beat_release = port_user[54];
+  assign beat_start = port_user[55];
+  assign beat_frame = port_user[56];
+  assign beat_eye = port_user[57];
+  assign beat_band = port_user[65:58];
+
+  // A band-start beat waits in the port register while the plan cannot
+  // take the band, which is safe only while tready is low. So a frame
+  // start that ends dropping can wait only right after the bad beat, and
+  // is dropped at other times.
+  //
+  // A release in a beat that was taken before the plan could vouch for it
+  // counts as a mismatch. No legal stream has one, because group 0 needs
+  // seven cells or more, which is three beats.
+  assign marks_ok = beat_start && !beat_release && (beat_frame == (!eye && band == 8'd0)) && (beat_eye == eye) && (beat_band == band);
+  assign opening = port_valid && !band_open && marks_ok && band_ready && bounds_fresh;
+  assign hold = port_valid && !band_open && marks_ok && !(band_ready && bounds_fresh) && !s_smp_tready;
+  assign mark_error = port_valid && !dropping && (band_open ? (beat_start || (beat_release && !port_checked)) : !marks_ok);
+  assign processed = opening || (port_valid && band_open && !beat_start);
+  assign release_now = processed && beat_release;
+  assign band_done = release_now && (g == 3'd7) && (x == band_last_x);
+  assign beat_take = opening && beat_frame && beat_may_take;
+
+  // band and group count
+  always_ff @(posedge clk) begin
+    if (!rst_n || mark_error) begin
+      dropping <= 1'b1;
+      band_open <= 1'b0;
+      eye <= 1'b0;
+      band <= 8'd0;
+      x <= 12'd0;
+      g <= 3'd0;
+    end
+    else if (opening) begin
+      dropping <= 1'b0;
+      band_open <= 1'b1;
+    end
+    else if (band_done) begin
+      band_open <= 1'b0;
+      eye <= !eye;
+      if (eye) begin
+        band <= band_is_last ? 8'd0 : band + 8'd1;
+      end
+      x <= 12'd0;
+      g <= 3'd0;
+    end
+    else if (release_now) begin
+      g <= g + 3'd1;
+      if (g == 3'd7) begin
+        x <= x + 12'd1;
+      end
+    end
+  end
+
+  // window and address bases of the next column to release
+  always_ff @(posedge clk) begin
+    if (dropping || mark_error || band_done) begin
+      x_mod <= 7'd0;
+      base_mid <= 10'd0;
+      base_down <= 10'd769;
+      window_lo <= 13'sd0;
+      window_hi <= 13'sd76;
+    end
+    else if (release_now && g == 3'd7) begin
+      window_lo <= window_lo + 13'sd1;
+      window_hi <= window_hi + 13'sd1;
+      if (x_mod == 7'd84) begin
+        x_mod <= 7'd0;
+        base_mid <= base_mid - 10'd255;
+        base_down <= base_down - 10'd255;
+      end
+      else begin
+        x_mod <= x_mod + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_is_last <= band + 8'd1 == active.bands;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bounds_fresh <= 1'b0;
+    end
+    else begin
+      bounds_fresh <= (bounds_load || bounds_fresh) && !band_done && !mark_error;
+    end
+  end
+
+  // last column of the open band
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      band_last_x <= {beat_width4 - 10'd1, 2'b11};
+    end
+  end
+
+  // plan handshake
+  assign band_valid = opening;
+  assign band_set = beat_take ? set_next : active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b1;
+    end
+    else begin
+      flush <= mark_error;
+    end
+  end
+
+  // settings events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_started <= 1'b0;
+      next_taken <= 1'b0;
+    end
+    else begin
+      frame_started <= opening && beat_frame;
+      next_taken <= beat_take;
+    end
+  end
+
+  assign next_x = x;
+  assign next_eye = eye;
+  assign smp_dropping = dropping;
+
+  // groups in flight, released and not yet in the collector buffers
+  logic [21:0] released;
+  logic [4:0]  in_flight;
+  logic [5:0]  room_needed;
+  logic        room_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= '0;
+      in_flight <= 5'd0;
+    end
+    else begin
+      released <= {released[20:0], release_now};
+      in_flight <= in_flight + 5'(release_now) - 5'(released[21]);
+    end
+  end
+
+  assign room_needed = {1'b0, in_flight} + 6'(release_now) + 6'd2;
+  assign room_ok = (pix_free >= room_needed) && (hwb_free >= room_needed);
+
+  // ready for the next cycle
+  logic ready_next;
+  logic ready_checks;
+  logic last_next;
+
+  assign dropping_next = mark_error || (dropping && !opening);
+  assign open_next = !mark_error && (opening || (band_open && !band_done));
+  assign last_next = band_open && !band_done && (x == band_last_x) && (release_now ? (g == 3'd6) : (g == 3'd7));
+
+  // A band-start beat never releases, so after a cycle in which one may
+  // have been accepted we keep tready low once, and the plan sees the band
+  // before it is asked about its first group. The same is done after a
+  // beat that may have released the last group of a band, so that the
+  // next band start finds its bounds settled.
+  always_comb begin
+    ready_next = 1'b0;
+    ready_checks = 1'b0;
+    if (hold || mark_error) begin
+      ready_next = 1'b0;
+    end
+    else if (dropping_next) begin
+      ready_next = 1'b1;
+    end
+    else if (!open_next) begin
+      ready_next = !s_smp_tready;
+    end
+    else begin
+      ready_next = plan_valid && plan_ok && hist_ok && room_ok && !(last_next && s_smp_tready);
+      ready_checks = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_smp_tready <= 1'b0;
+    end
+    else begin
+      s_smp_tready <= core_ready && (settle == 3'd5) && ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_checked <= ready_checks;
+  end
+
+  // released group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grp_valid <= 1'b0;
+    end
+    else begin
+      grp_valid <= release_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      grp.frame_first <= !eye && (band == 8'd0) && (x == 12'd0) && (g == 3'd0);
+      grp.band_last <= (x == band_last_x) && (g == 3'd7);
+      grp.eye <= eye;
+      grp.band <= band;
+      grp.x <= x;
+      grp.g <= g;
+      grp.width4 <= active.width4;
+      grp.bands <= active.bands;
+      grp.nb <= plan_nb;
+    end
+  end
+
+  // sample checks
+  logic [2:0]   lane_valid;
+  logic [35:0]  lane_column;
+  logic [14:0]  lane_row;
+  logic [2:0]   push_valid;
+  logic [8:0]   push_bank;
+  logic [23:0]  push_addr;
+  logic [191:0] push_data;
+  logic         err_jitter;
+  logic         err_window;
+  logic         err_order;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      lane_valid[k] = processed && port_user[18*k + 17];
+      lane_column[12*k +: 12] = port_user[18*k +: 12];
+      lane_row[5*k +: 5] = port_user[18*k + 12 +: 5];
+    end
+  end
+
+  fru_ingest_check u_check (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .beat_valid   (processed),
+    .beat_first   (opening),
+    .lane_valid   (lane_valid),
+    .lane_column  (lane_column),
+    .lane_row     (lane_row),
+    .lane_data    (port_data),
+    .fovea_lo     (beat_bounds[0]),
+    .fovea_hi     (beat_bounds[1]),
+    .middle_lo    (beat_bounds[2]),
+    .middle_hi    (beat_bounds[3]),
+    .fovea_rows   (beat_fovea_rows),
+    .middle_rows  (beat_middle_rows),
+    .jitter       (beat_jitter),
+    .width4       (beat_width4),
+    .window       ({window_hi, window_lo}),
+    .address_base ({base_down, base_mid}),
+    .err_jitter   (err_jitter),
+    .err_window   (err_window),
+    .err_order    (err_order),
+    .push_valid   (push_valid),
+    .push_bank    (push_bank),
+    .push_addr    (push_addr),
+    .push_data    (push_data)
+  );
+
+  // neighbourhood buffer
+  logic [BANKS-1:0] bank_read;
+  logic [7:0]       bank_addr [BANKS];
+  logic [63:0]      bank_data [BANKS];
+  logic [BANKS-1:0] bank_overflow;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read[b] = 1'b0;
+      bank_addr[b] = 8'd0;
+      for (int l = 0; l < 3; l++) begin
+        if (pop_valid[l] && pop_bank[3*l +: 3] == 3'(b)) begin
+          bank_read[b] = 1'b1;
+          bank_addr[b] = bank_addr[b] | pop_addr[8*l +: 8];
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    fru_ingest_bank #(
+      .BANK  (b),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_bank (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .rd         (bank_read[b]),
+      .rd_addr    (bank_addr[b]),
+      .push_valid (push_valid),
+      .push_bank  (push_bank),
+      .push_addr  (push_addr),
+      .push_data  (push_data),
+      .rd_data    (bank_data[b]),
+      .overflow   (bank_overflow[b])
+    );
+  end
+
+  // bus registers, cycle p + 3
+  logic [2:0] lane_bank_1 [3];
+  logic [2:0] lane_bank_2 [3];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      lane_bank_1[l] <= pop_bank[3*l +: 3];
+      lane_bank_2[l] <= lane_bank_1[l];
+      bcast_data[64*l +: 64] <= bank_data[lane_bank_2[l]];
+    end
+  end
+
+  // motion mirror
+  fru_ingest_mirror u_mirror (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .bus_data   (bcast_data),
+    .mask       (mir_mask),
+    .parity     (mir_parity),
+    .grp_valid  (grp_valid),
+    .grp_g      (grp.g),
+    .grp_parity ({grp.nb[15], grp.nb[8], grp.nb[1]}),
+    .mot_valid  (mot_valid),
+    .mot        (mot)
+  );
+
+  // error pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_event <= '0;
+    end
+    else begin
+      err_event <= '0;
+      err_event[ERR_SMP_MARK] <= mark_error;
+      err_event[ERR_SMP_JITTER] <= err_jitter;
+      err_event[ERR_SMP_WINDOW] <= err_window;
+      err_event[ERR_SMP_ORDER] <= err_order;
+      err_event[ERR_SMP_OVERFLOW] <= |bank_overflow;
+    end
+  end
+
+  // invariants
+  for (genvar l = 0; l < 3; l++) begin : g_pop_check
+    for (genvar m = l + 1; m < 3; m++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(pop_valid[l] && pop_valid[m] && pop_bank[3*l +: 3] == pop_bank[3*m +: 3]))
+        else $error("two pops on one bank");
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(|(mir_mask[SLOTS*l +: SLOTS] & mir_mask[SLOTS*m +: SLOTS]) && mir_parity[l] == mir_parity[m]))
+        else $error("two buses write one mirror entry");
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(|bank_overflow))
+    else $error("neighbourhood queue overflow");
+
+  // With unknown beats offered while tready is low, this shows that no
+  // path runs from the port to tready.
+  assert property (@(posedge clk) disable iff (!rst_n) !$isunknown(s_smp_tready))
+    else $error("s_smp_tready unknown");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    release_now |-> plan_valid && plan_x == x && plan_g == g && plan_last == band_done)
+    else $error("plan out of step with the release count");
+
+  assert property (@(posedge clk) disable iff (!rst_n) band_valid |-> band_ready)
+    else $error("band announced while the plan is not ready");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    next_pending && $past(next_pending) |-> set_next == $past(set_next))
+    else $error("pending set changed");
+
 endmodule

@@ -1,0 +1,98 @@
+// Motion mirror: the motion of each row slot's centre entry at both ring
+// parities, written from the bus registers as the plan marks them. A
+// released group reads the motion of its three pixels in cycle 6, with a
+// bypass from the bus registers of that cycle, and gives it in cycle 7.
+module fru_ingest_mirror
+  import fru_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // bus registers and their mirror marks
+  input  logic [191:0] bus_data,
+  input  logic [71:0]  mask,
+  input  logic [2:0]   parity,
+
+  // cycle 2
+  input  logic         grp_valid,
+  input  logic [2:0]   grp_g,
+  input  logic [2:0]   grp_parity,
+
+  // cycle 7
+  output logic         mot_valid,
+  output logic [71:0]  mot
+);
+
+  // storage
+  logic [23:0] motion [SLOTS][2];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < 3; b++) begin
+          if (mask[SLOTS*b + s] && parity[b] == p[0]) begin
+            motion[s][p] <= bus_data[64*b + 36 +: 24];
+          end
+        end
+      end
+    end
+  end
+
+  // group from cycle 2 to cycle 6
+  logic       stage_valid [3:6];
+  logic [2:0] stage_g [3:6];
+  logic [2:0] stage_parity [3:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 3; c <= 6; c++) begin
+        stage_valid[c] <= 1'b0;
+      end
+    end
+    else begin
+      stage_valid[3] <= grp_valid;
+      for (int c = 4; c <= 6; c++) begin
+        stage_valid[c] <= stage_valid[c - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_g[3] <= grp_g;
+    stage_parity[3] <= grp_parity;
+    for (int c = 4; c <= 6; c++) begin
+      stage_g[c] <= stage_g[c - 1];
+      stage_parity[c] <= stage_parity[c - 1];
+    end
+  end
+
+  // cycle 6: read with bypass
+  logic [71:0] read;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [4:0] slot;
+      slot = 5'(3 * stage_g[6]) + 5'(k);
+      read[24*k +: 24] = motion[slot][stage_parity[6][k]];
+      for (int b = 0; b < 3; b++) begin
+        if (mask[SLOTS*b + int'(slot)] && parity[b] == stage_parity[6][k]) begin
+          read[24*k +: 24] = bus_data[64*b + 36 +: 24];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mot_valid <= 1'b0;
+    end
+    else begin
+      mot_valid <= stage_valid[6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mot <= read;
+  end
+
+endmodule

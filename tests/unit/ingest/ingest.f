@@ -1,0 +1,19 @@
+rtl/fru_pkg.sv
+rtl/top/fru_plan_pkg.sv
+tests/unit/ingest/ingest_tb_pkg.sv
+rtl/common/fru_ram_sp.sv
+sim/macros/fakeram_256x64.sv
+rtl/top/fru_ingest_band.sv
+rtl/top/fru_ingest_cell.sv
+rtl/top/fru_ingest_check.sv
+rtl/top/fru_ingest_bank.sv
+rtl/top/fru_ingest_mirror.sv
+rtl/top/fru_ingest.sv
+rtl/top/fru_plan_slots.sv
+rtl/top/fru_plan_walk.sv
+rtl/top/fru_plan_step.sv
+rtl/top/fru_plan_pack.sv
+rtl/top/fru_plan_pop.sv
+rtl/top/fru_plan_release.sv
+rtl/top/fru_ingest_plan.sv
+tests/unit/ingest/tb_fru_ingest.sv

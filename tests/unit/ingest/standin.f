@@ -1,0 +1,12 @@
+rtl/fru_pkg.sv
+tests/unit/ingest/ingest_tb_pkg.sv
+rtl/common/fru_ram_sp.sv
+sim/macros/fakeram_256x64.sv
+rtl/top/fru_ingest_band.sv
+rtl/top/fru_ingest_cell.sv
+rtl/top/fru_ingest_check.sv
+rtl/top/fru_ingest_bank.sv
+rtl/top/fru_ingest_mirror.sv
+rtl/top/fru_ingest.sv
+tests/unit/ingest/fru_ingest_plan.sv
+tests/unit/ingest/tb_fru_ingest.sv
