@@ -273,15 +273,15 @@ module fru_regfile (
   // Capture rules
   for (genvar b = 0; b < 3; b++) begin : g_rule
     for (genvar o = b + 1; o < 3; o++) begin : g_other
-      a_distinct : assert property (@(posedge clk) disable iff (!rst_n)
+      a_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         cap_en[b] && cap_en[o] |-> cap_addr[5*b +: 5] != cap_addr[5*o +: 5]);
     end
   end
 
-  a_two_cycles : assert property (@(posedge clk) disable iff (!rst_n)
+  a_two_cycles : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(cap_en) + $countones(cap_valid) <= 4);
 
-  a_skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_skid_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     skid_valid |-> $countones(cap_valid) <= 1);
 
 endmodule

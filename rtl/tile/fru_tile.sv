@@ -198,7 +198,7 @@ module fru_tile (
     .texel(res_texel)
   );
 
-  a_task_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_task_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     task_valid |-> !(|stage_valid[3:1]));
 
 endmodule

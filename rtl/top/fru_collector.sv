@@ -124,6 +124,6 @@ module fru_collector
   assign m_hwb_tdata[127:120] = 8'd0;
 
   // The three tiles of the group deliver together, and no other tile
-  assert property (@(posedge clk) disable iff (!rst_n) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
 
 endmodule

@@ -58,7 +58,7 @@ module fru_collector_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 6'd32) || pop);
-  assert property (@(posedge clk) disable iff (!rst_n) free == 6'd32 - count);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count != 6'd32) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free == 6'd32 - count);
 
 endmodule

@@ -172,7 +172,7 @@ module fru_crossbar
     assign task_nb[7*tile +: 7] = nb_12[COPY];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) tgrp_valid == (task_valid != 12'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) tgrp_valid |-> $countones(task_valid) == 3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tgrp_valid == (task_valid != 12'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tgrp_valid |-> $countones(task_valid) == 3);
 
 endmodule

@@ -115,7 +115,7 @@ module fru_history
         .wdata ({24'd0, bank_wdata[40*bank +: 40]})
       );
 
-      assert property (@(posedge clk) disable iff (!rst_n) (bank_we && rd_en[copy] && bank_waddr == rd_addr[28*copy+7*bank +: 7]) |-> late);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_we && rd_en[copy] && bank_waddr == rd_addr[28*copy+7*bank +: 7]) |-> late);
     end
   end
 

@@ -409,9 +409,9 @@ module fru_history_window
 
   // Invariants
 
-  assert property (@(posedge clk) disable iff (!rst_n) occupied <= 4'd9);
-  assert property (@(posedge clk) disable iff (!rst_n) (mode != DRAIN) |-> ({1'b0, occupied} + {4'b0000, allocate_any}) >= {2'b00, retire});
-  assert property (@(posedge clk) disable iff (!rst_n) (beats != 4'd0) |-> s_hpf_tready);
-  assert property (@(posedge clk) disable iff (!rst_n) allocate_any |-> (occupied < 4'd9));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupied <= 4'd9);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (mode != DRAIN) |-> ({1'b0, occupied} + {4'b0000, allocate_any}) >= {2'b00, retire});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beats != 4'd0) |-> s_hpf_tready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate_any |-> (occupied < 4'd9));
 
 endmodule

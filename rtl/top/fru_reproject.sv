@@ -329,6 +329,6 @@ module fru_reproject
     px_info <= info_8;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) mot_valid == valid_7);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mot_valid == valid_7);
 
 endmodule
