@@ -1,0 +1,26 @@
+#!/bin/sh
+# Delivery-plan unit tests in Verilator: expectations from plan_rules.py,
+# then every run of cases.txt at full rate and with random gaps.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${PLAN_OUT:-$root/build/plan}
+cd "$root"
+python3 tests/unit/plan/plan_rules.py tests/unit/plan/cases.txt "$out/exp"
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  -f tests/unit/plan/plan.f --top-module plan_tb -Mdir "$out/vl" -o plan_tb > "$out/verilate.log"
+passed=0
+failed=0
+for run in $(sed -n 's/^run //p' tests/unit/plan/cases.txt); do
+  for stimulus in "+valid=100 +ready=100 +seed=1" "+valid=75 +ready=90 +seed=2"; do
+    if "$out/vl/plan_tb" +run="$out/exp/$run.txt" $stimulus > "$out/$run.log" 2>&1 \
+       && grep -q "errors 0$" "$out/$run.log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      grep -E "^ERROR|^RESULT" "$out/$run.log" | head -5
+    fi
+    grep "^RESULT" "$out/$run.log" || true
+  done
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
