@@ -1,0 +1,37 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools.
+# The Makefile reaches them only through the variables below.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Runs repeat exactly only at a fixed thread count
+TOOL_THREADS ?= 4
+SYNTH_EFFORT ?= medium
+
+# Part of every stage's content stamp, so that a new tool redoes the stage
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) --version 2>&1)
+
+# Synthesis of one level:
+# $(call run_synthesis,TOP,OUT,RTL,SDC,MACRO_LIBS,MACRO_LEFS,BLACKBOXES,KEEP)
+# writes OUT.v, OUT.log and the reports OUT.results.txt, OUT.cells.txt and
+# OUT.paths.txt.
+run_synthesis = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_MACRO_LIBS="$(5)" SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="$(8)" \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) tools/synth.tcl > $(2).log 2>&1
+
+# One layout stage: $(call run_layout,SCRIPT,LOG). The stage's own
+# variables come through the environment.
+run_layout = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
+
+# Simulation: $(call run_simulation,FILELIST,TOP,SEED)
+run_simulation = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence of a netlist with the RTL: $(call run_equivalence,JOB)
+run_equivalence = $(EQCHECK) --config $(1)
+
+# The same from a random start state of the listed modules:
+# $(call run_simulation_random,FILELIST,TOP,SEED,MODULES)
+run_simulation_random = $(call run_simulation,$(1),$(2),$(3)) --two-state=random:$(3) $(addprefix --two-state-module ,$(4))
