@@ -415,8 +415,10 @@ Collector
 ---------
 
 The three tiles of a group deliver in the same cycle, and the collector
-packs them into one beat for each stream. Each stream has a buffer of 32
-groups, which holds every group in flight (at most 24) while the stream's
+packs them into one beat for each stream. Each stream has a buffer of 26
+groups, which holds every group in flight (at most 24, plus the one that
+the look-ahead of ``s_smp_tready`` may let through, plus one for the free
+count that follows the handshake a cycle late) while the stream's
 ``tready`` is low, so a stalled east port never stalls the pipeline. The
 buffers sit on the east and south sides of the die.
 

@@ -19,8 +19,8 @@ signoff-function:
 	$(SIGNOFF) run signoff/karshi_fru.toml --only lock,design,bench --out build/signoff/function_karshi_fru -j $(SIGNOFF_JOBS)
 
 signoff-early:
-	$(SIGNOFF) run signoff/fru_tile.toml --early build/fru_tile/place/fru_tile.def --out build/signoff/early_fru_tile -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/karshi_fru.toml --early build/karshi_fru/place/karshi_fru.def --out build/signoff/early_karshi_fru -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/fru_tile.toml --early build/fru_tile/place.def --out build/signoff/early_fru_tile -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/karshi_fru.toml --early build/karshi_fru/place.def --out build/signoff/early_karshi_fru -j $(SIGNOFF_JOBS)
 
 signoff-tile:
 	$(SIGNOFF) run signoff/fru_tile.toml -j $(SIGNOFF_JOBS)

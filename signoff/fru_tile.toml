@@ -3,9 +3,27 @@ include = "signoff/fru_tile.limits.toml"
 design = "designs/fru_tile.json"
 
 [files]
-synth = "build/fru_tile/synth/fru_tile.v"
-def = "build/fru_tile/final/fru_tile.def"
-gds = "build/fru_tile/final/fru_tile.gds"
+synth = "build/fru_tile/synth.v"
+def = "build/fru_tile/final.def"
+gds = "build/fru_tile/final.gds"
+
+# Port budgets of the tile, derived from the top's pipeline in
+# doc/floorplan.rst: inputs come from top registers across the die, outputs
+# go to the top's wire-stage register
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.300]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[mode]]
 name = "func"

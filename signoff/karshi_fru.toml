@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/karshi_fru/synth/karshi_fru.v"
-def = "build/karshi_fru/final/karshi_fru.def"
-gds = "build/karshi_fru/final/karshi_fru.gds"
+synth = "build/karshi_fru/synth.v"
+def = "build/karshi_fru/final.def"
+gds = "build/karshi_fru/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,9 +27,9 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fru_tile"
-lef = "build/fru_tile/views/fru_tile.lef"
-gds = "build/fru_tile/final/fru_tile.gds"
-lib = { slow = "build/fru_tile/views/fru_tile_slow.lib", typical = "build/fru_tile/views/fru_tile_typical.lib", fast = "build/fru_tile/views/fru_tile_fast.lib" }
+lef = "build/fru_tile/abstract.lef"
+gds = "build/fru_tile/final.gds"
+lib = { slow = "build/fru_tile/abstract_slow.lib", typical = "build/fru_tile/abstract_typical.lib", fast = "build/fru_tile/abstract_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

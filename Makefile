@@ -1,0 +1,127 @@
+# karshi-fru build: synthesis and layout of fru_tile and karshi_fru
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+BUILD := build
+TILE := $(BUILD)/fru_tile
+TOP := $(BUILD)/karshi_fru
+
+TILE_RTL := rtl/fru_pkg.sv rtl/common/fru_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL := rtl/fru_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FLOW_COMMON := flow/load.tcl
+
+# The placed tile's abstract stands in for the tile at the top until the
+# routed tile replaces it
+ABSTRACT_FROM ?= place
+
+.PHONY: all tile top FORCE
+all: tile top
+
+FORCE:
+
+# Layout stage: $(call stage,LEVEL,STAGE,SCRIPT,INPUT,MORE_INPUTS)
+define stage
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(4) FORCE
+	@STAMP_TEXT="$(TOOL_VERSIONS)" scripts/stamp.sh $$@ $(BUILD)/$(1)/$(4) $(3) $(FLOW_COMMON) flow/$(1).tcl constraints/$(1).sdc $(5)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	LEVEL=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$(BUILD)/$(1)/$(2) $$(call run_layout,$(3),$(BUILD)/$(1)/$(2).log)
+endef
+
+# Tile: synthesis
+$(TILE)/synth.stamp: FORCE
+	@STAMP_TEXT="$(TOOL_VERSIONS)" scripts/stamp.sh $@ $(TILE_RTL) constraints/fru_tile.sdc tools/synth.tcl tools/tools.mk
+
+$(TILE)/synth.v: $(TILE)/synth.stamp
+	$(call run_synthesis,fru_tile,$(TILE)/synth,$(TILE_RTL),constraints/fru_tile.sdc,,,,fru_regfile)
+
+# Tile: layout through detailed placement
+$(eval $(call stage,fru_tile,floorplan,flow/floorplan_tile.tcl,synth.v,))
+$(eval $(call stage,fru_tile,scan,flow/scan_swap.tcl,floorplan.odb,))
+$(eval $(call stage,fru_tile,pdn,flow/pdn_tile.tcl,scan.odb,))
+$(eval $(call stage,fru_tile,gplace,flow/gplace.tcl,pdn.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,fru_tile,repair,flow/repair.tcl,gplace.odb,))
+$(eval $(call stage,fru_tile,place,flow/place.tcl,repair.odb,))
+
+# Tile: abstract for the top, a LEF and one Liberty view a corner, each
+# corner in a session of its own
+$(TILE)/abstract.stamp: $(TILE)/$(ABSTRACT_FROM).odb FORCE
+	@STAMP_TEXT="$(TOOL_VERSIONS)" scripts/stamp.sh $@ $(TILE)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(FLOW_COMMON) flow/fru_tile.tcl constraints/fru_tile.sdc
+
+$(TILE)/abstract.lef: $(TILE)/abstract.stamp
+	for corner in slow typical fast; do \
+	  LEVEL=fru_tile CORNER=$$corner INPUT=$(TILE)/$(ABSTRACT_FROM).odb OUTPUT=$(TILE)/abstract FRU_VIEWS=1 \
+	    $(call run_layout,flow/abstract.tcl,$(TILE)/abstract_$$corner.log) || exit 1; \
+	done
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-repair tile-place tile-abstract
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-scan: $(TILE)/scan.odb
+tile-pdn: $(TILE)/pdn.odb
+tile-gplace: $(TILE)/gplace.odb
+tile-repair: $(TILE)/repair.odb
+tile-place: $(TILE)/place.odb
+tile-abstract: $(TILE)/abstract.lef
+tile: tile-place tile-abstract
+
+# Top: synthesis, with the tile as a black box timed by its slow view
+$(TOP)/synth.stamp: $(TILE)/abstract.lef FORCE
+	@STAMP_TEXT="$(TOOL_VERSIONS)" scripts/stamp.sh $@ $(TOP_RTL) constraints/karshi_fru.sdc tools/synth.tcl tools/tools.mk $(TILE)/abstract_slow.lib $(TILE)/abstract.lef
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run_synthesis,karshi_fru,$(TOP)/synth,$(TOP_RTL),constraints/karshi_fru.sdc,$(SRAM_LIBS) $(TILE)/abstract_slow.lib,$(SRAM_LEFS) $(TILE)/abstract.lef,fru_tile,)
+
+# Top: layout through detailed placement
+$(eval $(call stage,karshi_fru,floorplan,flow/floorplan_top.tcl,synth.v,$(TILE)/abstract.lef $(TILE)/abstract_slow.lib))
+$(eval $(call stage,karshi_fru,scan,flow/scan_swap.tcl,floorplan.odb,))
+$(eval $(call stage,karshi_fru,pdn,flow/pdn_top.tcl,scan.odb,))
+$(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,pdn.odb,flow/scan_stitch.tcl $(TILE)/gplace.odb))
+$(eval $(call stage,karshi_fru,repair,flow/repair.tcl,gplace.odb,))
+$(eval $(call stage,karshi_fru,place,flow/place.tcl,repair.odb,))
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-repair top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-pdn: $(TOP)/pdn.odb
+top-gplace: $(TOP)/gplace.odb
+top-repair: $(TOP)/repair.odb
+top-place: $(TOP)/place.odb
+top: top-place
+
+# Floorplan and scan targets of the placed levels
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top
+check-floorplan: check-floorplan-tile check-floorplan-top
+check-floorplan-tile: $(TILE)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(TILE)/place.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
+check-floorplan-top: $(TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level karshi_fru --def $(TOP)/place.def --settings flow/karshi_fru.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(TILE)/abstract.lef
+
+# The check must fail on a floorplan that misses its targets
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def tests/cases/floorplan_bad_tile.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+# Pictures of the placed levels, small PNGs under runs/
+.PHONY: pictures
+pictures: $(TILE)/place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=fru_tile DEF=$(TILE)/place.def PNG=runs/fru_tile_place.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(TILE)/picture.log 2>&1
+	if [ -f $(TOP)/place.def ]; then \
+	  QT_QPA_PLATFORM=offscreen LEVEL=karshi_fru DEF=$(TOP)/place.def PNG=runs/karshi_fru_place.png MORE_LEF=$(TILE)/abstract.lef \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1; \
+	fi
+
+# Model, testbench and sign-off
+-include mk/verify.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(TILE) $(TOP)

@@ -1,0 +1,58 @@
+# fru_tile layout settings, by stage
+
+set design fru_tile
+set macro_lefs {}
+set macro_libs {}
+
+# Floorplan
+# Core from the synthesized cell area: 20% room for scan, tree and
+# repair, placed at 64%, at most 1.5:1 wide.
+set growth 1.20
+set utilization 0.64
+set utilization_band 0.04
+set aspect 1.45
+set aspect_max 1.5
+set core_margin 1.08
+set site asap7sc7p5t
+
+# Register file fence, on the west side
+set fence_name regfile
+set fence_prefix u_regfile.*
+
+# Pins, by edge and from where the top nets come from
+set pin_edges {
+  west  {bcast_data* cap_en* cap_addr*}
+  south {task_* cfg_* clk rst_n scan_en scan_in* scan_out*}
+  east  {res_*}
+}
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
+set pin_spacing 0.192
+
+# Routing layers, M1 to M5 with the power pins on M5
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_signal_layer M5
+set top_power_layer M5
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_domains {clk {0 1}}
+set scan_first_stage *.meta
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.70
+set slvt_share_max 0.32

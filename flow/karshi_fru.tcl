@@ -1,0 +1,83 @@
+# karshi_fru layout settings, by stage
+
+set design karshi_fru
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef build/fru_tile/abstract.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib build/fru_tile/abstract_CORNER.lib]
+
+# Floorplan
+# Tiles in 3 rows by 4 columns with 12 um channels, column c holding the
+# tiles that read history copy c. The die is 1.8:1 and just large enough
+# for the top's own cells at strip_utilization around the tile grid.
+set tile_master fru_tile
+set tile_pattern {g_tile\[(\d+)\]\.u_tile}
+set tile_grid {3 4}
+set channel 12.0
+set channel_max 12.0
+set die_aspect 1.8
+set die_aspect_band 0.02
+set growth 1.20
+set strip_utilization 0.55
+set core_margin 2.16
+set site asap7sc7p5t
+
+# SRAMs
+# History copy c, bank b, below tile column c, as two back-to-back pairs
+# whose pins face the logic between them. The neighbourhood banks stand in
+# two columns of four in the west strip, pins facing east.
+set history_pattern {u_history\.g_copy\[(\d+)\]\.g_bank\[(\d+)\]\.u_bank\.u_macro}
+set neighbourhood_pattern {u_ingest\.g_bank\[(\d+)\]\.u_bank\.u_ram\.u_macro}
+set collector_prefix u_collector.*
+set macro_gap 1.08
+set macro_pin_clearance 8.0
+set macro_halo 1.0
+set west_edge_gap 6.0
+
+# Pins, by edge
+set pin_edges {
+  west  {s_smp_* s_hpf_*}
+  east  {m_pix_* m_hwb_*}
+  south {apb_* scan_* clk pclk rst_n presetn}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_spacing 0.192
+
+# Routing layers: signals on M1 to M7, M8 and M9 for power
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_power_layer M9
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+set macro_strap_width 0.544
+set macro_strap_pitch 4.32
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 8.1
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+# Chains 0 to 11 pass through tile t's two chains first, chains 12 to 14
+# hold the rest of the clk flops, chain 15 the pclk flops.
+set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} pclk {15}}
+set scan_through_tiles {
+  0 g_tile[0].u_tile 1 g_tile[1].u_tile 2 g_tile[2].u_tile 3 g_tile[3].u_tile
+  4 g_tile[4].u_tile 5 g_tile[5].u_tile 6 g_tile[6].u_tile 7 g_tile[7].u_tile
+  8 g_tile[8].u_tile 9 g_tile[9].u_tile 10 g_tile[10].u_tile 11 g_tile[11].u_tile
+}
+set tile_chains build/fru_tile/gplace.chains.txt
+set scan_first_stage *.meta
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.60
+set slvt_share_max 0.32

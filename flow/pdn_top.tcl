@@ -1,0 +1,52 @@
+# karshi_fru taps and power grid: M1 and M2 rails and M5 straps for the
+# top's cells, an M8 and M9 mesh over everything, M5 to M7 straps over the
+# SRAMs, and via stacks from the mesh down to the tiles' M5 pins
+
+source flow/load.tcl
+load_stage
+
+# Taps, with rows cut round the macros
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid and mesh
+# The deck wants wider via spacing than pdngen's default between M8 and
+# M9, hence the cut pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs
+# Their rails are M4. M5 to M7 straps over each macro carry them up to
+# the mesh, with the wider cut pitch that the deck wants from M6 to M7.
+# The macro grid takes no halo, so that the core straps still reach the
+# rails of the first row beside each macro.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid sram -layer M6 -width $macro_strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+add_pdn_stripe -grid sram -layer M7 -width $macro_strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}
+
+# Tiles
+define_pdn_grid -name tile -macro -cells fru_tile -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M5 M8}
+
+pdngen
+
+save_stage

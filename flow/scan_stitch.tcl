@@ -1,0 +1,277 @@
+# Scan chains stitched by location, and a buffer tree on scan_en
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Snake order: bands of 10 um from south to north, west to east in even
+# bands and east to west in odd ones, so neighbours in a chain are close
+proc snake_order {insts} {
+  set band [expr {10 * $::dbu}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend order [lindex $item 3]
+  }
+  return $order
+}
+
+# The clock port that drives a pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set through [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set input [$inst findITerm $through]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc net_of_bterm {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# An output port gets the chain's last net. Whatever drove it before (the
+# RTL's tie cell) is removed.
+proc drive_output {name net} {
+  set bterm [$::block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL" && $old ne $net} {
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# A net that a tie cell drives is cut from the input pin, so the pin can
+# join a chain
+proc free_input {iterm} {
+  set old [$iterm getNet]
+  if {$old eq "NULL"} {
+    return
+  }
+  $iterm disconnect
+  set loads 0
+  foreach other [$old getITerms] {
+    if {![$other isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+    foreach other [$old getITerms] {
+      set inst [$other getInst]
+      if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# Flops by clock port
+set flops_by_clock {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "scan_stitch: no clock port found for [$inst getName]"
+  }
+  dict lappend flops_by_clock $root $inst
+}
+
+set through_tiles [expr {[info exists scan_through_tiles] ? $scan_through_tiles : {}}]
+# The tile's chain lengths come from the tile's own stitching
+set tile_chain_length 0
+if {[info exists tile_chains]} {
+  set report [open $tile_chains]
+  gets $report
+  while {[gets $report line] >= 0} {
+    set tile_chain_length [expr {max($tile_chain_length, [lindex $line 2])}]
+  }
+  close $report
+}
+
+set chain_report {}
+dict for {clock chains} $scan_domains {
+  if {![dict exists $flops_by_clock $clock]} {
+    error "scan_stitch: no flops on $clock"
+  }
+  set flops [snake_order [dict get $flops_by_clock $clock]]
+  dict unset flops_by_clock $clock
+
+  # Share the flops so that chains through a tile, which carry the tile's
+  # two chains already, come out about as long as the others
+  set offsets {}
+  foreach chain $chains {
+    dict set offsets $chain [expr {[dict exists $through_tiles $chain] ? 2 * $tile_chain_length : 0}]
+  }
+  set total [expr {[llength $flops] + [tcl::mathop::+ {*}[dict values $offsets]]}]
+  set target [expr {double($total) / [llength $chains]}]
+  set shares {}
+  set given 0
+  set open 0
+  foreach chain $chains {
+    set share [expr {max(0, int(round($target - [dict get $offsets $chain])))}]
+    dict set shares $chain $share
+    incr given $share
+  }
+  # Rounding leftovers go to the last chain, shortfalls come off it
+  set last [lindex $chains end]
+  dict set shares $last [expr {[dict get $shares $last] + [llength $flops] - $given}]
+
+  set next 0
+  foreach chain $chains {
+    set share [dict get $shares $chain]
+    set members [lrange $flops $next [expr {$next + $share - 1}]]
+    incr next $share
+
+    set net [net_of_bterm "scan_in\[$chain\]"]
+    set count 0
+
+    # Through the tile's own chains first, then the top's flops
+    if {[dict exists $through_tiles $chain]} {
+      set tile [$block findInst [string map {[ \\[ ] \\]} [dict get $through_tiles $chain]]]
+      if {$tile eq "NULL"} {
+        set tile [$block findInst [dict get $through_tiles $chain]]
+      }
+      if {$tile eq "NULL"} {
+        error "scan_stitch: no tile [dict get $through_tiles $chain]"
+      }
+      foreach part {0 1} {
+        set input [$tile findITerm "scan_in\[$part\]"]
+        free_input $input
+        $input connect $net
+        set output [$tile findITerm "scan_out\[$part\]"]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_tile_[$tile getName]_$part"]
+          $output connect $net
+        }
+        incr count $tile_chain_length
+      }
+    }
+
+    foreach flop $members {
+      set input [$flop findITerm SI]
+      $input connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_q_[$flop getName]"]
+        [$flop findITerm QN] connect $net
+      }
+      incr count
+    }
+    drive_output "scan_out\[$chain\]" $net
+    lappend chain_report [list $chain $clock $count]
+  }
+}
+if {[dict size $flops_by_clock]} {
+  error "scan_stitch: flops on clocks without chains: [dict keys $flops_by_clock]"
+}
+
+set report [open $::env(OUTPUT).chains.txt w]
+puts $report "chain clock length"
+foreach item $chain_report {
+  puts $report [join $item " "]
+}
+close $report
+puts "scan_stitch: [join $chain_report {, }]"
+
+# scan_en tree
+# Sinks are cut into snake-ordered groups of scan_enable_fanout, each
+# under a buffer at its centre, level by level until the port drives few
+# enough.
+set buffer_master [$db findMaster $scan_enable_buffer]
+set root_net [net_of_bterm scan_en]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  lappend sinks $iterm
+}
+set level 0
+while {[llength $sinks] > $scan_enable_fanout} {
+  set by_inst {}
+  foreach iterm $sinks {
+    dict set by_inst [[$iterm getInst] getName] $iterm
+  }
+  set ordered {}
+  foreach inst [snake_order [lmap iterm $sinks {$iterm getInst}]] {
+    lappend ordered [dict get $by_inst [$inst getName]]
+  }
+  set drivers {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
+    set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
+    set name "scan_en_tree_${level}_[llength $drivers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [center [$iterm getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root_net
+    lappend drivers [$buffer findITerm A]
+  }
+  set sinks $drivers
+  incr level
+}
+puts "scan_en tree: $level levels"
