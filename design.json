@@ -1,25 +1,83 @@
 {
   "top": "karshi_fru",
-  "files": ["rtl/fru_pkg.sv", "rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/fru_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/tile/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "karshi_fru_tb",
-    "files": ["sim/macros/*.sv", "tests/tb/*.sv"],
-    "inc": ["tests/tb"],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "sim/macros/*.sv",
+      "tests/tb/*.sv"
+    ],
+    "inc": [
+      "tests/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_apb +seed=4",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=errors +seed=6",
+      "+test=commit +seed=7",
+      "+test=motion +seed=8",
+      "+test=lead +seed=9",
+      "+test=loopback +seed=10",
+      "+test=coarse +seed=11",
+      "+test=apb +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fru_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fru_tile"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fru_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/karshi_fru.tcl", "sdc": ["constraints/karshi_fru.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/karshi_fru.tcl",
+    "sdc": [
+      "constraints/karshi_fru.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,24 +1,72 @@
 {
   "top": "fru_tile",
-  "files": ["rtl/fru_pkg.sv", "rtl/common/fru_clock_gate.sv", "rtl/tile/*.sv"],
+  "files": [
+    "rtl/fru_pkg.sv",
+    "rtl/common/fru_clock_gate.sv",
+    "rtl/tile/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407}
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "karshi_fru_tb",
-    "files": ["rtl/common/fru_sync.sv", "rtl/common/fru_reset_sync.sv", "rtl/common/fru_ram_sp.sv", "rtl/common/fru_rf_1r1w.sv", "rtl/top/*.sv", "sim/macros/*.sv", "tests/tb/*.sv"],
-    "inc": ["tests/tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "rtl/common/fru_sync.sv",
+      "rtl/common/fru_reset_sync.sv",
+      "rtl/common/fru_ram_sp.sv",
+      "rtl/common/fru_rf_1r1w.sv",
+      "rtl/top/*.sv",
+      "sim/macros/*.sv",
+      "tests/tb/*.sv"
+    ],
+    "inc": [
+      "tests/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_apb +seed=4",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=errors +seed=6",
+      "+test=commit +seed=7",
+      "+test=motion +seed=8",
+      "+test=lead +seed=9",
+      "+test=loopback +seed=10",
+      "+test=coarse +seed=11",
+      "+test=apb +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fru_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/fru_tile.tcl", "sdc": ["constraints/fru_tile.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fru_tile.tcl",
+    "sdc": [
+      "constraints/fru_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

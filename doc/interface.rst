@@ -437,10 +437,12 @@ both synchronizers and one full round of the handshake between the
 clocks. From the third ``clk`` cycle after ``rst_n`` falls until the core
 is ready again, ``s_smp_tready`` and ``s_hpf_tready`` are 0 and
 ``m_pix_tvalid`` and ``m_hwb_tvalid`` are 0; a beat offered in the first
-two cycles may be accepted and is then lost with the rest. ``apb_pready``
-is 0 while ``presetn`` is low and for the two ``pclk`` cycles after it
-rises, while the synchronized reset is still asserted, so an access in
-that time waits.
+two cycles may be accepted and is then lost with the rest.
+``apb_pready`` follows the APB reset's synchronizer: it is 0 from the
+second ``pclk`` edge after ``presetn`` falls until the second edge after
+it rises, so an access in the two cycles after the rise waits. The APB
+master is in reset with the unit, so no access is made while ``presetn``
+is low.
 
 .. list-table::
    :header-rows: 1

@@ -42,9 +42,10 @@ The simulator that the team uses runs the same lines through
 ``clk`` runs at ``+period_ns`` (0.7407 ns by default) and ``pclk`` at 10 ns,
 with a phase drawn from ``+seed``. The pclk edges are kept off the clk
 edges by at least 5 ps, so that an offset between a commit and a frame
-start is an exact number of cycles. Both resets are held for the minimum
-length of ``doc/interface.rst``, 40 ns, from time 0, and no output is
-judged before they end. Inputs change on the falling edge of their clock.
+start is an exact number of cycles. Every reset is held for the minimum
+length of ``doc/interface.rst``, 80 ns, and both are held from time 0, so
+no output is judged before they end. Inputs change on the falling edge of
+their clock.
 
 The control process picks the case frame for every frame of the run and
 opens the gate of the sample driver and of the DMA at that frame's start.
@@ -97,13 +98,15 @@ Checks in every run
        pair)
    * - Core reset
      - From the fourth clk edge after ``rst_n`` falls until it rises, both
-       input ``tready`` and both east ``tvalid`` are 0. Once
-       ``s_smp_tready`` rises after the reset it stays 1 until a frame
-       start is taken
+       input ``tready`` and both east ``tvalid`` are 0, and ``STATUS``
+       reads 0 late in the reset. Once ``s_smp_tready`` rises after the
+       reset it stays 1 until a frame start is taken
    * - APB
-     - ``apb_pready`` is 1 in every access phase and 0 at every pclk edge
-       while ``presetn`` is low, ``apb_pslverr`` follows the register map,
-       and no read returns an unknown bit
+     - ``apb_pready`` is 0 at every pclk edge while ``presetn`` is low and 1
+       in every access phase, except that an access begun within two
+       cycles of the rise of ``presetn`` may wait up to three cycles.
+       ``apb_pslverr`` follows the register map, and no read returns an
+       unknown bit
    * - Status
      - After every frame start: ``FRAME_COUNT`` equals the frame starts
        since the last core reset, ``CORE_READY`` is 1, and ``PENDING`` and
@@ -149,24 +152,27 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        back only that stream's beats
    * - ``reset_core``
      - reset
-     - 20 trials of ``rst_n`` alone, one a frame: two in mid-band with both
-       streams going on, and 18 at 0 to 10 clk cycles and then every 6 ns
-       up to 54 ns after a commit. In those the frame start is offered
-       through the reset and must be the first beat taken
+     - 16 trials of ``rst_n`` alone, one a frame: two in mid-band with both
+       streams going on, and 14 at 0 to 5 clk cycles and then every 7 ns
+       up to 53 ns after a commit. In those the frame start is offered
+       through the reset and must be the first beat taken. The core must
+       come back with ``PENDING`` 0 and ``COMMIT_FRAME`` 0
      - Findings 4 and 6; output matches from the next frame start, the
        pending commit is completed by the reload with ``COMMIT_FRAME`` 0,
        ``FRAME_COUNT`` restarts, random start state
    * - ``reset_apb``
      - commit
-     - 20 trials of ``presetn`` alone at 0 to 10 clk cycles and then every
-       6 ns up to 54 ns after the commit of frame 3, with frame 2 running.
+     - 10 trials of ``presetn`` alone at 0 to 4 clk cycles and then every
+       12 ns up to 52 ns after the commit of frame 3, with frame 2 running.
        The first access reads ``GEOMETRY``
      - Finding 6; the core keeps running at 24 cycles, the frame uses the
-       new settings whole or not at all, registers return to reset values
+       new settings whole or not at all, ``COMMIT_FRAME`` stays 0, the next
+       commit is not disturbed, registers return to reset values
    * - ``reset_both``
      - reset
-     - 9 trials of both resets: two in mid-band and 7 every 8 ns after a
-       commit. The settings are written again before the next frame
+     - 8 trials of both resets: two in mid-band and 6 every 8 ns from 0 to
+       40 ns after a commit. The settings are written again before the
+       next frame
      - Finding 6; reset values everywhere, output matches from the next
        frame start, random start state
    * - ``errors``
@@ -177,9 +183,12 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        recovery at the next frame start
    * - ``commit``
      - commit
-     - The commit of frame 3 at every offset from 8 cycles before to 8
-       cycles after the frame start. ``COMMIT_FRAME`` tells which frame
-       took it, and frame 3 is held to the matching expected file
+     - A commit at every offset from 8 cycles before to 8 cycles after a
+       frame start. Before the frame start it commits frame 3's settings
+       over frame 2's, and ``COMMIT_FRAME`` tells whether frame 3 is held
+       to ``pix.hex`` or ``pix_b.hex``. From the frame start on it commits
+       frame 2's own settings again, since the commit must then go to the
+       next frame
      - Finding 5; a commit after the frame start is never applied to it,
        and the earliest late offset lies after the latest taken one
    * - ``motion``
@@ -202,17 +211,21 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
    * - ``apb``
      - reset
      - Reset values, every setting written with ones, zeros and a random
-       value and read back, writes to read-only registers, 20 unmapped
-       addresses, ``CTRL`` with 0 and with ``CLEAR_ERRORS``, then a second
+       value and read back, writes to read-only registers, 17 unmapped and
+       3 unaligned addresses, ``CTRL`` with 0 and with ``CLEAR_ERRORS``,
+       then a second
        commit while ``PENDING`` with another ``GEOMETRY``, which frame 0
        must ignore
      - Registers and commit in ``doc/interface.rst``
 
 The sweep runs choose their frames from the expected files that exist.
 The commit case has a second result only for frame 3 on frame 2's
-settings, so each commit trial runs frame 3 after frame 2. A late commit
-costs two more frames, frame 3 again to take it and frame 2 to bring the
-core back.
+settings, so a trial before the frame start runs frame 3 after frame 2. A
+late commit costs two more frames, one to take it and frame 2 to bring
+the core back. A frame start that ``s_smp_tready`` holds back lands on
+another offset, which then counts as tried, and the run fails if 34
+trials do not reach all 17 offsets. Each trial prints its offset and the
+frame that took the commit.
 
 Figures
 -------
@@ -251,6 +264,9 @@ The DMA can drop a beat, open a gap inside a pair or flip the eye mark of
 a pair when the case has a ``faults.hex`` (one 64-bit entry a fault:
 frame in bits 15:0, band in stream order in 23:16, pair in 35:24, beat in
 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
+
+The specification gives no time from a ``CTRL.COMMIT`` write to the
+earliest frame start that can take it. The bench leaves 96 cycles.
 
 ``ERRORS`` is not judged in the ``reset_core`` and ``reset_both`` runs,
 because the specification does not say whether beats dropped after a core

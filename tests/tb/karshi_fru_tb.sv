@@ -1,0 +1,1124 @@
+// Self-checking top-level testbench of karshi_fru
+`timescale 1ns / 1ps
+
+module karshi_fru_tb;
+  import fru_tb_pkg::*;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  logic         s_smp_tvalid;
+  logic         s_smp_tready;
+  logic [191:0] s_smp_tdata;
+  logic [65:0]  s_smp_tuser;
+  logic         s_hpf_tvalid;
+  logic         s_hpf_tready;
+  logic [255:0] s_hpf_tdata;
+  logic [21:0]  s_hpf_tuser;
+  logic         m_pix_tvalid;
+  logic         m_pix_tready;
+  logic [127:0] m_pix_tdata;
+  logic         m_pix_tlast;
+  logic [1:0]   m_pix_tuser;
+  logic         m_hwb_tvalid;
+  logic         m_hwb_tready;
+  logic [127:0] m_hwb_tdata;
+  logic         m_hwb_tlast;
+  logic [1:0]   m_hwb_tuser;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  karshi_fru dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .s_smp_tvalid (s_smp_tvalid),
+    .s_smp_tready (s_smp_tready),
+    .s_smp_tdata  (s_smp_tdata),
+    .s_smp_tuser  (s_smp_tuser),
+    .s_hpf_tvalid (s_hpf_tvalid),
+    .s_hpf_tready (s_hpf_tready),
+    .s_hpf_tdata  (s_hpf_tdata),
+    .s_hpf_tuser  (s_hpf_tuser),
+    .m_pix_tvalid (m_pix_tvalid),
+    .m_pix_tready (m_pix_tready),
+    .m_pix_tdata  (m_pix_tdata),
+    .m_pix_tlast  (m_pix_tlast),
+    .m_pix_tuser  (m_pix_tuser),
+    .m_hwb_tvalid (m_hwb_tvalid),
+    .m_hwb_tready (m_hwb_tready),
+    .m_hwb_tdata  (m_hwb_tdata),
+    .m_hwb_tlast  (m_hwb_tlast),
+    .m_hwb_tuser  (m_hwb_tuser),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  fru_tb_apb apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  fru_tb_sample sample (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s_smp_tvalid (s_smp_tvalid),
+    .s_smp_tready (s_smp_tready),
+    .s_smp_tdata  (s_smp_tdata),
+    .s_smp_tuser  (s_smp_tuser)
+  );
+
+  fru_tb_dma dma (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s_hpf_tvalid (s_hpf_tvalid),
+    .s_hpf_tready (s_hpf_tready),
+    .s_hpf_tdata  (s_hpf_tdata),
+    .s_hpf_tuser  (s_hpf_tuser)
+  );
+
+  fru_tb_east #(.STREAM(0)) pixels (
+    .clk    (clk),
+    .tvalid (m_pix_tvalid),
+    .tready (m_pix_tready),
+    .tdata  (m_pix_tdata),
+    .tlast  (m_pix_tlast),
+    .tuser  (m_pix_tuser)
+  );
+
+  fru_tb_east #(.STREAM(1)) write_back (
+    .clk    (clk),
+    .tvalid (m_hwb_tvalid),
+    .tready (m_hwb_tready),
+    .tdata  (m_hwb_tdata),
+    .tlast  (m_hwb_tlast),
+    .tuser  (m_hwb_tuser)
+  );
+
+  // Run parameters
+  string case_name = "";
+  int passes = 1;
+  int frames_limit = 0;
+  int trials = 0;
+  int fine_steps = 10;
+  real coarse_ns = 6.0;
+  int settle_cycles = 100;
+  int commit_margin = 96;
+  int stall_limit = 5000;
+  longint max_cycles = 3000000;
+  int clk_half_ps = 370;
+  int clk_phase_ps = 100;
+  int pclk_phase_ps = 0;
+  real reset_ns = 40.0;
+  bit always_commit = 0;
+  bit errors_judged = 1;
+  bit errors_per_frame = 0;
+  bit finished = 0;
+  int unsigned control_state = 1;
+
+  // Settings and commit state as the testbench sees them
+  logic [31:0] shadow [0:NUM_SETTINGS-1];
+  int prog_set = -1;
+  int prog_frame = -1;
+  int pending_frame = -1;
+  int aim_count [-8:8];
+  int commit_attempts = 0;
+  bit pending = 0;
+  int pending_set = -1;
+  int core_set = -1;
+  int commit_count = 0;
+  int commit_frame_expect = 0;
+  bit variant_fixed [0:MAX_RUN_FRAMES-1];
+  bit trial_frame [0:MAX_RUN_FRAMES-1];
+  int trial_offset [0:MAX_RUN_FRAMES-1];
+  int last_frame = -1;
+  int trials_done = 0;
+  int normal_frames_owed = 0;
+  int reset_checks = 0;
+  int offset_taken [-8:8];
+  int offset_late [-8:8];
+  bit offset_tried [-8:8];
+  int parity_seen [0:1];
+  localparam int UNKNOWN_SET = -2;
+
+  // Clock edges
+  function automatic int gcd(int a, int b);
+    while (b != 0) begin
+      int t;
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    return a;
+  endfunction
+
+  function automatic real nearest_clk_edge(real time_ns);
+    real period;
+    longint n;
+    period = 2.0 * clk_half_ps / 1000.0;
+    n = longint'((time_ns - clk_phase_ps / 1000.0) / period);
+    return clk_phase_ps / 1000.0 + n * period;
+  endfunction
+
+  // A point half a clk cycle after the clk edge nearest to the given time
+  function automatic real mid_cycle(real time_ns);
+    return nearest_clk_edge(time_ns) + clk_half_ps / 1000.0;
+  endfunction
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Core reset bookkeeping. The edge count is read before it moves, so edge n after the fall reads n - 1.
+  always @(negedge rst_n) begin
+    core_resets++;
+    core_in_reset = 1;
+    core_reset_edges = 0;
+    core_frames = 0;
+    resync_frame = -1;
+    resync_wanted = 1;
+  end
+
+  always @(posedge rst_n)
+    core_in_reset = 0;
+
+  always @(posedge clk)
+    if (core_in_reset)
+      core_reset_edges <= core_reset_edges + 1;
+
+  // Ready outputs in a core reset
+  always @(posedge clk)
+    if (checks_on && core_in_reset && core_reset_edges >= 3) begin
+      if (s_smp_tready !== 1'b0)
+        fail("s_smp_tready is not 0 during a core reset");
+      if (s_hpf_tready !== 1'b0)
+        fail("s_hpf_tready is not 0 during a core reset");
+    end
+
+  // No stream input may reach a stream output through logic alone, so every input is flipped for part of a cycle.
+  function automatic logic [265:0] stream_outputs();
+    return {s_smp_tready, s_hpf_tready, m_pix_tvalid, m_pix_tlast, m_pix_tuser, m_pix_tdata,
+            m_hwb_tvalid, m_hwb_tlast, m_hwb_tuser, m_hwb_tdata};
+  endfunction
+
+  initial begin
+    logic [265:0] earlier;
+    logic [265:0] later;
+    int unsigned probe_state;
+    wait (run_ready);
+    probe_state = seed_state(71);
+    forever begin
+      @(posedge clk);
+      if (checks_on && probe_pct > 0 && chance(probe_state, probe_pct)) begin
+        #(0.15 * clk_period_ns);
+        earlier = stream_outputs();
+        for (int i = 0; i < 9; i++)
+          probe_word[32*i +: 32] = draw(probe_state);
+        probe_on = 1;
+        #(0.1 * clk_period_ns);
+        later = stream_outputs();
+        probe_on = 0;
+        check(earlier === later,
+              $sformatf("a stream output followed the stream inputs within a cycle: s_smp_tready %b, s_hpf_tready %b, pixel stream %b, write-back stream %b",
+                        earlier[265] !== later[265], earlier[264] !== later[264],
+                        earlier[263:132] !== later[263:132], earlier[131:0] !== later[131:0]));
+      end
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk)
+    if (run_ready && !finished) begin
+      if (cycle - progress_cycle > stall_limit)
+        finish_run($sformatf("watchdog: no handshake on any port for %0d cycles", stall_limit));
+      else if (cycle > max_cycles)
+        finish_run($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+    end
+
+  task automatic show_state();
+    $display("state: frames started %0d, beats accepted %0d, prefetch pairs %0d, sample gate %0d (waiting %0d), dma gate %0d (waiting %0d)",
+             frames_started, smp_beats_accepted, dma_pairs_accepted, smp_open, smp_waiting, dma_open, dma_waiting);
+    $display("state: sample beat %0d offered, last handshake on any port in cycle %0d", presented_beat, progress_cycle);
+    $display("state: s_smp_tvalid %b tready %b, s_hpf_tvalid %b tready %b, m_pix_tvalid %b tready %b, m_hwb_tvalid %b tready %b",
+             s_smp_tvalid, s_smp_tready, s_hpf_tvalid, s_hpf_tready, m_pix_tvalid, m_pix_tready, m_hwb_tvalid, m_hwb_tready);
+    if (frames_started > 0)
+      $display("state: run frame %0d has %0d pixel and %0d write-back groups of %0d",
+               frames_started - 1, received[0][frames_started-1], received[1][frames_started-1],
+               frame_groups[case_frame_of[frames_started - 1]]);
+  endtask
+
+  task automatic finish_run(string reason);
+    if (finished)
+      return;
+    finished = 1;
+    if (reason != "") begin
+      checks_failed++;
+      $display("RUN STOPPED at %t, cycle %0d: %s", $realtime, cycle, reason);
+      show_state();
+    end
+    $display("%0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed == 0 && checks_passed > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // APB helpers
+  task automatic read_status(output logic [31:0] status);
+    apb.read(ADDR_STATUS, status);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count)
+      @(posedge pclk);
+  endtask
+
+  // The core is ready and holds no pending set, so that a commit now is taken.
+  task automatic wait_core_ready(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_status(status);
+      if (status[1] === 1'b1 && (status[0] === 1'b0 || pending))
+        return;
+    end
+    fail($sformatf("%s: STATUS.CORE_READY did not rise, or PENDING did not clear", what));
+  endtask
+
+  // Reset values, all of them on every fourth call
+  task automatic expect_reset_values(string what, bit core_too);
+    apb.expect_read(ADDR_GEOMETRY, setting_reset(0), '1, $sformatf("%s, first access", what));
+    if (reset_checks % 4 == 0) begin
+      apb.expect_read(ADDR_ID, ID_VALUE, '1, what);
+      for (int i = 1; i < NUM_SETTINGS; i++)
+        apb.expect_read(setting_addr(i), setting_reset(i), '1, $sformatf("%s, reset value", what));
+    end else
+      apb.expect_read(setting_addr(NUM_SETTINGS - 1), setting_reset(NUM_SETTINGS - 1), '1, $sformatf("%s, reset value", what));
+    reset_checks++;
+    apb.expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_0001, $sformatf("%s, STATUS.PENDING and COMMIT_FRAME", what));
+    if (core_too) begin
+      apb.expect_read(ADDR_ERRORS, 32'h0, '1, $sformatf("%s, ERRORS", what));
+      apb.expect_read(ADDR_FRAME_COUNT, 32'h0, '1, $sformatf("%s, FRAME_COUNT", what));
+    end
+  endtask
+
+  // Setting of case frame k, from the writes of frames 0 to k
+  function automatic logic [31:0] set_value(int k, int index);
+    logic [31:0] value;
+    value = setting_reset(index);
+    for (int i = 0; i < regs_first[k + 1]; i++)
+      if (setting_index(regs_mem[i][43:32]) == index)
+        value = regs_mem[i][31:0];
+    return value;
+  endfunction
+
+  // Only the registers that differ from the programmed set are written.
+  task automatic program_to(int k);
+    for (int index = 0; index < NUM_SETTINGS; index++)
+      if (set_value(k, index) !== shadow[index]) begin
+        shadow[index] = set_value(k, index);
+        apb.write(setting_addr(index), shadow[index]);
+      end
+    prog_set = canonical_set(k);
+    prog_frame = k;
+  endtask
+
+  task automatic forget_programmed_set();
+    for (int index = 0; index < NUM_SETTINGS; index++)
+      shadow[index] = setting_reset(index);
+    prog_set = -1;
+    prog_frame = -1;
+  endtask
+
+  task automatic commit(bit expect_pending);
+    logic [31:0] status;
+    apb.write(ADDR_CTRL, CTRL_COMMIT);
+    commit_count++;
+    pending = 1;
+    pending_set = prog_set;
+    pending_frame = prog_frame;
+    if (expect_pending) begin
+      read_status(status);
+      check(status[0] === 1'b1, "STATUS.PENDING is not 1 after a commit");
+    end
+  endtask
+
+  // pix_b.hex and hwb_b.hex cover only the late frame of the case on the settings of the frame before it.
+  function automatic int variant_of(int k, int set);
+    if (set == canonical_set(k))
+      return VARIANT_A;
+    if (has_b && k == late_frame && set == canonical_set(k - 1))
+      return VARIANT_B;
+    return VARIANT_NONE;
+  endfunction
+
+  task automatic open_frame(int frame, longint after_cycle);
+    while (cycle < after_cycle)
+      @(posedge clk);
+    if (dma_open < frame + 1)
+      dma_open = frame + 1;
+    smp_open = frame + 1;
+  endtask
+
+  // Status after a frame start
+  task automatic status_after_start(int frame);
+    logic [31:0] status;
+    logic [31:0] count;
+    int k;
+    k = case_frame_of[frame];
+    while (cycle < frame_start_cycle[frame] + longint'(8.0 * PCLK_PERIOD_NS / clk_period_ns))
+      @(posedge clk);
+    read_status(status);
+    apb.read(ADDR_FRAME_COUNT, count);
+    check(count === core_count_of[frame] % 65536,
+          $sformatf("FRAME_COUNT %0d after run frame %0d started, %0d expected", count, frame, core_count_of[frame]));
+    check(status[1] === 1'b1, $sformatf("STATUS.CORE_READY is not 1 in run frame %0d", frame));
+    if (pending && status[0] === 1'b0) begin
+      pending = 0;
+      core_set = pending_set;
+      commit_frame_expect = core_count_of[frame];
+      check(status[31:16] === commit_frame_expect % 65536,
+            $sformatf("COMMIT_FRAME %0d after a commit taken by run frame %0d, %0d expected",
+                      status[31:16], frame, commit_frame_expect));
+    end else if (!pending) begin
+      check(status[0] === 1'b0, $sformatf("STATUS.PENDING is 1 in run frame %0d with no commit outstanding", frame));
+      if (commit_frame_expect >= 0)
+        check(status[31:16] === commit_frame_expect % 65536,
+              $sformatf("COMMIT_FRAME %0d in run frame %0d, %0d expected", status[31:16], frame, commit_frame_expect));
+    end
+    if (trial_frame[frame] && test == "commit") begin
+      if (pending)
+        $display("commit %0d cycles after the start of run frame %0d (case frame %0d): taken by the next frame",
+                 trial_offset[frame], frame, k);
+      else
+        $display("commit %0d cycles after the start of run frame %0d (case frame %0d): taken by this frame",
+                 trial_offset[frame], frame, k);
+      if (pending) begin
+        if (trial_offset[frame] >= -8 && trial_offset[frame] <= 8)
+          offset_late[trial_offset[frame]]++;
+      end else begin
+        check(trial_offset[frame] < 0,
+              $sformatf("a commit %0d cycles after the frame start of run frame %0d was applied to that frame",
+                        trial_offset[frame], frame));
+        if (trial_offset[frame] >= -8 && trial_offset[frame] <= 8)
+          offset_taken[trial_offset[frame]]++;
+      end
+    end
+    if (!variant_fixed[frame]) begin
+      frame_variant[frame] = (core_set == UNKNOWN_SET) ? VARIANT_NONE : variant_of(k, core_set);
+      if (frame_variant[frame] == VARIANT_NONE)
+        fail($sformatf("run frame %0d (case frame %0d) ran on settings that no expected file covers", frame, k));
+    end
+  endtask
+
+  task automatic wait_output(int frame);
+    int k;
+    k = case_frame_of[frame];
+    wait (received[0][frame] >= frame_groups[k] && received[1][frame] >= frame_groups[k]);
+  endtask
+
+  task automatic check_errors(int frame);
+    logic [31:0] errors;
+    int k;
+    k = case_frame_of[frame];
+    repeat (settle_cycles)
+      @(posedge clk);
+    pclk_cycles(4);
+    apb.read(ADDR_ERRORS, errors);
+    check(errors_match(errors, errors_mem[k][15:0]),
+          $sformatf("ERRORS 0x%02h after run frame %0d (case frame %0d), allowed 0x%02h, required 0x%02h",
+                    errors, frame, k, errors_mem[k][15:8] | errors_mem[k][7:0], errors_mem[k][7:0]));
+    if (errors !== 0) begin
+      apb.write(ADDR_CTRL, CTRL_CLEAR_ERRORS);
+      pclk_cycles(8);
+      apb.expect_read(ADDR_ERRORS, 32'h0, '1, $sformatf("ERRORS after CLEAR_ERRORS in run frame %0d", frame));
+    end
+  endtask
+
+  // Reset pulses at the minimum length
+  task automatic pulse_resets(bit core, bit apb_side);
+    if (core)
+      rst_n = 0;
+    if (apb_side)
+      presetn = 0;
+    #(reset_ns);
+    if (core)
+      rst_n = 1;
+    if (apb_side) begin
+      presetn = 1;
+      apb.start_now = 1;
+    end
+  endtask
+
+  // Read near the end of a core reset alone
+  task automatic status_in_reset(string what);
+    pclk_cycles(RESET_PCLK_CYCLES - 5);
+    apb.expect_read(ADDR_STATUS, 32'h0, '1, $sformatf("%s, STATUS during the reset", what));
+  endtask
+
+  // After a core reset alone the pending commit, if any, is completed by the reload.
+  task automatic after_core_reset(string what);
+    if (pending) begin
+      pending = 0;
+      core_set = pending_set;
+      commit_frame_expect = 0;
+    end
+    wait_core_ready(what);
+    apb.expect_read(ADDR_STATUS, 32'h2, 32'hFFFF_0003, $sformatf("%s, STATUS", what));
+  endtask
+
+  task automatic after_both_reset(string what);
+    expect_reset_values(what, 1);
+    forget_programmed_set();
+    pending = 0;
+    core_set = -1;
+    commit_frame_expect = 0;
+    wait_core_ready(what);
+  endtask
+
+  task automatic after_apb_reset(string what);
+    expect_reset_values(what, 0);
+    forget_programmed_set();
+    pending = 0;
+    core_set = UNKNOWN_SET;
+    commit_frame_expect = -1;
+  endtask
+
+  function automatic real sweep_delay(int index);
+    if (index < fine_steps)
+      return index * 2.0 * clk_half_ps / 1000.0;
+    return fine_steps * 2.0 * clk_half_ps / 1000.0 + (index - fine_steps) * coarse_ns;
+  endfunction
+
+  // Frame preparations
+  task automatic prepare_normal(int frame);
+    int k;
+    bit needed;
+    k = case_frame_of[frame];
+    dma_open = frame + 1;
+    needed = always_commit || core_set != canonical_set(k) || prog_set != canonical_set(k);
+    if (pending || !needed) begin
+      open_frame(frame, cycle);
+      return;
+    end
+    program_to(k);
+    commit(1);
+    open_frame(frame, apb_complete_cycle + commit_margin);
+  endtask
+
+  // The frame start is aimed at the offset. Where s_smp_tready was low in the aimed cycle it lands later,
+  // and the trial counts for the offset that it measured.
+  task automatic prepare_commit_trial(int frame, int offset);
+    real commit_time;
+    int measured;
+    dma_open = frame + 1;
+    program_to(case_frame_of[frame]);
+    wait (smp_waiting == frame);
+    // s_smp_tready does not depend on tvalid, so it shows when the frame start can be taken.
+    for (int waited = 0; waited < 2000 && s_smp_tready !== 1'b1; waited++)
+      @(posedge clk);
+    @(posedge pclk);
+    commit_time = $realtime + 3.0 * PCLK_PERIOD_NS;
+    smp_target_time = commit_time - offset * 2.0 * clk_half_ps / 1000.0;
+    smp_open = frame + 1;
+    commit(0);
+    wait (frames_started > frame);
+    measured = int'(apb_complete_cycle - frame_start_cycle[frame]);
+    trial_frame[frame] = 1;
+    trial_offset[frame] = measured;
+    if (measured >= -8 && measured <= 8)
+      offset_tried[measured] = 1;
+    aim_count[offset]++;
+    commit_attempts++;
+  endtask
+
+  task automatic prepare_apb_trial(int frame, real delay);
+    real commit_time;
+    dma_open = frame + 1;
+    program_to(case_frame_of[frame]);
+    @(posedge pclk);
+    commit_time = $realtime + 3.0 * PCLK_PERIOD_NS;
+    parity_seen[(commit_count + 1) % 2]++;
+    fork
+      commit(0);
+      begin
+        #(mid_cycle(commit_time + delay) - $realtime);
+        pulse_resets(0, 1);
+      end
+    join
+    after_apb_reset($sformatf("presetn %0.2f ns after a commit", delay));
+    commit_frame_expect = 0;
+    frame_variant[frame] = VARIANT_EITHER;
+    variant_fixed[frame] = 1;
+    trial_frame[frame] = 1;
+    open_frame(frame, cycle);
+  endtask
+
+  // A reset in the commit handshake. The frame start waits at the port, so it must be the first beat taken.
+  task automatic prepare_handshake_trial(int frame, real delay, bit both);
+    real commit_time;
+    string what;
+    what = $sformatf("rst_n %0.2f ns after a commit", delay);
+    if (both)
+      what = $sformatf("both resets %0.2f ns after a commit", delay);
+    program_to(case_frame_of[frame]);
+    wait_output(frame - 1);
+    wait (smp_waiting == frame && dma_waiting == frame);
+    @(posedge pclk);
+    commit_time = $realtime + 3.0 * PCLK_PERIOD_NS;
+    parity_seen[(commit_count + 1) % 2]++;
+    fork
+      commit(0);
+      begin
+        #(mid_cycle(commit_time + delay) - $realtime);
+        fork
+          pulse_resets(1, both);
+          if (!both) begin
+            repeat (4)
+              @(posedge clk);
+            dma_open = frame + 1;
+            smp_open = frame + 1;
+          end
+          if (!both)
+            status_in_reset(what);
+        join
+      end
+    join
+    trial_frame[frame] = 1;
+    if (both) begin
+      after_both_reset(what);
+      program_to(case_frame_of[frame]);
+      commit(1);
+      open_frame(frame, apb_complete_cycle + commit_margin);
+    end else
+      after_core_reset(what);
+  endtask
+
+  // A reset in the middle of the previous frame, with both streams going on
+  task automatic prepare_midband_trial(int frame, bit both);
+    int previous;
+    int beats;
+    string what;
+    previous = case_frame_of[frame - 1];
+    beats = last_beat(previous) - int'(frames_mem[previous]);
+    what = "rst_n in mid-band";
+    if (both)
+      what = "both resets in mid-band";
+    if (!both) begin
+      program_to(case_frame_of[frame]);
+      commit(1);
+    end
+    wait (frames_started >= frame && smp_frame_beats_sent >= (2 * beats) / 5);
+    wait (m_pix_tvalid === 1'b1);
+    frame_cut[frame - 1] = 1;
+    #(mid_cycle($realtime) - $realtime);
+    fork
+      pulse_resets(1, both);
+      if (!both)
+        status_in_reset(what);
+    join
+    trial_frame[frame] = 1;
+    if (both) begin
+      after_both_reset(what);
+      program_to(case_frame_of[frame]);
+      commit(1);
+    end else
+      after_core_reset(what);
+    dma_open = frame + 1;
+    open_frame(frame, apb_complete_cycle + commit_margin);
+  endtask
+
+  // Case frame and preparation of each run frame
+  task automatic prepare_frame(int frame, output bit more);
+    bit sweep;
+    sweep = test == "commit" || test == "reset_apb" || test == "reset_core" || test == "reset_both";
+    more = 1;
+    if (sweep && trials_done >= trials) begin
+      more = 0;
+      return;
+    end
+    if (frame >= MAX_RUN_FRAMES - 1 || (frames_limit > 0 && frame >= frames_limit)) begin
+      if (sweep)
+        fail($sformatf("%s sweep stopped after %0d of %0d trials at the frame limit", test, trials_done, trials));
+      more = 0;
+      return;
+    end
+    if (!sweep && frame >= passes * num_frames) begin
+      more = 0;
+      return;
+    end
+
+    // The commit and presetn sweeps run the late frame of the case after the frame before it, over and over.
+    // Commits after the frame start cannot be taken by it, so they run the frame before with its own settings.
+    if (test == "commit" || test == "reset_apb") begin
+      bit ready;
+      int offset;
+      ready = frame >= late_frame && !pending && core_set == canonical_set(late_frame - 1);
+      offset = 8;
+      for (int o = 8; o >= -8; o--)
+        if (!offset_tried[o] && (offset_tried[offset] || aim_count[o] <= aim_count[offset]))
+          offset = o;
+      if (pending)
+        case_frame_of[frame] = pending_frame;
+      else if (ready && test == "commit")
+        case_frame_of[frame] = (offset < 0) ? late_frame : late_frame - 1;
+      else if (ready && normal_frames_owed == 0)
+        case_frame_of[frame] = late_frame;
+      else
+        case_frame_of[frame] = (frame < late_frame) ? frame : late_frame - 1;
+      if (test == "commit" && ready) begin
+        if (commit_attempts >= 2 * trials) begin
+          fail($sformatf("commit offsets -8 to 8: %0d of 17 reached in %0d tries", trials_done, commit_attempts));
+          more = 0;
+          return;
+        end
+        prepare_commit_trial(frame, offset);
+        trials_done = 0;
+        for (int o = -8; o <= 8; o++)
+          trials_done += offset_tried[o];
+      end else if (test == "reset_apb" && ready && normal_frames_owed == 0) begin
+        prepare_apb_trial(frame, sweep_delay(trials_done));
+        normal_frames_owed = 1 + trials_done % 2;
+        trials_done++;
+      end else begin
+        prepare_normal(frame);
+        if (normal_frames_owed > 0)
+          normal_frames_owed--;
+      end
+      return;
+    end
+
+    case_frame_of[frame] = frame % num_frames;
+    if ((test == "reset_core" || test == "reset_both") && frame > 0) begin
+      if (trials_done == 0 || trials_done == trials / 2)
+        prepare_midband_trial(frame, test == "reset_both");
+      else
+        prepare_handshake_trial(frame, sweep_delay(trials_done - 1 - (trials_done > trials / 2)), test == "reset_both");
+      trials_done++;
+    end else
+      prepare_normal(frame);
+  endtask
+
+  task automatic run_frames();
+    bit more;
+    fork
+      sample.run(MAX_RUN_FRAMES);
+      dma.run(MAX_RUN_FRAMES);
+    join_none
+    for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
+      if (frame > 0) begin
+        wait (frames_started >= frame);
+        status_after_start(frame - 1);
+        if (errors_per_frame) begin
+          wait_output(frame - 1);
+          check_errors(frame - 1);
+        end
+      end
+      prepare_frame(frame, more);
+      if (!more)
+        break;
+      last_frame = frame;
+    end
+    if (last_frame >= 0 && !frame_cut[last_frame])
+      wait_output(last_frame);
+    repeat (settle_cycles)
+      @(posedge clk);
+  endtask
+
+  // Register block checks of the apb run, before any traffic
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    logic [11:0] unmapped [0:19];
+    logic [31:0] written [0:NUM_SETTINGS-1];
+
+    expect_reset_values("after the first reset", 1);
+    wait_core_ready("after the first reset");
+    apb.read(ADDR_CTRL, data);
+
+    for (int i = 0; i < NUM_SETTINGS; i++) begin
+      apb.write(setting_addr(i), '1);
+      apb.expect_read(setting_addr(i), setting_mask(i), '1, "all ones written, unlisted bits read as 0");
+      apb.write(setting_addr(i), '0);
+      apb.expect_read(setting_addr(i), '0, '1, "zero written");
+      value = draw(control_state);
+      apb.write(setting_addr(i), value);
+      written[i] = value & setting_mask(i);
+      apb.expect_read(setting_addr(i), written[i], '1, "random value written");
+    end
+
+    // Read-only registers ignore writes
+    apb.write(ADDR_ID, draw(control_state));
+    apb.write(ADDR_STATUS, '1);
+    apb.write(ADDR_ERRORS, '1);
+    apb.write(ADDR_FRAME_COUNT, '1);
+    apb.expect_read(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    apb.expect_read(ADDR_STATUS, 32'h2, '1, "STATUS after a write");
+    apb.expect_read(ADDR_ERRORS, 32'h0, '1, "ERRORS after a write");
+    apb.expect_read(ADDR_FRAME_COUNT, 32'h0, '1, "FRAME_COUNT after a write");
+
+    // Unmapped and unaligned addresses answer with pslverr and change nothing
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h050, 12'h054, 12'h07C, 12'h080, 12'h0FC, 12'h100,
+                 12'h200, 12'h400, 12'h800, 12'hFFC, 12'h001, 12'h022, 12'h043, 12'h000, 12'h000, 12'h000};
+    for (int i = 17; i < 20; i++)
+      unmapped[i] = {draw(control_state) % 1024, 2'b00} | 12'h100;
+    for (int i = 0; i < 20; i++) begin
+      apb.transfer(1, unmapped[i], draw(control_state), data, error);
+      check(error === 1'b1, $sformatf("write to unmapped 0x%03h: pslverr %b", unmapped[i], error));
+      apb.transfer(0, unmapped[i], 32'h0, data, error);
+      check(error === 1'b1, $sformatf("read of unmapped 0x%03h: pslverr %b", unmapped[i], error));
+    end
+    for (int i = 0; i < NUM_SETTINGS; i++)
+      apb.expect_read(setting_addr(i), written[i], '1, "setting after unmapped writes");
+    for (int i = 0; i < NUM_SETTINGS; i++)
+      apb.write(setting_addr(i), setting_reset(i));
+    forget_programmed_set();
+    reset_checks = 0;
+    expect_reset_values("after the settings were written back", 1);
+
+    // CTRL with both bits 0, and CLEAR_ERRORS with no error, do nothing
+    apb.write(ADDR_CTRL, 32'h0);
+    apb.expect_read(ADDR_STATUS, 32'h2, '1, "STATUS after CTRL written with 0");
+    apb.write(ADDR_CTRL, CTRL_CLEAR_ERRORS);
+    pclk_cycles(8);
+    apb.expect_read(ADDR_ERRORS, 32'h0, '1, "ERRORS after CLEAR_ERRORS");
+    apb.expect_read(ADDR_STATUS, 32'h2, '1, "STATUS after CLEAR_ERRORS");
+  endtask
+
+  // A second commit while the first is pending must be ignored, and frame 0 shows which set was used.
+  task automatic ignored_commit();
+    logic [31:0] geometry;
+    case_frame_of[0] = 0;
+    program_to(0);
+    commit(1);
+    apb.read(ADDR_GEOMETRY, geometry);
+    apb.write(ADDR_GEOMETRY, geometry ^ 32'h0000_0004);
+    apb.write(ADDR_CTRL, CTRL_COMMIT);
+    apb.expect_read(ADDR_STATUS, 32'h3, 32'hFFFF_0003, "STATUS after a commit while PENDING");
+    apb.write(ADDR_GEOMETRY, geometry);
+    dma_open = 1;
+    open_frame(0, apb_complete_cycle + commit_margin);
+  endtask
+
+  task automatic final_checks();
+    int frames;
+    int offsets;
+    bit ok;
+
+    if (errors_judged && !errors_per_frame)
+      apb.expect_read(ADDR_ERRORS, 32'h0, '1, "ERRORS at the end of the run");
+    if (!errors_judged)
+      note("ERRORS is not judged in this run");
+    wait_core_ready("at the end of the run");
+
+    frames = last_frame + 1;
+    for (int frame = 0; frame < frames; frame++) begin
+      int k;
+      k = case_frame_of[frame];
+      for (int stream = 0; stream < 2; stream++) begin
+        string name;
+        name = "pixel";
+        if (stream == 1)
+          name = "write-back";
+        if (!frame_cut[frame])
+          check(received[stream][frame] == frame_groups[k],
+                $sformatf("run frame %0d: %0d %s groups, %0d expected", frame, received[stream][frame], name, frame_groups[k]));
+        if (has_b) begin
+          case (frame_variant[frame])
+            VARIANT_A: begin
+              check(mismatch_a[stream][frame] == 0,
+                    $sformatf("run frame %0d (own settings): %0d %s groups differ, first %s", frame,
+                              mismatch_a[stream][frame], name, first_mismatch_a[stream][frame]));
+            end
+            VARIANT_B: begin
+              check(mismatch_b[stream][frame] == 0,
+                    $sformatf("run frame %0d (previous settings): %0d %s groups differ, first %s", frame,
+                              mismatch_b[stream][frame], name, first_mismatch_b[stream][frame]));
+            end
+            VARIANT_EITHER: begin
+              check(mismatch_a[stream][frame] == 0 || mismatch_b[stream][frame] == 0,
+                    $sformatf("run frame %0d matches neither settings: %0d and %0d %s groups differ, first %s", frame,
+                              mismatch_a[stream][frame], mismatch_b[stream][frame], name, first_mismatch_a[stream][frame]));
+            end
+            default: fail($sformatf("run frame %0d has no expected variant", frame));
+          endcase
+        end
+      end
+    end
+
+    if (test == "commit") begin
+      int latest_taken;
+      int earliest_late;
+      latest_taken = -100;
+      earliest_late = 100;
+      offsets = 0;
+      for (int o = -8; o <= 8; o++) begin
+        if (offset_taken[o] + offset_late[o] > 0)
+          offsets++;
+        if (offset_taken[o] > 0)
+          latest_taken = o;
+        if (offset_late[o] > 0 && o < earliest_late)
+          earliest_late = o;
+        $display("commit offset %0d cycles: %0d taken by that frame, %0d by the next", o, offset_taken[o], offset_late[o]);
+      end
+      check(offsets == 17, $sformatf("commit offsets -8 to 8: %0d of 17 tried", offsets));
+      check(latest_taken < earliest_late,
+            $sformatf("commit at offset %0d taken by its frame, at offset %0d not", latest_taken, earliest_late));
+    end
+    if (test == "reset_apb" || test == "reset_core" || test == "reset_both") begin
+      $display("%s: %0d trials, %0d after an even and %0d after an odd number of commits",
+               test, trials_done, parity_seen[0], parity_seen[1]);
+      if (test != "reset_both" && trials_done > 2)
+        check(parity_seen[0] > 0 && parity_seen[1] > 0, "resets were not tried after both even and odd commit counts");
+    end
+
+    if (sustained) begin
+      check(smp_idle_at_last_beat == 0, $sformatf("sample stream idle for %0d cycles in the sustained run", smp_idle_at_last_beat));
+      ok = east_beats[0] > 1 && last_sample_groups > 0;
+      check(ok, "sustained run has too few pixel beats or no foveal group");
+      if (ok) begin
+        $display("FIGURE pixels_per_cycle %0.3f",
+                 3.0 * east_beats[0] / real'(east_last_cycle[0] - east_first_cycle[0] + 1));
+        $display("FIGURE latency_cycles_max %0d", latency_max);
+        $display("FIGURE latency_cycles_min %0d", latency_min);
+        $display("FIGURE latency_last_sample_max %0d", last_sample_max);
+        $display("FIGURE latency_last_sample_min %0d", last_sample_min);
+        $display("FIGURE cycles %0d", cycle);
+        $display("FIGURE workload_from_ns %0.1f", east_first_time);
+        $display("FIGURE workload_to_ns %0.1f", east_last_time);
+      end
+    end
+    if (latency_max >= 0 && east_always_ready)
+      check(latency_max <= LATENCY_LIMIT, $sformatf("latency of %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
+    $display("%0d cycles, %0d run frames, %0d core resets", cycle, last_frame + 1, core_resets);
+    $display("latency from the releasing beat %0d to %0d cycles; from the last sample, over %0d foveal groups, %0d to %0d",
+             latency_min, latency_max, last_sample_groups, last_sample_min, last_sample_max);
+  endtask
+
+  // Per-test settings
+  task automatic configure();
+    string default_case;
+    default_case = test;
+    probe_pct = 10;
+    smp_gap_pct = 20;
+    hpf_gap_pct = 20;
+    junk_fields = 1;
+    case (test)
+      "workload": begin
+        sustained = 1;
+        probe_pct = 0;
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        junk_fields = 0;
+      end
+      "backpressure": begin
+        default_case = "motion";
+        east_always_ready = 0;
+        stall_pct = 8;
+      end
+      "reset_core": begin
+        default_case = "reset";
+        always_commit = 1;
+        errors_judged = 0;
+        trials = 16;
+        fine_steps = 6;
+        coarse_ns = 7.0;
+      end
+      "reset_both": begin
+        default_case = "reset";
+        always_commit = 1;
+        errors_judged = 0;
+        trials = 8;
+        fine_steps = 0;
+        coarse_ns = 8.0;
+      end
+      "reset_apb": begin
+        default_case = "commit";
+        always_commit = 1;
+        trials = 10;
+        fine_steps = 5;
+        coarse_ns = 12.0;
+      end
+      "commit": trials = 17;
+      "loopback": loopback = 1;
+      "apb": begin
+        default_case = "reset";
+        frames_limit = 2;
+      end
+      "errors", "motion", "lead", "coarse": ;
+      default: begin
+        finish_run($sformatf("unknown test '%s'", test));
+      end
+    endcase
+    case_name = default_case;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("passes=%d", passes));
+    void'($value$plusargs("frames=%d", frames_limit));
+    void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("fine_steps=%d", fine_steps));
+    void'($value$plusargs("coarse_ns=%f", coarse_ns));
+    void'($value$plusargs("settle=%d", settle_cycles));
+    void'($value$plusargs("commit_margin=%d", commit_margin));
+    void'($value$plusargs("stall_limit=%d", stall_limit));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("gap_pct=%d", smp_gap_pct));
+    void'($value$plusargs("hpf_gap_pct=%d", hpf_gap_pct));
+    void'($value$plusargs("probe_pct=%d", probe_pct));
+    void'($value$plusargs("stall_pct=%d", stall_pct));
+  endtask
+
+  initial begin
+    string dir;
+    int period_ps;
+    int step;
+    real period_ns;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test))
+      test = "";
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ns = period_ns;
+    configure();
+    control_state = seed_state(61);
+
+    // Clocks
+    clk_half_ps = int'(period_ns * 500.0);
+    if (clk_half_ps < 1)
+      clk_half_ps = 1;
+    period_ps = 2 * clk_half_ps;
+    clk_period_ns = period_ps / 1000.0;
+    step = gcd(period_ps, 10000);
+    pclk_phase_ps = clk_phase_ps + step * below(control_state, 10000 / step) + step / 4;
+    if (step < 4)
+      pclk_phase_ps = clk_phase_ps + 1 + below(control_state, 9999);
+    reset_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
+    fork
+      begin
+        #(clk_phase_ps / 1000.0);
+        forever begin
+          clk = 1;
+          #(clk_half_ps / 1000.0);
+          clk = 0;
+          #(clk_half_ps / 1000.0);
+        end
+      end
+      begin
+        #(pclk_phase_ps / 1000.0);
+        forever begin
+          pclk = 1;
+          #(PCLK_PERIOD_NS / 2.0);
+          pclk = 0;
+          #(PCLK_PERIOD_NS / 2.0);
+        end
+      end
+    join_none
+
+    $display("test %s, case %s, seed %0d, clk period %0d ps, pclk phase %0d ps, resets %0.1f ns",
+             test, case_name, seed, period_ps, pclk_phase_ps, reset_ns);
+    dir = {"tests/cases/", case_name};
+    void'($value$plusargs("case_dir=%s", dir));
+    if (!load_case(dir))
+      finish_run("the case could not be loaded");
+    if ((test == "commit" || test == "reset_apb") && !has_b)
+      finish_run({"the ", test, " run needs pix_b.hex and hwb_b.hex"});
+    for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
+      frame_variant[frame] = has_b ? VARIANT_NONE : VARIANT_A;
+      variant_fixed[frame] = !has_b;
+      frame_cut[frame] = 0;
+      trial_frame[frame] = 0;
+      trial_offset[frame] = 0;
+      received[0][frame] = 0;
+      received[1][frame] = 0;
+      mismatch_a[0][frame] = 0;
+      mismatch_a[1][frame] = 0;
+      mismatch_b[0][frame] = 0;
+      mismatch_b[1][frame] = 0;
+    end
+    for (int o = -8; o <= 8; o++) begin
+      offset_taken[o] = 0;
+      offset_late[o] = 0;
+      offset_tried[o] = 0;
+      aim_count[o] = 0;
+    end
+    parity_seen[0] = 0;
+    parity_seen[1] = 0;
+    for (int beat = 0; beat < num_beats; beat++)
+      smp_accept_frame[beat] = -2;
+    if (has_errors && errors_judged)
+      for (int k = 0; k < num_frames; k++)
+        if (errors_mem[k][15:0] != 0)
+          errors_per_frame = 1;
+    for (int i = 0; i < num_regs; i++)
+      if (setting_index(regs_mem[i][43:32]) < 0)
+        finish_run($sformatf("regs.hex entry %0d writes 0x%03h, which is not a setting", i, regs_mem[i][43:32]));
+    forget_programmed_set();
+    resync_wanted = 1;
+    core_in_reset = 1;
+    run_ready = 1;
+
+    // Power-up resets
+    #(reset_ns);
+    rst_n = 1;
+    presetn = 1;
+    core_in_reset = 0;
+    checks_on = 1;
+    progress_cycle = cycle;
+
+    if (test == "apb") begin
+      register_checks();
+      fork
+        sample.run(MAX_RUN_FRAMES);
+        dma.run(MAX_RUN_FRAMES);
+      join_none
+      ignored_commit();
+      last_frame = 0;
+      for (int frame = 1; frame < frames_limit; frame++) begin
+        wait (frames_started >= frame);
+        status_after_start(frame - 1);
+        case_frame_of[frame] = frame % num_frames;
+        prepare_normal(frame);
+        last_frame = frame;
+      end
+      wait (frames_started > last_frame);
+      status_after_start(last_frame);
+      wait_output(last_frame);
+      repeat (settle_cycles)
+        @(posedge clk);
+    end else
+      run_frames();
+    final_checks();
+    finish_run("");
+  end
+
+endmodule
