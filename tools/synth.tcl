@@ -69,7 +69,8 @@ puts "clock gates held: [llength $gates]"
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out.stages
 
 report_results > $out.results.txt
 report_cell_usage -flat > $out.cells.txt

@@ -35,3 +35,13 @@ run_equivalence = $(EQCHECK) --config $(1)
 # The same from a random start state of the listed modules:
 # $(call run_simulation_random,FILELIST,TOP,SEED,MODULES)
 run_simulation_random = $(call run_simulation,$(1),$(2),$(3)) --two-state=random:$(3) $(addprefix --two-state-module ,$(4))
+
+# Equivalence of a level's netlist with its RTL, scan held off, proved in
+# FOLDER with the synthesis stages as hints:
+# $(call run_level_equivalence,TOP,NETLIST,RTL,FOLDER,STAGES,CLOCKS,MACRO_LIBS,BOXES)
+# BOXES are the blocks whose scan inputs the RTL ties to 0.
+EQUIVALENCE_WALL ?= 900
+run_level_equivalence = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" python3 tools/equivalence.py \
+	--top $(1) --netlist $(2) --folder $(4) $(if $(5),--hints $(5)) --platform $(PLATFORM_DIR) \
+	$(addprefix --clock ,$(6)) $(addprefix --macro-lib ,$(7)) $(addprefix --box ,$(8)) \
+	--wall $(EQUIVALENCE_WALL) --threads $(TOOL_THREADS) $(3)
