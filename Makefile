@@ -109,6 +109,47 @@ check-floorplan-top: $(TOP)/place.odb
 check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def tests/cases/floorplan_bad_tile.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
 
+# Equivalence of each level's placed netlist with its RTL, scan held off.
+# At the top the tiles and SRAMs are boxes compared at their pins.
+.PHONY: equivalence equivalence-tile equivalence-top
+equivalence: equivalence-tile equivalence-top
+
+$(TILE)/place.v: $(TILE)/place.odb flow/netlist.tcl
+	LEVEL=fru_tile INPUT=$< OUTPUT=$(TILE)/place $(call run_layout,flow/netlist.tcl,$(TILE)/netlist.log)
+$(TOP)/place.v: $(TOP)/place.odb flow/netlist.tcl
+	LEVEL=karshi_fru INPUT=$< OUTPUT=$(TOP)/place $(call run_layout,flow/netlist.tcl,$(TOP)/netlist.log)
+
+equivalence-tile: $(TILE)/place.v
+	$(call run_level_equivalence,fru_tile,$<,$(TILE_RTL),$(BUILD)/eq/fru_tile,$(TILE)/synth.stages,clk,,)
+equivalence-top: $(TOP)/place.v
+	$(call run_level_equivalence,karshi_fru,$<,$(TOP_RTL),$(BUILD)/eq/karshi_fru,$(TOP)/synth.stages,clk pclk,$(SRAM_LIBS) $(TILE)/abstract_slow.lib,fru_tile)
+
+# The proof must find the fault of the case's netlist
+.PHONY: equivalence-case
+equivalence-case:
+	mkdir -p $(BUILD)/eq
+	! $(call run_level_equivalence,equivalence_case,tests/cases/equivalence_bad.v,tests/cases/equivalence_case.sv,$(BUILD)/eq/case,,clk,,) > $(BUILD)/eq/case.txt
+	cat $(BUILD)/eq/case.txt
+	grep -q "differs from its RTL" $(BUILD)/eq/case.txt
+
+# Scan chains of the placed levels, the tile's chains followed through
+# the tiles at the top
+SCAN_CHECK = $(PYTHON) scripts/check_scan.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
+.PHONY: check-scan check-scan-tile check-scan-top check-scan-case
+check-scan: check-scan-tile check-scan-top
+check-scan-tile: $(TILE)/place.odb
+	$(SCAN_CHECK) --level fru_tile --def $(TILE)/place.def --settings flow/fru_tile.tcl
+check-scan-top: $(TOP)/place.odb
+	$(SCAN_CHECK) --level karshi_fru --def $(TOP)/place.def --settings flow/karshi_fru.tcl \
+	  --lef $(TILE)/abstract.lef --block fru_tile=$(TILE)/$(ABSTRACT_FROM).def
+
+# The check must find each of the five faults of the case
+check-scan-case:
+	mkdir -p $(BUILD)/scancheck
+	! $(SCAN_CHECK) --level fru_tile --def tests/cases/scan_bad_tile.def --settings flow/fru_tile.tcl > $(BUILD)/scancheck/case.txt
+	cat $(BUILD)/scancheck/case.txt
+	grep -q "fru_tile: 5 scan faults" $(BUILD)/scancheck/case.txt
+
 # Pictures of the placed levels, small PNGs under runs/
 .PHONY: pictures
 pictures: $(TILE)/place.odb

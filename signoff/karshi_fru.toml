@@ -8,6 +8,41 @@ synth = "build/karshi_fru/synth.v"
 def = "build/karshi_fru/final.def"
 gds = "build/karshi_fru/final.gds"
 
+# Budgets for the other mode of each port. The specification gives the
+# stream and APB budgets in func and the scan budgets in shift only, yet
+# every port must be constrained in every mode. In shift the stream and APB
+# ports keep their func budgets; in func the scan ports carry no data
+# (scan_en is 0) and take the core clock's stream budget.
+[[timing.port]]
+name = ["s_smp_*", "m_hwb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "s_hpf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "m_pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/karshi_fru.sdc"]
