@@ -2,9 +2,42 @@
   "top": "karshi_fru",
   "files": [
     "rtl/fru_pkg.sv",
-    "rtl/common/*.sv",
-    "rtl/tile/*.sv",
-    "rtl/top/*.sv"
+    "rtl/top/fru_plan_pkg.sv",
+    "rtl/common/fru_clock_gate.sv",
+    "rtl/common/fru_ram_sp.sv",
+    "rtl/common/fru_reset_sync.sv",
+    "rtl/common/fru_rf_1r1w.sv",
+    "rtl/common/fru_sync.sv",
+    "rtl/tile/fru_blend.sv",
+    "rtl/tile/fru_clamp.sv",
+    "rtl/tile/fru_filter.sv",
+    "rtl/tile/fru_regfile.sv",
+    "rtl/tile/fru_tile.sv",
+    "rtl/top/fru_apb_reg.sv",
+    "rtl/top/fru_apb_regs.sv",
+    "rtl/top/fru_collector.sv",
+    "rtl/top/fru_collector_buffer.sv",
+    "rtl/top/fru_core_settings.sv",
+    "rtl/top/fru_crossbar.sv",
+    "rtl/top/fru_crossbar_copy.sv",
+    "rtl/top/fru_history.sv",
+    "rtl/top/fru_history_window.sv",
+    "rtl/top/fru_ingest.sv",
+    "rtl/top/fru_ingest_band.sv",
+    "rtl/top/fru_ingest_bank.sv",
+    "rtl/top/fru_ingest_cell.sv",
+    "rtl/top/fru_ingest_check.sv",
+    "rtl/top/fru_ingest_mirror.sv",
+    "rtl/top/fru_ingest_plan.sv",
+    "rtl/top/fru_plan_pack.sv",
+    "rtl/top/fru_plan_pop.sv",
+    "rtl/top/fru_plan_release.sv",
+    "rtl/top/fru_plan_slots.sv",
+    "rtl/top/fru_plan_step.sv",
+    "rtl/top/fru_plan_walk.sv",
+    "rtl/top/fru_reproject.sv",
+    "rtl/top/fru_reproject_pixel.sv",
+    "rtl/top/karshi_fru.sv"
   ],
   "inc": [],
   "clocks": [

@@ -32,3 +32,11 @@ signoff: signoff-tile signoff-top
 
 ci:
 	scripts/ci.sh
+
+# Placed timing of both levels, misses only where signoff/pending lists them
+.PHONY: check-slack check-slack-case
+check-slack:
+	python3 scripts/check_slack.py --level fru_tile build/fru_tile/place.log --level karshi_fru build/karshi_fru/place.log
+
+check-slack-case:
+	! python3 scripts/check_slack.py --level fru_tile tests/cases/slack_bad.log --pending /dev/null

@@ -27,6 +27,7 @@ check model-test make model-test
 check floorplan-bad-case make check-floorplan-case
 check scan-bad-case make check-scan-case
 check equivalence-bad-case make equivalence-case
+check slack-bad-case make check-slack-case
 
 # Sign-off of the sources: lock, design rules and every bench run
 check signoff-function make signoff-function
@@ -35,6 +36,7 @@ check signoff-function make signoff-function
 check tile-flow make tile
 check top-flow make top
 check floorplan make check-floorplan
+check slack make check-slack
 check scan make check-scan
 check signoff-early make signoff-early
 check equivalence make equivalence
