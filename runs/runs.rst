@@ -82,3 +82,12 @@ Twelve tiles come nearest the 316,000 placed cells of the requirement, so
 ``TILES`` stays at 12. The top's first count was made before its delivery
 plan had a body, and the placed count of the top is swollen by the repair
 of a clock that synthesis missed by 937 ps (``top_second.rst``).
+
+Testbench runs on the RTL are recorded in ``bench_first.rst``.
+Equivalence of the placed netlists with the RTL (commit ``83be684``):
+the tile proved equal in 4 s and the top, with its 12 tiles and 24 SRAMs
+compared at their pins, in 49 s. The scan check found 2 chains in the
+tile (1471 and 1470 flops) and 16 at the top (12 of 4007 through the
+tiles, 3 of the top's own on ``clk``, one of 614 on ``pclk``). The early
+sign-off runs of both placed levels end in SIGNOFF PARTIAL with lock,
+placement, sdc, constrained and exceptions passing.
