@@ -314,12 +314,13 @@ holding band row ``3g + k`` in bits 40k+39:40k. Bits 127:120 are zero.
 
 ``tlast`` marks group 7 of column ``W - 1``; ``tuser`` bit 0 marks the
 first beat of left band 0 and bit 1 gives the eye. Both streams carry the
-same groups in the same order. Each has a buffer of its own, so either may
-be held back by its ``tready`` without the other. With both ``tready``
+same groups in the same order. Each reads a shared group store with a
+pointer of its own, so either may be held back by its ``tready`` without
+the other. With both ``tready``
 high, each group leaves on both streams exactly 24 cycles after the beat
 that released it was accepted, for every group (the specification derives
 the figure). While a stream is held back the unit stops releasing groups
-once that stream's buffer cannot take every group in flight; no pixel is
+once the store cannot take every group in flight for that stream; no pixel is
 ever lost.
 
 APB registers

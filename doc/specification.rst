@@ -420,6 +420,9 @@ groups, which holds every group in flight (at most 24, plus the one that
 the look-ahead of ``s_smp_tready`` may let through, plus one for the free
 count that follows the handshake a cycle late) while the stream's
 ``tready`` is low, so a stalled east port never stalls the pipeline. The
+two buffers share their storage: a group is written once, each stream
+reads it with its own pointer and free count into its own port register,
+and the colour that a tile's pixel and texel both carry is kept once. The
 buffers sit on the east and south sides of the die.
 
 Settings and commit

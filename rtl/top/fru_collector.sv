@@ -1,6 +1,6 @@
 // Collector: packs the three results of each group into one beat of the
-// pixel stream and one of the write-back stream, each behind a buffer
-// that holds every group in flight while its tready is low.
+// pixel stream and one of the write-back stream, behind a buffer that
+// holds every group in flight while a stream's tready is low.
 module fru_collector
   import fru_pkg::*;
 (
@@ -37,14 +37,15 @@ module fru_collector
   logic [2:0]       group_tag [DELAY];
 
   logic [11:0]      res_valid_22;
-  logic [479:0]     res_pixel_22;
-  logic [479:0]     res_texel_22;
+  logic [43:0]      result_22 [12];
 
   logic [1:0]       tile_set;
-  logic [119:0]     pix_lanes;
-  logic [119:0]     hwb_lanes;
-  logic [122:0]     pix_beat;
-  logic [122:0]     hwb_beat;
+  logic [107:0]     push_colour;
+  logic [11:0]      push_flags;
+  logic [11:0]      push_count;
+  logic [1:0]       m_tvalid;
+  logic [122:0]     m_beat [2];
+  logic [5:0]       free [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +64,10 @@ module fru_collector
     end
   end
 
-  // Wire stage
+  // Wire stage: each tile's pixel and the count of its texel. The texel's
+  // colour is the pixel's, from the same tile register, so it is not kept.
+  // Only the group's three tiles are read in the next cycle, so the stage
+  // loads in every cycle.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,10 +79,7 @@ module fru_collector
 
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < 12; tile++) begin
-      if (res_valid[tile]) begin
-        res_pixel_22[40*tile +: 40] <= res_pixel[40*tile +: 40];
-        res_texel_22[40*tile +: 40] <= res_texel[40*tile +: 40];
-      end
+      result_22[tile] <= {res_texel[40*tile+36 +: 4], res_pixel[40*tile +: 40]};
     end
   end
 
@@ -88,42 +89,44 @@ module fru_collector
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      pix_lanes[40*lane +: 40] = res_pixel_22[40*(3*tile_set+lane) +: 40];
-      hwb_lanes[40*lane +: 40] = res_texel_22[40*(3*tile_set+lane) +: 40];
+      push_colour[36*lane +: 36] = result_22[3*tile_set+lane][35:0];
+      push_flags[4*lane +: 4] = result_22[3*tile_set+lane][39:36];
+      push_count[4*lane +: 4] = result_22[3*tile_set+lane][43:40];
     end
   end
 
-  assign pix_beat = {group_tag[DELAY-1], pix_lanes};
-  assign hwb_beat = {group_tag[DELAY-1], hwb_lanes};
+  // Buffer and port registers
 
-  // Buffers and port registers
-
-  fru_collector_buffer u_pix (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (group_valid[DELAY-1]),
-    .push_beat (pix_beat),
-    .m_tvalid  (m_pix_tvalid),
-    .m_tready  (m_pix_tready),
-    .m_beat    ({m_pix_tlast, m_pix_tuser, m_pix_tdata[119:0]}),
-    .free      (pix_free)
+  fru_collector_buffer u_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (group_valid[DELAY-1]),
+    .push_tag    (group_tag[DELAY-1]),
+    .push_colour (push_colour),
+    .push_flags  (push_flags),
+    .push_count  (push_count),
+    .m_tvalid    (m_tvalid),
+    .m_tready    ({m_hwb_tready, m_pix_tready}),
+    .m_beat      (m_beat),
+    .free        (free)
   );
 
-  fru_collector_buffer u_hwb (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (group_valid[DELAY-1]),
-    .push_beat (hwb_beat),
-    .m_tvalid  (m_hwb_tvalid),
-    .m_tready  (m_hwb_tready),
-    .m_beat    ({m_hwb_tlast, m_hwb_tuser, m_hwb_tdata[119:0]}),
-    .free      (hwb_free)
-  );
+  assign m_pix_tvalid = m_tvalid[0];
+  assign {m_pix_tlast, m_pix_tuser, m_pix_tdata[119:0]} = m_beat[0];
+  assign m_hwb_tvalid = m_tvalid[1];
+  assign {m_hwb_tlast, m_hwb_tuser, m_hwb_tdata[119:0]} = m_beat[1];
+  assign pix_free = free[0];
+  assign hwb_free = free[1];
 
   assign m_pix_tdata[127:120] = 8'd0;
   assign m_hwb_tdata[127:120] = 8'd0;
 
   // The three tiles of the group deliver together, and no other tile
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
+
+  // A tile's pixel and texel carry one colour
+  for (genvar tile = 0; tile < 12; tile++) begin : g_colour_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid[tile] |-> res_texel[40*tile +: 36] == res_pixel[40*tile +: 36]);
+  end
 
 endmodule

@@ -1,64 +1,121 @@
-// Output buffer of 32 groups in front of one east stream's port register
+// Output buffer of 26 groups for both east streams. A group is written
+// once, and each stream reads it with its own head and free count into
+// its own port register, so either stream is held back by its tready
+// alone. The pixel and the texel of a lane share their colour, which is
+// kept once. Stream 0 is the pixel stream, stream 1 the write-back.
 module fru_collector_buffer (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         push,
-  input  logic [122:0] push_beat,
+  input  logic [2:0]   push_tag,
+  input  logic [107:0] push_colour,
+  input  logic [11:0]  push_flags,
+  input  logic [11:0]  push_count,
 
-  output logic         m_tvalid,
-  input  logic         m_tready,
-  output logic [122:0] m_beat,
+  output logic [1:0]   m_tvalid,
+  input  logic [1:0]   m_tready,
+  output logic [122:0] m_beat [2],
 
-  output logic [5:0]   free
+  output logic [5:0]   free [2]
 );
 
-  logic [122:0] entry [32];
-  logic [4:0]   head;
-  logic [4:0]   tail;
-  logic [5:0]   count;
-  logic         pop;
+  // The ingest's room rule admits a release while both free counts cover
+  // the groups in flight and the two releases it looks ahead, at most 24.
+  // At full rate one group waits here and the late free count hides one
+  // more, so 26 entries keep a group a cycle going.
+  localparam int GROUPS = 26;
 
-  // The port register takes the head whenever it is empty or taken
-  assign pop = (count != 6'd0) & (~m_tvalid | m_tready);
+  logic [2:0]        tag [GROUPS];
+  logic [107:0]      colour [GROUPS];
+  logic [11:0]       flags [GROUPS];
+  logic [11:0]       count [GROUPS];
+  logic [GROUPS-1:0] tail;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[tail] <= push_beat;
+    for (int i = 0; i < GROUPS; i++) begin
+      if (push && tail[i]) begin
+        tag[i] <= push_tag;
+        colour[i] <= push_colour;
+        flags[i] <= push_flags;
+        count[i] <= push_count;
+      end
     end
   end
 
+  // one-hot write place
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= 5'd0;
-      tail <= 5'd0;
-      count <= 6'd0;
-      free <= 6'd32;
-      m_tvalid <= 1'b0;
-    end else begin
-      if (push) begin
-        tail <= tail + 5'd1;
-      end
-      if (pop) begin
-        head <= head + 5'd1;
-      end
-      count <= count + {5'd0, push} - {5'd0, pop};
-      free <= free - {5'd0, push} + {5'd0, pop};
-      if (pop) begin
-        m_tvalid <= 1'b1;
-      end else if (m_tready) begin
-        m_tvalid <= 1'b0;
-      end
+      tail <= GROUPS'(1);
+    end else if (push) begin
+      tail <= {tail[GROUPS-2:0], tail[GROUPS-1]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      m_beat <= entry[head];
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    logic [GROUPS-1:0] head;
+    logic              taken;
+    logic              filled;
+    logic              pop;
+    logic [122:0]      head_beat;
+
+    // The free count takes a beat that left the buffer one cycle late,
+    // from taken, so that tready reaches no sum. It then shows one entry
+    // less than there is for a cycle, which can only hold a release back,
+    // never let a group in that finds no entry. The buffer holds an unread
+    // beat while the free count and taken do not add up to all entries.
+    assign filled = taken ? (free[s] != 6'(GROUPS - 1)) : (free[s] != 6'(GROUPS));
+
+    // The port register takes the head whenever it is empty or taken
+    assign pop = filled && (!m_tvalid[s] || m_tready[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head <= GROUPS'(1);
+        taken <= 1'b0;
+        free[s] <= 6'(GROUPS);
+        m_tvalid[s] <= 1'b0;
+      end else begin
+        if (pop) begin
+          head <= {head[GROUPS-2:0], head[GROUPS-1]};
+        end
+        taken <= pop;
+        free[s] <= free[s] - {5'd0, push} + {5'd0, taken};
+        if (pop) begin
+          m_tvalid[s] <= 1'b1;
+        end else if (m_tready[s]) begin
+          m_tvalid[s] <= 1'b0;
+        end
+      end
     end
+
+    // beat at the head, lane k: the flags or the count over the colour
+    always_comb begin
+      head_beat = '0;
+      for (int i = 0; i < GROUPS; i++) begin
+        logic [122:0] beat;
+        beat[122:120] = tag[i];
+        for (int k = 0; k < 3; k++) begin
+          beat[40*k +: 36] = colour[i][36*k +: 36];
+          beat[40*k+36 +: 4] = (s == 0) ? flags[i][4*k +: 4] : count[i][4*k +: 4];
+        end
+        head_beat = head_beat | ({123{head[i]}} & beat);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        m_beat[s] <= head_beat;
+      end
+    end
+
+    // A group never arrives while every entry holds a beat this stream has
+    // not read, unless the oldest leaves in the same cycle
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (free[s] != 6'd0) || taken || pop);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, free[s]} + 7'(taken) <= 7'(GROUPS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(head));
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count != 6'd32) || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free == 6'd32 - count);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(tail));
 
 endmodule

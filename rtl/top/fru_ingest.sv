@@ -427,8 +427,10 @@ module fru_ingest
   assign next_eye = eye;
   assign smp_dropping = dropping;
 
-  // groups in flight, released and not yet in the collector buffers
-  logic [21:0] released;
+  // Groups in flight, released and not yet in the collector's free counts.
+  // A group released in cycle 1 enters the buffer at the end of cycle 22
+  // and the free counts from cycle 23, when it leaves in_flight.
+  logic [20:0] released;
   logic [4:0]  in_flight;
   logic [5:0]  room_needed;
   logic        room_ok;
@@ -439,11 +441,12 @@ module fru_ingest
       in_flight <= 5'd0;
     end
     else begin
-      released <= {released[20:0], release_now};
-      in_flight <= in_flight + 5'(release_now) - 5'(released[21]);
+      released <= {released[19:0], release_now};
+      in_flight <= in_flight + 5'(release_now) - 5'(released[20]);
     end
   end
 
+  // with the releases of the beat that may be taken now and of the next
   assign room_needed = {1'b0, in_flight} + 6'(release_now) + 6'd2;
   assign room_ok = (pix_free >= room_needed) && (hwb_free >= room_needed);
 
@@ -601,15 +604,18 @@ module fru_ingest
     );
   end
 
-  // bus registers, cycle p + 3
-  logic [2:0] lane_bank_1 [3];
-  logic [2:0] lane_bank_2 [3];
+  // Bus registers, cycle p + 3. The mirror takes the motion from a copy
+  // of its own, so that the buses to the tiles do not carry it.
+  logic [2:0]  lane_bank_1 [3];
+  logic [2:0]  lane_bank_2 [3];
+  logic [71:0] bus_motion;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
       lane_bank_1[l] <= pop_bank[3*l +: 3];
       lane_bank_2[l] <= lane_bank_1[l];
       bcast_data[64*l +: 64] <= bank_data[lane_bank_2[l]];
+      bus_motion[24*l +: 24] <= bank_data[lane_bank_2[l]][36 +: 24];
     end
   end
 
@@ -617,7 +623,7 @@ module fru_ingest
   fru_ingest_mirror u_mirror (
     .clk        (clk),
     .rst_n      (rst_n),
-    .bus_data   (bcast_data),
+    .bus_motion (bus_motion),
     .mask       (mir_mask),
     .parity     (mir_parity),
     .grp_valid  (grp_valid),
@@ -646,8 +652,9 @@ module fru_ingest
   for (genvar l = 0; l < 3; l++) begin : g_pop_check
     for (genvar m = l + 1; m < 3; m++) begin : g_pair
       assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(pop_valid[l] && pop_valid[m] && pop_bank[3*l +: 3] == pop_bank[3*m +: 3]))
-        else $error("two pops on one bank");
+        !(pop_valid[l] && pop_valid[m] && pop_bank[3*l +: 3] == pop_bank[3*m +: 3]
+          && pop_addr[8*l +: 8] != pop_addr[8*m +: 8]))
+        else $error("two pops on one bank at different addresses");
       assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(|(mir_mask[SLOTS*l +: SLOTS] & mir_mask[SLOTS*m +: SLOTS]) && mir_parity[l] == mir_parity[m]))
         else $error("two buses write one mirror entry");

@@ -41,9 +41,8 @@ module fru_ingest_check (
   // cycle 1: cells
   logic [11:0] cell_x [3];
   logic [4:0]  cell_y [3];
-  logic [2:0]  fovea;
-  logic [2:0]  middle;
-  logic [29:0] cell_x3 [3];
+  logic [9:0]  column_x3 [3];
+  logic [3:0]  offset_x3 [3];
   logic [2:0]  jitter_ok;
   logic [2:0]  in_frame;
 
@@ -61,9 +60,8 @@ module fru_ingest_check (
       .width4      (width4),
       .cell_x      (cell_x[k]),
       .cell_y      (cell_y[k]),
-      .fovea       (fovea[k]),
-      .middle      (middle[k]),
-      .cell_x3     (cell_x3[k]),
+      .column_x3   (column_x3[k]),
+      .offset_x3   (offset_x3[k]),
       .jitter_ok   (jitter_ok[k]),
       .in_frame    (in_frame[k])
     );
@@ -88,9 +86,8 @@ module fru_ingest_check (
   logic [2:0]  s2_in_frame;
   logic [11:0] s2_x [3];
   logic [4:0]  s2_y [3];
-  logic [2:0]  s2_fovea;
-  logic [2:0]  s2_middle;
-  logic [29:0] s2_x3 [3];
+  logic [9:0]  s2_column_x3 [3];
+  logic [3:0]  s2_offset_x3 [3];
   logic [63:0] s2_data [3];
   logic signed [12:0] s2_window_lo;
   logic signed [12:0] s2_window_hi;
@@ -114,12 +111,11 @@ module fru_ingest_check (
     s2_in_frame <= in_frame;
     s2_window_lo <= $signed(window[12:0]);
     s2_window_hi <= $signed(window[25:13]);
-    s2_fovea <= fovea;
-    s2_middle <= middle;
     for (int k = 0; k < 3; k++) begin
       s2_x[k] <= cell_x[k];
       s2_y[k] <= cell_y[k];
-      s2_x3[k] <= cell_x3[k];
+      s2_column_x3[k] <= column_x3[k];
+      s2_offset_x3[k] <= offset_x3[k];
       s2_base_mid[k] <= base_mid[k];
       s2_base_down[k] <= base_down[k];
       s2_data[k] <= lane_data[64*k +: 64];
@@ -153,6 +149,31 @@ module fru_ingest_check (
   logic [2:0]  in_order;
   logic [2:0]  above [3];
 
+  // Key order in two levels, so that no carry runs along the key: the
+  // order within each group of four bits, then the highest group that
+  // differs decides
+  function automatic logic key_after(input logic [16:0] a, input logic [16:0] b);
+    logic [19:0] wide_a;
+    logic [19:0] wide_b;
+    logic [4:0]  greater;
+    logic [4:1]  equal;
+    logic        after;
+    wide_a = {3'b000, a};
+    wide_b = {3'b000, b};
+    for (int n = 0; n < 5; n++) begin
+      greater[n] = wide_a[4*n +: 4] > wide_b[4*n +: 4];
+    end
+    for (int n = 1; n < 5; n++) begin
+      equal[n] = wide_a[4*n +: 4] == wide_b[4*n +: 4];
+    end
+    after = greater[4]
+         || (equal[4] && greater[3])
+         || (equal[4] && equal[3] && greater[2])
+         || (equal[4] && equal[3] && equal[2] && greater[1])
+         || (equal[4] && equal[3] && equal[2] && equal[1] && greater[0]);
+    return after;
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       key[k] = {s2_x[k], s2_y[k]};
@@ -164,11 +185,11 @@ module fru_ingest_check (
       logic after_last;
       logic after_ahead;
       logic distinct;
-      after_last = (s3_beat && s3_first) || !last_valid || (key[k] > last_key);
+      after_last = (s3_beat && s3_first) || !last_valid || key_after(key[k], last_key);
       after_ahead = 1'b1;
       distinct = 1'b1;
       for (int j = 0; j < 3; j++) begin
-        if (s3_beat && s3_ok[j] && !(key[k] > s3_key[j])) begin
+        if (s3_beat && s3_ok[j] && !key_after(key[k], s3_key[j])) begin
           after_ahead = 1'b0;
         end
         if (j != k && s2_valid[j] && key[k] == key[j]) begin
@@ -183,27 +204,18 @@ module fru_ingest_check (
   // cycle 2: bank and address. The address 3 (x mod 85) + (y >> 3) is
   // found as 3x + (y >> 3) less three times the multiple of 85 at or below
   // the next release column, which stays below 510 inside the window, so
-  // one subtraction of 255 wraps it.
+  // one subtraction of 255 wraps it. 3x comes as three times the sample's
+  // column less three times its offset in the cell.
   logic [2:0] bank [3];
   logic [7:0] addr [3];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [9:0] x3;
       logic [9:0] offset_mid;
       logic [9:0] offset_down;
       bank[k] = s2_y[k][2:0] + {1'b0, s2_y[k][4:3]} + s2_x[k][2:0];
-      if (s2_fovea[k]) begin
-        x3 = s2_x3[k][9:0];
-      end
-      else if (s2_middle[k]) begin
-        x3 = s2_x3[k][19:10];
-      end
-      else begin
-        x3 = s2_x3[k][29:20];
-      end
-      offset_mid = x3 + s2_base_mid[k];
-      offset_down = x3 + s2_base_down[k];
+      offset_mid = s2_column_x3[k] - {6'd0, s2_offset_x3[k]} + s2_base_mid[k];
+      offset_down = s2_column_x3[k] - {6'd0, s2_offset_x3[k]} + s2_base_down[k];
       if (!offset_down[9]) begin
         addr[k] = offset_down[7:0];
       end

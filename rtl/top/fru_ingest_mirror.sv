@@ -8,8 +8,8 @@ module fru_ingest_mirror
   input  logic         clk,
   input  logic         rst_n,
 
-  // bus registers and their mirror marks
-  input  logic [191:0] bus_data,
+  // motion of the bus registers and their mirror marks
+  input  logic [71:0]  bus_motion,
   input  logic [71:0]  mask,
   input  logic [2:0]   parity,
 
@@ -31,16 +31,17 @@ module fru_ingest_mirror
       for (int p = 0; p < 2; p++) begin
         for (int b = 0; b < 3; b++) begin
           if (mask[SLOTS*b + s] && parity[b] == p[0]) begin
-            motion[s][p] <= bus_data[64*b + 36 +: 24];
+            motion[s][p] <= bus_motion[24*b +: 24];
           end
         end
       end
     end
   end
 
-  // group from cycle 2 to cycle 6
+  // group from cycle 2 to cycle 6, its index one-hot in cycle 6
   logic       stage_valid [3:6];
-  logic [2:0] stage_g [3:6];
+  logic [2:0] stage_g [3:5];
+  logic [7:0] group_6;
   logic [2:0] stage_parity [3:6];
 
   always_ff @(posedge clk) begin
@@ -60,23 +61,34 @@ module fru_ingest_mirror
   always_ff @(posedge clk) begin
     stage_g[3] <= grp_g;
     stage_parity[3] <= grp_parity;
-    for (int c = 4; c <= 6; c++) begin
+    for (int c = 4; c <= 5; c++) begin
       stage_g[c] <= stage_g[c - 1];
+    end
+    for (int c = 4; c <= 6; c++) begin
       stage_parity[c] <= stage_parity[c - 1];
     end
+    group_6 <= 8'd1 << stage_g[5];
   end
 
-  // cycle 6: read with bypass
+  // cycle 6: read with bypass. Pixel k of group g reads slot 3 g + k.
   logic [71:0] read;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [4:0] slot;
-      slot = 5'(3 * stage_g[6]) + 5'(k);
-      read[24*k +: 24] = motion[slot][stage_parity[6][k]];
+      logic [23:0] stored;
+      logic [2:0]  marked;
+      stored = '0;
+      marked = '0;
+      for (int g = 0; g < 8; g++) begin
+        stored = stored | ({24{group_6[g]}} & motion[3*g + k][stage_parity[6][k]]);
+        for (int b = 0; b < 3; b++) begin
+          marked[b] = marked[b] | (group_6[g] & mask[SLOTS*b + 3*g + k]);
+        end
+      end
+      read[24*k +: 24] = stored;
       for (int b = 0; b < 3; b++) begin
-        if (mask[SLOTS*b + int'(slot)] && parity[b] == stage_parity[6][k]) begin
-          read[24*k +: 24] = bus_data[64*b + 36 +: 24];
+        if (marked[b] && parity[b] == stage_parity[6][k]) begin
+          read[24*k +: 24] = bus_motion[24*b +: 24];
         end
       end
     end

@@ -1,9 +1,10 @@
 // Delivery plan and broadcast schedule. From the geometry alone it works
-// out, group by group, which neighbourhood values enter which row slots,
-// packs them into broadcast words with the group that first needs them,
-// and pops up to three a cycle with the tiles' capture entries three
-// cycles later. It also tells the release control whether the next group
-// can issue.
+// out, column by column and group by group, which neighbourhood values
+// enter which row slots, packs them in a fixed order into broadcast words
+// with the group that first needs them, and pops up to three a cycle with
+// the tiles' capture entries three cycles later. The plan runs ahead of
+// the releases, and the release control tells the ingest whether the next
+// group can issue.
 module fru_ingest_plan
   import fru_pkg::*;
   import fru_plan_pkg::*;
@@ -28,7 +29,7 @@ module fru_ingest_plan
   output logic [20:0]   next_nb,
   input  logic          release_now,
 
-  // pops (cycle p), three lanes, distinct banks
+  // pops (cycle p), three lanes; lanes on one bank read one cell
   output logic [2:0]    pop_valid,
   output logic [8:0]    pop_bank,
   output logic [23:0]   pop_addr,
@@ -51,118 +52,128 @@ module fru_ingest_plan
   assign fovea = band_eye ? band_set.fovea_right : band_set.fovea_left;
   assign region = band_eye ? band_set.region_right : band_set.region_left;
 
-  // Column walk
-  logic        issue_ok;
-  logic        grp_valid;
-  logic        grp_ready;
-  logic        grp_new;
-  logic [4:0]  grp_tag;
-  logic [11:0] grp_x;
-  logic [6:0]  grp_xm85;
-  logic [2:0]  grp_g;
-  logic        grp_last;
-  logic [20:0] grp_nb;
-  logic [65:0] grp_rows;
-  logic [11:0] grp_rate;
-  logic [11:0] grp_rate_left;
-  logic [11:0] grp_rate_right;
-  logic [5:0]  grp_reload;
-  logic [5:0]  grp_shift;
-  logic [2:0]  grp_left_ok;
-  logic [2:0]  grp_right_ok;
-  logic [11:0] grp_right_edge;
-  logic [4:0]  next_tag;
-
-  // Groups issued and not released stay within the plan table of sixteen.
-  assign issue_ok = 5'(grp_tag + 5'd1 - next_tag) < 5'd16;
+  // Columns
+  logic         col_valid;
+  logic         col_take;
+  plan_column_t col;
+  logic         col_band_last;
 
   fru_plan_walk u_walk (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .flush          (flush),
-    .start          (start),
-    .width4         (band_set.width4),
-    .fovea_col      (fovea[11:0]),
-    .fovea_row      (fovea[23:12]),
-    .region         (region),
-    .band_index     (band_index),
-    .busy           (walk_busy),
-    .issue_ok       (issue_ok),
-    .grp_ready      (grp_ready),
-    .grp_valid      (grp_valid),
-    .grp_new        (grp_new),
-    .grp_tag        (grp_tag),
-    .grp_x          (grp_x),
-    .grp_xm85       (grp_xm85),
-    .grp_g          (grp_g),
-    .grp_last       (grp_last),
-    .grp_nb         (grp_nb),
-    .grp_rows       (grp_rows),
-    .grp_rate       (grp_rate),
-    .grp_rate_left  (grp_rate_left),
-    .grp_rate_right (grp_rate_right),
-    .grp_reload     (grp_reload),
-    .grp_shift      (grp_shift),
-    .grp_left_ok    (grp_left_ok),
-    .grp_right_ok   (grp_right_ok),
-    .grp_right_edge (grp_right_edge)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
+    .start         (start),
+    .width4        (band_set.width4),
+    .fovea_col     (fovea[11:0]),
+    .fovea_row     (fovea[23:12]),
+    .region        (region),
+    .band_index    (band_index),
+    .busy          (walk_busy),
+    .col_valid     (col_valid),
+    .col_take      (col_take),
+    .col           (col),
+    .col_band_last (col_band_last)
   );
 
-  // Values
-  logic [4:0]        room;
-  logic              step_idle;
-  logic [2:0]        value_count;
-  plan_value_t [4:0] values;
+  // Groups
+  logic             grp_valid;
+  logic             grp_take;
+  logic [2:0]       grp_g;
+  logic [4:0]       grp_tag;
+  logic [5:0]       grp_rates;
+  plan_owned_t [8:0] grp_owned;
+  logic [7:0]       grp_steps;
+  logic [7:0]       grp_big;
+  logic             grp_merged;
+  plan_context_t    grp_context;
+  logic             record_push;
+  logic             record_room;
+  plan_group_t      record;
+
+  fru_plan_group u_group (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
+    .col_valid     (col_valid),
+    .col           (col),
+    .col_band_last (col_band_last),
+    .col_take      (col_take),
+    .grp_valid     (grp_valid),
+    .grp_take      (grp_take),
+    .grp_g         (grp_g),
+    .grp_tag       (grp_tag),
+    .grp_rates     (grp_rates),
+    .grp_owned     (grp_owned),
+    .grp_steps     (grp_steps),
+    .grp_big       (grp_big),
+    .grp_merged    (grp_merged),
+    .grp_context   (grp_context),
+    .record_push   (record_push),
+    .record_room   (record_room),
+    .record        (record)
+  );
+
+  // Steps and values
+  logic             pick_valid;
+  logic             pick_take;
+  plan_pick_t [3:0] picks;
+  plan_issue_t      pick_issue;
+  plan_context_t    pick_context;
+  logic             step_busy;
+  plan_value_t [3:0] values;
 
   fru_plan_step u_step (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .flush          (flush),
-    .grp_valid      (grp_valid),
-    .grp_ready      (grp_ready),
-    .grp_tag        (grp_tag),
-    .grp_x          (grp_x),
-    .grp_xm85       (grp_xm85),
-    .grp_g          (grp_g),
-    .grp_rows       (grp_rows),
-    .grp_rate       (grp_rate),
-    .grp_rate_left  (grp_rate_left),
-    .grp_rate_right (grp_rate_right),
-    .grp_reload     (grp_reload),
-    .grp_shift      (grp_shift),
-    .grp_left_ok    (grp_left_ok),
-    .grp_right_ok   (grp_right_ok),
-    .grp_right_edge (grp_right_edge),
-    .room           (room),
-    .idle           (step_idle),
-    .out_count      (value_count),
-    .out_values     (values)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (flush),
+    .grp_valid   (grp_valid),
+    .grp_take    (grp_take),
+    .grp_g       (grp_g),
+    .grp_tag     (grp_tag),
+    .grp_rates   (grp_rates),
+    .grp_owned   (grp_owned),
+    .grp_steps   (grp_steps),
+    .grp_big     (grp_big),
+    .grp_merged  (grp_merged),
+    .grp_context (grp_context),
+    .out_valid   (pick_valid),
+    .out_take    (pick_take),
+    .out_pick    (picks),
+    .out_issue   (pick_issue),
+    .out_context (pick_context),
+    .busy        (step_busy)
   );
 
-  // Words and group summaries
-  logic             word_room;
-  logic             word_push;
-  plan_lane_t [2:0] word;
-  logic [5:0]       words_pushed;
-  logic             sum_valid;
-  logic [4:0]       sum_tag;
-  plan_summary_t    sum;
+  for (genvar j = 0; j < 4; j++) begin : g_value
+    fru_plan_value u_value (
+      .pick    (picks[j]),
+      .issue   (pick_issue),
+      .lane    (2'(j)),
+      .column  (pick_context),
+      .value   (values[j])
+    );
+  end
+
+  // Words
+  logic              word_room;
+  logic              word_push;
+  plan_word_t        word;
+  logic [1:0]        sum_push;
+  plan_summary_t [1:0] sum;
 
   fru_plan_pack u_pack (
     .clk           (clk),
     .rst_n         (rst_n),
     .flush         (flush),
-    .in_count      (value_count),
+    .in_valid      (pick_valid),
+    .in_count      (pick_issue.count),
     .in_values     (values),
-    .room          (room),
-    .upstream_idle (!grp_valid && step_idle),
-    .next_tag      (next_tag),
+    .in_take       (pick_take),
+    .upstream_busy (step_busy || grp_valid),
     .word_room     (word_room),
     .word_push     (word_push),
     .word          (word),
-    .words_pushed  (words_pushed),
-    .sum_valid     (sum_valid),
-    .sum_tag       (sum_tag),
+    .sum_push      (sum_push),
     .sum           (sum)
   );
 
@@ -174,7 +185,6 @@ module fru_ingest_plan
     .word_push   (word_push),
     .word        (word),
     .word_room   (word_room),
-    .next_tag    (next_tag),
     .release_now (release_now),
     .pop_valid   (pop_valid),
     .pop_bank    (pop_bank),
@@ -187,47 +197,35 @@ module fru_ingest_plan
 
   // Release control
   fru_plan_release u_release (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (flush),
-    .info_write   (grp_new),
-    .info_tag     (grp_tag),
-    .info_x       (grp_x),
-    .info_g       (grp_g),
-    .info_last    (grp_last),
-    .info_nb      (grp_nb),
-    .sum_valid    (sum_valid),
-    .sum_tag      (sum_tag),
-    .sum          (sum),
-    .words_pushed (words_pushed),
-    .planning     (walk_busy),
-    .band_valid   (band_valid),
-    .release_now  (release_now),
-    .next_tag     (next_tag),
-    .next_valid   (next_valid),
-    .next_ok      (next_ok),
-    .next_x       (next_x),
-    .next_g       (next_g),
-    .next_last    (next_last),
-    .next_nb      (next_nb)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (flush),
+    .record_push (record_push),
+    .record      (record),
+    .record_room (record_room),
+    .sum_push    (sum_push),
+    .sum         (sum),
+    .planning    (walk_busy || grp_valid || step_busy),
+    .band_valid  (band_valid),
+    .release_now (release_now),
+    .next_valid  (next_valid),
+    .next_ok     (next_ok),
+    .next_x      (next_x),
+    .next_g      (next_g),
+    .next_last   (next_last),
+    .next_nb     (next_nb)
   );
-
-  // One read per bank and cycle
-  for (genvar a = 0; a < 3; a++) begin : g_bank_a
-    for (genvar b = a + 1; b < 3; b++) begin : g_bank_b
-      assert property (@(posedge clk) disable iff (!rst_n)
-        pop_valid[a] && pop_valid[b] |-> pop_bank[3*a+:3] != pop_bank[3*b+:3]);
-    end
-  end
 
   // Tile capture limits: four in two cycles, one capture an entry a cycle
   for (genvar t = 0; t < 12; t++) begin : g_tile
-    assert property (@(posedge clk) disable iff (!rst_n)
-      $countones(cap_en[3*t+:3]) + $countones($past(cap_en[3*t+:3])) <= 4);
+    assert property (@(posedge clk) disable iff (!rst_n || flush)
+      $countones(cap_en[3*t+:3]) + $countones($past(cap_en[3*t+:3])) <= 4)
+      else $error("tile %0d captures more than four in two cycles", t);
     for (genvar a = 0; a < 3; a++) begin : g_bus_a
       for (genvar b = a + 1; b < 3; b++) begin : g_bus_b
-        assert property (@(posedge clk) disable iff (!rst_n)
-          cap_en[3*t+a] && cap_en[3*t+b] |-> cap_addr[15*t+5*a+:5] != cap_addr[15*t+5*b+:5]);
+        assert property (@(posedge clk) disable iff (!rst_n || flush)
+          cap_en[3*t+a] && cap_en[3*t+b] |-> cap_addr[15*t+5*a+:5] != cap_addr[15*t+5*b+:5])
+          else $error("two captures of one entry");
       end
     end
   end

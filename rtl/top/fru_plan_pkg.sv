@@ -1,50 +1,131 @@
 // Records passed between the units of the delivery plan
 package fru_plan_pkg;
 
-  // One neighbourhood value from the generator
+  // One column of the band: rate codes (1x1, 2x2, 4x4 as 0, 1, 2) of the
+  // six block rows at block columns bx - 1, bx and bx + 1, and the modes
   typedef struct packed {
-    logic [4:0]  count;
-    logic        slow;
-    logic        marker;
-    logic        last;
-    logic        first;
-    logic [4:0]  tag;
-    logic [2:0]  reload_group;
-    logic        reload;
-    logic [11:0] tiles;
-    logic        prio;
-    logic        centre;
-    logic [1:0]  ring;
-    logic [2:0]  member;
-    logic [1:0]  code;
-    logic [4:0]  row;
-    logic [7:0]  addr;
-    logic [2:0]  bank;
+    logic [11:0] x;
+    logic [6:0]  cell_base;   // x - 8 modulo 85
+    logic [2:0]  near_right;
+    logic [11:0] left;
+    logic [11:0] here;
+    logic [11:0] right;
+    logic [5:0]  reload;
+    logic [5:0]  shift;
+  } plan_column_t;
+
+  // What the values of a group need of its column: the rate codes of four
+  // block rows from the group's first block row on that their rows can
+  // fall in
+  typedef struct packed {
+    logic [3:0] x_low;
+    logic [2:0] near_right;
+    logic [6:0] cell_base;
+    logic [7:0] left;
+    logic [7:0] here;
+    logic [7:0] right;
+  } plan_context_t;
+
+  // Values owned by one origin for one column offset, and whether the
+  // next two origins of its rate below it enter
+  typedef struct packed {
+    logic above;
+    logic own;
+    logic below;
+    logic next;
+    logic after;
+  } plan_owned_t;
+
+  // A value picked by the step stage: the slot d of its group that owns it,
+  // its row (above, at or below that slot) and that row's block row counted
+  // from the group's first, and the rate of the owning slot
+  typedef struct packed {
+    logic [1:0] d;
+    logic [1:0] kind;
+    logic [4:0] row;
+    logic [1:0] block;
+    logic [1:0] rate;
+    logic       next;
+    logic       after;
+  } plan_pick_t;
+
+  // What all the picks of one issue share: the group, one-hot its place
+  // among the four groups of a tile row, its first slot, the column offset,
+  // the number of picks and the group marks
+  typedef struct packed {
+    logic [2:0] g;
+    logic [3:0] turn;
+    logic [4:0] first_slot;
+    logic [4:0] tag;
+    logic [1:0] offset;
+    logic [2:0] count;
+    logic       first;
+    logic [1:0] delta;
+    logic       fresh;
+    logic       last;
+    logic       prio_last;
+  } plan_issue_t;
+
+  // The slots that capture a value: cells origin, origin + s and
+  // origin + 2s of rate s, the first at grid row kind, each next one a row
+  // lower in its own grid
+  typedef struct packed {
+    logic [4:0] origin;
+    logic [1:0] rate;
+    logic [1:0] kind;
+    logic [1:0] more;
+    logic [1:0] ring;
+    logic       centre;
+  } plan_capture_t;
+
+  // One generated value
+  typedef struct packed {
+    logic [4:0]    tag;
+    logic          first;
+    logic [1:0]    delta;
+    logic          fresh;
+    logic          last;
+    logic          prio_last;
+    logic [2:0]    bank;
+    logic [6:0]    cell_x;
+    logic [1:0]    cell_y;
+    logic [11:0]   tiles;
+    plan_capture_t capture;
   } plan_value_t;
 
   // One lane of a broadcast word
   typedef struct packed {
-    logic        valid;
-    logic [4:0]  tag;
-    logic        centre;
-    logic [1:0]  ring;
-    logic [2:0]  member;
-    logic [1:0]  code;
-    logic [4:0]  row;
-    logic [7:0]  addr;
-    logic [2:0]  bank;
+    logic          valid;
+    logic          later;
+    logic [2:0]    bank;
+    logic [6:0]    cell_x;
+    logic [1:0]    cell_y;
+    plan_capture_t capture;
   } plan_lane_t;
 
-  // What the release control needs of a packed group
   typedef struct packed {
-    logic        empty;
-    logic        shared;
-    logic [2:0]  span;
-    logic        prio;
-    logic        prio_span;
-    logic        reload;
-    logic [2:0]  reload_group;
-    logic [5:0]  last_word;
+    logic [4:0]       tag;
+    plan_lane_t [2:0] lane;
+  } plan_word_t;
+
+  // A group as the release control sees it
+  typedef struct packed {
+    logic       empty;
+    logic       band_last;
+    logic       right;
+    logic [5:0] rates;
+    logic       reload;
+    logic [2:0] reload_group;
+  } plan_group_t;
+
+  // How the packer laid out a group: its words after the first, whether the
+  // first holds values of the group before, and the word of its last
+  // priority value
+  typedef struct packed {
+    logic       shared;
+    logic [2:0] span;
+    logic       prio;
+    logic [2:0] prio_span;
   } plan_summary_t;
 
 endpackage

@@ -1,104 +1,147 @@
-// Broadcast pops of the delivery plan. Words leave in order, one a cycle;
-// a word pops those lanes whose group has been released and keeps the rest
-// for a later cycle. The captures of each pop follow three cycles later.
+// Broadcast pops of the delivery plan. Words leave the queue in order, one
+// a cycle; the head word pops those lanes whose group has been released and
+// keeps the rest for a later cycle. Three cycles after a pop, with the bus
+// registers, each capturing slot gets its tile's capture enable and entry.
 module fru_plan_pop
   import fru_plan_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             flush,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         flush,
 
-  input  logic             word_push,
-  input  plan_lane_t [2:0] word,
-  output logic             word_room,
+  input  logic         word_push,
+  input  plan_word_t   word,
+  output logic         word_room,
 
-  input  logic [4:0]       next_tag,
-  input  logic             release_now,
+  input  logic         release_now,
 
-  output logic [2:0]       pop_valid,
-  output logic [8:0]       pop_bank,
-  output logic [23:0]      pop_addr,
+  output logic [2:0]   pop_valid,
+  output logic [8:0]   pop_bank,
+  output logic [23:0]  pop_addr,
 
-  output logic [35:0]      cap_en,
-  output logic [179:0]     cap_addr,
-  output logic [71:0]      mir_mask,
-  output logic [2:0]       mir_parity
+  output logic [35:0]  cap_en,
+  output logic [179:0] cap_addr,
+  output logic [71:0]  mir_mask,
+  output logic [2:0]   mir_parity
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 10;
 
   // Word queue
-  plan_lane_t [2:0] words [DEPTH];
-  logic [4:0] write_ptr;
-  logic [4:0] read_ptr;
-  logic       stored;
+  plan_word_t words [DEPTH];
+  logic [3:0] write_ptr;
+  logic [DEPTH-1:0] read_hot;
+  logic [3:0] count;
+  logic       advance;
 
-  assign stored = write_ptr != read_ptr;
-  assign word_room = (write_ptr - read_ptr) < 5'(DEPTH);
+  assign word_room = count != 4'(DEPTH);
 
+  // The free slot takes the packer's word in every cycle; a push keeps it.
   always_ff @(posedge clk) begin
-    if (word_push) begin
-      words[write_ptr[3:0]] <= word;
+    if (word_room) begin
+      words[write_ptr] <= word;
     end
   end
-
-  // Head word and the lanes it still holds
-  plan_lane_t [2:0] head;
-  logic [2:0] head_left;
-  logic [2:0] ready;
-  logic       done;
-  logic       load;
-
-  always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      logic past;
-      past = 5'(head[l].tag - next_tag) >= 5'd16;
-      ready[l] = head_left[l] && (past || (release_now && head[l].tag == next_tag));
-    end
-  end
-
-  assign done = (head_left & ~ready) == 3'd0;
-  assign load = done && stored;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       write_ptr <= '0;
-      read_ptr <= '0;
-      head_left <= '0;
-    end else begin
+      read_hot <= DEPTH'(1);
+      count <= '0;
+    end
+    else begin
       if (word_push) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
       end
-      if (load) begin
-        read_ptr <= read_ptr + 5'd1;
-        for (int l = 0; l < 3; l++) begin
-          head_left[l] <= words[read_ptr[3:0]][l].valid;
-        end
-      end else begin
-        head_left <= head_left & ~ready;
+      if (advance) begin
+        read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
+      end
+      if (word_push && !advance) begin
+        count <= count + 4'd1;
+      end
+      else if (advance && !word_push) begin
+        count <= count - 4'd1;
       end
     end
   end
+
+  // Groups released so far: the next one to release carries this tag
+  logic [4:0] release_tag;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      head <= words[read_ptr[3:0]];
+    if (!rst_n || flush) begin
+      release_tag <= '0;
+    end
+    else if (release_now) begin
+      release_tag <= release_tag + 5'd1;
     end
   end
 
-  // Pops, then the capture descriptors three cycles later
-  logic [2:0]  one_valid;
-  logic [2:0]  two_valid;
-  logic [12:0] pop_capture [3];
-  logic [12:0] one_capture [3];
-  logic [12:0] two_capture [3];
+  // Head word
+  plan_word_t head;
+  logic [2:0] popped;
+  logic [2:0] ready;
+
+  always_comb begin
+    head = '0;
+    for (int w = 0; w < DEPTH; w++) begin
+      if (read_hot[w]) begin
+        head = head | words[w];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      logic [4:0] lane_tag;
+      logic [4:0] age;
+      lane_tag = head.tag + 5'(head.lane[l].later);
+      age = release_tag - lane_tag;
+      ready[l] = count != 4'd0 && head.lane[l].valid && !popped[l]
+              && ((age != 5'd0 && age < 5'd16) || (age == 5'd0 && release_now));
+    end
+  end
+
+  assign advance = count != 4'd0 && ((head.lane[0].valid && !popped[0] && !ready[0])
+                                  || (head.lane[1].valid && !popped[1] && !ready[1])
+                                  || (head.lane[2].valid && !popped[2] && !ready[2])) == 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || advance) begin
+      popped <= '0;
+    end
+    else begin
+      popped <= popped | ready;
+    end
+  end
+
+  // Pops, then the capture descriptors three cycles later. One cycle ahead
+  // of the captures each lane's cells are turned into slot bounds: its first
+  // slot, the first slots of its second and third cells, and its last slot.
+  typedef struct packed {
+    logic [4:0] first;
+    logic [4:0] second;
+    logic [4:0] third;
+    logic [4:0] last;
+    logic       gap;
+    logic [1:0] kind;
+    logic       centre;
+  } bounds_t;
+
+  plan_capture_t pop_capture [3];
+  plan_capture_t one_capture [3];
+  bounds_t       two_bounds [3];
+  logic [2:0]    one_valid;
+  logic [2:0]    two_valid;
+  logic [1:0]    ring [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pop_valid <= '0;
       one_valid <= '0;
       two_valid <= '0;
-    end else begin
+    end
+    else begin
       pop_valid <= ready;
       one_valid <= pop_valid;
       two_valid <= one_valid;
@@ -107,86 +150,119 @@ module fru_plan_pop
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      pop_bank[3*l+:3] <= head[l].bank;
-      pop_addr[8*l+:8] <= head[l].addr;
-      pop_capture[l] <= {head[l].centre, head[l].ring, head[l].member, head[l].code, head[l].row};
+      logic [4:0] step;
+      logic [4:0] span;
+      pop_bank[3*l+:3] <= head.lane[l].bank;
+      pop_addr[8*l+:8] <= {1'b0, head.lane[l].cell_x} + {head.lane[l].cell_x, 1'b0} + 8'(head.lane[l].cell_y);
+      pop_capture[l] <= head.lane[l].capture;
       one_capture[l] <= pop_capture[l];
-      two_capture[l] <= one_capture[l];
+      step = 5'd1 << one_capture[l].rate;
+      if (one_capture[l].more[1]) begin
+        span = (step << 1) + step;
+      end
+      else if (one_capture[l].more[0]) begin
+        span = step << 1;
+      end
+      else begin
+        span = step;
+      end
+      two_bounds[l].first <= one_capture[l].origin;
+      two_bounds[l].second <= one_capture[l].origin + step;
+      two_bounds[l].third <= one_capture[l].origin + (step << 1);
+      two_bounds[l].last <= one_capture[l].origin + span - 5'd1;
+      two_bounds[l].gap <= one_capture[l].more == 2'b10;
+      two_bounds[l].kind <= one_capture[l].kind;
+      two_bounds[l].centre <= one_capture[l].centre;
+      ring[l] <= one_capture[l].ring;
     end
   end
 
-  // Capturing slots of each bus and their entries
-  logic [23:0] slots [3];
-  logic [47:0] grid_row [3];
+  // Capturing slots and their grid rows
+  logic [23:0] captured [3];
+  logic [1:0]  grid_row [3][24];
 
-  for (genvar l = 0; l < 3; l++) begin : g_bus
-    fru_plan_slots u_slots (
-      .row      (two_capture[l][4:0]),
-      .rate     (two_capture[l][6:5]),
-      .member   (two_capture[l][9:7]),
-      .slots    (slots[l]),
-      .grid_row (grid_row[l])
-    );
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      for (int y = 0; y < 24; y++) begin
+        logic past_second;
+        logic past_third;
+        past_second = 5'(y) >= two_bounds[l].second;
+        past_third = 5'(y) >= two_bounds[l].third;
+        captured[l][y] = two_valid[l] && 5'(y) >= two_bounds[l].first && 5'(y) <= two_bounds[l].last
+                      && !(two_bounds[l].gap && past_second && !past_third);
+        grid_row[l][y] = two_bounds[l].kind - 2'(past_second) - 2'(past_third);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       cap_en <= '0;
-      mir_mask <= '0;
-    end else begin
+    end
+    else begin
       for (int t = 0; t < 12; t++) begin
         for (int l = 0; l < 3; l++) begin
-          cap_en[3*t+l] <= two_valid[l] && (slots[l][t] || slots[l][t+12]);
-        end
-      end
-      for (int l = 0; l < 3; l++) begin
-        for (int y = 0; y < 24; y++) begin
-          mir_mask[24*l+y] <= two_valid[l] && two_capture[l][12] && slots[l][y]
-                           && grid_row[l][2*y+:2] == 2'd1;
+          cap_en[3*t+l] <= captured[l][t] || captured[l][t+12];
         end
       end
     end
   end
+
+  // The ring column of the entry is the same for every tile of a lane, so
+  // one register per lane drives it, and the mirror's mask follows from the
+  // captures and their grid rows.
+  logic [2:0] half_row [12][3];
+  logic [1:0] cap_ring [3];
+  logic [2:0] cap_centre;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 12; t++) begin
       for (int l = 0; l < 3; l++) begin
         logic half;
-        half = slots[l][t+12];
-        cap_addr[15*t+5*l+:5] <= {half, half ? grid_row[l][2*(t+12)+:2] : grid_row[l][2*t+:2],
-                                  two_capture[l][11:10]};
+        half = captured[l][t+12];
+        half_row[t][l] <= {half, half ? grid_row[l][t+12] : grid_row[l][t]};
       end
     end
     for (int l = 0; l < 3; l++) begin
-      mir_parity[l] <= two_capture[l][10];
+      cap_ring[l] <= ring[l];
+      cap_centre[l] <= two_bounds[l].centre;
     end
   end
 
-  // Every value of a group pops by cycle 8: seven cycles after release_now
-  // nothing of the group is left in the head word or the word queue.
-  function automatic logic waiting(input logic [4:0] tag);
-    logic found;
-    found = 1'b0;
+  always_comb begin
+    for (int t = 0; t < 12; t++) begin
+      for (int l = 0; l < 3; l++) begin
+        logic centre_row;
+        cap_addr[15*t+5*l+:5] = {half_row[t][l], cap_ring[l]};
+        centre_row = cap_en[3*t+l] && half_row[t][l][1:0] == 2'd1 && cap_centre[l];
+        mir_mask[24*l+t] = centre_row && !half_row[t][l][2];
+        mir_mask[24*l+t+12] = centre_row && half_row[t][l][2];
+      end
+    end
     for (int l = 0; l < 3; l++) begin
-      if (head_left[l] && head[l].tag == tag) begin
-        found = 1'b1;
-      end
+      mir_parity[l] = cap_ring[l][0];
     end
-    for (int w = 0; w < DEPTH; w++) begin
-      if (5'(w) - 5'(read_ptr) < write_ptr - read_ptr) begin
-        for (int l = 0; l < 3; l++) begin
-          if (words[w][l].valid && words[w][l].tag == tag) begin
-            found = 1'b1;
-          end
-        end
-      end
-    end
-    return found;
-  endfunction
+  end
 
-  for (genvar k = 0; k < 32; k++) begin : g_deadline
+  // A waiting lane's group is at most twelve groups ahead of the releases
+  // (the release control's queue and window), so the tag compare above is
+  // never fooled by the wrap of the tags.
+  for (genvar l = 0; l < 3; l++) begin : g_tag
     assert property (@(posedge clk) disable iff (!rst_n || flush)
-      $past(release_now && next_tag == 5'(k), 7) |-> !waiting(5'(k)));
+      count != 4'd0 && head.lane[l].valid && !popped[l]
+      |-> 5'(release_tag - head.tag - 5'(head.lane[l].later)) < 5'd16
+       || 5'(release_tag - head.tag - 5'(head.lane[l].later)) >= 5'd20)
+      else $error("lane tag out of the release window");
+  end
+
+  // Lanes of one bank in one cycle read one cell
+  for (genvar a = 0; a < 3; a++) begin : g_bank_a
+    for (genvar b = a + 1; b < 3; b++) begin : g_bank_b
+      assert property (@(posedge clk) disable iff (!rst_n || flush)
+        ready[a] && ready[b] && head.lane[a].bank == head.lane[b].bank
+        |-> {head.lane[a].cell_x, head.lane[a].cell_y} == {head.lane[b].cell_x, head.lane[b].cell_y})
+        else $error("two cells of one bank in one pop");
+    end
   end
 
 endmodule

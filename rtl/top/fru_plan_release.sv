@@ -1,250 +1,400 @@
-// Release control of the delivery plan. It keeps the plans of the groups
-// issued and not yet released, predicts when the last broadcast word of
-// the released groups will pop, and allows a release in the next cycle
-// only if the next group (and the one after it, when the beat in this
-// cycle may release too) can keep its pop deadlines, its priority pops and
-// the reload rule against the tasks of the previous column.
+// Release control of the delivery plan. Groups arrive in order from the
+// group stage and, once the packer has laid them out, fill a window of the
+// next three. We keep a bound on the cycle in which the last word of the
+// released groups pops, as a lag behind the current cycle, both as it
+// stands and as it would be had the beat of the last cycle released the
+// window's head. next_ok then only compares these two lags and the ages of
+// the previous column's tasks with limits set when each group entered the
+// window, for the next group and, when a beat may be accepted in this
+// cycle, for the one after it.
 module fru_plan_release
   import fru_plan_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          flush,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               flush,
 
-  input  logic          info_write,
-  input  logic [4:0]    info_tag,
-  input  logic [11:0]   info_x,
-  input  logic [2:0]    info_g,
-  input  logic          info_last,
-  input  logic [20:0]   info_nb,
+  input  logic               record_push,
+  input  plan_group_t        record,
+  output logic               record_room,
 
-  input  logic          sum_valid,
-  input  logic [4:0]    sum_tag,
-  input  plan_summary_t sum,
-  input  logic [5:0]    words_pushed,
+  input  logic [1:0]         sum_push,
+  input  plan_summary_t [1:0] sum,
 
-  input  logic          planning,
-  input  logic          band_valid,
-  input  logic          release_now,
-
-  output logic [4:0]    next_tag,
-  output logic          next_valid,
-  output logic          next_ok,
-  output logic [11:0]   next_x,
-  output logic [2:0]    next_g,
-  output logic          next_last,
-  output logic [20:0]   next_nb
+  input  logic               planning,
+  input  logic               band_valid,
+  input  logic               release_now,
+  output logic               next_valid,
+  output logic               next_ok,
+  output logic [11:0]        next_x,
+  output logic [2:0]         next_g,
+  output logic               next_last,
+  output logic [20:0]        next_nb
 );
 
-  // Plans by tag
-  logic               issued [16];
-  logic               summed [16];
-  logic [11:0]        plan_x [16];
-  logic [2:0]         plan_g [16];
-  logic               plan_last [16];
-  logic [20:0]        plan_nb [16];
-  plan_summary_t      plan_sum [16];
-  logic signed [4:0]  alone_limit [16];
-  logic signed [4:0]  alone_prio [16];
-  logic signed [4:0]  after_limit [16];
-  logic signed [4:0]  after_prio [16];
-  logic               after_ok [16];
+  // Groups from the group stage
+  localparam int GROUPS = 8;
 
-  // Limits on the lag, from the group alone and after its predecessor
-  logic               before_empty;
-  logic [3:0]         before_reach;
-  logic [2:0]         before_span;
+  plan_group_t groups [GROUPS];
+  logic [2:0]  group_write;
+  logic [GROUPS-1:0] group_read;
+  logic [3:0]  group_count;
+  logic        merge;
+
+  // A record in flight from the group stage counts as taken.
+  assign record_room = group_count + 4'(record_push) < 4'(GROUPS);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      before_empty <= 1'b1;
-      before_reach <= '0;
-      before_span <= '0;
-    end else if (sum_valid) begin
-      before_empty <= sum.empty;
-      before_reach <= 4'(!sum.shared) + 4'(sum.span);
-      before_span <= sum.span;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      logic signed [5:0] deadline;
-      logic signed [5:0] prio;
-      deadline = 6'sd9 - $signed(6'(!sum.shared)) - $signed(6'(sum.span));
-      prio = 6'sd4 - $signed(6'(!sum.shared)) - $signed(6'(sum.prio_span));
-      plan_sum[sum_tag[3:0]] <= sum;
-      alone_limit[sum_tag[3:0]] <= 5'(deadline);
-      alone_prio[sum_tag[3:0]] <= 5'(prio);
-      if (before_empty) begin
-        after_limit[sum_tag[3:0]] <= 5'(deadline);
-        after_prio[sum_tag[3:0]] <= 5'(prio);
-        after_ok[sum_tag[3:0]] <= 1'b1;
-      end else begin
-        after_limit[sum_tag[3:0]] <= 5'(deadline - $signed(6'(before_reach)));
-        after_prio[sum_tag[3:0]] <= 5'(prio - $signed(6'(before_reach)));
-        after_ok[sum_tag[3:0]] <= 6'(before_span) + 6'd1 + 6'(!sum.shared) + 6'(sum.span) <= 6'd8
-                               && (!sum.prio || 6'(before_span) + 6'd1 + 6'(!sum.shared)
-                                               + 6'(sum.prio_span) <= 6'd3);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (info_write) begin
-      plan_x[info_tag[3:0]] <= info_x;
-      plan_g[info_tag[3:0]] <= info_g;
-      plan_last[info_tag[3:0]] <= info_last;
-      plan_nb[info_tag[3:0]] <= info_nb;
+    if (record_push) begin
+      groups[group_write] <= record;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      for (int k = 0; k < 16; k++) begin
-        issued[k] <= 1'b0;
-        summed[k] <= 1'b0;
+      group_write <= '0;
+      group_read <= GROUPS'(1);
+      group_count <= '0;
+    end
+    else begin
+      if (record_push) begin
+        group_write <= (group_write == 3'(GROUPS - 1)) ? 3'd0 : group_write + 3'd1;
       end
-    end else begin
-      if (release_now) begin
-        issued[next_tag[3:0]] <= 1'b0;
-        summed[next_tag[3:0]] <= 1'b0;
+      if (merge) begin
+        group_read <= {group_read[GROUPS-2:0], group_read[GROUPS-1]};
       end
-      if (info_write) begin
-        issued[info_tag[3:0]] <= 1'b1;
+      group_count <= group_count + 4'(record_push) - 4'(merge);
+    end
+  end
+
+  // Layouts from the packer, two at most a cycle. Each belongs to a group
+  // still in the queue above, so the same depth never overflows.
+  plan_summary_t sums [GROUPS];
+  logic [2:0]    sum_write;
+  logic [GROUPS-1:0] sum_read;
+  logic [3:0]    sum_count;
+  logic          sum_pop;
+
+  always_ff @(posedge clk) begin
+    if (sum_push != 2'd0) begin
+      sums[sum_write] <= sum[0];
+    end
+    if (sum_push == 2'd2) begin
+      sums[(int'(sum_write) + 1) % GROUPS] <= sum[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      sum_write <= '0;
+      sum_read <= GROUPS'(1);
+      sum_count <= '0;
+    end
+    else begin
+      sum_write <= 3'((int'(sum_write) + int'(sum_push)) % GROUPS);
+      if (sum_pop) begin
+        sum_read <= {sum_read[GROUPS-2:0], sum_read[GROUPS-1]};
       end
-      if (sum_valid) begin
-        summed[sum_tag[3:0]] <= 1'b1;
+      sum_count <= sum_count + 4'(sum_push) - 4'(sum_pop);
+    end
+  end
+
+  // Window entries
+  typedef struct packed {
+    logic       valid;
+    logic       empty;
+    logic       band_last;
+    logic       right;
+    logic [5:0] rates;
+    logic       reload;
+    logic [2:0] reload_group;
+    logic       fresh_word;
+    logic [2:0] span;
+    logic [2:0] alone;
+    logic [2:0] after;
+    logic       never;
+  } entry_t;
+
+  entry_t window [3];
+
+  // New entry: the limits on the lag, for the group alone and right after
+  // the group before it
+  plan_group_t   head_group;
+  plan_summary_t head_sum;
+  entry_t        entry;
+  logic          entry_ready;
+  logic          previous_empty;
+  logic [3:0]    previous_cost;
+  logic [2:0]    previous_span;
+
+  always_comb begin
+    head_group = '0;
+    head_sum = '0;
+    for (int k = 0; k < GROUPS; k++) begin
+      if (group_read[k]) begin
+        head_group = head_group | groups[k];
+      end
+      if (sum_read[k]) begin
+        head_sum = head_sum | sums[k];
+      end
+    end
+  end
+
+  assign entry_ready = group_count != 4'd0 && (head_group.empty || sum_count != 4'd0);
+
+  // Limits on the lag, alone: 9 - fresh - span words for the deadline and
+  // 4 - fresh - prio_span for the priority values; after the group before:
+  // less by that group's fresh word and span, and only if its own first
+  // word comes soon enough. Both sums are formed side by side.
+  always_comb begin
+    logic signed [5:0] dead_alone;
+    logic signed [5:0] prio_alone;
+    logic signed [5:0] dead_after;
+    logic signed [5:0] prio_after;
+    logic signed [5:0] alone;
+    logic signed [5:0] after;
+    logic              by_prio;
+    dead_alone = 6'sd9 - 6'(!head_sum.shared) - 6'(head_sum.span);
+    prio_alone = 6'sd4 - 6'(!head_sum.shared) - 6'(head_sum.prio_span);
+    dead_after = dead_alone - 6'(previous_cost);
+    prio_after = prio_alone - 6'(previous_cost);
+    by_prio = head_sum.prio && prio_alone < dead_alone;
+    alone = by_prio ? prio_alone : dead_alone;
+    after = by_prio ? prio_after : dead_after;
+    entry.valid = 1'b1;
+    entry.empty = head_group.empty;
+    entry.band_last = head_group.band_last;
+    entry.right = head_group.right;
+    entry.rates = head_group.rates;
+    entry.reload = head_group.reload;
+    entry.reload_group = head_group.reload_group;
+    entry.fresh_word = !head_sum.shared;
+    entry.span = head_sum.span;
+    entry.never = !previous_empty && (after < 0 || 6'sd2 + 6'(previous_span) > alone);
+    entry.alone = (alone < 0) ? 3'd0 : ((alone > 6'sd7) ? 3'd7 : 3'(alone));
+    entry.after = previous_empty ? entry.alone : ((after < 0) ? 3'd0 : ((after > 6'sd7) ? 3'd7 : 3'(after)));
+    if (head_group.empty) begin
+      entry.fresh_word = 1'b0;
+      entry.span = '0;
+      entry.alone = 3'd7;
+      entry.after = 3'd7;
+      entry.never = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      previous_empty <= 1'b1;
+      previous_cost <= '0;
+      previous_span <= '0;
+    end
+    else if (merge) begin
+      previous_empty <= head_group.empty;
+      previous_cost <= 4'(!head_sum.shared) + 4'(head_sum.span);
+      previous_span <= head_sum.span;
+    end
+  end
+
+  // The new entry joins the window, which moves on with each release
+  entry_t     incoming;
+  logic [1:0] filled;
+
+  assign filled = 2'(window[0].valid) + 2'(window[1].valid) + 2'(window[2].valid);
+  assign merge = entry_ready && (filled != 2'd3 || (release_now && window[0].valid));
+  assign sum_pop = merge && !head_group.empty;
+
+  always_comb begin
+    incoming = entry;
+    incoming.valid = entry_ready;
+  end
+
+  // Both next windows are formed ahead of release_now, which only picks one.
+  entry_t kept_window [3];
+  entry_t moved_window [3];
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      kept_window[e] = window[e];
+      moved_window[e] = (e < 2) ? window[(e < 2) ? e + 1 : 0] : '0;
+      if (incoming.valid && filled == 2'(e)) begin
+        kept_window[e] = incoming;
+      end
+      if (incoming.valid && filled == 2'(e + 1)) begin
+        moved_window[e] = incoming;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      next_tag <= '0;
-    end else if (release_now) begin
-      next_tag <= next_tag + 5'd1;
+      for (int e = 0; e < 3; e++) begin
+        window[e].valid <= 1'b0;
+      end
+    end
+    else begin
+      for (int e = 0; e < 3; e++) begin
+        window[e] <= (release_now && window[0].valid) ? moved_window[e] : kept_window[e];
+      end
     end
   end
 
-  // The next three groups
-  logic [3:0]         ahead [3];
-  logic [2:0]         ready;
-  logic [2:0]         reload_ok;
-  logic [2:0]         exists;
+  // Lag of the last word of the released groups behind the cycle: plain,
+  // and with the head released by the beat of the last cycle
+  logic [2:0] lag;
+  logic [2:0] lag_head;
 
-  // Cycles since the last release of each group index, saturating
-  logic [3:0]         age [8];
+  function automatic logic [2:0] older(input logic [2:0] value);
+    return (value == 3'd0) ? 3'd0 : value - 3'd1;
+  endfunction
+
+  function automatic logic [2:0] settle(input logic [2:0] value, input logic empty,
+                                        input logic fresh_word, input logic [2:0] span);
+    logic [3:0] start;
+    logic [4:0] end_word;
+    start = 4'(value) + 4'(fresh_word);
+    if (start == 4'd0) begin
+      start = 4'd1;
+    end
+    end_word = 5'(start) + 5'(span);
+    if (empty) begin
+      return value;
+    end
+    return (end_word > 5'd7) ? 3'd7 : 3'(end_word);
+  endfunction
+
+  // Both cases are worked out ahead of release_now.
+  entry_t after_release;
+  entry_t without_release;
+
+  always_comb begin
+    after_release = window[1].valid ? window[1] : incoming;
+    without_release = window[0].valid ? window[0] : incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      lag <= '0;
+      lag_head <= '0;
+    end
+    else begin
+      logic [2:0] now_released;
+      logic [2:0] now_held;
+      now_released = older(lag_head);
+      now_held = older(lag);
+      lag <= release_now ? now_released : now_held;
+      lag_head <= release_now
+        ? settle(now_released, after_release.empty || !after_release.valid, after_release.fresh_word, after_release.span)
+        : settle(now_held, without_release.empty || !without_release.valid, without_release.fresh_word, without_release.span);
+    end
+  end
+
+  // Cycles since each group index was last released, saturating; bit 3 set
+  // means a release of that group in the next cycle is 9 or more after it
+  logic [3:0] age [8];
+  logic [2:0] g;
+  logic [11:0] x;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         age[k] <= 4'd15;
       end
-    end else begin
+    end
+    else begin
       for (int k = 0; k < 8; k++) begin
-        if (release_now && plan_g[next_tag[3:0]] == 3'(k)) begin
+        if (release_now && g == 3'(k)) begin
           age[k] <= 4'd2;
-        end else if (age[k] != 4'd15) begin
+        end
+        else if (age[k] != 4'd15) begin
           age[k] <= age[k] + 4'd1;
         end
       end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      logic [5:0] waiting;
-      ahead[k] = next_tag[3:0] + 4'(k);
-      waiting = words_pushed - plan_sum[ahead[k]].last_word - 6'd1;
-      ready[k] = issued[ahead[k]] && summed[ahead[k]]
-              && (plan_sum[ahead[k]].empty || !waiting[5]);
-      reload_ok[k] = !plan_sum[ahead[k]].reload || age[plan_sum[ahead[k]].reload_group] >= 4'd9;
-    end
-    exists[0] = 1'b1;
-    exists[1] = !plan_last[ahead[0]];
-    exists[2] = !plan_last[ahead[0]] && !plan_last[ahead[1]];
-  end
-
-  // Predicted lag of the last released word behind this cycle: without and
-  // with a release of the next group in the previous cycle
-  logic signed [4:0] lag;
-  logic signed [4:0] lag_after;
-
-  function automatic logic signed [4:0] settle(input logic signed [4:0] prior,
-                                               input plan_summary_t s);
-    logic signed [5:0] from_release;
-    logic signed [5:0] from_queue;
-    from_release = 6'sd1 + $signed(6'(s.span));
-    from_queue = 6'(prior) + $signed(6'(!s.shared)) + $signed(6'(s.span));
-    if (s.empty) begin
-      return prior;
-    end
-    return 5'((from_queue > from_release) ? from_queue : from_release);
-  endfunction
-
-  function automatic logic signed [4:0] older(input logic signed [4:0] value);
-    return (value > -5'sd1) ? value - 5'sd1 : -5'sd1;
-  endfunction
-
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      lag <= -5'sd1;
-      lag_after <= -5'sd1;
-    end else if (release_now) begin
-      lag <= older(lag_after);
-      lag_after <= settle(older(lag_after), plan_sum[ahead[1]]);
-    end else begin
-      lag <= older(lag);
-      lag_after <= settle(older(lag), plan_sum[ahead[0]]);
+      g <= '0;
+      x <= '0;
+    end
+    else if (release_now) begin
+      if (window[0].band_last) begin
+        g <= '0;
+        x <= '0;
+      end
+      else begin
+        g <= g + 3'd1;
+        if (g == 3'd7) begin
+          x <= x + 12'd1;
+        end
+      end
     end
   end
 
-  // The four cases, by whether the previous cycle released and whether a
-  // beat may be accepted in this cycle
-  logic ok_idle;
-  logic ok_after_none;
-  logic ok_after_one;
-  logic ok_two_none;
-  logic ok_two_one;
+  // Release decision for the next cycle
   logic maybe;
 
-  assign ok_after_none = ready[0] && lag <= alone_limit[ahead[0]]
-                      && (!plan_sum[ahead[0]].prio || lag <= alone_prio[ahead[0]]) && reload_ok[0];
-  assign ok_after_one = !exists[1] || (ready[1] && lag_after <= alone_limit[ahead[1]]
-                      && (!plan_sum[ahead[1]].prio || lag_after <= alone_prio[ahead[1]]) && reload_ok[1]);
-  assign ok_two_none = !exists[1] || (ready[1] && after_ok[ahead[1]] && lag <= after_limit[ahead[1]]
-                     && (!plan_sum[ahead[1]].prio || lag <= after_prio[ahead[1]]) && reload_ok[1]);
-  assign ok_two_one = !exists[2] || (ready[2] && after_ok[ahead[2]] && lag_after <= after_limit[ahead[2]]
-                    && (!plan_sum[ahead[2]].prio || lag_after <= after_prio[ahead[2]]) && reload_ok[2]);
+  function automatic logic aged(input entry_t e);
+    return !e.reload || age[e.reload_group][3];
+  endfunction
+
+  function automatic logic fits_alone(input entry_t e, input logic [2:0] value);
+    return e.valid && (e.empty || value <= e.alone) && aged(e);
+  endfunction
+
+  function automatic logic fits_after(input entry_t prior, input entry_t e, input logic [2:0] value);
+    return prior.band_last || (e.valid && (e.empty || (!e.never && value <= e.after)) && aged(e));
+  endfunction
+
+  // With no band in hand the answer is yes, so that a band start can come.
+  logic idle;
+  logic ok;
+
+  assign idle = !planning && group_count == 4'd0 && !window[0].valid;
+
+  always_comb begin
+    if (release_now) begin
+      ok = fits_alone(window[1], lag_head) && (!maybe || fits_after(window[1], window[2], lag_head));
+    end
+    else begin
+      ok = fits_alone(window[0], lag) && (!maybe || fits_after(window[0], window[1], lag));
+    end
+    next_ok = !band_valid && (idle || ok);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       maybe <= 1'b0;
-    end else begin
+    end
+    else begin
       maybe <= next_ok;
     end
   end
 
-  logic pending;
-
-  assign pending = planning || issued[next_tag[3:0]];
-  assign ok_idle = !pending;
+  // The window's head
+  assign next_valid = window[0].valid;
+  assign next_x = x;
+  assign next_g = g;
+  assign next_last = window[0].band_last;
 
   always_comb begin
-    logic ok;
-    if (release_now) begin
-      ok = maybe ? ok_two_one : ok_after_one;
-    end else begin
-      ok = maybe ? ok_two_none : ok_after_none;
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0] code;
+      logic [4:0] y;
+      logic [4:0] oy;
+      code = window[0].rates[2*k+:2];
+      y = 5'(3 * int'(g) + k);
+      oy = y & ~5'((5'd1 << code) - 5'd1);
+      next_nb[7*k+6] = oy == 5'd23;
+      next_nb[7*k+5] = oy == 5'd0;
+      next_nb[7*k+4] = code == 2'd0 && window[0].right;
+      next_nb[7*k+3] = (x >> code) == 12'd0;
+      next_nb[7*k+2-:2] = 2'(x >> code);
+      next_nb[7*k] = y >= 5'd12;
     end
-    next_ok = !band_valid && (ok_idle || ok);
   end
 
-  assign next_valid = pending && ready[0];
-  assign next_x = plan_x[ahead[0]];
-  assign next_g = plan_g[ahead[0]];
-  assign next_last = plan_last[ahead[0]];
-  assign next_nb = plan_nb[ahead[0]];
+  assert property (@(posedge clk) disable iff (!rst_n || flush) release_now |-> window[0].valid)
+    else $error("release of a group not in the window");
 
 endmodule

@@ -3,7 +3,7 @@
 // addresses in the pixels' copies.
 //
 // Everything that does not depend on motion is prepared in cycles 2 to 6,
-// so that cycle 7 holds only the clamp compares and two short subtractions
+// so that cycle 7 holds only the clamp compares and four short subtractions
 // and cycle 8 the bank addresses. A pixel inside the band reads pairs that
 // lie 0 to 7 above the lowest pair its column may read, so the slot is
 // taken from a table of eight words built from that lowest pair's slot.
@@ -79,10 +79,10 @@ module fru_reproject
   logic [4:0]   table_slot [8];
   logic [6:0]   slot_table [8];
 
-  logic signed [15:0] left_limit_7;
-  logic signed [15:0] right_limit_7;
-  logic signed [15:0] top_limit_7 [3];
-  logic signed [15:0] bottom_limit_7 [3];
+  logic signed [11:0] left_limit_7;
+  logic signed [11:0] right_limit_7;
+  logic signed [11:0] top_limit_7 [3];
+  logic signed [11:0] bottom_limit_7 [3];
   logic signed [9:0]  my_least_7 [3];
   logic signed [9:0]  my_most_7 [3];
   logic [3:0]   window_column_7;
@@ -96,15 +96,15 @@ module fru_reproject
   logic [2:0]   ax_8 [3];
   logic         column_parity_8 [3];
   logic [2:0]   pair_offset_8 [3];
+  logic [2:0]   offset_even_8 [3];
   logic [2:0]   ay_8 [3];
   logic [4:0]   footprint_row_8 [3];
+  logic [3:0]   word_even_8 [3];
   logic         outside_8 [3];
 
-  logic [2:0]   offset_even [3];
   logic [3:0]   word_odd [3];
-  logic [3:0]   word_even [3];
   logic [6:0]   pixel_addr [3][4];
-  logic [1:0]   copy_pixel [4];
+  logic [2:0]   copy_read_8 [4];
   logic [3:0]   copy_en;
   logic [111:0] copy_addr;
   logic [26:0]  info_8;
@@ -208,9 +208,13 @@ module fru_reproject
     end
   end
 
+  // The clamp limits are compared with 12-bit motion, so a limit beyond
+  // its range is held at the end of the range, which gives the same
+  // verdict for every motion.
+
   always_ff @(posedge clk) begin
-    left_limit_7 <= $signed({1'b0, grp_6.x, 3'b000});
-    right_limit_7 <= $signed({column_over_6, 3'b000});
+    left_limit_7 <= (grp_6.x < 12'd256) ? $signed({1'b0, grp_6.x[7:0], 3'b000}) : 12'sd2047;
+    right_limit_7 <= (column_over_6 >= -13'sd255) ? $signed({column_over_6[8:0], 3'b000}) : -12'sd2048;
     window_column_7 <= (grp_6.x < 12'd8) ? grp_6.x[3:0] : {3'b100, grp_6.x[0]};
     offset_right_7 <= {grp_6.width4[1:0], 1'b0} - 3'd1 - lowest_pair;
     in_left_7 <= in_left_6;
@@ -219,8 +223,8 @@ module fru_reproject
     in_bottom_7 <= in_bottom_6;
     slot_low_7 <= slot_low_6;
     for (int k = 0; k < 3; k++) begin
-      top_limit_7[k] <= $signed({1'b0, row_6 + 12'(k), 3'b000});
-      bottom_limit_7[k] <= $signed({row_over_6 + 13'(k), 3'b000});
+      top_limit_7[k] <= (row_6 < 12'(256 - k)) ? $signed({1'b0, 8'(row_6 + 12'(k)), 3'b000}) : 12'sd2047;
+      bottom_limit_7[k] <= (row_over_6 >= 13'(-255 - k)) ? $signed({9'(row_over_6 + 13'(k)), 3'b000}) : -12'sd2048;
       my_least_7[k] <= $signed({1'b0, band_row[k], 3'b000}) - 10'sd200;
       my_most_7[k] <= $signed({1'b0, band_row[k], 3'b000}) + 10'sd16;
       window_row_7[k] <= band_row[k] + 5'd2;
@@ -259,8 +263,10 @@ module fru_reproject
       .ax            (ax_8[k]),
       .column_parity (column_parity_8[k]),
       .pair_offset   (pair_offset_8[k]),
+      .offset_even   (offset_even_8[k]),
       .ay            (ay_8[k]),
       .footprint_row (footprint_row_8[k]),
+      .word_even     (word_even_8[k]),
       .outside       (outside_8[k])
     );
   end
@@ -280,37 +286,41 @@ module fru_reproject
     end
   end
 
+  // Pixel k reads copy (k + g) mod 4, one copy stays idle
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 4; copy++) begin
+      for (int pixel = 0; pixel < 3; pixel++) begin
+        copy_read_8[copy][pixel] <= 2'(copy - pixel) == grp_7.g[1:0];
+      end
+    end
+  end
+
   // Cycle 8: word 14 slot + (row + 2) / 2 in each bank. The second column
   // of a footprint with ax = 0, and the second row with ay = 0, are read
   // from the same pair and word as the first, so that no read leaves the
-  // pixel's window.
+  // pixel's window. The pixel gives the even column's pair and the even
+  // row's word ready made.
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      offset_even[k] = pair_offset_8[k] + {2'b00, column_parity_8[k] & (ax_8[k] != 3'd0)};
       word_odd[k] = footprint_row_8[k][4:1];
-      word_even[k] = footprint_row_8[k][4:1] + {3'b000, footprint_row_8[k][0] & (ay_8[k] != 3'd0)};
-      pixel_addr[k][0] = slot_table[offset_even[k]] + {3'b000, word_even[k]};
-      pixel_addr[k][1] = slot_table[pair_offset_8[k]] + {3'b000, word_even[k]};
-      pixel_addr[k][2] = slot_table[offset_even[k]] + {3'b000, word_odd[k]};
+      pixel_addr[k][0] = slot_table[offset_even_8[k]] + {3'b000, word_even_8[k]};
+      pixel_addr[k][1] = slot_table[pair_offset_8[k]] + {3'b000, word_even_8[k]};
+      pixel_addr[k][2] = slot_table[offset_even_8[k]] + {3'b000, word_odd[k]};
       pixel_addr[k][3] = slot_table[pair_offset_8[k]] + {3'b000, word_odd[k]};
       info_8[9*k +: 9] = {outside_8[k], footprint_row_8[k][0], column_parity_8[k], ay_8[k], ax_8[k]};
     end
   end
 
-  // Pixel k reads copy (k + g) mod 4, one copy stays idle
-
   always_comb begin
     copy_en = 4'd0;
     copy_addr = '0;
     for (int copy = 0; copy < 4; copy++) begin
-      copy_pixel[copy] = 2'(copy) - grp_8.g[1:0];
       for (int pixel = 0; pixel < 3; pixel++) begin
-        if (copy_pixel[copy] == 2'(pixel)) begin
-          copy_en[copy] = valid_8 & ~outside_8[pixel];
-          for (int bank = 0; bank < 4; bank++) begin
-            copy_addr[28*copy+7*bank +: 7] = pixel_addr[pixel][bank];
-          end
+        copy_en[copy] = copy_en[copy] | (valid_8 & copy_read_8[copy][pixel] & ~outside_8[pixel]);
+        for (int bank = 0; bank < 4; bank++) begin
+          copy_addr[28*copy+7*bank +: 7] = copy_addr[28*copy+7*bank +: 7] | ({7{copy_read_8[copy][pixel]}} & pixel_addr[pixel][bank]);
         end
       end
     end

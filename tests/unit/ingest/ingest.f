@@ -9,9 +9,10 @@ rtl/top/fru_ingest_check.sv
 rtl/top/fru_ingest_bank.sv
 rtl/top/fru_ingest_mirror.sv
 rtl/top/fru_ingest.sv
-rtl/top/fru_plan_slots.sv
 rtl/top/fru_plan_walk.sv
+rtl/top/fru_plan_group.sv
 rtl/top/fru_plan_step.sv
+rtl/top/fru_plan_value.sv
 rtl/top/fru_plan_pack.sv
 rtl/top/fru_plan_pop.sv
 rtl/top/fru_plan_release.sv

@@ -74,6 +74,9 @@ module tb_fru_ingest;
     .err_event     (err_event)
   );
 
+  // entries of the collector's buffer
+  localparam int COLLECTOR_GROUPS = 26;
+
   // knobs
   string test_name;
   int    seed;
@@ -465,8 +468,8 @@ module tb_fru_ingest;
       s_smp_tuser = 'x;
     end
     hist_ok = ($urandom % 100) >= hist_percent;
-    pix_free = 6'(32 - pix_used);
-    hwb_free = 6'(32 - hwb_used);
+    pix_free = 6'(COLLECTOR_GROUPS - pix_used);
+    hwb_free = 6'(COLLECTOR_GROUPS - hwb_used);
   end
 
   // drop what a core reset leaves in flight
@@ -534,7 +537,7 @@ module tb_fru_ingest;
           grp_due.push_back(d);
           d.cycle = cycle + 7;
           mot_due.push_back(d);
-          write_due[cycle + 23] = write_due.exists(cycle + 23) ? write_due[cycle + 23] + 1 : 1;
+          write_due[cycle + 22] = write_due.exists(cycle + 22) ? write_due[cycle + 22] + 1 : 1;
         end
       end
 
@@ -660,12 +663,13 @@ module tb_fru_ingest;
         fail("unknown active geometry");
       end
 
-      // collector buffers, written in cycle 23 and drained at random
+      // collector buffers, written at the end of cycle 22 and counted from
+      // cycle 23 as the collector does, drained at random
       if (write_due.exists(cycle)) begin
         pix_used += write_due[cycle];
         hwb_used += write_due[cycle];
         write_due.delete(cycle);
-        if (pix_used > 32 || hwb_used > 32) begin
+        if (pix_used > COLLECTOR_GROUPS || hwb_used > COLLECTOR_GROUPS) begin
           fail("collector buffer overrun");
         end
         if (pix_used > pix_peak) begin
@@ -795,8 +799,8 @@ module tb_fru_ingest;
     next_pending = 1'b0;
     s_smp_tvalid = 1'b0;
     hist_ok = 1'b1;
-    pix_free = 6'd32;
-    hwb_free = 6'd32;
+    pix_free = 6'(COLLECTOR_GROUPS);
+    hwb_free = 6'(COLLECTOR_GROUPS);
 
     start_core();
 

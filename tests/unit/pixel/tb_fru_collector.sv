@@ -32,6 +32,8 @@ module tb_fru_collector;
     longint       released;
   } job_t;
 
+  localparam int GROUPS = 26;
+
   job_t   line [1:22];
   job_t   pix_queue [$];
   job_t   hwb_queue [$];
@@ -42,7 +44,7 @@ module tb_fru_collector;
   int     hwb_beats = 0;
   int     on_time = 0;
   int     late = 0;
-  int     lowest_free = 32;
+  int     lowest_free = GROUPS;
   int     failures = 0;
   int     pressure = 0;
   bit     pix_hold;
@@ -151,7 +153,11 @@ module tb_fru_collector;
     end
     fresh.grp = group_t'({$urandom, $urandom, $urandom});
     fresh.pixel = {$urandom, $urandom, $urandom, $urandom};
+    // a tile's pixel and texel leave one register with one colour
     fresh.texel = {$urandom, $urandom, $urandom, $urandom};
+    for (int k = 0; k < 3; k++) begin
+      fresh.texel[40*k +: 36] = fresh.pixel[40*k +: 36];
+    end
     fresh.released = cycle;
     if (fresh.valid) begin
       groups--;
@@ -205,7 +211,7 @@ module tb_fru_collector;
       failures++;
       $error("%0d groups released, %0d pixel and %0d write-back beats", released, pix_beats, hwb_beats);
     end
-    if (pix_free != 6'd32 || hwb_free != 6'd32) begin
+    if (pix_free != 6'(GROUPS) || hwb_free != 6'(GROUPS)) begin
       failures++;
       $error("buffers not empty at the end");
     end

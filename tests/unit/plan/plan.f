@@ -1,8 +1,9 @@
 rtl/fru_pkg.sv
 rtl/top/fru_plan_pkg.sv
-rtl/top/fru_plan_slots.sv
 rtl/top/fru_plan_walk.sv
+rtl/top/fru_plan_group.sv
 rtl/top/fru_plan_step.sv
+rtl/top/fru_plan_value.sv
 rtl/top/fru_plan_pack.sv
 rtl/top/fru_plan_pop.sv
 rtl/top/fru_plan_release.sv

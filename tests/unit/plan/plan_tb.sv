@@ -211,9 +211,12 @@ module plan_tb;
       if (values[found].reload >> y & 1) begin
         longint task_cycle;
         task_cycle = prev_release(values[found].group, y);
-        if (task_cycle >= 0 && p.cycle + 3 < task_cycle + 15) begin
-          fail($sformatf("reload capture of slot %0d at %0d task_cycle the task of %0d is done",
-                         y, p.cycle + 3, task_cycle));
+        // A pop in cycle p is captured in p + 3, so a reloading slot may
+        // take it only from cycle 11 after its previous task's release, whose
+        // reads end in cycle 14.
+        if (task_cycle >= 0 && p.cycle < task_cycle + 11) begin
+          fail($sformatf("slot %0d reloads with a pop in cycle %0d after the task of the previous column, released in %0d",
+                         y, p.cycle - task_cycle, task_cycle));
         end
       end
     end
@@ -227,8 +230,9 @@ module plan_tb;
       // bank and capture limits, seen independently of the design's assertions
       for (int a = 0; a < 3; a++) begin
         for (int b = a + 1; b < 3; b++) begin
-          if (pop_valid[a] && pop_valid[b] && pop_bank[3*a+:3] == pop_bank[3*b+:3]) begin
-            fail("two pops in one bank");
+          if (pop_valid[a] && pop_valid[b] && pop_bank[3*a+:3] == pop_bank[3*b+:3]
+              && pop_addr[8*a+:8] != pop_addr[8*b+:8]) begin
+            fail("two cells of one bank in one cycle");
           end
         end
       end
@@ -239,6 +243,13 @@ module plan_tb;
           fail($sformatf("tile %0d captures %0d in two cycles", t, n + prev_caps[t]));
         end
         prev_caps[t] = n;
+        for (int a = 0; a < 3; a++) begin
+          for (int b = a + 1; b < 3; b++) begin
+            if (cap_en[3*t+a] && cap_en[3*t+b] && cap_addr[15*t+5*a+:5] == cap_addr[15*t+5*b+:5]) begin
+              fail($sformatf("tile %0d captures entry %0d twice in one cycle", t, cap_addr[15*t+5*a+:5]));
+            end
+          end
+        end
       end
       // captures of pops three cycles back
       while (pops.size() > 0 && pops[0].cycle + 3 == cycle) begin
@@ -388,8 +399,18 @@ module plan_tb;
       fail($sformatf("only %0d of %0d groups released", group_at, groups.size()));
     end
     first_release = groups[0].released;
-    // Cycles each column took beyond its eight, from one group 0 to the next
+    // Cycles each column took beyond its eight, from one group 0 to the
+    // next, and the cost of each band start: from the last release of the
+    // band before to the first of the band's column 1, beyond the band start
+    // beat and eight releases
     if ($test$plusargs("columns")) begin
+      for (int b = 1; b < bands.size(); b++) begin
+        int gi;
+        gi = bands[b].first_group;
+        if (bands[b].groups > 8) begin
+          $display("BAND %0d start extra %0d", b, groups[gi + 8].released - groups[gi - 1].released - 10);
+        end
+      end
       for (int gi = 0; gi + 8 < groups.size(); gi += 8) begin
         longint spent;
         spent = groups[gi + 8].released - groups[gi].released;
