@@ -161,7 +161,7 @@ pictures: $(TILE)/place.odb
 	fi
 
 # Model, testbench and sign-off
--include mk/verify.mk
+-include $(sort $(wildcard mk/*.mk))
 
 .PHONY: clean
 clean:
