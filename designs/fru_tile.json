@@ -42,11 +42,12 @@
       "rtl/top/fru_ingest_check.sv",
       "rtl/top/fru_ingest_mirror.sv",
       "rtl/top/fru_ingest_plan.sv",
+      "rtl/top/fru_plan_group.sv",
       "rtl/top/fru_plan_pack.sv",
       "rtl/top/fru_plan_pop.sv",
       "rtl/top/fru_plan_release.sv",
-      "rtl/top/fru_plan_slots.sv",
       "rtl/top/fru_plan_step.sv",
+      "rtl/top/fru_plan_value.sv",
       "rtl/top/fru_plan_walk.sv",
       "rtl/top/fru_reproject.sv",
       "rtl/top/fru_reproject_pixel.sv",
