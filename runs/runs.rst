@@ -51,6 +51,14 @@ components without taps.
      - 156,753
      - 23,044
      - ``top_second.rst``
+   * - top-3
+     - placement
+     - +19.0
+     - 0
+     - +1.8
+     - 111,383
+     - 16,234
+     - ``top_third.rst``
 
 Area of the top counts its own cells only, without the tiles and SRAMs.
 
