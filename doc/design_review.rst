@@ -193,7 +193,11 @@ Found while writing the specification
      - high
      - Prefetch pairs come as bursts, so the release gate may count a pair
        whose last beat lands before the group's history read.
-     - ``workload`` (pixels_per_cycle), ``backpressure``
+     - ``workload`` (pixels_per_cycle), ``backpressure``; the gate never
+       looks past a band's last column, held by ``errors`` (DMA held at
+       each frame start) and the history unit bench
+       ``tests/unit/pixel/tb_fru_history.sv`` with ``+hold_band=1
+       +errors=0``, which stalls with the earlier gate
    * - 21
      - A neighbourhood sample needed by a group can arrive in that group's
        own releasing beat, so it can never be read ahead of the release.
@@ -271,7 +275,10 @@ geometries.
      - The APB side waits for an acknowledge left from before its reset to
        fall before it takes a new one; a set the core had taken is applied
        whole without an acknowledge.
-     - ``reset_apb`` (commit, reset, commit sequence)
+     - ``reset_apb`` (commit, reset, commit sequence); a commit while
+       the acknowledge returns reads as pending and is sent once it has
+       fallen, test ``commit`` of ``tests/unit/control/control_tb.sv``
+       and ``reset_both`` (``STATUS`` right after both resets)
    * - 29
      - Counted from the last needed sample, foveal pixels in columns shared
        with coarse rows take 27 to 33 cycles, because a coarse slot needs
@@ -297,9 +304,10 @@ geometries.
      - ``COMMIT_FRAME`` and the Gray frame count could be sampled in the
        middle of a core reset as a mix of old and new bits.
      - low
-     - ``COMMIT_FRAME`` loads only while the acknowledge is low; the count
-       is masked while the synchronized core reset is asserted.
-     - ``reset_core``
+     - ``COMMIT_FRAME`` loads only while the acknowledge is low, and all
+       of ``STATUS`` reads 0 while the core reset's ``pclk`` copy is
+       asserted.
+     - ``reset_core`` (``STATUS`` read late in each core reset)
    * - 33
      - A 40 ns reset did not cover a full round of the handshake (about
        60 ns with the worst phase).

@@ -265,7 +265,9 @@ The marks are read only on a pair-start beat. Bands follow the sample
 stream's order. A pair is sent as a burst: once its first beat has been
 accepted, ``s_hpf_tvalid`` stays high until its fourteenth. The unit
 raises ``s_hpf_tready`` only at a pair start that it can take whole, and
-then keeps it high for the pair. A gap inside a pair sets ``HPF_GAP``. A
+then keeps it high for the pair. The unit finishes a band without any
+pair of the next band, so the DMA may hold a band's prefetch until the
+band before has left. A gap inside a pair sets ``HPF_GAP``. A
 pair whose marks differ from the unit's count sets ``HPF_MARK``; the unit
 then takes the rest of the frame's pairs at the pace of its window and
 drops them, and after that accepts and drops beats until the next pair
@@ -412,16 +414,24 @@ Commit and status
 A write of 1 to ``CTRL.COMMIT`` copies the programmed set into a transfer
 set and sets ``STATUS.PENDING``. The core applies the transfer set at the
 next beat with frame start that it accepts on the sample stream, and every
-group of that frame and no earlier group uses it. ``PENDING`` then clears
-and ``COMMIT_FRAME`` shows the core's frame count of that frame (the
-count after the frame start was counted). A commit written while
-``PENDING`` is 1 is ignored. Software therefore writes the settings,
-commits, and can tell from ``COMMIT_FRAME`` which frame took them.
+group of that frame and no earlier group uses it. ``PENDING`` then clears,
+within about 4 ``pclk`` cycles, and ``COMMIT_FRAME`` shows the core's
+frame count of that frame (the count after the frame start was counted).
+A commit written while ``PENDING`` is 1 is ignored, and one written while
+it is 0 is always taken. Software therefore writes the settings, commits,
+and can tell from ``COMMIT_FRAME`` which frame took them.
+
+Note that the handshake between the clocks still returns to idle for a
+few ``pclk`` cycles after ``PENDING`` clears. A commit written then reads
+as pending at once and goes to the core when the handshake is idle, so it
+is applied at a later frame start like any other.
 
 ``PENDING`` is also 1 while the core reloads after a core reset, and a
 commit written then is ignored, because the reload reads the transfer
-set. ``STATUS`` reads 0 while the core is still in reset. An access whose
-address has bits 1:0 not zero gets ``apb_pslverr``.
+set. ``STATUS`` reads 0 while the core is in reset, from the second
+``pclk`` edge after ``rst_n`` falls until the second edge after it rises.
+``COMMIT_FRAME`` is not lost by this and reads again afterwards. An access
+whose address has bits 1:0 not zero gets ``apb_pslverr``.
 
 ``FRAME_COUNT`` and ``ERRORS`` are core values seen through synchronizers,
 so they can lag the core by about 3 ``pclk`` cycles. ``CTRL.CLEAR_ERRORS``

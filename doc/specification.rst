@@ -7,10 +7,11 @@ jittered samples, rendered at full rate in the fovea and at half or
 quarter rate per axis outside it, and from the previous frame's output,
 the history. It runs at 1.35 GHz (740.7 ps) in ASAP7 and finishes 3
 pixels a cycle inside a band, 4.05 Gpixel/s, against 3.54 Gpixel/s for
-two 3840 x 3840 panels at 120 Hz. Band turns and vertical region edges
-cost a few stall cycles each (about 15 at a fully foveal band start and
-up to about 30 at a fovea edge), so the sustained rate over a 3840-wide
-band stays above 2.99.
+two 3840 x 3840 panels at 120 Hz. Band turns, vertical region edges and
+columns in which foveal rows share the column with coarse rows cost stall
+cycles (see Delivery rate), so the sustained rate falls below 3. The
+testbench's sustained run gives 2.865 pixels a cycle, against the goal of
+2.99.
 
 The unit is a top level, ``karshi_fru``, with 24 SRAM macros and 12
 instances of one hardened tile, ``fru_tile``. The ports, stream formats,
@@ -382,10 +383,68 @@ since the lead bound keeps every write inside the window. After a band
 mark mismatch or a core reset the ingest accepts and drops beats until
 the next frame start, and ``s_smp_tready`` is 1 meanwhile, except in the
 cycle right after a mismatch, while the plan is flushed. Around a band
-start ``s_smp_tready`` also drops for a cycle or two, so that the plan
-has the new band before any release of its group 0, which costs at most
-about three cycles a band. Each bank's write queue is 4 deep: a bank gets
+start ``s_smp_tready`` also drops for two cycles, after the beat that
+may release the band's last group and after the band-start beat, so that
+the plan has the new band before any release of its group 0. The first
+release of a band therefore comes at the earliest in the fourth cycle
+after the last release of the band before, and the history gate relies on
+that (see History window). Each bank's write queue is 4 deep: a bank gets
 at most 2 of any 3 consecutive samples in cell order and 4 of any 9.
+
+Delivery rate
+-------------
+
+The plan lays out one group a cycle when each group's values fit one
+broadcast word, so a group a cycle is released in foveal, 2x2 and 4x4
+columns alike. The plan's step stage issues a group's values up to four a
+cycle, in the order of the broadcast. Where the group's two block rows
+differ in rate, their values of one kind (priority, offset 0, +1 or -1)
+go out together when they are four or fewer, because block 1 follows
+block 0 in that order anyway.
+
+Stalls remain where a group needs more than one word, or where the plan
+has to refill. The table gives what the sustained run (``workload``, a
+1024-column frame of one band per eye) measures, in cycles in which a
+beat was offered and ``s_smp_tready`` was low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Where
+     - Stall cycles
+     - Cause
+   * - Band start
+     - 15
+     - The two cycles of hold around the band-start beat, then the plan's
+       pipeline refills before group 0's layout is ready
+   * - Entering a full-height fovea from a 2x2 region
+     - 31
+     - Every slot reloads, up to 72 values in the column, at three a
+       cycle and one cell per bank in a pop
+   * - Entering a 2x2 region from a 4x4 region
+     - 13 to 14
+     - Reload of the slots that change rate
+   * - Leaving a fovea or a 2x2 region
+     - 7 to 9
+     - Reload to the coarser rate
+   * - Mixed column (foveal rows with 2x2 and 4x4 rows)
+     - 5 every 4 columns
+     - The rate edges inside the column need about 37 words for its 32
+       groups: a word closes early on a second cell of one bank, on a
+       tile's fifth capture in two words, and at a group that starts with
+       priority values
+
+In the sustained run this adds up to 782 stall cycles in 16,384 groups,
+640 of them in the 512 mixed columns of the left band. Before the block
+rows were issued together a mixed column cost 7 cycles every 4 columns,
+the run had 1,040 stall cycles and gave 2.822 pixels a cycle. The other
+figures did not change. A band start and the region edges cost about
+0.25% of a 3840-wide band (about 77 cycles for one fovea and its 2x2
+region), so the goal of 2.99 is out of reach only where
+the fovea is shorter than the band and shares its columns with coarse
+rows. Closing that gap needs a denser packing of those words, which is
+open.
 
 History window
 --------------
@@ -404,6 +463,15 @@ Column ``x`` may read pairs ``(x - 8) div 2`` to ``(x + 6) div 2``
 (floor, limited to the band), eight pairs. A pair's slot is free once
 every pixel that could read the pair it replaces has read. Each prefetch
 beat is written to the same address in all 16 macros.
+
+The history gate looks ahead into the next column of the band, but never
+past the band's last column. The next band's first release needs its
+band-start beat, and with the hold around that beat the gate has already
+moved to the new band when it decides that release. A band's last groups
+therefore never wait for pairs of the next band, and the DMA may hold a
+band's prefetch until the band before has been released. An earlier gate
+that looked into the next band from the last column stopped the sample
+stream for good when the DMA did so and the stream had gaps.
 
 Tile ``t`` reads copy ``(t mod 3 + t div 3) mod 4``, so the three pixels
 of a group always read three different copies and each copy serves three
@@ -479,7 +547,10 @@ it sees the request, and uses it only if the request is still high four
 cycles later, so an APB reset in the middle of a transfer leaves the core
 on its old set. Status crosses from ``clk`` to ``pclk`` only through
 synchronizers: the frame count in Gray code, ``COMMIT_FRAME`` held under
-the acknowledge, and each error bit on its own. Each reset is also
+the acknowledge, and each error bit on its own. The ``pclk`` side also has the
+core reset through its own synchronizer, and ``STATUS`` reads 0 while that
+copy is asserted, so no half-reset value is ever seen. ``COMMIT_FRAME`` is
+kept through a core reset alone and reads again once the reset ends. Each reset is also
 synchronized into the other domain, so the handshake re-aligns after a
 reset of either domain alone. After a core reset the core asks for the
 transfer set by its own handshake and raises ``s_smp_tready`` only when it

@@ -178,9 +178,9 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
    * - ``errors``
      - errors
      - The eight error frames of the case, with ``ERRORS`` read and
-       cleared after each
+       cleared after each, then three prefetch frames (below)
      - Findings 4 and 8; the stated pixels undefined and nothing else,
-       recovery at the next frame start
+       recovery at the next frame start; ``HPF_GAP`` and ``HPF_MARK``
    * - ``commit``
      - commit
      - A commit at every offset from 8 cycles before to 8 cycles after a
@@ -258,12 +258,20 @@ The bench has no access inside the design. The access of each SRAM
 macro (finding 1) and the bound on new samples a group (finding 2) are
 left to assertions in the RTL.
 
-No run injects a fault on the prefetch stream, because the model writes no
-expected results for one, so ``HPF_GAP`` and ``HPF_MARK`` are not checked.
-The DMA can drop a beat, open a gap inside a pair or flip the eye mark of
-a pair when the case has a ``faults.hex`` (one 64-bit entry a fault:
-frame in bits 15:0, band in stream order in 23:16, pair in 35:24, beat in
-39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
+The model writes no expected results for a fault on the prefetch stream,
+so the bench judges such a frame only in part. After its own frames the
+``errors`` run (and any run given ``+prefetch_faults=1``) adds three frames
+on the first case frame without errors: one with a one-cycle gap before
+beat 5 of pair 2 in band 1 of the stream, one in which that pair's eye
+mark is flipped, and a clean one. In the first two, ``ERRORS`` must show
+``HPF_GAP`` or ``HPF_MARK`` and clear with ``CLEAR_ERRORS``, every group
+must still arrive at its latency, and the lanes of the fault's band and
+of every later band of the frame are not compared. The clean frame must
+match in full, which shows that the unit recovered at the frame start.
+The DMA can also drop a beat, open a gap inside a pair or flip the eye
+mark of a pair when the case has a ``faults.hex`` (one 64-bit entry a
+fault: frame in bits 15:0, band in stream order in 23:16, pair in 35:24,
+beat in 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
 
 The specification gives no time from a ``CTRL.COMMIT`` write to the
 earliest frame start that can take it. The bench leaves 96 cycles.
@@ -273,3 +281,160 @@ because the specification does not say whether beats dropped after a core
 reset set ``SMP_ORDER`` or ``SMP_MARK``. The first beat after a reset of
 both domains is not offered in the first cycle of ``s_smp_tready``, since
 the core then holds the reset settings.
+
+Scan flush simulation
+---------------------
+
+The flow stitches the scan chains after the first global placement, so
+the netlist is the only place where a chain can be checked whole. The
+flush simulates a level's netlist with the kit's cell models and shifts a
+pattern through every chain at once, with ``scan_en`` high, both clocks
+on one 10 ns shift clock and every other input at 0. The pattern starts
+with ``0011`` and goes on at random until the longest chain has been
+filled twice. Every bit that leaves a chain from its length on must equal
+the bit shifted in that many cycles before, inverted where the chain
+inverts. ASAP7's scan flop ``SDFH`` has only ``QN``, so a chain inverts
+once a flop and once an inverter on the path.
+
+The length and polarity of each chain come from the netlist itself.
+``tests/scan/scan_chains.py`` walks back from each ``scan_out`` through
+buffers, inverters, scan flops and, at the top, through the tiles' two
+chains, until it reaches a ``scan_in``. It fails on a chain that starts
+elsewhere, on a flop or tile chain that is used twice or never, and on a
+break, after which it walks forward from ``scan_in`` so that the flush
+still runs with the whole length. The kit models the RVT cells only, so
+``build/vsim/cells.v`` holds them and copies under the L and SL names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Runs
+   * - ``make scan-sim-tile``
+     - ``build/fru_tile/final.v``, or ``place.v`` until the tile is routed
+   * - ``make scan-sim-top``
+     - The top's netlist with the tile's own netlist in each of its twelve
+       places, chosen the same way (``NETLIST`` and ``TILE_NETLIST`` can
+       be given)
+   * - ``make scan-sim-case``
+     - ``tests/cases/scan_shift_bad.v``, which must fail on both chains:
+       chain 0 holds a flop with ``SE`` tied low, which only the
+       simulation finds, and chain 1 is cut by a tie cell
+
+Results on the tile's routed and placed netlists, and on the top's placed
+netlist with either of them under it (the same figures each time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Level
+     - Chains
+     - Shifts
+     - Result
+   * - ``fru_tile``
+     - 1,471 (inverting) and 1,470 flops
+     - 3,006
+     - pass, 1 s
+   * - ``karshi_fru``
+     - 0 to 11: 3,486 flops each, 2,941 of them in a tile. 12 to 14:
+       3,487. 15 (``pclk``): 614
+     - 7,038
+     - pass, 8 s
+   * - case
+     - 4 and 4 flops
+     - 72
+     - fails as it must: chain 0 68 of 68 bits wrong, chain 1 broken
+       and 38 of 68 wrong
+
+The flow's own chain report counts 3,487 flops in the chains through a
+tile, because it takes the longer tile chain twice. The top's routed
+netlist was not yet there to run.
+
+Reset simulation
+----------------
+
+A short four-state simulation checks that no control output is unknown
+after reset, starting from an unknown state in every register. Both resets
+are held low from time 0 for their minimum length of 80 ns, with the clocks
+running, and released off any clock edge. Later in the run ``rst_n`` and
+``presetn`` are each pulsed alone at the same length. The stream valids
+and the east ``tready`` are random in every cycle, also during the resets.
+Stream data is random while its valid is high and unknown otherwise. The
+APB master idles while ``presetn`` is low and otherwise makes random
+accesses, among them unmapped and unaligned addresses.
+
+The core's control outputs (``s_smp_tready``, ``s_hpf_tready``, and
+``tvalid``, ``tlast`` and both ``tuser`` bits of each east stream) must
+be 0 or 1 at every clk cycle from the fourth clk edge after ``rst_n``
+first falls to the end of the run, and ``apb_pready`` and
+``apb_pslverr`` at every pclk cycle from the second pclk edge after
+``presetn`` falls. At the tile, ``res_valid`` must be known from the first
+clk edge in reset, because the tile's reset is already synchronous there.
+Tasks come at most one every four cycles and captures one a cycle, as the
+tile's assertions require.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Runs
+   * - ``make reset-sim-rtl``
+     - Tile and top RTL (``reset-sim-tile-rtl``, ``reset-sim-top-rtl``)
+   * - ``make reset-sim-synth``
+     - ``build/fru_tile/synth.v`` alone, and ``build/karshi_fru/synth.v``
+       with it under the top, with the kit's cell models
+   * - ``make reset-sim``
+     - All four
+   * - ``make reset-sim-case``
+     - ``tests/cases/reset_unreset_tile.sv``, a stand-in tile whose result
+       valid is left out of the reset, which must fail
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Run
+     - Result
+     - Unknown outputs
+   * - Tile, RTL
+     - pass
+     - none in 3,215 clk cycles
+   * - Tile, synthesized
+     - pass
+     - none in 3,215 clk cycles
+   * - Top, RTL
+     - fail
+     - ``m_pix_tlast``, ``m_hwb_tlast`` and both ``tuser`` bits of each
+       east stream, in all 4,362 clk cycles. They come from the output
+       register of ``fru_collector_buffer``, which has no reset and loads
+       only when a beat leaves. The assertion at ``fru_plan_pack.sv`` line 364
+       also fires at the first clk edge, because its ``disable iff``
+       reads the synchronized reset while that is still unknown
+   * - Top, synthesized
+     - fail
+     - The same six outputs, in all 4,362 clk cycles
+   * - Case
+     - fails as it must
+     - ``res_valid`` in 119 of 3,215 cycles
+
+The streams' valid and ready outputs and both APB outputs stay known at
+both levels, on the RTL and on the synthesized netlists, through every
+reset.
+
+Coverage
+--------
+
+Sign-off measures coverage over all bench runs together and gives no
+figures while a run fails. On the four runs that pass today (``workload``,
+``reset_apb``, ``coarse``, and ``coarse`` with ``+prefetch_faults=1
++gap_pct=0``) it measured 99.1% of lines and 98.1% of branches. The failing runs
+reach most of what those miss (the register file's capture bypass,
+unmapped APB addresses, held-back east streams and two conditions of the
+release plan and the reprojection) before they stop. The history
+window's drain after the sample stream drops is reached only by the
+frames of the ``errors`` case that break a band mark, which that run
+gets to once it passes. With ``+gap_pct=0`` it passes today, prefetch
+frames included.

@@ -270,18 +270,30 @@ module fru_regfile (
     assign read_data[64*p +: 64] = data;
   end
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // Capture rules
   for (genvar b = 0; b < 3; b++) begin : g_rule
     for (genvar o = b + 1; o < 3; o++) begin : g_other
-      a_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_distinct : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         cap_en[b] && cap_en[o] |-> cap_addr[5*b +: 5] != cap_addr[5*o +: 5]);
     end
   end
 
-  a_two_cycles : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_two_cycles : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $countones(cap_en) + $countones(cap_valid) <= 4);
 
-  a_skid_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_skid_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     skid_valid |-> $countones(cap_valid) <= 1);
 
 endmodule

@@ -198,7 +198,19 @@ module fru_tile (
     .texel(res_texel)
   );
 
-  a_task_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  a_task_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     task_valid |-> !(|stage_valid[3:1]));
 
 endmodule

@@ -72,6 +72,8 @@ module fru_apb_regs
   logic start;
   logic wait_ack_low;
   logic pending;
+  logic deferred;
+  logic commit_taken;
   logic acked;
   logic ack_sync;
   logic ready_sync;
@@ -221,8 +223,20 @@ module fru_apb_regs
   // wait_ack_low holds the next step until the acknowledge has fallen. A
   // request raised while an acknowledge from before an APB reset is still
   // in the synchronizer sets it too, so that one is not taken as the answer.
-  assign start = !xfer_req && !wait_ack_low && (commit_write || (core_rst_n && !ready_sync));
+  // A commit written while the last acknowledge falls is taken into the
+  // transfer set at once and its request deferred until then, because
+  // PENDING already reads 0 there.
+  assign commit_taken = commit_write && !xfer_req && !deferred;
+  assign start = !xfer_req && !wait_ack_low && (commit_write || deferred || (core_rst_n && !ready_sync));
   assign acked = xfer_req && !wait_ack_low && ack_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      deferred <= 1'b0;
+    end else begin
+      deferred <= !start && (deferred || commit_taken);
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -232,7 +246,7 @@ module fru_apb_regs
     end else if (start) begin
       xfer_req <= 1'b1;
       wait_ack_low <= ack_sync;
-      pending <= commit_write;
+      pending <= commit_write || deferred;
     end else if (acked) begin
       xfer_req <= 1'b0;
       wait_ack_low <= 1'b1;
@@ -249,7 +263,7 @@ module fru_apb_regs
     .clk(pclk),
     .rst_n,
     .scan_en,
-    .load(start && commit_write),
+    .load(commit_taken),
     .d(programmed),
     .q(xfer_set)
   );
@@ -284,7 +298,7 @@ module fru_apb_regs
     case (paddr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value = '0;
-      ADDR_STATUS: read_value = {commit_frame_seen, 14'd0, ready_sync, xfer_req || wait_ack_low};
+      ADDR_STATUS: read_value = core_rst_n ? {commit_frame_seen, 14'd0, ready_sync, xfer_req || deferred} : '0;
       ADDR_ERRORS: read_value = 32'(errors_sync);
       ADDR_FRAME_COUNT: read_value = 32'(frame_count);
       ADDR_GEOMETRY: read_value = {8'd0, programmed.bands, 6'd0, programmed.width4};
@@ -305,11 +319,23 @@ module fru_apb_regs
   assign prdata = psel ? read_value : '0;
   assign pslverr = psel && penable && !mapped;
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // assertions
-  a_transfer_held: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+  a_transfer_held: assert property (@(posedge pclk) disable iff (!reset_seen || rst_n !== 1'b1)
     xfer_req && $past(xfer_req) |-> $stable(xfer_set));
 
-  a_pending_with_request: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+  a_pending_with_request: assert property (@(posedge pclk) disable iff (!reset_seen || rst_n !== 1'b1)
     pending |-> xfer_req);
 
 endmodule

@@ -121,12 +121,24 @@ module fru_collector
   assign m_pix_tdata[127:120] = 8'd0;
   assign m_hwb_tdata[127:120] = 8'd0;
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // The three tiles of the group deliver together, and no other tile
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
 
   // A tile's pixel and texel carry one colour
   for (genvar tile = 0; tile < 12; tile++) begin : g_colour_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid[tile] |-> res_texel[40*tile +: 36] == res_pixel[40*tile +: 36]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) res_valid[tile] |-> res_texel[40*tile +: 36] == res_pixel[40*tile +: 36]);
   end
 
 endmodule

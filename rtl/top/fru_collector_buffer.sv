@@ -52,6 +52,18 @@ module fru_collector_buffer (
     end
   end
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_stream
     logic [GROUPS-1:0] head;
     logic              taken;
@@ -111,11 +123,11 @@ module fru_collector_buffer (
 
     // A group never arrives while every entry holds a beat this stream has
     // not read, unless the oldest leaves in the same cycle
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (free[s] != 6'd0) || taken || pop);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, free[s]} + 7'(taken) <= 7'(GROUPS));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(head));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) push |-> (free[s] != 6'd0) || taken || pop);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) {1'b0, free[s]} + 7'(taken) <= 7'(GROUPS));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot(head));
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(tail));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot(tail));
 
 endmodule

@@ -211,11 +211,23 @@ module fru_core_settings
     cfg_blend <= held.blend;
   end
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // assertions
-  a_taken_at_frame_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_taken_at_frame_start: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     next_taken |-> frame_started && next_pending);
 
-  a_one_set_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_set_in_flight: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(cfg_due && next_pending));
 
 endmodule

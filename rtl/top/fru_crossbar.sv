@@ -172,7 +172,19 @@ module fru_crossbar
     assign task_nb[7*tile +: 7] = nb_12[COPY];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tgrp_valid == (task_valid != 12'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tgrp_valid |-> $countones(task_valid) == 3);
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tgrp_valid == (task_valid != 12'd0));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tgrp_valid |-> $countones(task_valid) == 3);
 
 endmodule

@@ -101,6 +101,18 @@ module fru_history
     end
   end
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // Copies and banks
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_copy
@@ -115,7 +127,7 @@ module fru_history
         .wdata ({24'd0, bank_wdata[40*bank +: 40]})
       );
 
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_we && rd_en[copy] && bank_waddr == rd_addr[28*copy+7*bank +: 7]) |-> late);
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (bank_we && rd_en[copy] && bank_waddr == rd_addr[28*copy+7*bank +: 7]) |-> late);
     end
   end
 

@@ -387,12 +387,19 @@ module fru_history_window
   // in burst counts once five of its beats are in, because the rest then
   // arrive and are written before that group reads. A start beat that is
   // not yet checked leaves the last pair complete.
+  //
+  // We never look past the band's last column. The next band's first
+  // release needs its band-start beat first, and the ingest holds tready
+  // low for a cycle on each side of that beat, so sample_x is in the new
+  // band when the first hist_ok that can let it through is formed. Looking
+  // into the next band here would hold the last groups of a band until the
+  // DMA had started the next one, which it need not do.
 
   assign band_lag = {sample_turn, sample_eye} - newest_band;
   assign burst_ok = (beats == 4'd0) | (beat_valid & (beat_index == 4'd0)) | ((beats >= 4'd5) & ~burst_gapped);
   assign look_next = ~sample_moved & (sample_age >= 3'd5);
   assign ok_here = pairs_written(need_here, band_lag, band_pairs, band_done, burst_ok);
-  assign ok_next = sample_at_end ? pairs_written(11'd4, band_lag + 2'd1, band_pairs, band_done, burst_ok) : pairs_written(need_next, band_lag, band_pairs, band_done, burst_ok);
+  assign ok_next = sample_at_end | pairs_written(need_next, band_lag, band_pairs, band_done, burst_ok);
   assign hist_ok_next = (mode != DRAIN) & ~drop_rise & ok_here & (~look_next | ok_next);
 
   always_ff @(posedge clk) begin
@@ -409,9 +416,21 @@ module fru_history_window
 
   // Invariants
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupied <= 4'd9);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (mode != DRAIN) |-> ({1'b0, occupied} + {4'b0000, allocate_any}) >= {2'b00, retire});
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beats != 4'd0) |-> s_hpf_tready);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate_any |-> (occupied < 4'd9));
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) occupied <= 4'd9);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (mode != DRAIN) |-> ({1'b0, occupied} + {4'b0000, allocate_any}) >= {2'b00, retire});
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (beats != 4'd0) |-> s_hpf_tready);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) allocate_any |-> (occupied < 4'd9));
 
 endmodule

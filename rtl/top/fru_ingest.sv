@@ -648,35 +648,47 @@ module fru_ingest
     end
   end
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // invariants
   for (genvar l = 0; l < 3; l++) begin : g_pop_check
     for (genvar m = l + 1; m < 3; m++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         !(pop_valid[l] && pop_valid[m] && pop_bank[3*l +: 3] == pop_bank[3*m +: 3]
           && pop_addr[8*l +: 8] != pop_addr[8*m +: 8]))
         else $error("two pops on one bank at different addresses");
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         !(|(mir_mask[SLOTS*l +: SLOTS] & mir_mask[SLOTS*m +: SLOTS]) && mir_parity[l] == mir_parity[m]))
         else $error("two buses write one mirror entry");
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|bank_overflow))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(|bank_overflow))
     else $error("neighbourhood queue overflow");
 
   // With unknown beats offered while tready is low, this shows that no
   // path runs from the port to tready.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$isunknown(s_smp_tready))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !$isunknown(s_smp_tready))
     else $error("s_smp_tready unknown");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     release_now |-> plan_valid && plan_x == x && plan_g == g && plan_last == band_done)
     else $error("plan out of step with the release count");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) band_valid |-> band_ready)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) band_valid |-> band_ready)
     else $error("band announced while the plan is not ready");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     next_pending && $past(next_pending) |-> set_next == $past(set_next))
     else $error("pending set changed");
 

@@ -84,7 +84,7 @@ module fru_ingest_plan
   plan_owned_t [8:0] grp_owned;
   logic [7:0]       grp_steps;
   logic [7:0]       grp_big;
-  logic             grp_merged;
+  logic [3:0]       grp_merged;
   plan_context_t    grp_context;
   logic             record_push;
   logic             record_room;
@@ -216,14 +216,26 @@ module fru_ingest_plan
     .next_nb     (next_nb)
   );
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // Tile capture limits: four in two cycles, one capture an entry a cycle
   for (genvar t = 0; t < 12; t++) begin : g_tile
-    assert property (@(posedge clk) disable iff (!rst_n || flush)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
       $countones(cap_en[3*t+:3]) + $countones($past(cap_en[3*t+:3])) <= 4)
       else $error("tile %0d captures more than four in two cycles", t);
     for (genvar a = 0; a < 3; a++) begin : g_bus_a
       for (genvar b = a + 1; b < 3; b++) begin : g_bus_b
-        assert property (@(posedge clk) disable iff (!rst_n || flush)
+        assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
           cap_en[3*t+a] && cap_en[3*t+b] |-> cap_addr[15*t+5*a+:5] != cap_addr[15*t+5*b+:5])
           else $error("two captures of one entry");
       end
@@ -231,7 +243,7 @@ module fru_ingest_plan
   end
 
   // A release only of a group whose plan is ready and allowed
-  assert property (@(posedge clk) disable iff (!rst_n || flush)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
     release_now |-> next_valid && $past(next_ok, 2));
 
 endmodule

@@ -26,7 +26,7 @@ module fru_plan_group
   output plan_owned_t [8:0] grp_owned,
   output logic [7:0]     grp_steps,
   output logic [7:0]     grp_big,
-  output logic           grp_merged,
+  output logic [3:0]     grp_merged,
   output plan_context_t  grp_context,
 
   // every group to the release control
@@ -206,9 +206,14 @@ module fru_plan_group
 
   // Steps: priority values (offset 0, own origin entering), the other
   // offset-0 values, offset +1, offset -1; each for the first and the
-  // second block row of the group unless both have one rate
+  // second block row of the group unless both have one rate. The two block
+  // rows of one kind also go as one step when they hold four values or
+  // fewer, so that a group at a rate edge does not cost the step stage
+  // extra cycles. Block 1 follows block 0 in slot order, so the values
+  // keep their order.
   logic [2:0] second;
   logic       merged;
+  logic [3:0] joined;
   logic [7:0] steps;
   logic [7:0] big;
 
@@ -220,6 +225,17 @@ module fru_plan_group
     endcase
     merged = rate[0] == rate[2];
     for (int p = 0; p < 4; p++) begin
+      logic [3:0] count;
+      count = '0;
+      for (int d = 0; d < 3; d++) begin
+        case (p)
+          0: count = count + 4'(owned[d][0].own) + 4'(owned[d][0].below && owned[d][0].next);
+          1: count = count + 4'(owned[d][0].above) + 4'(owned[d][0].below && !owned[d][0].next);
+          2: count = count + 4'(owned[d][1].above) + 4'(owned[d][1].own) + 4'(owned[d][1].below);
+          default: count = count + 4'(owned[d][2].above) + 4'(owned[d][2].own) + 4'(owned[d][2].below);
+        endcase
+      end
+      joined[p] = !merged && count <= 4'd4;
       for (int k = 0; k < 2; k++) begin
         logic hit;
         logic all;
@@ -227,7 +243,7 @@ module fru_plan_group
         all = 1'b1;
         for (int d = 0; d < 3; d++) begin
           logic mine;
-          mine = merged ? (k == 0) : (second[d] == 1'(k));
+          mine = (merged || joined[p]) ? (k == 0) : (second[d] == 1'(k));
           all = all && mine;
           if (mine) begin
             case (p)
@@ -272,7 +288,7 @@ module fru_plan_group
   assign grp_rates = {rate[2], rate[1], rate[0]};
   assign grp_steps = steps;
   assign grp_big = big;
-  assign grp_merged = merged;
+  assign grp_merged = {4{merged}} | joined;
 
   // Rows 3g - 4 to 3g + 6 lie in block rows base to base + 3
   logic [2:0] base;

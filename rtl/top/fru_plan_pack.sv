@@ -352,15 +352,27 @@ module fru_plan_pack
   assign sum_push = mark_close ? done_count : 2'd0;
   assign sum = {done_sum[1], done_sum[0]};
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // A group fits its window only in seven words, its priority values in
   // two. The packing order keeps every geometry inside both; should a group
   // still run longer, these report it before the word queue of eight fills
   // up with it.
-  assert property (@(posedge clk) disable iff (!rst_n || flush) too_long == 3'd0)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush) too_long == 3'd0)
     else $error("group needs more than seven words");
-  assert property (@(posedge clk) disable iff (!rst_n || flush) prio_late == 3'd0)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush) prio_late == 3'd0)
     else $error("priority values of a group need more than two words");
-  assert property (@(posedge clk) disable iff (!rst_n || flush) done_count <= 2'd2)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush) done_count <= 2'd2)
     else $error("more than two groups end in one word");
 
 endmodule

@@ -244,11 +244,23 @@ module fru_plan_pop
     end
   end
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // A waiting lane's group is at most twelve groups ahead of the releases
   // (the release control's queue and window), so the tag compare above is
   // never fooled by the wrap of the tags.
   for (genvar l = 0; l < 3; l++) begin : g_tag
-    assert property (@(posedge clk) disable iff (!rst_n || flush)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
       count != 4'd0 && head.lane[l].valid && !popped[l]
       |-> 5'(release_tag - head.tag - 5'(head.lane[l].later)) < 5'd16
        || 5'(release_tag - head.tag - 5'(head.lane[l].later)) >= 5'd20)
@@ -258,7 +270,7 @@ module fru_plan_pop
   // Lanes of one bank in one cycle read one cell
   for (genvar a = 0; a < 3; a++) begin : g_bank_a
     for (genvar b = a + 1; b < 3; b++) begin : g_bank_b
-      assert property (@(posedge clk) disable iff (!rst_n || flush)
+      assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
         ready[a] && ready[b] && head.lane[a].bank == head.lane[b].bank
         |-> {head.lane[a].cell_x, head.lane[a].cell_y} == {head.lane[b].cell_x, head.lane[b].cell_y})
         else $error("two cells of one bank in one pop");

@@ -394,7 +394,19 @@ module fru_plan_release
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || flush) release_now |-> window[0].valid)
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush) release_now |-> window[0].valid)
     else $error("release of a group not in the window");
 
 endmodule

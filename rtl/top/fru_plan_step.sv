@@ -20,7 +20,7 @@ module fru_plan_step
   input  plan_owned_t [8:0] grp_owned,
   input  logic [7:0]       grp_steps,
   input  logic [7:0]       grp_big,
-  input  logic             grp_merged,
+  input  logic [3:0]       grp_merged,
   input  plan_context_t    grp_context,
 
   output logic             out_valid,
@@ -39,7 +39,7 @@ module fru_plan_step
   plan_owned_t   owned [9];
   logic [7:0]    pending;
   logic [7:0]    big;
-  logic          merged;
+  logic [3:0]    merged;
   logic          started;
   logic [8:0]    issued;
   logic [4:0]    prior_tag;
@@ -101,7 +101,7 @@ module fru_plan_step
     for (int d = 0; d < 3; d++) begin
       plan_owned_t o;
       logic mine;
-      mine = merged ? !block : (second[d] == block);
+      mine = merged[phase] ? !block : (second[d] == block);
       case (phase)
         2'd0: begin
           o = owned[3*d];
@@ -274,8 +274,20 @@ module fru_plan_step
 
   assign busy = held || out_valid;
 
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // A step of more than four values is marked big, and only it issues twice.
-  assert property (@(posedge clk) disable iff (!rst_n || flush)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
     issue && step_done |-> left_over == 9'd0)
     else $error("step of more than four values not marked big");
 

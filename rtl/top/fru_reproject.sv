@@ -339,6 +339,18 @@ module fru_reproject
     px_info <= info_8;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mot_valid == valid_7);
+  // Assertions judge nothing until the reset has been seen asserted,
+  // because a random start state can begin with the reset released.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) mot_valid == valid_7);
 
 endmodule

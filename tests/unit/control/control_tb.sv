@@ -590,13 +590,17 @@ module control_tb;
     end while (frames_given != frames_asked || first_countdown >= 0);
   endtask
 
-  // whether the last commit write found the handshake busy
+  // whether the last commit write found a commit or reload outstanding,
+  // or only the acknowledge of the last one returning
   logic commit_busy = 1'b0;
+  logic commit_deferred = 1'b0;
   int busy_commits = 0;
+  int deferred_commits = 0;
 
   always @(posedge pclk) begin
     if (u_regs.commit_write) begin
-      commit_busy <= u_regs.xfer_req || u_regs.wait_ack_low;
+      commit_busy <= u_regs.xfer_req || u_regs.deferred;
+      commit_deferred <= !u_regs.xfer_req && !u_regs.deferred && u_regs.wait_ack_low;
     end
   end
 
@@ -660,7 +664,8 @@ module control_tb;
       expect_equal("second set", applied[prior+1].set, ignored);
     end
 
-    // a commit while the acknowledge returns is ignored as well
+    // A commit while the acknowledge returns reads as pending and goes
+    // out once the acknowledge is low.
     for (int delay = 0; delay < 8; delay++) begin
       drain_frames();
       s = random_settings();
@@ -691,6 +696,10 @@ module control_tb;
         expect_equal("sets applied", applied.size(), prior + 1);
         expect_equal("set applied", applied[applied.size()-1].set, s);
       end else begin
+        if (commit_deferred) begin
+          read_status(pending, ready, frame);
+          expect_equal("PENDING after a deferred commit", pending, 1'b1);
+        end
         frames_until_applied(3);
         expect_equal("sets applied", applied.size(), prior + 2);
         expect_equal("set applied", applied[applied.size()-1].set, ignored);
@@ -698,8 +707,9 @@ module control_tb;
       read_status(pending, ready, frame);
       expect_equal("COMMIT_FRAME", frame, 16'(applied[applied.size()-1].frame));
       busy_commits += commit_busy;
+      deferred_commits += commit_deferred;
     end
-    if (busy_commits == 0) begin
+    if (deferred_commits == 0) begin
       fail("no commit met a returning acknowledge");
     end
 

@@ -2,7 +2,9 @@
 // cycle 9 checked in cycle 11, then a mark error, a gap, a resynchronization
 // of the sample stream and a core reset, each followed by a checked frame.
 // With +idle=100 the prefetch stream is slower than the groups, so every
-// release waits for hist_ok.
+// release waits for hist_ok. With +hold_band=1 the prefetch starts a band
+// only after the last group of the band before has been released, as a DMA
+// may, so a band's last groups must never wait for the next band's pairs.
 module tb_fru_history;
   import fru_pkg::*;
   import tb_pixel_pkg::*;
@@ -15,6 +17,10 @@ module tb_fru_history;
   int           stall_percent = 10;
   int           errors_on = 1;
   int           frames = 9;
+  int           turn_cycles = 3;
+  int           hold_band = 0;
+  int           open_band;
+  int           idle_cycles = 0;
 
   logic         s_hpf_tvalid;
   logic         s_hpf_tready;
@@ -90,6 +96,7 @@ module tb_fru_history;
     .bad_pair     (bad_pair),
     .gap_pair     (gap_pair),
     .gap_cycles   (3),
+    .open_band    (open_band),
     .tvalid       (s_hpf_tvalid),
     .tready       (s_hpf_tready),
     .tdata        (s_hpf_tdata),
@@ -104,6 +111,7 @@ module tb_fru_history;
     .width         (width),
     .bands         (bands),
     .stall_percent (stall_percent),
+    .turn_cycles   (turn_cycles),
     .hist_ok       (hist_ok),
     .base_slot     (base_slot),
     .drop          (drop),
@@ -188,6 +196,26 @@ module tb_fru_history;
     rd_addr <= addr;
   end
 
+  // Band gate of the prefetch, and a watchdog on the releases
+
+  assign open_band = hold_band ? 2 * (smp_frame * bands + u_release.band) + u_release.eye : 32'h7fffffff;
+
+  int last_releases = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || drop || releases != last_releases || smp_frame >= frames) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    last_releases = releases;
+    if (idle_cycles == 5000) begin
+      $display("RESULT releases stalled at frame %0d eye %0d band %0d x %0d, hist_ok %b", smp_frame, next_eye, u_release.band, next_x, hist_ok);
+      $display("0 passed, 1 failed");
+      $fatal(1, "tb_fru_history stalled");
+    end
+  end
+
   // Port rules and error events
 
   int dma_beat = 0;
@@ -223,6 +251,8 @@ module tb_fru_history;
     void'($value$plusargs("idle=%d", idle_percent));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("errors=%d", errors_on));
+    void'($value$plusargs("turn=%d", turn_cycles));
+    void'($value$plusargs("hold_band=%d", hold_band));
     if (!errors_on) begin
       frames = 3;
     end

@@ -1,5 +1,6 @@
 // Prefetch stream model: pairs of 14 beats in band-column order, bursts
-// kept whole, with one corrupted pair start or one gap on request
+// kept whole, with one corrupted pair start or one gap on request. A band
+// starts only once its place in stream order is at most open_band.
 module tb_hpf_source
   import tb_pixel_pkg::*;
 (
@@ -11,6 +12,7 @@ module tb_hpf_source
   input  int           bad_pair,
   input  int           gap_pair,
   input  int           gap_cycles,
+  input  int           open_band,
   output logic         tvalid,
   input  logic         tready,
   output logic [255:0] tdata,
@@ -94,6 +96,8 @@ module tb_hpf_source
         tvalid <= 1'b0;
       end else if (gap > 0) begin
         gap--;
+        tvalid <= 1'b0;
+      end else if (pair == 0 && beat == 0 && (2 * (frame * bands + band) + eye) > open_band) begin
         tvalid <= 1'b0;
       end else begin
         tvalid <= 1'b1;

@@ -1,5 +1,7 @@
 // Ingest model: releases one group a cycle at most, only on the cycle
-// after hist_ok was seen, and follows each group down the pipeline
+// after hist_ok was seen, none in the turn_cycles after a band's last
+// group (the ingest's band-start beat), and follows each group down the
+// pipeline
 module tb_release_model
   import fru_pkg::*;
   import tb_pixel_pkg::*;
@@ -9,6 +11,7 @@ module tb_release_model
   input  int          width,
   input  int          bands,
   input  int          stall_percent,
+  input  int          turn_cycles,
   input  logic        hist_ok,
   input  logic [7:0]  base_slot,
   input  logic        drop,
@@ -39,6 +42,7 @@ module tb_release_model
   bit      want;
   bit      dropping;
   int      drop_count;
+  int      turn;
 
   function automatic group_t group_of(input record_t r);
     group_t q;
@@ -67,6 +71,7 @@ module tb_release_model
     want = 0;
     dropping = 1;
     drop_count = 4;
+    turn = 0;
     releases = 0;
   end
 
@@ -88,8 +93,11 @@ module tb_release_model
       band = 0;
       x = 0;
       g = 0;
+      turn = 0;
     end else begin
-      if (tready && want && !dropping && frame < stop_frame) begin
+      if (turn > 0) begin
+        turn--;
+      end else if (tready && want && !dropping && frame < stop_frame) begin
         fresh.valid = 1'b1;
         fresh.frame = 16'(frame);
         fresh.eye = 1'(eye);
@@ -109,6 +117,7 @@ module tb_release_model
         end
         if (x == width) begin
           x = 0;
+          turn = turn_cycles;
           eye ^= 1;
           if (eye == 0) begin
             band++;
@@ -131,6 +140,7 @@ module tb_release_model
         band = 0;
         x = 0;
         g = 0;
+        turn = 0;
       end else if (dropping && drop_count > 0) begin
         drop_count--;
       end else begin
