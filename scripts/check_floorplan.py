@@ -439,8 +439,10 @@ def run_checks(check, settings, macros, design):
         rows = sorted({round(b[1], 1) for b in tiles.values()})
         nearest = []
         for name, box in tiles.items():
-            right = [other[0] - box[2] for other in tiles.values() if abs(other[1] - box[1]) < 0.1 and other[0] > box[2] - 0.1]
-            above = [other[1] - box[3] for other in tiles.values() if abs(other[0] - box[0]) < 0.1 and other[1] > box[3] - 0.1]
+            # Widths are rounded to the DEF's grid, since the LEF's sizes
+            # in floating point would put a channel of exactly the limit over it
+            right = [round(other[0] - box[2], 4) for other in tiles.values() if abs(other[1] - box[1]) < 0.1 and other[0] > box[2] - 0.1]
+            above = [round(other[1] - box[3], 4) for other in tiles.values() if abs(other[0] - box[0]) < 0.1 and other[1] > box[3] - 0.1]
             nearest += [min(right)] if right else []
             nearest += [min(above)] if above else []
         widest = max(nearest) if nearest else 0.0
