@@ -178,7 +178,7 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
    * - ``errors``
      - errors
      - The eight error frames of the case, with ``ERRORS`` read and
-       cleared after each, then three prefetch frames (below)
+       cleared after each, then four frames of its own (below)
      - Findings 4 and 8; the stated pixels undefined and nothing else,
        recovery at the next frame start; ``HPF_GAP`` and ``HPF_MARK``
    * - ``commit``
@@ -260,14 +260,18 @@ left to assertions in the RTL.
 
 The model writes no expected results for a fault on the prefetch stream,
 so the bench judges such a frame only in part. After its own frames the
-``errors`` run (and any run given ``+prefetch_faults=1``) adds three frames
+``errors`` run (and any run given ``+extra_frames=1``) adds four frames
 on the first case frame without errors: one with a one-cycle gap before
 beat 5 of pair 2 in band 1 of the stream, one in which that pair's eye
-mark is flipped, and a clean one. In the first two, ``ERRORS`` must show
+mark is flipped, one in which a sample from the middle of the frame is
+sent again, and a clean one. After a prefetch fault, ``ERRORS`` must show
 ``HPF_GAP`` or ``HPF_MARK`` and clear with ``CLEAR_ERRORS``, every group
 must still arrive at its latency, and the lanes of the fault's band and
-of every later band of the frame are not compared. The clean frame must
-match in full, which shows that the unit recovered at the frame start.
+of every later band of the frame are not compared. The repeated sample
+follows an empty beat and has its colour inverted. It must set
+``SMP_ORDER`` (``SMP_WINDOW`` may come with it) and change no pixel, so
+that frame is compared in full. The clean frame must match in full as
+well, which shows that the unit recovered at the frame start.
 The DMA can also drop a beat, open a gap inside a pair or flip the eye
 mark of a pair when the case has a ``faults.hex`` (one 64-bit entry a
 fault: frame in bits 15:0, band in stream order in 23:16, pair in 35:24,
@@ -322,35 +326,37 @@ still runs with the whole length. The kit models the RVT cells only, so
        chain 0 holds a flop with ``SE`` tied low, which only the
        simulation finds, and chain 1 is cut by a tie cell
 
-Results on the tile's routed and placed netlists, and on the top's placed
-netlist with either of them under it (the same figures each time):
+Results, the top with the tile's routed netlist under it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 22 42 16 20
 
-   * - Level
-     - Chains
+   * - Netlist
+     - Chains (flops)
      - Shifts
      - Result
-   * - ``fru_tile``
-     - 1,471 (inverting) and 1,470 flops
+   * - ``fru_tile``, placed and routed
+     - 1,471 (inverting) and 1,470
      - 3,006
-     - pass, 1 s
-   * - ``karshi_fru``
-     - 0 to 11: 3,486 flops each, 2,941 of them in a tile. 12 to 14:
-       3,487. 15 (``pclk``): 614
+     - pass, 2 s
+   * - ``karshi_fru``, placed
+     - 0 to 11: 3,486 each, 2,941 of them in a tile. 12 to 14: 3,487.
+       15 (``pclk``): 614
      - 7,038
      - pass, 8 s
+   * - ``karshi_fru``, routed
+     - 0 to 11: 3,486. 12 and 13: 3,487. 14: 3,490. 15: 615
+     - 7,044
+     - pass, 11 s
    * - case
-     - 4 and 4 flops
+     - 4 and 4
      - 72
      - fails as it must: chain 0 68 of 68 bits wrong, chain 1 broken
        and 38 of 68 wrong
 
 The flow's own chain report counts 3,487 flops in the chains through a
-tile, because it takes the longer tile chain twice. The top's routed
-netlist was not yet there to run.
+tile, because it takes the longer tile chain twice.
 
 Reset simulation
 ----------------
@@ -410,9 +416,10 @@ tile's assertions require.
      - ``m_pix_tlast``, ``m_hwb_tlast`` and both ``tuser`` bits of each
        east stream, in all 4,362 clk cycles. They come from the output
        register of ``fru_collector_buffer``, which has no reset and loads
-       only when a beat leaves. The assertion at ``fru_plan_pack.sv`` line 364
-       also fires at the first clk edge, because its ``disable iff``
-       reads the synchronized reset while that is still unknown
+       only when a beat leaves. The assertion at ``fru_plan_pack.sv`` line
+       376 also fires at the first clk edge, because ``reset_seen`` takes
+       the synchronized reset while that is still unknown and so turns
+       unknown itself
    * - Top, synthesized
      - fail
      - The same six outputs, in all 4,362 clk cycles
@@ -422,19 +429,240 @@ tile's assertions require.
 
 The streams' valid and ready outputs and both APB outputs stay known at
 both levels, on the RTL and on the synthesized netlists, through every
-reset.
+reset. The check sends no frame that the unit takes, so it does not show
+what real traffic does to unknown state. The four-state run of the
+``workload`` test (``tools/bench_sim.sh workload``) does: there
+``s_smp_tready`` turns unknown at cycle 435 (322 ns), and the history
+window's assertions at lines 431 and 432 fire.
 
 Coverage
 --------
 
-Sign-off measures coverage over all bench runs together and gives no
-figures while a run fails. On the four runs that pass today (``workload``,
-``reset_apb``, ``coarse``, and ``coarse`` with ``+prefetch_faults=1
-+gap_pct=0``) it measured 99.1% of lines and 98.1% of branches. The failing runs
-reach most of what those miss (the register file's capture bypass,
-unmapped APB addresses, held-back east streams and two conditions of the
-release plan and the reprojection) before they stop. The history
-window's drain after the sample stream drops is reached only by the
-frames of the ``errors`` case that break a band mark, which that run
-gets to once it passes. With ``+gap_pct=0`` it passes today, prefetch
-frames included.
+Sign-off measures coverage over all twelve bench runs together. With the
+added frames of the ``errors`` run it reached every line and branch:
+2,145 lines and 688 branches of the top's RTL, and 181 lines and 61
+branches in the tile's own configuration. No exclusion is needed.
+Without those frames the top reaches 2,139 lines and 685 branches, the
+misses being the history window's handling of a wrong pair mark.
+
+Sign-off's mutant draw caught 22 of 30 mutants over all modules (26
+needed) and 17 of 20 in control logic (14 needed), the same with and
+without the repeated sample. The eleven survivors are in the ingest's
+order check and plan, the crossbar's copy select, the reprojection's left
+clamp and the register file's read and write enables. Tests for them are
+still open.
+
+Layout checks beside sign-off
+-----------------------------
+
+Sign-off times each level on its own, with the tile at the top as its
+Liberty view, and holds each level's static drop to that level's share.
+It does not time the tiles and the top together, add the two drops, or
+judge the clock trees beyond the slew at the clock pins at the typical
+corner and the registers at the ports. Four short checks of ours cover
+that, and they read the routed levels by default. ``make checks`` runs
+them all, and ``check-ir-tile`` and ``check-clock-tree-tile`` run the tile
+alone.
+
+Each session prints one ``PASS`` or ``FAIL`` line with its figures, and
+the target passes only on a clean exit with that line. A missing file, an
+error in the session or a missing verdict line fails it. Every check also
+has a bad input in ``tests/cases`` and a target that must see it fail, and
+``make checks-cases`` runs all of them. The results go to
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Target
+     - Reads and judges
+     - Bad input (target)
+   * - ``make check-flat-timing``
+     - The top's ``final.v`` and ``final_CORNER.spef``, and the tile's
+       ``final.v`` with its ``final_CORNER.spef`` read once for each of the
+       twelve copies under the copy's path. The SRAMs are timed by their
+       Liberty. Setup and hold slack must not be negative in ``func`` and
+       ``shift`` at the slow and the fast corner, one session each
+     - ``flat_timing_tight.sdc``, the top's constraints with 400 ps of setup
+       uncertainty on ``clk`` (``check-flat-timing-case``)
+   * - ``make check-ir``
+     - Both ``final.odb``. Each rail of the tile must drop at most the
+       tile's ``ir_drop_pct`` and each rail of the top at most the top's.
+       The top's drop at the worst tile plus the tile's own worst drop must
+       stay within the two shares together
+     - ``ir_drop_one_feed.tcl``, one feed point on each tile strap
+       (``check-ir-case``)
+   * - ``make check-clock-tree``
+     - Both ``final.odb`` with their ``final_CORNER.spef``, at the slow and
+       the fast corner, against the targets below
+     - ``clock_tree_heavy_leaves.tcl``, 40 fF more on every leaf net of the
+       tile (``check-clock-tree-case``)
+   * - ``make check-floorplan``
+     - Both ``final.def``, by ``scripts/check_floorplan.py``. The SLVT share
+       is counted over the final cells, with fill, decap and tap cells left
+       out, and every signal wire must stay on the level's layers
+     - ``floorplan_final_bad_tile.def``, 3 SLVT cells of 6 under ten RVT
+       fillers and a wire on M6 (``check-floorplan-final-case``)
+
+Before routing, ``CHECK_STAGE=place`` runs flat timing and the drop on the
+placed levels, with wires estimated from the placement
+(``build/checks/LEVEL_place.spef``) and ideal clocks. ``CLOCK_STAGE=cts``
+judges the trees right after they are built. The flat session reads no
+LEF and links from Liberty alone, so the tile's abstract view stays out.
+After the tree the clocks are propagated and the port delays count from
+the mean clock arrival, as in sign-off. A session with more than 5% of its
+drivers left without parasitics fails, because its files do not belong
+together. The tie cells and unused outputs make up about 1% in this
+design.
+
+Static drop
+~~~~~~~~~~~
+
+The 3% limit on each rail is shared out as 0.5% to the tile and 2.5% to
+the top, the ``ir_drop_pct`` of each level's limits file. A tile's cells
+see the top's drop at the tile's power pins plus the tile's own drop, so
+we add the two for every tile and every rail. We feed each grid where its
+parent feeds it, since a grid fed over all its top straps shows little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assumption
+     - Value
+   * - Supply
+     - 0.7 V, the typical corner at which sign-off takes power
+   * - Activity
+     - 0.2 transitions a cycle at every register output and input, clocks
+       at their own rate
+   * - SRAMs
+     - 6 mW each, as the specification states
+   * - Tile at the top
+     - The tile's own total from its session, on every copy
+   * - Tile feed
+     - A 1.6 um contact on each M5 strap every 8.1 um, where the top's M8
+       straps cross it
+   * - Top feed
+     - A 10 um bump every 25 um both ways on each rail, the VSS bumps half
+       a pitch off the VDD ones, on the nearest M9 strap of its net
+   * - M8 and M9
+     - 8.4e-3 and 8.9e-3 kohm/um at minimum width, because the platform
+       gives them none
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets come from the 740.7 ps core period. They hold at both
+corners, and ``pclk`` takes the same ones because its crossings into the
+core are bounded by one core period. Sinks are the registers and SRAM
+clock pins. Clock gates are part of the tree, and the tiles are judged by
+their own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Figure
+     - Target
+     - Reason
+   * - Slew at every pin of the tree, buffers and gates included
+     - 74 ps (10%)
+     - Setup and clock to output of the flops grow with the clock's slew,
+       and a slow edge at a gate or buffer input spreads the arrivals
+       behind it
+   * - Skew among the registers of a level
+     - 37 ps (5%)
+     - Skew comes straight off setup or hold of every path between the
+       registers. At 5% it costs a path about as much as the setup
+       uncertainty and the derates together
+   * - Insertion delay from the top's ``clk`` pin to any register
+     - 296 ps (40%)
+     - With the 5% early and late derates, a launch and a capture path
+       that share nothing differ by up to 10% of it, 30 ps, which is as
+       much as the setup uncertainty
+   * - Insertion delay inside the tile
+     - 148 ps (20%)
+     - Half of the above, so that the top keeps the rest to cross the die
+   * - Tile registers against the top's mean arrival
+     - 20 ps
+     - The skew between the two trees that the tile's port budgets allow
+       (``doc/floorplan.rst``, Port budgets)
+
+Results
+~~~~~~~
+
+The figures below are from the first routed tile and top, each with its
+extracted parasitics. The placed run was made before routing, on ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 42 16
+
+   * - Check
+     - Ran on
+     - Figures
+     - Verdict
+   * - Flat timing
+     - Both levels placed
+     - Setup and hold in ps: ``func`` slow -6.4 and +4.1, fast +140.9 and
+       -7.6. ``shift`` slow +513.6 and +4.6, fast +631.6 and -7.6
+     - fail
+   * - Flat timing
+     - Both levels routed, 321,010 cells
+     - ``func`` slow -81.0 and -39.0, fast +143.6 and -19.6. ``shift`` slow
+       +384.6 and -39.0, fast +570.7 and -19.6. Four sessions took about
+       a minute together
+     - fail
+   * - Static drop
+     - Both levels routed
+     - Tile 0.553% (VDD) and 0.536% (VSS) at 13.3 mW. Top 1.875% and
+       1.860% at 396 mW. Stacked 1.023% at ``g_tile[11]`` (VDD) and 0.992%
+       at ``g_tile[4]`` (VSS)
+     - fail, tile share
+   * - Clock tree, tile
+     - Routed
+     - Slow corner: insertion 173.5 to 224.5 ps, skew 51.0 ps, slew
+       105.5 ps at a register file clock gate. Fast corner: 93.1 to
+       144.3 ps, 51.2 ps, 98.1 ps
+     - fail
+   * - Clock tree, top
+     - Routed
+     - ``clk`` at the slow corner: insertion 420.7 to 628.4 ps, skew
+       207.7 ps, slew 488.6 ps at ``u_history.rd_data[586]``, tile
+       registers 11.6 ps early at ``g_tile[8]`` and 454.3 ps from the pin.
+       At the fast corner the tiles are 5.6 ps late and 287.6 ps from the
+       pin. ``pclk`` at the slow corner: 270.7 to 304.1 ps, skew 33.4 ps,
+       slew 94.0 ps
+     - fail
+   * - Floorplan
+     - Both ``final.def``
+     - Tile 64.9% of the rows, 1.434:1, SLVT 1,488 of 16,010 cells (9.3%).
+       Top 1.800:1, channels 11.99 to 12.00 um, SLVT 23,308 of 128,866
+       cells (18.1%)
+     - pass
+
+Every bad input failed as it must: flat timing with setup at -459.0 ps,
+the tile's drop at 5.619%, the tile's tree with 140.1 ps of slew, and the
+final floorplan case with 3 SLVT cells of 6 and a wire on M6.
+
+Every flat path that fails lies inside the top. The worst setup path runs
+from ``u_history.rd_data`` to ``scan_out[3]``, the worst hold paths
+between ``u_history.rd_data`` registers, whose leaf has the 488.6 ps
+slew above. Paths that cross a tile's edge meet with 23.7 ps of setup at
+the slow corner and 33.8 ps of hold at the fast corner.
+
+The drop is taken at an activity of 0.2, which gives the tile 13.3 mW.
+Sign-off's workload gives it 4.1 mW, so at the workload's power the
+tile's drop would be about a third of the figure above. The top's worst
+drop is at a clock leaf buffer in the south strip, among the history
+SRAMs.
+
+In the tile's tree, seven register file clock gates of one leaf sit about
+35 um from their buffer, which stands just outside the register file's
+fence, and that wire gives the 105.5 ps of slew.
+
+The flat session takes the mean clock arrival over every register, the
+tiles' included, so its port paths are counted from another reference
+than in sign-off's run of the top alone.

@@ -12,9 +12,6 @@ module fru_tb_dma (
   import fru_tb_pkg::*;
 
   localparam int PAIR_BEATS = 14;
-  localparam int FAULT_DROP = 1;
-  localparam int FAULT_GAP = 2;
-  localparam int FAULT_MARK = 3;
 
   logic valid_q = 0;
   logic [255:0] data_q = '0;
@@ -113,7 +110,13 @@ module fru_tb_dma (
     return 1;
   endfunction
 
-  function automatic int fault_at(int k, int band_stream, int pair, int beat);
+  // Faults of the case's faults.hex, by case frame, or the one that the run adds to this run frame
+  function automatic int fault_at(int frame, int band_stream, int pair, int beat);
+    int k;
+    k = case_frame_of[frame];
+    if (injected_kind[frame] != 0 && injected_band[frame] == band_stream && injected_pair[frame] == pair &&
+        injected_beat[frame] == beat)
+      return injected_kind[frame];
     for (int i = 0; i < num_faults; i++)
       if (faults_mem[i][15:0] == k && faults_mem[i][23:16] == band_stream &&
           faults_mem[i][35:24] == pair && faults_mem[i][39:36] == beat)
@@ -140,16 +143,14 @@ module fru_tb_dma (
       else
         pair_user[q] = '0;
     end
-    if (fault_at(case_frame_of[frame], band_stream, pair, 0) == FAULT_MARK)
+    if (fault_at(frame, band_stream, pair, 0) == FAULT_MARK)
       pair_user[0][12] = ~pair_user[0][12];
   endtask
 
   task automatic send_pair(int frame, int band_stream, int pair);
-    int k;
-    k = case_frame_of[frame];
     for (int q = 0; q < PAIR_BEATS; q++) begin
       int fault;
-      fault = fault_at(k, band_stream, pair, q);
+      fault = fault_at(frame, band_stream, pair, q);
       if (fault == FAULT_DROP)
         continue;
       if (fault == FAULT_GAP) begin

@@ -72,6 +72,8 @@ module fru_tb_east #(
     logic [130:0] expected_b;
     bit equal_a;
     bit equal_b;
+    logic [2:0] undefined_a;
+    logic [2:0] undefined_b;
     int release_beat;
     int sample_beat;
     int latency;
@@ -107,8 +109,14 @@ module fru_tb_east #(
     expected_b = expected_a;
     if (has_b)
       expected_b = (STREAM == 0) ? pix_b_mem[index] : hwb_b_mem[index];
-    equal_a = same(beat, expected_a, undef_mem[index]);
-    equal_b = same(beat, expected_b, undef_b_mem[index]);
+    undefined_a = undef_mem[index];
+    undefined_b = undef_b_mem[index];
+    if (injected_kind[frame] != 0 && group_band(index) >= injected_band[frame]) begin
+      undefined_a = 3'b111;
+      undefined_b = 3'b111;
+    end
+    equal_a = same(beat, expected_a, undefined_a);
+    equal_b = same(beat, expected_b, undefined_b);
     received[STREAM][frame]++;
     if (!equal_a) begin
       if (mismatch_a[STREAM][frame] == 0)
@@ -124,7 +132,7 @@ module fru_tb_east #(
     end
     if (!has_b)
       check(equal_a, $sformatf("%s at cycle %0d: got %s, expected %s (undefined lanes %b)", place(index, frame), cycle,
-                               show(beat), show(expected_a), undef_mem[index]));
+                               show(beat), show(expected_a), undefined_a));
     check(beat[127:120] === 8'h00, $sformatf("%s: bits 127:120 are not zero", place(index, frame)));
 
     // Latency from the releasing beat and from the last needed sample

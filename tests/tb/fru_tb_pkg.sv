@@ -30,6 +30,13 @@ package fru_tb_pkg;
   localparam int NUM_SETTINGS = 11;
   localparam logic [31:0] CTRL_COMMIT = 32'h1;
   localparam logic [31:0] CTRL_CLEAR_ERRORS = 32'h2;
+  localparam logic [7:0] ERROR_SMP_WINDOW = 8'h01;
+  localparam logic [7:0] ERROR_SMP_ORDER = 8'h02;
+  localparam logic [7:0] ERROR_HPF_MARK = 8'h10;
+  localparam logic [7:0] ERROR_HPF_GAP = 8'h20;
+  localparam int FAULT_DROP = 1;
+  localparam int FAULT_GAP = 2;
+  localparam int FAULT_MARK = 3;
 
   // Frame variants
   localparam int VARIANT_NONE = 0;
@@ -194,6 +201,17 @@ package fru_tb_pkg;
   string first_mismatch_b [0:1][0:MAX_RUN_FRAMES-1];
   int frame_variant [0:MAX_RUN_FRAMES-1];
   bit frame_cut [0:MAX_RUN_FRAMES-1];
+
+  // Prefetch fault that a run adds to one of its frames. Groups from the
+  // fault's band to the end of that frame are undefined.
+  int injected_kind [0:MAX_RUN_FRAMES-1];
+  int injected_band [0:MAX_RUN_FRAMES-1];
+  int injected_pair [0:MAX_RUN_FRAMES-1];
+  int injected_beat [0:MAX_RUN_FRAMES-1];
+
+  // Run frame and beat after which the sample driver repeats one sample
+  int repeat_frame = -1;
+  int repeat_beat = -1;
   int east_beats [0:1];
   longint east_first_cycle [0:1];
   longint east_last_cycle [0:1];

@@ -93,6 +93,42 @@ module fru_tb_sample (
     @(negedge clk);
   endtask
 
+  // A beat that the case does not hold
+  task automatic send_extra(logic [191:0] data, logic [65:0] user);
+    data_q = data;
+    user_q = user;
+    valid_q = 1;
+    forever begin
+      @(posedge clk);
+      if (s_smp_tready === 1'b1)
+        break;
+    end
+    progress_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  // An empty beat, then one sample of the beat before it again, with its
+  // colour inverted and no release or marks. The unit must drop the repeat
+  // as out of order, although the beat just before it carried no sample.
+  task automatic send_repeat(int beat);
+    int lane;
+    logic [191:0] data;
+    logic [65:0] user;
+    load_beat(beat);
+    lane = 0;
+    while (lane < 2 && !user_q[18*lane+17])
+      lane++;
+    data = data_q;
+    user = user_q;
+    for (int other = 0; other < 3; other++)
+      if (other != lane)
+        user[18*other+17] = 1'b0;
+    user[56:54] = 3'b000;
+    data[64*lane +: 36] = ~data[64*lane +: 36];
+    send_extra(data, user & ~(66'(1) << (18 * lane + 17)));
+    send_extra(data, user);
+  endtask
+
   // The control names the case frame of every run frame before it opens the gate.
   task automatic run(int total_frames);
     next_cycle();
@@ -111,6 +147,8 @@ module fru_tb_sample (
             next_cycle();
         end
         send(beat, frame, beat == first);
+        if (frame == repeat_frame && beat == repeat_beat)
+          send_repeat(beat);
       end
     end
     valid_q = 0;

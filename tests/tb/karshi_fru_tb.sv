@@ -142,6 +142,7 @@ module karshi_fru_tb;
   bit always_commit = 0;
   bit errors_judged = 1;
   bit errors_per_frame = 0;
+  bit extra_frames = 0;
   bit finished = 0;
   int unsigned control_state = 1;
 
@@ -447,15 +448,26 @@ module karshi_fru_tb;
 
   task automatic check_errors(int frame);
     logic [31:0] errors;
+    logic [15:0] expected;
     int k;
     k = case_frame_of[frame];
     repeat (settle_cycles)
       @(posedge clk);
     pclk_cycles(4);
     apb.read(ADDR_ERRORS, errors);
-    check(errors_match(errors, errors_mem[k][15:0]),
+    expected = errors_mem[k][15:0];
+    case (injected_kind[frame])
+      FAULT_GAP: expected[7:0] |= ERROR_HPF_GAP;
+      FAULT_MARK: expected[7:0] |= ERROR_HPF_MARK;
+      default: ;
+    endcase
+    if (frame == repeat_frame) begin
+      expected[7:0] |= ERROR_SMP_ORDER;
+      expected[15:8] |= ERROR_SMP_WINDOW;
+    end
+    check(errors_match(errors, expected),
           $sformatf("ERRORS 0x%02h after run frame %0d (case frame %0d), allowed 0x%02h, required 0x%02h",
-                    errors, frame, k, errors_mem[k][15:8] | errors_mem[k][7:0], errors_mem[k][7:0]));
+                    errors, frame, k, expected[15:8] | expected[7:0], expected[7:0]));
     if (errors !== 0) begin
       apb.write(ADDR_CTRL, CTRL_CLEAR_ERRORS);
       pclk_cycles(8);
@@ -656,6 +668,36 @@ module karshi_fru_tb;
     open_frame(frame, apb_complete_cycle + commit_margin);
   endtask
 
+  // After the case's own frames: a gap inside a prefetch pair, a pair whose
+  // eye mark is wrong, a sample sent twice, then a clean frame, all on the
+  // first case frame without errors. After a prefetch fault its band and
+  // the rest of its frame are not compared. The repeated sample must be
+  // dropped and change no pixel. ERRORS must show each fault, and the last
+  // frame must match again.
+  task automatic prepare_extra_frame(int frame, int step);
+    int k;
+    k = 0;
+    for (int i = num_frames - 1; i >= 0; i--)
+      if (errors_mem[i][15:0] == 0)
+        k = i;
+    case_frame_of[frame] = k;
+    if (step < 2) begin
+      injected_kind[frame] = (step == 0) ? FAULT_GAP : FAULT_MARK;
+      injected_band[frame] = (2 * bands > 1) ? 1 : 0;
+      injected_pair[frame] = (width / 2 > 2) ? 2 : 0;
+      injected_beat[frame] = (step == 0) ? 5 : 0;
+    end
+    if (step == 2) begin
+      repeat_frame = frame;
+      repeat_beat = -1;
+      for (int beat = (int'(frames_mem[k]) + last_beat(k)) / 2; beat < last_beat(k) && repeat_beat < 0; beat++)
+        if (smp_mem[beat][209] || smp_mem[beat][227] || smp_mem[beat][245])
+          repeat_beat = beat;
+      $display("run frame %0d (case frame %0d): a sample of beat %0d is sent again", frame, k, repeat_beat);
+    end
+    prepare_normal(frame);
+  endtask
+
   // Case frame and preparation of each run frame
   task automatic prepare_frame(int frame, output bit more);
     bit sweep;
@@ -669,6 +711,10 @@ module karshi_fru_tb;
       if (sweep)
         fail($sformatf("%s sweep stopped after %0d of %0d trials at the frame limit", test, trials_done, trials));
       more = 0;
+      return;
+    end
+    if (!sweep && extra_frames && frame >= passes * num_frames && frame < passes * num_frames + 4) begin
+      prepare_extra_frame(frame, frame - passes * num_frames);
       return;
     end
     if (!sweep && frame >= passes * num_frames) begin
@@ -974,7 +1020,8 @@ module karshi_fru_tb;
         default_case = "reset";
         frames_limit = 2;
       end
-      "errors", "motion", "lead", "coarse": ;
+      "errors": extra_frames = 1;
+      "motion", "lead", "coarse": ;
       default: begin
         finish_run($sformatf("unknown test '%s'", test));
       end
@@ -994,6 +1041,7 @@ module karshi_fru_tb;
     void'($value$plusargs("hpf_gap_pct=%d", hpf_gap_pct));
     void'($value$plusargs("probe_pct=%d", probe_pct));
     void'($value$plusargs("stall_pct=%d", stall_pct));
+    void'($value$plusargs("extra_frames=%d", extra_frames));
   endtask
 
   initial begin
@@ -1056,6 +1104,10 @@ module karshi_fru_tb;
       frame_variant[frame] = has_b ? VARIANT_NONE : VARIANT_A;
       variant_fixed[frame] = !has_b;
       frame_cut[frame] = 0;
+      injected_kind[frame] = 0;
+      injected_band[frame] = 0;
+      injected_pair[frame] = 0;
+      injected_beat[frame] = 0;
       trial_frame[frame] = 0;
       trial_offset[frame] = 0;
       received[0][frame] = 0;
@@ -1079,6 +1131,8 @@ module karshi_fru_tb;
       for (int k = 0; k < num_frames; k++)
         if (errors_mem[k][15:0] != 0)
           errors_per_frame = 1;
+    if (extra_frames && errors_judged)
+      errors_per_frame = 1;
     for (int i = 0; i < num_regs; i++)
       if (setting_index(regs_mem[i][43:32]) < 0)
         finish_run($sformatf("regs.hex entry %0d writes 0x%03h, which is not a setting", i, regs_mem[i][43:32]));
