@@ -76,3 +76,11 @@ names = [
   "bcast_data[185]", "bcast_data[186]", "bcast_data[187]"
 ]
 reason = "motion bits of each broadcast word are used only by the top's motion mirror"
+
+# The tile's own bench drives captures into the entries that a task reads
+# in the cycles around it, which the top's schedule never does
+[[extra_bench]]
+top = "fru_tile_tb"
+files = ["tests/unit/tile/fru_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
+timescale = "1ns/1ps"

@@ -18,9 +18,10 @@ random-start:
 	$(call run_simulation_random,files.f,fru_tile_tb,$(SEED),fru_tile) +seed=$(SEED)
 
 # The kit's cell models set a time unit and hold specify blocks, at which
-# Verilator would otherwise stop.
+# Verilator would otherwise stop. The clock's half period is read from
+# +period_ns at run time, which Verilator can't prove nonzero.
 verilator:
 	mkdir -p $(BUILD)
-	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-SPECIFYIGN -j 2 \
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-ZERODLY -j 2 \
 	  --top-module fru_tile_tb -Mdir $(BUILD)/verilator -F files.f
 	$(BUILD)/verilator/Vfru_tile_tb +seed=$(SEED)

@@ -2,11 +2,22 @@
 // written from the specification.
 module fru_tile_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  real  period_ns = 10.0;
 
-  always #5 clk = ~clk;
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clk period %.4f ns", period_ns);
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
 
   // Tile
   logic         scan_en = 1'b0;
@@ -48,6 +59,8 @@ module fru_tile_tb;
   );
 
   localparam int LATENCY = 9;
+  localparam int CYCLE_LIMIT = 400000;
+  localparam int ERROR_LIMIT = 20;
 
   typedef struct {
     logic [6:0]   nb;
@@ -80,6 +93,8 @@ module fru_tile_tb;
   int          full_counts = 0;
   int          skid_reads = 0;
   int          bypass_cases [6][3];
+  int          sweep_rounds = 0;
+  int          clock_cycles = 0;
 
   // Stimulus of the coming cycle
   logic [2:0]  slot_valid = '0;
@@ -165,26 +180,42 @@ module fru_tile_tb;
     texel = {count, colour};
   endfunction
 
+  // Mismatch report
+  // A run stops at the twentieth mismatch, so that a broken design ends
+  // early and its log stays short.
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s", message);
+    errors++;
+    if (errors >= ERROR_LIMIT) begin
+      $fatal(1, "BENCH FAIL: stopped after %0d mismatches", errors);
+    end
+  endfunction
+
+  // Watchdog
+  always @(posedge clk) begin
+    clock_cycles++;
+    if (clock_cycles > CYCLE_LIMIT) begin
+      $display("BENCH FAIL: watchdog, no end after %0d cycles", CYCLE_LIMIT);
+      $fatal(1, "watchdog");
+    end
+  end
+
   // Checks of one cycle's outputs
   task automatic check_outputs();
     if (reset_seen && $isunknown(res_valid)) begin
-      $error("cycle %0d: res_valid unknown", now);
-      errors++;
+      fail($sformatf("cycle %0d: res_valid unknown", now));
     end
     if (expected.size() > 0 && expected[0].due == now) begin
       results++;
       if (res_valid !== 1'b1) begin
-        $error("cycle %0d: result missing", now);
-        errors++;
+        fail($sformatf("cycle %0d: result missing", now));
       end else if (res_pixel !== expected[0].pixel || res_texel !== expected[0].texel) begin
-        $error("cycle %0d: pixel %h texel %h, expected %h %h", now, res_pixel, res_texel,
-               expected[0].pixel, expected[0].texel);
-        errors++;
+        fail($sformatf("cycle %0d: pixel %h texel %h, expected %h %h", now, res_pixel, res_texel,
+                       expected[0].pixel, expected[0].texel));
       end
       void'(expected.pop_front());
     end else if (reset_seen && res_valid !== 1'b0) begin
-      $error("cycle %0d: result without a task", now);
-      errors++;
+      fail($sformatf("cycle %0d: result without a task", now));
     end
   endtask
 
@@ -612,6 +643,129 @@ module fru_tile_tb;
     end
   endtask
 
+  // Values of the sweep: the marked one is alone at the top of the box in
+  // green and at the bottom in red, so that it shows in the result.
+  function automatic logic [63:0] plain_sample();
+    return sample({3{12'($urandom_range(1000, 3000))}}, 4'($urandom()));
+  endfunction
+
+  function automatic logic [63:0] marked_sample();
+    return sample({12'($urandom()), 12'($urandom_range(3001, 4095)), 12'($urandom_range(0, 999))}, 4'($urandom()));
+  endfunction
+
+  function automatic void plain_capture(int bus, int entry);
+    logic [4:0] other;
+    do begin
+      other = 5'($urandom());
+    end while (int'(other) == entry || slot_taken(other));
+    capture(bus, other, plain_sample());
+  endfunction
+
+  // One sweep round. An older value of the entry is captured first on
+  // another bus, and stays in that bus register, which the bypass must not
+  // take once the entry has been written since. The marked capture comes
+  // at the offset from the task: alone (write port A), beside one other bus
+  // (port B unless on bus 0), with both other buses (bus 2 through the
+  // skid), or in the cycle after three others (port B beside the skid).
+  task automatic bypass_round(int i, int j, int clip, int offset, int bus, int pattern, int column, int half);
+    task_t t;
+    logic [6:0] nb;
+    int shown;
+    int entry;
+
+    nb = 7'($urandom());
+    nb[0] = 1'(half);
+    if (i == -1) begin
+      nb[3] = clip[0];
+    end
+    if (i == 1) begin
+      nb[4] = clip[0];
+    end
+    if (j == -1) begin
+      nb[5] = clip[1];
+    end
+    if (j == 1) begin
+      nb[6] = clip[1];
+    end
+    shown = clip[0] ? 0 : i;
+    nb[2:1] = 2'((column - shown + 4) % 4);
+    entry = position_entry(nb, i, j);
+    if (entry % 4 != column || entry / 16 != half) begin
+      $fatal(1, "bench: position (%0d, %0d) of task %b in entry %0d", i, j, nb, entry);
+    end
+
+    t.nb = nb;
+    t.frac = random_fraction();
+    t.hist = flat({12'd2000, 12'd4095, 12'd0}, random_count());
+    t.outside = 1'b0;
+    t.threshold = 12'd4095;
+    t.blend = uniform_blend(8'd0);
+
+    wait_task_slot();
+    capture((bus + 1 + half) % 3, 5'(entry), plain_sample());
+    step();
+    idle(1);
+
+    for (int cycle = -3; cycle <= 3; cycle++) begin
+      if (pattern == 3 && cycle == offset - 1) begin
+        for (int b = 0; b < 3; b++) begin
+          plain_capture(b, entry);
+        end
+      end
+      if (cycle == offset) begin
+        capture(bus, 5'(entry), marked_sample());
+        if (pattern == 1) begin
+          plain_capture(bus == 0 ? 1 : 0, entry);
+        end
+        if (pattern == 2) begin
+          for (int b = 0; b < 3; b++) begin
+            if (b != bus) begin
+              plain_capture(b, entry);
+            end
+          end
+        end
+      end
+      if (cycle == 3) begin
+        capture(bus, 5'(entry), plain_sample());
+      end
+      if (cycle == 0) begin
+        armed_task = t;
+        task_armed = 1'b1;
+      end
+      step();
+    end
+    sweep_rounds++;
+  endtask
+
+  // Every position, so every read port of both batches, in each column and
+  // row that it can select, with the entry captured from two cycles before
+  // the task to one after it, on each bus and each write path
+  task automatic test_bypass_sweep();
+    fill(1000, 3000);
+    for (int position = 0; position < 9; position++) begin
+      int i;
+      int j;
+      i = position % 3 - 1;
+      j = position / 3 - 1;
+      for (int clip = 0; clip < 4; clip++) begin
+        if ((clip[0] && i == 0) || (clip[1] && j == 0)) begin
+          continue;
+        end
+        for (int offset = -2; offset <= 1; offset++) begin
+          for (int bus = 0; bus < 3; bus++) begin
+            for (int pattern = 0; pattern < 4; pattern++) begin
+              for (int column = 0; column < 4; column++) begin
+                for (int half = 0; half < 2; half++) begin
+                  bypass_round(i, j, clip, offset, bus, pattern, column, half);
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   // Threshold edges on flat texels, so that H is exactly the texel colour
   task automatic test_rejection();
     int edges [3];
@@ -741,8 +895,7 @@ module fru_tile_tb;
           bit by_band;
           reference(t, pixel, texel, rejected, by_band);
           if (pixel[11:0] != 12'd1500) begin
-            $error("reference gives %0d for the example of the specification", pixel[11:0]);
-            errors++;
+            fail($sformatf("reference gives %0d for the example of the specification", pixel[11:0]));
           end
         end
       end
@@ -844,6 +997,11 @@ module fru_tile_tb;
     for (int k = 0; k < 32; k++) begin
       shadow[k] = 'x;
     end
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int b = 0; b < 3; b++) begin
+        bypass_cases[offset][b] = 0;
+      end
+    end
     cap_addr = 'x;
     bcast_data = 'x;
 
@@ -852,6 +1010,7 @@ module fru_tile_tb;
     test_random(2000, 100);
     test_clipping();
     test_bypass(1500);
+    test_bypass_sweep();
     test_rejection();
     test_rounding();
     test_fractions();
@@ -866,25 +1025,24 @@ module fru_tile_tb;
     for (int offset = 0; offset < 6; offset++) begin
       for (int b = 0; b < 3; b++) begin
         if (bypass_cases[offset][b] == 0) begin
-          $error("no capture at offset %0d on bus %0d", offset - 3, b);
-          errors++;
+          fail($sformatf("no capture at offset %0d on bus %0d", offset - 3, b));
         end
       end
     end
     if (skid_reads == 0 || band_rejects == 0 || threshold_rejects == 0 || kept == 0 || full_counts == 0) begin
-      $error("a case went unexercised");
-      errors++;
+      fail("a case went unexercised");
     end
     if (expected.size() != 0 || results == 0) begin
-      $error("%0d results outstanding, %0d checked", expected.size(), results);
-      errors++;
+      fail($sformatf("%0d results outstanding, %0d checked", expected.size(), results));
     end
     $display("tasks %0d, results %0d, kept %0d, rejected by band %0d and by threshold %0d, count 15 %0d, skid captures %0d",
              tasks, results, kept, band_rejects, threshold_rejects, full_counts, skid_reads);
+    $display("bypass sweep rounds %0d, cycles %0d", sweep_rounds, now);
     if (errors != 0) begin
-      $fatal(1, "FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d mismatches", errors);
+      $fatal(1, "%0d mismatches", errors);
     end
-    $display("PASS");
+    $display("BENCH PASS");
     $finish;
   end
 
