@@ -7,11 +7,10 @@ jittered samples, rendered at full rate in the fovea and at half or
 quarter rate per axis outside it, and from the previous frame's output,
 the history. It runs at 1.35 GHz (740.7 ps) in ASAP7 and finishes 3
 pixels a cycle inside a band, 4.05 Gpixel/s, against 3.54 Gpixel/s for
-two 3840 x 3840 panels at 120 Hz. Band turns, vertical region edges and
-columns in which foveal rows share the column with coarse rows cost stall
-cycles (see Delivery rate), so the sustained rate falls below 3. The
-testbench's sustained run gives 2.865 pixels a cycle, against the goal of
-2.99.
+two 3840 x 3840 panels at 120 Hz. Band turns and vertical region edges
+cost stall cycles (see Delivery rate), so the sustained rate falls just
+below 3. The testbench's sustained run gives 2.979 pixels a cycle,
+against the goal of 2.99.
 
 The unit is a top level, ``karshi_fru``, with 24 SRAM macros and 12
 instances of one hardened tile, ``fru_tile``. The ports, stream formats,
@@ -388,24 +387,50 @@ may release the band's last group and after the band-start beat, so that
 the plan has the new band before any release of its group 0. The first
 release of a band therefore comes at the earliest in the fourth cycle
 after the last release of the band before, and the history gate relies on
-that (see History window). Each bank's write queue is 4 deep: a bank gets
-at most 2 of any 3 consecutive samples in cell order and 4 of any 9.
+that (see History window). An assertion in the ingest fails a simulation
+in which a band's first release comes earlier. Each bank's write queue is
+4 deep: a bank gets at most 2 of any 3 consecutive samples in cell order
+and 4 of any 9.
 
 Delivery rate
 -------------
 
-The plan lays out one group a cycle when each group's values fit one
-broadcast word, so a group a cycle is released in foveal, 2x2 and 4x4
-columns alike. The plan's step stage issues a group's values up to four a
-cycle, in the order of the broadcast. Where the group's two block rows
-differ in rate, their values of one kind (priority, offset 0, +1 or -1)
-go out together when they are four or fewer, because block 1 follows
-block 0 in that order anyway.
+The plan is a chain of stages: the column walk, the group stage, the step
+stage, the packer and the word queue, with the release control at the
+end. The group stage spends a cycle on every group, empty or not, which
+is no faster than the releases. The plan therefore runs ahead of the
+releases only by the lead that it builds while they stall, at a band
+start or a region edge, and that lead has to carry it through columns
+that need more words than groups. The release control holds 10 group
+records behind its window of three and the packer 12 values, so the plan
+can run up to 12 groups ahead, which is as far as the 5-bit group tags of
+the word queue allow.
 
-Stalls remain where a group needs more than one word, or where the plan
-has to refill. The table gives what the sustained run (``workload``, a
-1024-column frame of one band per eye) measures, in cycles in which a
-beat was offered and ``s_smp_tready`` was low.
+The step stage issues a group's values up to four a cycle, in the order
+of the broadcast, in steps: the priority values, the other values of
+offset 0, those of offset +1 and those of offset -1, each for the group's
+first block row and then for its second. Where the two block rows differ
+in rate, their values of one kind go out together when they are four or
+fewer, because block 1 follows block 0 in that order anyway. Two
+consecutive steps also share an issue when they hold four values or
+fewer. The step stage makes that choice a cycle ahead, and the group
+stage makes it for a group's first issue. Neither rule changes the order,
+so the words stay the same and only the plan gets faster.
+
+Mixed columns, in which foveal rows share the column with 2x2 and 4x4
+rows, need about 30 words for every 4 columns (32 groups), but unevenly.
+In the sustained run, columns with ``x mod 4`` of 0 and 2 need 9 and 7
+words, while the others need about 4 and have four empty groups each.
+With 8 records and 7 values the plan fell behind in the heavy columns,
+and they cost 5 stall cycles every 4 columns. With the deeper queues they
+cost nothing.
+
+Stalls remain at region edges, where slots reload and a column needs far
+more words than groups, and at a band start, where the plan refills. The
+table gives the cycles that each column of the sustained run's geometry
+(``workload``, 1024 columns, one band per eye) takes beyond its eight,
+as the plan's unit testbench measures them (run ``workload`` of
+``tests/unit/plan/cases.txt`` with ``+columns``).
 
 .. list-table::
    :header-rows: 1
@@ -415,36 +440,46 @@ beat was offered and ``s_smp_tready`` was low.
      - Stall cycles
      - Cause
    * - Band start
-     - 15
-     - The two cycles of hold around the band-start beat, then the plan's
-       pipeline refills before group 0's layout is ready
+     - 12
+     - The two cycles of hold around the band-start beat, then the plan
+       refills before group 0's layout is ready
    * - Entering a full-height fovea from a 2x2 region
-     - 31
-     - Every slot reloads, up to 72 values in the column, at three a
-       cycle and one cell per bank in a pop
+     - 29
+     - Every slot reloads, 72 values in the column. A group's values stay
+       in its own words, and a tile takes at most four captures in two
+       words, so a group needs about five words
    * - Entering a 2x2 region from a 4x4 region
-     - 13 to 14
-     - Reload of the slots that change rate
-   * - Leaving a fovea or a 2x2 region
-     - 7 to 9
+     - 11 to 13
+     - Reload of the slots that change rate, 35 to 39 values
+   * - Entering a fovea of two block rows inside a 2x2 region
+     - 12
+     - Reload of the foveal rows, 43 values
+   * - Leaving a fovea
+     - 6 to 13
      - Reload to the coarser rate
-   * - Mixed column (foveal rows with 2x2 and 4x4 rows)
-     - 5 every 4 columns
-     - The rate edges inside the column need about 37 words for its 32
-       groups: a word closes early on a second cell of one bank, on a
-       tile's fifth capture in two words, and at a group that starts with
-       priority values
+   * - Leaving a 2x2 region
+     - 7
+     - Reload to 4x4
+   * - Mixed column
+     - 0
+     - The plan's lead covers the heavy columns
 
-In the sustained run this adds up to 782 stall cycles in 16,384 groups,
-640 of them in the 512 mixed columns of the left band. Before the block
-rows were issued together a mixed column cost 7 cycles every 4 columns,
-the run had 1,040 stall cycles and gave 2.822 pixels a cycle. The other
-figures did not change. A band start and the region edges cost about
-0.25% of a 3840-wide band (about 77 cycles for one fovea and its 2x2
-region), so the goal of 2.99 is out of reach only where
-the fovea is shorter than the band and shares its columns with coarse
-rows. Closing that gap needs a denser packing of those words, which is
-open.
+The run has 120 stall cycles in 16,384 groups, against 781 before the
+queues were deepened, when the mixed columns alone cost 640. Pairing the
+steps saved 16 of them, at the band starts and the region edges. The
+top-level testbench gives 2.979 pixels a cycle, against 2.865 before.
+
+The goal of 2.99 allows at most 54 stall cycles in this run. The same
+edges and band turns in two 3840-column bands would cost about 0.2%, for
+about 2.994 pixels a cycle, but the 1024-column run weighs them 3.75
+times as much. Reload columns are limited by the rules of the broadcast:
+one cell per bank and four captures a tile in two words, at most two
+groups in a word, and each group's values in its own words. A word that
+carried values of a later group ahead of the earlier group's last values
+would wait at the head of the word queue for the later group's release,
+and the stream may pause there, so the earlier group could miss cycle 8.
+Cutting the band start needs the plan to start the next band before its
+band-start beat, which is open.
 
 History window
 --------------

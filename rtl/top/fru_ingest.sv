@@ -688,6 +688,35 @@ module fru_ingest
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) band_valid |-> band_ready)
     else $error("band announced while the plan is not ready");
 
+  // Band turn. The history gate moves on to the next band only after the
+  // last release of a band, and needs three cycles for it, so the first
+  // release of the next band must come four or more cycles later.
+  logic       turn_open;
+  logic [2:0] turn_cycles;
+
+  always @(posedge clk) begin
+    if (!rst_n || mark_error) begin
+      turn_open <= 1'b0;
+      turn_cycles <= 3'd0;
+    end
+    else if (band_done) begin
+      turn_open <= 1'b1;
+      turn_cycles <= 3'd1;
+    end
+    else begin
+      if (release_now) begin
+        turn_open <= 1'b0;
+      end
+      if (turn_cycles != 3'd7) begin
+        turn_cycles <= turn_cycles + 3'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    release_now && turn_open |-> turn_cycles >= 3'd4)
+    else $error("band turn of %0d cycles, fewer than four", turn_cycles);
+
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     next_pending && $past(next_pending) |-> set_next == $past(set_next))
     else $error("pending set changed");

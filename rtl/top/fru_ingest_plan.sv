@@ -86,6 +86,8 @@ module fru_ingest_plan
   logic [7:0]       grp_big;
   logic [3:0]       grp_merged;
   plan_context_t    grp_context;
+  logic             grp_pair;
+  logic [2:0]       grp_first_size;
   logic             record_push;
   logic             record_room;
   plan_group_t      record;
@@ -108,6 +110,8 @@ module fru_ingest_plan
     .grp_big       (grp_big),
     .grp_merged    (grp_merged),
     .grp_context   (grp_context),
+    .grp_pair      (grp_pair),
+    .grp_first_size (grp_first_size),
     .record_push   (record_push),
     .record_room   (record_room),
     .record        (record)
@@ -136,6 +140,8 @@ module fru_ingest_plan
     .grp_big     (grp_big),
     .grp_merged  (grp_merged),
     .grp_context (grp_context),
+    .grp_pair    (grp_pair),
+    .grp_first_size (grp_first_size),
     .out_valid   (pick_valid),
     .out_take    (pick_take),
     .out_pick    (picks),

@@ -28,6 +28,8 @@ module fru_plan_group
   output logic [7:0]     grp_big,
   output logic [3:0]     grp_merged,
   output plan_context_t  grp_context,
+  output logic           grp_pair,
+  output logic [2:0]     grp_first_size,
 
   // every group to the release control
   output logic           record_push,
@@ -216,6 +218,7 @@ module fru_plan_group
   logic [3:0] joined;
   logic [7:0] steps;
   logic [7:0] big;
+  logic [2:0] size [8];
 
   always_comb begin
     case (g[1:0])
@@ -226,16 +229,24 @@ module fru_plan_group
     merged = rate[0] == rate[2];
     for (int p = 0; p < 4; p++) begin
       logic [3:0] count;
+      logic [1:0] part [3];
+      logic [2:0] half [2];
       count = '0;
+      half[0] = '0;
+      half[1] = '0;
       for (int d = 0; d < 3; d++) begin
         case (p)
-          0: count = count + 4'(owned[d][0].own) + 4'(owned[d][0].below && owned[d][0].next);
-          1: count = count + 4'(owned[d][0].above) + 4'(owned[d][0].below && !owned[d][0].next);
-          2: count = count + 4'(owned[d][1].above) + 4'(owned[d][1].own) + 4'(owned[d][1].below);
-          default: count = count + 4'(owned[d][2].above) + 4'(owned[d][2].own) + 4'(owned[d][2].below);
+          0: part[d] = 2'(owned[d][0].own) + 2'(owned[d][0].below && owned[d][0].next);
+          1: part[d] = 2'(owned[d][0].above) + 2'(owned[d][0].below && !owned[d][0].next);
+          2: part[d] = 2'(owned[d][1].above) + 2'(owned[d][1].own) + 2'(owned[d][1].below);
+          default: part[d] = 2'(owned[d][2].above) + 2'(owned[d][2].own) + 2'(owned[d][2].below);
         endcase
+        count = count + 4'(part[d]);
+        half[second[d]] = half[second[d]] + 3'(part[d]);
       end
       joined[p] = !merged && count <= 4'd4;
+      size[2*p] = (merged || joined[p]) ? 3'(count) : half[0];
+      size[2*p+1] = (merged || joined[p]) ? 3'd0 : half[1];
       for (int k = 0; k < 2; k++) begin
         logic hit;
         logic all;
@@ -264,6 +275,27 @@ module fru_plan_group
         else begin
           big[2*p+k] = 1'b0;
         end
+      end
+    end
+  end
+
+  // Whether the first two steps fit one issue of the step stage, which
+  // decides the later pairs itself a cycle ahead
+  always_comb begin
+    logic [7:0] first;
+    logic [7:0] next;
+    first = steps & -steps;
+    next = (steps & ~first) & -(steps & ~first);
+    grp_first_size = '0;
+    grp_pair = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if (first[j]) begin
+        grp_first_size = size[j];
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (next[j]) begin
+        grp_pair = ((first | next) & big) == 8'd0 && 4'(grp_first_size) + 4'(size[j]) <= 4'd4;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Packer of the delivery plan. Values wait in a queue of seven in their
+// Packer of the delivery plan. Values wait in a queue of twelve in their
 // generated order, and the packer fills one word at a time from its head,
 // up to three values a cycle, closing the word when it is full or when the
 // next value does not fit: a second cell of a bank, more than four
@@ -28,16 +28,16 @@ module fru_plan_pack
   output plan_summary_t [1:0] sum
 );
 
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 12;
 
   // Value queue, read through a one-hot head
   plan_value_t queue [DEPTH];
   logic [DEPTH-1:0] head_hot;
   logic [DEPTH-1:0] tail_hot;
-  logic [3:0]  count;
+  logic [4:0]  count;
   logic [1:0]  take;
 
-  assign in_take = in_valid && 4'(count) + 4'(in_count) <= 4'(DEPTH);
+  assign in_take = in_valid && count + 5'(in_count) <= 5'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (in_take) begin
@@ -62,7 +62,7 @@ module fru_plan_pack
       if (in_take) begin
         tail_hot <= DEPTH'({tail_hot, tail_hot} >> (DEPTH - int'(in_count)));
       end
-      count <= count - 4'(take) + (in_take ? 4'(in_count) : 4'd0);
+      count <= count - 5'(take) + (in_take ? 5'(in_count) : 5'd0);
     end
   end
 
@@ -77,7 +77,7 @@ module fru_plan_pack
           candidate[i] = candidate[i] | queue[e];
         end
       end
-      present[i] = 4'(i) < count;
+      present[i] = 5'(i) < count;
     end
   end
 
@@ -168,7 +168,7 @@ module fru_plan_pack
       end
     end
     close = word_room && after != 2'd0
-         && (after == 2'd3 || stopped || (4'(take) == count && !upstream_busy));
+         && (after == 2'd3 || stopped || (5'(take) == count && !upstream_busy));
   end
 
   // Word lanes. The word goes to the queue's free slot in every cycle and

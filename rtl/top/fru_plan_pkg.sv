@@ -37,11 +37,13 @@ package fru_plan_pkg;
   } plan_owned_t;
 
   // A value picked by the step stage: the slot d of its group that owns it,
-  // its row (above, at or below that slot) and that row's block row counted
-  // from the group's first, and the rate of the owning slot
+  // its column offset, its row (above, at or below that slot) and that
+  // row's block row counted from the group's first, and the rate of the
+  // owning slot
   typedef struct packed {
     logic [1:0] d;
     logic [1:0] kind;
+    logic [1:0] offset;
     logic [4:0] row;
     logic [1:0] block;
     logic [1:0] rate;
@@ -50,20 +52,20 @@ package fru_plan_pkg;
   } plan_pick_t;
 
   // What all the picks of one issue share: the group, one-hot its place
-  // among the four groups of a tile row, its first slot, the column offset,
-  // the number of picks and the group marks
+  // among the four groups of a tile row, its first slot, the number of
+  // picks, the group marks and the number of priority picks
   typedef struct packed {
     logic [2:0] g;
     logic [3:0] turn;
     logic [4:0] first_slot;
     logic [4:0] tag;
-    logic [1:0] offset;
     logic [2:0] count;
     logic       first;
     logic [1:0] delta;
     logic       fresh;
     logic       last;
     logic       prio_last;
+    logic [2:0] prio_count;
   } plan_issue_t;
 
   // The slots that capture a value: cells origin, origin + s and

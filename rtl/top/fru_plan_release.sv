@@ -32,17 +32,21 @@ module fru_plan_release
   output logic [20:0]        next_nb
 );
 
-  // Groups from the group stage
-  localparam int GROUPS = 8;
+  // Groups from the group stage. That stage takes one group a cycle, no
+  // more than the releases, so the lead it gains while releases stall has
+  // to carry the plan through columns that need more words than groups.
+  // Ten records keep that lead within the twelve groups that the pops'
+  // tag window allows.
+  localparam int GROUPS = 10;
 
   plan_group_t groups [GROUPS];
-  logic [2:0]  group_write;
+  logic [3:0]  group_write;
   logic [GROUPS-1:0] group_read;
-  logic [3:0]  group_count;
+  logic [4:0]  group_count;
   logic        merge;
 
   // A record in flight from the group stage counts as taken.
-  assign record_room = group_count + 4'(record_push) < 4'(GROUPS);
+  assign record_room = group_count + 5'(record_push) < 5'(GROUPS);
 
   always_ff @(posedge clk) begin
     if (record_push) begin
@@ -58,21 +62,21 @@ module fru_plan_release
     end
     else begin
       if (record_push) begin
-        group_write <= (group_write == 3'(GROUPS - 1)) ? 3'd0 : group_write + 3'd1;
+        group_write <= (group_write == 4'(GROUPS - 1)) ? 4'd0 : group_write + 4'd1;
       end
       if (merge) begin
         group_read <= {group_read[GROUPS-2:0], group_read[GROUPS-1]};
       end
-      group_count <= group_count + 4'(record_push) - 4'(merge);
+      group_count <= group_count + 5'(record_push) - 5'(merge);
     end
   end
 
   // Layouts from the packer, two at most a cycle. Each belongs to a group
   // still in the queue above, so the same depth never overflows.
   plan_summary_t sums [GROUPS];
-  logic [2:0]    sum_write;
+  logic [3:0]    sum_write;
   logic [GROUPS-1:0] sum_read;
-  logic [3:0]    sum_count;
+  logic [4:0]    sum_count;
   logic          sum_pop;
 
   always_ff @(posedge clk) begin
@@ -91,11 +95,11 @@ module fru_plan_release
       sum_count <= '0;
     end
     else begin
-      sum_write <= 3'((int'(sum_write) + int'(sum_push)) % GROUPS);
+      sum_write <= 4'((int'(sum_write) + int'(sum_push)) % GROUPS);
       if (sum_pop) begin
         sum_read <= {sum_read[GROUPS-2:0], sum_read[GROUPS-1]};
       end
-      sum_count <= sum_count + 4'(sum_push) - 4'(sum_pop);
+      sum_count <= sum_count + 5'(sum_push) - 5'(sum_pop);
     end
   end
 
@@ -140,7 +144,7 @@ module fru_plan_release
     end
   end
 
-  assign entry_ready = group_count != 4'd0 && (head_group.empty || sum_count != 4'd0);
+  assign entry_ready = group_count != 5'd0 && (head_group.empty || sum_count != 5'd0);
 
   // Limits on the lag, alone: 9 - fresh - span words for the deadline and
   // 4 - fresh - prio_span for the priority values; after the group before:
@@ -350,7 +354,7 @@ module fru_plan_release
   logic idle;
   logic ok;
 
-  assign idle = !planning && group_count == 4'd0 && !window[0].valid;
+  assign idle = !planning && group_count == 5'd0 && !window[0].valid;
 
   always_comb begin
     if (release_now) begin

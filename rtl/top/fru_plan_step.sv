@@ -1,10 +1,10 @@
 // Step stage of the delivery plan. It takes the non-empty groups in turn
-// and issues their values one step a cycle, up to four at once: the
-// priority values, the other values of column offset 0, those of offset +1
-// and those of offset -1, each for the first block row of the group and
-// then for the second where the two differ in rate. Within a step the
-// values go by owning slot and row, so that rows rise. The generated order
-// is the order of the broadcast.
+// and issues their values up to four a cycle in steps: the priority
+// values, the other values of column offset 0, those of offset +1 and
+// those of offset -1, each for the first block row of the group and then
+// for the second where the two differ in rate. Two small steps share an
+// issue. Within a step the values go by owning slot and row, so that rows
+// rise. The generated order is the order of the broadcast.
 module fru_plan_step
   import fru_plan_pkg::*;
 (
@@ -22,6 +22,8 @@ module fru_plan_step
   input  logic [7:0]       grp_big,
   input  logic [3:0]       grp_merged,
   input  plan_context_t    grp_context,
+  input  logic             grp_pair,
+  input  logic [2:0]       grp_first_size,
 
   output logic             out_valid,
   input  logic             out_take,
@@ -65,13 +67,18 @@ module fru_plan_step
     end
   end
 
-  // Candidates of the first pending step, entry 3d + kind
+  // Candidates of the first two pending steps, entry 3d + kind
   logic [7:0] step;
+  logic [7:0] step_next;
   logic       step_done;
   logic [1:0] phase;
+  logic [1:0] phase_next;
   logic       block;
+  logic       block_next;
   logic [2:0] second;
   logic [8:0] candidate;
+  logic [8:0] candidate_next;
+  logic       pair;
 
   function automatic logic [7:0] first_step(input logic [7:0] steps);
     logic [7:0] one;
@@ -84,13 +91,67 @@ module fru_plan_step
     return one;
   endfunction
 
+  function automatic logic [8:0] step_values(input logic [1:0] p, input logic k, input logic [2:0] later_rows);
+    logic [8:0] found;
+    for (int d = 0; d < 3; d++) begin
+      plan_owned_t o;
+      logic        mine;
+      mine = merged[p] ? !k : (later_rows[d] == k);
+      case (p)
+        2'd0: begin
+          o = owned[3*d];
+          found[3*d] = 1'b0;
+          found[3*d+1] = o.own;
+          found[3*d+2] = o.below && o.next;
+        end
+        2'd1: begin
+          o = owned[3*d];
+          found[3*d] = o.above;
+          found[3*d+1] = 1'b0;
+          found[3*d+2] = o.below && !o.next;
+        end
+        2'd2: begin
+          o = owned[3*d+1];
+          found[3*d] = o.above;
+          found[3*d+1] = o.own;
+          found[3*d+2] = o.below;
+        end
+        default: begin
+          o = owned[3*d+2];
+          found[3*d] = o.above;
+          found[3*d+1] = o.own;
+          found[3*d+2] = o.below;
+        end
+      endcase
+      for (int kind = 0; kind < 3; kind++) begin
+        found[3*d+kind] = found[3*d+kind] && mine;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [8:0] bits);
+    logic [3:0] n;
+    n = '0;
+    for (int i = 0; i < 9; i++) begin
+      n = n + 4'(bits[i]);
+    end
+    return n;
+  endfunction
+
   always_comb begin
     phase = '0;
     block = 1'b0;
+    phase_next = '0;
+    block_next = 1'b0;
     for (int j = 0; j < 8; j++) begin
       if (step[j]) begin
         phase = 2'(j / 2);
         block = 1'(j % 2);
+      end
+      if (step_next[j]) begin
+        phase_next = 2'(j / 2);
+        block_next = 1'(j % 2);
       end
     end
     case (g[1:0])
@@ -98,41 +159,37 @@ module fru_plan_step
       2'd2: second = 3'b100;
       default: second = 3'b000;
     endcase
-    for (int d = 0; d < 3; d++) begin
-      plan_owned_t o;
-      logic mine;
-      mine = merged[phase] ? !block : (second[d] == block);
-      case (phase)
-        2'd0: begin
-          o = owned[3*d];
-          candidate[3*d] = 1'b0;
-          candidate[3*d+1] = o.own;
-          candidate[3*d+2] = o.below && o.next;
-        end
-        2'd1: begin
-          o = owned[3*d];
-          candidate[3*d] = o.above;
-          candidate[3*d+1] = 1'b0;
-          candidate[3*d+2] = o.below && !o.next;
-        end
-        2'd2: begin
-          o = owned[3*d+1];
-          candidate[3*d] = o.above;
-          candidate[3*d+1] = o.own;
-          candidate[3*d+2] = o.below;
-        end
-        default: begin
-          o = owned[3*d+2];
-          candidate[3*d] = o.above;
-          candidate[3*d+1] = o.own;
-          candidate[3*d+2] = o.below;
-        end
-      endcase
-      for (int kind = 0; kind < 3; kind++) begin
-        candidate[3*d+kind] = candidate[3*d+kind] && mine && !issued[3*d+kind];
-      end
+    candidate = step_values(phase, block, second) & ~issued;
+    candidate_next = step_values(phase_next, block_next, second);
+  end
+
+  // Two steps go out as one issue when they hold four values or fewer. A
+  // reload otherwise spends a cycle on each small step and starves the
+  // packer. The choice is made a cycle ahead from the sizes of the steps,
+  // to keep it off the path to the picks, and the group stage makes it for
+  // the first issue of a group.
+  logic [2:0] step_size [8];
+  logic       pair_after;
+  logic [2:0] pair_base;
+  logic [7:0] step_after;
+  logic [7:0] next_after;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      step_size[j] = 3'(ones(step_values(2'(j / 2), 1'(j % 2), second)));
     end
   end
+
+  function automatic logic [2:0] size_of(input logic [7:0] one);
+    logic [2:0] n;
+    n = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (one[j]) begin
+        n = step_size[j];
+      end
+    end
+    return n;
+  endfunction
 
   // Row of each candidate: above, at or below its origin, clipped to 23,
   // and its block row counted from the group's first
@@ -158,34 +215,57 @@ module fru_plan_step
     end
   end
 
-  // First four candidates
-  logic [8:0] chosen;
-  logic [3:0] slot_of [9];
-  logic [8:0] left_over;
-  logic [7:0] pending_after;
+  // First four candidates of the issue, those of the second step after
+  // those of the first
+  logic [17:0] both;
+  logic [17:0] chosen;
+  logic [2:0]  slot_of [18];
+  logic [17:0] left_over;
+  logic [7:0]  taken_steps;
+  logic [7:0]  pending_after;
 
+  assign both = {pair ? candidate_next : 9'd0, candidate};
+
+  // A paired issue holds four values or fewer, so all of them are chosen,
+  // those of the second step after the first step's size.
   always_comb begin
     logic [3:0] n;
+    logic [2:0] m;
     n = '0;
     for (int i = 0; i < 9; i++) begin
-      slot_of[i] = n;
+      slot_of[i] = 3'(n);
       chosen[i] = candidate[i] && n < 4'd4;
       n = n + 4'(candidate[i]);
     end
-    left_over = candidate & ~chosen;
+    m = pair_base;
+    for (int i = 9; i < 18; i++) begin
+      slot_of[i] = m;
+      chosen[i] = both[i];
+      m = m + 3'(both[i]);
+    end
+    left_over = both & ~chosen;
   end
 
   // A step of more than four values issues twice, the second time with
   // some of its values marked as issued.
   assign step_done = (big & step) == 8'd0 || issued != 9'd0;
-  assign pending_after = step_done ? pending & ~step : pending;
-  assign last_issue = (pending & ~step) == 8'd0 && step_done;
+  assign taken_steps = step | (pair ? step_next : 8'd0);
+  assign pending_after = step_done ? pending & ~taken_steps : pending;
+  assign last_issue = (pending & ~taken_steps) == 8'd0 && step_done;
+
+  assign step_after = first_step(pending_after);
+  assign next_after = first_step(pending_after & ~step_after);
+  assign pair_after = next_after != 8'd0 && ((step_after | next_after) & big) == 8'd0
+                   && 4'(size_of(step_after)) + 4'(size_of(next_after)) <= 4'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       held <= 1'b0;
       pending <= '0;
       step <= '0;
+      step_next <= '0;
+      pair <= 1'b0;
+      pair_base <= '0;
       issued <= '0;
       started <= 1'b0;
     end
@@ -194,6 +274,9 @@ module fru_plan_step
         held <= 1'b1;
         pending <= grp_steps;
         step <= first_step(grp_steps);
+        step_next <= first_step(grp_steps & ~first_step(grp_steps));
+        pair <= grp_pair;
+        pair_base <= grp_first_size;
         issued <= '0;
         started <= 1'b0;
       end
@@ -202,8 +285,11 @@ module fru_plan_step
           held <= 1'b0;
         end
         pending <= pending_after;
-        step <= first_step(pending_after);
-        issued <= step_done ? 9'd0 : issued | chosen;
+        step <= step_after;
+        step_next <= next_after;
+        pair <= pair_after;
+        pair_base <= size_of(step_after);
+        issued <= step_done ? 9'd0 : issued | chosen[8:0];
         started <= 1'b1;
       end
     end
@@ -232,39 +318,49 @@ module fru_plan_step
     end
   end
 
+  function automatic logic [1:0] offset_of(input logic [1:0] p);
+    return (p == 2'd0 || p == 2'd1) ? 2'd0 : 2'(p - 2'd1);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (issue) begin
       logic [2:0] count;
       count = '0;
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 18; i++) begin
         count = count + 3'(chosen[i]);
       end
       out_issue.g <= g;
       out_issue.turn <= 4'(1 << g[1:0]);
       out_issue.first_slot <= 5'(3 * int'(g));
       out_issue.tag <= tag;
-      out_issue.offset <= (phase == 2'd0 || phase == 2'd1) ? 2'd0 : 2'(phase - 2'd1);
       out_issue.count <= count;
       out_issue.first <= !started;
       out_issue.delta <= started ? 2'd0 : ((5'(tag - prior_tag) == 5'd1) ? 2'd1 : 2'd2);
       out_issue.fresh <= !started && phase == 2'd0;
       out_issue.last <= last_issue;
       out_issue.prio_last <= phase == 2'd0 && (pending_after & 8'b0000_0011) == 8'd0;
+      out_issue.prio_count <= (phase == 2'd0 ? 3'(ones(chosen[8:0])) : 3'd0)
+                            + (phase_next == 2'd0 ? 3'(ones(chosen[17:9])) : 3'd0);
       out_context <= context_q;
       for (int j = 0; j < 4; j++) begin
         plan_pick_t p;
         p = '0;
-        for (int i = 0; i < 9; i++) begin
-          if (chosen[i] && slot_of[i] == 4'(j)) begin
+        for (int i = 0; i < 18; i++) begin
+          if (chosen[i] && slot_of[i] == 3'(j)) begin
             plan_owned_t o;
-            o = owned[3 * (i / 3) + ((phase == 2'd0 || phase == 2'd1) ? 0 : int'(phase) - 1)];
-            p.d = 2'(i / 3);
-            p.kind = 2'(i % 3);
+            logic [1:0]  at_phase;
+            int          e;
+            e = i % 9;
+            at_phase = (i < 9) ? phase : phase_next;
+            o = owned[3 * (e / 3) + ((at_phase == 2'd0 || at_phase == 2'd1) ? 0 : int'(at_phase) - 1)];
+            p.d = 2'(e / 3);
+            p.kind = 2'(e % 3);
+            p.offset = offset_of(at_phase);
             p.next = o.next;
             p.after = o.after;
-            p.rate = rates[2*(i/3)+:2];
-            p.row = row_of[i];
-            p.block = block_of[i];
+            p.rate = rates[2*(e/3)+:2];
+            p.row = row_of[e];
+            p.block = block_of[e];
           end
         end
         out_pick[j] <= p;
@@ -288,7 +384,7 @@ module fru_plan_step
 
   // A step of more than four values is marked big, and only it issues twice.
   assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || flush)
-    issue && step_done |-> left_over == 9'd0)
+    issue && step_done |-> left_over == 18'd0)
     else $error("step of more than four values not marked big");
 
 endmodule

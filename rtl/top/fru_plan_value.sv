@@ -36,7 +36,7 @@ module fru_plan_value
   always_comb begin
     logic [3:0] phase;
     phase = x_low & (step - 4'd1);
-    case (issue.offset)
+    case (pick.offset)
       2'd0: position_offset = -$signed({1'b0, phase});
       2'd1: position_offset = $signed({1'b0, step}) - $signed({1'b0, phase}) - 5'(column.near_right[code]);
       default: position_offset = -$signed({1'b0, phase}) - $signed({1'b0, step});
@@ -95,10 +95,11 @@ module fru_plan_value
   assign value.capture.rate = code;
   assign value.capture.kind = pick.kind;
   assign value.capture.more = {more_two, more_one};
-  assign value.capture.ring = 2'(x_low >> code) + ((issue.offset == 2'd2) ? 2'd3 : 2'(issue.offset));
-  assign value.capture.centre = issue.offset != 2'd2;
+  assign value.capture.ring = 2'(x_low >> code) + ((pick.offset == 2'd2) ? 2'd3 : 2'(pick.offset));
+  assign value.capture.centre = pick.offset != 2'd2;
 
-  // Group marks on the first and the last pick of the issue
+  // Group marks on the first and the last pick of the issue, and on the
+  // last priority pick
   logic at_end;
 
   assign at_end = 3'(lane) + 3'd1 == issue.count;
@@ -107,6 +108,6 @@ module fru_plan_value
   assign value.delta = (lane == 2'd0) ? issue.delta : 2'd0;
   assign value.fresh = issue.fresh && lane == 2'd0;
   assign value.last = issue.last && at_end;
-  assign value.prio_last = issue.prio_last && at_end;
+  assign value.prio_last = issue.prio_last && 3'(lane) + 3'd1 == issue.prio_count;
 
 endmodule
