@@ -448,7 +448,12 @@ both synchronizers and one full round of the handshake between the
 clocks. From the third ``clk`` cycle after ``rst_n`` falls until the core
 is ready again, ``s_smp_tready`` and ``s_hpf_tready`` are 0 and
 ``m_pix_tvalid`` and ``m_hwb_tvalid`` are 0; a beat offered in the first
-two cycles may be accepted and is then lost with the rest.
+two cycles may be accepted and is then lost with the rest. Over the same
+span ``m_pix_tlast``, ``m_pix_tuser``, ``m_hwb_tlast`` and ``m_hwb_tuser``
+are 0, and they stay 0 until the first beat after the reset. The data
+buses are not reset and may hold any value until then. The core is ready
+again once it has reloaded the transfer set. ``s_hpf_tready`` can rise
+from the next cycle, and ``s_smp_tready`` six cycles later.
 ``apb_pready`` follows the APB reset's synchronizer: it is 0 from the
 second ``pclk`` edge after ``presetn`` falls until the second edge after
 it rises, so an access in the two cycles after the rise waits. The APB

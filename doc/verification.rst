@@ -412,28 +412,37 @@ tile's assertions require.
      - pass
      - none in 3,215 clk cycles
    * - Top, RTL
-     - fail
-     - ``m_pix_tlast``, ``m_hwb_tlast`` and both ``tuser`` bits of each
-       east stream, in all 4,362 clk cycles. They come from the output
-       register of ``fru_collector_buffer``, which has no reset and loads
-       only when a beat leaves. The assertion at ``fru_plan_pack.sv`` line
-       376 also fires at the first clk edge, because ``reset_seen`` takes
-       the synchronized reset while that is still unknown and so turns
-       unknown itself
+     - pass
+     - none in 4,362 clk and 321 pclk cycles
    * - Top, synthesized
-     - fail
-     - The same six outputs, in all 4,362 clk cycles
+     - pass
+     - none in 4,362 clk and 321 pclk cycles
    * - Case
      - fails as it must
      - ``res_valid`` in 119 of 3,215 cycles
 
-The streams' valid and ready outputs and both APB outputs stay known at
-both levels, on the RTL and on the synthesized netlists, through every
-reset. The check sends no frame that the unit takes, so it does not show
-what real traffic does to unknown state. The four-state run of the
-``workload`` test (``tools/bench_sim.sh workload``) does: there
-``s_smp_tready`` turns unknown at cycle 435 (322 ns), and the history
-window's assertions at lines 431 and 432 fire.
+The check first failed at the top. ``m_pix_tlast``, ``m_hwb_tlast`` and
+the ``tuser`` bits of both east streams were unknown in every cycle,
+because they came from the output register of ``fru_collector_buffer``,
+which had no reset and loads only when a beat leaves. That register now
+resets its three mark bits and leaves the 120 data bits unreset. The
+assertion at line 376 of ``fru_plan_pack.sv`` also fired at the first
+edge, because every ``reset_seen`` flag took the synchronized reset while
+that was still unknown. The flags are now set only by a reset that is
+known to be 0. They exist in simulation only, and the synthesized tile is
+unchanged.
+
+The check sends no frame that the unit takes, so it does not show what
+real traffic does to unknown state. The four-state run of the
+``workload`` test (``tools/bench_sim.sh workload``) does. It first showed
+``s_smp_tready`` unknown from cycle 435 and failed the history window's
+assertions on ``occupied``. The history window raised ``s_hpf_tready``
+straight after the reset, before the core had reloaded its transfer set,
+so the first pair was checked against a width and band count that were
+still unknown (in two states, any value). The pair count, then
+``hist_ok`` and the sample port followed. ``s_hpf_tready`` now waits for
+the reload, as the interface states, and the run passes with 2.979 pixels
+a cycle and a latency of 24 cycles for every pixel.
 
 Coverage
 --------

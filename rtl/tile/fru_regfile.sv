@@ -272,6 +272,8 @@ module fru_regfile (
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -279,7 +281,9 @@ module fru_regfile (
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   // Capture rules

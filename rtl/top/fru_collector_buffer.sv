@@ -54,6 +54,8 @@ module fru_collector_buffer (
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -61,7 +63,9 @@ module fru_collector_buffer (
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
@@ -115,9 +119,18 @@ module fru_collector_buffer (
       end
     end
 
+    // port register: reset marks, unreset data
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        m_beat[s][122:120] <= 3'd0;
+      end else if (pop) begin
+        m_beat[s][122:120] <= head_beat[122:120];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (pop) begin
-        m_beat[s] <= head_beat;
+        m_beat[s][119:0] <= head_beat[119:0];
       end
     end
 

@@ -213,6 +213,8 @@ module fru_core_settings
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -220,7 +222,9 @@ module fru_core_settings
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   // assertions

@@ -174,6 +174,8 @@ module fru_crossbar
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -181,7 +183,9 @@ module fru_crossbar
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tgrp_valid == (task_valid != 12'd0));

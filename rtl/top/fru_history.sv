@@ -16,6 +16,7 @@ module fru_history
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              core_ready,
 
   input  logic              s_hpf_tvalid,
   output logic              s_hpf_tready,
@@ -56,6 +57,7 @@ module fru_history
   fru_history_window u_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .core_ready   (core_ready),
     .s_hpf_tvalid (s_hpf_tvalid),
     .s_hpf_tready (s_hpf_tready),
     .s_hpf_tuser  (s_hpf_tuser),
@@ -103,6 +105,8 @@ module fru_history
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -110,7 +114,9 @@ module fru_history
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   // Copies and banks

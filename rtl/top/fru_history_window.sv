@@ -10,6 +10,7 @@ module fru_history_window
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              core_ready,
 
   input  logic              s_hpf_tvalid,
   output logic              s_hpf_tready,
@@ -164,6 +165,8 @@ module fru_history_window
     end
   end
 
+  // The port stays closed until the transfer set is loaded, because the
+  // marks of a pair start are checked against its geometry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats <= 4'd0;
@@ -171,14 +174,19 @@ module fru_history_window
       beat_valid <= 1'b0;
     end else begin
       beats <= beats_next;
-      s_hpf_tready <= (beats_next != 4'd0) | (((mode_next == NORMAL) | (mode_next == SEEK)) & (occupied < 4'd9));
+      s_hpf_tready <= core_ready & ((beats_next != 4'd0) | (((mode_next == NORMAL) | (mode_next == SEEK)) & (occupied < 4'd9)));
       beat_valid <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
     beat_index <= beats;
-    beat_user <= s_hpf_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_user <= s_hpf_tuser;
+    end
   end
 
   // Marks and allocation, on the beat accepted last cycle
@@ -418,6 +426,8 @@ module fru_history_window
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -425,7 +435,9 @@ module fru_history_window
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) occupied <= 4'd9);

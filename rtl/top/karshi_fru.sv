@@ -203,6 +203,7 @@ module karshi_fru (
     .clk,
     .rst_n(core_rst_n),
     .scan_en,
+    .core_ready,
     .s_hpf_tvalid,
     .s_hpf_tready,
     .s_hpf_tdata,

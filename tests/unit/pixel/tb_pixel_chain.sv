@@ -63,6 +63,7 @@ module tb_pixel_chain;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
+    .core_ready   (1'b1),
     .s_hpf_tvalid (s_hpf_tvalid),
     .s_hpf_tready (s_hpf_tready),
     .s_hpf_tdata  (s_hpf_tdata),
