@@ -650,6 +650,8 @@ module fru_ingest
 
   // Assertions judge nothing until the reset has been seen asserted,
   // because a random start state can begin with the reset released.
+  // Only a reset known to be low sets the flag, because the synchronized
+  // reset is itself unknown for the first edges of a four-state run.
   logic reset_seen;
 
   initial begin
@@ -657,7 +659,9 @@ module fru_ingest
   end
 
   always @(posedge clk) begin
-    reset_seen <= reset_seen || !rst_n;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   // invariants
@@ -687,6 +691,35 @@ module fru_ingest
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) band_valid |-> band_ready)
     else $error("band announced while the plan is not ready");
+
+  // Band turn. The history gate moves on to the next band only after the
+  // last release of a band, and needs three cycles for it, so the first
+  // release of the next band must come four or more cycles later.
+  logic       turn_open;
+  logic [2:0] turn_cycles;
+
+  always @(posedge clk) begin
+    if (!rst_n || mark_error) begin
+      turn_open <= 1'b0;
+      turn_cycles <= 3'd0;
+    end
+    else if (band_done) begin
+      turn_open <= 1'b1;
+      turn_cycles <= 3'd1;
+    end
+    else begin
+      if (release_now) begin
+        turn_open <= 1'b0;
+      end
+      if (turn_cycles != 3'd7) begin
+        turn_cycles <= turn_cycles + 3'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    release_now && turn_open |-> turn_cycles >= 3'd4)
+    else $error("band turn of %0d cycles, fewer than four", turn_cycles);
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     next_pending && $past(next_pending) |-> set_next == $past(set_next))
