@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 LEVELS := fru_tile karshi_fru
 
-.PHONY: model model-test bench signoff-function signoff-early signoff signoff-top signoff-tile ci
+.PHONY: model model-test bench signoff-function signoff-function-tile signoff-early signoff signoff-top signoff-tile ci
 
 model:
 	python3 model/gen_cases.py
@@ -15,8 +15,11 @@ model-test:
 bench:
 	tests/tb/run.sh
 
-signoff-function:
-	$(SIGNOFF) run signoff/karshi_fru.toml --only lock,design,bench --out build/signoff/function_karshi_fru -j $(SIGNOFF_JOBS)
+signoff-function: signoff-function-tile
+	$(SIGNOFF) run signoff/karshi_fru.toml --only lock,design,bench,mutants --out build/signoff/function_karshi_fru -j $(SIGNOFF_JOBS)
+
+signoff-function-tile:
+	$(SIGNOFF) run signoff/fru_tile.toml --only lock,design,bench,mutants --out build/signoff/function_fru_tile -j $(SIGNOFF_JOBS)
 
 signoff-early:
 	$(SIGNOFF) run signoff/fru_tile.toml --early build/fru_tile/place.def --out build/signoff/early_fru_tile -j $(SIGNOFF_JOBS)
@@ -33,10 +36,11 @@ signoff: signoff-tile signoff-top
 ci:
 	scripts/ci.sh
 
-# Placed timing of both levels, misses only where signoff/pending lists them
+# Placed and final timing of both levels, misses only where signoff/pending lists them
 .PHONY: check-slack check-slack-case
 check-slack:
-	python3 scripts/check_slack.py --level fru_tile build/fru_tile/place.log --level karshi_fru build/karshi_fru/place.log
+	python3 scripts/check_slack.py --stage place --level fru_tile build/fru_tile/place.log --level karshi_fru build/karshi_fru/place.log
+	python3 scripts/check_slack.py --stage final --level fru_tile build/fru_tile/final.log --level karshi_fru build/karshi_fru/final.log
 
 check-slack-case:
 	! python3 scripts/check_slack.py --level fru_tile tests/cases/slack_bad.log --pending /dev/null

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed timing of each level against signoff/pending."""
+"""Timing of each level at one stage against signoff/pending."""
 import argparse
 import re
 import sys
@@ -29,6 +29,7 @@ def slacks(log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", nargs=2, metavar=("NAME", "LOG"), required=True)
+    parser.add_argument("--stage", default="place")
     parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
     listed = pending_keys(options.pending) if Path(options.pending).exists() else set()
@@ -36,7 +37,7 @@ def main():
     failed = 0
     for name, log in options.level:
         for kind, slack in slacks(log).items():
-            key = f"{name}_place_{'setup' if kind == 'max' else 'hold'}_slack"
+            key = f"{name}_{options.stage}_{'setup' if kind == 'max' else 'hold'}_slack"
             state = "ok" if slack >= 0 else ("listed" if key in listed else "FAIL")
             print(f"{key} {slack:+.1f} ps {state}")
             failed += state == "FAIL"

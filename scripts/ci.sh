@@ -1,46 +1,60 @@
 #!/usr/bin/env bash
-# Runs every landing check in turn and ends with a pass and fail count
+# Runs every landing check and ends with a pass and fail count. The
+# sources' sign-off and the layout run side by side, 4 threads each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=""
-
 check() {
-  local name=$1
-  shift
+  local lane=$1 name=$2
+  shift 2
   echo "== $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name" >> "build/ci/$lane.passed"
     tail -n 3 "build/ci/$name.log"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "$name" >> "build/ci/$lane.failed"
     tail -n 40 "build/ci/$name.log"
   fi
 }
 
-# Reference model and the checks' own bad inputs
-check model-test make model-test
-check floorplan-bad-case make check-floorplan-case
-check scan-bad-case make check-scan-case
-check equivalence-bad-case make equivalence-case
-check slack-bad-case make check-slack-case
+# Reference model, the layout checks' bad inputs and the sources' sign-off
+function_lane() {
+  check function model-test make model-test
+  check function floorplan-bad-case make check-floorplan-case
+  check function scan-bad-case make check-scan-case
+  check function equivalence-bad-case make equivalence-case
+  check function slack-bad-case make check-slack-case
+  check function signoff-function make signoff-function
+}
 
-# Sign-off of the sources: lock, design rules and every bench run
-check signoff-function make signoff-function
+# Flow at full size through detailed routing, then the checks of its
+# result; the simulations share the cell models built here
+layout_lane() {
+  check layout tile-flow make tile
+  check layout top-flow make top
+  check layout floorplan make check-floorplan
+  check layout slack make check-slack
+  check layout scan make check-scan
+  check layout scan-sim make scan-sim
+  check layout scan-sim-bad-case make scan-sim-case
+  check layout reset-sim make reset-sim
+  check layout reset-sim-bad-case make reset-sim-case
+  check layout signoff-early make signoff-early
+  check layout equivalence make equivalence
+}
 
-# Flow at full size, as far as each level goes
-check tile-flow make tile
-check top-flow make top
-check floorplan make check-floorplan
-check slack make check-slack
-check scan make check-scan
-check signoff-early make signoff-early
-check equivalence make equivalence
+rm -f build/ci/*.passed build/ci/*.failed
+function_lane > build/ci/function.out 2>&1 &
+function_pid=$!
+layout_lane > build/ci/layout.out 2>&1 &
+layout_pid=$!
+wait $function_pid
+wait $layout_pid
+cat build/ci/function.out build/ci/layout.out
 
-echo "failed checks:${failures:- none}"
+passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
+failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
+echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]

@@ -23,7 +23,7 @@ if [ "${1:-}" = "--files-only" ]; then
 fi
 
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module karshi_fru_tb \
-  -f "$out/files.f" -Mdir "$out/obj" -o karshi_fru_tb -j "$(nproc)" > "$out/build.log" 2>&1 \
+  -f "$out/files.f" -Mdir "$out/obj" -o karshi_fru_tb -j 4 > "$out/build.log" 2>&1 \
   || { tail -n 30 "$out/build.log"; exit 1; }
 
 failed=0
