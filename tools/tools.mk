@@ -24,10 +24,23 @@ run_synthesis = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 
 # One layout stage: $(call run_layout,SCRIPT,LOG). The stage's own
 # variables come through the environment.
-run_layout = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
+# LAYOUT_TREE_OPTIONS are laypnr's own bounds on the clock tree, which
+# OpenROAD's clock_tree_synthesis lacks: skew to the 30 ps that sign-off
+# allows port registers round the mean arrival, slew to the 60 ps limit at
+# the clock pins.
+LAYOUT_TREE_OPTIONS ?= -max_skew 30 -max_slew 60
+run_layout = LAYOUT_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" \
+	$(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 
 # Simulation: $(call run_simulation,FILELIST,TOP,SEED)
 run_simulation = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Four-state simulation without timing, for netlists with the kit's cell
+# models and for short RTL checks:
+# $(call run_four_state_simulation,FILELIST,TOP,SEED,PLUSARGS,LOG)
+SIMULATION_THREADS ?= $(TOOL_THREADS)
+run_four_state_simulation = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps -nospecify \
+	--threads $(SIMULATION_THREADS) $(4) > $(5) 2>&1
 
 # Equivalence of a netlist with the RTL: $(call run_equivalence,JOB)
 run_equivalence = $(EQCHECK) --config $(1)
