@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 BUILD := build
 TILE := $(BUILD)/fru_tile
 TOP := $(BUILD)/karshi_fru
@@ -16,9 +17,10 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLD
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FLOW_COMMON := flow/load.tcl
 
-# The placed tile's abstract stands in for the tile at the top until the
-# routed tile replaces it
-ABSTRACT_FROM ?= place
+# The top is built on the routed tile's abstract. ABSTRACT_FROM=place
+# lets it start from the placed tile instead, with clock latencies that
+# the routed tile will not keep.
+ABSTRACT_FROM ?= final
 
 .PHONY: all tile top FORCE
 all: tile top
@@ -49,6 +51,14 @@ $(eval $(call stage,fru_tile,gplace,flow/gplace.tcl,pdn.odb,flow/scan_stitch.tcl
 $(eval $(call stage,fru_tile,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,fru_tile,place,flow/place.tcl,repair.odb,))
 
+# Tile: clock tree, routing, the timing ECO and the final database
+$(eval $(call stage,fru_tile,cts,flow/cts_tile.tcl,place.odb,tools/tools.mk))
+$(eval $(call stage,fru_tile,groute,flow/groute.tcl,cts.odb,))
+$(eval $(call stage,fru_tile,route,flow/route.tcl,groute.odb,))
+$(eval $(call stage,fru_tile,eco,flow/eco.tcl,route.odb,))
+$(eval $(call stage,fru_tile,final,flow/final.tcl,eco.odb,))
+$(TILE)/final.v: $(TILE)/final.odb
+
 # Tile: abstract for the top, a LEF and one Liberty view a corner, each
 # corner in a session of its own
 $(TILE)/abstract.stamp: $(TILE)/$(ABSTRACT_FROM).odb FORCE
@@ -61,6 +71,7 @@ $(TILE)/abstract.lef: $(TILE)/abstract.stamp
 	done
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-repair tile-place tile-abstract
+.PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-gds
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-scan: $(TILE)/scan.odb
@@ -68,8 +79,14 @@ tile-pdn: $(TILE)/pdn.odb
 tile-gplace: $(TILE)/gplace.odb
 tile-repair: $(TILE)/repair.odb
 tile-place: $(TILE)/place.odb
+tile-cts: $(TILE)/cts.odb
+tile-groute: $(TILE)/groute.odb
+tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
+tile-final: $(TILE)/final.odb
 tile-abstract: $(TILE)/abstract.lef
-tile: tile-place tile-abstract
+tile-gds: $(TILE)/final.gds
+tile: tile-final tile-abstract tile-gds
 
 # Top: synthesis, with the tile as a black box timed by its slow view
 $(TOP)/synth.stamp: $(TILE)/abstract.lef FORCE
@@ -86,7 +103,16 @@ $(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,pdn.odb,flow/scan_stitch.t
 $(eval $(call stage,karshi_fru,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,karshi_fru,place,flow/place.tcl,repair.odb,))
 
+# Top: clock tree, routing, the timing ECO and the final database
+$(eval $(call stage,karshi_fru,cts,flow/cts_top.tcl,place.odb,tools/tools.mk))
+$(eval $(call stage,karshi_fru,groute,flow/groute.tcl,cts.odb,))
+$(eval $(call stage,karshi_fru,route,flow/route.tcl,groute.odb,))
+$(eval $(call stage,karshi_fru,eco,flow/eco.tcl,route.odb,))
+$(eval $(call stage,karshi_fru,final,flow/final.tcl,eco.odb,))
+$(TOP)/final.v: $(TOP)/final.odb
+
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-repair top-place
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
@@ -94,22 +120,55 @@ top-pdn: $(TOP)/pdn.odb
 top-gplace: $(TOP)/gplace.odb
 top-repair: $(TOP)/repair.odb
 top-place: $(TOP)/place.odb
-top: top-place
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top: top-final top-gds
 
-# Floorplan and scan targets of the placed levels
+# GDS of a routed level: the DEF streamed by KLayout with the cells' GDS
+# merged in. The technology file is written beside the DEF, because its LEF
+# paths count from the DEF's folder. The SRAMs have no GDS in the kit and
+# stay empty cells.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+PYTHON_EXE ?= python3
+
+# $(call merge_gds,LEVEL,LEFS,GDS)
+define merge_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(2) > $(BUILD)/$(1)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/gds.log 2>&1
+endef
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	$(call merge_gds,fru_tile,,)
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
+	$(call merge_gds,karshi_fru,$(SRAM_LEFS) $(TILE)/abstract.lef,$(TILE)/final.gds)
+
+# Sign-off runs on the routed levels
+signoff-tile: $(TILE)/final.gds $(TILE)/final.v $(TILE)/abstract.lef
+signoff-top: $(TOP)/final.gds $(TOP)/final.v
+
+# Floorplan and scan targets of the routed levels
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
 check-floorplan: check-floorplan-tile check-floorplan-top
-check-floorplan-tile: $(TILE)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(TILE)/place.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
-check-floorplan-top: $(TOP)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --level karshi_fru --def $(TOP)/place.def --settings flow/karshi_fru.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(TILE)/abstract.lef
+check-floorplan-tile: $(TILE)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(TILE)/final.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
+check-floorplan-top: $(TOP)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --level karshi_fru --def $(TOP)/final.def --settings flow/karshi_fru.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(TILE)/abstract.lef
 
 # The check must fail on a floorplan that misses its targets
 .PHONY: check-floorplan-case
 check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def tests/cases/floorplan_bad_tile.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
 
-# Equivalence of each level's placed netlist with its RTL, scan held off.
+# Equivalence of each level's final netlist with its RTL, scan held off.
 # At the top the tiles and SRAMs are boxes compared at their pins.
 .PHONY: equivalence equivalence-tile equivalence-top
 equivalence: equivalence-tile equivalence-top
@@ -119,9 +178,9 @@ $(TILE)/place.v: $(TILE)/place.odb flow/netlist.tcl
 $(TOP)/place.v: $(TOP)/place.odb flow/netlist.tcl
 	LEVEL=karshi_fru INPUT=$< OUTPUT=$(TOP)/place $(call run_layout,flow/netlist.tcl,$(TOP)/netlist.log)
 
-equivalence-tile: $(TILE)/place.v
+equivalence-tile: $(TILE)/final.v
 	$(call run_level_equivalence,fru_tile,$<,$(TILE_RTL),$(BUILD)/eq/fru_tile,$(TILE)/synth.stages,clk,,)
-equivalence-top: $(TOP)/place.v
+equivalence-top: $(TOP)/final.v
 	$(call run_level_equivalence,karshi_fru,$<,$(TOP_RTL),$(BUILD)/eq/karshi_fru,$(TOP)/synth.stages,clk pclk,$(SRAM_LIBS) $(TILE)/abstract_slow.lib,fru_tile)
 
 # The proof must find the fault of the case's netlist
@@ -132,15 +191,15 @@ equivalence-case:
 	cat $(BUILD)/eq/case.txt
 	grep -q "differs from its RTL" $(BUILD)/eq/case.txt
 
-# Scan chains of the placed levels, the tile's chains followed through
+# Scan chains of the routed levels, the tile's chains followed through
 # the tiles at the top
 SCAN_CHECK = $(PYTHON) scripts/check_scan.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 .PHONY: check-scan check-scan-tile check-scan-top check-scan-case
 check-scan: check-scan-tile check-scan-top
-check-scan-tile: $(TILE)/place.odb
-	$(SCAN_CHECK) --level fru_tile --def $(TILE)/place.def --settings flow/fru_tile.tcl
-check-scan-top: $(TOP)/place.odb
-	$(SCAN_CHECK) --level karshi_fru --def $(TOP)/place.def --settings flow/karshi_fru.tcl \
+check-scan-tile: $(TILE)/final.odb
+	$(SCAN_CHECK) --level fru_tile --def $(TILE)/final.def --settings flow/fru_tile.tcl
+check-scan-top: $(TOP)/final.odb
+	$(SCAN_CHECK) --level karshi_fru --def $(TOP)/final.def --settings flow/karshi_fru.tcl \
 	  --lef $(TILE)/abstract.lef --block fru_tile=$(TILE)/$(ABSTRACT_FROM).def
 
 # The check must find each of the five faults of the case
@@ -150,13 +209,13 @@ check-scan-case:
 	cat $(BUILD)/scancheck/case.txt
 	grep -q "fru_tile: 5 scan faults" $(BUILD)/scancheck/case.txt
 
-# Pictures of the placed levels, small PNGs under runs/
+# Pictures of the routed levels, small PNGs under runs/
 .PHONY: pictures
-pictures: $(TILE)/place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=fru_tile DEF=$(TILE)/place.def PNG=runs/fru_tile_place.png \
+pictures: $(TILE)/final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=fru_tile DEF=$(TILE)/final.def PNG=runs/fru_tile_final.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(TILE)/picture.log 2>&1
-	if [ -f $(TOP)/place.def ]; then \
-	  QT_QPA_PLATFORM=offscreen LEVEL=karshi_fru DEF=$(TOP)/place.def PNG=runs/karshi_fru_place.png MORE_LEF=$(TILE)/abstract.lef \
+	if [ -f $(TOP)/final.def ]; then \
+	  QT_QPA_PLATFORM=offscreen LEVEL=karshi_fru DEF=$(TOP)/final.def PNG=runs/karshi_fru_final.png MORE_LEF=$(TILE)/abstract.lef \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1; \
 	fi
 

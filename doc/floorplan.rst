@@ -38,6 +38,8 @@ M5 power straps.
      - 78.192 x 54.540 um (1.43:1)
    * - Placed utilization of the rows
      - 61.1%, before the clock tree and hold repair
+   * - Routed utilization of the rows
+     - 65.2%, with 179 clock and 1,957 repair buffers
 
 Register file fence
 ~~~~~~~~~~~~~~~~~~~
@@ -74,7 +76,12 @@ Each pin is placed on the edge that faces the top's source of its net.
      - ``res_*``
      - Results go east and south to the collector
 
-Horizontal pins are on M4, vertical ones on M5, at least 0.192 um apart.
+The datapath's south pins (``cfg_*``, ``task_hist``, ``task_frac``,
+``task_outside``) stand on the stretch of the south edge east of the
+register-file fence. Spread along the whole edge, their 300 nets ran east
+on M4 through the fence's muxes and filled its south half at global route
+(``runs/tile_route.rst``). To fit that stretch, pins are at least 0.096 um
+apart, two M5 tracks. Horizontal pins are on M4, vertical ones on M5.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -123,10 +130,13 @@ Top
 Outline
 ~~~~~~~
 
-The tiles stand in 3 rows and 4 columns. Channels are 12 um snapped down
-to the site and row grid, 11.988 um across and 11.880 um up, so the grid
-is 4 x 78.192 + 3 x 11.988 = 348.732 um by 3 x 54.540 + 2 x 11.880 =
-187.380 um. Around it, the strips must hold:
+The tiles stand in 3 rows and 4 columns. Every tile origin lies on the
+0.048 um pitch of the M4 and M5 tracks, so that the tiles' pins meet the
+top's tracks, and the channels are the widest that keep the next tile on
+that pitch: 12.000 um across and 11.988 um up, since 54.540 + 11.988 =
+66.528 um is 1,386 pitches. The grid is 4 x 78.192 + 3 x 12.000 =
+348.768 um by 3 x 54.540 + 2 x 11.988 = 187.596 um. Around it, the strips
+must hold:
 
 * the top's own cells at 55% utilization after 20% growth,
 * the west strip two columns of neighbourhood banks (16.72 um wide each)
@@ -146,16 +156,13 @@ west strip and the extra height to the south strip.
    * - Quantity
      - Value
    * - Top cells (tiles and SRAMs aside)
-     - 15,890.1 um2, of which the collector 2,678.1 um2
-   * - Strip area needed, 15,890.1 x 1.20 / 0.55
-     - 34,669 um2 (34,843 um2 available)
+     - 10,747.2 um2, of which the collector 1,294.1 um2
+   * - Strip area needed, 10,747.2 x 1.20 / 0.55
+     - 23,449 um2 (27,155 um2 available)
    * - Die
-     - 454.032 x 252.180 um (1.800:1)
+     - 438.480 x 243.540 um (1.800:1)
    * - West, east and south strips
-     - 69.822, 31.158 and 52.380 um
-
-The top's RTL was still changing while these runs were made, so the die
-will move with it.
+     - 70.368, 15.012 and 43.584 um
 
 Tiles and history copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,15 +198,24 @@ column of that copy, with the lowest ``t`` nearest the history macros.
 SRAMs
 ~~~~~
 
-The SRAM pins all lie on one edge, on M4. Under column ``c``, copy ``c``'s
-four history banks stand upright as two back-to-back pairs: bank 0 with its
-pins west, bank 1 east, bank 2 west and bank 3 east. Each pin edge then
-faces a gap of logic, (78.192 - 4 x 8.36 - 2 x 1.08) / 3 = 14.2 um wide.
-The eight neighbourhood banks stand in two columns of four in the west
-strip, mirrored so that their pins face east, with 8 um of logic in front
-of each column. A hard blockage of 1 um round every macro keeps cells off
-its edges. The floorplan check fails if a pin edge faces another macro or
-the die edge within 8 um.
+The SRAM pins all lie on one edge, on M4, as 24 nm squares. Under column
+``c``, copy ``c``'s four history banks stand upright as two pairs that
+face each other: bank 0 with its pins east, bank 1 west, bank 2 east and
+bank 3 west. Banks 1 and 2 stand back to back, and each pair faces a gap
+of logic (78.192 - 4 x 8.36 - 1.08) / 2 = 21.8 um wide, which holds the
+logic that reads both banks. The backs of bank 3 and of the next copy's
+bank 0 meet across the channel. The eight neighbourhood banks stand in two
+columns of four in the west strip, mirrored so that their pins face east,
+with 8 um of logic in front of each column. A hard blockage of 1 um round
+every macro keeps cells off its edges. The floorplan check fails if a pin
+edge faces another macro or the die edge within 8 um.
+
+Each SRAM is moved west by less than a track pitch until its pins lie
+midway between two M5 tracks, and ``place_macro`` then brings them onto
+the M4 tracks. Where an M5 track crossed a pin, the router dropped a via
+onto it, and the via's M4 enclosure reached the macro's own rails: in
+top-7 every bank edge on that phase carried about 100 violations
+(``runs/top_route.rst``).
 
 Pins
 ~~~~
@@ -214,9 +230,15 @@ Pins
      - ``s_smp_*``, ``s_hpf_*``
    * - east
      - ``m_pix_*``, ``m_hwb_*``
-   * - south
-     - ``apb_*``, ``scan_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
+   * - south, west strip
+     - ``apb_*``, ``scan_in``, ``scan_out``, ``rst_n``, ``presetn``
+   * - south, centre
+     - ``clk``, ``pclk``, ``scan_en``
 
+The history macros stand along the south edge and shut in any pin below
+them, so the south pins keep to the west strip's stretch of that edge.
+The clock pins and ``scan_en`` stand in the gap under the central channel
+(x = 246.9 um), so that their trees start from the middle of the die.
 Pins are on M4 and M6 (horizontal) and M5 and M7 (vertical). Signals route
 on M2 to M7 at the top and on M2 to M5 in the tiles.
 
@@ -228,7 +250,9 @@ one VDD and one VSS every 5.4 um, which are its power pins. The top has
 the same rails and M5 straps over its own cells, M5, M6 and M7 straps over
 the SRAMs down to their M4 rails, and a mesh of M8 and M9 straps, 1.6 um
 wide, one pair every 8.1 um, over the whole die. Via stacks join the mesh
-to the tiles' M5 straps.
+to the tiles' M5 straps. The macro grids of the SRAMs and the tiles have a
+halo of 1 um, which keeps the core's M5 straps and their via stacks off
+the macro edges, where the pins need every M5 track.
 
 The pitches follow from the drop shares, 0.5% (3.5 mV at 0.7 V) in the
 tile and 2.5% at the top. We take a tile at 60 mW, which is above what we
@@ -247,18 +271,39 @@ Clocks
 ``clk`` enters on the south edge. The tile has one clock and 41 clock
 gates (stage gates, capture and skid gates, one per register-file entry
 and the read gates), each an ICG behind ``fru_clock_gate`` with its test
-enable on ``scan_en``. The tile's tree is built from its ``clk`` pin, so
-each tile carries its own insertion delay, which its Liberty views give to
-the top.
+enable on ``scan_en``. The tile's tree is built from its ``clk`` pin with
+LVT buffers (BUFx4, BUFx8, BUFx12), bounded to 30 ps of skew, the port
+registers' allowance round the mean arrival, and a slew of 60 ps at the
+clock pins. It has 179 buffers, and sign-off reads 183 ps of latency,
+46 ps of skew and 24.6 ps of port skew at the slow corner. Each tile
+carries its own insertion delay, which its Liberty views give to the top.
 
-At the top the plan is a trunk from the south pin up the channels between
-tile columns, with the tiles' ``clk`` pins and the top's registers as
-sinks of one balanced tree. The SRAM clock pins are hung on the register
-tree after it is built, not on a separate macro tree, because a separate
-macro tree clocks the SRAMs early against the flops. Clock wires are
-estimated as M5. ``pclk`` reaches about 600 APB registers in the south
-strip and gets a small tree of its own. No path is timed between ``clk``
-and ``pclk``, beyond the one-period bound on each crossing.
+At the top one tree from the central ``clk`` pin reaches the tiles' ``clk``
+pins and the top's registers. The tree builder takes each tile pin as a
+sink with the insertion delay of the routed tile's views, so the tile
+pins are clocked about 220 ps ahead of the top's registers and the
+registers inside the tiles line up with those of the top. The SRAM clock
+pins are taken off the net before the tree is built, because a tree of
+their own clocks the SRAMs early against the flops and costs hold buffers
+at every SRAM input. After it, each SRAM pin is driven by a BUFx12 beside
+the nearest register leaf, on that leaf buffer's input, so the SRAMs are
+clocked with the registers around them. Hung on the leaf itself, their
+pins slowed the leaf's register clock edges to 191 ps at the typical
+corner, against the 60 ps limit.
+``pclk`` reaches about 600 APB registers in the west strip and gets a
+small tree of its own. No path is timed between ``clk`` and ``pclk``,
+beyond the one-period bound on each crossing.
+
+The SDC counts port delays from the register nearest the mean clock
+arrival, so every stage behind the tree reads it once, after the
+parasitics are in (placement estimates, or the extracted wires for the
+final reports and the tile's views). Read before them, it picked that
+register from a tree without wires and repair padded every port path of
+the tile by 40 to 50 ps. Behind its tree the top is timed in the
+functional mode, with ``scan_en`` at 0. The flow's own mode times
+``scan_en`` at the core clock from the mean arrival, about 450 ps into the
+cycle, which no buffer tree meets across the die and which sign-off never
+times, and repair spent itself on those ends.
 
 Scan
 ----
@@ -281,7 +326,8 @@ along a snake of 10 um bands (west to east, then back) and cut into chains.
      - Half the flops each, about 1,470
    * - top
      - 0 to 11
-     - Tile ``t``'s chain 0, then its chain 1, then top ``clk`` flops
+     - Half of its share of top ``clk`` flops, tile ``t``'s chain 0, its
+       chain 1, then the other half
    * - top
      - 12 to 14
      - Top ``clk`` flops
@@ -289,8 +335,13 @@ along a snake of 10 um bands (west to east, then back) and cut into chains.
      - 15
      - The ``pclk`` flops
 
-No chain mixes clocks, and none ends on a synchronizer's first stage
-(``*.meta``). ``scan_en`` drives a tree of BUFx4 buffers, one for every 24
+At the top every chain starts on the free flop nearest its ``scan_in``
+pin and ends on the one nearest its ``scan_out`` pin, because in the
+functional mode the scan ports keep the stream budget of 300 ps, and a
+chain end across the die missed it by 100 ps. The tiles sit inside their
+chains for the same reason: straight from a port, ``scan_in[8]`` reached
+tile 8's ``scan_in[0]`` 120 ps late. No chain mixes clocks, and none ends
+on a synchronizer's first stage (``*.meta``). ``scan_en`` drives a tree of BUFx4 buffers, one for every 24
 sinks, grouped by place. The flow's constraints leave ``scan_en`` free so
 that repair sees the shift paths, and sign-off holds it at 0 (func) or 1
 (shift).

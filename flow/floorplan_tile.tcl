@@ -58,16 +58,28 @@ foreach inst $fence_cells {
 puts [format "fence %s: %d cells, %.1f um2, %.3f um wide" $fence_name [llength $fence_cells] $fence_area $fence_width]
 
 # Pins
+# The datapath's south pins stand east of the fence, so that their nets
+# don't cross the register file's muxes on M4
 set edge_region {west left:* east right:* south bottom:* north top:*}
+set datapath_names {}
+foreach pattern $pin_south_datapath {
+  foreach port [get_ports $pattern] {
+    lappend datapath_names [get_name $port]
+  }
+}
 dict for {edge patterns} $pin_edges {
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
+      if {[get_name $port] ni $datapath_names} {
+        lappend names [get_name $port]
+      }
     }
   }
   set_io_pin_constraint -region [dict get $edge_region $edge] -pin_names $names
 }
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$core_margin + $fence_width}] [expr {$die_width - $core_margin}]] \
+  -pin_names $datapath_names
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_spacing
 
 save_stage

@@ -61,12 +61,14 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
 # Outline
-# Channels are snapped down to the sites and rows. The strips around the
-# tile grid must hold the top's cells at strip_utilization, the west strip
-# two columns of banks with room in front of their pins, the south strip the
-# history macros with room above, and the die is die_aspect:1.
-set channel_x [snap $channel 0.054]
-set channel_y [snap $channel 0.27]
+# Every tile origin lies on the M4 and M5 track pitch, so that the tiles'
+# pins meet the top's tracks. The channels are the widest that keep the
+# next tile on it. The strips around the tile grid must hold the top's
+# cells at strip_utilization, the west strip two columns of banks with room
+# in front of their pins, the south strip the history macros with room
+# above, and the die is die_aspect:1.
+set channel_x [expr {[snap [expr {$channel + $tile_width}] $track_pitch] - $tile_width}]
+set channel_y [expr {[snap [expr {$channel + $tile_height}] $track_pitch] - $tile_height}]
 set grid_width [expr {$tile_columns * $tile_width + ($tile_columns - 1) * $channel_x}]
 set grid_height [expr {$tile_rows * $tile_height + ($tile_rows - 1) * $channel_y}]
 set sram_area [expr {$tile_columns * 4 * ($history_width + $macro_halo) * ($history_height + $macro_halo) + 8 * ($bank_width + $macro_halo) * ($bank_height + $macro_halo)}]
@@ -89,8 +91,8 @@ while 1 {
   set core_height [expr {$core_height + 0.54}]
 }
 set east_width [snap $east_min 0.054]
-set west_width [snap [expr {$core_width - $grid_width - $east_width}] 0.054]
-set south_height [snap [expr {$core_height - $grid_height - $north_min}] 0.27]
+set west_width [snap [expr {$core_width - $grid_width - $east_width}] $track_pitch]
+set south_height [snap [expr {$core_height - $grid_height - $north_min}] $track_pitch]
 puts [format "floorplan: top cells %.1f um2 (collector %.1f), strips need %.1f um2 and have %.1f" $cell_area $collector_area $strip_area $free]
 puts [format "floorplan: die %.3f x %.3f um, grid %.3f x %.3f um, channels %.3f and %.3f um, west %.3f, east %.3f, south %.3f" \
   $die_width $die_height $grid_width $grid_height $channel_x $channel_y $west_width $east_width $south_height]
@@ -104,6 +106,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc place_fixed {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# An SRAM's pins are 24 nm squares on its M4 edge. The router drops a via
+# to M5 straight onto a pin that an M5 track crosses, and that via's M4
+# enclosure reaches the macro's own rails. So each SRAM is moved west, by
+# less than a pitch, until its pins fall midway between M5 tracks, and they
+# are reached on M4 from outside. place_macro then moves it the few nm that
+# bring its pins onto the M4 tracks.
+proc place_sram {inst x y orient} {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      break
+    }
+  }
+  set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {$orient eq "MY"} {
+    set pin_x [expr {[microns [$master getWidth]] - $pin_x}]
+  }
+  set phase [expr {fmod($x + $pin_x - $::track_offset - $::track_pitch / 2 + 10 * $::track_pitch, $::track_pitch)}]
+  set x [expr {$x - $phase}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -124,18 +150,20 @@ foreach index [lsort -integer [dict keys $tiles]] {
 }
 
 # History macros
-# Below its column, copy c stands as bank 0 (pins west), bank 1 (pins
-# east), bank 2 (pins west), bank 3 (pins east), so each pair is back to
-# back and every pin edge faces a gap of logic.
-set logic_gap [snap [expr {($tile_width - 4 * $history_width - 2 * $macro_gap) / 3}] 0.054]
+# Below its column, copy c stands as bank 0 (pins east), bank 1 (pins
+# west), bank 2 (pins east), bank 3 (pins west): two pairs that face each
+# other across a gap of logic, with banks 1 and 2 back to back. Every pin
+# edge then faces the logic that reads it, and the backs of banks 3 and 0
+# meet across the channel between columns.
+set logic_gap [snap [expr {($tile_width - 4 * $history_width - $macro_gap) / 2}] 0.054]
 if {$logic_gap < $macro_pin_clearance} {
   error "floorplan: history gaps of $logic_gap um are under $macro_pin_clearance"
 }
 set history_y [expr {$core_margin + $macro_halo}]
 dict for {copy banks} $history {
-  set x [expr {$grid_x + $copy * ($tile_width + $channel_x) + $logic_gap}]
-  foreach bank {0 1 2 3} orient {R0 MY R0 MY} step [list $macro_gap $logic_gap $macro_gap 0] {
-    place_fixed [dict get $banks $bank] $x $history_y $orient
+  set x [expr {$grid_x + $copy * ($tile_width + $channel_x)}]
+  foreach bank {0 1 2 3} orient {MY R0 MY R0} step [list $logic_gap $macro_gap $logic_gap 0] {
+    place_sram [dict get $banks $bank] $x $history_y $orient
     set x [expr {$x + $history_width + $step}]
   }
 }
@@ -148,7 +176,7 @@ foreach bank [lsort -integer [dict keys $neighbourhood]] {
   set column [expr {$bank / 4}]
   set x [snap [expr {$core_margin + $west_edge_gap + $column * ($bank_width + $macro_pin_clearance + $macro_gap)}] 0.054]
   set y [expr {$bank_y + ($bank % 4) * ($bank_height + $macro_gap)}]
-  place_fixed [dict get $neighbourhood $bank] $x $y MY
+  place_sram [dict get $neighbourhood $bank] $x $y MY
 }
 
 # Keep-outs
@@ -164,16 +192,33 @@ foreach inst [$block getInsts] {
 }
 
 # Pins
-set edge_region {west left:* east right:* south bottom:* north top:*}
+# The history macros stand along the south edge under the tile columns and
+# shut in any pin below them, so the south pins keep to the west strip's
+# stretch of that edge. The clock pins and scan_en stand in the middle of
+# the edge, in the gap under the central channel, so that their trees start
+# from the centre of the die.
+set south_end [expr {$grid_x - $macro_pin_clearance}]
+set edge_region [list west left:* east right:* south [format "bottom:%.3f-%.3f" $core_margin $south_end] north top:*]
+set centre_names {}
+foreach pattern $pin_south_centre {
+  foreach port [get_ports $pattern] {
+    lappend centre_names [get_name $port]
+  }
+}
 dict for {edge patterns} $pin_edges {
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
+      if {[get_name $port] ni $centre_names} {
+        lappend names [get_name $port]
+      }
     }
   }
   set_io_pin_constraint -region [dict get $edge_region $edge] -pin_names $names
 }
+set centre [expr {$grid_x + ($tile_columns / 2) * ($tile_width + $channel_x) - $channel_x / 2}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$centre - $channel_x / 2}] [expr {$centre + $channel_x / 2}]] \
+  -pin_names $centre_names
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_spacing
 
 save_stage

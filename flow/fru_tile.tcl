@@ -25,9 +25,10 @@ set pin_edges {
   south {task_* cfg_* clk rst_n scan_en scan_in* scan_out*}
   east  {res_*}
 }
+set pin_south_datapath {cfg_* task_hist* task_frac* task_outside*}
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
-set pin_spacing 0.192
+set pin_spacing 0.096
 
 # Routing layers, M1 to M5 with the power pins on M5
 set signal_layers M2-M5
@@ -56,3 +57,29 @@ set scan_enable_fanout 24
 # Placement
 set place_density 0.70
 set slvt_share_max 0.32
+
+# Clock tree
+# LVT buffers from the clk pin
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Repair after the tree
+# The hold margin covers the few ps by which hold in the tile reads worse
+# in flat timing across the hierarchy than alone.
+set setup_margin 10
+set hold_margin 8
+
+# ECO on the routed database
+set eco_setup_margin 0
+set port_buffer BUFx2_ASAP7_75t_R
+set eco_hold_margin 3
+
+# Global route
+set route_layer_adjustment {M2-M5 0.25}
+
+# Fill
+# Fillers must match the implant of their neighbours, so every Vt has its own
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -13,6 +13,8 @@ set tile_pattern {g_tile\[(\d+)\]\.u_tile}
 set tile_grid {3 4}
 set channel 12.0
 set channel_max 12.0
+set track_pitch 0.048
+set track_offset 0.012
 set die_aspect 1.8
 set die_aspect_band 0.02
 set growth 1.20
@@ -38,6 +40,7 @@ set pin_edges {
   east  {m_pix_* m_hwb_*}
   south {apb_* scan_* clk pclk rst_n presetn}
 }
+set pin_south_centre {clk pclk scan_en}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_spacing 0.192
@@ -65,8 +68,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Scan
-# Chains 0 to 11 pass through tile t's two chains first, chains 12 to 14
-# hold the rest of the clk flops, chain 15 the pclk flops.
+# Chains 0 to 11 pass through tile t's two chains, between two halves of
+# their share of top flops, chains 12 to 14 hold the rest of the clk flops,
+# chain 15 the pclk flops. Every chain starts and ends on the flops nearest
+# its ports.
 set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} pclk {15}}
 set scan_through_tiles {
   0 g_tile[0].u_tile 1 g_tile[1].u_tile 2 g_tile[2].u_tile 3 g_tile[3].u_tile
@@ -74,6 +79,7 @@ set scan_through_tiles {
   8 g_tile[8].u_tile 9 g_tile[9].u_tile 10 g_tile[10].u_tile 11 g_tile[11].u_tile
 }
 set tile_chains build/fru_tile/gplace.chains.txt
+set scan_ends_at_ports 1
 set scan_first_stage *.meta
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
@@ -81,3 +87,35 @@ set scan_enable_fanout 24
 # Placement
 set place_density 0.60
 set slvt_share_max 0.32
+
+# Clock tree
+# LVT buffers from the clk and pclk pins. The SRAMs' clock pins are taken
+# off the tree and hung on its register leaves after it is built.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_pins {clk rclk wclk}
+
+# Repair after the tree
+# Behind the tree the top is timed in the functional mode, with scan_en at
+# 0. The flow's own mode times scan_en at the core clock from the mean
+# arrival, which no buffer tree can meet across the die and which sign-off
+# never times, and repair spent itself on those ends and left real paths
+# unrepaired. The scan muxes' hold checks stay in the functional mode.
+set tree_mode func
+set setup_margin 10
+set hold_margin 8
+
+# ECO on the routed database
+set eco_setup_margin 0
+set port_buffer BUFx2_ASAP7_75t_R
+set eco_hold_margin 3
+
+# Global route
+set route_layer_adjustment {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+
+# Fill
+# Fillers must match the implant of their neighbours, so every Vt has its own
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

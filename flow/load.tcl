@@ -37,19 +37,103 @@ proc read_lefs {} {
   }
 }
 
-# Timing set-up after the design is in: wire values, constraints, cells
-proc read_constraints {} {
+# Timing set-up after the design is in: wire values, parasitics,
+# constraints, cells. Behind a built tree the SDC counts the port delays
+# from the mean clock arrival, so the parasitics must be in before it is
+# read, and it is read once a session.
+proc read_constraints {{parasitics none}} {
   source $::platform/setRC.tcl
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
   read_sdc constraints/$::level.sdc
   set_dont_use $::dont_use_cells
 }
 
-proc load_stage {} {
-  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-  read_libraries $corner
+# Both timing corners in one session, so that repair sees setup at slow and
+# hold at fast
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    foreach file $::macro_libs {
+      read_liberty -corner $corner [string map [list CORNER $corner] $file]
+    }
+  }
+}
+
+# The timing mode behind a built tree, where the level's settings name one
+# (tree_mode), as the SDC reads it
+proc set_tree_mode {} {
+  if {[info exists ::tree_mode]} {
+    set ::SIGNOFF_MODE $::tree_mode
+  }
+}
+
+# load_stage ?-corners? ?-tree?
+# With -tree the clocks are propagated and the SDC is read on placement
+# estimates, in the level's tree mode.
+proc load_stage {args} {
+  if {"-corners" in $args} {
+    read_corner_libraries
+  } else {
+    read_libraries [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+  }
   read_db $::env(INPUT)
-  read_constraints
+  if {"-tree" in $args} {
+    set ::clock_tree_built 1
+    set_tree_mode
+    read_constraints placement
+    set_propagated_clock [all_clocks]
+  } else {
+    read_constraints
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Parasitics of a routed level by the kit's extraction rules, written as
+# PREFIX_CORNER.spef for each corner named and read back for the corners
+# loaded in the session (none: the first file, in a session of one corner).
+# The kit has one set of rules, so every corner gets the same contents.
+proc extract_corners {prefix written loaded} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  foreach corner $written {
+    write_spef ${prefix}_$corner.spef
+  }
+  if {![llength $loaded]} {
+    read_spef ${prefix}_[lindex $written 0].spef
+  }
+  foreach corner $loaded {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Options of the layout tool's own that the make include passes in, such
+# as bounds on the clock tree
+proc tool_options {name} {
+  set variable LAYOUT_[string toupper $name]_OPTIONS
+  expr {[info exists ::env($variable)] ? $::env($variable) : ""}
+}
+
+# Markers that detailed routing left, from its report; any one stops the
+# flow
+proc check_router_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  if {$count > 0} {
+    error "$count router violations left, see $report"
+  }
+  puts "router violations: 0"
 }
 
 proc save_stage {} {

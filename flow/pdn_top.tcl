@@ -32,9 +32,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAMs
 # Their rails are M4. M5 to M7 straps over each macro carry them up to
 # the mesh, with the wider cut pitch that the deck wants from M6 to M7.
-# The macro grid takes no halo, so that the core straps still reach the
-# rails of the first row beside each macro.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE -halo {0 0 0 0}
+# The macro grid's halo keeps the core's M5 straps off the macros' edges.
+# A strap 0.2 um from a pin edge left the router no room for the pins'
+# vias. Rows beside a macro still meet a core strap every 5.4 um.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid sram -layer M6 -width $macro_strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_stripe -grid sram -layer M7 -width $macro_strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
@@ -44,7 +46,10 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sram -layers {M7 M8}
 
 # Tiles
-define_pdn_grid -name tile -macro -cells fru_tile -voltage_domains CORE
+# The halo keeps the channels' M5 straps and their via stacks off the tile
+# edges, where the tiles' pins need every M5 track
+define_pdn_grid -name tile -macro -cells fru_tile -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid tile -layers {M5 M8}
 
 pdngen

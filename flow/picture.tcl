@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF, for runs/
+# Picture of a level from its DEF, for runs/
 
 set platform /opt/orfs/flow/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

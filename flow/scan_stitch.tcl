@@ -119,6 +119,27 @@ proc free_input {iterm} {
   }
 }
 
+# Flops joined SI to QN in the order given, from net on; returns the net
+# of the last QN
+proc stitch_flops {flops net} {
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $::block "scan_q_[$flop getName]"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  return $net
+}
+
+# A flop's register name: no escapes, synthesis suffix or bit index
+proc register_of {flop} {
+  set name [regsub {\$.*$} [string map {\\ {}} [$flop getName]] {}]
+  regsub {(\[\d+\])+$} $name {} name
+  return $name
+}
+
 # Flops by clock port
 set flops_by_clock {}
 foreach inst [$block getInsts] {
@@ -149,8 +170,43 @@ dict for {clock chains} $scan_domains {
   if {![dict exists $flops_by_clock $clock]} {
     error "scan_stitch: no flops on $clock"
   }
-  set flops [snake_order [dict get $flops_by_clock $clock]]
+  set flops [dict get $flops_by_clock $clock]
   dict unset flops_by_clock $clock
+
+  # Chain ends at the ports
+  # Where the settings ask for it, each chain starts on the free flop
+  # nearest its scan_in pin and ends on the one nearest its scan_out pin,
+  # so that the ports' own paths stay short however far the chain runs. A
+  # synchronizer's first stage ends no chain.
+  set ends {}
+  if {[info exists scan_ends_at_ports] && $scan_ends_at_ports} {
+    foreach chain $chains {
+      foreach {port end} [list "scan_in\[$chain\]" head "scan_out\[$chain\]" tail] {
+        set box [[$block findBTerm $port] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach flop $flops {
+          if {[string match $scan_first_stage [register_of $flop]]} {
+            incr index
+            continue
+          }
+          lassign [center $flop] flop_x flop_y
+          set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+          if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        dict set ends $chain $end [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+      }
+    }
+  }
+  set flops [snake_order $flops]
 
   # Share the flops so that chains through a tile, which carry the tile's
   # two chains already, come out about as long as the others
@@ -180,8 +236,23 @@ dict for {clock chains} $scan_domains {
 
     set net [net_of_bterm "scan_in\[$chain\]"]
     set count 0
+    if {[dict exists $ends $chain]} {
+      set net [stitch_flops [list [dict get $ends $chain head]] $net]
+      incr count
+    }
 
-    # Through the tile's own chains first, then the top's flops
+    # A chain through a tile starts and ends on the top's own flops, half
+    # of its share on each side, so that neither the port nor the tile's
+    # scan pins see a path across the die in one cycle
+    set after $members
+    if {[dict exists $through_tiles $chain]} {
+      set half [expr {[llength $members] / 2}]
+      set net [stitch_flops [lrange $members 0 [expr {$half - 1}]] $net]
+      incr count $half
+      set after [lrange $members $half end]
+    }
+
+    # Through the tile's own chains, then the rest of the top's flops
     if {[dict exists $through_tiles $chain]} {
       set tile [$block findInst [string map {[ \\[ ] \\]} [dict get $through_tiles $chain]]]
       if {$tile eq "NULL"} {
@@ -204,14 +275,10 @@ dict for {clock chains} $scan_domains {
       }
     }
 
-    foreach flop $members {
-      set input [$flop findITerm SI]
-      $input connect $net
-      set net [[$flop findITerm QN] getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_q_[$flop getName]"]
-        [$flop findITerm QN] connect $net
-      }
+    set net [stitch_flops $after $net]
+    incr count [llength $after]
+    if {[dict exists $ends $chain]} {
+      set net [stitch_flops [list [dict get $ends $chain tail]] $net]
       incr count
     }
     drive_output "scan_out\[$chain\]" $net

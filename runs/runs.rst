@@ -1,21 +1,27 @@
 Runs
 ====
 
-Placement-stage runs at the slow corner (SS, 0.63 V, 100 C), ideal
-clocks, 5% derates, 22 ps setup and 8 ps hold uncertainty, with scan flops
-and clock gates in. No run has a clock tree or routing yet, so there is no
-overflow or DRC figure, and hold is only indicative. Cells are placed
-components without taps.
+Runs at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 22 ps setup
+and 8 ps hold uncertainty, and scan flops and clock gates in. Placement
+runs have ideal clocks, so their hold is only indicative. Routed runs give
+the final stage's figures, with propagated clocks and extracted
+parasitics, setup at the slow corner and hold at the fast one, both
+corners in one session. Overflow is the global route's use of the 25%
+track reserve, in tracks, and no run had a gcell edge short of tracks.
+DRC is the router's count at the end of detailed routing. Cells are placed
+components without taps and fillers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 13 10 12 9 10 12 18
+   :widths: 10 12 9 10 9 10 8 10 10 12
 
    * - Run
      - Stage reached
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Overflow
+     - DRC
      - Cells
      - Cell area (um2)
      - Record
@@ -24,6 +30,8 @@ components without taps.
      - +18.0
      - 0
      - -8.6
+     - 
+     - 
      - 16,544
      - 2,800
      - ``tile_first.rst``
@@ -32,14 +40,58 @@ components without taps.
      - +23.5
      - 0
      - +11.3
+     - 
+     - 
      - 14,474
      - 2,433
      - ``tile_second.rst``
+   * - tile-3
+     - GDS
+     - -0.2
+     - -0.2
+     - +3.2
+     - 717
+     - 0
+     - not kept
+     - not kept
+     - ``tile_route.rst``
+   * - tile-4
+     - GDS
+     - +13.6
+     - 0
+     - +4.6
+     - 3,391
+     - 0
+     - not kept
+     - not kept
+     - ``tile_route.rst``
+   * - tile-5
+     - GDS
+     - +20.1
+     - 0
+     - +8.2
+     - 297
+     - 0
+     - 16,010
+     - 2,564
+     - ``tile_route.rst``
+   * - tile-6
+     - GDS, ECO
+     - +20.2
+     - 0
+     - +9.1
+     - 297
+     - 0
+     - 16,150
+     - 2,575
+     - ``tile_route.rst``
    * - top-1
      - placement
      - -554.5
      - -982,673
      - -5.5
+     - 
+     - 
      - 152,309
      - 22,223
      - ``top_first.rst``
@@ -48,17 +100,96 @@ components without taps.
      - -567.5
      - -1,298,021
      - -4.4
+     - 
+     - 
      - 156,753
      - 23,044
      - ``top_second.rst``
    * - top-3
-     - placement
-     - +19.0
+     - global route
+     - -63.9
+     - -870
+     - +3.0
+     - 869
+     - 
+     - not kept
+     - not kept
+     - ``top_route.rst``
+   * - top-4 to top-8
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 69 to 2,934
+     - not kept
+     - not kept
+     - ``top_route.rst``
+   * - top-9
+     - GDS
+     - -47.8
+     - -1,934
+     - -19.6
+     - 554
      - 0
-     - +1.8
-     - 111,383
-     - 16,234
-     - ``top_third.rst``
+     - not kept
+     - not kept
+     - ``top_route.rst``
+   * - top-10
+     - GDS, ECO
+     - -81.4
+     - -257
+     - +4.8
+     - 420
+     - 0
+     - not kept
+     - not kept
+     - ``top_route.rst``
+   * - top-11
+     - GDS, ECO
+     - +0.8
+     - 0
+     - +6.4
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - ``top_route.rst``
+   * - top-12
+     - GDS, ECO
+     - +1.9
+     - 0
+     - +7.1
+     - 450
+     - 0
+     - 124,851
+     - 17,131
+     - ``top_route.rst``
+   * - top-13
+     - GDS, ECO
+     - +0.3
+     - 0
+     - +5.9
+     - 565
+     - 0
+     - 123,118
+     - 16,971
+     - ``top_route.rst``
+   * - top-14
+     - GDS, ECO
+     - -0.4
+     - -0.4
+     - +7.9
+     - 438
+     - 0
+     - not kept
+     - not kept
+     - ``top_route.rst``
+
+top-3 stopped at the start of detailed routing, with 7,268 block pins off
+the tracks, and its figures are the global route's. top-9 is read in the
+flow's own mode, with ``scan_en`` free and timed at the core clock, and
+top-10 to top-14 in the functional mode.
 
 Area of the top counts its own cells only, without the tiles and SRAMs.
 

@@ -1,0 +1,29 @@
+# Global route, with timing repair on the routed estimates
+
+source flow/load.tcl
+load_stage -corners -tree
+
+# Route
+foreach {layer share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $::env(OUTPUT).congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage
+
+# Repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion.rpt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+report_clock_skew -digits 1
+report_stage
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(OUTPUT).paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(OUTPUT).hold.txt
+
+save_stage
