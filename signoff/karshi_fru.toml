@@ -67,10 +67,10 @@ gds = "build/fru_tile/final.gds"
 lib = { slow = "build/fru_tile/abstract_slow.lib", typical = "build/fru_tile/abstract_typical.lib", fast = "build/fru_tile/abstract_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis, and the chains pass through the tiles' scan pins, which the RTL ties to 0"
 
 # Stream bits that the interface leaves unused
 [[allow]]
