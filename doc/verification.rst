@@ -141,9 +141,10 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
      - workload
      - Both input streams valid in every cycle and both ``tready`` high.
        Prints the figures below, and fails if the sample stream had an
-       idle cycle
+       idle cycle or if the pixel stream stalls for more than 113 cycles
+       between its first and last beat
      - Req. 1 (3 pixels a cycle), Req. 5 (latency), exit criterion on the
-       sustained run, findings 1 and 10; activity for power
+       sustained run, findings 1 and 10, delivery rate; activity for power
    * - ``backpressure``
      - motion
      - Each east ``tready`` low at random, independently, in holds of up to
@@ -206,7 +207,7 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
    * - ``coarse``
      - coarse
      - All 2x2 and all 4x4 frames, region corners across band and frame
-       edges
+       edges, a middle region 9 blocks high on each side of the centre
      - Req. 2, findings 2 and 3
    * - ``apb``
      - reset
@@ -248,8 +249,18 @@ The sustained run prints these lines, which sign-off takes up.
        groups
    * - ``cycles``
      - Length of the run
+   * - ``stall_cycles``
+     - Cycles without a pixel beat from the first to the last pixel beat
    * - ``workload_from_ns``, ``workload_to_ns``
      - Times of the first and the last pixel beat, the window for power
+
+The run has 113 stall cycles, from the band start of the right eye and
+the region edges of the specification's delivery-rate table, and fails
+with more. The pixels alone cannot show a plan that issues its words
+later than it could, since every group still leaves at its latency, so
+this count is where a slower plan shows. A change that makes the plan
+faster must lower the limit (``SUSTAINED_STALL_LIMIT`` in
+``tests/tb/fru_tb_pkg.sv``) with it.
 
 Not covered
 -----------
@@ -454,12 +465,38 @@ branches in the tile's own configuration. No exclusion is needed.
 Without those frames the top reaches 2,139 lines and 685 branches, the
 misses being the history window's handling of a wrong pair mark.
 
-Sign-off's mutant draw caught 22 of 30 mutants over all modules (26
-needed) and 17 of 20 in control logic (14 needed), the same with and
-without the repeated sample. The eleven survivors are in the ingest's
-order check and plan, the crossbar's copy select, the reprojection's left
-clamp and the register file's read and write enables. Tests for them are
-still open.
+Sign-off's mutant draw catches 26 of 30 mutants over all modules (26
+needed) and 18 of 20 in control logic (14 needed). Three tests were added
+for it. The ``workload`` run's stall limit catches a group stage that
+reloads its row table in every cycle (6) and a packer that gives a
+group's priority values a longer span (9), which cost 6 and 40 cycles.
+The middle region of the ``coarse`` case's right eye is 9 blocks high on
+each side, so a lost bit 3 of the height changes the plan (19). The
+``errors`` case sends a sample again in lane 0 after two empty beats,
+which the order check must find against its last key alone, so a wrong
+low key bit (28) or a last key that is cleared in an idle cycle (109)
+lets the repeat overwrite the sample.
+
+Four survivors remain in the draw over all modules, and we know no input
+that shows three of them:
+
+* 4 and 13 only change the history banks that feed a footprint's right
+  column when its fraction ``ax`` is 0 (a whole-pixel position, or a
+  position clamped at the left frame edge). The filter weighs that
+  column by ``ax``, and the count comes from the left column, so every
+  pixel and texel stays the same.
+* 20 keeps the release window's entries through the first cycle of a
+  core reset. The ingest's flush clears them in the next cycle, before
+  any release can be asked for, and the fields of an invalid entry are
+  never read.
+* 15 adds a tile to the capture mask of the values in plan lane 2, so the
+  packer closes some words early. The pixels stay the same. The
+  ``workload`` geometry shows no extra stall. The ``loopback`` case,
+  streamed without gaps, takes 7 more cycles, but the bench holds only
+  the ``workload`` geometry to a stall figure.
+
+The two control survivors (101 and 104) are in the tile's register file
+and were left as they are, since the control draw passes.
 
 Layout checks beside sign-off
 -----------------------------

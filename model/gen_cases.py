@@ -236,6 +236,33 @@ def duplicate_sample(beats, geometry, settings, column):
     beats.insert(position + 1, fm.Beat([copy], eye=beats[0].eye, band=beats[0].band))
 
 
+def repeat_in_lane(beats, geometry, settings, where):
+    """Send the last sample of a beat of count samples again, inverted, in lane slot.
+
+    The repeat shares its beat with the next two samples and follows gap
+    empty beats. Its cell row is even, so the order check has to tell it
+    from the equal key, which after the gap is only the last key it holds.
+    """
+    column, gap, count, slot = where
+    for position, beat in enumerate(beats):
+        if len(beat.lanes) == count and beat.lanes[-1].column >= column:
+            cell, _ = geometry.locate(beat.lanes[-1].column, beat.lanes[-1].row, settings.jitter)
+            if cell[1] % 2 == 0:
+                break
+    else:
+        raise LookupError(column)
+    lane = beats[position].lanes[-1]
+    colour = tuple(4095 - value for value in lane.sample.colour)
+    lanes = []
+    for later in beats[position + 1:]:
+        while later.lanes and len(lanes) < 2:
+            lanes.append(later.lanes.pop(0))
+    lanes.insert(slot, fm.Lane(lane.column, lane.row, replace(lane.sample, colour=colour)))
+    inserted = [fm.Beat(eye=beats[0].eye, band=beats[0].band) for _ in range(gap)]
+    inserted.append(fm.Beat(lanes, eye=beats[0].eye, band=beats[0].band))
+    beats[position + 1:position + 1] = inserted
+
+
 def sample_out_of_window(beats, geometry, settings, cell):
     position, number = lane_position(beats, *geometry.sample_position(cell, settings.jitter))
     lane = beats[position].lanes.pop(number)
@@ -298,7 +325,7 @@ def coarse_case():
     corners = replace(
         uniform, jitter=(2, 3),
         fovea=((20, 20), (44, 44)),
-        regions=((2, 2, 4, 4), (2, 2, 5, 6)))
+        regions=((2, 2, 4, 4), (2, 2, 5, 9)))
     scene = Scene(noise=500, history_noise=1100)
     return Case("coarse", [uniform, corners], scene, seed=2)
 
@@ -342,14 +369,14 @@ def errors_case():
         fovea=((16, 12), (12, 12)),
         regions=((2, 1, 3, 2), (2, 1, 3, 2)))
     errors = {
-        0: (0, drop_sample, (6, 6)),
-        1: (0, late_sample, 12),
-        2: (0, duplicate_sample, 12),
-        3: (0, sample_out_of_window, (14, 10)),
-        4: (0, extra_release, 8 * 20 + 3),
-        5: (0, missing_release, 8 * 20 + 3),
-        6: (1, wrong_band_index, None),
-        7: (0, wrong_jitter, (28, 0)),
+        0: [(0, drop_sample, (6, 6))],
+        1: [(0, late_sample, 12)],
+        2: [(0, duplicate_sample, 12), (0, repeat_in_lane, (18, 2, 3, 0))],
+        3: [(0, sample_out_of_window, (14, 10))],
+        4: [(0, extra_release, 8 * 20 + 3)],
+        5: [(0, missing_release, 8 * 20 + 3)],
+        6: [(1, wrong_band_index, None)],
+        7: [(0, wrong_jitter, (28, 0))],
     }
     return Case("errors", [settings] * 8, Scene(motion_x=(-16, 16), motion_y=(-8, 8)),
                 seed=5, errors=errors)
@@ -484,9 +511,9 @@ def build(case):
         for eye, band in fm.band_order(settings.bands):
             samples = heal(settings, eye, band, fresh[(eye, band)], prefetch[eye])
             band_beats = schedule_band(settings, eye, band, samples, schedule)
-            if number in case.errors and case.errors[number][0] == eye and band == 0:
-                _, inject, where = case.errors[number]
-                inject(band_beats, fm.band_geometry(settings, eye, band), settings, where)
+            for error_eye, inject, where in case.errors.get(number, []):
+                if error_eye == eye and band == 0:
+                    inject(band_beats, fm.band_geometry(settings, eye, band), settings, where)
             frame_beats.extend(band_beats)
         unit.feed(frame_beats)
         beats.extend(frame_beats)

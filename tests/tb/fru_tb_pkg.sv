@@ -15,6 +15,7 @@ package fru_tb_pkg;
   // Timing of the unit
   localparam int LATENCY = 24;
   localparam int LATENCY_LIMIT = 26;
+  localparam int SUSTAINED_STALL_LIMIT = 113;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
 

@@ -878,6 +878,7 @@ module karshi_fru_tb;
   task automatic final_checks();
     int frames;
     int offsets;
+    int stall_cycles;
     bit ok;
 
     if (errors_judged && !errors_per_frame)
@@ -952,6 +953,9 @@ module karshi_fru_tb;
       ok = east_beats[0] > 1 && last_sample_groups > 0;
       check(ok, "sustained run has too few pixel beats or no foveal group");
       if (ok) begin
+        stall_cycles = int'(east_last_cycle[0] - east_first_cycle[0] + 1) - east_beats[0];
+        check(stall_cycles <= SUSTAINED_STALL_LIMIT,
+              $sformatf("sustained run stalled for %0d cycles, over the %0d of its geometry", stall_cycles, SUSTAINED_STALL_LIMIT));
         $display("FIGURE pixels_per_cycle %0.3f",
                  3.0 * east_beats[0] / real'(east_last_cycle[0] - east_first_cycle[0] + 1));
         $display("FIGURE latency_cycles_max %0d", latency_max);
@@ -959,6 +963,7 @@ module karshi_fru_tb;
         $display("FIGURE latency_last_sample_max %0d", last_sample_max);
         $display("FIGURE latency_last_sample_min %0d", last_sample_min);
         $display("FIGURE cycles %0d", cycle);
+        $display("FIGURE stall_cycles %0d", stall_cycles);
         $display("FIGURE workload_from_ns %0.1f", east_first_time);
         $display("FIGURE workload_to_ns %0.1f", east_last_time);
       end
