@@ -81,8 +81,11 @@ set scan_through_tiles {
 set tile_chains build/fru_tile/gplace.chains.txt
 set scan_ends_at_ports 1
 set scan_first_stage *.meta
-set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_fanout 24
+# A stronger buffer and smaller groups than the tile's, because the
+# functional mode holds scan_en at 0 and repair behind the tree no longer
+# sees its slew (340.8 ps against 320 with BUFx4 and groups of 24)
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_fanout 16
 
 # Placement
 set place_density 0.60
