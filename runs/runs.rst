@@ -115,6 +115,16 @@ components without taps and fillers.
      - not kept
      - not kept
      - ``top_route.rst``
+   * - top-15
+     - GDS, ECO
+     - -0.4
+     - -0.4
+     - +7.9
+     - 409
+     - 0
+     - 134,016
+     - 18,006
+     - ``signoff_runs.rst``
    * - top-4 to top-8
      - detailed route
      - 
@@ -189,7 +199,7 @@ components without taps and fillers.
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
 flow's own mode, with ``scan_en`` free and timed at the core clock, and
-top-10 to top-14 in the functional mode.
+top-10 to top-15 in the functional mode.
 
 Area of the top counts its own cells only, without the tiles and SRAMs.
 
