@@ -34,3 +34,33 @@ cycle or the next) are caught by the tile's own bench, which the
 configuration adds as an extra bench. Extra benches do not count at a
 release, and the top-level bench alone catches 25 of those 30 (83.3%
 against 85%), so a release run of the tile would miss that bar.
+
+karshi_fru
+----------
+
+``signoff run signoff/karshi_fru.toml --out build/signoff/karshi_fru -j 4
+--record`` on top-15 had not ended when this record was written, 88
+minutes in: ``mutants``, ``drc``, ``levels`` and ``record`` were still
+running, so the run has no verdict and ``runs/signoff.csv`` holds only
+the tile's figures. By then it had passed lock, size, structure, design, crossings,
+equiv, rtl, bench, coverage, gatesim, placement, grid, lvs, macros,
+electrical, parasitics, corners, power, ir, exceptions, constrained,
+clocks, sdc and routing. It failed ``slack`` on one endpoint:
+
+::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.001365 ns (at least 0), s_hpf_tuser[6] to
+         u_history.u_window.beat_user[6]/D; 1 of 42776 endpoints miss
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+
+The path is a prefetch input port into the beat register, which gained a
+load enable at the last RTL change (the four-state reset fixes), and the
+routed ECO left it 1.4 ps short. It is listed in ``signoff/pending``. The
+flat timing script, with every tile's own netlist and parasitics, reads
++0.1 ps of setup and +7.9 ps of hold in the functional mode at SS and
+FF, but it counts port delays from the mean clock arrival over every
+register, tiles included, so it does not judge this port path the way
+sign-off does.

@@ -1,0 +1,21 @@
+name,figure,value
+fru_tile,bench_cycles,17123
+fru_tile,bench_latency_cycles_max,24
+fru_tile,bench_latency_cycles_min,24
+fru_tile,bench_latency_last_sample_max,55
+fru_tile,bench_latency_last_sample_min,24
+fru_tile,bench_pixels_per_cycle,2.979
+fru_tile,bench_workload_from_ns,339
+fru_tile,bench_workload_to_ns,12546.1
+fru_tile,cell_area_um2,2575.44
+fru_tile,core_area_um2,3982.56
+fru_tile,die_area_um2,4264.59
+fru_tile,excepted_endpoints,0
+fru_tile,exceptions,2
+fru_tile,hold_slack_ns,0.009099
+fru_tile,period_ns,0.7407
+fru_tile,power_mw,4.32803
+fru_tile,setup_slack_ns,0.022595
+fru_tile,synth_cells,13791
+fru_tile,timed_endpoints,11922
+fru_tile,wire_length_um,115760
