@@ -40,9 +40,9 @@ karshi_fru
 
 ``signoff run signoff/karshi_fru.toml --out build/signoff/karshi_fru -j 4
 --record`` on top-15 had not ended when this record was written, 88
-minutes in: ``mutants``, ``drc``, ``levels`` and ``record`` were still
-running, so the run has no verdict and ``runs/signoff.csv`` holds only
-the tile's figures. By then it had passed lock, size, structure, design, crossings,
+minutes in: ``drc``, ``levels`` and ``record`` were still running, so the run has no verdict and ``runs/signoff.csv`` holds only
+the tile's figures. By then it had passed mutants (survivors 4, 13, 15 and 20 over all
+modules, 101 and 104 in control), lock, size, structure, design, crossings,
 equiv, rtl, bench, coverage, gatesim, placement, grid, lvs, macros,
 electrical, parasitics, corners, power, ir, exceptions, constrained,
 clocks, sdc and routing. It failed ``slack`` on one endpoint:
