@@ -74,6 +74,100 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Threshold swaps
+# Paths that still miss the margin after the route get faster threshold
+# flavours of their cells. The flavours share one footprint and one set of
+# pin shapes, so no wire moves. A swap stays only where it gains setup at
+# the path's end and the hold slack through the cell keeps its margin.
+# Sign-off's own extraction read the top's worst path 1 ps worse than this
+# one, hence the setup margin.
+set swap_setup_margin 5.0
+set swap_hold_margin 8.0
+
+# The master of the next faster flavour, or "" if none fits
+proc faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
+    return ""
+  }
+  foreach flavour [lrange {L SL} [expr {$vt eq "R" ? 0 : 1}] end] {
+    set next [[ord::get_db] findMaster ${stem}$flavour]
+    if {$next ne "NULL" && [$next getWidth] == [$master getWidth]
+        && [$next getHeight] == [$master getHeight]} {
+      lappend faster $next
+    }
+  }
+  # Fastest first
+  return [lreverse [expr {[info exists faster] ? $faster : {}}]]
+}
+
+# Worst hold slack (ps) through the output pins of an instance
+proc output_hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_thresholds {setup_margin hold_margin} {
+  set swapped 0
+  set tried {}
+  for {set round 0} {$round < 8} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    set progress 0
+    foreach end $ends {
+      set end_pin [get_full_name [$end pin]]
+      foreach pin [lreverse [[$end path] pins]] {
+        if {[get_property [get_pins -quiet $end_pin] slack_max] >= $setup_margin} {
+          break
+        }
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name $inst]
+        set db_inst [[ord::get_db_block] findInst $name]
+        if {$db_inst eq "NULL" || $name in $tried || [$db_inst isDoNotTouch]} {
+          continue
+        }
+        lappend tried $name
+        set out_net [$db_inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        if {[[$out_net getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set master [$db_inst getMaster]
+        set before [get_property [get_pins $end_pin] slack_max]
+        set hold_before [output_hold_slack $inst]
+        foreach next [faster_master $master] {
+          $db_inst swapMaster $next
+          set after [get_property [get_pins $end_pin] slack_max]
+          set hold_after [output_hold_slack $inst]
+          if {$after > $before && $hold_after >= min($hold_margin, $hold_before)} {
+            puts "swap: $name [$master getName] -> [$next getName], $end_pin [format %.1f $before] -> [format %.1f $after] ps, hold [format %.1f $hold_after] ps"
+            incr swapped
+            set progress 1
+            break
+          }
+          $db_inst swapMaster $master
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts "swap: $swapped cells to a faster flavour"
+}
+
+extract_corners $::env(OUTPUT)_swap {slow fast} {slow fast}
+swap_thresholds $swap_setup_margin $swap_hold_margin
+
 report_stage
 report_worst_slack -min -digits 1
 save_stage
