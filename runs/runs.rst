@@ -125,6 +125,16 @@ components without taps and fillers.
      - 134,016
      - 18,006
      - ``signoff_runs.rst``
+   * - top-16
+     - GDS, ECO
+     - +1.0
+     - 0
+     - +7.9
+     - 409
+     - 0
+     - 134,016
+     - 18,006
+     - ``signoff_runs.rst``
    * - top-4 to top-8
      - detailed route
      - 
@@ -196,10 +206,14 @@ components without taps and fillers.
      - not kept
      - ``top_route.rst``
 
+top-16 is top-15 with the routed ECO's threshold swaps (9 cells to a
+faster flavour of the same footprint), from commit ``fb97f21``; its
+routing and cell count are top-15's.
+
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
 flow's own mode, with ``scan_en`` free and timed at the core clock, and
-top-10 to top-15 in the functional mode.
+top-10 to top-16 in the functional mode.
 
 Area of the top counts its own cells only, without the tiles and SRAMs.
 

@@ -19,3 +19,26 @@ fru_tile,setup_slack_ns,0.022595
 fru_tile,synth_cells,13791
 fru_tile,timed_endpoints,11922
 fru_tile,wire_length_um,115760
+karshi_fru,bench_cycles,17123
+karshi_fru,bench_latency_cycles_max,24
+karshi_fru,bench_latency_cycles_min,24
+karshi_fru,bench_latency_last_sample_max,55
+karshi_fru,bench_latency_last_sample_min,24
+karshi_fru,bench_pixels_per_cycle,2.979
+karshi_fru,bench_stall_cycles,113
+karshi_fru,bench_workload_from_ns,339
+karshi_fru,bench_workload_to_ns,12546.1
+karshi_fru,cell_area_um2,18005.8
+karshi_fru,core_area_um2,103860
+karshi_fru,die_area_um2,106787
+karshi_fru,excepted_endpoints,1252
+karshi_fru,exceptions,8
+karshi_fru,hold_slack_ns,0.007778
+karshi_fru,latency_spread_cycles,0
+karshi_fru,max_delays_ns,0.7407
+karshi_fru,period_ns,0.7407
+karshi_fru,power_mw,427.371
+karshi_fru,setup_slack_ns,0.003744
+karshi_fru,synth_cells,75170
+karshi_fru,timed_endpoints,86152
+karshi_fru,wire_length_um,1.50707e+06

@@ -2,7 +2,8 @@ Sign-off runs of the routed levels
 ==================================
 
 Both runs are whole runs of ``signoff run`` with ``--record``, on the
-routed tile tile-6 and the routed top top-15, after RTL freeze. Each was
+routed tile tile-6 and the routed tops top-15 and top-16, after RTL
+freeze. Each was
 run once the other had finished, the tile first, so that the top's
 ``levels`` check sees a tile run that judged the same GDS. The figures of
 both are in ``runs/signoff.csv``, which the command wrote.
@@ -39,28 +40,37 @@ karshi_fru
 ----------
 
 ``signoff run signoff/karshi_fru.toml --out build/signoff/karshi_fru -j 4
---record`` on top-15 had not ended when this record was written, 88
-minutes in: ``drc``, ``levels`` and ``record`` were still running, so the run has no verdict and ``runs/signoff.csv`` holds only
-the tile's figures. By then it had passed mutants (survivors 4, 13, 15 and 20 over all
-modules, 101 and 104 in control), lock, size, structure, design, crossings,
-equiv, rtl, bench, coverage, gatesim, placement, grid, lvs, macros,
-electrical, parasitics, corners, power, ir, exceptions, constrained,
-clocks, sdc and routing. It failed ``slack`` on one endpoint:
+--record`` on top-15 had not ended after 88 minutes, when the session
+that ran it stopped: ``drc``, ``levels`` and ``record`` were still
+running, so that run has no verdict. It had passed every other check but
+``slack``, which missed by 1.4 ps on one endpoint, ``s_hpf_tuser[6]`` to
+``u_history.u_window.beat_user[6]``, a prefetch input port into the beat
+register.
+
+top-16 adds threshold swaps to the routed ECO (commit ``fb97f21``): after
+the ECO's route, a cell on a path under 5 ps of setup takes a faster
+flavour of the same footprint where the hold slack through it keeps 8 ps.
+Nine cells were swapped, and no wire moved. The same command on top-16
+took 97 minutes and ended in SIGNOFF FAIL, on ``drc`` alone, with
+``goals`` open (the throughput row of ``signoff/pending``). It passed 27
+checks, among them:
 
 ::
 
-   FAIL  slack        35 of 36 items passed
-         fail setup/func/SS: -0.001365 ns (at least 0), s_hpf_tuser[6] to
-         u_history.u_window.beat_user[6]/D; 1 of 42776 endpoints miss
-   PASS  clocks       16 of 16 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  gatesim      24 of 24 items passed
+   slack | setup 0.003744 ns, hold 0.007778 ns (worst over every mode and corner)
+   ir | drop/VDD | 1.9597 % (at most 2.5), 13.7 mV at sram_clock_7
+   ir | drop/VSS | 1.7957 % (at most 2.5), 12.6 mV at sram_clock_7
+   power | 427.4 mW on the run test=workload, mode func, corner TT
+   mutants | survivors 4, 13, 15, 20 (all) and 101, 104 (control), both bars met
+   levels | 1 of 1 items passed
+   FAIL  drc          3 of 5 items passed, 5759 s
+         fail rule/M6.W.2: 810 of 'Max. vertical width of M6 : 640nm'
+         fail rule/V6.S.1-2-3: 51498 of 'Min. spacing between V6 : 45nm'
+   SIGNOFF FAIL karshi_fru (not signed off): 27 passed; failed: drc; open: goals
 
-The path is a prefetch input port into the beat register, which gained a
-load enable at the last RTL change (the four-state reset fixes), and the
-routed ECO left it 1.4 ps short. It is listed in ``signoff/pending``. The
-flat timing script, with every tile's own netlist and parasitics, reads
-+0.1 ps of setup and +7.9 ps of hold in the functional mode at SS and
-FF, but it counts port delays from the mean clock arrival over every
-register, tiles included, so it does not judge this port path the way
-sign-off does.
+Both rules fail in the grid's via stacks from the M5 straps up to the
+M8 mesh, in the core and over the tiles: pdngen put the V6 cuts 34 nm
+apart, and each stack's M6 shape took the whole 1.6 um height of the M8
+strap above it (1.572 um). The deck ran on 220 of the die's 1,100
+windows. The figures of this run are the ``karshi_fru`` rows of
+``runs/signoff.csv``, which the command wrote.
