@@ -18,6 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid and mesh
 # The deck wants wider via spacing than pdngen's default between M8 and
 # M9, hence the cut pitch.
+# The via stacks from M5 up to the M8 mesh: the deck wants 45 nm between
+# V6 cuts, against the 34 nm of pdngen's default pitch, and M6 shapes no
+# more than 0.64 um tall, against the 1.57 um of a stack under a whole
+# 1.6 um M8 strap. Hence a 78 nm cut pitch and at most 7 rows of cuts.
+set stack_cut_pitch 0.078
+set stack_max_rows 7
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -26,7 +32,7 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
@@ -50,7 +56,7 @@ add_pdn_connect -grid sram -layers {M7 M8}
 # edges, where the tiles' pins need every M5 track
 define_pdn_grid -name tile -macro -cells fru_tile -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid tile -layers {M5 M8}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 
 pdngen
 
