@@ -135,6 +135,16 @@ components without taps and fillers.
      - 134,016
      - 18,006
      - ``signoff_runs.rst``
+   * - top-17
+     - GDS, ECO
+     - +0.2
+     - 0
+     - +7.9
+     - 166
+     - 0
+     - 129,606
+     - 17,685
+     - ``signoff_runs.rst``
    * - top-4 to top-8
      - detailed route
      - 
@@ -208,12 +218,15 @@ components without taps and fillers.
 
 top-16 is top-15 with the routed ECO's threshold swaps (9 cells to a
 faster flavour of the same footprint), from commit ``fb97f21``; its
-routing and cell count are top-15's.
+routing and cell count are top-15's. top-17 (commit ``054041d``) has the
+grid's via stacks from M5 to M8 at a 78 nm cut pitch and 7 rows. Every
+stage from the grid on ran again, and the top came out with 4,666 fewer
+repair buffers than top-15.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
 flow's own mode, with ``scan_en`` free and timed at the core clock, and
-top-10 to top-16 in the functional mode.
+top-10 to top-17 in the functional mode.
 
 Area of the top counts its own cells only, without the tiles and SRAMs.
 

@@ -28,17 +28,17 @@ karshi_fru,bench_pixels_per_cycle,2.979
 karshi_fru,bench_stall_cycles,113
 karshi_fru,bench_workload_from_ns,339
 karshi_fru,bench_workload_to_ns,12546.1
-karshi_fru,cell_area_um2,18005.8
+karshi_fru,cell_area_um2,17684.8
 karshi_fru,core_area_um2,103860
 karshi_fru,die_area_um2,106787
 karshi_fru,excepted_endpoints,1252
 karshi_fru,exceptions,8
-karshi_fru,hold_slack_ns,0.007778
+karshi_fru,hold_slack_ns,0.007755
 karshi_fru,latency_spread_cycles,0
 karshi_fru,max_delays_ns,0.7407
 karshi_fru,period_ns,0.7407
-karshi_fru,power_mw,427.371
-karshi_fru,setup_slack_ns,0.003744
+karshi_fru,power_mw,425.451
+karshi_fru,setup_slack_ns,0.0036
 karshi_fru,synth_cells,75170
 karshi_fru,timed_endpoints,86152
-karshi_fru,wire_length_um,1.50707e+06
+karshi_fru,wire_length_um,1.44632e+06

@@ -2,8 +2,8 @@ Sign-off runs of the routed levels
 ==================================
 
 Both runs are whole runs of ``signoff run`` with ``--record``, on the
-routed tile tile-6 and the routed tops top-15 and top-16, after RTL
-freeze. Each was
+routed tile tile-6 and the routed tops top-15, top-16 and top-17, after
+RTL freeze. Each was
 run once the other had finished, the tile first, so that the top's
 ``levels`` check sees a tile run that judged the same GDS. The figures of
 both are in ``runs/signoff.csv``, which the command wrote.
@@ -72,5 +72,35 @@ Both rules fail in the grid's via stacks from the M5 straps up to the
 M8 mesh, in the core and over the tiles: pdngen put the V6 cuts 34 nm
 apart, and each stack's M6 shape took the whole 1.6 um height of the M8
 strap above it (1.572 um). The deck ran on 220 of the die's 1,100
-windows. The figures of this run are the ``karshi_fru`` rows of
-``runs/signoff.csv``, which the command wrote.
+windows.
+
+top-17 (commit ``054041d``) gives those stacks a 78 nm cut pitch and at
+most 7 rows, so that each M6 shape in them is 0.5 um tall. The same
+command on top-17 took 101 minutes and ended in SIGNOFF OPEN: 28 checks
+passed, and the one that did not is ``goals``, on the throughput row of
+``signoff/pending``. Some items of the report:
+
+::
+
+   slack | setup 0.0036 ns, hold 0.007755 ns (worst over every mode and corner)
+   clocks | slew/func/TT | 48.471 ps (at most 60); 0 of 17946 pins over
+   clocks | port_skew/func/SS/clk | 0.019041 ns (at most 0.037035); 0 of 759 port registers over
+   ir | drop/VDD | 2.1941 % (at most 2.5), 15.4 mV at sram_clock_7
+   ir | drop/VSS | 2.0877 % (at most 2.5), 14.6 mV at sram_clock_7
+   power | 425.5 mW on the run test=workload, mode func, corner TT
+   coverage | lines | 100 % (at least 90), 2250 of 2250 covered
+   coverage | branches | 100 % (at least 90), 746 of 746 covered
+   mutants | all | 86.667 % (at least 85), 26 of 30 caught
+   mutants | control | 90 % (at least 70), 18 of 20 caught
+   drc | ran 258 rules; 130512 markers in 15 rules that stock blocks break too, not judged
+   levels | 1 of 1 items passed
+   OPEN  goals  fail bench_pixels_per_cycle: 2.979 (at least 2.99)
+   SIGNOFF OPEN karshi_fru (not signed off): 28 passed; open: goals
+
+The deck ran on 220 of the die's 1,100 windows, as in every run; the
+other windows were not checked. The mutant survivors are those of
+top-16 (4, 13, 15 and 20 over all modules, 101 and 104 in control). The
+figures of top-17's run are the ``karshi_fru`` rows of
+``runs/signoff.csv``, which the command wrote; top-16's differed from
+them in cell area, power, wire length and slack (``git log -p
+runs/signoff.csv``).
