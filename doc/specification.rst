@@ -598,6 +598,35 @@ core, the acknowledge's two stages back, and the same again for the fall,
 about 60 ns with the worst phase. The reset must outlast that, so that the
 other domain sees the handshake end before the reset is released.
 
+Clock gating
+------------
+
+A register bank is the set of registers in one module that load under the
+same condition. Every bank of four bits or more that does not load in
+every cycle takes its clock from its own ``fru_clock_gate``, whose enable
+is the bank's load condition, at both levels. Banks of one to three bits
+keep an enable mux, because the ICG cell is larger than three muxes and
+saves no clock power there. Pipeline registers that load in every cycle
+run on the free clock.
+
+A gated bank with a synchronous reset has the reset in its enable
+(``load | reset``), so it is cleared in the first cycle of the reset, as an
+ungated one is. Each gate's test enable is ``scan_en``, so every gated
+register shifts in shift mode and the scan chains see no gate.
+
+The gate's clock pin is ahead of its registers in the tree, so its enable
+has less of the cycle than a register input. An enable therefore comes
+from a register through a few gates at most. Where a load condition is
+the end of a long path, the bank takes the condition registered a cycle
+earlier, with its data delayed by the same cycle, if the pipeline
+allows it.
+
+In the top the banks are the ingest's port, band and plan registers, the
+delivery plan's stages and queues, the motion mirror, the history
+window's bookkeeping, reprojection's pixel registers, the crossbar and the
+collector's buffers, besides the APB registers and the core settings. In
+the tile they are the register file's entries and capture registers.
+
 Floorplan
 ---------
 
