@@ -332,3 +332,101 @@ geometries.
      - None: positions are clipped to the band by design, which keeps the
        buffers to one band.
      - Model and ``workload``
+
+Review of the clock gating
+--------------------------
+
+The clock gating of every register bank (``doc/specification.rst``, Clock
+gating) was reviewed before its RTL, from the requirements and the changed
+specification alone, by working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The tile's capture registers take their enable from the top's bus
+       register across the die, and registering it a cycle earlier would
+       write an entry after the task of cycle 12 has read it.
+     - medium
+     - No bank takes an enable from an earlier cycle. The capture gates
+       keep the enables that arrive with the data, inside the tile's
+       input budget.
+     - Tile sign-off's slack and the port budgets of ``cap_en``
+   * - 38
+     - Registering a load condition a cycle earlier moved reprojection's
+       history read and the mirror's load by a cycle, and let a paused
+       plan queue take a second word when full.
+     - medium
+     - The remedy was removed. Each gate's enable is the condition that
+       the enable mux selected with, so no register changes cycle.
+     - Every testbench run with unchanged results, the plan's unit bench
+       with random pauses
+   * - 39
+     - The core reset reaches the enable of every gated bank, a die-wide
+       net on the gate's shorter budget.
+     - medium
+     - None in the specification. The reset comes from a register (the
+       synchronizer's output) and is timed to every gate like any enable.
+     - Sign-off's slack at SS in both modes
+   * - 40
+     - ``scan_en`` is free in the flow's func mode, so its paths to every
+       gate's test enable look untimed there.
+     - medium
+     - None: unchanged from the gates that exist. Sign-off holds it at 0 in
+       func (``[[inserted]]``) and at 1 in shift.
+     - Sign-off's ``constrained`` and ``slack`` checks, scan flush run
+   * - 41
+     - The stream port registers load on an input handshake, with 300 to
+       370 ps of the cycle taken outside.
+     - medium
+     - Port registers stay on the free clock, and the west one loads in
+       nearly every cycle anyway.
+     - Sign-off's port budgets
+   * - 42
+     - No skew target for gated against free branches, and a bank of 64 or
+       258 registers behind one gate needs a leaf tree of its own.
+     - medium
+     - The tree builder balances gated branches against free ones, and
+       the project's clock-tree check reads skew and slew over all
+       registers and tree pins.
+     - ``make check-clock-tree`` on the final layouts
+   * - 43
+     - A gate on the destination of a crossing puts the qualifier into the
+       clock path, which the crossing check may not accept.
+     - medium
+     - The two qualified crossings were already gated by their
+       synchronized qualifier, and the check accepts that scheme.
+     - Sign-off's ``crossings``
+   * - 44
+     - ``FRAME_COUNT`` clears in one edge at a core reset, so the APB side
+       can sample a mix of Gray bits that never existed.
+     - medium
+     - ``FRAME_COUNT`` reads 0 while the core reset's ``pclk`` copy is
+       asserted, as ``STATUS`` does.
+     - Control unit bench, reads in each ``pclk`` cycle of a core reset
+   * - 45
+     - The tile's task, filter, clamp and blend registers load once in
+       four cycles but were not named as gated banks.
+     - low
+     - Named, and gated.
+     - Tile testbench runs, tile synthesis report
+   * - 46
+     - A gated pointer whose enable held only the load and the reset kept
+       its value through a plan flush.
+     - low
+     - The enable is every condition under which the bank takes a new
+       value, flush and clear included.
+     - ``errors`` (mark mismatch mid-stream)
+   * - 47
+     - The threshold's reason said that small banks save no clock power,
+       which is not so.
+     - low
+     - The threshold rests on area: an ICG takes the area of two hold
+       muxes, so banks of three bits or more are gated.
+     - None needed

@@ -602,30 +602,46 @@ Clock gating
 ------------
 
 A register bank is the set of registers in one module that load under the
-same condition. Every bank of four bits or more that does not load in
-every cycle takes its clock from its own ``fru_clock_gate``, whose enable
-is the bank's load condition, at both levels. Banks of one to three bits
-keep an enable mux, because the ICG cell is larger than three muxes and
-saves no clock power there. Pipeline registers that load in every cycle
-run on the free clock.
+same condition. Every bank of three bits or more that does not load in
+every cycle takes its clock from its own ``fru_clock_gate``, at both
+levels. Banks of one or two bits keep an enable mux, because the ICG cell
+takes the area of two such muxes. Pipeline registers that load in every
+cycle run on the free clock.
 
-A gated bank with a synchronous reset has the reset in its enable
-(``load | reset``), so it is cleared in the first cycle of the reset, as an
-ungated one is. Each gate's test enable is ``scan_en``, so every gated
-register shifts in shift mode and the scan chains see no gate.
+The gate's enable is every condition under which the bank takes a new
+value: its load, and its synchronous reset, flush or clear where it has
+one (``load | flush | reset``). A gated bank is therefore cleared in the
+same cycle as an ungated one. The enable is the same signal that the
+enable mux would have selected with, so gating moves no register to
+another cycle and the pipeline and its latency stay as they are. Each
+gate's test enable is ``scan_en``, so every gated register shifts in
+shift mode and the scan chains see no gate.
 
-The gate's clock pin is ahead of its registers in the tree, so its enable
-has less of the cycle than a register input. An enable therefore comes
-from a register through a few gates at most. Where a load condition is
-the end of a long path, the bank takes the condition registered a cycle
-earlier, with its data delayed by the same cycle, if the pipeline
-allows it.
+The port registers of the four streams stay on the free clock. They load
+on an input handshake, so their enable would be a port input with less of
+the cycle than a register input, and the west port register loads in
+nearly every cycle of a sustained stream. The tile's capture registers
+are gated by the capture enables, which arrive from the top's bus
+registers in the same cycle as the data and within the tile's input
+budget.
 
-In the top the banks are the ingest's port, band and plan registers, the
-delivery plan's stages and queues, the motion mirror, the history
-window's bookkeeping, reprojection's pixel registers, the crossbar and the
-collector's buffers, besides the APB registers and the core settings. In
-the tile they are the register file's entries and capture registers.
+The destination banks of the two qualified crossings (the core's copy of
+the transfer set and the APB side's ``COMMIT_FRAME``) are gated by their
+synchronized qualifier, a scheme that the crossing check accepts.
+
+The gate's clock pin is ahead of its registers in the tree by the gate's
+own delay and the leaf tree behind it, so its enable has that much less of
+the cycle than a register input. The tree builder balances the gated
+branches against the free ones, and the project's clock-tree check reads
+the skew over all registers, gated or not.
+
+In the top the gated banks are those of the ingest behind its port
+register (band and plan registers, write queues), the delivery plan's
+stages and queues, the motion mirror, the history window's bookkeeping,
+reprojection's pixel registers, the crossbar and the collector's buffers,
+besides the APB registers and the core settings. In the tile they are the
+register file's entries and skid, and the task, filter, clamp and blend
+registers, which load once in every four cycles.
 
 Floorplan
 ---------
