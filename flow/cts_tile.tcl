@@ -11,6 +11,49 @@ load_stage -corners
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options tree]
 report_clock_skew -digits 1
 
+# Tree cells of the register file
+# The tree builder places its new cells outside the fence, on its edge, so
+# the leaves behind the register file's gates drove 20 to 36 um of wire
+# and crowded the edge. A tree buffer whose loads all lie in the fence joins
+# the fence's group at the middle of its loads, the leaves first, and
+# detailed placement legalizes it there.
+set block [ord::get_db_block]
+set group [$block findGroup $fence_name]
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] ne $inst} {
+            lappend loads [$load getInst]
+          }
+        }
+      }
+    }
+    if {![llength $loads] || [llength [lsearch -all -not -exact [lmap load $loads {$load getGroup}] $group]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $group addInst $inst
+    incr moved
+  }
+}
+detailed_placement
+puts "tree cells moved into $fence_name: [llength [lsearch -all -glob [lmap inst [$group getInsts] {$inst getName}] clkbuf*]]"
+
 # Constraints again, now on the built tree
 set ::clock_tree_built 1
 set_tree_mode

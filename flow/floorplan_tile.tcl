@@ -50,7 +50,9 @@ set fence_width [expr {0.432 * ceil($fence_area * $growth / $utilization / $core
 set region [odb::dbRegion_create $block $fence_name]
 odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
   [expr {round(($core_margin + $fence_width) * $dbu)}] [expr {round(($core_margin + $core_height) * $dbu)}]
-$region setRegionType EXCLUSIVE
+# Inclusive, so that the tree builder can put the buffers of the gated
+# clocks among the register file's gates and flops
+$region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region $fence_name]
 foreach inst $fence_cells {
   $group addInst $inst

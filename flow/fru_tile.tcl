@@ -37,9 +37,11 @@ set top_signal_layer M5
 set top_power_layer M5
 
 # Power grid
+# M5 straps 0.216 um wide: at 0.12 um the strap between its last feed from
+# the top and the tile's edge gave 0.55% of drop at an activity of 0.2
 set rail_width 0.018
 set strap_layer M5
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.5
@@ -59,9 +61,10 @@ set place_density 0.70
 set slvt_share_max 0.32
 
 # Clock tree
-# LVT buffers from the clk pin
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers from the clk pin, which took the slowest register from 225
+# to about 190 ps after the clk pin at SS
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Repair after the tree
 # The hold margin covers the few ps by which hold in the tile reads worse

@@ -114,6 +114,9 @@ proc extract_corners {prefix written loaded} {
 # as bounds on the clock tree
 proc tool_options {name} {
   set variable LAYOUT_[string toupper $name]_OPTIONS
+  if {[info exists ::env(${variable}_$::level)]} {
+    return $::env(${variable}_$::level)
+  }
   expr {[info exists ::env($variable)] ? $::env($variable) : ""}
 }
 

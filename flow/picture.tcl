@@ -12,14 +12,12 @@ if {$::env(LEVEL) eq "karshi_fru"} {
 }
 read_def $::env(DEF)
 
-# Supply wires are left out, so the cells and macros show
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
+# Routing layers are hidden, so the tiles, macros, channels and cells show
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    lappend options -display_option [list Layers/[$layer getName] false]
   }
 }
-
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 400.0}] $::env(PNG)
+save_image -resolution [expr {$height / 400.0}] {*}$options $::env(PNG)
