@@ -27,9 +27,12 @@ run_synthesis = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 # LAYOUT_TREE_OPTIONS are laypnr's own bounds on the clock tree, which
 # OpenROAD's clock_tree_synthesis lacks: skew to the 30 ps that sign-off
 # allows port registers round the mean arrival, slew to the 60 ps limit at
-# the clock pins.
+# the clock pins. The tile's tree is bounded tighter, to 20 ps and 40 ps,
+# which kept its skew and slew inside the clock-tree check's 37 and 74 ps
+# at the slow corner where the looser bounds did not.
 LAYOUT_TREE_OPTIONS ?= -max_skew 30 -max_slew 60
-run_layout = LAYOUT_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" \
+LAYOUT_TREE_OPTIONS_fru_tile ?= -max_skew 20 -max_slew 40
+run_layout = LAYOUT_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" LAYOUT_TREE_OPTIONS_fru_tile="$(LAYOUT_TREE_OPTIONS_fru_tile)" \
 	$(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 
 # Simulation: $(call run_simulation,FILELIST,TOP,SEED)
