@@ -328,85 +328,275 @@ ever lost.
 APB registers
 -------------
 
-APB3 with no wait states: ``apb_pready`` is 1 in every access phase, and
-``apb_pslverr`` is 1 for an address not in the table. Reads of unlisted
-bits return 0 and writes to them are ignored. The settings (``GEOMETRY``
-to ``BLEND3``) are written into a programmed set, which the core takes up
-only when software commits it.
+The registers sit on ``pclk`` behind an APB3 slave with no wait states,
+so ``apb_pready`` is 1 in every access phase outside the APB reset. The
+decode uses all 12 bits of ``apb_paddr`` and no register has an alias. An
+access to an offset that is not in the table, or whose bits 1:0 are not
+zero, completes with ``apb_pslverr`` at 1, reads 0 and changes nothing. A
+write to a read-only register completes without an error and is ignored.
+Unlisted bits read 0, and writes to them are ignored.
+
+The settings (``GEOMETRY`` to ``BLEND3``) are written into a programmed
+set, which the core takes up only when software commits it. A setting
+reads back from the programmed set, so a read after a write returns the
+written value whether it has been committed or not. The settings take
+their reset values on ``presetn``, and ``rst_n`` leaves them as they are.
+The status registers show the core, so they return to 0 on ``rst_n`` and
+``presetn`` alone does not clear them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 8 64
+   :widths: 9 14 7 14 7 9 40
 
    * - Offset
-     - Name
+     - Register
+     - Bits
+     - Field
      - Access
-     - Fields and reset value
+     - Reset
+     - Meaning
    * - 0x000
      - ``ID``
+     - 31:0
+     -
      - RO
      - 0x4B465255
+     - Constant, "KFRU" in ASCII
    * - 0x004
      - ``CTRL``
+     - 0
+     - ``COMMIT``
      - WO
-     - Bit 0 ``COMMIT``: write 1 to commit the programmed set. Bit 1
-       ``CLEAR_ERRORS``: write 1 to clear ``ERRORS``
+     - 0
+     - Write 1 to copy the programmed set into the transfer set and send
+       it to the core. Ignored while ``STATUS.PENDING`` is 1
+   * -
+     -
+     - 1
+     - ``CLEAR_ERRORS``
+     - WO
+     - 0
+     - Write 1 to clear ``ERRORS``. One write may set both bits, and
+       ``CTRL`` reads 0
    * - 0x008
      - ``STATUS``
+     - 0
+     - ``PENDING``
      - RO
-     - Bit 0 ``PENDING``, bit 1 ``CORE_READY``, bits 31:16
-       ``COMMIT_FRAME``. Reset 0
+     - 0
+     - 1 from a commit until the core has applied it, and while the core
+       reloads its set after a core reset
+   * -
+     -
+     - 1
+     - ``CORE_READY``
+     - RO
+     - 0
+     - 1 while the core is out of reset and holds a loaded set
+   * -
+     -
+     - 31:16
+     - ``COMMIT_FRAME``
+     - RO
+     - 0
+     - Core frame count of the frame that applied the last completed
+       commit, 0 where a reload after a core reset completed it
    * - 0x00C
      - ``ERRORS``
+     - 0
+     - ``SMP_WINDOW``
      - RO
-     - Sticky: bit 0 ``SMP_WINDOW``, 1 ``SMP_ORDER``, 2 ``SMP_JITTER``,
-       3 ``SMP_MARK``, 4 ``HPF_MARK``, 5 ``HPF_GAP``, 6 ``SMP_OVERFLOW``.
-       Reset 0
+     - 0
+     - A sample whose cell column lay left of the next group to be
+       released or more than 76 columns to its right
+   * -
+     -
+     - 1
+     - ``SMP_ORDER``
+     - RO
+     - 0
+     - A sample out of cell order, or sent twice
+   * -
+     -
+     - 2
+     - ``SMP_JITTER``
+     - RO
+     - 0
+     - A sample whose offset in its cell differs from the jitter phase
+   * -
+     -
+     - 3
+     - ``SMP_MARK``
+     - RO
+     - 0
+     - Band-start marks that differ from the unit's count, a band start
+       inside a band, or a release beyond the band's ``8 * W``
+   * -
+     -
+     - 4
+     - ``HPF_MARK``
+     - RO
+     - 0
+     - Prefetch pair marks that differ from the unit's count
+   * -
+     -
+     - 5
+     - ``HPF_GAP``
+     - RO
+     - 0
+     - A gap inside a prefetch pair
+   * -
+     -
+     - 6
+     - ``SMP_OVERFLOW``
+     - RO
+     - 0
+     - A sample dropped on a full write queue of the neighbourhood buffer
    * - 0x010
      - ``FRAME_COUNT``
+     - 15:0
+     -
      - RO
-     - Bits 15:0: frame starts accepted since the core reset. Reset 0
+     - 0
+     - Frame starts accepted since the last core reset, wrapping at 16
+       bits
    * - 0x020
      - ``GEOMETRY``
+     - 9:0
+     - ``WIDTH4``
      - RW
-     - Bits 9:0 width in units of 4 pixels (8 to 960), bits 23:16 bands per
-       eye (1 to 160). Reset 960, 160
+     - 960
+     - Frame width ``W`` in units of 4 pixels, 8 to 960
+   * -
+     -
+     - 23:16
+     - ``BANDS``
+     - RW
+     - 160
+     - Bands per eye ``NB``, 1 to 160
    * - 0x024
      - ``JITTER``
+     - 1:0
+     - ``X``
      - RW
-     - Bits 1:0 x phase, bits 3:2 y phase. Reset 0
+     - 0
+     - Jitter phase ``jx``
+   * -
+     -
+     - 3:2
+     - ``Y``
+     - RW
+     - 0
+     - Jitter phase ``jy``
    * - 0x028
      - ``THRESHOLD``
+     - 11:0
+     -
      - RW
-     - Bits 11:0 rejection threshold. Reset 256
+     - 256
+     - Rejection threshold ``T``
    * - 0x030
      - ``FOVEA_LEFT``
+     - 11:0
+     - ``COLUMN``
      - RW
-     - Bits 11:0 centre column, bits 27:16 centre row of the left eye.
-       Reset 1920, 1920
+     - 1920
+     - Fovea centre column ``cx`` of the left eye
+   * -
+     -
+     - 27:16
+     - ``ROW``
+     - RW
+     - 1920
+     - Fovea centre row ``cy`` of the left eye
    * - 0x034
      - ``FOVEA_RIGHT``
+     -
+     -
      - RW
-     - The same for the right eye
+     -
+     - The same fields for the right eye
    * - 0x038
      - ``REGION_LEFT``
+     - 7:0
+     - ``FOVEA_W``
      - RW
-     - In units of 4 pixels: bits 7:0 fovea half width, 15:8 fovea half
-       height, 23:16 middle half width, 31:24 middle half height. Reset
-       16, 16, 64, 64
+     - 16
+     - Fovea half width ``fw`` in 4-pixel blocks, left eye
+   * -
+     -
+     - 15:8
+     - ``FOVEA_H``
+     - RW
+     - 16
+     - Fovea half height ``fh``
+   * -
+     -
+     - 23:16
+     - ``MIDDLE_W``
+     - RW
+     - 64
+     - Middle region half width ``mw``
+   * -
+     -
+     - 31:24
+     - ``MIDDLE_H``
+     - RW
+     - 64
+     - Middle region half height ``mh``
    * - 0x03C
      - ``REGION_RIGHT``
+     -
+     -
      - RW
-     - The same for the right eye
-   * - 0x040 to 0x04C
+     -
+     - The same fields for the right eye
+   * - 0x040 + 4n
      - ``BLEND0`` to ``BLEND3``
+     - 8k+7:8k
+     - entry ``4n + k``
      - RW
-     - Entry ``4n + k`` of the blend table in bits 8k+7:8k of
-       ``BLENDn``. Reset 255, 128, 85, 64, 51, 43, 37, 32, 28, 26, 23, 21,
-       20, 18, 17, 16
+     - see below
+     - Blend weight ``BLEND[4n + k]``, a fraction of 256, for a history
+       count of ``4n + k``
 
-Writes to ``CTRL`` with both bits 0 do nothing. A write to a setting goes
-to the programmed set at once and reads back from it.
+The reset values of whole words are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Register
+     - Reset
+   * - ``STATUS``, ``ERRORS``, ``FRAME_COUNT``
+     - 0x00000000
+   * - ``GEOMETRY``
+     - 0x00A003C0
+   * - ``JITTER``
+     - 0x00000000
+   * - ``THRESHOLD``
+     - 0x00000100
+   * - ``FOVEA_LEFT``, ``FOVEA_RIGHT``
+     - 0x07800780
+   * - ``REGION_LEFT``, ``REGION_RIGHT``
+     - 0x40401010
+   * - ``BLEND0``
+     - 0x405580FF
+   * - ``BLEND1``
+     - 0x20252B33
+   * - ``BLEND2``
+     - 0x15171A1C
+   * - ``BLEND3``
+     - 0x10111214
+
+So the blend table resets to 255, 128, 85, 64, 51, 43, 37, 32, 28, 26, 23,
+21, 20, 18, 17 and 16 for counts 0 to 15.
+
+The unit does not check the ranges of ``GEOMETRY``. A set outside them is
+stored and read back, and the unit's behaviour with it is not specified.
+The unit places the fovea in 4-pixel blocks (``cx div 4``, ``cy div 4``),
+so bits 1:0 of ``COLUMN`` and ``ROW`` are kept and read back but change no
+pixel.
 
 Commit and status
 -----------------
@@ -421,6 +611,32 @@ A commit written while ``PENDING`` is 1 is ignored, and one written while
 it is 0 is always taken. Software therefore writes the settings, commits,
 and can tell from ``COMMIT_FRAME`` which frame took them.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Write
+     - Takes effect
+   * - A setting
+     - In the programmed set at the access, and in the read of the next
+       access. The core sees nothing of it until a commit
+   * - ``CTRL.COMMIT``
+     - In the transfer set and in ``PENDING`` at the access. The
+       geometry, regions and jitter change with the first frame-start beat
+       that the core accepts once it holds the set. The threshold and the
+       blend table change in the cycle in which that frame's first group
+       reaches the tiles, cycle 12 after its releasing beat
+   * - ``CTRL.CLEAR_ERRORS``
+     - In the core within 4 ``pclk`` cycles. ``ERRORS`` reads 0 about 3
+       ``pclk`` cycles later, and the testbench reads it 8 cycles after
+       the write
+
+The core needs a few cycles of both clocks to take the set, so a commit
+must come some time before the frame start that should apply it. In the
+testbench's ``commit`` run, no commit written within 8 ``clk`` cycles
+before a frame-start beat was applied by that frame, and every other run
+commits at least 96 ``clk`` cycles ahead, which was always enough.
+
 Note that the handshake between the clocks still returns to idle for a
 few ``pclk`` cycles after ``PENDING`` clears. A commit written then reads
 as pending at once and goes to the core when the handshake is idle, so it
@@ -430,14 +646,13 @@ is applied at a later frame start like any other.
 commit written then is ignored, because the reload reads the transfer
 set. ``STATUS`` reads 0 while the core is in reset, from the second
 ``pclk`` edge after ``rst_n`` falls until the second edge after it rises.
-``COMMIT_FRAME`` is not lost by this and reads again afterwards. An access
-whose address has bits 1:0 not zero gets ``apb_pslverr``.
+``COMMIT_FRAME`` is not lost by this and reads again afterwards. After an
+APB reset alone, ``PENDING`` and ``COMMIT_FRAME`` read 0 and
+``CORE_READY`` stays 1, because the core keeps running.
 
 ``FRAME_COUNT`` and ``ERRORS`` are core values seen through synchronizers,
-so they can lag the core by about 3 ``pclk`` cycles. ``CTRL.CLEAR_ERRORS``
-clears ``ERRORS`` in the core within 4 ``pclk`` cycles; an error that
-happens in the cycle of the clear stays set. ``CORE_READY`` is
-1 while the core is out of reset and holds a loaded set.
+so they can lag the core by about 3 ``pclk`` cycles. An error that happens
+in the cycle of a clear stays set.
 
 Resets
 ------

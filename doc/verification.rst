@@ -505,8 +505,10 @@ Sign-off times each level on its own, with the tile at the top as its
 Liberty view, and holds each level's static drop to that level's share.
 It does not time the tiles and the top together, add the two drops, or
 judge the clock trees beyond the slew at the clock pins at the typical
-corner and the registers at the ports. Four short checks of ours cover
-that, and they read the routed levels by default. ``make checks`` runs
+corner and the registers at the ports, and it does not single out the
+register file's paths, which the requirement wants closed without
+exceptions. Five short checks of ours cover that, and they read the
+routed levels by default. ``make checks`` runs
 them all, and ``check-ir-tile`` and ``check-clock-tree-tile`` run the tile
 alone.
 
@@ -550,6 +552,14 @@ has a bad input in ``tests/cases`` and a target that must see it fail, and
        out, and every signal wire must stay on the level's layers
      - ``floorplan_final_bad_tile.def``, 3 SLVT cells of 6 under ten RVT
        fillers and a wire on M6 (``check-floorplan-final-case``)
+   * - ``make check-regfile-timing``
+     - The tile's ``final.odb`` with its ``final_CORNER.spef``. Setup and
+       hold of the register file's write, read, read-out and bypass paths
+       must not be negative, nor may a group match no path, in ``func`` and
+       ``shift`` at the slow and the fast corner, one session each. The
+       figures are in ``doc/results.rst``
+     - ``regfile_timing_tight.tcl``, 400 ps more setup uncertainty on
+       ``clk`` (``check-regfile-timing-case``)
 
 Before routing, ``CHECK_STAGE=place`` runs flat timing and the drop on the
 placed levels, with wires estimated from the placement

@@ -117,6 +117,32 @@ check-clock-tree-case: $(TILE)/$(CLOCK_STAGE).odb
 	mkdir -p $(CHECKS)
 	$(call clock_tree,fru_tile,slow,tests/cases/clock_tree_heavy_leaves.tcl,layout_case,clock_case)
 
+# Register file timing
+# Setup and hold of the write, read, read-out and bypass paths of the
+# tile's register file, from the routed tile and its extracted wires, one
+# mode and corner a session
+REGFILE_STAGE ?= $(CHECK_STAGE)
+
+# $(call regfile_timing,MODE,CORNER,CASE,RUN,NAME)
+regfile_timing = $(call $(4),MODE=$(1) CORNER=$(2) INPUT=$(TILE)/$(REGFILE_STAGE).odb \
+	SPEF=$(TILE)/$(REGFILE_STAGE)_$(2).spef REGFILE_CASE=$(3) \
+	REPORT=$(CHECKS)/$(5).paths.txt,flow/checks/regfile_timing.tcl,$(CHECKS)/$(5).log,register file timing $(1) $(2))
+
+.PHONY: check-regfile-timing check-regfile-timing-case
+check-regfile-timing: $(TILE)/$(REGFILE_STAGE).odb
+	mkdir -p $(CHECKS)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call regfile_timing,$$mode,$$corner,,layout_check,regfile_$${mode}_$${corner}) || status=1; \
+	  done; \
+	done; exit $$status
+
+# 400 ps more setup uncertainty on clk must break the file's paths
+check-regfile-timing-case: $(TILE)/$(REGFILE_STAGE).odb
+	mkdir -p $(CHECKS)
+	$(call regfile_timing,func,slow,tests/cases/regfile_timing_tight.tcl,layout_case,regfile_case)
+
 # The floorplan check on a final layout must leave fill and decap cells
 # out of the SLVT share and find a signal wire above M5
 .PHONY: check-floorplan-final-case
@@ -130,5 +156,6 @@ check-floorplan-final-case:
 
 # Every check, and every check's bad input
 .PHONY: checks checks-cases
-checks: check-flat-timing check-ir check-clock-tree check-floorplan
-checks-cases: check-flat-timing-case check-ir-case check-clock-tree-case check-floorplan-final-case check-floorplan-case
+checks: check-flat-timing check-ir check-clock-tree check-floorplan check-regfile-timing
+checks-cases: check-flat-timing-case check-ir-case check-clock-tree-case check-floorplan-final-case check-floorplan-case \
+	check-regfile-timing-case

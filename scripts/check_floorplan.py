@@ -399,9 +399,14 @@ def run_checks(check, settings, macros, design):
                     outside.append(name)
             intruders = [name for name, c in cells.items() if not pattern.fullmatch(name) and not PHYSICAL.match(c["master"])
                          and any(overlap(bbox(c, macros, dbu), b) for b in boxes) and name not in group["members"]]
+            member_area = sum(math.prod(macros[cells[name]["master"]]["size"]) for name in members)
+            region_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+            extent = " ".join("(%.3f %.3f) to (%.3f %.3f) um" % b for b in boxes)
             check.judge("fence", members and not outside,
-                        "%d register-file cells, %d outside %s; %d other cells inside" % (
-                            len(members), len(outside), settings["fence_name"], len(intruders)))
+                        "%d register-file cells, %d outside %s; %d other cells inside; region %s, %.1f um2, "
+                        "cells %.1f um2 (%.1f%%)" % (
+                            len(members), len(outside), settings["fence_name"], len(intruders), extent, region_area,
+                            member_area, 100 * member_area / region_area if region_area else 0.0))
 
     # Macros: orientation and keep-outs
     srams = {name: c for name, c in blocks.items() if c["master"].startswith("fake")}

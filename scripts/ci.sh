@@ -40,6 +40,8 @@ layout_lane() {
   check layout scan-sim-bad-case make scan-sim-case
   check layout reset-sim make reset-sim
   check layout reset-sim-bad-case make reset-sim-case
+  check layout regfile-timing make check-regfile-timing
+  check layout regfile-timing-bad-case make check-regfile-timing-case
   check layout signoff-early make signoff-early
   check layout equivalence make equivalence
 }
@@ -57,4 +59,4 @@ passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
 failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
 echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]

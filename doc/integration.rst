@@ -1,0 +1,518 @@
+Integration of karshi-fru
+=========================
+
+karshi-fru is handed over as one hard block, ``karshi_fru``, which holds
+twelve copies of the hardened tile ``fru_tile`` and 24 SRAM macros. The
+parent connects two clocks, two resets, the two west streams from the
+render pipe, the two east streams to the display pipe, APB and the test
+pins, and feeds the power mesh on M9. This note gives what the parent must
+do or provide, with the figures. The function, the stream formats and the
+registers are in ``doc/specification.rst`` and ``doc/interface.rst``, and
+this note points to their sections rather than repeating them.
+
+The figures are from the routed tile of run tile-6 and the routed top of
+run top-17 (``runs/``). The design is not signed off. The tile's sign-off
+run passes, and the top's ends in SIGNOFF OPEN, every check passing but the
+throughput goal (``signoff/pending``). The clock trees are still to be
+redesigned, so every insertion delay below carries its run and will change.
+
+Outline, pins and layers
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Level
+     - Outline
+     - Layers
+   * - ``karshi_fru``
+     - 438.480 x 243.540 um, 1.800:1, origin at the lower left corner
+     - Signals on M2 to M7, power rails on M1 and M2, straps on M5 to M7,
+       and a mesh on M8 and M9 over the whole die. Pins on M4 and M6 (west
+       and east edges) and on M5 and M7 (south edge)
+   * - ``fru_tile``
+     - 78.192 x 54.540 um, 1.434:1
+     - Signals on M2 to M5, power straps and pins on M5. Pins on M4 (west
+       and east edges) and M5 (south edge)
+
+The parent routes nothing over ``karshi_fru``, because its own signals use
+every layer up to M7 and its mesh takes M8 and M9 across the whole die.
+The tile is placed only inside ``karshi_fru``, and its hand-off files serve
+to rebuild the top and to time the two levels flat.
+
+The pins of ``karshi_fru`` stand on three edges, each group in the span
+below. The exact shapes are in ``karshi_fru.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Ports
+     - Span along the edge
+   * - west
+     - ``s_smp_*``
+     - y = 24.59 to 204.30 um (``tuser`` and the handshake 24.59 to
+       39.57 um)
+   * - west
+     - ``s_hpf_*``
+     - y = 0.73 to 242.65 um (``tuser`` and the handshake 6.11 to
+       23.82 um), interleaved with ``s_smp_tdata``
+   * - east
+     - ``m_pix_*``, ``m_hwb_*``
+     - y = 72.02 to 201.62 um
+   * - south
+     - ``scan_in``, ``scan_out``
+     - x = 2.27 to 3.66 um and 55.07 to 56.46 um
+   * - south
+     - ``rst_n``, ``presetn``, ``apb_*``
+     - x = 56.60 to 64.48 um
+   * - south
+     - ``clk``, ``pclk``, ``scan_en``
+     - x = 241.12, 240.92 and 240.98 um
+
+Power
+-----
+
+The unit runs from one supply, 0.63 V at the slow corner and 0.7 V at
+the typical corner at which the drop is analysed. The top's power pins
+are its M9 straps, 1.6 um wide and 8.1 um apart on each net, from
+y = 2.15 um to 241.39 um. There are 53 VDD straps centred at
+x = 8.81 + 8.1k um (k = 0 to 52) and 54 VSS straps at x = 6.21 + 8.1k um
+(k = 0 to 53). The M8 straps below them run east to west at the same
+pitch and join them at every crossing.
+
+The requirement allows 3% of static drop on each rail. It is spent inside
+the unit, 0.5% in the tile and 2.5% in the top, because a tile's cells see
+the top's drop at the tile's pins plus the tile's own. Both analyses take
+the bumps as ideal sources, so any drop in the package, in the bumps or in
+a grid of the parent's comes on top of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 32 30
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Sign-off, at the workload
+     - Own split, activity 0.2
+   * - ``fru_tile``
+     - 0.5%
+     - 3.5 mV
+     - 0.41%, 2.87 mV at 4.3 mW (tile-6)
+     - 0.554% at 13.3 mW, listed in ``signoff/pending``
+   * - ``karshi_fru``
+     - 2.5%
+     - 17.5 mV
+     - 2.19% VDD and 2.09% VSS, 15.4 mV at 425.5 mW (top-17)
+     - 2.379% at 398 mW, 1.213% stacked with the tile at ``g_tile[11]``
+
+The two analyses feed the top differently. The sign-off configuration
+names no feed points, so sign-off holds every M9 strap at the supply over
+its whole length. Our own split (``make check-ir``, ``doc/verification.rst``,
+Static drop) feeds the top through 10 um bumps every 25 um both ways, the
+VDD bumps at (6.25 + 25i, 6.25 + 25j) um and the VSS bumps half a pitch
+off, at (18.75 + 25i, 18.75 + 25j) um, each moved onto the nearest M9
+strap of its net. The parent's bumps must be at least that dense over the
+whole die, the south strip of history SRAMs included, where the worst
+drop lies (at the SRAM clock buffers, ``sram_clock_7`` in top-17). Each
+SRAM is taken at 6 mW.
+
+Inside the top, each tile is fed on its 14 VDD and 14 VSS straps on M5
+(0.12 um wide, every 5.4 um), through via stacks from the top's M8 straps
+wherever they cross, every 8.1 um. This is built by ``flow/pdn_top.tcl``
+and needs nothing from the parent.
+
+Clocks
+------
+
+Both clocks come from the parent and enter on the south edge. The unit
+makes no clock of its own, and its clock gates are ICG cells inside each
+level. In shift mode both ``clk`` and ``pclk`` are the tester's shift
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 50
+
+   * - Clock
+     - Period
+     - Relation
+     - Use
+   * - ``clk``
+     - 740.7 ps (func), 10 ns (shift)
+     - the parent's core clock
+     - Core, every stream port
+   * - ``pclk``
+     - 10 ns
+     - asynchronous to ``clk``
+     - APB and its registers, scan chain 15
+
+The constraints take 22 ps of setup and 8 ps of hold uncertainty on every
+clock, so the parent's jitter and its own skew at the pins must stay within
+them. Every crossing between the two clocks is inside the unit
+(``doc/specification.rst``, Clocks, resets and modes).
+
+The insertion delays are measured from the clock pin of the level. The
+port budgets count from the mean arrival at the level's registers, and the
+parent's registers on the streams must be clocked at that arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - Clock
+     - Reaches
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - ``clk``
+     - Top registers and SRAM clock pins
+     - 416.1 to 488.2
+     - 236.6 to 293.2
+     - top-17
+   * - ``clk``
+     - Tile registers, from the top's pin
+     - up to 452.3
+     - up to 279.1
+     - top-17
+   * - ``clk``
+     - Tile registers, from the tile's pin
+     - 173.5 to 224.7
+     - 93.1 to 144.4
+     - tile-6
+   * - ``clk``
+     - Mean arrival at the top (TT 308.0)
+     - 419.6
+     - 245.6
+     - top-17
+   * - ``clk``
+     - Mean arrival in the tile (TT 136.0)
+     - 183.2
+     - 110.7
+     - tile-6
+   * - ``pclk``
+     - Top registers
+     - 249.9 to 274.1
+     - 145.6 to 164.3
+     - top-17
+   * - ``pclk``
+     - Mean arrival at the top (TT 184.9)
+     - 249.8
+     - 148.9
+     - top-17
+
+The ranges are from our clock-tree check and the mean arrivals from
+sign-off. The tile's clock pins are reached about 228 ps after the top's
+``clk`` pin at SS, and the mean arrival in each tile lies within 15.2 ps of
+the top's (at most 20). These trees miss our own targets of
+``doc/verification.rst`` (Clock tree targets), as ``signoff/pending``
+lists, while sign-off's own clock checks pass at both levels.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Synchronized into
+   * - ``rst_n``
+     - core
+     - 80 ns (8 ``pclk`` cycles)
+     - ``clk`` and ``pclk``
+   * - ``presetn``
+     - APB
+     - 80 ns (8 ``pclk`` cycles)
+     - ``pclk`` and ``clk``
+
+Both are low active and asynchronous at the pins. Every register resets
+synchronously, through a two-flop synchronizer in its own domain, so both
+clocks must run while either reset is low. The 80 ns cover both
+synchronizers and one round of the handshake between the clocks
+(``doc/specification.rst``, Clocks, resets and modes).
+
+The logic needs no order of release, because each reset is also
+synchronized into the other domain. The core becomes ready only once both
+are released, since it reloads its settings over the handshake. We ask
+the parent to release ``presetn`` together with ``rst_n`` or before it,
+which is what was simulated. The testbench releases both at once or
+resets one alone, and the reset simulation releases ``presetn`` less than
+1 ns after ``rst_n``. A longer delay of ``presetn`` was not simulated.
+
+The APB master must be in reset with the unit and make no access while
+``presetn`` is low. After ``rst_n`` the unit drops both input streams
+until their next frame start, and the DMA must restart the prefetch at a
+frame's left band 0, because pairs of the next frame that it sent before
+the reset are lost. What each reset does to the ports is in
+``doc/interface.rst``, Resets.
+
+Port timing
+-----------
+
+Each budget is the share of the cycle that the parent takes outside the
+pin, counted from the mean clock arrival in the table above. An input
+budget of 300 ps means that the parent's register and wire reach the pin
+300 ps after that arrival, and the unit meets setup in the rest of the
+cycle. An output budget of 370 ps means that the parent needs 370 ps from
+the pin to its own register. The minimum delays are 0 on every port,
+which the unit meets for hold. Every port is timed with a
+BUFx4_ASAP7_75t_R driving it and a load of 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 16 26
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Mode
+   * - ``s_smp_*``
+     - ``clk``
+     - 300
+     - 300
+     - both
+   * - ``s_hpf_*``
+     - ``clk``
+     - 330
+     - 330
+     - both
+   * - ``m_pix_*``
+     - ``clk``
+     - 370
+     - 370
+     - both
+   * - ``m_hwb_*``
+     - ``clk``
+     - 300
+     - 300
+     - both
+   * - ``apb_*``
+     - ``pclk``
+     - 4,000
+     - 4,000
+     - both
+   * - ``scan_in``, ``scan_out`` 0 to 14
+     - ``clk``
+     - 3,000 (func 300)
+     - 3,000 (func 300)
+     - shift
+   * - ``scan_in``, ``scan_out`` 15
+     - ``pclk``
+     - 3,000 (func 4,000)
+     - 3,000 (func 4,000)
+     - shift
+   * - ``scan_en``
+     - ``clk``
+     - 3,000
+     -
+     - shift, held at 0 in func
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 740.7 to the synchronizers
+     -
+     - no hold check
+
+Every stream output comes straight from a register, and no stream input
+reaches a stream output through logic alone. The APB read data and
+``apb_pslverr`` are decoded from ``apb_paddr``, ``apb_psel`` and
+``apb_penable`` within the access, in the 2 ns that the two 4 ns budgets
+leave of the ``pclk`` cycle. Sign-off reads a port skew of 19.0 ps at SS over the 759 registers
+at the ``clk`` ports (at most 37.0), and the top closes with +3.6 ps of
+setup and +7.8 ps of hold over every mode and corner (top-17).
+
+The views carry the budgets in two ways. ``karshi_fru_func.sdc`` and
+``karshi_fru_shift.sdc`` hold them as input and output delays, so a
+parent that times the unit flat, from ``karshi_fru.v`` and its SPEF,
+reads them there. The Liberty views hold what the routed level needs at
+each pin (setup and hold against its clock at an input, the delay from the
+clock at an output), measured with its own wires and clock tree. They are
+written without driving cells, so the parent's own driver at each pin is
+counted once. The SRAMs have a typical timing view only and are timed
+with twice the cell derate, so every figure through them is an estimate.
+
+Streams
+-------
+
+The render pipe drives the sample stream and the history prefetch, and
+the display pipe takes the pixel and write-back streams. The formats are
+in ``doc/interface.rst``. What each side must do is below, with what the
+unit does when it does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Rule
+     - Sample stream (``s_smp``)
+     - Otherwise
+   * - Order
+     - Samples in band-column order of their cells (cell column, then
+       cell row), each cell once, lanes of a beat in any order
+     - Sample dropped, ``SMP_ORDER``
+   * - Release
+     - Exactly ``8 * W`` releases in each band, each sample that a group
+       needs in or before the beat that releases it
+     - Undefined pixels, or the extra release dropped with ``SMP_MARK``
+   * - Lead
+     - No sample more than 64 columns ahead of the first group that needs
+       it
+     - Sample dropped, ``SMP_WINDOW``
+   * - Jitter
+     - Each sample at its cell origin plus the committed jitter phase
+     - Sample dropped, ``SMP_JITTER``
+   * - Marks
+     - Band start on the first beat of each band, with frame start, eye
+       and band index
+     - ``SMP_MARK``, beats dropped until the next frame start
+   * - Handshake
+     - A beat stays offered while ``s_smp_tready`` is low, which may
+       happen in any cycle
+     - AXI4-Stream rule
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Rule
+     - History prefetch (``s_hpf``)
+     - Otherwise
+   * - Order
+     - Column pairs 0 to ``W/2 - 1`` of each band, 14 beats a pair, bands
+       in the sample stream's order
+     - ``HPF_MARK``
+   * - Burst
+     - Once a pair's first beat is taken, ``s_hpf_tvalid`` stays high for
+       its 14 beats
+     - ``HPF_GAP``
+   * - Marks
+     - Pair start, pair index, eye, frame start and band index on the
+       first beat of each pair
+     - ``HPF_MARK``, pairs dropped until the next frame start
+   * - Release
+     - A band's prefetch may wait until the band before has left
+     -
+   * - Rate
+     - 14 beats every 16 cycles at 3 pixels a cycle
+     - The sample stream stalls
+
+The display pipe takes ``m_pix`` and ``m_hwb``, which carry the same
+groups in the same order. Either ``tready`` may be low in any cycle and no
+pixel is lost. With both high, every group leaves 24 cycles after its
+releasing beat was accepted. While either is held back, the unit stops
+releasing groups once its 26-group store is full, so holding the
+write-back stream stalls the pixels too after a while. To keep 3 pixels a
+cycle the display pipe must take a beat on both streams in every cycle.
+
+History memory image
+--------------------
+
+The write-back stream is stored by the parent's DMA into a history image,
+and the prefetch reads it back for the next frame. Each eye has two
+images, A and B. Frame ``n`` writes image ``n mod 2`` of its eye and reads
+image ``(n + 1) mod 2``, so no image is read and written in one frame
+(``doc/interface.rst``, History memory image).
+
+An image holds one 64-bit word a texel, in band-column order. The texel
+of column ``x`` and frame row ``y`` is word
+
+.. code-block:: text
+
+   (y div 24) * 24 * W + 24 * x + (y mod 24)
+
+at byte offset 8 times that from the image's base. Bits 39:0 hold the
+colour and the count, as in a prefetch lane, and bits 63:40 are 0. An
+image holds ``24 * NB * W`` words, 117,964,800 bytes at ``W = 3840`` and
+``NB = 160``, and the unit needs four. A write-back beat of group ``g`` in
+column ``x`` of band ``b`` fills the three consecutive words from
+``24 * W * b + 24 * x + 3 * g``, so the DMA writes each image in order.
+
+Beat ``q`` of prefetch pair ``p`` in band ``b`` gathers band rows
+``2q - 2`` and ``2q - 1`` (frame rows ``24b + 2q - 2`` and ``24b + 2q - 1``)
+at columns ``2p`` and ``2p + 1``. Rows -2 and -1 come from the band above
+and rows 24 and 25 from the band below, in the same eye's image. Rows
+outside the frame may hold anything. For example, with ``W = 3840``, beat
+0 of pair 5 in band 2 starts with texel (10, 46), word
+``1 * 92160 + 240 + 22 = 92422``, at byte offset 739,376.
+
+Software initializes both images of each eye before the first frame,
+normally to 0, and the first frame then blends with count 0.
+
+Scan
+----
+
+The top has 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``.
+``scan_en`` is held at 1 while the tester shifts and at 0 in functional
+operation. Both clocks run at the 10 ns shift clock, and the shift budgets
+are 3 ns in and out. The kit's scan flop has only an inverted output, so
+a chain inverts at every flop, and whether a chain inverts end to end
+depends on its length and its inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Chains
+     - Clock
+     - Flops a chain (top-17)
+     - End to end
+   * - 0 to 11
+     - ``clk``
+     - 3,508, of which 2,941 are the two chains of tile ``k``
+     - not inverting
+   * - 12 to 14
+     - ``clk``
+     - 3,509
+     - inverting
+   * - 15
+     - ``pclk``
+     - 615
+     - inverting
+
+The lengths and polarities are what ``tests/scan/scan_chains.py`` finds in
+top-17's netlist. Inside the tile, chain 0 has 1,471 flops and inverts,
+and chain 1 has 1,470 and does not. ``make scan-sim`` shifts a pattern
+through every chain of both levels. No test patterns have been made for
+the chains.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``, for ``fru_tile`` and for ``karshi_fru``, from
+the routed databases. ``make signoff`` builds them too. From a clean
+checkout, ``make tile top`` rebuilds both levels to GDS, with the tools
+that ``tools/README.rst`` lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout, the routed level with the cells' GDS merged in. The top
+       holds the tile's GDS. The SRAMs have no GDS in the kit and are
+       empty cells
+   * - ``LEVEL.lef``
+     - Abstract: outline, signal and power pins, obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing views at SS, TT and FF, written without driving cells
+   * - ``LEVEL.v``
+     - Routed netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so
+       the three files hold the same values
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional mode and of shift, with ``scan_en``
+       held at 1
+
+The figures in this note were read from the routed databases and the
+sign-off reports of tile-6 and top-17. The files of ``make handoff`` were
+not read for it.

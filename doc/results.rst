@@ -1,0 +1,370 @@
+Results
+=======
+
+These are the latency and register-file results that go with the
+hand-off. The testbench figures are from commit ``d45a65d``, whose RTL is
+the frozen RTL of ``b6bc637``. The register-file figures are from the
+routed tile of run tile-6, built from the same RTL. Both the register file
+and the throughput are being reworked. At this commit the register file
+keeps 24 of its 32 entries in flops and the sustained run stalls for 113
+cycles at band starts and region edges, so every table here describes
+commit ``d45a65d`` and tile-6 only.
+
+Latency
+-------
+
+Every testbench run was made with
+
+.. code-block:: text
+
+   BENCH_DIR=build/bench/tb tests/tb/run.sh
+
+which built the bench with Verilator 5.046 in 77 s and ran the 12 lines of
+``tests/tb/runs.txt`` in 0.8 to 9.9 s each. All 12 ended in BENCH PASS.
+
+Each run prints the latency of every pixel from its releasing beat, and
+for the foveal groups (all three pixels at rate 1) the latency from the
+beat with the group's last needed sample. Both are counted from the
+acceptance of that beat to the acceptance of the pixel beat at the east
+port (``doc/verification.rst``, Checks in every run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 16 13 18 14
+
+   * - Run
+     - Frames
+     - From release, min to max
+     - Foveal groups
+     - From last sample, min to max
+     - Checks passed
+   * - ``workload``
+     - 1
+     - 24 to 24
+     - 3,584
+     - 24 to 55
+     - 115,638
+   * - ``backpressure``
+     - 2
+     - 24 to 349
+     - 3,072
+     - 24 to 349
+     - 31,673
+   * - ``reset_core``
+     - 17
+     - 24 to 24
+     - 1,264
+     - 35 to 83
+     - 103,321
+   * - ``reset_apb``
+     - 26
+     - 24 to 24
+     - 1,248
+     - 28 to 73
+     - 83,360
+   * - ``reset_both``
+     - 9
+     - 24 to 24
+     - 624
+     - 35 to 79
+     - 58,497
+   * - ``errors``
+     - 12
+     - 24 to 24
+     - 672
+     - 35 to 79
+     - 50,384
+   * - ``commit``
+     - 78
+     - 24 to 24
+     - 3,744
+     - 28 to 79
+     - 247,008
+   * - ``motion``
+     - 2
+     - 24 to 24
+     - 3,072
+     - 24 to 45
+     - 25,355
+   * - ``lead``
+     - 4
+     - 24 to 24
+     - 896
+     - 30 to 817
+     - 44,914
+   * - ``loopback``
+     - 3
+     - 24 to 24
+     - 328
+     - 24 to 69
+     - 25,438
+   * - ``coarse``
+     - 2
+     - 24 to 24
+     - 128
+     - 24 to 75
+     - 24,929
+   * - ``apb``
+     - 2
+     - 24 to 24
+     - 160
+     - 36 to 75
+     - 24,273
+
+The latency from the releasing beat is 24 cycles for every pixel of every
+run in which both east ``tready`` stay high, and the bench fails a run on
+any other value. The ``backpressure`` run holds the east streams back at
+random, so a pixel waits there as long as its stream is held, and the
+bench only checks that none leaves in under 24 cycles.
+
+The latency from the last sample is not constant, and the specification
+says why (``doc/specification.rst``, Release and latency). In the
+``workload`` run it is 24 in the columns that are foveal over the whole
+band and up to 55 where foveal rows share a column with 2x2 and 4x4 rows,
+whose cells the render pipe sends ahead of the foveal ones. The other runs
+leave 20% of the sample beats idle and send their cases' own schedules, so
+more cycles pass between a group's last sample and its release. The
+``lead`` run sends samples up to 64 columns ahead, hence its 817 cycles.
+
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run keeps both input streams valid and both east
+``tready`` high for one frame of 1,024 columns and one band per eye.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Figure
+     - Value
+     - Target
+   * - ``pixels_per_cycle``
+     - 2.979
+     - at least 2.99, missed
+   * - ``stall_cycles``
+     - 113
+     - at most 113 in the bench
+   * - Pixel beats, cycles from the first to the last
+     - 16,384 in 16,497
+     -
+   * - ``latency_cycles_min``, ``latency_cycles_max``
+     - 24, 24
+     - at most 26, the same for every pixel
+   * - ``latency_last_sample_min``, ``latency_last_sample_max``
+     - 24, 55
+     -
+   * - ``cycles``
+     - 17,123
+     -
+   * - ``workload_from_ns``, ``workload_to_ns``
+     - 339.0, 12,546.1
+     -
+
+The 113 stall cycles lie at the right eye's band start and at the region
+edges of the delivery-rate table (``doc/specification.rst``, Delivery
+rate). They are the whole gap to the goal, which allows 54 in this run.
+
+Register file
+-------------
+
+Each tile's register file holds 32 entries of 64 bits with six read
+ports, two write ports and a bypass, so that a capture can be read in the
+next cycle. As built in tile-6 it is smaller than its address space,
+because two rows of entries and the motion bits are never read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - As built (tile-6)
+   * - Address space
+     - 32 entries of 64 bits, 2,048 bits
+   * - Storage flops
+     - 960, that is 24 entries of 40 bits. Entries 12 to 15 and 28 to 31
+       have no flops, and synthesis removed bits 36 to 59 (the motion),
+       which the tile never reads
+   * - Other flops
+     - 138 capture registers, 46 in the skid, 72 one-hot read selects, 220
+       port data registers and 2 read requests
+   * - All flops
+     - 1,438 of the tile's 2,941
+   * - Clock gates
+     - 32, one an entry, one a capture bus, one for the skid and four for
+       the read ports
+   * - Read ports
+     - 6. Ports 0 to 2 serve both batches of a task and ports 3 to 5 the
+       first
+   * - Write ports
+     - 2. Port A writes the skid or else the first valid capture, port B
+       the next one
+   * - Bypass
+     - The first read takes the three capture registers and the skid, the
+       second read the skid
+   * - Cells under ``u_regfile``
+     - 6,064, of 1,120.3 um2
+
+The storage count is that of the scan flops under
+``u_regfile.g_entry`` in ``build/fru_tile/final.v``:
+
+.. code-block:: text
+
+   grep -cE '^ *SDFH\w* \\u_regfile\.g_entry' build/fru_tile/final.v
+
+Timing
+~~~~~~
+
+``make check-regfile-timing`` (``flow/checks/regfile_timing.tcl``) times
+the register file in the routed tile. It reads ``final.odb`` with
+``final_CORNER.spef``, one corner and mode a session, and the tile's own
+constraints in sign-off's modes, so shift holds ``scan_en`` at 1. It
+reports the worst setup and hold slack of four groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Group
+     - From
+     - To
+   * - write
+     - The capture registers, the skid and the read requests (185)
+     - D of the storage flops and the enables of the entry gates (984)
+   * - read
+     - The storage flops and the read selects (1,032)
+     - D of the port data registers (220)
+   * - read out
+     - The port data registers (220)
+     - D of every register outside the file (1,503)
+   * - bypass
+     - The capture registers, the skid and the read requests (185)
+     - D of the port data registers (220)
+
+Scan inputs are left out, because a chain from one storage flop to the
+next is not a read. The four sessions took 5 s together on commit
+``d45a65d`` and tile-6, with these results in ps (setup, then hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - write
+     - +58.3, +96.2
+     - +357.5, +30.5
+     - +9,317.6, +96.2
+     - +9,616.8, +30.5
+   * - read
+     - +45.8, +121.3
+     - +331.4, +51.2
+     - +9,305.1, +131.1
+     - +9,590.7, +51.9
+   * - read out
+     - +48.3, +87.6
+     - +345.3, +51.0
+     - +9,307.6, +87.6
+     - +9,604.6, +51.0
+   * - bypass
+     - +46.5, +78.8
+     - +344.1, +26.0
+     - +9,306.0, +78.8
+     - +9,603.4, +26.0
+
+The worst setup path is a read, from the row select of port 4 to its data
+register (``g_port[4].row_select[4]`` to ``g_port[4].data[20]``). The
+worst write runs from a capture's entry number through the write decode
+(``g_bus[2].entry[3]`` to ``g_entry[6].g_used.word[8]``), and the worst
+bypass from the skid's entry number (``skid_entry[3]`` to
+``g_port[0].data[22]``). The worst hold is the bypass from the skid at FF,
++26.0 ps (``skid_data[22]`` to ``g_port[4].data[22]``). In shift the
+clock is 10 ns, so only hold counts there. Every path report is in
+``build/checks/regfile_MODE_CORNER.paths.txt``.
+
+A group fails on negative slack and on matching no path, and a session
+that gives no verdict fails too. ``make check-regfile-timing-case`` adds
+400 ps of setup uncertainty on ``clk``
+(``tests/cases/regfile_timing_tight.tcl``) and must fail. It did, with
+setup at -341.7 ps (write), -354.2 ps (read), -351.7 ps (read out) and
+-353.5 ps (bypass). We also saw a group with no path fail once by hand,
+with every register endpoint set false in a scratch file.
+
+The file closes with no multicycle or false path.
+``constraints/fru_tile.sdc`` holds no ``set_false_path``,
+``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``,
+``set_clock_groups`` or ``set_disable_timing``, and nothing else in
+``flow/`` or ``signoff/`` adds one to the tile. Sign-off's exceptions
+check on tile-6 counts two, the ``scan_en`` case analysis of func and of
+shift, with no excepted endpoint. The slacks above are timed with those
+constraints alone, and sign-off's own run of tile-6 passes the whole tile
+at +22.6 ps of setup and +9.1 ps of hold.
+
+Region and area
+~~~~~~~~~~~~~~~
+
+``make check-floorplan-tile`` on tile-6's ``final.def`` prints:
+
+.. code-block:: text
+
+   PASS  fence  6064 register-file cells, 0 outside regfile; 0 other cells
+         inside; region (1.080 1.080) to (39.096 53.460) um, 1991.3 um2,
+         cells 1120.3 um2 (56.3%)
+
+The region is the west half of the core, 38.016 um wide and the full
+52.380 um high, where the broadcast buses enter. It takes 1,991.3 um2,
+50.0% of the 3,982.6 um2 core, and its cells fill 56.3% of it. Every
+register-file cell lies inside and no other cell does.
+
+Power
+~~~~~
+
+The share of power comes from the last sign-off run of tile-6, which
+gives every instance's power in ``power/instances.tsv`` at the typical
+corner in the functional mode, with the activity of tile 0 in the
+``workload`` run. The tile draws 4.328 mW there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 18 24
+
+   * - Part
+     - Instances
+     - Power (mW)
+     - Share of the tile
+   * - Cells under ``u_regfile``
+     - 6,064
+     - 1.158
+     - 26.7%
+   * - of which its clock gates
+     - 32
+     - 0.163
+     - 3.8%
+   * - Clock buffers on its gated clocks
+     - 137
+     - 0.109
+     - 2.5%
+   * - Register file with those buffers
+     - 6,201
+     - 1.267
+     - 29.3%
+   * - Rest of the tile
+     -
+     - 3.061
+     - 70.7%
+
+Of the register file's 1.158 mW, 0.817 mW is internal, 0.333 mW switching
+and 0.007 mW leakage. The other 42 clock buffers of the tile (0.472 mW)
+also feed its clock gates and storage, but the report does not split a
+buffer's power by its loads, so they count in the rest of the tile.
+
+Not covered
+~~~~~~~~~~~
+
+The timing check reads the slow and fast corners only, not the typical
+one. The power share rests on one tile's activity in one run. The
+testbench figures were taken in Verilator alone, not in the team's
+four-state simulator.
