@@ -484,11 +484,13 @@ the chains.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/``, for ``fru_tile`` and for ``karshi_fru``, from
-the routed databases. ``make signoff`` builds them too. From a clean
-checkout, ``make tile top`` rebuilds both levels to GDS, with the tools
-that ``tools/README.rst`` lists.
+``make handoff`` writes the views of both levels into
+``build/handoff/fru_tile/`` and ``build/handoff/karshi_fru/`` and checks
+them. ``make handoff-tile`` and ``make handoff-top`` do one level, and
+``make signoff`` runs it first. Every file is a copy from the level's
+build folder, named for its level. From a clean checkout, ``make tile
+top`` rebuilds both levels to GDS with the tools that
+``tools/README.rst`` lists.
 
 .. list-table::
    :header-rows: 1
@@ -497,22 +499,38 @@ that ``tools/README.rst`` lists.
    * - File
      - Contents
    * - ``LEVEL.gds``
-     - Layout, the routed level with the cells' GDS merged in. The top
-       holds the tile's GDS. The SRAMs have no GDS in the kit and are
-       empty cells
+     - The routed layout with the cells' GDS merged in. The top holds the
+       tile's GDS. The SRAMs are empty cells, since the kit has no GDS for
+       them
    * - ``LEVEL.lef``
-     - Abstract: outline, signal and power pins, obstructions
+     - The abstract for placing the level as a hard macro. The tile has
+       its pins on M4 and M5, VDD and VSS on its M5 straps, and M1 to M5
+       blocked. The top has its signal pins on M4 to M7 at the edges that
+       ``doc/interface.rst`` gives (streams west and east, APB and test
+       pins south), VDD and VSS as its own M8 and M9 grid, and M1 to M7
+       blocked
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing views at SS, TT and FF, written without driving cells
+     - Timing views at SS, TT and FF, each written in a session of its own
+       from the extracted parasitics, with propagated clocks and no
+       driving cells. ``scan_en`` is left free, so the scan ports have
+       arcs, and the top's ``scan_en`` setup (about 1.5 ns at SS) holds
+       only in shift. The top's views rest on typical-only SRAM models and
+       are estimates
    * - ``LEVEL.v``
-     - Routed netlist
+     - The final netlist, without taps and fillers
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-     - Extracted parasitics. The kit has one set of extraction rules, so
-       the three files hold the same values
+     - Extracted parasitics of the final database. The kit has one set of
+       extraction rules, so the three files hold the same values
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of the functional mode and of shift, with ``scan_en``
-       held at 1
+     - The level's constraints in each mode, in ps and fF, with
+       ``scan_en`` held at 0 or 1. The timer reads ``constraints/LEVEL.sdc``
+       on the routed database and writes it back for the mode, so the
+       files need none of the build's variables. Driving cells name no
+       library, so the files read at any corner
 
-The figures in this note were read from the routed databases and the
-sign-off reports of tile-6 and top-17. The files of ``make handoff`` were
-not read for it.
+The checks compare the LEF outline and pin names with the GDS, hold the
+pins to their edges and the supply pins and blockages to their layers,
+match every netlist port against each Liberty view, and read each SDC
+into the timer on the netlist, failing on any object that is not found.
+``make check-handoff-cases`` shows each check failing on its bad input
+in ``tests/cases/``.

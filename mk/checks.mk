@@ -46,12 +46,12 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 .PHONY: check-flat-timing check-flat-timing-case $(addprefix check-flat-timing-,$(FLAT_SESSIONS))
 check-flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)
-	status=0; \
+	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(call flat_timing,$$mode,$$corner,$(FLAT_SDC),layout_check,flat_$${mode}_$${corner}) || status=1; \
+	    $(call flat_timing,$$mode,$$corner,$(FLAT_SDC),layout_check,flat_$${mode}_$${corner}) || failed=1; \
 	  done; \
-	done; exit $$status
+	done; exit $$failed
 $(addprefix check-flat-timing-,$(FLAT_SESSIONS)): check-flat-timing-%: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)
 	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_SDC),layout_check,flat_$(subst -,_,$*))
@@ -99,18 +99,18 @@ clock_tree = $(call $(4),LEVEL=$(1) CORNER=$(2) INPUT=$(BUILD)/$(1)/$(CLOCK_STAG
 .PHONY: check-clock-tree check-clock-tree-tile check-clock-tree-case
 check-clock-tree: $(TILE)/$(CLOCK_STAGE).odb $(TOP)/$(CLOCK_STAGE).odb
 	mkdir -p $(CHECKS)
-	status=0; \
+	failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(CHECKS)/clock_fru_tile_$$corner; \
-	  $(call clock_tree,fru_tile,$$corner,,layout_check,clock_fru_tile_$$corner) || status=1; \
-	  $(call clock_tree,karshi_fru,$$corner,,layout_check,clock_karshi_fru_$$corner) || status=1; \
-	done; exit $$status
+	  $(call clock_tree,fru_tile,$$corner,,layout_check,clock_fru_tile_$$corner) || failed=1; \
+	  $(call clock_tree,karshi_fru,$$corner,,layout_check,clock_karshi_fru_$$corner) || failed=1; \
+	done; exit $$failed
 check-clock-tree-tile: $(TILE)/$(CLOCK_STAGE).odb
 	mkdir -p $(CHECKS)
-	status=0; \
+	failed=0; \
 	for corner in slow fast; do \
-	  $(call clock_tree,fru_tile,$$corner,,layout_check,clock_fru_tile_$$corner) || status=1; \
-	done; exit $$status
+	  $(call clock_tree,fru_tile,$$corner,,layout_check,clock_fru_tile_$$corner) || failed=1; \
+	done; exit $$failed
 
 # Heavy leaf wires must break the tile's tree
 check-clock-tree-case: $(TILE)/$(CLOCK_STAGE).odb
@@ -131,12 +131,12 @@ regfile_timing = $(call $(4),MODE=$(1) CORNER=$(2) INPUT=$(TILE)/$(REGFILE_STAGE
 .PHONY: check-regfile-timing check-regfile-timing-case
 check-regfile-timing: $(TILE)/$(REGFILE_STAGE).odb
 	mkdir -p $(CHECKS)
-	status=0; \
+	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(call regfile_timing,$$mode,$$corner,,layout_check,regfile_$${mode}_$${corner}) || status=1; \
+	    $(call regfile_timing,$$mode,$$corner,,layout_check,regfile_$${mode}_$${corner}) || failed=1; \
 	  done; \
-	done; exit $$status
+	done; exit $$failed
 
 # 400 ps more setup uncertainty on clk must break the file's paths
 check-regfile-timing-case: $(TILE)/$(REGFILE_STAGE).odb

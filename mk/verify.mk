@@ -31,7 +31,7 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/karshi_fru.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-tile signoff-top
+signoff: handoff signoff-tile signoff-top
 
 ci:
 	scripts/ci.sh

@@ -42,6 +42,8 @@ layout_lane() {
   check layout reset-sim-bad-case make reset-sim-case
   check layout regfile-timing make check-regfile-timing
   check layout regfile-timing-bad-case make check-regfile-timing-case
+  check layout handoff make handoff
+  check layout handoff-bad-cases make check-handoff-cases
   check layout signoff-early make signoff-early
   check layout equivalence make equivalence
 }
@@ -59,4 +61,4 @@ passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
 failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
 echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
