@@ -37,7 +37,9 @@ report_clock_skew -digits 1
 # SRAM clock pins on the register tree
 # Each pin goes beside the nearest leaf of its own clock's tree that drives
 # register clock pins: the strongest clock buffer, on the leaf buffer's
-# input, drives the SRAM pins alone. On the leaf itself, the SRAMs' pins
+# input, drives the clock pins of one SRAM alone. Shared by the SRAMs of
+# one leaf, a buffer drove up to 60 um of wire and left 116 ps of slew at
+# the farthest SRAM's pin. On the leaf itself, the SRAMs' pins
 # slowed its registers' clock edges to 190 ps.
 proc center {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -104,7 +106,8 @@ foreach item $held {
     error "cts: no register leaf under $name for [[$iterm getInst] getName]"
   }
   set leaf_name [$best getName]
-  if {![dict exists $sram_nets $leaf_name]} {
+  set sram_key "$leaf_name [[$iterm getInst] getName]"
+  if {![dict exists $sram_nets $sram_key]} {
     foreach other [$best getITerms] {
       if {[$other isOutputSignal]} {
         set leaf_buffer [$other getInst]
@@ -118,9 +121,9 @@ foreach item $held {
     set copy_net [odb::dbNet_create $block "${copy_name}_net"]
     $copy_net setSigType CLOCK
     [$copy findITerm Y] connect $copy_net
-    dict set sram_nets $leaf_name $copy_net
+    dict set sram_nets $sram_key $copy_net
   }
-  $iterm connect [dict get $sram_nets $leaf_name]
+  $iterm connect [dict get $sram_nets $sram_key]
   puts [format "cts: %s/%s beside %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     $leaf_name [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }

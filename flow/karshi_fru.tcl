@@ -92,10 +92,12 @@ set place_density 0.60
 set slvt_share_max 0.32
 
 # Clock tree
-# LVT buffers from the clk and pclk pins. The SRAMs' clock pins are taken
-# off the tree and hung on its register leaves after it is built.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers from the clk and pclk pins, which brought the tiles'
+# registers from 452 to 330 ps after the clk pin at SS. The SRAMs' clock
+# pins are taken off the tree and hung on its register leaves after it is
+# built.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_pins {clk rclk wclk}
 
 # Repair after the tree
