@@ -25,14 +25,13 @@ run_synthesis = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 # One layout stage: $(call run_layout,SCRIPT,LOG). The stage's own
 # variables come through the environment.
 # LAYOUT_TREE_OPTIONS are laypnr's own bounds on the clock tree, which
-# OpenROAD's clock_tree_synthesis lacks: skew to the 30 ps that sign-off
-# allows port registers round the mean arrival, slew to the 60 ps limit at
-# the clock pins. The tile's tree is bounded tighter, to 20 ps and 40 ps,
-# which kept its skew and slew inside the clock-tree check's 37 and 74 ps
-# at the slow corner where the looser bounds did not.
-LAYOUT_TREE_OPTIONS ?= -max_skew 30 -max_slew 60
-LAYOUT_TREE_OPTIONS_fru_tile ?= -max_skew 20 -max_slew 40
-run_layout = LAYOUT_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" LAYOUT_TREE_OPTIONS_fru_tile="$(LAYOUT_TREE_OPTIONS_fru_tile)" \
+# OpenROAD's clock_tree_synthesis lacks: skew to 20 ps and slew to 40 ps at
+# the clock pins, which kept both levels' trees inside the clock-tree
+# check's 37 ps of skew and 74 ps of slew at the slow corner, where bounds
+# of 30 and 60 ps did not. A level can have its own in
+# LAYOUT_TREE_OPTIONS_LEVEL.
+LAYOUT_TREE_OPTIONS ?= -max_skew 20 -max_slew 40
+run_layout = LAYOUT_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" \
 	$(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 
 # Simulation: $(call run_simulation,FILELIST,TOP,SEED)
