@@ -145,6 +145,36 @@ components without taps and fillers.
      - 129,606
      - 17,685
      - ``signoff_runs.rst``
+   * - tile-7
+     - GDS, ECO
+     - +26.3
+     - 0
+     - +7.9
+     - 131
+     - 0
+     - 15,626
+     - 2,541
+     - ``trees.rst``
+   * - top-18
+     - GDS, ECO
+     - +1.1
+     - 0
+     - +8.1
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - ``trees.rst``
+   * - top-19
+     - GDS, ECO
+     - +0.2
+     - 0
+     - +7.1
+     - 181
+     - 0
+     - 127,981
+     - 17,661
+     - ``trees.rst``
    * - top-4 to top-8
      - detailed route
      - 
