@@ -25,13 +25,21 @@ signoff-early:
 	$(SIGNOFF) run signoff/fru_tile.toml --early build/fru_tile/place.def --out build/signoff/early_fru_tile -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/karshi_fru.toml --early build/karshi_fru/place.def --out build/signoff/early_karshi_fru -j $(SIGNOFF_JOBS)
 
+# SIGNOFF_FLAGS takes --record, and --release for a release run
+SIGNOFF_FLAGS ?=
+
 signoff-tile:
-	$(SIGNOFF) run signoff/fru_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/fru_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/karshi_fru.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/karshi_fru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: handoff signoff-tile signoff-top
+# Every level rebuilt to GDS and signed off, the project's own checks of
+# the final layouts, and the hand-off views. Run it with make -k, so that a
+# level that fails still leaves the rest to run.
+.PHONY: own-checks
+own-checks: checks check-scan scan-sim reset-sim equivalence check-slack
+signoff: signoff-tile signoff-top own-checks handoff
 
 ci:
 	scripts/ci.sh
