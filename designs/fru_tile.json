@@ -19,62 +19,21 @@
     "sync": true
   },
   "bench": {
-    "top": "karshi_fru_tb",
+    "top": "fru_tile_tb",
     "files": [
-      "rtl/top/fru_plan_pkg.sv",
-      "rtl/common/fru_ram_sp.sv",
-      "rtl/common/fru_reset_sync.sv",
-      "rtl/common/fru_rf_1r1w.sv",
-      "rtl/common/fru_sync.sv",
-      "rtl/top/fru_apb_reg.sv",
-      "rtl/top/fru_apb_regs.sv",
-      "rtl/top/fru_collector.sv",
-      "rtl/top/fru_collector_buffer.sv",
-      "rtl/top/fru_core_settings.sv",
-      "rtl/top/fru_crossbar.sv",
-      "rtl/top/fru_crossbar_copy.sv",
-      "rtl/top/fru_history.sv",
-      "rtl/top/fru_history_window.sv",
-      "rtl/top/fru_ingest.sv",
-      "rtl/top/fru_ingest_band.sv",
-      "rtl/top/fru_ingest_bank.sv",
-      "rtl/top/fru_ingest_cell.sv",
-      "rtl/top/fru_ingest_check.sv",
-      "rtl/top/fru_ingest_mirror.sv",
-      "rtl/top/fru_ingest_plan.sv",
-      "rtl/top/fru_plan_group.sv",
-      "rtl/top/fru_plan_pack.sv",
-      "rtl/top/fru_plan_pop.sv",
-      "rtl/top/fru_plan_release.sv",
-      "rtl/top/fru_plan_step.sv",
-      "rtl/top/fru_plan_value.sv",
-      "rtl/top/fru_plan_walk.sv",
-      "rtl/top/fru_reproject.sv",
-      "rtl/top/fru_reproject_pixel.sv",
-      "rtl/top/karshi_fru.sv",
-      "sim/macros/*.sv",
-      "tests/tb/*.sv"
+      "tests/unit/tile/fru_tile_tb.sv"
     ],
-    "inc": [
-      "tests/tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile_workload"
     ],
-    "instance": "dut.g_tile[0].u_tile",
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=2",
-      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_apb +seed=4",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=errors +seed=6",
-      "+test=commit +seed=7",
-      "+test=motion +seed=8",
-      "+test=lead +seed=9",
-      "+test=loopback +seed=10",
-      "+test=coarse +seed=11",
-      "+test=apb +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=unit +seed=1",
+      "+test=unit +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=unit +seed=3",
+      "+test=unit +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -198,12 +198,17 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
      - Req. 2, finding 7
    * - ``lead``
      - lead
-     - Render pipe 0, 8 and 16 beats ahead and at the 64-column bound
-     - Findings 1 and 8
+     - Render pipe 0, 8 and 16 beats ahead and at the 64-column bound.
+       Every sample's colour is a ramp over its cell's column and row, and
+       the first frame's history is one colour at the ends of the range
+     - Findings 1 and 8; every corner of every neighbourhood in the first
+       frame
    * - ``loopback``
      - loopback
-     - Three frames with the write-back fed back through the two images
-     - Finding 11
+     - Three frames with the write-back fed back through the two images.
+       The samples come without gaps, and each frame is held to its stall
+       cycles (below)
+     - Finding 11; delivery rate at region edges that move every frame
    * - ``coarse``
      - coarse
      - All 2x2 and all 4x4 frames, region corners across band and frame
@@ -262,6 +267,39 @@ this count is where a slower plan shows. A change that makes the plan
 faster must lower the limit (``SUSTAINED_STALL_LIMIT`` in
 ``tests/tb/fru_tb_pkg.sv``) with it.
 
+The ``workload`` geometry has its region edges in fixed columns, so the
+``loopback`` run holds a second geometry to the same kind of figure. Its
+samples come without gaps (the prefetch keeps its random gaps), both east
+streams stay ready, and each frame's stall cycles, from its first to its
+last pixel beat, must not exceed the figure measured on this plan. They
+came out the same with seeds 3 and 10, whose pclk phases and prefetch
+gaps differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``loopback`` frame
+     - Stall cycles
+     - Regions
+   * - 0
+     - 294
+     - Fovea centres (16, 24) in both eyes
+   * - 1
+     - 284
+     - (18, 20) and (14, 26), new jitter phase
+   * - 2
+     - 264
+     - (22, 28) and (12, 22), new jitter phase
+
+These include the cycles in which the render pipe's late schedule has no
+release to send, so they are not the plan's stalls alone. A plan that
+closes its words early shows here: one that counted a tile too many in
+the capture limits of one lane took 296, 286 and 267. The limits sit in
+``frame_stall_limit`` in ``tests/tb/fru_tb_pkg.sv`` and must be lowered
+with a faster plan. ``+frame_stalls=1`` prints the figures of any run, and
+fails where its case has none.
+
 Not covered
 -----------
 
@@ -296,6 +334,82 @@ because the specification does not say whether beats dropped after a core
 reset set ``SMP_ORDER`` or ``SMP_MARK``. The first beat after a reset of
 both domains is not offered in the first cycle of ``s_smp_tready``, since
 the core then holds the reset settings.
+
+Tile bench
+----------
+
+``tests/unit/tile/fru_tile_tb.sv`` drives one ``fru_tile`` at its ports
+and checks every result against a reference of the tile that we wrote
+from the specification: a copy of the 32 entries that each capture
+updates, the nine entries of each task, the clamp, the filter and the
+blend. A task sees every capture up to its own cycle, as the tile's
+register file promises. The bench is the tile's design bench in sign-off
+(``designs/fru_tile.json``), with the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Replays the inputs of tile 0 in the top-level ``workload`` run,
+       cycle for cycle: 17,123 cycles with 4,096 tasks and 5,578
+       captures. Its activity gives the tile's power in sign-off
+   * - ``+test=unit``, seeds 1 to 4
+     - Captures in every pattern that the rules allow, from three cycles
+       before a task to two after it, on every bus and through the skid,
+       with an older value of the entry left in another bus register.
+       Every clipping pattern, the threshold edges, the blend's rounding,
+       every fraction pair, the nearest-texel count, and resets of 1 and
+       8 cycles in traffic with a task in the first cycle after them.
+       Seeds 2 and 4 start from a random state
+
+The top-level bench cannot stand in for it. The top's schedule captures a
+group's last value in cycle 11 and sends the task in cycle 12
+(specification, Pipeline), so no top-level input ever captures into an
+entry in the cycle of the task that reads it. The register file's bypass
+from its capture registers therefore only shows in this bench, and a
+release counts the design bench alone. Five mutants of that bypass
+survived every top-level run when the top's bench was the tile's design
+bench. The replay keeps the tile's power on the top's sustained traffic,
+which the unit runs do not represent.
+
+The trace lies in ``tests/cases/tile_workload``. Each of ``reset.hex``,
+``capture.hex``, ``bus.hex``, ``task.hex`` and ``settings.hex`` holds a
+record wherever its inputs change: the cycle in 24 bits, then the values,
+taken at the falling edge. ``info.hex`` gives the cycles, the records of
+each file and the tasks, captures and results seen out of reset. The
+replay fails on a file that is missing, short, long or out of order, and
+on counts that differ. ``tests/unit/tile/record_workload.sh`` writes the
+files. It builds the top-level bench under ``fru_tile_trace.sv``, which
+reads tile 0's ports, and runs ``+test=workload``. The trace must be
+written again after a change to the top that moves tile 0's inputs, for
+example clock gates on the broadcast registers. A stale trace still
+passes, because the reference follows whatever it replays, but its
+activity is then no longer the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target (``make -C tests/unit/tile``)
+     - Runs
+   * - ``verilator``
+     - ``+test=unit +seed=$(SEED)``
+   * - ``workload``
+     - The replay
+   * - ``workload-trace``
+     - ``record_workload.sh``
+   * - ``replay-case``
+     - The replay of ``tests/cases/tile_workload_short``, whose
+       ``task.hex`` lacks one of the records that ``info.hex`` gives, which
+       must fail
+   * - ``sim``, ``random-start``
+     - ``+test=unit`` in the four-state simulator, from reset and from a
+       random state
+
+In Verilator the replay takes 0.2 s and a unit run 0.4 to 0.6 s.
 
 Scan flush simulation
 ---------------------
@@ -455,48 +569,103 @@ still unknown (in two states, any value). The pair count, then
 the reload, as the interface states, and the run passes with 2.979 pixels
 a cycle and a latency of 24 cycles for every pixel.
 
-Coverage
---------
+Coverage and mutants
+--------------------
 
-Sign-off measures coverage over all twelve bench runs together. With the
-added frames of the ``errors`` run it reached every line and branch:
-2,145 lines and 688 branches of the top's RTL, and 181 lines and 61
-branches in the tile's own configuration. No exclusion is needed.
-Without those frames the top reaches 2,139 lines and 685 branches, the
-misses being the history window's handling of a wrong pair mark.
+Sign-off measures coverage over all of a level's runs together. At the
+top the twelve runs reach every line and branch, 2,250 lines and 746
+branches. Without the added frames of the ``errors`` run the history
+window's handling of a wrong pair mark is missed. The tile's own bench
+reaches all 183 lines and 65 branches of the tile. No exclusion is
+needed at either level.
 
-Sign-off's mutant draw catches 26 of 30 mutants over all modules (26
-needed) and 18 of 20 in control logic (14 needed). Three tests were added
-for it. The ``workload`` run's stall limit catches a group stage that
-reloads its row table in every cycle (6) and a packer that gives a
-group's priority values a longer span (9), which cost 6 and 40 cycles.
-The middle region of the ``coarse`` case's right eye is 9 blocks high on
-each side, so a lost bit 3 of the height changes the plan (19). The
-``errors`` case sends a sample again in lane 0 after two empty beats,
-which the order check must find against its last key alone, so a wrong
-low key bit (28) or a last key that is cleared in an idle cycle (109)
-lets the repeat overwrite the sample.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-Four survivors remain in the draw over all modules, and we know no input
-that shows three of them:
+   * - Level
+     - Over all modules (bar 26 of 30)
+     - In control logic (bar 14 of 20)
+     - Lines and branches
+   * - ``karshi_fru``
+     - 27 of 30, 1 proved equivalent
+     - 19 of 20
+     - 100% and 100%
+   * - ``fru_tile``
+     - 30 of 30, 2 proved equivalent
+     - 20 of 20, 1 set aside
+     - 100% and 100%
 
-* 4 and 13 only change the history banks that feed a footprint's right
-  column when its fraction ``ax`` is 0 (a whole-pixel position, or a
-  position clamped at the left frame edge). The filter weighs that
-  column by ``ax``, and the count comes from the left column, so every
-  pixel and texel stays the same.
-* 20 keeps the release window's entries through the first cycle of a
-  core reset. The ingest's flush clears them in the next cycle, before
-  any release can be asked for, and the fields of an invalid entry are
-  never read.
-* 15 adds a tile to the capture mask of the values in plan lane 2, so the
-  packer closes some words early. The pixels stay the same. The
-  ``workload`` geometry shows no extra stall. The ``loopback`` case,
-  streamed without gaps, takes 7 more cycles, but the bench holds only
-  the ``workload`` geometry to a stall figure.
+A release counts the design bench alone, and each level now has only that
+one, so these are also the release figures.
 
-The two control survivors (101 and 104) are in the tile's register file
-and were left as they are, since the control draw passes.
+Several runs were given checks for the draw. The ``workload`` run's stall
+limit catches a group stage that reloads its row table in every cycle
+and a packer that gives a group's priority values a longer span, which
+cost 6 and 40 cycles. The middle region of the ``coarse`` case's right
+eye is 9 blocks high on each side, so a lost bit 3 of the height changes
+the plan. The ``errors`` case sends a sample again in lane 0 after two
+empty beats, which the order check must find against its last key alone,
+so a wrong low key bit or a last key that is cleared in an idle cycle
+lets the repeat overwrite the sample. The ``loopback`` run's stall
+figures catch a plan value that counts one tile too many against the
+capture limits, so that the packer closes words early. Every pixel stays
+the same there, and the ``workload`` geometry shows no extra stall.
+
+The ``lead`` case catches a register-file entry that its write port A
+loads in an idle cycle with the last capture of bus 2. That happens where
+bus 2 last captured the entry and bus 0 or 1 captured it again since, so
+the entry falls back to its older value. Where we traced it, the older
+value was the sample at the centre of the same neighbourhood, so the box
+of nine samples changed only where the lost value was its only minimum or
+maximum, and only a history beyond that edge of the box showed it. The
+random cases never had such a history there. The ramp makes each corner
+of a neighbourhood the only extreme of one channel, and the first frame's
+history at the ends of the range makes every pixel blend from those
+extremes.
+
+Mutants that no input reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the top's draw survive, and we know no input that shows
+them. We list them as weaknesses of the bench, because a test cannot
+tell them from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why no output changes
+   * - ``fru_crossbar.sv`` line 75: ``ax`` bit 2 of pixel 0 stuck at 1
+       in the column swap of ``T01``
+     - It only changes which bank feeds ``T01`` when ``ax`` is 0. The
+       filter weighs ``T01`` by ``ax (8 - ay)``, which is then 0, and the
+       count is taken from the right column only when ``ax >= 4``
+       (specification, Arithmetic)
+   * - ``fru_reproject_pixel.sv`` line 76: pair offset 1 instead of 0
+       for a footprint clamped at the left frame edge, pixel 1
+     - A clamped footprint has ``ax`` 0, so the changed offset only moves
+       the read of the odd column's banks to the next pair of the window,
+       which the pixel may read, and the crossbar then repeats the even
+       column into ``T01`` and ``T11``. The data of that read reaches no
+       output
+   * - ``fru_plan_release.sv`` line 233: the core reset lost from the
+       clear of the release window
+     - The ingest's flush register is set by the first cycle of a core
+       reset and clears the window in the second. A core reset lasts at
+       least 8 ``pclk`` cycles, about 108 ``clk`` cycles
+       (``doc/interface.rst``), with every other register of the plan and
+       the ingest held in it, and ``s_smp_tready`` stays 0 after it until
+       the core holds its transfer set again. No release or beat can meet
+       the stale entries
+   * - ``fru_regfile.sv`` line 182: ``read_fresh`` set, not cleared, in
+       reset
+     - It loads the read data of ports 3 to 5 in every reset cycle and in
+       the first cycle after the reset. A task's first read loads those
+       registers again in the cycle after the task arrives, before the
+       clamp takes them, and no task that started before the end of the
+       reset leaves the tile, because the reset clears its stage valids
 
 Layout checks beside sign-off
 -----------------------------

@@ -28,6 +28,8 @@ class Scene:
     motion_y: tuple = (-12, 12)
     wide_motion: float = 0.08
     motion: object = None
+    colour: object = None
+    history_colour: tuple = None
 
 
 def random_colour(rng, scene, eye, amplitude):
@@ -50,8 +52,10 @@ def random_samples(rng, scene, settings, eye, band, frame):
             motion_x, motion_y = random_motion(rng, scene)
         else:
             motion_x, motion_y = scene.motion(settings, eye, band, cell, frame)
-        samples[cell] = fm.Sample(random_colour(rng, scene, eye, scene.noise),
-                                  motion_x, motion_y, rng.getrandbits(4))
+        colour = random_colour(rng, scene, eye, scene.noise)
+        if scene.colour is not None:
+            colour = scene.colour(settings, eye, band, cell)
+        samples[cell] = fm.Sample(colour, motion_x, motion_y, rng.getrandbits(4))
     return samples
 
 
@@ -60,6 +64,8 @@ def random_history(rng, scene, settings):
     for eye in range(2):
         words = [(rng.randint(0, fm.COUNT_MAX), random_colour(rng, scene, eye, scene.history_noise))
                  for _ in range(fm.BAND_ROWS * settings.bands * settings.width)]
+        if scene.history_colour is not None:
+            words = [scene.history_colour[eye]] * len(words)
         images.append(fm.HistoryImage(settings.width, settings.bands, words))
     return images
 
@@ -354,12 +360,25 @@ def motion_case():
                 Scene(motion=swept_motion), seed=3)
 
 
+# Each channel rises or falls with the column, and with the row inside it,
+# so that every corner of a neighbourhood is the only minimum or maximum of
+# one channel.
+def ramp_colour(settings, eye, band, cell):
+    column, row = cell
+    return (40 * column + row, 40 * column + 23 - row, 40 * (settings.width - 1 - column) + 23 - row)
+
+
+# The first frame's history is one colour for each eye at the ends of the
+# range, with count 15 and a threshold that rejects nothing, so every pixel
+# blends from the minimum or the maximum of its box and a wrong sample in a
+# corner of the neighbourhood changes it.
 def lead_case():
     settings = fm.Settings(
-        width=88, bands=1, jitter=(2, 1), threshold=256,
+        width=88, bands=1, jitter=(2, 1), threshold=4095,
         fovea=((44, 12), (60, 14)),
         regions=((4, 2, 8, 3), (6, 1, 12, 2)))
-    return Case("lead", [settings] * 4, Scene(), seed=4,
+    scene = Scene(colour=ramp_colour, history_colour=((15, (0, 4095, 0)), (15, (4095, 0, 4095))))
+    return Case("lead", [settings] * 4, scene, seed=4,
                 schedules=["lead0", "lead8", "lead16", "max"], same_samples=True)
 
 

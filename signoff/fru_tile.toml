@@ -1,4 +1,4 @@
-# fru_tile: the hardened logic tile, tested where it stands in the top
+# fru_tile: the hardened logic tile, with its own bench
 include = "signoff/fru_tile.limits.toml"
 design = "designs/fru_tile.json"
 
@@ -77,10 +77,11 @@ names = [
 ]
 reason = "motion bits of each broadcast word are used only by the top's motion mirror"
 
-# The tile's own bench drives captures into the entries that a task reads
-# in the cycles around it, which the top's schedule never does
-[[extra_bench]]
-top = "fru_tile_tb"
-files = ["tests/unit/tile/fru_tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
-timescale = "1ns/1ps"
+# The design bench is the tile's own, because only it captures into an
+# entry in the cycle of the task that reads it, which the top's schedule
+# never does, so only it reaches the register file's bypass. Its workload
+# run replays the inputs of tile 0 in the top-level workload run, cycle for
+# cycle, from tests/cases/tile_workload, so the tile's power still comes
+# from the top's sustained traffic.
+[power]
+workload = "test=workload"

@@ -176,6 +176,12 @@ module fru_tb_east #(
     if (STREAM == 0)
       east_last_time = $realtime;
     east_beats[STREAM]++;
+    if (STREAM == 0) begin
+      if (frame_beats[frame] == 0)
+        frame_first_cycle[frame] = cycle;
+      frame_last_cycle[frame] = cycle;
+      frame_beats[frame]++;
+    end
     progress_cycle = cycle;
   endtask
 

@@ -45,6 +45,20 @@ package fru_tb_pkg;
   localparam int VARIANT_B = 2;
   localparam int VARIANT_EITHER = 3;
 
+  // Stall cycles of the pixel stream within one frame of a case, streamed
+  // without gaps and with both east streams ready, from its first to its
+  // last beat, or -1 where the case has no figure
+  function automatic int frame_stall_limit(string case_name, int case_frame);
+    if (case_name == "loopback")
+      case (case_frame)
+        0: return 294;
+        1: return 284;
+        2: return 264;
+        default: ;
+      endcase
+    return -1;
+  endfunction
+
   function automatic logic [11:0] setting_addr(int index);
     case (index)
       0: return 12'h020;
@@ -214,6 +228,9 @@ package fru_tb_pkg;
   int repeat_frame = -1;
   int repeat_beat = -1;
   int east_beats [0:1];
+  int frame_beats [0:MAX_RUN_FRAMES-1];
+  longint frame_first_cycle [0:MAX_RUN_FRAMES-1];
+  longint frame_last_cycle [0:MAX_RUN_FRAMES-1];
   longint east_first_cycle [0:1];
   longint east_last_cycle [0:1];
   real east_first_time = 0.0;

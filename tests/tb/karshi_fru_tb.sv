@@ -143,6 +143,7 @@ module karshi_fru_tb;
   bit errors_judged = 1;
   bit errors_per_frame = 0;
   bit extra_frames = 0;
+  bit frame_stalls = 0;
   bit finished = 0;
   int unsigned control_state = 1;
 
@@ -968,6 +969,26 @@ module karshi_fru_tb;
         $display("FIGURE workload_to_ns %0.1f", east_last_time);
       end
     end
+    if (frame_stalls && (smp_gap_pct != 0 || !east_always_ready))
+      fail("stall cycles are judged only with a sample stream without gaps and both east streams ready");
+    else if (frame_stalls) begin
+      for (int frame = 0; frame < frames; frame++) begin
+        int k;
+        int stalls;
+        int limit;
+        k = case_frame_of[frame];
+        stalls = int'(frame_last_cycle[frame] - frame_first_cycle[frame] + 1) - frame_beats[frame];
+        limit = frame_stall_limit(case_name, k);
+        $display("run frame %0d (case frame %0d): %0d pixel beats, %0d stall cycles, limit %0d", frame, k,
+                 frame_beats[frame], stalls, limit);
+        if (limit < 0)
+          fail($sformatf("no stall limit for case frame %0d of case %s", k, case_name));
+        else if (!frame_cut[frame])
+          check(frame_beats[frame] == frame_groups[k] && stalls <= limit,
+                $sformatf("run frame %0d (case frame %0d): %0d stall cycles over %0d pixel beats, over the %0d of its geometry",
+                          frame, k, stalls, frame_beats[frame], limit));
+      end
+    end
     if (latency_max >= 0 && east_always_ready)
       check(latency_max <= LATENCY_LIMIT, $sformatf("latency of %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
     $display("%0d cycles, %0d run frames, %0d core resets", cycle, last_frame + 1, core_resets);
@@ -1020,7 +1041,12 @@ module karshi_fru_tb;
         coarse_ns = 12.0;
       end
       "commit": trials = 17;
-      "loopback": loopback = 1;
+      // Samples without gaps, so that each frame's stall cycles show how fast the plan is
+      "loopback": begin
+        loopback = 1;
+        smp_gap_pct = 0;
+        frame_stalls = 1;
+      end
       "apb": begin
         default_case = "reset";
         frames_limit = 2;
@@ -1047,6 +1073,7 @@ module karshi_fru_tb;
     void'($value$plusargs("probe_pct=%d", probe_pct));
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("extra_frames=%d", extra_frames));
+    void'($value$plusargs("frame_stalls=%d", frame_stalls));
   endtask
 
   initial begin
@@ -1121,6 +1148,7 @@ module karshi_fru_tb;
       mismatch_a[1][frame] = 0;
       mismatch_b[0][frame] = 0;
       mismatch_b[1][frame] = 0;
+      frame_beats[frame] = 0;
     end
     for (int o = -8; o <= 8; o++) begin
       offset_taken[o] = 0;

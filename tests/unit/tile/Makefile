@@ -3,25 +3,43 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/tile/unit
 SEED ?= 1
+CASES := $(ROOT)/tests/cases
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all sim random-start verilator
+.PHONY: all sim random-start verilator workload workload-trace replay-case
 
-all: sim random-start verilator
+all: sim random-start verilator workload replay-case
 
 sim:
-	$(call run_simulation,files.f,fru_tile_tb,$(SEED)) +seed=$(SEED)
+	$(call run_simulation,files.f,fru_tile_tb,$(SEED)) +test=unit +seed=$(SEED)
 
 # Every flop of the tile starts from a random value before the first reset.
 random-start:
-	$(call run_simulation_random,files.f,fru_tile_tb,$(SEED),fru_tile) +seed=$(SEED)
+	$(call run_simulation_random,files.f,fru_tile_tb,$(SEED),fru_tile) +test=unit +seed=$(SEED)
 
 # The kit's cell models set a time unit and hold specify blocks, at which
 # Verilator would otherwise stop. The clock's half period is read from
 # +period_ns at run time, which Verilator can't prove nonzero.
-verilator:
+$(BUILD)/verilator/Vfru_tile_tb: files.f fru_tile_tb.sv $(ROOT)/rtl/common/fru_clock_gate.sv $(wildcard $(ROOT)/rtl/tile/*.sv)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-ZERODLY -j 2 \
 	  --top-module fru_tile_tb -Mdir $(BUILD)/verilator -F files.f
-	$(BUILD)/verilator/Vfru_tile_tb +seed=$(SEED)
+
+verilator: $(BUILD)/verilator/Vfru_tile_tb
+	$< +test=unit +seed=$(SEED)
+
+# Replay of tile 0's inputs in the top-level workload run
+workload: $(BUILD)/verilator/Vfru_tile_tb
+	$< +test=workload +case_dir=$(CASES)/tile_workload
+
+# The trace again from the top-level bench, after a change to the top
+workload-trace:
+	$(ROOT)/tests/unit/tile/record_workload.sh
+
+# A trace with a record missing must fail the replay.
+replay-case: $(BUILD)/verilator/Vfru_tile_tb
+	if $< +test=workload +case_dir=$(CASES)/tile_workload_short > $(BUILD)/replay_case.log 2>&1; then \
+	  echo "the replay passed a short trace"; exit 1; fi
+	grep -q "is not a whole trace" $(BUILD)/replay_case.log
+	@echo "the short trace failed the replay, as it must"

@@ -308,6 +308,236 @@ module fru_tile_tb;
     end
   endtask
 
+  // Replay of a recorded run: the tile's inputs in every cycle, from the
+  // files of the case folder. Each record starts with its cycle and holds
+  // until the next one. The results are checked against the reference
+  // like those of every other test.
+  localparam int MAX_RECORDS = 1 << 16;
+
+  logic [27:0]  reset_trace [MAX_RECORDS];
+  logic [43:0]  capture_trace [MAX_RECORDS];
+  logic [215:0] bus_trace [MAX_RECORDS];
+  logic [199:0] task_trace [MAX_RECORDS];
+  logic [163:0] settings_trace [MAX_RECORDS];
+  logic [31:0]  trace_info [9];
+
+  function automatic int record_cycle(int file, int r);
+    logic [23:0] value;
+    case (file)
+      0: value = reset_trace[r][27:4];
+      1: value = capture_trace[r][43:20];
+      2: value = bus_trace[r][215:192];
+      3: value = task_trace[r][199:176];
+      default: value = settings_trace[r][163:140];
+    endcase
+    return (value === '1 || $isunknown(value)) ? -1 : int'(value);
+  endfunction
+
+  // A file holds the number of records that info.hex gives, in cycle
+  // order, the first at cycle 0 and the last before the trace ends.
+  function automatic bit trace_ok(string name, int file, int count, int total);
+    if (count < 1 || count > MAX_RECORDS) begin
+      fail($sformatf("trace: %s holds %0d records", name, count));
+      return 1'b0;
+    end
+    if (record_cycle(file, 0) != 0) begin
+      fail($sformatf("trace: %s does not start at cycle 0", name));
+      return 1'b0;
+    end
+    for (int r = 1; r < count; r++) begin
+      if (record_cycle(file, r) <= record_cycle(file, r - 1) || record_cycle(file, r) >= total) begin
+        fail($sformatf("trace: %s record %0d is missing or out of order", name, r));
+        return 1'b0;
+      end
+    end
+    if (count < MAX_RECORDS && record_cycle(file, count) >= 0) begin
+      fail($sformatf("trace: %s holds more than %0d records", name, count));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic replay(string dir);
+    int total;
+    int count [5];
+    int next [5];
+    int seen_tasks;
+    int seen_captures;
+    int first_result;
+    int last_result;
+    real first_ns;
+    real last_ns;
+    bit ok;
+    logic [17:0]  capture_value;
+    logic [191:0] bus_value;
+    logic [174:0] task_value;
+    logic [139:0] settings_value;
+
+    // All ones marks a word that no file filled
+    for (int i = 0; i < 9; i++) begin
+      trace_info[i] = '1;
+    end
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      reset_trace[r] = '1;
+      capture_trace[r] = '1;
+      bus_trace[r] = '1;
+      task_trace[r] = '1;
+      settings_trace[r] = '1;
+    end
+    $readmemh({dir, "/info.hex"}, trace_info);
+    $readmemh({dir, "/reset.hex"}, reset_trace);
+    $readmemh({dir, "/capture.hex"}, capture_trace);
+    $readmemh({dir, "/bus.hex"}, bus_trace);
+    $readmemh({dir, "/task.hex"}, task_trace);
+    $readmemh({dir, "/settings.hex"}, settings_trace);
+    if (trace_info[8] === '1 || $isunknown(trace_info[8])) begin
+      $fatal(1, "BENCH FAIL: trace: %s/info.hex is missing or short", dir);
+    end
+    total = int'(trace_info[0]);
+    for (int f = 0; f < 5; f++) begin
+      count[f] = int'(trace_info[f + 1]);
+      next[f] = 0;
+    end
+
+    // Every file whole, with its cycles in order
+    ok = trace_ok("reset.hex", 0, count[0], total);
+    ok &= trace_ok("capture.hex", 1, count[1], total);
+    ok &= trace_ok("bus.hex", 2, count[2], total);
+    ok &= trace_ok("task.hex", 3, count[3], total);
+    ok &= trace_ok("settings.hex", 4, count[4], total);
+    if (!ok) begin
+      $fatal(1, "BENCH FAIL: trace: %s is not a whole trace", dir);
+    end
+
+    seen_tasks = 0;
+    seen_captures = 0;
+    first_result = -1;
+    last_result = -1;
+    first_ns = 0.0;
+    last_ns = 0.0;
+    capture_value = '0;
+    bus_value = '0;
+    task_value = '0;
+    settings_value = '0;
+    for (int c = 0; c < total; c++) begin
+      @(negedge clk);
+      if (expected.size() > 0 && expected[0].due == now) begin
+        if (first_result < 0) begin
+          first_result = now;
+          first_ns = $realtime;
+        end
+        last_result = now;
+        last_ns = $realtime;
+      end
+      check_outputs();
+
+      // Records of this cycle
+      if (next[0] < count[0] && int'(reset_trace[next[0]][27:4]) == c) begin
+        rst_n = reset_trace[next[0]][0];
+        next[0]++;
+      end
+      if (next[1] < count[1] && int'(capture_trace[next[1]][43:20]) == c) begin
+        capture_value = capture_trace[next[1]][17:0];
+        next[1]++;
+      end
+      if (next[2] < count[2] && int'(bus_trace[next[2]][215:192]) == c) begin
+        bus_value = bus_trace[next[2]][191:0];
+        next[2]++;
+      end
+      if (next[3] < count[3] && int'(task_trace[next[3]][199:176]) == c) begin
+        task_value = task_trace[next[3]][174:0];
+        next[3]++;
+      end
+      if (next[4] < count[4] && int'(settings_trace[next[4]][163:140]) == c) begin
+        settings_value = settings_trace[next[4]][139:0];
+        next[4]++;
+      end
+
+      cap_en = capture_value[17:15];
+      cap_addr = capture_value[14:0];
+      bcast_data = bus_value;
+      task_valid = task_value[174];
+      task_nb = task_value[173:167];
+      task_frac = task_value[166:161];
+      task_outside = task_value[160];
+      task_hist = task_value[159:0];
+      cfg_threshold = settings_value[139:128];
+      cfg_blend = settings_value[127:0];
+
+      if (rst_n !== 1'b1) begin
+        reset_seen = 1'b1;
+        expected.delete();
+        last_captures = 0;
+        last_task = -100;
+      end else begin
+        int captured;
+        captured = $countones(cap_en);
+        if (captured + last_captures > 4) begin
+          fail($sformatf("cycle %0d: %0d captures after %0d", now, captured, last_captures));
+        end
+        for (int b = 0; b < 3; b++) begin
+          for (int o = b + 1; o < 3; o++) begin
+            if (cap_en[b] && cap_en[o] && cap_addr[5*b +: 5] == cap_addr[5*o +: 5]) begin
+              fail($sformatf("cycle %0d: two captures of entry %0d", now, cap_addr[5*b +: 5]));
+            end
+          end
+        end
+        for (int b = 0; b < 3; b++) begin
+          if (cap_en[b]) begin
+            shadow[cap_addr[5*b +: 5]] = bcast_data[64*b +: 64];
+          end
+        end
+        last_captures = captured;
+        seen_captures += captured;
+        if (task_valid) begin
+          task_t t;
+          result_t r;
+          bit rejected;
+          bit by_band;
+          if (now - last_task < 4) begin
+            fail($sformatf("cycle %0d: tasks %0d cycles apart", now, now - last_task));
+          end
+          t.nb = task_nb;
+          t.hist = task_hist;
+          t.frac = task_frac;
+          t.outside = task_outside;
+          t.threshold = cfg_threshold;
+          t.blend = cfg_blend;
+          reference(t, r.pixel, r.texel, rejected, by_band);
+          r.due = now + LATENCY;
+          expected.push_back(r);
+          last_task = now;
+          tasks++;
+          seen_tasks++;
+          if (by_band) begin
+            band_rejects++;
+          end else if (rejected) begin
+            threshold_rejects++;
+          end else begin
+            kept++;
+          end
+        end
+      end
+      now++;
+    end
+
+    if (next[0] != count[0] || next[1] != count[1] || next[2] != count[2] || next[3] != count[3] || next[4] != count[4]) begin
+      fail("trace: records left over at its last cycle");
+    end
+    if (seen_tasks != int'(trace_info[6]) || seen_captures != int'(trace_info[7])) begin
+      fail($sformatf("trace: %0d tasks and %0d captures replayed, %0d and %0d recorded", seen_tasks, seen_captures,
+                     trace_info[6], trace_info[7]));
+    end
+    if (results != int'(trace_info[8])) begin
+      fail($sformatf("trace: %0d results within the trace, %0d recorded", results, trace_info[8]));
+    end
+    $display("replay of %s: %0d cycles, %0d tasks, %0d captures, results from cycle %0d to %0d", dir, total,
+             seen_tasks, seen_captures, first_result, last_result);
+    $display("FIGURE cycles %0d", total);
+    $display("FIGURE workload_from_ns %0.1f", first_ns);
+    $display("FIGURE workload_to_ns %0.1f", last_ns);
+  endtask
+
   // Reset, with captures and tasks offered meanwhile that must be ignored
   task automatic reset_tile(int cycles);
     repeat (cycles) begin
@@ -991,8 +1221,13 @@ module fru_tile_tb;
 
   initial begin
     int seed;
+    string test;
+    string dir;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "unit";
     end
     for (int k = 0; k < 32; k++) begin
       shadow[k] = 'x;
@@ -1005,39 +1240,52 @@ module fru_tile_tb;
     cap_addr = 'x;
     bcast_data = 'x;
 
-    reset_tile(3);
-    fill(0, 4095);
-    test_random(2000, 100);
-    test_clipping();
-    test_bypass(1500);
-    test_bypass_sweep();
-    test_rejection();
-    test_rounding();
-    test_fractions();
-    test_count();
-    fill(0, 4095);
-    test_random(3000, 60);
-    test_reset(1);
-    test_reset(8);
-    test_random(2000, 100);
-    idle(LATENCY + 2);
+    // Replay of the top-level workload run, or the unit tests
+    if (test == "workload") begin
+      dir = "tests/cases/tile_workload";
+      void'($value$plusargs("case_dir=%s", dir));
+      replay(dir);
+      idle(LATENCY + 2);
+      $display("tasks %0d, results %0d, kept %0d, rejected by band %0d and by threshold %0d",
+               tasks, results, kept, band_rejects, threshold_rejects);
+    end else if (test == "unit") begin
+      reset_tile(3);
+      fill(0, 4095);
+      test_random(2000, 100);
+      test_clipping();
+      test_bypass(1500);
+      test_bypass_sweep();
+      test_rejection();
+      test_rounding();
+      test_fractions();
+      test_count();
+      fill(0, 4095);
+      test_random(3000, 60);
+      test_reset(1);
+      test_reset(8);
+      test_random(2000, 100);
+      idle(LATENCY + 2);
 
-    for (int offset = 0; offset < 6; offset++) begin
-      for (int b = 0; b < 3; b++) begin
-        if (bypass_cases[offset][b] == 0) begin
-          fail($sformatf("no capture at offset %0d on bus %0d", offset - 3, b));
+      for (int offset = 0; offset < 6; offset++) begin
+        for (int b = 0; b < 3; b++) begin
+          if (bypass_cases[offset][b] == 0) begin
+            fail($sformatf("no capture at offset %0d on bus %0d", offset - 3, b));
+          end
         end
       end
+      if (skid_reads == 0 || band_rejects == 0 || threshold_rejects == 0 || kept == 0 || full_counts == 0) begin
+        fail("a case went unexercised");
+      end
+      $display("tasks %0d, results %0d, kept %0d, rejected by band %0d and by threshold %0d, count 15 %0d, skid captures %0d",
+               tasks, results, kept, band_rejects, threshold_rejects, full_counts, skid_reads);
+      $display("bypass sweep rounds %0d, cycles %0d", sweep_rounds, now);
+    end else begin
+      $fatal(1, "BENCH FAIL: unknown test '%s'", test);
     end
-    if (skid_reads == 0 || band_rejects == 0 || threshold_rejects == 0 || kept == 0 || full_counts == 0) begin
-      fail("a case went unexercised");
-    end
+
     if (expected.size() != 0 || results == 0) begin
       fail($sformatf("%0d results outstanding, %0d checked", expected.size(), results));
     end
-    $display("tasks %0d, results %0d, kept %0d, rejected by band %0d and by threshold %0d, count 15 %0d, skid captures %0d",
-             tasks, results, kept, band_rejects, threshold_rejects, full_counts, skid_reads);
-    $display("bypass sweep rounds %0d, cycles %0d", sweep_rounds, now);
     if (errors != 0) begin
       $display("BENCH FAIL: %0d mismatches", errors);
       $fatal(1, "%0d mismatches", errors);
