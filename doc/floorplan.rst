@@ -278,17 +278,23 @@ clock pins. It has 179 buffers, and sign-off reads 183 ps of latency,
 46 ps of skew and 24.6 ps of port skew at the slow corner. Each tile
 carries its own insertion delay, which its Liberty views give to the top.
 
-At the top one tree from the central ``clk`` pin reaches the tiles' ``clk``
-pins and the top's registers. The tree builder takes each tile pin as a
-sink with the insertion delay of the routed tile's views, so the tile
+At the top one tree from the central ``clk`` pin reaches the tiles'
+``clk`` pins and the top's registers. The tree builder takes each tile pin
+as a sink with the insertion delay of the routed tile's views, so the tile
 pins are clocked about 220 ps ahead of the top's registers and the
-registers inside the tiles line up with those of the top. The SRAM clock
-pins are taken off the net before the tree is built, because a tree of
-their own clocks the SRAMs early against the flops and costs hold buffers
-at every SRAM input. After it, each SRAM pin is driven by a BUFx12 beside
-the nearest register leaf, on that leaf buffer's input, so the SRAMs are
-clocked with the registers around them. Hung on the leaf itself, their
-pins slowed the leaf's register clock edges to 191 ps at the typical
+registers inside the tiles line up with those of the top. The top has 218
+clock gates on ``clk`` and 13 on ``pclk``, one for every register bank of
+three bits or more, outside the stream port registers, that does not load
+in every cycle. The registers behind a gate are a branch of their own,
+which the tree builder balances against the free registers, so the top's
+trees have 2,179 buffers and 72 mm of wire, against 592 buffers and 27 mm
+before the banks were gated (``runs/top_clock_gating.rst``). The SRAM
+clock pins are taken off the net before the tree is built, because a tree
+of their own clocks the SRAMs early against the flops and costs hold
+buffers at every SRAM input. After it, each SRAM pin is driven by a BUFx12
+beside the nearest register leaf, on that leaf buffer's input, so the
+SRAMs are clocked with the registers around them. Hung on the leaf itself,
+their pins slowed the leaf's register clock edges to 191 ps at the typical
 corner, against the 60 ps limit.
 ``pclk`` reaches about 600 APB registers in the west strip and gets a
 small tree of its own. No path is timed between ``clk`` and ``pclk``,

@@ -644,8 +644,10 @@ is applied at a later frame start like any other.
 
 ``PENDING`` is also 1 while the core reloads after a core reset, and a
 commit written then is ignored, because the reload reads the transfer
-set. ``STATUS`` reads 0 while the core is in reset, from the second
-``pclk`` edge after ``rst_n`` falls until the second edge after it rises.
+set. ``STATUS`` and ``FRAME_COUNT`` read 0 while the core is in reset,
+from the second ``pclk`` edge after ``rst_n`` falls until the second edge
+after it rises. Up to the first of these edges ``FRAME_COUNT`` reads the
+count from before the reset or 0, and never a mix of the two.
 ``COMMIT_FRAME`` is not lost by this and reads again afterwards. After an
 APB reset alone, ``PENDING`` and ``COMMIT_FRAME`` read 0 and
 ``CORE_READY`` stays 1, because the core keeps running.

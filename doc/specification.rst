@@ -583,8 +583,9 @@ cycles later, so an APB reset in the middle of a transfer leaves the core
 on its old set. Status crosses from ``clk`` to ``pclk`` only through
 synchronizers: the frame count in Gray code, ``COMMIT_FRAME`` held under
 the acknowledge, and each error bit on its own. The ``pclk`` side also has the
-core reset through its own synchronizer, and ``STATUS`` reads 0 while that
-copy is asserted, so no half-reset value is ever seen. ``COMMIT_FRAME`` is
+core reset through its own synchronizer, and ``STATUS`` and
+``FRAME_COUNT`` read 0 while that copy is asserted, so no half-reset value
+is ever seen. ``COMMIT_FRAME`` is
 kept through a core reset alone and reads again once the reset ends. Each reset is also
 synchronized into the other domain, so the handshake re-aligns after a
 reset of either domain alone. After a core reset the core asks for the

@@ -175,6 +175,16 @@ components without taps and fillers.
      - 127,981
      - 17,661
      - ``trees.rst``
+   * - top-20
+     - GDS, ECO
+     - -0.2
+     - -0.2
+     - +7.1
+     - 267
+     - 0
+     - 123,302
+     - 17,226
+     - ``top_clock_gating.rst``
    * - top-4 to top-8
      - detailed route
      - 
@@ -252,6 +262,8 @@ routing and cell count are top-15's. top-17 (commit ``054041d``) has the
 grid's via stacks from M5 to M8 at a 78 nm cut pitch and 7 rows. Every
 stage from the grid on ran again, and the top came out with 4,666 fewer
 repair buffers than top-15.
+top-18 puts every register bank of the top that does not load in every
+cycle on a clock gate of its own, on the views of tile-6.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the

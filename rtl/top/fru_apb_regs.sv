@@ -270,10 +270,19 @@ module fru_apb_regs
 
   // The core holds commit_frame from its acknowledge until the request
   // falls, so it is taken here without a synchronizer.
-  always_ff @(posedge pclk) begin
+  logic commit_frame_clk;
+
+  fru_clock_gate u_commit_frame_gate (
+    .clk(pclk),
+    .en((acked && pending) || !rst_n),
+    .test_en(scan_en),
+    .gclk(commit_frame_clk)
+  );
+
+  always_ff @(posedge commit_frame_clk) begin
     if (!rst_n) begin
       commit_frame_seen <= '0;
-    end else if (acked && pending) begin
+    end else begin
       commit_frame_seen <= commit_frame;
     end
   end
@@ -292,6 +301,9 @@ module fru_apb_regs
   end
 
   // read mux
+  // A core reset clears several bits of the Gray count in one edge, and the
+  // per-bit synchronizers can pass any mix of them, so FRAME_COUNT reads 0
+  // like STATUS while the pclk copy of the core reset is asserted.
   always_comb begin
     mapped = 1'b1;
     read_value = '0;
@@ -300,7 +312,7 @@ module fru_apb_regs
       ADDR_CTRL: read_value = '0;
       ADDR_STATUS: read_value = core_rst_n ? {commit_frame_seen, 14'd0, ready_sync, xfer_req || deferred} : '0;
       ADDR_ERRORS: read_value = 32'(errors_sync);
-      ADDR_FRAME_COUNT: read_value = 32'(frame_count);
+      ADDR_FRAME_COUNT: read_value = core_rst_n ? 32'(frame_count) : '0;
       ADDR_GEOMETRY: read_value = {8'd0, programmed.bands, 6'd0, programmed.width4};
       ADDR_JITTER: read_value = 32'(programmed.jitter);
       ADDR_THRESHOLD: read_value = 32'(programmed.threshold);

@@ -6,6 +6,7 @@ module fru_collector
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          tgrp_valid,
   input  group_t        tgrp,
@@ -100,6 +101,7 @@ module fru_collector
   fru_collector_buffer u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (group_valid[DELAY-1]),
     .push_tag    (group_tag[DELAY-1]),
     .push_colour (push_colour),

@@ -6,6 +6,7 @@
 module fru_collector_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         push,
   input  logic [2:0]   push_tag,
@@ -26,28 +27,45 @@ module fru_collector_buffer (
   // more, so 26 entries keep a group a cycle going.
   localparam int GROUPS = 26;
 
-  logic [2:0]        tag [GROUPS];
-  logic [107:0]      colour [GROUPS];
-  logic [11:0]       flags [GROUPS];
-  logic [11:0]       count [GROUPS];
+  // packed, each entry on its own clock gate
+  logic [GROUPS-1:0][2:0]   tag;
+  logic [GROUPS-1:0][107:0] colour;
+  logic [GROUPS-1:0][11:0]  flags;
+  logic [GROUPS-1:0][11:0]  count;
   logic [GROUPS-1:0] tail;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < GROUPS; i++) begin
-      if (push && tail[i]) begin
-        tag[i] <= push_tag;
-        colour[i] <= push_colour;
-        flags[i] <= push_flags;
-        count[i] <= push_count;
-      end
+  for (genvar i = 0; i < GROUPS; i++) begin : g_entry
+    logic entry_clk;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push && tail[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag[i] <= push_tag;
+      colour[i] <= push_colour;
+      flags[i] <= push_flags;
+      count[i] <= push_count;
     end
   end
 
   // one-hot write place
-  always_ff @(posedge clk) begin
+  logic tail_clk;
+
+  fru_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (push || !rst_n),
+    .test_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (!rst_n) begin
       tail <= GROUPS'(1);
-    end else if (push) begin
+    end else begin
       tail <= {tail[GROUPS-2:0], tail[GROUPS-1]};
     end
   end
@@ -87,14 +105,10 @@ module fru_collector_buffer (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head <= GROUPS'(1);
         taken <= 1'b0;
         free[s] <= 6'(GROUPS);
         m_tvalid[s] <= 1'b0;
       end else begin
-        if (pop) begin
-          head <= {head[GROUPS-2:0], head[GROUPS-1]};
-        end
         taken <= pop;
         free[s] <= free[s] - {5'd0, push} + {5'd0, taken};
         if (pop) begin
@@ -102,6 +116,23 @@ module fru_collector_buffer (
         end else if (m_tready[s]) begin
           m_tvalid[s] <= 1'b0;
         end
+      end
+    end
+
+    logic head_clk;
+
+    fru_clock_gate u_head_gate (
+      .clk     (clk),
+      .en      (pop || !rst_n),
+      .test_en (scan_en),
+      .gclk    (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (!rst_n) begin
+        head <= GROUPS'(1);
+      end else begin
+        head <= {head[GROUPS-2:0], head[GROUPS-1]};
       end
     end
 

@@ -62,6 +62,9 @@ module fru_core_settings
   logic [15:0] frame_count;
   logic [15:0] frame_next;
   logic capture_clk;
+  logic check_clk;
+  logic commit_frame_clk;
+  logic frame_clk;
   logic cfg_clk;
   settings_t held;
 
@@ -86,14 +89,21 @@ module fru_core_settings
   assign take = accept && core_ready;
   assign applied = next_taken && next_pending;
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_check_gate (
+    .clk,
+    .en(capture || capturing || !rst_n),
+    .test_en(scan_en),
+    .gclk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     if (!rst_n) begin
       capturing <= 1'b0;
       check_count <= 2'd0;
     end else if (capture) begin
       capturing <= 1'b1;
       check_count <= 2'd0;
-    end else if (capturing) begin
+    end else begin
       capturing <= check_count != 2'd3;
       check_count <= check_count + 2'd1;
     end
@@ -142,10 +152,17 @@ module fru_core_settings
     end
   end
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_commit_frame_gate (
+    .clk,
+    .en(reload || applied),
+    .test_en(scan_en),
+    .gclk(commit_frame_clk)
+  );
+
+  always_ff @(posedge commit_frame_clk) begin
     if (reload) begin
       commit_frame <= '0;
-    end else if (applied) begin
+    end else begin
       commit_frame <= frame_next;
     end
   end
@@ -153,10 +170,17 @@ module fru_core_settings
   // frame count
   assign frame_next = frame_count + 16'(frame_started);
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_frame_gate (
+    .clk,
+    .en(frame_started || !rst_n),
+    .test_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (frame_started) begin
+    end else begin
       frame_count <= frame_next;
     end
   end

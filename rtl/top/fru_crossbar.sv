@@ -10,6 +10,7 @@ module fru_crossbar
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           px_valid,
   input  group_t         px_grp,
@@ -53,10 +54,12 @@ module fru_crossbar
   logic [11:0]  tile_valid_11;
 
   logic [159:0] quad [4];
-  logic [159:0] hist_12 [4];
-  logic [5:0]   frac_12 [4];
-  logic [3:0]   outside_12;
-  logic [6:0]   nb_12 [4];
+
+  // packed, each copy on its own clock gate
+  logic [3:0][159:0] hist_12;
+  logic [3:0][5:0]   frac_12;
+  logic [3:0]        outside_12;
+  logic [3:0][6:0]   nb_12;
 
   // Cycle 9: the pixel that read each copy, its bank swap and repeats
 
@@ -137,14 +140,21 @@ module fru_crossbar
 
   // Cycle 12: one task bus a copy
 
-  always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 4; copy++) begin
-      if (used_11[copy]) begin
-        hist_12[copy] <= quad[copy];
-        frac_12[copy] <= frac_11[copy];
-        outside_12[copy] <= outside_11[copy];
-        nb_12[copy] <= nb_11[copy];
-      end
+  for (genvar copy = 0; copy < 4; copy++) begin : g_task
+    logic task_clk;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (used_11[copy]),
+      .test_en (scan_en),
+      .gclk    (task_clk)
+    );
+
+    always_ff @(posedge task_clk) begin
+      hist_12[copy] <= quad[copy];
+      frac_12[copy] <= frac_11[copy];
+      outside_12[copy] <= outside_11[copy];
+      nb_12[copy] <= nb_11[copy];
     end
   end
 

@@ -57,6 +57,7 @@ module fru_history
   fru_history_window u_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .core_ready   (core_ready),
     .s_hpf_tvalid (s_hpf_tvalid),
     .s_hpf_tready (s_hpf_tready),
@@ -96,11 +97,18 @@ module fru_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_en) begin
-      bank_waddr <= write_addr;
-      bank_wdata <= beat_data;
-    end
+  logic write_clk;
+
+  fru_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_en),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    bank_waddr <= write_addr;
+    bank_wdata <= beat_data;
   end
 
   // Assertions judge nothing until the reset has been seen asserted,
@@ -147,12 +155,19 @@ module fru_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 4; copy++) begin
-      if (read_done[copy]) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          rd_data[160*copy+40*bank +: 40] <= bank_rdata[4*copy+bank][39:0];
-        end
+  for (genvar copy = 0; copy < 4; copy++) begin : g_read
+    logic read_clk;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (read_done[copy]),
+      .test_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      always_ff @(posedge read_clk) begin
+        rd_data[160*copy+40*bank +: 40] <= bank_rdata[4*copy+bank][39:0];
       end
     end
   end

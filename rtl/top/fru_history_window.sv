@@ -10,6 +10,7 @@ module fru_history_window
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              core_ready,
 
   input  logic              s_hpf_tvalid,
@@ -271,57 +272,122 @@ module fru_history_window
     if (!rst_n) begin
       mode <= SEEK;
       drop_seen <= 1'b1;
-      drain_count <= 4'd0;
     end else begin
       mode <= mode_next;
       drop_seen <= smp_dropping;
-      if (drop_rise) begin
-        drain_count <= 4'd10;
-      end else if (drain_count != 4'd0) begin
-        drain_count <= drain_count - 4'd1;
-      end
+    end
+  end
+
+  logic drain_clk;
+
+  fru_clock_gate u_drain_gate (
+    .clk     (clk),
+    .en      (!rst_n || drop_rise || drain_count != 4'd0),
+    .test_en (scan_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    if (!rst_n) begin
+      drain_count <= 4'd0;
+    end else if (drop_rise) begin
+      drain_count <= 4'd10;
+    end else begin
+      drain_count <= drain_count - 4'd1;
     end
   end
 
   // Slots and the writer's position
+  logic restart;
+  logic pair_start;
+  logic slot_clk;
+  logic band_clk;
+  logic left_clk;
+  logic right_clk;
+
+  assign restart = !rst_n || drain_done;
+  assign pair_start = allocate_any && expect_pair == 11'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || drain_done) begin
+    if (restart) begin
       expect_eye <= 1'b0;
-      expect_band <= 8'd0;
+      occupied <= 4'd0;
+      newest_band <= 2'd3;
+    end else begin
+      occupied <= occupied_next;
+      if (allocate_any && last_pair) begin
+        expect_eye <= ~expect_eye;
+      end
+      if (pair_start) begin
+        newest_band <= newest_band + 2'd1;
+      end
+    end
+  end
+
+  fru_clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (restart || allocate_any),
+    .test_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (restart) begin
       expect_pair <= 11'd0;
       next_slot <= 4'd0;
-      occupied <= 4'd0;
-      base_left <= 4'd0;
-      base_right <= 4'd0;
-      newest_band <= 2'd3;
       band_pairs <= 11'd0;
       band_done <= 1'b0;
     end else begin
-      occupied <= occupied_next;
-      if (allocate_any) begin
-        next_slot <= (next_slot == 4'd8) ? 4'd0 : next_slot + 4'd1;
-        expect_pair <= last_pair ? 11'd0 : pair_after;
-        band_done <= last_pair;
-        if (last_pair) begin
-          expect_eye <= ~expect_eye;
-        end
-        if (last_pair && expect_eye) begin
-          expect_band <= (expect_band == band_last_index) ? 8'd0 : band_after;
-        end
-        if (expect_pair == 11'd0) begin
-          newest_band <= newest_band + 2'd1;
-          band_pairs <= 11'd1;
-        end else begin
-          band_pairs <= band_pairs + 11'd1;
-        end
-        if (expect_pair == 11'd0 && !expect_eye) begin
-          base_left <= next_slot;
-        end
-        if (expect_pair == 11'd0 && expect_eye) begin
-          base_right <= next_slot;
-        end
-      end
+      next_slot <= (next_slot == 4'd8) ? 4'd0 : next_slot + 4'd1;
+      expect_pair <= last_pair ? 11'd0 : pair_after;
+      band_done <= last_pair;
+      band_pairs <= (expect_pair == 11'd0) ? 11'd1 : band_pairs + 11'd1;
+    end
+  end
+
+  fru_clock_gate u_band_gate (
+    .clk     (clk),
+    .en      (restart || (allocate_any && last_pair && expect_eye)),
+    .test_en (scan_en),
+    .gclk    (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    if (restart || expect_band == band_last_index) begin
+      expect_band <= 8'd0;
+    end else begin
+      expect_band <= band_after;
+    end
+  end
+
+  // pair 0 slot of each eye
+  fru_clock_gate u_left_gate (
+    .clk     (clk),
+    .en      (restart || (pair_start && !expect_eye)),
+    .test_en (scan_en),
+    .gclk    (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    if (restart) begin
+      base_left <= 4'd0;
+    end else begin
+      base_left <= next_slot;
+    end
+  end
+
+  fru_clock_gate u_right_gate (
+    .clk     (clk),
+    .en      (restart || (pair_start && expect_eye)),
+    .test_en (scan_en),
+    .gclk    (right_clk)
+  );
+
+  always_ff @(posedge right_clk) begin
+    if (restart) begin
+      base_right <= 4'd0;
+    end else begin
+      base_right <= next_slot;
     end
   end
 
@@ -345,10 +411,17 @@ module fru_history_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      pair_word <= slot_first_word;
-    end
+  logic word_clk;
+
+  fru_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (allocate),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    pair_word <= slot_first_word;
   end
 
   assign late = burst_gapped;
@@ -361,17 +434,30 @@ module fru_history_window
       sample_eye <= 1'b0;
       sample_turn <= 1'b0;
       sample_moved <= 1'b1;
-      sample_age <= 3'd0;
     end else begin
       sample_x <= next_x;
       sample_eye <= next_eye;
       sample_turn <= smp_dropping ? 1'b0 : sample_turn ^ (sample_eye & ~next_eye);
       sample_moved <= (next_x != sample_x) | (next_eye != sample_eye);
-      if (sample_moved) begin
-        sample_age <= 3'd1;
-      end else if (sample_age != 3'd7) begin
-        sample_age <= sample_age + 3'd1;
-      end
+    end
+  end
+
+  logic age_clk;
+
+  fru_clock_gate u_age_gate (
+    .clk     (clk),
+    .en      (!rst_n || sample_moved || sample_age != 3'd7),
+    .test_en (scan_en),
+    .gclk    (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    if (!rst_n) begin
+      sample_age <= 3'd0;
+    end else if (sample_moved) begin
+      sample_age <= 3'd1;
+    end else begin
+      sample_age <= sample_age + 3'd1;
     end
   end
 

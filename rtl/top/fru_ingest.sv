@@ -95,6 +95,7 @@ module fru_ingest
   fru_ingest_plan u_plan (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .band_valid  (band_valid),
     .band_ready  (band_ready),
     .band_set    (band_set),
@@ -151,12 +152,21 @@ module fru_ingest
   logic       beat_take;
   logic [3:0] pending_delay;
   logic [2:0] settle;
+  logic       active_clk;
+  logic       settle_clk;
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (set_load || beat_take),
+    .test_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (set_load) begin
       active <= set_now;
     end
-    else if (beat_take) begin
+    else begin
       active <= set_next;
     end
   end
@@ -168,11 +178,18 @@ module fru_ingest
     pending_delay <= {pending_delay[2:0], next_pending};
   end
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_settle_gate (
+    .clk     (clk),
+    .en      (!rst_n || !core_ready || set_load || settle != 3'd5),
+    .test_en (scan_en),
+    .gclk    (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk) begin
     if (!rst_n || !core_ready || set_load) begin
       settle <= 3'd0;
     end
-    else if (settle != 3'd5) begin
+    else begin
       settle <= settle + 3'd1;
     end
   end
@@ -265,27 +282,33 @@ module fru_ingest
   logic               bounds_fresh;
   logic               open_next;
   logic               dropping_next;
+  logic               bounds_clk;
 
   assign bounds_load = !band_open && !(port_valid && port_user[55] && bounds_fresh);
 
-  always_ff @(posedge clk) begin
-    if (bounds_load) begin
-      if (dropping || upcoming_frame) begin
-        beat_bounds <= frame_bounds;
-        beat_fovea_rows <= frame_fovea_rows;
-        beat_middle_rows <= frame_middle_rows;
-        beat_may_take <= pending_delay[3];
-        beat_jitter <= pending_delay[3] ? set_next.jitter : active.jitter;
-        beat_width4 <= pending_delay[3] ? set_next.width4 : active.width4;
-      end
-      else begin
-        beat_bounds <= next_bounds;
-        beat_fovea_rows <= next_fovea_rows;
-        beat_middle_rows <= next_middle_rows;
-        beat_may_take <= 1'b0;
-        beat_jitter <= active.jitter;
-        beat_width4 <= active.width4;
-      end
+  fru_clock_gate u_bounds_gate (
+    .clk     (clk),
+    .en      (bounds_load),
+    .test_en (scan_en),
+    .gclk    (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
+    if (dropping || upcoming_frame) begin
+      beat_bounds <= frame_bounds;
+      beat_fovea_rows <= frame_fovea_rows;
+      beat_middle_rows <= frame_middle_rows;
+      beat_may_take <= pending_delay[3];
+      beat_jitter <= pending_delay[3] ? set_next.jitter : active.jitter;
+      beat_width4 <= pending_delay[3] ? set_next.width4 : active.width4;
+    end
+    else begin
+      beat_bounds <= next_bounds;
+      beat_fovea_rows <= next_fovea_rows;
+      beat_middle_rows <= next_middle_rows;
+      beat_may_take <= 1'b0;
+      beat_jitter <= active.jitter;
+      beat_width4 <= active.width4;
     end
   end
 
@@ -325,14 +348,20 @@ module fru_ingest
   assign beat_take = opening && beat_frame && beat_may_take;
 
   // band and group count
+  // A band start never releases, so band_done and release_now are never
+  // high with opening, and the gates below leave it out.
+  logic column_done;
+  logic band_clk;
+  logic x_clk;
+  logic g_clk;
+
+  assign column_done = release_now && g == 3'd7;
+
   always_ff @(posedge clk) begin
     if (!rst_n || mark_error) begin
       dropping <= 1'b1;
       band_open <= 1'b0;
       eye <= 1'b0;
-      band <= 8'd0;
-      x <= 12'd0;
-      g <= 3'd0;
     end
     else if (opening) begin
       dropping <= 1'b0;
@@ -341,40 +370,96 @@ module fru_ingest
     else if (band_done) begin
       band_open <= 1'b0;
       eye <= !eye;
-      if (eye) begin
-        band <= band_is_last ? 8'd0 : band + 8'd1;
-      end
+    end
+  end
+
+  fru_clock_gate u_band_gate (
+    .clk     (clk),
+    .en      (!rst_n || mark_error || (band_done && eye)),
+    .test_en (scan_en),
+    .gclk    (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    if (!rst_n || mark_error || band_is_last) begin
+      band <= 8'd0;
+    end
+    else begin
+      band <= band + 8'd1;
+    end
+  end
+
+  fru_clock_gate u_x_gate (
+    .clk     (clk),
+    .en      (!rst_n || mark_error || column_done),
+    .test_en (scan_en),
+    .gclk    (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    if (!rst_n || mark_error || band_done) begin
       x <= 12'd0;
+    end
+    else begin
+      x <= x + 12'd1;
+    end
+  end
+
+  fru_clock_gate u_g_gate (
+    .clk     (clk),
+    .en      (!rst_n || mark_error || release_now),
+    .test_en (scan_en),
+    .gclk    (g_clk)
+  );
+
+  always_ff @(posedge g_clk) begin
+    if (!rst_n || mark_error || band_done) begin
       g <= 3'd0;
     end
-    else if (release_now) begin
+    else begin
       g <= g + 3'd1;
-      if (g == 3'd7) begin
-        x <= x + 12'd1;
-      end
     end
   end
 
   // window and address bases of the next column to release
-  always_ff @(posedge clk) begin
+  logic window_clk;
+  logic base_clk;
+
+  fru_clock_gate u_window_gate (
+    .clk     (clk),
+    .en      (dropping || mark_error || column_done),
+    .test_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (dropping || mark_error || band_done) begin
       x_mod <= 7'd0;
-      base_mid <= 10'd0;
-      base_down <= 10'd769;
       window_lo <= 13'sd0;
       window_hi <= 13'sd76;
     end
-    else if (release_now && g == 3'd7) begin
+    else begin
       window_lo <= window_lo + 13'sd1;
       window_hi <= window_hi + 13'sd1;
-      if (x_mod == 7'd84) begin
-        x_mod <= 7'd0;
-        base_mid <= base_mid - 10'd255;
-        base_down <= base_down - 10'd255;
-      end
-      else begin
-        x_mod <= x_mod + 7'd1;
-      end
+      x_mod <= (x_mod == 7'd84) ? 7'd0 : x_mod + 7'd1;
+    end
+  end
+
+  fru_clock_gate u_base_gate (
+    .clk     (clk),
+    .en      (dropping || mark_error || band_done || (column_done && x_mod == 7'd84)),
+    .test_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (dropping || mark_error || band_done) begin
+      base_mid <= 10'd0;
+      base_down <= 10'd769;
+    end
+    else begin
+      base_mid <= base_mid - 10'd255;
+      base_down <= base_down - 10'd255;
     end
   end
 
@@ -392,10 +477,17 @@ module fru_ingest
   end
 
   // last column of the open band
-  always_ff @(posedge clk) begin
-    if (opening) begin
-      band_last_x <= {beat_width4 - 10'd1, 2'b11};
-    end
+  logic last_x_clk;
+
+  fru_clock_gate u_last_x_gate (
+    .clk     (clk),
+    .en      (opening),
+    .test_en (scan_en),
+    .gclk    (last_x_clk)
+  );
+
+  always_ff @(posedge last_x_clk) begin
+    band_last_x <= {beat_width4 - 10'd1, 2'b11};
   end
 
   // plan handshake
@@ -505,18 +597,25 @@ module fru_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_now) begin
-      grp.frame_first <= !eye && (band == 8'd0) && (x == 12'd0) && (g == 3'd0);
-      grp.band_last <= (x == band_last_x) && (g == 3'd7);
-      grp.eye <= eye;
-      grp.band <= band;
-      grp.x <= x;
-      grp.g <= g;
-      grp.width4 <= active.width4;
-      grp.bands <= active.bands;
-      grp.nb <= plan_nb;
-    end
+  logic group_clk;
+
+  fru_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (release_now),
+    .test_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    grp.frame_first <= !eye && (band == 8'd0) && (x == 12'd0) && (g == 3'd0);
+    grp.band_last <= (x == band_last_x) && (g == 3'd7);
+    grp.eye <= eye;
+    grp.band <= band;
+    grp.x <= x;
+    grp.g <= g;
+    grp.width4 <= active.width4;
+    grp.bands <= active.bands;
+    grp.nb <= plan_nb;
   end
 
   // sample checks
@@ -542,6 +641,7 @@ module fru_ingest
   fru_ingest_check u_check (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .beat_valid   (processed),
     .beat_first   (opening),
     .lane_valid   (lane_valid),
@@ -593,6 +693,7 @@ module fru_ingest
     ) u_bank (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .rd         (bank_read[b]),
       .rd_addr    (bank_addr[b]),
       .push_valid (push_valid),
@@ -623,6 +724,7 @@ module fru_ingest
   fru_ingest_mirror u_mirror (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .bus_motion (bus_motion),
     .mask       (mir_mask),
     .parity     (mir_parity),

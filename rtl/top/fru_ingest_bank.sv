@@ -10,6 +10,7 @@ module fru_ingest_bank #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // cycle p
   input  logic         rd,
@@ -28,9 +29,10 @@ module fru_ingest_bank #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [7:0]            queue_addr [DEPTH];
-  logic [63:0]           queue_data [DEPTH];
-  logic [COUNT_BITS-1:0] count;
+  // packed, each slot on its own clock gate
+  logic [DEPTH-1:0][7:0]  queue_addr;
+  logic [DEPTH-1:0][63:0] queue_data;
+  logic [COUNT_BITS-1:0]  count;
 
   // macro port
   logic        drain;
@@ -80,23 +82,45 @@ module fru_ingest_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (take[0] && slot[0] == (COUNT_BITS + 1)'(i)) begin
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    localparam int NEXT = (i < DEPTH - 1) ? i + 1 : i;
+
+    logic [2:0] fill;
+    logic       shift;
+    logic       slot_clk;
+
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        fill[k] = take[k] && slot[k] == (COUNT_BITS + 1)'(i);
+      end
+    end
+
+    assign shift = drain && i < DEPTH - 1;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((|fill) || shift),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    // The last slot never shifts, so its third lane needs no test.
+    always_ff @(posedge slot_clk) begin
+      if (fill[0]) begin
         queue_addr[i] <= push_addr[7:0];
         queue_data[i] <= push_data[63:0];
       end
-      else if (take[1] && slot[1] == (COUNT_BITS + 1)'(i)) begin
+      else if (fill[1]) begin
         queue_addr[i] <= push_addr[15:8];
         queue_data[i] <= push_data[127:64];
       end
-      else if (take[2] && slot[2] == (COUNT_BITS + 1)'(i)) begin
+      else if (fill[2] || i == DEPTH - 1) begin
         queue_addr[i] <= push_addr[23:16];
         queue_data[i] <= push_data[191:128];
       end
-      else if (drain && i < DEPTH - 1) begin
-        queue_addr[i] <= queue_addr[i + 1];
-        queue_data[i] <= queue_data[i + 1];
+      else begin
+        queue_addr[i] <= queue_addr[NEXT];
+        queue_data[i] <= queue_data[NEXT];
       end
     end
   end

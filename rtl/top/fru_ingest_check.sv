@@ -7,6 +7,7 @@
 module fru_ingest_check (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // cycle 1
   input  logic               beat_valid,
@@ -288,10 +289,17 @@ module fru_ingest_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|s3_ok) begin
-      last_key <= largest_key;
-    end
+  logic key_clk;
+
+  fru_clock_gate u_key_gate (
+    .clk     (clk),
+    .en      (|s3_ok),
+    .test_en (scan_en),
+    .gclk    (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    last_key <= largest_key;
   end
 
   // outputs

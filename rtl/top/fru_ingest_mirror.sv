@@ -7,6 +7,7 @@ module fru_ingest_mirror
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // motion of the bus registers and their mirror marks
   input  logic [71:0]  bus_motion,
@@ -23,16 +24,36 @@ module fru_ingest_mirror
   output logic [71:0]  mot
 );
 
-  // storage
-  logic [23:0] motion [SLOTS][2];
+  // storage, packed, each entry on its own clock gate
+  logic [SLOTS-1:0][1:0][23:0] motion;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int p = 0; p < 2; p++) begin
-        for (int b = 0; b < 3; b++) begin
-          if (mask[SLOTS*b + s] && parity[b] == p[0]) begin
-            motion[s][p] <= bus_motion[24*b +: 24];
-          end
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      logic [2:0] hit;
+      logic       entry_clk;
+
+      for (genvar b = 0; b < 3; b++) begin : g_bus
+        assign hit[b] = mask[SLOTS*b + s] && parity[b] == 1'(p);
+      end
+
+      fru_clock_gate u_gate (
+        .clk     (clk),
+        .en      (|hit),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      // The highest bus would win where two mark one entry, which the
+      // ingest asserts never happens.
+      always_ff @(posedge entry_clk) begin
+        if (hit[2]) begin
+          motion[s][p] <= bus_motion[48 +: 24];
+        end
+        else if (hit[1]) begin
+          motion[s][p] <= bus_motion[24 +: 24];
+        end
+        else begin
+          motion[s][p] <= bus_motion[0 +: 24];
         end
       end
     end

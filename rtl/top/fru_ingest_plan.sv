@@ -11,6 +11,7 @@ module fru_ingest_plan
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // bands to plan, in stream order
   input  logic          band_valid,
@@ -61,6 +62,7 @@ module fru_ingest_plan
   fru_plan_walk u_walk (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (flush),
     .start         (start),
     .width4        (band_set.width4),
@@ -95,6 +97,7 @@ module fru_ingest_plan
   fru_plan_group u_group (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (flush),
     .col_valid     (col_valid),
     .col           (col),
@@ -129,6 +132,7 @@ module fru_ingest_plan
   fru_plan_step u_step (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .flush       (flush),
     .grp_valid   (grp_valid),
     .grp_take    (grp_take),
@@ -170,6 +174,7 @@ module fru_ingest_plan
   fru_plan_pack u_pack (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (flush),
     .in_valid      (pick_valid),
     .in_count      (pick_issue.count),
@@ -187,6 +192,7 @@ module fru_ingest_plan
   fru_plan_pop u_pop (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .flush       (flush),
     .word_push   (word_push),
     .word        (word),
@@ -205,6 +211,7 @@ module fru_ingest_plan
   fru_plan_release u_release (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .flush       (flush),
     .record_push (record_push),
     .record      (record),

@@ -10,6 +10,7 @@ module fru_plan_group
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           flush,
 
   input  logic           col_valid,
@@ -75,11 +76,21 @@ module fru_plan_group
   end
 
   logic load;
+  logic table_clk;
+  logic column_clk;
+  logic g_clk;
 
   assign load = col_valid && (!held || (advance && g == 3'd7));
   assign col_take = load;
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_table_gate (
+    .clk     (clk),
+    .en      (load || advance),
+    .test_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (load) begin
       for (int i = 0; i < ROWS; i++) begin
         if (i >= 8 && i < 32) begin
@@ -93,18 +104,8 @@ module fru_plan_group
           row_enter[i] <= 1'b0;
         end
       end
-      x_low <= col.x[3:0];
-      for (int c = 0; c < 3; c++) begin
-        left_ok[c] <= (col.x >> c) != 12'd0;
-      end
-      near_right <= col.near_right;
-      cell_base <= col.cell_base;
-      left_rates <= col.left;
-      here_rates <= col.here;
-      right_rates <= col.right;
-      band_last <= col_band_last;
     end
-    else if (advance) begin
+    else begin
       for (int i = 0; i < ROWS; i++) begin
         if (i + 3 < ROWS) begin
           row_rate[i] <= row_rate[(i + 3 < ROWS) ? i + 3 : 0];
@@ -120,20 +121,51 @@ module fru_plan_group
     end
   end
 
+  fru_clock_gate u_column_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    x_low <= col.x[3:0];
+    for (int c = 0; c < 3; c++) begin
+      left_ok[c] <= (col.x >> c) != 12'd0;
+    end
+    near_right <= col.near_right;
+    cell_base <= col.cell_base;
+    left_rates <= col.left;
+    here_rates <= col.here;
+    right_rates <= col.right;
+    band_last <= col_band_last;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       held <= 1'b0;
-      g <= 3'd0;
     end
     else if (load) begin
       held <= 1'b1;
+    end
+    else if (advance && g == 3'd7) begin
+      held <= 1'b0;
+    end
+  end
+
+  fru_clock_gate u_g_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || load || advance),
+    .test_en (scan_en),
+    .gclk    (g_clk)
+  );
+
+  always_ff @(posedge g_clk) begin
+    if (!rst_n || flush || load) begin
       g <= 3'd0;
     end
-    else if (advance) begin
+    else begin
       g <= g + 3'd1;
-      if (g == 3'd7) begin
-        held <= 1'b0;
-      end
     end
   end
 
@@ -306,11 +338,20 @@ module fru_plan_group
   assign advance = held && record_room && (!any || grp_take);
   assign grp_valid = held && record_room && any;
 
-  always_ff @(posedge clk) begin
+  logic tag_clk;
+
+  fru_clock_gate u_tag_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || advance),
+    .test_en (scan_en),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (!rst_n || flush) begin
       tag <= 5'd0;
     end
-    else if (advance) begin
+    else begin
       tag <= tag + 5'd1;
     end
   end

@@ -12,6 +12,7 @@ module fru_plan_pack
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              flush,
 
   input  logic              in_valid,
@@ -31,22 +32,45 @@ module fru_plan_pack
   localparam int DEPTH = 12;
 
   // Value queue, read through a one-hot head
-  plan_value_t queue [DEPTH];
+  // packed, each entry on its own clock gate
+  plan_value_t [DEPTH-1:0] queue;
   logic [DEPTH-1:0] head_hot;
   logic [DEPTH-1:0] tail_hot;
   logic [4:0]  count;
   logic [1:0]  take;
 
+  logic        tail_clk;
+
   assign in_take = in_valid && count + 5'(in_count) <= 5'(DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (in_take) begin
-      for (int j = 0; j < 4; j++) begin
-        for (int e = 0; e < DEPTH; e++) begin
-          if (3'(j) < in_count && tail_hot[(e - j + DEPTH) % DEPTH]) begin
-            queue[e] <= in_values[j];
-          end
-        end
+  // Entry e takes value j when the tail is j entries before it
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [3:0] fill;
+    logic       entry_clk;
+
+    for (genvar j = 0; j < 4; j++) begin : g_value
+      assign fill[j] = in_take && 3'(j) < in_count && tail_hot[(e - j + DEPTH) % DEPTH];
+    end
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (|fill),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (fill[3]) begin
+        queue[e] <= in_values[3];
+      end
+      else if (fill[2]) begin
+        queue[e] <= in_values[2];
+      end
+      else if (fill[1]) begin
+        queue[e] <= in_values[1];
+      end
+      else begin
+        queue[e] <= in_values[0];
       end
     end
   end
@@ -54,15 +78,27 @@ module fru_plan_pack
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       head_hot <= DEPTH'(1);
-      tail_hot <= DEPTH'(1);
       count <= '0;
     end
     else begin
       head_hot <= DEPTH'({head_hot, head_hot} >> (DEPTH - int'(take)));
-      if (in_take) begin
-        tail_hot <= DEPTH'({tail_hot, tail_hot} >> (DEPTH - int'(in_count)));
-      end
       count <= count - 5'(take) + (in_take ? 5'(in_count) : 5'd0);
+    end
+  end
+
+  fru_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || in_take),
+    .test_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    if (!rst_n || flush) begin
+      tail_hot <= DEPTH'(1);
+    end
+    else begin
+      tail_hot <= DEPTH'({tail_hot, tail_hot} >> (DEPTH - int'(in_count)));
     end
   end
 
@@ -83,7 +119,7 @@ module fru_plan_pack
 
   // Open word, whether it already spans two groups, and the captures of
   // the last closed word
-  plan_value_t open [2];
+  plan_value_t [1:0] open;
   logic [1:0]  opened;
   logic        open_cross;
   logic [11:0] previous_two;
@@ -209,20 +245,51 @@ module fru_plan_pack
     end
   end
 
+  // An open lane keeps its value until the word closes
+  logic [1:0] open_clk;
+
+  for (genvar l = 0; l < 2; l++) begin : g_open
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (!(2'(l) < opened)),
+      .test_en (scan_en),
+      .gclk    (open_clk[l])
+    );
+
+    always_ff @(posedge open_clk[l]) begin
+      open[l] <= lane_value[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    open[0] <= lane_value[0];
-    open[1] <= lane_value[1];
     open_cross <= after == 2'd2 && lane_later[1];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush || close) begin
       opened <= '0;
+    end
+    else begin
+      opened <= after;
+    end
+  end
+
+  logic previous_clk;
+
+  fru_clock_gate u_previous_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || close),
+    .test_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    if (!rst_n || flush) begin
       previous_two <= '0;
       previous_three <= '0;
       word_index <= '0;
     end
-    else if (close) begin
+    else begin
       logic [11:0] one;
       logic [11:0] two;
       logic [11:0] three;
@@ -236,13 +303,9 @@ module fru_plan_pack
           one = one | lane_value[j].tiles;
         end
       end
-      opened <= '0;
       previous_two <= two;
       previous_three <= three;
       word_index <= word_index + 4'd1;
-    end
-    else begin
-      opened <= after;
     end
   end
 

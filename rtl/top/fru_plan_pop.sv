@@ -7,6 +7,7 @@ module fru_plan_pop
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
 
   input  logic         word_push,
@@ -28,7 +29,8 @@ module fru_plan_pop
   localparam int DEPTH = 10;
 
   // Word queue
-  plan_word_t words [DEPTH];
+  // packed, each entry on its own clock gate
+  plan_word_t [DEPTH-1:0] words;
   logic [3:0] write_ptr;
   logic [DEPTH-1:0] read_hot;
   logic [3:0] count;
@@ -37,42 +39,93 @@ module fru_plan_pop
   assign word_room = count != 4'(DEPTH);
 
   // The free slot takes the packer's word in every cycle; a push keeps it.
-  always_ff @(posedge clk) begin
-    if (word_room) begin
-      words[write_ptr] <= word;
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic word_clk;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (word_room && write_ptr == 4'(w)),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      words[w] <= word;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // queue pointers and count
+  logic write_clk;
+  logic read_clk;
+  logic count_clk;
+
+  fru_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || word_push),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n || flush) begin
       write_ptr <= '0;
-      read_hot <= DEPTH'(1);
-      count <= '0;
     end
     else begin
-      if (word_push) begin
-        write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
-      end
-      if (advance) begin
-        read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
-      end
-      if (word_push && !advance) begin
-        count <= count + 4'd1;
-      end
-      else if (advance && !word_push) begin
-        count <= count - 4'd1;
-      end
+      write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
+    end
+  end
+
+  fru_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || advance),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n || flush) begin
+      read_hot <= DEPTH'(1);
+    end
+    else begin
+      read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
+    end
+  end
+
+  fru_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || word_push != advance),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n || flush) begin
+      count <= '0;
+    end
+    else if (word_push) begin
+      count <= count + 4'd1;
+    end
+    else begin
+      count <= count - 4'd1;
     end
   end
 
   // Groups released so far: the next one to release carries this tag
   logic [4:0] release_tag;
+  logic       tag_clk;
 
-  always_ff @(posedge clk) begin
+  fru_clock_gate u_tag_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || release_now),
+    .test_en (scan_en),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (!rst_n || flush) begin
       release_tag <= '0;
     end
-    else if (release_now) begin
+    else begin
       release_tag <= release_tag + 5'd1;
     end
   end

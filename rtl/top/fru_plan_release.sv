@@ -12,6 +12,7 @@ module fru_plan_release
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               flush,
 
   input  logic               record_push,
@@ -39,7 +40,8 @@ module fru_plan_release
   // tag window allows.
   localparam int GROUPS = 10;
 
-  plan_group_t groups [GROUPS];
+  // packed, each entry on its own clock gate
+  plan_group_t [GROUPS-1:0] groups;
   logic [3:0]  group_write;
   logic [GROUPS-1:0] group_read;
   logic [4:0]  group_count;
@@ -48,58 +50,125 @@ module fru_plan_release
   // A record in flight from the group stage counts as taken.
   assign record_room = group_count + 5'(record_push) < 5'(GROUPS);
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      groups[group_write] <= record;
+  for (genvar k = 0; k < GROUPS; k++) begin : g_group
+    logic group_clk;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (record_push && group_write == 4'(k)),
+      .test_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      groups[k] <= record;
     end
   end
 
+  logic group_write_clk;
+  logic group_read_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      group_write <= '0;
-      group_read <= GROUPS'(1);
       group_count <= '0;
     end
     else begin
-      if (record_push) begin
-        group_write <= (group_write == 4'(GROUPS - 1)) ? 4'd0 : group_write + 4'd1;
-      end
-      if (merge) begin
-        group_read <= {group_read[GROUPS-2:0], group_read[GROUPS-1]};
-      end
       group_count <= group_count + 5'(record_push) - 5'(merge);
+    end
+  end
+
+  fru_clock_gate u_group_write_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || record_push),
+    .test_en (scan_en),
+    .gclk    (group_write_clk)
+  );
+
+  always_ff @(posedge group_write_clk) begin
+    if (!rst_n || flush) begin
+      group_write <= '0;
+    end
+    else begin
+      group_write <= (group_write == 4'(GROUPS - 1)) ? 4'd0 : group_write + 4'd1;
+    end
+  end
+
+  fru_clock_gate u_group_read_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || merge),
+    .test_en (scan_en),
+    .gclk    (group_read_clk)
+  );
+
+  always_ff @(posedge group_read_clk) begin
+    if (!rst_n || flush) begin
+      group_read <= GROUPS'(1);
+    end
+    else begin
+      group_read <= {group_read[GROUPS-2:0], group_read[GROUPS-1]};
     end
   end
 
   // Layouts from the packer, two at most a cycle. Each belongs to a group
   // still in the queue above, so the same depth never overflows.
-  plan_summary_t sums [GROUPS];
+  plan_summary_t [GROUPS-1:0] sums;
   logic [3:0]    sum_write;
   logic [GROUPS-1:0] sum_read;
   logic [4:0]    sum_count;
   logic          sum_pop;
 
-  always_ff @(posedge clk) begin
-    if (sum_push != 2'd0) begin
-      sums[sum_write] <= sum[0];
-    end
-    if (sum_push == 2'd2) begin
-      sums[(int'(sum_write) + 1) % GROUPS] <= sum[1];
+  // Entry k takes the first layout at sum_write and the second one after it
+  for (genvar k = 0; k < GROUPS; k++) begin : g_sum
+    logic first;
+    logic second;
+    logic sum_clk;
+
+    assign first = sum_push != 2'd0 && sum_write == 4'(k);
+    assign second = sum_push == 2'd2 && sum_write == 4'((k + GROUPS - 1) % GROUPS);
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (first || second),
+      .test_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (second) begin
+        sums[k] <= sum[1];
+      end
+      else begin
+        sums[k] <= sum[0];
+      end
     end
   end
+
+  logic sum_read_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       sum_write <= '0;
-      sum_read <= GROUPS'(1);
       sum_count <= '0;
     end
     else begin
       sum_write <= 4'((int'(sum_write) + int'(sum_push)) % GROUPS);
-      if (sum_pop) begin
-        sum_read <= {sum_read[GROUPS-2:0], sum_read[GROUPS-1]};
-      end
       sum_count <= sum_count + 5'(sum_push) - 5'(sum_pop);
+    end
+  end
+
+  fru_clock_gate u_sum_read_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || sum_pop),
+    .test_en (scan_en),
+    .gclk    (sum_read_clk)
+  );
+
+  always_ff @(posedge sum_read_clk) begin
+    if (!rst_n || flush) begin
+      sum_read <= GROUPS'(1);
+    end
+    else begin
+      sum_read <= {sum_read[GROUPS-2:0], sum_read[GROUPS-1]};
     end
   end
 
@@ -119,7 +188,7 @@ module fru_plan_release
     logic       never;
   } entry_t;
 
-  entry_t window [3];
+  entry_t [2:0] window;
 
   // New entry: the limits on the lag, for the group alone and right after
   // the group before it
@@ -186,13 +255,22 @@ module fru_plan_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic previous_clk;
+
+  fru_clock_gate u_previous_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || merge),
+    .test_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (!rst_n || flush) begin
       previous_empty <= 1'b1;
       previous_cost <= '0;
       previous_span <= '0;
     end
-    else if (merge) begin
+    else begin
       previous_empty <= head_group.empty;
       previous_cost <= 4'(!head_sum.shared) + 4'(head_sum.span);
       previous_span <= head_sum.span;
@@ -229,16 +307,43 @@ module fru_plan_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      for (int e = 0; e < 3; e++) begin
+  // The valid bits load in every cycle. The other fields hold through a
+  // reset or a flush, so their gate is off there.
+  logic window_clk;
+
+  fru_clock_gate u_window_gate (
+    .clk     (clk),
+    .en      (rst_n && !flush),
+    .test_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  for (genvar e = 0; e < 3; e++) begin : g_window
+    entry_t next_entry;
+
+    assign next_entry = (release_now && window[0].valid) ? moved_window[e] : kept_window[e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
         window[e].valid <= 1'b0;
       end
-    end
-    else begin
-      for (int e = 0; e < 3; e++) begin
-        window[e] <= (release_now && window[0].valid) ? moved_window[e] : kept_window[e];
+      else begin
+        window[e].valid <= next_entry.valid;
       end
+    end
+
+    always_ff @(posedge window_clk) begin
+      window[e].empty <= next_entry.empty;
+      window[e].band_last <= next_entry.band_last;
+      window[e].right <= next_entry.right;
+      window[e].rates <= next_entry.rates;
+      window[e].reload <= next_entry.reload;
+      window[e].reload_group <= next_entry.reload_group;
+      window[e].fresh_word <= next_entry.fresh_word;
+      window[e].span <= next_entry.span;
+      window[e].alone <= next_entry.alone;
+      window[e].after <= next_entry.after;
+      window[e].never <= next_entry.never;
     end
   end
 
@@ -294,44 +399,68 @@ module fru_plan_release
 
   // Cycles since each group index was last released, saturating; bit 3 set
   // means a release of that group in the next cycle is 9 or more after it
-  logic [3:0] age [8];
+  logic [7:0][3:0] age;
   logic [2:0] g;
   logic [11:0] x;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
+  for (genvar k = 0; k < 8; k++) begin : g_age
+    logic released;
+    logic age_clk;
+
+    assign released = release_now && g == 3'(k);
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (!rst_n || released || age[k] != 4'd15),
+      .test_en (scan_en),
+      .gclk    (age_clk)
+    );
+
+    always_ff @(posedge age_clk) begin
+      if (!rst_n) begin
         age[k] <= 4'd15;
       end
-    end
-    else begin
-      for (int k = 0; k < 8; k++) begin
-        if (release_now && g == 3'(k)) begin
-          age[k] <= 4'd2;
-        end
-        else if (age[k] != 4'd15) begin
-          age[k] <= age[k] + 4'd1;
-        end
+      else if (released) begin
+        age[k] <= 4'd2;
+      end
+      else begin
+        age[k] <= age[k] + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+  logic g_clk;
+  logic x_clk;
+
+  fru_clock_gate u_g_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || release_now),
+    .test_en (scan_en),
+    .gclk    (g_clk)
+  );
+
+  always_ff @(posedge g_clk) begin
+    if (!rst_n || flush || window[0].band_last) begin
       g <= '0;
+    end
+    else begin
+      g <= g + 3'd1;
+    end
+  end
+
+  fru_clock_gate u_x_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || (release_now && (window[0].band_last || g == 3'd7))),
+    .test_en (scan_en),
+    .gclk    (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    if (!rst_n || flush || window[0].band_last) begin
       x <= '0;
     end
-    else if (release_now) begin
-      if (window[0].band_last) begin
-        g <= '0;
-        x <= '0;
-      end
-      else begin
-        g <= g + 3'd1;
-        if (g == 3'd7) begin
-          x <= x + 12'd1;
-        end
-      end
+    else begin
+      x <= x + 12'd1;
     end
   end
 

@@ -10,6 +10,7 @@ module fru_plan_step
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             flush,
 
   input  logic             grp_valid,
@@ -50,21 +51,28 @@ module fru_plan_step
   logic          issue;
   logic          last_issue;
 
+  logic          group_clk;
+
   assign issue = held && (!out_valid || out_take);
   assign grp_take = grp_valid && (!held || (issue && last_issue));
 
-  always_ff @(posedge clk) begin
-    if (grp_take) begin
-      g <= grp_g;
-      tag <= grp_tag;
-      rates <= grp_rates;
-      for (int i = 0; i < 9; i++) begin
-        owned[i] <= grp_owned[i];
-      end
-      merged <= grp_merged;
-      big <= grp_big;
-      context_q <= grp_context;
+  fru_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (grp_take),
+    .test_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    g <= grp_g;
+    tag <= grp_tag;
+    rates <= grp_rates;
+    for (int i = 0; i < 9; i++) begin
+      owned[i] <= grp_owned[i];
     end
+    merged <= grp_merged;
+    big <= grp_big;
+    context_q <= grp_context;
   end
 
   // Candidates of the first two pending steps, entry 3d + kind
@@ -261,6 +269,26 @@ module fru_plan_step
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       held <= 1'b0;
+    end
+    else if (grp_take) begin
+      held <= 1'b1;
+    end
+    else if (issue && last_issue) begin
+      held <= 1'b0;
+    end
+  end
+
+  logic steps_clk;
+
+  fru_clock_gate u_steps_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || grp_take || issue),
+    .test_en (scan_en),
+    .gclk    (steps_clk)
+  );
+
+  always_ff @(posedge steps_clk) begin
+    if (!rst_n || flush) begin
       pending <= '0;
       step <= '0;
       step_next <= '0;
@@ -269,38 +297,41 @@ module fru_plan_step
       issued <= '0;
       started <= 1'b0;
     end
+    else if (grp_take) begin
+      pending <= grp_steps;
+      step <= first_step(grp_steps);
+      step_next <= first_step(grp_steps & ~first_step(grp_steps));
+      pair <= grp_pair;
+      pair_base <= grp_first_size;
+      issued <= '0;
+      started <= 1'b0;
+    end
     else begin
-      if (grp_take) begin
-        held <= 1'b1;
-        pending <= grp_steps;
-        step <= first_step(grp_steps);
-        step_next <= first_step(grp_steps & ~first_step(grp_steps));
-        pair <= grp_pair;
-        pair_base <= grp_first_size;
-        issued <= '0;
-        started <= 1'b0;
-      end
-      else if (issue) begin
-        if (last_issue) begin
-          held <= 1'b0;
-        end
-        pending <= pending_after;
-        step <= step_after;
-        step_next <= next_after;
-        pair <= pair_after;
-        pair_base <= size_of(step_after);
-        issued <= step_done ? 9'd0 : issued | chosen[8:0];
-        started <= 1'b1;
-      end
+      pending <= pending_after;
+      step <= step_after;
+      step_next <= next_after;
+      pair <= pair_after;
+      pair_base <= size_of(step_after);
+      issued <= step_done ? 9'd0 : issued | chosen[8:0];
+      started <= 1'b1;
     end
   end
 
   // Tag of the group issued last, for the group steps between values
-  always_ff @(posedge clk) begin
+  logic prior_clk;
+
+  fru_clock_gate u_prior_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || (issue && !started)),
+    .test_en (scan_en),
+    .gclk    (prior_clk)
+  );
+
+  always_ff @(posedge prior_clk) begin
     if (!rst_n || flush) begin
       prior_tag <= '1;
     end
-    else if (issue && !started) begin
+    else begin
       prior_tag <= tag;
     end
   end
@@ -322,49 +353,56 @@ module fru_plan_step
     return (p == 2'd0 || p == 2'd1) ? 2'd0 : 2'(p - 2'd1);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      logic [2:0] count;
-      count = '0;
+  logic issue_clk;
+
+  fru_clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (issue),
+    .test_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    logic [2:0] count;
+    count = '0;
+    for (int i = 0; i < 18; i++) begin
+      count = count + 3'(chosen[i]);
+    end
+    out_issue.g <= g;
+    out_issue.turn <= 4'(1 << g[1:0]);
+    out_issue.first_slot <= 5'(3 * int'(g));
+    out_issue.tag <= tag;
+    out_issue.count <= count;
+    out_issue.first <= !started;
+    out_issue.delta <= started ? 2'd0 : ((5'(tag - prior_tag) == 5'd1) ? 2'd1 : 2'd2);
+    out_issue.fresh <= !started && phase == 2'd0;
+    out_issue.last <= last_issue;
+    out_issue.prio_last <= phase == 2'd0 && (pending_after & 8'b0000_0011) == 8'd0;
+    out_issue.prio_count <= (phase == 2'd0 ? 3'(ones(chosen[8:0])) : 3'd0)
+                          + (phase_next == 2'd0 ? 3'(ones(chosen[17:9])) : 3'd0);
+    out_context <= context_q;
+    for (int j = 0; j < 4; j++) begin
+      plan_pick_t p;
+      p = '0;
       for (int i = 0; i < 18; i++) begin
-        count = count + 3'(chosen[i]);
-      end
-      out_issue.g <= g;
-      out_issue.turn <= 4'(1 << g[1:0]);
-      out_issue.first_slot <= 5'(3 * int'(g));
-      out_issue.tag <= tag;
-      out_issue.count <= count;
-      out_issue.first <= !started;
-      out_issue.delta <= started ? 2'd0 : ((5'(tag - prior_tag) == 5'd1) ? 2'd1 : 2'd2);
-      out_issue.fresh <= !started && phase == 2'd0;
-      out_issue.last <= last_issue;
-      out_issue.prio_last <= phase == 2'd0 && (pending_after & 8'b0000_0011) == 8'd0;
-      out_issue.prio_count <= (phase == 2'd0 ? 3'(ones(chosen[8:0])) : 3'd0)
-                            + (phase_next == 2'd0 ? 3'(ones(chosen[17:9])) : 3'd0);
-      out_context <= context_q;
-      for (int j = 0; j < 4; j++) begin
-        plan_pick_t p;
-        p = '0;
-        for (int i = 0; i < 18; i++) begin
-          if (chosen[i] && slot_of[i] == 3'(j)) begin
-            plan_owned_t o;
-            logic [1:0]  at_phase;
-            int          e;
-            e = i % 9;
-            at_phase = (i < 9) ? phase : phase_next;
-            o = owned[3 * (e / 3) + ((at_phase == 2'd0 || at_phase == 2'd1) ? 0 : int'(at_phase) - 1)];
-            p.d = 2'(e / 3);
-            p.kind = 2'(e % 3);
-            p.offset = offset_of(at_phase);
-            p.next = o.next;
-            p.after = o.after;
-            p.rate = rates[2*(e/3)+:2];
-            p.row = row_of[e];
-            p.block = block_of[e];
-          end
+        if (chosen[i] && slot_of[i] == 3'(j)) begin
+          plan_owned_t o;
+          logic [1:0]  at_phase;
+          int          e;
+          e = i % 9;
+          at_phase = (i < 9) ? phase : phase_next;
+          o = owned[3 * (e / 3) + ((at_phase == 2'd0 || at_phase == 2'd1) ? 0 : int'(at_phase) - 1)];
+          p.d = 2'(e / 3);
+          p.kind = 2'(e % 3);
+          p.offset = offset_of(at_phase);
+          p.next = o.next;
+          p.after = o.after;
+          p.rate = rates[2*(e/3)+:2];
+          p.row = row_of[e];
+          p.block = block_of[e];
         end
-        out_pick[j] <= p;
       end
+      out_pick[j] <= p;
     end
   end
 

@@ -9,6 +9,7 @@ module fru_plan_walk
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
 
   input  logic         start,
@@ -49,30 +50,43 @@ module fru_plan_walk
 
   // Loaded in every idle cycle, so that the band start itself needs no
   // enable on them.
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      fovea_lo <= centre_x - $signed({5'b00000, region[7:0]});
-      fovea_hi <= centre_x + $signed({5'b00000, region[7:0]});
-      middle_lo <= centre_x - $signed({5'b00000, region[23:16]});
-      middle_hi <= centre_x + $signed({5'b00000, region[23:16]});
-      row_base <= centre_y - band_row;
-      fovea_half <= region[15:8];
-      middle_half <= region[31:24];
-      last_x <= {width4 - 10'd1, 2'b11};
-    end
+  logic bounds_clk;
+
+  fru_clock_gate u_bounds_gate (
+    .clk     (clk),
+    .en      (!busy),
+    .test_en (scan_en),
+    .gclk    (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
+    fovea_lo <= centre_x - $signed({5'b00000, region[7:0]});
+    fovea_hi <= centre_x + $signed({5'b00000, region[7:0]});
+    middle_lo <= centre_x - $signed({5'b00000, region[23:16]});
+    middle_hi <= centre_x + $signed({5'b00000, region[23:16]});
+    row_base <= centre_y - band_row;
+    fovea_half <= region[15:8];
+    middle_half <= region[31:24];
+    last_x <= {width4 - 10'd1, 2'b11};
   end
 
   logic [5:0] fovea_rows;
   logic [5:0] middle_rows;
+  logic       rows_clk;
 
-  always_ff @(posedge clk) begin
-    if (setup) begin
-      for (int r = 0; r < 6; r++) begin
-        fovea_rows[r] <= row_base - $signed({5'b00000, fovea_half}) <= 13'(r)
-                      && 13'(r) < row_base + $signed({5'b00000, fovea_half});
-        middle_rows[r] <= row_base - $signed({5'b00000, middle_half}) <= 13'(r)
-                       && 13'(r) < row_base + $signed({5'b00000, middle_half});
-      end
+  fru_clock_gate u_rows_gate (
+    .clk     (clk),
+    .en      (setup),
+    .test_en (scan_en),
+    .gclk    (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    for (int r = 0; r < 6; r++) begin
+      fovea_rows[r] <= row_base - $signed({5'b00000, fovea_half}) <= 13'(r)
+                    && 13'(r) < row_base + $signed({5'b00000, fovea_half});
+      middle_rows[r] <= row_base - $signed({5'b00000, middle_half}) <= 13'(r)
+                     && 13'(r) < row_base + $signed({5'b00000, middle_half});
     end
   end
 
@@ -102,22 +116,45 @@ module fru_plan_walk
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic column_clk;
+  logic block_clk;
+
+  fru_clock_gate u_column_gate (
+    .clk     (clk),
+    .en      (setup || col_take),
+    .test_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (setup) begin
       x <= 12'd0;
       cell_base <= 7'd77;
+    end
+    else begin
+      x <= x + 12'd1;
+      cell_base <= (cell_base == 7'd84) ? 7'd0 : cell_base + 7'd1;
+    end
+  end
+
+  // block flags, moved on in the last column of each block
+  fru_clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (setup || (col_take && x[1:0] == 2'd3)),
+    .test_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (setup) begin
       fovea_cols <= {fovea_lo <= 13'sd1 && 13'sd1 < fovea_hi, fovea_lo <= 13'sd0 && 13'sd0 < fovea_hi, 1'b0};
       middle_cols <= {middle_lo <= 13'sd1 && 13'sd1 < middle_hi, middle_lo <= 13'sd0 && 13'sd0 < middle_hi, 1'b0};
       probe <= 13'sd2;
     end
-    else if (col_take) begin
-      x <= x + 12'd1;
-      cell_base <= (cell_base == 7'd84) ? 7'd0 : cell_base + 7'd1;
-      if (x[1:0] == 2'd3) begin
-        fovea_cols <= {(fovea_cols[2] || probe == fovea_lo) && probe != fovea_hi, fovea_cols[2:1]};
-        middle_cols <= {(middle_cols[2] || probe == middle_lo) && probe != middle_hi, middle_cols[2:1]};
-        probe <= probe + 13'sd1;
-      end
+    else begin
+      fovea_cols <= {(fovea_cols[2] || probe == fovea_lo) && probe != fovea_hi, fovea_cols[2:1]};
+      middle_cols <= {(middle_cols[2] || probe == middle_lo) && probe != middle_hi, middle_cols[2:1]};
+      probe <= probe + 13'sd1;
     end
   end
 

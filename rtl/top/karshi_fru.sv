@@ -255,6 +255,7 @@ module karshi_fru (
   fru_crossbar u_crossbar (
     .clk,
     .rst_n(core_rst_n),
+    .scan_en,
     .px_valid,
     .px_grp,
     .px_info,
@@ -300,6 +301,7 @@ module karshi_fru (
   fru_collector u_collector (
     .clk,
     .rst_n(core_rst_n),
+    .scan_en,
     .tgrp_valid,
     .tgrp,
     .res_valid,

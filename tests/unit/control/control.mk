@@ -13,7 +13,7 @@ CONTROL_OUT := build/control
 CONTROL_RTL := rtl/fru_pkg.sv rtl/common/fru_sync.sv rtl/common/fru_reset_sync.sv \
 	rtl/common/fru_clock_gate.sv rtl/top/fru_apb_reg.sv rtl/top/fru_apb_regs.sv rtl/top/fru_core_settings.sv
 CONTROL_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CONTROL_TESTS := registers commit errors reset_core reset_apb reset_both stale
+CONTROL_TESTS := registers commit errors reset_core reset_apb reset_both stale frame_reset
 CONTROL_RANDOM_TESTS := registers reset_core reset_apb reset_both
 CONTROL_RANDOM_MODULES := fru_core_settings fru_apb_regs fru_reset_sync
 CONTROL_SEEDS ?= 1 2
@@ -48,7 +48,7 @@ control-unit: $(CONTROL_OUT)/files.f $(CONTROL_VERILATOR)
 	  for test in $(CONTROL_RANDOM_TESTS); do \
 	    $(call control_run,random_$${test}_$$seed,$(call run_simulation_random,$<,control_tb,$$seed,$(CONTROL_RANDOM_MODULES)) +test=$$test +seed=$$seed,$$test); \
 	  done; \
-	  for test in reset_core reset_apb reset_both; do \
+	  for test in reset_core reset_apb reset_both frame_reset; do \
 	    $(call control_run,slow_$${test}_$$seed,$(call run_simulation,$<,control_tb,$$seed) +test=$$test +seed=$$seed +clk_half=2500,$$test); \
 	  done; \
 	done; \

@@ -1050,6 +1050,117 @@ module control_tb;
     $display("requests raised behind an old acknowledge: %0d", stale_starts);
   endtask
 
+  // FRAME_COUNT through a core reset, read in every pclk cycle of it. At a
+  // count of 5 (Gray 0111) the reset clears three bits of the Gray copy in
+  // one edge, and the synchronizers may pass any mix of them for a cycle,
+  // which the bench forces. A read must give the count of before the
+  // reset or 0, and 0 while the pclk copy of the reset is asserted. Reads
+  // come every third pclk cycle, so the reset falls at each of three
+  // phases against them.
+  logic        gray_mixing = 1'b0;
+  int          gray_mixes = 0;
+  logic [15:0] gray_before;
+  logic [15:0] gray_keep;
+  int          since_fall = 0;
+  logic        access_copy;
+  logic        access_in_reset;
+  int          access_cycle;
+
+  always @(negedge rst_n) begin
+    since_fall = 0;
+  end
+
+  always @(posedge pclk) begin
+    since_fall <= since_fall + 1;
+  end
+
+  always @(negedge pclk) begin
+    if (psel && penable) begin
+      access_copy <= core_rst_n_apb;
+      access_in_reset <= !rst_n || !core_rst_n_apb;
+      access_cycle <= since_fall;
+    end
+  end
+
+  always @(posedge pclk) begin
+    logic [15:0] changed;
+    gray_before = u_regs.frame_gray_sync;
+    #1;
+    changed = gray_before ^ u_regs.frame_gray_sync;
+    if (gray_mixing && $countones(changed) > 1) begin
+      do begin
+        gray_keep = 16'($urandom) & changed;
+      end while (gray_keep == '0 || gray_keep == changed);
+      force u_regs.frame_gray_sync = (gray_before & gray_keep) | (u_regs.u_frame_sync.q & ~gray_keep);
+      gray_mixes++;
+      #(2 * pclk_half - 2);
+      release u_regs.frame_gray_sync;
+    end
+  end
+
+  task automatic test_frame_reset();
+    logic [31:0] data;
+    logic        error;
+    logic        reading;
+    int          covered[int];
+    int          span;
+    int          masked;
+    reset_both();
+    span = 1000;
+    masked = 0;
+    for (int round = 0; round < 24; round++) begin
+      repeat (5) begin
+        request_frame(0);
+        drain_frames();
+      end
+      repeat (6) @(posedge pclk);
+      apb_expect(12'h010, 32'd5);
+      gray_mixing = 1'b1;
+      reading = 1'b1;
+      fork
+        while (reading) begin
+          apb_access(1'b0, 12'h010, '0, data, error);
+          checks++;
+          if (!access_copy && data != 0) begin
+            fail($sformatf("FRAME_COUNT %0d while the pclk copy of the core reset is asserted", data));
+          end else if (data != 0 && data != 5) begin
+            fail($sformatf("FRAME_COUNT %0d in a core reset, neither the count before it nor 0", data));
+          end
+          if (access_in_reset) begin
+            covered[access_cycle] = 1;
+            masked += int'(!access_copy);
+          end
+        end
+        begin
+          @(posedge pclk);
+          repeat (3 + round % 3) @(posedge pclk);
+          #($urandom_range(2 * pclk_half - 1));
+          hold_reset(0, reset_length, 0);
+          @(posedge core_rst_n_apb);
+          #1;
+          if (since_fall < span) begin
+            span = since_fall;
+          end
+          repeat (3) @(posedge pclk);
+          reading = 1'b0;
+        end
+      join
+      gray_mixing = 1'b0;
+      wait_settled("core reset with FRAME_COUNT reads");
+      apb_expect(12'h010, 32'd0);
+    end
+    for (int cycle = 0; cycle < span; cycle++) begin
+      if (!covered.exists(cycle)) begin
+        fail($sformatf("no FRAME_COUNT read in pclk cycle %0d of the core reset", cycle));
+      end
+    end
+    if (gray_mixes == 0) begin
+      fail("no mix of old and new Gray bits was forced");
+    end
+    $display("FRAME_COUNT reads in a core reset: %0d pclk cycles read, %0d reads masked, %0d mixes forced",
+             span, masked, gray_mixes);
+  endtask
+
   // A commit written while the core is in reset is completed by the reload.
   task automatic commit_in_core_reset(input int delay);
     settings_t s;
@@ -1113,6 +1224,7 @@ module control_tb;
       "reset_apb": test_reset(1);
       "reset_both": test_reset(2);
       "stale": test_stale();
+      "frame_reset": test_frame_reset();
       default: fail({"unknown test ", test});
     endcase
     $display("%s: %0d checks, %0d failures", test, checks, failures);

@@ -14,6 +14,7 @@ module fru_ingest_plan
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          band_valid,
   output logic          band_ready,

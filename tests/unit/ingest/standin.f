@@ -1,4 +1,6 @@
 rtl/fru_pkg.sv
+rtl/common/fru_clock_gate.sv
+/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tests/unit/ingest/ingest_tb_pkg.sv
 rtl/common/fru_ram_sp.sv
 sim/macros/fakeram_256x64.sv

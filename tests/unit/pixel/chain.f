@@ -1,4 +1,5 @@
 rtl/fru_pkg.sv
+rtl/common/fru_clock_gate.sv
 sim/macros/fakeregfile_128x64.sv
 rtl/common/fru_rf_1r1w.sv
 rtl/top/fru_history_window.sv
@@ -7,6 +8,7 @@ rtl/top/fru_reproject_pixel.sv
 rtl/top/fru_reproject.sv
 rtl/top/fru_crossbar_copy.sv
 rtl/top/fru_crossbar.sv
+/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tests/unit/pixel/tb_pixel_pkg.sv
 tests/unit/pixel/tb_hpf_source.sv
 tests/unit/pixel/tb_release_model.sv

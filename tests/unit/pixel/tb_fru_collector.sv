@@ -57,6 +57,7 @@ module tb_fru_collector;
   fru_collector dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .tgrp_valid   (tgrp_valid),
     .tgrp         (tgrp),
     .res_valid    (res_valid),
@@ -201,8 +202,8 @@ module tb_fru_collector;
     for (int i = 1; i <= 22; i++) begin
       line[i].valid = 0;
     end
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
     while (groups > 0 || pix_queue.size() > 0 || hwb_queue.size() > 0 || in_flight() > 0) begin
       @(posedge clk);
     end

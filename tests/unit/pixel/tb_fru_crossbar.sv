@@ -35,6 +35,7 @@ module tb_fru_crossbar;
   fru_crossbar dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .px_valid     (px_valid),
     .px_grp       (px_grp),
     .px_info      (px_info),
@@ -123,8 +124,8 @@ module tb_fru_crossbar;
     line[10].valid = 0;
     line[11].valid = 0;
     line[12].valid = 0;
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
     while (groups > 0) begin
       @(posedge clk);
     end

@@ -260,8 +260,8 @@ module tb_fru_history;
     for (int f = 0; f < 64; f++) begin
       checked_frame[f] = 1'b1;
     end
-    repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
 
     if (errors_on) begin
       checked_frame[2] = 1'b0;
@@ -280,16 +280,18 @@ module tb_fru_history;
       // sample stream resynchronizes in frame 5, restarting at frame 6
       wait_position(5, 1, 0, 12);
       resume_frame = 6;
-      drop <= 1'b1;
-      @(posedge clk);
-      drop <= 1'b0;
+      @(negedge clk);
+      drop = 1'b1;
+      @(negedge clk);
+      drop = 1'b0;
 
       // core reset in frame 7, restarting at frame 8
       wait_position(7, 0, bands - 1, 20);
       resume_frame = 8;
-      rst_n <= 1'b0;
-      repeat (8) @(posedge clk);
-      rst_n <= 1'b1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
     end
 
     while (smp_frame < frames) begin

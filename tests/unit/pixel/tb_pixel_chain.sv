@@ -101,6 +101,7 @@ module tb_pixel_chain;
   fru_crossbar u_crossbar (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .px_valid     (px_valid),
     .px_grp       (px_grp),
     .px_info      (px_info),
@@ -224,8 +225,8 @@ module tb_pixel_chain;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("idle=%d", idle_percent));
     void'($value$plusargs("stall=%d", stall_percent));
-    repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
     while (smp_frame < frames) begin
       @(posedge clk);
     end

@@ -5,6 +5,7 @@ module plan_tb;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          scan_en = 1'b0;
   logic          band_valid;
   logic          band_ready;
   settings_t     band_set;
@@ -391,7 +392,7 @@ module plan_tb;
     band_set = '0;
     band_eye = 1'b0;
     band_index = '0;
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     wait (group_at == groups.size() || cycle > 64'(40 * values.size() + 20 * groups.size() + 1000));
     repeat (20) @(posedge clk);
