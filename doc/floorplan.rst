@@ -287,7 +287,7 @@ clock gates on ``clk`` and 13 on ``pclk``, one for every register bank of
 three bits or more, outside the stream port registers, that does not load
 in every cycle. The registers behind a gate are a branch of their own,
 which the tree builder balances against the free registers, so the top's
-trees have 2,179 buffers and 72 mm of wire, against 592 buffers and 27 mm
+trees have 1,343 buffers and 70 mm of wire, against 592 buffers and 27 mm
 before the banks were gated (``runs/top_clock_gating.rst``). The SRAM
 clock pins are taken off the net before the tree is built, because a tree
 of their own clocks the SRAMs early against the flops and costs hold

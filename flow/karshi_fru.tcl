@@ -80,6 +80,10 @@ set scan_through_tiles {
 }
 set tile_chains build/fru_tile/gplace.chains.txt
 set scan_ends_at_ports 1
+# Chains follow the clock gates: stitched by location alone, most shift
+# paths ran between flops behind different gates, and hold repair put
+# 17,374 buffers into the top, 6,004 of them on scan inputs (top-20)
+set scan_order_by_gate 1
 set scan_first_stage *.meta
 # A stronger buffer and smaller groups than the tile's, because the
 # functional mode holds scan_en at 0 and repair behind the tree no longer

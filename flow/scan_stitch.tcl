@@ -27,6 +27,46 @@ proc snake_order {insts} {
   return $order
 }
 
+# Snake order by clock gate: the flops behind one gate stay together, in
+# snake order, and the groups follow the snake order of their centres.
+# Shift paths then run between flops of one gated branch, except where a
+# chain passes from one group to the next.
+proc gate_order {insts} {
+  set groups {}
+  foreach inst $insts {
+    set gate ""
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [regexp {^ICG} [[[$other getInst] getMaster] getName]]} {
+          set gate [[$other getInst] getName]
+        }
+      }
+    }
+    dict lappend groups $gate $inst
+  }
+  set keyed {}
+  set band [expr {10 * $::dbu}]
+  dict for {gate members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [center $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $gate]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend order {*}[snake_order [dict get $groups [lindex $item 2]]]
+  }
+  return $order
+}
+
 # The clock port that drives a pin, through clock gates and buffers
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -206,7 +246,11 @@ dict for {clock chains} $scan_domains {
       }
     }
   }
-  set flops [snake_order $flops]
+  if {[info exists scan_order_by_gate] && $scan_order_by_gate} {
+    set flops [gate_order $flops]
+  } else {
+    set flops [snake_order $flops]
+  }
 
   # Share the flops so that chains through a tile, which carry the tile's
   # two chains already, come out about as long as the others

@@ -177,13 +177,23 @@ components without taps and fillers.
      - ``trees.rst``
    * - top-20
      - GDS, ECO
-     - -0.2
-     - -0.2
-     - +7.1
-     - 267
+     - +7.4
      - 0
-     - 123,302
-     - 17,226
+     - +8.1
+     - 202
+     - 0
+     - 116,437
+     - 16,614
+     - ``top_clock_gating.rst``
+   * - top-21
+     - GDS, ECO
+     - +5.1
+     - 0
+     - +7.8
+     - 182
+     - 0
+     - 118,287
+     - 17,580
      - ``top_clock_gating.rst``
    * - top-4 to top-8
      - detailed route
@@ -262,6 +272,10 @@ routing and cell count are top-15's. top-17 (commit ``054041d``) has the
 grid's via stacks from M5 to M8 at a 78 nm cut pitch and 7 rows. Every
 stage from the grid on ran again, and the top came out with 4,666 fewer
 repair buffers than top-15.
+top-20 puts every register bank of the top that does not load in every
+cycle on a clock gate of its own, on the views of tile-6. top-21 is the
+same RTL with the clock trees of ``trees.rst``, on tile-7, and with the
+scan chains ordered by clock gate.
 top-18 puts every register bank of the top that does not load in every
 cycle on a clock gate of its own, on the views of tile-6.
 
