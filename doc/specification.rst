@@ -638,11 +638,13 @@ the skew over all registers, gated or not.
 
 In the top the gated banks are those of the ingest behind its port
 register (band and plan registers, write queues), the delivery plan's
-stages and queues, the motion mirror, the history window's bookkeeping,
-reprojection's pixel registers, the crossbar and the collector's buffers,
-besides the APB registers and the core settings. In the tile they are the
-register file's entries and skid, and the task, filter, clamp and blend
-registers, which load once in every four cycles.
+stages and queues, the motion mirror, the history window's bookkeeping
+and the history write and read registers, the crossbar's task buses and
+the collector's buffers, besides the APB registers and the core settings,
+231 gates in all. Reprojection has no bank to gate, because every one of
+its registers loads in every cycle. In the tile they are the register
+file's entries and skid, and the task, filter, clamp and blend registers,
+which load once in every four cycles.
 
 Floorplan
 ---------
