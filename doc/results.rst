@@ -8,7 +8,9 @@ routed tile of run tile-6, built from the same RTL. Both the register file
 and the throughput are being reworked. At this commit the register file
 keeps 24 of its 32 entries in flops and the sustained run stalls for 113
 cycles at band starts and region edges, so every table here describes
-commit ``d45a65d`` and tile-6 only.
+commit ``d45a65d`` and tile-6 only. The clock gating of ``d644382`` left
+the testbench figures as they were, and the register-file timing of
+tile-7 is in ``runs/release.rst``.
 
 Latency
 -------

@@ -667,6 +667,15 @@ tell them from the design.
        clamp takes them, and no task that started before the end of the
        reset leaves the tile, because the reset clears its stage valids
 
+The RTL with every register bank gated (``d644382``) gave a new draw at the
+top, in the whole run of ``runs/release.rst``: 27 of 30 caught, control 19
+of 20. Survivor 16 (``fru_reproject_pixel.sv`` line 76) and control 98
+(``fru_regfile.sv`` line 182) are the unreachable survivors above under
+new numbers. Survivors 2 (``fru_history_window.sv`` line 250, ``beats ==
+4'd0`` stuck at 1 in ``drain_done``) and 7 (``fru_crossbar.sv`` line 78,
+``px_info[2]`` stuck at 1 in the copy select) have not been analysed and
+have no test yet. They are listed as open.
+
 Layout checks beside sign-off
 -----------------------------
 

@@ -1,24 +1,19 @@
 name,figure,value
 fru_tile,bench_cycles,17123
-fru_tile,bench_latency_cycles_max,24
-fru_tile,bench_latency_cycles_min,24
-fru_tile,bench_latency_last_sample_max,55
-fru_tile,bench_latency_last_sample_min,24
-fru_tile,bench_pixels_per_cycle,2.979
-fru_tile,bench_workload_from_ns,339
-fru_tile,bench_workload_to_ns,12546.1
-fru_tile,cell_area_um2,2575.44
+fru_tile,bench_workload_from_ns,336.7
+fru_tile,bench_workload_to_ns,12541.5
+fru_tile,cell_area_um2,2540.74
 fru_tile,core_area_um2,3982.56
 fru_tile,die_area_um2,4264.59
 fru_tile,excepted_endpoints,0
 fru_tile,exceptions,2
-fru_tile,hold_slack_ns,0.009099
+fru_tile,hold_slack_ns,0.006968
 fru_tile,period_ns,0.7407
-fru_tile,power_mw,4.32803
-fru_tile,setup_slack_ns,0.022595
+fru_tile,power_mw,4.46535
+fru_tile,setup_slack_ns,0.03044
 fru_tile,synth_cells,13791
 fru_tile,timed_endpoints,11922
-fru_tile,wire_length_um,115760
+fru_tile,wire_length_um,112564
 karshi_fru,bench_cycles,17123
 karshi_fru,bench_latency_cycles_max,24
 karshi_fru,bench_latency_cycles_min,24
@@ -28,17 +23,17 @@ karshi_fru,bench_pixels_per_cycle,2.979
 karshi_fru,bench_stall_cycles,113
 karshi_fru,bench_workload_from_ns,339
 karshi_fru,bench_workload_to_ns,12546.1
-karshi_fru,cell_area_um2,17684.8
+karshi_fru,cell_area_um2,16233.9
 karshi_fru,core_area_um2,103860
 karshi_fru,die_area_um2,106787
 karshi_fru,excepted_endpoints,1252
 karshi_fru,exceptions,8
-karshi_fru,hold_slack_ns,0.007755
+karshi_fru,hold_slack_ns,0.007404
 karshi_fru,latency_spread_cycles,0
 karshi_fru,max_delays_ns,0.7407
 karshi_fru,period_ns,0.7407
-karshi_fru,power_mw,425.451
-karshi_fru,setup_slack_ns,0.0036
-karshi_fru,synth_cells,75170
-karshi_fru,timed_endpoints,86152
-karshi_fru,wire_length_um,1.44632e+06
+karshi_fru,power_mw,361.511
+karshi_fru,setup_slack_ns,0.010019
+karshi_fru,synth_cells,58776
+karshi_fru,timed_endpoints,86530
+karshi_fru,wire_length_um,1.42517e+06
