@@ -32,6 +32,7 @@
     "rtl/top/fru_plan_group.sv",
     "rtl/top/fru_plan_pack.sv",
     "rtl/top/fru_plan_pop.sv",
+    "rtl/top/fru_plan_prefill.sv",
     "rtl/top/fru_plan_release.sv",
     "rtl/top/fru_plan_step.sv",
     "rtl/top/fru_plan_value.sv",

@@ -430,3 +430,199 @@ specification alone, by working cases through it.
      - The threshold rests on area: an ICG takes the area of two hold
        muxes, so banks of three bits or more are gated.
      - None needed
+
+Review of the full register file and the prefill
+-------------------------------------------------
+
+The ring of register-file entries, the band test in the tile, the prefill
+and the early band start (``doc/specification.rst``, Neighbourhood
+delivery, Release control and Delivery rate) were reviewed before their
+RTL, from the requirements and the changed specification alone. The first
+two rows are the faults that the change itself fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The register file kept 24 of its 32 entries in flops (row 3 of each
+       half dropped its captures) and the tile never read the motion
+       bits, so the routed tile held about 960 of the 2,048 bits.
+     - high
+     - A ring of 16 entries for each row slot with a base for each block
+       row, so that every entry takes every grid role. Port 0 reads all
+       64 bits of the centre, and the tile makes the band test from its
+       motion.
+     - Plan unit bench (every capture's entries and every task's base
+       against ``plan_rules.py``, which also fails on two positions in one
+       entry); tile testbench with every entry as the centre; tile
+       synthesis flop count
+   * - 49
+     - The sustained run stalled 113 cycles at band starts and region
+       edges, 2.979 pixels a cycle against 2.99.
+     - medium
+     - Prefill of a reload column's offsets 0 and -1 into the empty groups
+       of the column before, and the plan started in the next band before
+       its band-start beat.
+     - ``workload`` (2.991 pixels a cycle, 48 stall cycles, latency 24 for
+       every pixel); plan unit bench, ``workload`` 55 stall cycles against
+       108 and ``edges_stream`` 55 against 108. Partly open: ``edges`` fails
+       at four edges (x = 96 left 5 against 2, x = 160 left 4 against 2,
+       x = 96 right 11 against 3, x = 160 right 13 against 12), at the frame
+       start (11 against 10) and in total (56 against 41), because a fovea
+       exit gains nothing from the prefill and a full-height fovea entry
+       keeps 48 values in its reload column
+   * - 50
+     - The mirror's next entry was picked by a bit that flipped at the
+       slot's change of own cell. With the release of group 1 of a foveal
+       column held for 5 cycles after group 0, the capture of ``(x + 1,
+       3)`` overwrote the motion of ``(x, 3)`` before its read, and a
+       prefilled own cell did the same.
+     - high
+     - Every mirror capture and every reprojection read carries a tag
+       fixed by its column: bit 0 of the register-file entry, ``b + 4`` for
+       the own cell. The 4-cycle rule for a prefilled own cell applies to
+       its tagged entry.
+     - Plan unit bench, whose model of the mirror checks in cycle 6 of
+       every group that the tagged entry of each slot holds its own cell,
+       at full rate, with random gaps and with 5 cycles of hold after
+       every group 0 (``+hold=5``); top-level runs, every pixel against the
+       model, with the tile's assertion that the task's fractions are those
+       of the centre's motion. Prefilled own cells come in every full-height
+       fovea entry (``workload``, ``edges``, ``edges_stream`` in the plan
+       bench, all four stimuli, mirror checked in cycle 6 of every group),
+       and the schedule model asserts for each one that its mirror entry
+       was last read at least 5 groups before
+   * - 51
+     - Motion, band row and one clamp bit could not give the band test at
+       the frame edges: ``x = 8``, ``mx = 73`` is kept and ``x = 9`` with
+       the same motion is not, ``x = W - 7``, ``mx = -49`` is kept though the
+       motion alone rejects it, and in y band 0 and the last band differ
+       from the others.
+     - medium
+     - Per axis a clamp flag and the clamped axis's verdict, computed by
+       reprojection (``task_clamp``), with the table of Arithmetic.
+     - Reprojection unit bench (the seven pixels of the case, motion near
+       64 and -48 in columns 0 to 9 and ``W - 9`` to ``W - 1``, the tile's
+       test from the flags against ``fx`` and ``fy``), pixel chain bench;
+       tile testbench
+   * - 52
+     - The stall figures called lower bounds were not bounds under the
+       specification's own pop rules: a full-height fovea exit and a
+       foveal column 0 meet every deadline with far fewer stalls.
+     - medium
+     - The rules that every figure follows are listed, and the bounds are
+       derived from two of them (the reload check and three lanes) for
+       each column, by ``schedule_model.py --rule-bound``. Figures are
+       marked as measured, modelled or bound.
+     - Plan unit bench, ``STALLS`` and ``+columns`` lines; ``edges``,
+       whose limits are these bounds
+   * - 53
+     - The plan's set and its restart at a frame start followed the
+       capture of a transfer set, while the core uses a set only once it
+       is confirmed four cycles later. A capture one cycle before the walk
+       reached the frame, with ``presetn`` dropping the request, laid the
+       frame out with a set that was never applied.
+     - medium
+     - The plan's set, its restart and the apply at the frame-start beat
+       are all keyed to the confirmation. A set confirmed after the
+       frame-start beat waits for the next frame start.
+     - ``commit_edge``: the commit swept from 56 cycles before the
+       frame-start beat to 2 after, with and without ``presetn`` inside the
+       four cycles, each frame checked against the model with the set it
+       took and ``COMMIT_FRAME`` read back. The plan lays every frame out
+       early, so the late offsets restart it. ``commit``
+   * - 54
+     - A band's first release cannot come in the second cycle after the
+       band before's last, because group 0 needs at least 7 cells, and the
+       ingest's assertion let such a release pass.
+     - medium
+     - The earliest first release is ``t + 3``, the release control checks
+       the new band's history from its decision in ``t + 2``, and a
+       band-start beat with its release bit set is a mark mismatch.
+     - ``band_turn`` (band-start beat in ``t + 1`` and first release in
+       ``t + 3``, and with the DMA holding the next band's first pairs until
+       ``t``), ``band_early`` (a release in ``t + 2`` must stop the run at
+       the ingest's assertion ``band turn``); ``errors``
+   * - 55
+     - Nothing said what the bases and last-reader records become after a
+       flush. With the plan ahead in band ``n + 1`` and a mark mismatch on
+       its band-start beat, the next frame's column 0 could overwrite an
+       entry of band ``n``'s last column one cycle before its read.
+     - medium
+     - A flush or restart takes every block row's base back to that of its
+       last released group, and the mirror tags with it, and keeps the
+       release age of every group index. The next column 0 then lies in
+       the free entries of the grid that the ring holds.
+     - Plan unit bench with a flush on the second band's start beat of
+       every run (``+flush_band=1``, 11 lines, against the expectations of
+       the run without the flush; with the bases left where the walk had
+       them, 9 of the 11 failed); ``band_turn``, whose wrong band index
+       falls on a band-start beat after the plan has laid that band out,
+       every pixel of the band before against the model; ingest unit bench
+       with ``+mark``; ``errors``
+   * - 56
+     - Stall figures did not add up (``workload`` 16,384 + 22 against
+       16,398 cycles), because the fill after reset was counted in some
+       and not in others.
+     - low
+     - Each figure's composition is given once, and the bench prints
+       stalls by cause, the fill included.
+     - Plan unit bench, ``STALLS`` line
+   * - 57
+     - A capture's last reader can be 24 to 32 groups back in a steady 1x1
+       shift, not at most 16.
+     - low
+     - A reader 9 or more groups back needs no check, because a pop comes
+       at least 2 cycles after its own group's release, so the group
+       count saturates at 9.
+     - Plan unit bench, last reader of every capture
+       (``make plan-unit-case`` shows the check failing)
+   * - 58
+     - A prefilled value at offset 0 of a slot that was 1x1 in the column
+       before goes into entry ``b + 13`` or ``b + 14``, which that slot's
+       task read one column back, 1 to 8 groups before the prefilling
+       group.
+     - high
+     - Such a value is not prefilled. The prefill takes only offsets 0 and
+       -1 of column ``x`` into column ``x - 1``, where every other entry was
+       read 9 or more groups back.
+     - Plan unit bench, 11-cycle check on every capture at all four
+       stimuli; schedule model, which asserts that every reader of a
+       prefilled value's entries is 9 or more groups back
+   * - 59
+     - The reload check waited for the last reloading slot of every
+       reloading value, which costs 2 to 5 cycles at each edge, though only
+       the captures into ``b`` and ``b + 1`` have a reader within 9 groups.
+     - medium
+     - The check takes only the slots that capture a reload's offset +1
+       values in grid rows 1 and 2.
+     - Plan unit bench, 11-cycle check on every capture
+   * - 60
+     - The mask of the values that a group took from the next column is
+       chosen in the step stage, after the group stage has moved on. If the
+       group stage could reach the same group of the next column first, a
+       value would go twice.
+     - medium
+     - The step stage writes the mask in the group's first cycle there,
+       and the group stage reaches that group of the next column 7 advances
+       later at the earliest. Each mask entry is cleared as the group stage
+       leaves its group, and a flush clears all.
+     - Plan unit bench (a value sent twice matches no value and fails),
+       with a flush on a band-start beat
+   * - 61
+     - A prefilled value's cell must be sent by the release of the group it
+       goes with.
+     - high
+     - Offset-0 values only up to the last row of the next column that the
+       column's groups up to this one need, offset -1 values lie in an
+       earlier column.
+     - Schedule model, which asserts the cell order for every prefilled
+       value; top-level ``workload`` and ``edges``, every pixel against the
+       model, whose stream sends each sample at the latest beat that still
+       allows a release in every beat

@@ -207,11 +207,24 @@ whose neighbourhoods use it undefined, and nothing else. A band-start beat
 whose frame start, eye or band index differs from the unit's own count
 sets ``SMP_MARK``, and the unit then drops beats until the next beat with
 frame start, from which it runs normally. A release beyond the band's
-``8 * W`` is dropped in the same way.
+``8 * W`` is dropped in the same way, and so is a band-start beat with its
+release bit set and a release in the beat taken in the cycle right after a
+band-start beat. No legal stream has either, because group 0 needs seven
+cells or more, which is three beats.
 
 ``s_smp_tready`` is low for every beat while the next group cannot be
 issued on its fixed schedule. It never depends on ``s_smp_tvalid`` or on
 the beat offered.
+
+The unit lays out each band, a new frame's first band included, before
+its band-start beat. With the band before's last release taken in cycle
+``t``, ``s_smp_tready`` is then high in ``t + 1`` and ``t + 2`` unless the
+output buffers or the history hold the stream, so the band-start beat and
+the beat after it can be taken there, and the band's first release can be
+taken in ``t + 3``. A band-start beat taken later,
+or one of a band that the unit could not lay out ahead (the first after a
+core reset or a mark mismatch), is followed by at least one cycle with
+``s_smp_tready`` low.
 
 History prefetch stream
 -----------------------
@@ -623,7 +636,8 @@ and can tell from ``COMMIT_FRAME`` which frame took them.
    * - ``CTRL.COMMIT``
      - In the transfer set and in ``PENDING`` at the access. The
        geometry, regions and jitter change with the first frame-start beat
-       that the core accepts once it holds the set. The threshold and the
+       that the core accepts from the fifth cycle after it confirms the
+       set, four cycles after capturing it. The threshold and the
        blend table change in the cycle in which that frame's first group
        reaches the tiles, cycle 12 after its releasing beat
    * - ``CTRL.CLEAR_ERRORS``
@@ -634,8 +648,14 @@ and can tell from ``COMMIT_FRAME`` which frame took them.
 The core needs a few cycles of both clocks to take the set, so a commit
 must come some time before the frame start that should apply it. In the
 testbench's ``commit`` run, no commit written within 8 ``clk`` cycles
-before a frame-start beat was applied by that frame, and every other run
-commits at least 96 ``clk`` cycles ahead, which was always enough.
+before a frame-start beat was applied by that frame, and in the
+``commit_edge`` sweep every commit that completed 11 or more cycles before
+the frame-start beat was applied by that frame and every later one by the
+next. Every other run commits at least 96 ``clk`` cycles ahead, which was
+always enough. A set that the core confirms after it has laid out the new
+frame but in time for the frame-start beat is applied there, and that
+frame start then holds ``s_smp_tready`` low for about 12 cycles while the
+frame is laid out again.
 
 Note that the handshake between the clocks still returns to idle for a
 few ``pclk`` cycles after ``PENDING`` clears. A commit written then reads

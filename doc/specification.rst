@@ -7,10 +7,8 @@ jittered samples, rendered at full rate in the fovea and at half or
 quarter rate per axis outside it, and from the previous frame's output,
 the history. It runs at 1.35 GHz (740.7 ps) in ASAP7 and finishes 3
 pixels a cycle inside a band, 4.05 Gpixel/s, against 3.54 Gpixel/s for
-two 3840 x 3840 panels at 120 Hz. Band turns and vertical region edges
-cost stall cycles (see Delivery rate), so the sustained rate falls just
-below 3. The testbench's sustained run gives 2.979 pixels a cycle,
-against the goal of 2.99.
+two 3840 x 3840 panels at 120 Hz. Region edges and band turns cost a few
+stall cycles, which Delivery rate counts.
 
 The unit is a top level, ``karshi_fru``, with 24 SRAM macros and 12
 instances of one hardened tile, ``fru_tile``. The ports, stream formats,
@@ -112,6 +110,46 @@ band* unless ``x - 8 <= fx``, ``fx + (ax != 0) <= x + 6``, ``-2 <= fy`` and
 column parities, so motion of about 6 pixels across and 2 rows up or down
 is kept.
 
+The tile makes this test from the own sample's motion, the slot's band
+row and four clamp flags that reprojection sends with the task
+(``task_clamp``). On an axis that is not clamped the test of ``fx`` or
+``fy`` reduces to the motion:
+
+.. code-block:: text
+
+   -48 <= mx <= 64                 -8 (25 - y) <= my <= 8 (y + 2)
+
+An axis is clamped when ``8x - mx`` lies below 0 or above ``8(W - 1)``
+(in y, ``8Y - my`` below 0 or above ``8(24 NB - 1)``). A clamped axis has
+a fraction of 0 and a fixed footprint, so its verdict depends on the
+position alone, and reprojection computes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Clamp
+     - Footprint
+     - Passes when
+   * - x below 0
+     - ``fx = 0``
+     - ``x <= 8``
+   * - x above ``8(W - 1)``
+     - ``fx = W - 1``
+     - ``x >= W - 7``
+   * - y below 0
+     - ``fy = -24 b``
+     - ``b = 0``
+   * - y above ``8(24 NB - 1)``
+     - ``fy = 24 (NB - b) - 1``
+     - ``b = NB - 1``
+
+``task_clamp`` holds, from bit 0: x clamped, the clamped x axis passes,
+y clamped, the clamped y axis passes. For example, pixel ``x = 8`` with
+``mx = 73`` is clamped to ``fx = 0`` and kept, while ``x = 9`` with the
+same motion is outside. Pixel ``x = W - 7`` with ``mx = -49`` is kept
+although the motion alone would reject it.
+
 Bilinear filter, 3 fraction bits, rounded half up:
 
 .. code-block:: text
@@ -198,8 +236,8 @@ Structure
        4 copies x 4 banks), window bookkeeping
    * - top
      - reprojection
-     - Per pixel: own motion, footprint, fractions, band test, bank
-       addresses
+     - Per pixel: own motion, footprint, fractions, frame and band clamps,
+       bank addresses
    * - top
      - crossbar
      - Each copy's 4 banks to its 3 tiles, with the 2x2 parity swap
@@ -212,8 +250,9 @@ Structure
        handshake, status synchronizers
    * - tile
      - register file
-     - 32 x 64 bits, 6 read and 2 write ports, write readable the next
-       cycle through the bypass
+     - 32 x 64 bits, a ring of 16 entries for each row slot, 6 read
+       ports (port 0 all 64 bits, ports 1 to 5 the colour) and 2 write
+       ports, write readable the next cycle through the bypass
    * - tile
      - clamp
      - 3x3 per-channel minimum and maximum, current estimate
@@ -222,8 +261,8 @@ Structure
      - Bilinear filter of the footprint, 3-bit fractions
    * - tile
      - blend
-     - Clamp of the history, rejection, count, blend with rounding and
-       saturation
+     - Band test from the own sample's motion, clamp of the history,
+       rejection, count, blend with rounding and saturation
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``fru_ram_sp``, ``fru_rf_1r1w``, ``fru_clock_gate``, ``fru_sync``).
@@ -252,7 +291,7 @@ group goes through the same steps at the same cycles.
      - Own motion (from the mirror), reprojection
      -
    * - 8
-     - Band test, bank addresses
+     - Frame and band clamp flags, bank addresses
      -
    * - 9 to 11
      - History read, macro output, output register
@@ -261,9 +300,10 @@ group goes through the same steps at the same cycles.
      - Crossbar register, tile inputs
      - Tile task inputs (read addresses); last capture in 11
    * - 13 to 21
-     - Tile: input register, filter, clamp, rejection, blend, output
-       register (21)
-     - Tile: register-file reads, minimum and maximum
+     - Tile: input register, filter, band test (15 and 16), clamp,
+       rejection, blend, output register (21)
+     - Tile: register-file reads (the centre's motion and flags on port
+       0), minimum and maximum
    * - 22
      - Wire stage
      -
@@ -281,6 +321,14 @@ inputs in cycle ``c`` is visible to a task on its inputs in cycle
 task in cycle ``p + 4``. Pops in cycles 2 to 8 serve the tasks of cycle
 12. The figure of 24 is the plan's 21 cycles plus 3 spent on this
 broadcast window, leaving 2 of the 26.
+
+The band test takes the centre's motion from port 0 of the first batch,
+whose data register loads in cycle 14, and its result is ready in cycles
+15 and 16 for the blend's stage 4 register in cycle 17, so it adds no
+cycle. The fractions come with the task from the top rather than from
+the register file, which would start the filter two cycles later. The
+tile asserts in simulation that the fractions of an axis that is not
+clamped equal those of the motion that it reads.
 
 The west port register is also where ``s_smp_tready`` is made, so no path
 runs from a west input to a west output.
@@ -300,60 +348,164 @@ which is one word for each of the 24 x 85 positions of a circular window
 over the band. The window covers the 64-column lead plus the
 neighbourhood's reach: a sample is accepted only if its cell column lies
 from ``xr`` to ``xr + 76``, ``xr`` being the column of the next group to
-be released, while broadcasts still read cells back to ``xr - 8``. The mapping puts the rows of a column, the cells of a 4x4 or
-2x2 column and the same row of neighbouring columns in different banks.
+be released, while broadcasts still read cells back to ``xr - 8``. The
+mapping puts the rows of a column, the cells of a 4x4 or 2x2 column and
+the same row of neighbouring columns in different banks.
 
 Writes and broadcast reads can meet on a bank in any cycle, because the
 lead is free. Each bank therefore has a write queue. A read always wins,
 writes drain when their bank is idle, and a read also searches its bank's
 queue, so a sample is readable from the cycle after it entered the west
-port register. The queue depth covers every legal stream; a full queue
+port register. The queue depth covers every legal stream. A full queue
 drops the sample and sets ``SMP_OVERFLOW``.
 
-Each tile's register file holds, for each of its two row slots, a grid of
-3 rows by 4 ring columns of neighbourhood positions at the slot's current
-rate. The entry of position ``(i, j)`` of slot ``y`` is
+Each row slot owns the 16 entries of its half of the tile's register file
+and uses them as one ring. A grid column of three rows takes three
+consecutive entries, so the grid of 3 by 3 positions takes 9 and 7 are
+free. With the slot's base ``b`` (4 bits, kept by the plan), position
+``(i, j)`` of slot ``y`` is in entry
 
 .. code-block:: text
 
-   16 (y div 12) + 4 j' + ((ox / s + i') mod 4)
+   16 (y div 12) + (b + 3 (i' + 1) + j') mod 16
 
 where ``i' = 0`` if ``P(i, j)`` equals ``P(0, j)`` by clipping, else
 ``i``, and ``j' = 1`` if ``P(i, j)`` equals ``P(i, 0)`` by clipping, else
-``j + 1``. Entries with ``j' = 3`` are spare.
+``j + 1``.
 
 For each column ``x`` and slot ``y`` the *mode* is
 
 * reload, if ``x = 0`` or the slot's rate differs from column ``x - 1``:
-  every position of the grid enters;
+  every position of the grid enters, and the base moves by 9 (by 6 at
+  column 0, where ``i = -1`` is clipped);
 * shift, if the rate is the same and ``x mod s = 0``: the positions with
-  ``i = 1`` enter, unless clipping makes them repeat ``i = 0``;
+  ``i = 1`` enter at ``b + 9`` to ``b + 11``, unless clipping makes them
+  repeat ``i = 0``, and the base moves by 3;
 * same, otherwise: nothing enters.
 
+The base starts at 0 after a core reset and runs on across bands. Because
+3 is prime to 16, every entry holds every grid position in turn, the
+centre included. All slots of a block row share a mode in every column,
+so the plan keeps one base for each of the six block rows.
+
+A shift writes only free entries. A reload writes the seven free entries
+and the old grid's entries ``b`` and ``b + 1``, because the old and the new
+grid need 18 entries between them. At column 0 the new grid, ``b + 9`` to
+``b + 14``, lies in the free entries, so it never touches the grid of the
+band before's last column. For example, slot 5 with ``b = 14`` in a 2x2
+region holds entries 14, 15 and 0 to 6. A fovea that starts at column 240
+reloads it with ``b = 7``: positions 239, 240 and 241 of rows 4 to 6 go to
+entries 7 to 9, 10 to 12 and 13 to 15, the last two of them over the old
+grid's left column.
+
+The task carries the slot's base in place of a ring column. Its
+descriptor (``task_nb``, 9 bits) holds the half in bit 0, the base in bits
+4 to 1, and the clips at the left, right, top and bottom in bits 5 to 8.
+
 A *value* is a position and a rate. The slots that a value enters at
-column ``x`` form its enter set. A value is broadcast once for each column
-in which its enter set is not empty, with the group of the first slot in
-the set, and every slot in the set captures it into its own entry. The own
-cell of a reloading slot, ``P(0, 0)``, is popped on a priority lane in
-cycle 2 or 3 of the group it goes with, so that its motion is in the
-mirror by cycle 6. Every value is needed by the group it goes with, so it is never read
-before the render pipe has sent it.
+column ``x`` form its enter set, and every slot in the set captures it into
+its own entry. A value is broadcast once for each column in which its enter
+set is not empty. It goes with the group of the first slot in the set,
+unless it is prefilled.
+
+Prefill
+^^^^^^^
+
+A reloading grid needs its columns ``i' = -1`` and ``i' = 0`` only from
+the reload column on, and they go into free entries (``b + 9`` to
+``b + 14`` of the grid before), so they can be broadcast a column early,
+in a column that has lanes to spare. The rule is kept simple enough for
+the plan to follow one group at a time:
+
+* only a reload column ``x`` (``x`` a multiple of 4 and not 0) gives
+  values, and only to column ``x - 1`` of the same band;
+* the candidates of group ``g`` of column ``x - 1`` are the values of
+  group ``g`` of column ``x`` at offsets 0 and -1 (its reloading slots'
+  columns ``i' = 0`` and ``i' = -1``), own cells included;
+* group ``g`` of ``x - 1`` takes candidates only if it has no values of its
+  own, and then the first three that are allowed, in the order offset 0
+  before offset -1, then by owning slot, then above, own and below;
+* an offset-0 value is allowed only if its row is at most the last row of
+  column ``x`` that the groups of column ``x - 1`` up to ``g`` need (each
+  slot's origin plus one cell, at most 23). An offset -1 value lies in a
+  column before ``x`` and is always allowed;
+* an offset-0 value that some slot captures in grid row 1 or 2 is not
+  allowed if that slot was 1x1 in column ``x - 1``.
+
+A prefilled value follows its new group's other values (it has none) and
+is captured with the bases of column ``x``. It loses the priority of an own
+cell. For example, at the full-height fovea that starts at column 240 of
+``workload``'s right band inside a 2x2 region, column 239 is a 2x2 column
+without values, so each of its groups takes three of column 240's values,
+and column 240 carries 48 values instead of 72. At a fovea exit the column
+before is full and nothing is prefilled.
+
+The row limit is the release rule at work. Every slot's grid in
+column ``x - 1`` reaches column ``x``, so the release of group ``g`` of
+``x - 1`` guarantees every cell of column ``x`` up to that row in cell
+order, and every cell of a column before ``x``.
+
+The last rule keeps the 11-cycle rule. A slot that was 1x1 in column
+``x - 1`` shifted there, so its entries ``b + 13`` and ``b + 14`` (relative
+to the base of ``x - 1``) were read by its task in column ``x - 2``. A
+value in its grid rows 1 or 2 at offset 0 goes into one of them, and group
+``g`` of ``x - 1`` is fewer than 9 groups after that task whenever the slot
+is in group ``g`` or later, which every capturing slot of a candidate of
+group ``g`` is. Every other entry that a candidate goes into was last read
+in column ``x - 3`` or before, at least 9 groups earlier, and a pop comes at
+least 2 cycles after its own group's release, so those captures need no
+check. For slots that were 2x2 or 4x4 the base did not move in column
+``x - 1`` and all of ``b + 9`` to ``b + 14`` were read two columns back or
+more. The schedule model (``tests/unit/plan/schedule_model.py``) asserts
+for every prefilled value of every run that its group guarantees its cell,
+that every reader of its entries is at least 9 groups back and that its
+mirror entry was last read at least 5 groups back.
+
+The own cell of a reloading slot that is not prefilled, ``P(0, 0)``, is
+popped on a priority lane in cycle 2 or 3 of the group it goes with, so
+that its motion is in the mirror by cycle 6. A prefilled own cell belongs
+to a slot that was 2x2 or 4x4 in column ``x - 1``, because the last rule of
+the prefill leaves out the others. It is written to the mirror entry
+tagged by its column, whose last read came in column ``x - 3`` or before,
+at least 9 groups back, well over the 4 cycles that the mirror needs.
 
 Broadcast is three 64-bit buses to all tiles. A pop reads up to three
 values in distinct banks, or two lanes may share a bank when they read the
-same word (the same cell at two positions, as at a fovea corner), and gives each tile at most three captures in a
-cycle and four in two. The tile writes two a cycle and holds the third
-for the next. In a foveal column every group broadcasts three values
-(rows ``3g + 1`` to ``3g + 3`` of column ``x + 1``; four for group 0, two
-for group 7), so a group a cycle is sustained. In 2x2 and 4x4 regions far
-fewer are needed. At a vertical region edge the slots that change rate
-reload, up to 72 values in a column.
+same word (the same cell at two positions, as at a fovea corner), and gives
+each tile at most three captures in a cycle and four in two. The tile
+writes two a cycle and holds the third for the next.
 
-The motion mirror keeps, for each slot, the motion of the grid's centre
-row at the two ring parities, written with every capture into the centre
-row (``j' = 1``) with ``i'`` 0 or 1. It is read for the group's three
-pixels in cycle 6, with a bypass from the bus registers, and reprojection
-takes the registered motion in cycle 7.
+The motion mirror keeps two entries for each slot. Every capture into a
+slot's centre row with ``i'`` of 0 or 1 writes the mirror, and the plan
+tags it with the entry it writes: bit 0 of the register-file entry that
+takes it. A group's reprojection read is tagged the same way from the
+task's base, bit 0 of ``b + 4``, the own cell's entry. The tags belong to
+the column that the cell serves, so a stall between groups or a capture
+well ahead of its column never moves them. The own cell's tag flips with
+every change of own cell, because the base moves by an odd amount at a
+shift or a reload. At column 0 it moves by 6 and the tag stays. The band
+before's last mirror read comes in cycle 6 of its last group, released in
+``t``, and the new band's first own cell pops in cycle 2 of a group
+released in ``t + 3`` at the earliest and is written in ``t + 8``, two
+cycles after that read. A prefilled own cell writes its
+tagged entry at least 4 cycles after the last reprojection read of that
+entry. The mirror is read for the group's three pixels in cycle 6, with a
+bypass from the bus registers, and reprojection takes the registered
+motion in cycle 7.
+
+For example, take slot 3 in a 1x1 region at column ``x`` with base ``b``.
+The own cell ``(x, 3)`` sits in entry ``b + 4`` and the next, ``(x + 1,
+3)``, in ``b + 7``, so their tags differ. If the release of group 1 is held
+for 5 cycles after group 0 of column ``x``, the capture of ``(x + 1, 3)``
+with group 0 writes the tag of ``(x - 1, 3)``, whose last read came with
+column ``x - 1``, and the motion of ``(x, 3)`` waits for its read in
+group 1.
+
+The tile reads all 64 bits of the centre position on port 0 of the first
+batch. The colour and flags give the current estimate, and the motion
+gives the band test of Arithmetic, which the tile makes from the motion,
+the slot's band row and, for a position clamped at the frame or band edge,
+the clamp flags that the task carries. The other ports read the colour.
 
 Release control
 ---------------
@@ -366,120 +518,297 @@ are:
 
 * the delivery plan of the group is ready;
 * its values, with those still queued, can all pop by cycle 8;
-* for every value the group pops, every reloading slot in the value's
-  enter set has had its task of the previous column (at column 0, the
-  last column of the band before) read the register file before the
-  value's capture, which, with the task reading in cycles 13 and 14 of
-  its group, means a pop no earlier than cycle 11 after that task's
-  release;
-* the own cells of the group's reloading slots can pop in cycles 2 and 3;
+* the group is released at least 9 cycles after the group of the last
+  reader of any entry that it overwrites within 9 groups, so that every
+  pop comes 11 cycles after that read. Only a reload's offset +1 values in
+  grid rows 1 and 2 have such readers, because they overwrite ``b`` and
+  ``b + 1``, the old grid's left column, which column ``x - 1`` read. The
+  plan gives each reloading group the group of the last such slot, which
+  lies up to 4 groups on. Every other capture was last read 9 or more
+  groups back (a shift, a reload's other values, a prefilled value and a
+  column 0), and a pop comes at least 2 cycles after its own group's
+  release, so it needs no check;
+* the own cells of the group's reloading slots that are not prefilled can
+  pop in cycles 2 and 3;
 * every history pair that the group's column may read is written, or is
   being written in a burst that ends before the group's history read;
 * both output buffers can take every group in flight and this one.
 
-A beat that is refused waits; samples are never refused for lack of room,
+A beat that is refused waits. Samples are never refused for lack of room,
 since the lead bound keeps every write inside the window. After a band
-mark mismatch or a core reset the ingest accepts and drops beats until
-the next frame start, and ``s_smp_tready`` is 1 meanwhile, except in the
-cycle right after a mismatch, while the plan is flushed. Around a band
-start ``s_smp_tready`` also drops for two cycles, after the beat that
-may release the band's last group and after the band-start beat, so that
-the plan has the new band before any release of its group 0. The first
-release of a band therefore comes at the earliest in the fourth cycle
-after the last release of the band before, and the history gate relies on
-that (see History window). An assertion in the ingest fails a simulation
-in which a band's first release comes earlier. Each bank's write queue is
-4 deep: a bank gets at most 2 of any 3 consecutive samples in cell order
-and 4 of any 9.
+mark mismatch or a core reset the ingest accepts and drops beats until the
+next frame start, and ``s_smp_tready`` is 1 meanwhile, except in the cycle
+right after a mismatch, while the plan is flushed.
+
+The plan starts the next band when its walk finishes the band before,
+because the eye and band index follow the unit's own count, and the
+band-start beat is checked against that count. This holds at a frame start
+too. So ``s_smp_tready`` does not drop around a band start that the plan
+has laid out: the band-start beat can be taken in the cycle after the
+band's last release, and the beat after it in the next cycle. That beat is
+taken unchecked, so a release on it is a mark mismatch. A band that the
+plan gets only with its band-start beat (the first after a core reset or
+a mismatch) keeps ``s_smp_tready`` low for the cycle after that beat.
+With the band before's last release in
+cycle ``t`` and the band-start beat in ``t + 1`` at the earliest, the
+band's first release comes in ``t + 3`` at the earliest, because group 0
+needs at least 7 cells and a beat carries 3 (at 4x4, the six cells of
+column 0 and two of column 4). The release control decides
+``s_smp_tready`` for ``t + 3`` in ``t + 2``, and from that decision on it
+checks the history of the new band's group 0. A band-start beat never
+releases a group; one with its release bit set is a mark mismatch. An
+assertion in the ingest fails a simulation in which a band's first release
+comes before ``t + 3``.
+
+At a frame start the plan's set, its restart and the set applied at the
+frame-start beat are all keyed to the cycle in which the core confirms a
+captured transfer set, four cycles after the capture (see Settings and
+commit). The ingest counts a confirmed set from the fifth cycle after the
+confirmation, when the new frame's rate bounds from it are ready, and one
+flag decides both uses. A set that counts in the cycle in which the walk
+reaches the new frame lays the frame out. A set that comes to count later,
+up to the last cycle in which the frame-start bounds load, is applied at
+the frame-start beat, and that beat flushes the plan and lays the frame
+out again, so that frame start costs about 12 cycles. A set that counts
+only after that waits for the next frame start. A capture that an APB
+reset cancels inside the four cycles is never confirmed and changes
+nothing.
+
+A flush or a restart drops the plan's look-ahead and takes every block
+row's base back to the base of its last released group, which is the grid
+that the ring still holds. The mirror tags follow from the bases, so they
+return with them. The release age of every group index is kept, and only a
+core reset clears it. The next column laid out is a column 0, whose grid
+(``b + 9`` to ``b + 14``) lies in the free entries of that grid. Their last
+readers are two columns back or more, at least 11 cycles before any pop of
+the new column, so a column 0 waits for no reader, whatever came before
+it. A flush comes in the third cycle after a band's last release at the
+earliest, and by then every pop of a released group is done, because the
+last column of a band carries no values (its right column is clipped, or
+it is not a shift column). For example, if band ``n`` ends with a 1x1
+column ``W - 1``, the plan has laid out columns 0 and 1 of band ``n + 1``
+and the band-start beat mismatches, the next frame's column 0 goes into
+the entries after band ``n``'s last grid, not into entries that its tasks
+still read.
+
+Each bank's write queue is 4 deep: a bank gets at most 2 of any 3
+consecutive samples in cell order and 4 of any 9.
 
 Delivery rate
 -------------
 
-The plan is a chain of stages: the column walk, the group stage, the step
-stage, the packer and the word queue, with the release control at the
-end. The group stage spends a cycle on every group, empty or not, which
-is no faster than the releases. The plan therefore runs ahead of the
-releases only by the lead that it builds while they stall, at a band
-start or a region edge, and that lead has to carry it through columns
-that need more words than groups. The release control holds 10 group
-records behind its window of three and the packer 12 values, so the plan
-can run up to 12 groups ahead, which is as far as the 5-bit group tags of
-the word queue allow.
+The plan is a chain of stages: the column walk, the group stage with the
+prefill candidates, the step stage with the prefill choice, the packer and
+the word queue, with the release control at the end. The release control
+holds 10 group records behind its window of three and the packer 12
+values, so the plan can run up to 12 groups ahead, as far as the 5-bit
+group tags of the word queue allow. The group stage keeps the next column
+in a register and a second row table, shifted in step with its own, so
+that group ``g`` of column ``x + 1`` is known while group ``g`` of column
+``x`` is laid out. With the register empty, as at a band start, a column
+goes straight to the table, so that the register costs no cycle of fill.
+The step stage issues the prefilled values in an issue of their own, the
+group's last, with the context of column ``x + 1``, and writes what it
+took into a table of 8 masks in the group's first cycle there. The group
+stage reads the mask of group ``g`` as it moves to that group of column
+``x + 1``, at least 7 groups later, and clears it when it leaves.
 
-The step stage issues a group's values up to four a cycle, in the order
-of the broadcast, in steps: the priority values, the other values of
-offset 0, those of offset +1 and those of offset -1, each for the group's
-first block row and then for its second. Where the two block rows differ
-in rate, their values of one kind go out together when they are four or
-fewer, because block 1 follows block 0 in that order anyway. Two
-consecutive steps also share an issue when they hold four values or
-fewer. The step stage makes that choice a cycle ahead, and the group
-stage makes it for a group's first issue. Neither rule changes the order,
-so the words stay the same and only the plan gets faster.
+The values that each slot of a group owns are registered in the group
+stage, beside ``g``. We work them out a cycle ahead twice, once for the
+table as a load leaves it and once for the table shifted by a group, each
+with the mask of the group that it moves to, and pick one at the edge.
+Whether the prefill offers the group anything is registered in the same
+way. It is whether one of the group's slots has an origin that enters
+column ``x + 1`` and owns a row there, because every offset 0 candidate is
+also an offset -1 one. The step sizes, the pair choice of the group's
+first issue and the group's valid then start from registers. The step
+stage keeps the phase and block row of its two pending steps in
+registers beside the one-hot steps. Its output register holds copies of
+what the cell address of a value needs: the rate of each pick, and for
+lanes 1 to 3 the column's ``x_low`` and cell base, so that no lane's
+adders wait for another lane's fan-out.
 
-Mixed columns, in which foveal rows share the column with 2x2 and 4x4
-rows, need about 30 words for every 4 columns (32 groups), but unevenly.
-In the sustained run, columns with ``x mod 4`` of 0 and 2 need 9 and 7
-words, while the others need about 4 and have four empty groups each.
-With 8 records and 7 values the plan fell behind in the heavy columns,
-and they cost 5 stall cycles every 4 columns. With the deeper queues they
-cost nothing.
+Inside a region every column needs at most 24 values, which the buses
+carry in its 8 cycles. At a region edge the prefill moves part of the
+reloading grid into the column before it where that column has empty
+groups, and at a band turn the plan is already in the next band. What is
+left is set by these rules, which every figure below follows: pops in
+cycles 2 to 8 of their group, three lanes a cycle, the reload check of
+Release control (9 cycles after the last reader of ``b`` and ``b + 1``),
+own cells of reloading slots in cycles 2 and 3, at most four captures of
+one tile in two cycles, a group's values in its own words, and the
+prefill rule above.
 
-Stalls remain at region edges, where slots reload and a column needs far
-more words than groups, and at a band start, where the plan refills. The
-table gives the cycles that each column of the sustained run's geometry
-(``workload``, 1024 columns, one band per eye) takes beyond its eight,
-as the plan's unit testbench measures them (run ``workload`` of
-``tests/unit/plan/cases.txt`` with ``+columns``).
+Two of these rules give lower bounds on the stall cycles of a column with
+a continuous stream. The reload check gives ``r + 1`` cycles where a
+reloading group's last such reader lies ``r`` groups on: 2 cycles at an
+edge into 2x2 or 1x1 (``r = 1``) and 4 at an edge into 4x4 (``r = 3``, the
+slots of the cell below an origin in rows 8 to 11). The lanes give
+``ceil(N / 3) - 7 - (j - i)`` cycles for the ``N`` values of groups ``i``
+to ``j``, which pop between cycle 2 of ``i`` and cycle 8 of ``j``. The
+schedule model prints both per column (``--rule-bound``), and the bound of
+an edge is the largest over its columns. They are bounds, not estimates:
+the model and the RTL stall more, mostly where a column's values crowd a
+few groups, through the tile capture limit, the priority lanes and the
+packer's rules. A stall cycle is a cycle in which a beat is offered while
+the band is open and ``s_smp_tready`` is low, so the fill after a reset
+(10 cycles in the RTL at full rate) is part of every run's figure and is
+not bounded by these rules. The band-start beat is a beat, not a stall.
+
+The plan's unit testbench prints every run's stall cycles by cause
+(``STALLS``: the fill, column 0 of a band, and the other columns) and the
+cycles that each column took beyond its eight (``+columns``). It runs
+every case at full rate, with random gaps, with 5 cycles of hold after
+every group 0, and at full rate with a flush on the second band's start
+beat after the plan has laid that band out, against the same
+expectations. It checks every capture, the 11-cycle rule for every
+overwritten entry and, in cycle 6 of every group, the mirror entry that
+reprojection reads. ``plan_rules.py`` lists every column that needs more
+than 24 values, with the values due by each of its groups against the
+pops that the column's own cycles allow.
+
+The table gives the runs at full rate: the RTL before the prefill, the
+RTL as built, the schedule model of the rules as built, and the bound
+from the two rules above without the fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 44
+   :widths: 16 12 12 12 12 36
 
-   * - Where
-     - Stall cycles
-     - Cause
-   * - Band start
+   * - Run
+     - RTL before
+     - RTL
+     - Model
+     - Bound
+     - Where the RTL stalls
+   * - ``workload``
+     - 108
+     - 55
+     - 53
+     - 21
+     - Fill 10, full-height fovea entry at x = 240 and exit at x = 560
+       (right band), 2x2 to 4x4 at x = 896
+   * - ``edges``
+     - 128
+     - 71
+     - 57
+     - 20
+     - Fill 10, fovea edges of 16 rows at x = 24, 40 and 48
+   * - ``edges_stream``
+     - 108
+     - 55
+     - 53
+     - 21
+     - As ``workload``, at x = 96 and 160
+   * - ``corners``
+     - 50
+     - 36
+     - 30
+     - 15
+     - Fill 10, fovea corners, column 0 of band 3
+   * - ``stalls``
+     - 148
+     - 99
+     - 92
+     - 24
+     - Fill 13, foveal and 2x2 columns 0, full-height fovea edges
+   * - ``random``
+     - 150
+     - 80
+     - 69
+     - 38
+     - Fill 10, columns 0 of bands 1, 2 and 5, small regions
+   * - ``all1``, ``all2``, ``all4``
+     - 40, 15, 10
+     - 40, 15, 10
+     -
+     -
+     - Fill and column 0 only, no region edges
+   * - ``widths``, ``sweep``
+     - 144, 691
+     - 74, 375
+     -
+     -
+     -
+
+For ``workload`` the RTL takes 16,431 cycles from the first release to the
+last for 16,384 groups in the plan's bench, 2.9914 pixels a cycle, and the
+top-level run measures 2.991 with 48 stall cycles. The model's figure is
+53 stall cycles. Of the region edges, a fovea exit gains nothing from the
+prefill, because the foveal column before it is full, and a full-height
+fovea entry keeps 48 values in its reload column, because the rule takes
+only column ``x - 1``. These are the places where a longer reach would
+pay.
+
+Directed run
+^^^^^^^^^^^^
+
+Run ``edges_stream`` of ``tests/unit/plan/cases.txt`` crosses one edge of
+every kind with a continuous stream (a beat offered every cycle, and every
+output ready) and prints the stall cycles of every column and band start.
+The top-level run ``edges`` has the same geometry. The run is two
+bands of 256 columns, left then right eye, with a middle region from
+column 64 to 191, over rows 4 to 19 in the left band and over every row in
+the right. The left band has a fovea of two
+block rows (rows 8 to 15) from column 96 to 159, the right band a
+full-height fovea over the same columns.
+
+The table gives the stall cycles of each edge's columns (left band, right
+band) in the top-level run ``edges`` before and after the prefill, and the
+bound of each edge, which is also the limit that the run checks except at
+the full-height fovea exit (12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 14 14
+
+   * - Edge
+     - Column
+     - Before
+     - RTL
+     - Bound
+   * - 4x4 to 2x2
+     - 64
+     - 11, 13
+     - 2, 2
+     - 2, 2
+   * - 2x2 to a fovea of two block rows
+     - 96
      - 12
-     - The two cycles of hold around the band-start beat, then the plan
-       refills before group 0's layout is ready
-   * - Entering a full-height fovea from a 2x2 region
-     - 29
-     - Every slot reloads, 72 values in the column. A group's values stay
-       in its own words, and a tile takes at most four captures in two
-       words, so a group needs about five words
-   * - Entering a 2x2 region from a 4x4 region
-     - 11 to 13
-     - Reload of the slots that change rate, 35 to 39 values
-   * - Entering a fovea of two block rows inside a 2x2 region
-     - 12
-     - Reload of the foveal rows, 43 values
-   * - Leaving a fovea
-     - 6 to 13
-     - Reload to the coarser rate
-   * - Leaving a 2x2 region
-     - 7
-     - Reload to 4x4
-   * - Mixed column
+     - 5
+     - 2
+   * - Fovea of two block rows to 2x2
+     - 160
+     - 6
+     - 4
+     - 2
+   * - 2x2 to 4x4
+     - 191, 192
+     - 7, 7
+     - 4, 4
+     - 4, 4
+   * - Band start in 4x4, inside a frame
+     - 255, 0
      - 0
-     - The plan's lead covers the heavy columns
+     - 0
+     - 0
+   * - 2x2 to a full-height fovea
+     - 95, 96
+     - 29
+     - 11
+     - 3
+   * - Full-height fovea to 2x2
+     - 159, 160
+     - 13
+     - 13
+     - 2
 
-The run has 120 stall cycles in 16,384 groups, against 781 before the
-queues were deepened, when the mixed columns alone cost 640. Pairing the
-steps saved 16 of them, at the band starts and the region edges. The
-top-level testbench gives 2.979 pixels a cycle, against 2.865 before.
-
-The goal of 2.99 allows at most 54 stall cycles in this run. The same
-edges and band turns in two 3840-column bands would cost about 0.2%, for
-about 2.994 pixels a cycle, but the 1024-column run weighs them 3.75
-times as much. Reload columns are limited by the rules of the broadcast:
-one cell per bank and four captures a tile in two words, at most two
-groups in a word, and each group's values in its own words. A word that
-carried values of a later group ahead of the earlier group's last values
-would wait at the head of the word queue for the later group's release,
-and the stream may pause there, so the earlier group could miss cycle 8.
-Cutting the band start needs the plan to start the next band before its
-band-start beat, which is open.
+The column before a band start holds two beats without a release: the
+band-start beat and the beat after it, which cannot release because group
+0 needs seven cells or more. A render pipe that sends its cells as late as
+the release rule allows spends at least one more beat there at 4x4, and 9
+beats before a foveal column 0, because group 0 needs all of column 0 and
+the first rows of column 1 in cell order.
 
 History window
 --------------
@@ -500,9 +829,12 @@ every pixel that could read the pair it replaces has read. Each prefetch
 beat is written to the same address in all 16 macros.
 
 The history gate looks ahead into the next column of the band, but never
-past the band's last column. The next band's first release needs its
-band-start beat, and with the hold around that beat the gate has already
-moved to the new band when it decides that release. A band's last groups
+past the band's last column. It moves to the new band with the band's
+last release: for a last release taken in ``t``, the ingest shows the
+gate column 0 of the new band from ``t + 1``, and the gate's answer formed
+in ``t + 1`` is the one for that column alone, from the new band's pairs.
+That answer is used in ``t + 2`` for the decision on ``t + 3``, the
+earliest first release (see Release control). A band's last groups
 therefore never wait for pairs of the next band, and the DMA may hold a
 band's prefetch until the band before has been released. An earlier gate
 that looked into the next band from the last column stopped the sample
@@ -533,11 +865,16 @@ Settings and commit
 
 The core applies a committed set at the frame-start beat. The ingest's
 geometry, regions and jitter change with that beat, ahead of the new
-frame's first release, which comes at least three beats later because group
-0 needs at least seven cells, sent in cell order. Groups of the old frame may still be in
-reprojection then, so every group carries its own width, band count and
-band index down the pixel path, and reprojection and the band test use
-those. The threshold and blend table reach the tiles through
+frame's first release, which comes two beats after the frame-start beat at
+the earliest, because group 0 needs at least seven cells, sent in cell
+order. The delivery plan lays out the new frame before that beat, with
+the set that the core has confirmed when its walk reaches the frame, and
+restarts at the beat if the core confirms a transfer set after that (see
+Release control). Groups of the old frame
+may still be in reprojection then, so every group carries its own width,
+band count and band index down the pixel path, and reprojection, with the
+clamp flags that it gives the tile's band test, uses those. The
+threshold and blend table reach the tiles through
 ``cfg_threshold`` and ``cfg_blend``, which the top switches in the cycle
 in which the new frame's first group reaches the tile inputs (cycle 12),
 so that every pixel uses its own frame's set. The tiles read the settings
@@ -641,7 +978,7 @@ register (band and plan registers, write queues), the delivery plan's
 stages and queues, the motion mirror, the history window's bookkeeping
 and the history write and read registers, the crossbar's task buses and
 the collector's buffers, besides the APB registers and the core settings,
-231 gates in all. Reprojection has no bank to gate, because every one of
+251 gates in all in the synthesized top (13 of them for the prefill). Reprojection has no bank to gate, because every one of
 its registers loads in every cycle. In the tile they are the register
 file's entries and skid, and the task, filter, clamp and blend registers,
 which load once in every four cycles.

@@ -34,7 +34,10 @@ Testbench
      - The runs, one line of plusargs each
    * - ``tests/tb/run.sh``
      - Builds the bench once with Verilator and runs every line of
-       ``runs.txt`` (``tests/tb/run.sh commit apb`` runs two of them)
+       ``runs.txt`` (``tests/tb/run.sh commit apb`` runs two of them). A
+       line with ``+expect_assertion=PATTERN`` passes only when an RTL
+       assertion whose message matches the pattern stops the run, with no
+       check failed before it
 
 The simulator that the team uses runs the same lines through
 ``tools/bench_sim.sh``, in four states.
@@ -141,7 +144,7 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
      - workload
      - Both input streams valid in every cycle and both ``tready`` high.
        Prints the figures below, and fails if the sample stream had an
-       idle cycle or if the pixel stream stalls for more than 113 cycles
+       idle cycle or if the pixel stream stalls for more than 48 cycles
        between its first and last beat
      - Req. 1 (3 pixels a cycle), Req. 5 (latency), exit criterion on the
        sustained run, findings 1 and 10, delivery rate; activity for power
@@ -223,6 +226,48 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        commit while ``PENDING`` with another ``GEOMETRY``, which frame 0
        must ignore
      - Registers and commit in ``doc/interface.rst``
+   * - ``edges``
+     - edges_stream
+     - The specification's directed run: one frame of two bands of 256
+       columns, both input streams valid in every cycle and both east
+       streams ready. Prints the stall cycles of every column and every
+       edge and fails above the expected figures (below)
+     - Delivery rate, directed run; latency 24 at every edge and band
+       start
+   * - ``mirror_stall``
+     - mirror_stall
+     - Holds of ``m_pix_tready`` that make the release control wait 5
+       cycles or more between two groups, after every group of a foveal
+       column and after each group of the four columns before a fovea
+       (below). Every cell has a motion of its own
+     - Motion mirror while a foveal column is held between its groups,
+       and after an own cell sent ahead of its column
+   * - ``edge_motion``
+     - edge_motion
+     - Motion at the limits of the band test in the columns and rows at
+       the frame and band edges, with the seven pixels below
+     - Band test at clamped history positions (Arithmetic)
+   * - ``commit_edge``
+     - commit_edge
+     - A commit that completes 56 cycles before to 2 cycles after a frame
+       start that follows the frame before without a gap, at every offset
+       once without and once with ``presetn`` just after it (below)
+     - Settings and commit at a frame start, with an APB reset in the
+       handshake
+   * - ``band_turn``
+     - band_turn
+     - Band turns with the prefetch held back until the band before has
+       been released and without, and a band-start beat with a wrong
+       band index after a foveal column, followed at once by a frame start
+       (below)
+     - Release control at a band turn, history gate, plan flush after a
+       mark mismatch
+   * - ``band_early``
+     - band_early
+     - The right band's group 0 released in the beat right after the
+       band start, one cycle before the earliest legal release. The run
+       must stop at the ingest's assertion on the band turn
+     - That assertion
 
 The sweep runs choose their frames from the expected files that exist.
 The commit case has a second result only for frame 3 on frame 2's
@@ -232,6 +277,12 @@ the core back. A frame start that ``s_smp_tready`` holds back lands on
 another offset, which then counts as tried, and the run fails if 34
 trials do not reach all 17 offsets. Each trial prints its offset and the
 frame that took the commit.
+
+The ``commit_edge`` case has a second result for frame 3 on the whole
+set of frame 2 (``pix_b.hex``, ``hwb_b.hex``, ``undef_b.hex`` and
+``errors_b.hex``), and its trials always run frame 3 after frame 2. The
+run aims at every offset from ``+offset_min`` to ``+offset_max`` (-56 and
+2 by default) and fails if three tries for each do not reach them all.
 
 Figures
 -------
@@ -259,9 +310,8 @@ The sustained run prints these lines, which sign-off takes up.
    * - ``workload_from_ns``, ``workload_to_ns``
      - Times of the first and the last pixel beat, the window for power
 
-The run has 113 stall cycles, from the band start of the right eye and
-the region edges of the specification's delivery-rate table, and fails
-with more. The pixels alone cannot show a plan that issues its words
+The run has 48 stall cycles, from the fill after reset and the region
+edges of the specification's delivery-rate table, and fails with more. The pixels alone cannot show a plan that issues its words
 later than it could, since every group still leaves at its latency, so
 this count is where a slower plan shows. A change that makes the plan
 faster must lower the limit (``SUSTAINED_STALL_LIMIT`` in
@@ -283,13 +333,13 @@ gaps differ.
      - Stall cycles
      - Regions
    * - 0
-     - 294
+     - 192
      - Fovea centres (16, 24) in both eyes
    * - 1
-     - 284
+     - 197
      - (18, 20) and (14, 26), new jitter phase
    * - 2
-     - 264
+     - 185
      - (22, 28) and (12, 22), new jitter phase
 
 These include the cycles in which the render pipe's late schedule has no
@@ -299,6 +349,421 @@ the capture limits of one lane took 296, 286 and 267. The limits sit in
 ``frame_stall_limit`` in ``tests/tb/fru_tb_pkg.sv`` and must be lowered
 with a faster plan. ``+frame_stalls=1`` prints the figures of any run, and
 fails where its case has none.
+
+Region edges, band turns and frame starts
+-----------------------------------------
+
+Six runs test the delivery with prefill and the full register file of the
+specification. They drive the ports only and check pixels, texels, latency
+and marks as every other run does. Where the present RTL does not yet do
+what they check, they fail, as the last table of this section shows.
+
+Stall cycles of the directed run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``edges`` run a stall cycle is a cycle in which a beat is offered
+and ``s_smp_tready`` is low. A column owns the stall cycles from its group
+0 release to the next column's, so the band-start beat and the beat after
+it, which carry no release, fall in the last column of the left band. They
+are beats, not stalls. The run prints every column that takes more than 8
+cycles with its stall cycles and its beats without a release. The fill is
+the stall cycles up to the first release. Each edge owns the columns from
+16 before it to 15 after it, the band start owns the last 16 columns of
+the left band and the first 16 of the right, and the frame start owns the
+fill and the left band's first 16 columns. Every other column counts as
+inside a region.
+
+The run prints ``FIGURE stall_cycles_at_NAME`` for each of them and
+``FIGURE stall_cycles`` and ``FIGURE fill_cycles`` for the whole frame. It
+fails where one is over its limit below, or where the total is over 41,
+the sum of the limits. The limits of the region edges are the bounds that
+the specification's Delivery rate derives from the plan's rules (the reload
+check and three lanes), since no edge can cost less. The full-height fovea
+exit keeps 12 and the frame start the fill of 10. The right band's middle region covers every
+row, so that its fovea ends in 2x2 alone, as the edge's name says. With
+the middle over rows 4 to 19 only, rows 0 to 3 and 20 to 23 would also
+turn into 4x4 at column 160, and that edge would need 42 values, not 39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 10 16 18
+
+   * - Figure
+     - Edge
+     - Limit
+     - Before prefill
+     - Present RTL
+   * - ``frame_start``
+     - Fill and the left band's first columns
+     - 10
+     - 11 (fill 10)
+     - 11 (fill 10)
+   * - ``x64_left``
+     - 4x4 to 2x2
+     - 2
+     - 11
+     - 2
+   * - ``x96_left``
+     - 2x2 to a fovea of two block rows (rows 8 to 15)
+     - 2
+     - 12
+     - 5
+   * - ``x160_left``
+     - Fovea of two block rows to 2x2
+     - 2
+     - 6
+     - 4
+   * - ``x192_left``
+     - 2x2 to 4x4
+     - 4
+     - 7
+     - 4
+   * - ``x0_right``
+     - Band start in 4x4, inside a frame
+     - 0
+     - 0
+     - 0
+   * - ``x64_right``
+     - 4x4 to 2x2
+     - 2
+     - 13
+     - 2
+   * - ``x96_right``
+     - 2x2 to a full-height fovea
+     - 3
+     - 29
+     - 11
+   * - ``x160_right``
+     - Full-height fovea to 2x2
+     - 12
+     - 13
+     - 13
+   * - ``x192_right``
+     - 2x2 to 4x4
+     - 4
+     - 7
+     - 4
+   * - ``elsewhere``
+     - Inside a region
+     - 0
+     - 0
+     - 0
+   * - Total
+     -
+     - 41
+     - 109
+     - 56
+
+Mirror holds
+~~~~~~~~~~~~
+
+The left band of ``mirror_stall`` is foveal everywhere. In the right band
+rows 0 to 7 are 2x2 up to column 31 and foveal from column 32, and rows 8
+to 23 are 4x4, so the plan may send own cells of column 32 with groups of
+columns 28 to 31. A hold drops ``m_pix_tready`` for 10 cycles once the
+beat that releases its trigger group has been taken. The output buffers
+then fill, and the release control stops after a few more groups (4 on
+the present RTL, which the run measures and aims with). The run records
+where the first gap in the releases falls and how long it is. Each frame
+has seven holds in the left band, aimed after group 0 to 7 of a column in
+turn, and one in the right band, aimed after the next of the 32 groups of
+columns 28 to 31 that no gap of 5 cycles or more has followed yet. The
+frame runs again until every place has had such a gap, 40 times at most,
+and the run fails if one is left. With seed 14 it took 33 frames.
+
+Each cell's motion is a pair of its own from -40 to 56 and -12 to 12
+eighth pixels, all inside the band. The samples span the whole colour
+range, the history lies in the middle of it with counts from 1 to 15, and
+the threshold rejects nothing, so a pixel that reprojects with another
+pixel's motion reads another footprint and comes out wrong.
+
+Motion at the band limits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``edge_motion`` case is 48 columns and 2 bands. In frame 0 the left
+eye is foveal everywhere and the right eye has a fovea, a 2x2 and a 4x4
+region at its left edge. Frame 1 swaps the eyes and puts the fovea at the
+right and bottom edges. A cell with a pixel in columns 0 to 9 or 39 to 47,
+or in row 0 or 23 of a band, takes in 7 of 10 cases a motion at which the
+test changes: mx of -49 to -46 and 63 to 66, 8x - 1 to 8x + 1 and 8x + 9
+around the clamp of the history column at 0, 8(x - W + 1) - 9 and
+8(x - W + 1) - 1 to + 1 around its clamp at W - 1, 73 and -57, and for my
+8(y + 2) - 1 to + 1 and + 8, -8(25 - y) - 8 and -8(25 - y) - 1 to + 1, the
+values around the clamps at the first and last frame rows, 17, -17 and
+200. The threshold is 4095 and every history count is 1 or more, so the
+band test alone decides between the estimate and a blend, and the texel's
+count (1, or n + 1) shows which. Of the case's 9,216 pixels, 2,136 have a
+clamped history position, with both results of the test at each of the
+four clamps and at the corners, and for 608 of them the clamp turns the
+result that the motion alone would give. The model agrees with an array
+evaluation of the formulas on both frames (``model/test_model.py``).
+These pixels of the left eye in frame 0 are set exactly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 10 10 30 20
+
+   * - Band
+     - Column
+     - Row
+     - mx
+     - my
+     - History position
+     - Band test
+   * - 0
+     - 8
+     - 12
+     - 73
+     - 0
+     - Column clamped at 0
+     - Inside
+   * - 0
+     - 9
+     - 12
+     - 73
+     - 0
+     - Column clamped at 0
+     - Outside
+   * - 0
+     - 41 (W - 7)
+     - 12
+     - -49
+     - 0
+     - Column clamped at W - 1
+     - Inside
+   * - 0
+     - 40 (W - 8)
+     - 12
+     - -57
+     - 0
+     - Column clamped at W - 1
+     - Outside
+   * - 0
+     - 20
+     - 0
+     - 0
+     - 17
+     - Row clamped at 0
+     - Inside
+   * - 1
+     - 20
+     - 0
+     - 0
+     - 200
+     - Row clamped at 0, 24 rows above the band
+     - Outside
+   * - 1 (last)
+     - 20
+     - 23
+     - 0
+     - -17
+     - Row clamped at the last frame row
+     - Inside
+
+Commits at a frame start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame 3 of ``commit_edge`` moves both fovea centres by one block against
+frame 2, with another threshold and blend table and the same jitter. Its
+samples go as early as the 64-column bound allows, which at W = 40 is
+before a band's first release, so on either set no sample comes after the
+release that needs it. On frame 2's set, 1,140 of frame 3's 1,920 pixels
+are undefined and ``SMP_ORDER`` and ``SMP_JITTER`` are set. A trial
+programs frame 3's set while frame 2 streams and starts the commit at the
+pclk edge from which it completes at the aimed offset, taking the time
+left in frame 2 from the frame's last run. The gate holds the frame start
+back to the cycle that gives the offset. The present RTL refuses the
+frame start for one cycle in about half the trials, with the pclk phase,
+and a missed offset is aimed again with the gate moved by the miss. The
+core captures the set about two or three cycles after the write completes,
+behind the two synchronizer stages, so the captures fall from about 53
+cycles before the frame start to 5 after it. In the trials with
+``presetn`` it falls 0 to 7 clk cycles after the completion, in turn,
+which puts it in the four cycles after the capture for some of the delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Trial
+     - Checks
+   * - Without ``presetn``
+     - ``COMMIT_FRAME`` and ``PENDING`` after the frame start tell which
+       frame took the set, and the frame is held to that set's result. A
+       commit that completes at or after the frame start is never taken
+       by it, and every taken offset lies before every late one
+   * - With ``presetn``
+     - The frame matches one of the two sets whole, ``COMMIT_FRAME`` reads
+       0, and the next frame, with no commit, matches one of them too. A
+       frame on the new set must lie at most one cycle after the last
+       offset taken without ``presetn``, and the next frame must be on the
+       new set as well. A frame on the old set that is followed by one on
+       the new set must lie at most one cycle before the first late offset
+   * - Both
+     - ``ERRORS`` after the trial frame holds the bits of the set that the
+       frame ran on
+   * - The sweep
+     - Every offset is reached in both kinds of trial
+
+Band turns
+~~~~~~~~~~
+
+The ``band_turn`` case has two bands for each eye, which end in a foveal
+column and start in 4x4. It is streamed without gaps, so every band-start
+beat is offered right after the band's last release. In frames 0 to 2 the
+DMA holds back a band's first pair until the last group of the band
+before has been released. Frames 0 and 1 end with a band-start beat that
+carries a wrong band index, in right band 0 and in left band 1, and the
+control opens the next frame at once, so that its frame start is offered
+in the next cycle. ``ERRORS`` is read once the next frame has started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Check, in cycles after the last release of the band before
+   * - Band-start beat
+     - Taken in cycle 1
+   * - The beat after it
+     - Taken in cycle 2
+   * - First release
+     - Taken in cycle 3 at the earliest, and in cycle 3 where the
+       prefetch was not held back
+   * - Band-start beat with a wrong mark
+     - The next frame start taken at most 3 cycles after that beat, and every
+       pixel of the band before, its foveal last column included, as the
+       model gives
+   * - Prefetch held back
+     - No hold-up of the streams (watchdog)
+
+The run prints every band turn with its figures and, where the prefetch
+was held back, the cycle in which pairs 0 to 3 of the new band were in.
+
+The ``band_early`` case releases the right band's group 0 in the beat
+after its band-start beat, which without gaps comes two cycles after the
+left band's last release. The ingest's assertion must stop the run then.
+If the release is taken that early and the run goes on, the run fails,
+and it fails as well if the release comes later, because the case was then
+not reached. ``run.sh`` and ``tools/bench_sim.sh`` pass the line only when
+an assertion whose message matches ``band.turn`` stops it, which is the
+message of the ingest's band-turn assertion.
+
+Results on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on the RTL with the prefill of the specification's
+Delivery plan, all 18 lines in Verilator (``run.sh``) and in the four-state
+simulator (``tools/bench_sim.sh``), with the same verdicts and check counts
+in both. The twelve runs of the earlier sections
+pass (``workload``: 2.991 pixels a cycle, 48 stall cycles, latency 24 for
+every pixel, 17,056 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Run
+     - Result
+     - Figures and cause
+   * - ``edges``
+     - fail, 6 checks
+     - 56 stall cycles against 41, 109 before the prefill. The edges into
+       and out of 4x4 are at their bounds (64: 2 and 2, 192: 4 and 4) and
+       the band start costs nothing. Over their limits are the frame start
+       (11 against 10, the fill of 10 and one cycle in column 0), the
+       fovea of two block rows (96: 5 against 2, 160: 4 against 2) and the
+       full-height fovea (96: 11 against 3, 160: 13 against 12). At a fovea
+       exit the column before is full, so nothing is prefilled, and at the
+       full-height entry column 95 takes 24 of column 96's 72 values.
+       Latency is 24 for every pixel
+   * - ``mirror_stall``
+     - pass, 6.8 s
+     - Holds of 10 cycles after every group of a column, every pixel
+       against the model
+   * - ``edge_motion``
+     - pass, 1.1 s
+     - The band test in the tile, from the motion and ``task_clamp``
+   * - ``commit_edge``
+     - pass, 163 s
+     - Every commit offset against the model, as before the prefill
+   * - ``band_turn``
+     - pass, 1.0 s
+     - Band-start beat 1 cycle and first release 3 cycles after the band's
+       last release. After a wrong mark the next frame start was taken,
+       and every pixel of the band before matched
+   * - ``band_early``
+     - pass, 0.2 s
+     - Stopped by the ingest's assertion, band turn of 2 cycles
+
+Plan unit bench
+~~~~~~~~~~~~~~~
+
+``make plan-unit plan-unit-case`` runs the 12 runs of
+``tests/unit/plan/cases.txt`` at four stimuli (48 lines), against the
+expectations of ``plan_rules.py``, which lays the prefill out by the same
+rule as the RTL. Every line passes, and the entry-reuse case fails as it
+must. The table gives the stall cycles at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Run
+     - Before prefill
+     - Prefill
+     - Note
+   * - ``workload``
+     - 108
+     - 55
+     - 16,431 cycles for 16,384 groups
+   * - ``edges_stream``
+     - 108
+     - 55
+     - Same geometry as the top-level ``edges``
+   * - ``edges``
+     - 128
+     - 71
+     -
+   * - ``corners``
+     - 50
+     - 36
+     -
+   * - ``stalls``
+     - 148
+     - 99
+     -
+   * - ``random``
+     - 150
+     - 80
+     -
+   * - ``widths``, ``sweep``
+     - 144, 691
+     - 74, 375
+     -
+   * - ``all1``, ``all2``, ``all4``
+     - 40, 15, 10
+     - 40, 15, 10
+     - No region edges
+   * - ``prefill_age``
+     -
+     - 40
+     - A fovea and a middle region ending in one column
+
+Run ``prefill_age`` puts a 1x1 block row under a 2x2 one in the column
+before a reload, where the prefill must leave out the value that goes into
+an entry read one column back. With that condition taken out of both the
+RTL and ``plan_rules.py``, the bench's 11-cycle check fails on it (value
+477 of group 248 popped 8 cycles after the release of group 242), and the
+schedule model's assertion fails as well. That was a trial outside the
+repository, and no make target repeats it.
+
+The plan's unit bench flushes the plan on the second band's start beat in
+every run, after the plan has laid that band out (``+flush_band=1``). The
+expectations are those of the run without the flush, because the bases
+return to the last released groups. All 44 lines pass. With the bases left
+where the walk had taken them, 9 of the 11 flush lines failed on the
+task descriptors and the pops of the band after the flush.
 
 Not covered
 -----------
@@ -328,6 +793,10 @@ beat in 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
 
 The specification gives no time from a ``CTRL.COMMIT`` write to the
 earliest frame start that can take it. The bench leaves 96 cycles.
+
+The six runs of the previous section are not in the sign-off bench list
+(``design.json``), which takes at most twelve runs that last under 40
+seconds together. ``make bench`` runs all 18, and so does CI.
 
 ``ERRORS`` is not judged in the ``reset_core`` and ``reset_both`` runs,
 because the specification does not say whether beats dropped after a core

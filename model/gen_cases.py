@@ -30,6 +30,7 @@ class Scene:
     motion: object = None
     colour: object = None
     history_colour: tuple = None
+    history_counts: tuple = (0, fm.COUNT_MAX)
 
 
 def random_colour(rng, scene, eye, amplitude):
@@ -62,7 +63,7 @@ def random_samples(rng, scene, settings, eye, band, frame):
 def random_history(rng, scene, settings):
     images = []
     for eye in range(2):
-        words = [(rng.randint(0, fm.COUNT_MAX), random_colour(rng, scene, eye, scene.history_noise))
+        words = [(rng.randint(*scene.history_counts), random_colour(rng, scene, eye, scene.history_noise))
                  for _ in range(fm.BAND_ROWS * settings.bands * settings.width)]
         if scene.history_colour is not None:
             words = [scene.history_colour[eye]] * len(words)
@@ -297,6 +298,20 @@ def wrong_band_index(beats, geometry, settings, _):
     beats[0].band += 1
 
 
+def early_first_release(beats, geometry, settings, _):
+    """Release group 0 in the beat after the band start, one beat before its last samples."""
+    first = release_positions(beats)[0]
+    assert first == 2 and not beats[1].release
+    beats[1].release = True
+    beats[first].release = False
+
+
+def cut_band(beats, geometry, settings, _):
+    """Keep only the band-start beat, with a band index that the unit does not expect."""
+    beats[0].band += 1
+    del beats[1:]
+
+
 # Cases
 
 @dataclass
@@ -309,6 +324,7 @@ class Case:
     same_samples: bool = False
     errors: dict = field(default_factory=dict)
     late_commit: int = None
+    late_whole: bool = False
 
 
 def random_blend(rng):
@@ -433,9 +449,150 @@ def reset_case():
     return Case("reset", [settings] * 3, Scene(), seed=8)
 
 
+# Two bands that cross one region edge of every kind with a continuous stream
+def edges_stream_case():
+    settings = fm.Settings(
+        width=256, bands=1, jitter=(1, 2), threshold=256,
+        fovea=((128, 12), (128, 12)),
+        regions=((8, 1, 16, 2), (8, 3, 16, 3)))
+    return Case("edges_stream", [settings], Scene(), seed=9, schedules=["lead0"])
+
+
+# Motions inside the band, one for each cell of a frame
+MIRROR_MOTIONS = [(motion_x, motion_y) for motion_x in range(-40, 57) for motion_y in range(-12, 13)]
+_motion_orders = {}
+
+
+def distinct_motion(settings, eye, band, cell, frame):
+    if frame not in _motion_orders:
+        order = list(range(len(MIRROR_MOTIONS)))
+        random.Random(90 + frame).shuffle(order)
+        _motion_orders[frame] = order
+    column, row = cell
+    index = ((eye * settings.bands + band) * fm.BAND_ROWS + row) * settings.width + column
+    return MIRROR_MOTIONS[_motion_orders[frame][index]]
+
+
+# The left eye is foveal everywhere. In the right eye rows 0 to 7 are 2x2
+# up to column 31 and foveal from column 32, and rows 8 to 23 are 4x4, so
+# the plan can send own cells of column 32 with groups of columns 28 to 31. The
+# samples span the range and the history sits in the middle of it, so the
+# history is seldom clamped and a pixel with the wrong motion comes out
+# wrong.
+def mirror_stall_case():
+    settings = fm.Settings(
+        width=48, bands=1, jitter=(1, 1), threshold=4095,
+        fovea=((24, 12), (40, 4)),
+        regions=((6, 3, 6, 3), (2, 1, 10, 1)))
+    scene = Scene(base=((2048, 2048, 2048), (2048, 2048, 2048)), noise=2000, history_noise=600,
+                  extremes=0.0, motion=distinct_motion, history_counts=(1, fm.COUNT_MAX))
+    return Case("mirror_stall", [settings], scene, seed=13, schedules=["lead0"])
+
+
+# Motion of pixels of frame 0 whose history position is clamped at a frame
+# edge, by eye, band, column and row
+EDGE_PIXELS = {
+    (0, 0, 8, 12): (73, 0),
+    (0, 0, 9, 12): (73, 0),
+    (0, 0, 41, 12): (-49, 0),
+    (0, 0, 40, 12): (-57, 0),
+    (0, 0, 20, 0): (0, 17),
+    (0, 1, 20, 0): (0, 200),
+    (0, 1, 20, 23): (0, -17),
+}
+
+
+def near_x(rng, settings, x):
+    low = 8 * x
+    high = 8 * (x - settings.width + 1)
+    return rng.choice([-49, -48, -47, -46, 63, 64, 65, 66, low - 1, low, low + 1, low + 9,
+                       high - 9, high - 1, high, high + 1, 73, -57, rng.randint(-200, 200)])
+
+
+def near_y(rng, settings, band, y):
+    frame_row = fm.BAND_ROWS * band + y
+    low = 8 * frame_row
+    high = 8 * (frame_row - fm.BAND_ROWS * settings.bands + 1)
+    return rng.choice([8 * (y + 2) + step for step in (-1, 0, 1, 8)]
+                      + [-8 * (25 - y) + step for step in (-8, -1, 0, 1)]
+                      + [low - 1, low, low + 1, low + 17, high - 17, high - 1, high, high + 1,
+                         17, -17, 200, rng.randint(-200, 200)])
+
+
+def edge_motion(settings, eye, band, cell, frame):
+    column, row = cell
+    if frame == 0 and (eye, band, column, row) in EDGE_PIXELS:
+        return EDGE_PIXELS[(eye, band, column, row)]
+    rng = random.Random(f"edge {frame} {eye} {band} {column} {row}")
+    size = fm.band_geometry(settings, eye, band).cell_rate[cell]
+    x = column + rng.randrange(size)
+    y = row if row == 0 else row + size - 1
+    at_side = column <= 9 or column + size > settings.width - 9
+    at_top = row == 0 or row + size == fm.BAND_ROWS
+    motion_x = near_x(rng, settings, x) if at_side and rng.random() < 0.7 else rng.randint(-40, 56)
+    motion_y = near_y(rng, settings, band, y) if at_top and rng.random() < 0.7 else rng.randint(-12, 12)
+    return motion_x, motion_y
+
+
+def edge_motion_case():
+    frame_0 = fm.Settings(
+        width=48, bands=2, jitter=(2, 1), threshold=4095,
+        fovea=((24, 24), (0, 0)),
+        regions=((6, 6, 6, 6), (2, 2, 6, 6)))
+    frame_1 = replace(frame_0, jitter=(1, 3), fovea=((44, 44), (24, 24)),
+                      regions=((2, 2, 5, 5), (6, 6, 6, 6)))
+    scene = Scene(motion=edge_motion, history_counts=(1, fm.COUNT_MAX))
+    return Case("edge_motion", [frame_0, frame_1], scene, seed=14)
+
+
+# Frame 3 moves both fovea centres by one block against frame 2, with the
+# same jitter, so that frame 3 on frame 2's whole set still reads most of
+# its samples. The samples go as early as the 64-column bound allows, which
+# with W = 40 is before the band's first release, so none comes late on
+# either set.
+def commit_edge_case():
+    rng = random.Random(62)
+    base = fm.Settings(
+        width=40, bands=1, jitter=(2, 1), threshold=300,
+        fovea=((20, 12), (28, 12)),
+        regions=((2, 1, 4, 2), (2, 2, 4, 3)))
+    frames = [
+        base,
+        replace(base, jitter=(1, 3), threshold=200, fovea=((24, 8), (16, 16)), blend=random_blend(rng)),
+        replace(base, jitter=(3, 2), threshold=500, fovea=((16, 12), (32, 8)), blend=random_blend(rng)),
+        replace(base, jitter=(3, 2), threshold=100, fovea=((20, 12), (32, 12)), blend=random_blend(rng)),
+    ]
+    return Case("commit_edge", frames, Scene(), seed=10, schedules=["max"], late_commit=3,
+                late_whole=True)
+
+
+# Both eyes end each band in a foveal column and start it in 4x4. Frame 0
+# cuts the stream after the right band's band-start beat, which carries
+# band index 1, and frame 1 after left band 1's, which carries 2. Frames 2
+# and 3 are whole.
+def band_turn_case():
+    settings = fm.Settings(
+        width=32, bands=2, jitter=(1, 2), threshold=256,
+        fovea=((28, 24), (30, 24)),
+        regions=((1, 6, 3, 6), (1, 6, 2, 6)))
+    errors = {0: [((1, 0), cut_band, None)], 1: [((0, 1), cut_band, None)]}
+    return Case("band_turn", [settings] * 4, Scene(), seed=11, schedules=["lead0"], errors=errors)
+
+
+# The right band's group 0 is released in the beat after the band start
+def band_early_case():
+    settings = fm.Settings(
+        width=32, bands=1, jitter=(0, 3), threshold=256,
+        fovea=((24, 12), (20, 12)),
+        regions=((2, 1, 3, 2), (2, 2, 3, 3)))
+    errors = {0: [(1, early_first_release, None)]}
+    return Case("band_early", [settings], Scene(), seed=12, schedules=["lead0"], errors=errors)
+
+
 CASES = {case.__name__[:-5]: case for case in (
     workload_case, coarse_case, motion_case, lead_case, errors_case, commit_case,
-    loopback_case, reset_case)}
+    loopback_case, reset_case, edges_stream_case, mirror_stall_case, edge_motion_case,
+    commit_edge_case, band_turn_case, band_early_case)}
 
 
 # Building a case
@@ -450,6 +607,7 @@ class Built:
     groups_b: list
     records: list
     writes: list
+    records_b: list = None
 
 
 def register_writes(frames):
@@ -467,14 +625,15 @@ def expected_groups(frame_settings, beats, history):
     first = frame_settings[0]
     memory = fm.HistoryMemory(first.width, first.bands, history)
     groups = []
-    for number, record in enumerate(fm.ingest(beats, frame_settings)):
+    records = fm.ingest(beats, frame_settings)
+    for number, record in enumerate(records):
         frame_groups = fm.run_stream_frame(
             record, [memory.prefetch(number, eye) for eye in range(2)])
         for eye in range(2):
             fm.write_back(memory.write_back(number, eye),
                           [group for group in frame_groups if group.eye == eye])
         groups.append(frame_groups)
-    return groups
+    return groups, records
 
 
 def reads_undefined(settings, band, cell, size, sample, image):
@@ -530,10 +689,14 @@ def build(case):
         for eye, band in fm.band_order(settings.bands):
             samples = heal(settings, eye, band, fresh[(eye, band)], prefetch[eye])
             band_beats = schedule_band(settings, eye, band, samples, schedule)
-            for error_eye, inject, where in case.errors.get(number, []):
-                if error_eye == eye and band == 0:
+            cut = False
+            for place, inject, where in case.errors.get(number, []):
+                if place == eye and band == 0 or place == (eye, band):
                     inject(band_beats, fm.band_geometry(settings, eye, band), settings, where)
+                    cut = cut or inject is cut_band
             frame_beats.extend(band_beats)
+            if cut:
+                break
         unit.feed(frame_beats)
         beats.extend(frame_beats)
 
@@ -545,14 +708,18 @@ def build(case):
         groups.append(frame_groups)
 
     groups_b = None
+    records_b = None
     if case.late_commit is not None:
         late = case.late_commit
         frames_b = list(case.frames)
-        frames_b[late] = replace(case.frames[late], threshold=case.frames[late - 1].threshold,
-                                       blend=case.frames[late - 1].blend)
-        groups_b = expected_groups(frames_b, beats, history)
+        if case.late_whole:
+            frames_b[late] = case.frames[late - 1]
+        else:
+            frames_b[late] = replace(case.frames[late], threshold=case.frames[late - 1].threshold,
+                                     blend=case.frames[late - 1].blend)
+        groups_b, records_b = expected_groups(frames_b, beats, history)
     return Built(case, beats, frame_first, history, groups, groups_b, unit.frames,
-                 register_writes(case.frames))
+                 register_writes(case.frames), records_b)
 
 
 # Case files
@@ -613,6 +780,10 @@ def write_case(built, root):
                   (pixel_beat(group, False, width) for group in groups_b), 33)
         write_hex(os.path.join(folder, "hwb_b.hex"),
                   (pixel_beat(group, True, width) for group in groups_b), 33)
+        if case.late_whole:
+            write_hex(os.path.join(folder, "undef_b.hex"), (group.undefined for group in groups_b), 1)
+            write_hex(os.path.join(folder, "errors_b.hex"),
+                      (record.errors_allowed << 8 | record.errors_required for record in built.records_b), 4)
     return info
 
 

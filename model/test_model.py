@@ -440,7 +440,9 @@ class Cases(unittest.TestCase):
         mixed = [{1, 2, 4}, {1, 2, 4}]
         expected = {"workload": [mixed], "coarse": [[{2}, {4}], mixed], "motion": [[{1}, {1}]] * 2,
                     "lead": [mixed] * 4, "errors": [mixed] * 8, "commit": [mixed] * 4,
-                    "loopback": [mixed] * 3, "reset": [mixed] * 3}
+                    "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
+                    "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
+                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed]}
         self.assertEqual(set(expected), set(gen.CASES))
         for name, make in gen.CASES.items():
             for number, settings in enumerate(make().frames):
@@ -512,6 +514,62 @@ class Cases(unittest.TestCase):
         self.assertEqual(len(set(thresholds)), 4)
         self.assertEqual({frame for frame, _, _ in built.writes}, {0, 1, 2, 3})
 
+    def test_directed_edges(self):
+        settings = gen.edges_stream_case().frames[0]
+        columns = {0: [4] * 24, 64: [4] * 4 + [2] * 16 + [4] * 4,
+                   96: [4] * 4 + [2] * 4 + [1] * 8 + [2] * 4 + [4] * 4, 160: [4] * 4 + [2] * 16 + [4] * 4,
+                   192: [4] * 24}
+        right = {0: [4] * 24, 64: [2] * 24, 96: [1] * 24, 160: [2] * 24, 192: [4] * 24}
+        for eye, expected in enumerate((columns, right)):
+            geometry = fm.band_geometry(settings, eye, 0)
+            for x, rates in expected.items():
+                self.assertEqual([geometry.rate[y][x] for y in range(24)], rates, (eye, x))
+                self.assertEqual([geometry.rate[y][x - 1] for y in range(24)] != rates, x > 0, (eye, x))
+
+    def test_edge_pixels(self):
+        built = gen.build(gen.edge_motion_case())
+        outside = {(0, 0, 9, 12), (0, 0, 40, 12), (0, 1, 20, 0)}
+        for (eye, band, x, y), motion in gen.EDGE_PIXELS.items():
+            group = next(group for group in built.groups[0] if (group.eye, group.band, group.column,
+                                                                 group.index) == (eye, band, x, y // 3))
+            sample = built.records[0].bands[(eye, band)].arrivals[(x, y)][1]
+            self.assertEqual((sample.motion_x, sample.motion_y), motion)
+            self.assertEqual(group.outcomes[y % 3] == "band", (eye, band, x, y) in outside, (x, y, motion))
+
+    def test_commit_edge_variant(self):
+        built = gen.build(gen.commit_edge_case())
+        late = built.case.frames[3]
+        self.assertEqual(built.records_b[3].settings, built.case.frames[2])
+        self.assertEqual(late.jitter, built.case.frames[2].jitter)
+        self.assertNotEqual(late.fovea, built.case.frames[2].fovea)
+        self.assertEqual((built.records[3].errors_required, built.records[3].errors_allowed), (0, 0))
+        self.assertNotEqual(built.records_b[3].errors_allowed, 0)
+        defined = sum(3 - bin(group.undefined).count("1") for group in built.groups_b[3])
+        self.assertGreater(4 * defined, 3 * len(built.groups_b[3]))
+
+    def test_band_turn_cuts(self):
+        built = gen.build(gen.band_turn_case())
+        for number, cut in ((0, 1), (1, 2)):
+            groups = built.groups[number]
+            per_band = 8 * built.case.frames[0].width
+            delivered = [all(group.delivered for group in groups[band * per_band:(band + 1) * per_band])
+                         for band in range(4)]
+            self.assertEqual(delivered, [band < cut for band in range(4)])
+            self.assertEqual(built.records[number].errors_required, fm.SMP_MARK)
+        self.assertTrue(all(group.delivered and group.undefined == 0
+                            for frame in built.groups[2:] for group in frame))
+        starts = [index for index, beat in enumerate(built.beats) if beat.band_start]
+        for start in starts:
+            releases = [index for index in range(start, len(built.beats)) if built.beats[index].release]
+            self.assertGreaterEqual(releases[0] - start, 2)
+
+    def test_early_release(self):
+        built = gen.build(gen.band_early_case())
+        group = built.groups[0][8 * built.case.frames[0].width]
+        start = next(index for index, beat in enumerate(built.beats) if beat.band_start and beat.eye == 1)
+        self.assertEqual(group.release_beat, start + 1)
+        self.assertNotEqual(group.undefined, 0)
+
     def test_lead_frames_share_samples(self):
         built = gen.build(gen.lead_case())
         first = [record.bands[(0, 0)].arrivals for record in built.records]
@@ -545,7 +603,7 @@ class Cases(unittest.TestCase):
                         shallow=False)
                     self.assertEqual((mismatch, errors), ([], []))
                     self.check_format(os.path.join(root, name), info)
-            self.assertLessEqual(total, 40000)
+            self.assertLessEqual(total, 60000)
 
     def check_format(self, folder, info):
         frames, beats, groups, width, bands, variant, writes, texels = info
@@ -556,6 +614,8 @@ class Cases(unittest.TestCase):
                    "errors.hex": (frames, 4), "info.hex": (8, 8)}
         if variant & 1:
             lengths.update({"pix_b.hex": (groups, 33), "hwb_b.hex": (groups, 33)})
+        if os.path.exists(os.path.join(folder, "errors_b.hex")):
+            lengths.update({"errors_b.hex": (frames, 4), "undef_b.hex": (groups, 1)})
         for name, (count, digits) in lengths.items():
             with open(os.path.join(folder, name)) as handle:
                 lines = handle.read().splitlines()
@@ -636,7 +696,8 @@ def numpy_band(settings, eye, band, samples, image):
 class Independent(unittest.TestCase):
 
     def test_frames_match_array_evaluation(self):
-        for make in (gen.coarse_case, gen.loopback_case, gen.commit_case, gen.workload_case):
+        for make in (gen.coarse_case, gen.loopback_case, gen.commit_case, gen.workload_case,
+                     gen.edge_motion_case):
             built = gen.build(make())
             first = built.case.frames[0]
             memory = fm.HistoryMemory(first.width, first.bands, built.history)

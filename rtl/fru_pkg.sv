@@ -36,7 +36,7 @@ package fru_pkg;
     logic [2:0]  g;
     logic [9:0]  width4;
     logic [7:0]  bands;
-    logic [20:0] nb;
+    logic [26:0] nb;
   } group_t;
 
   // Sticky error bits, as in the ERRORS register

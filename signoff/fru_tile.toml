@@ -47,36 +47,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# The broadcast words carry the motion of each cell in bits 36 to 59, which
-# the top's mirror keeps and the tile never reads
-[[allow]]
-what = "unread_input"
-names = [
-  "bcast_data[36]", "bcast_data[37]", "bcast_data[38]", "bcast_data[39]",
-  "bcast_data[40]", "bcast_data[41]", "bcast_data[42]", "bcast_data[43]",
-  "bcast_data[44]", "bcast_data[45]", "bcast_data[46]", "bcast_data[47]",
-  "bcast_data[48]", "bcast_data[49]", "bcast_data[50]", "bcast_data[51]",
-  "bcast_data[52]", "bcast_data[53]", "bcast_data[54]", "bcast_data[55]",
-  "bcast_data[56]", "bcast_data[57]", "bcast_data[58]", "bcast_data[59]",
-  "bcast_data[100]", "bcast_data[101]", "bcast_data[102]",
-  "bcast_data[103]", "bcast_data[104]", "bcast_data[105]",
-  "bcast_data[106]", "bcast_data[107]", "bcast_data[108]",
-  "bcast_data[109]", "bcast_data[110]", "bcast_data[111]",
-  "bcast_data[112]", "bcast_data[113]", "bcast_data[114]",
-  "bcast_data[115]", "bcast_data[116]", "bcast_data[117]",
-  "bcast_data[118]", "bcast_data[119]", "bcast_data[120]",
-  "bcast_data[121]", "bcast_data[122]", "bcast_data[123]",
-  "bcast_data[164]", "bcast_data[165]", "bcast_data[166]",
-  "bcast_data[167]", "bcast_data[168]", "bcast_data[169]",
-  "bcast_data[170]", "bcast_data[171]", "bcast_data[172]",
-  "bcast_data[173]", "bcast_data[174]", "bcast_data[175]",
-  "bcast_data[176]", "bcast_data[177]", "bcast_data[178]",
-  "bcast_data[179]", "bcast_data[180]", "bcast_data[181]",
-  "bcast_data[182]", "bcast_data[183]", "bcast_data[184]",
-  "bcast_data[185]", "bcast_data[186]", "bcast_data[187]"
-]
-reason = "motion bits of each broadcast word are used only by the top's motion mirror"
-
 # The design bench is the tile's own, because only it captures into an
 # entry in the cycle of the task that reads it, which the top's schedule
 # never does, so only it reaches the register file's bypass. Its workload

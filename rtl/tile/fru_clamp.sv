@@ -4,7 +4,7 @@
 // partial results of the box in the cycle after the second batch.
 module fru_clamp (
   input  logic [4:2]   stage_clk,
-  input  logic [383:0] read_data,
+  input  logic [243:0] read_data,
   output logic [35:0]  low,
   output logic [35:0]  high,
   output logic [35:0]  estimate,
@@ -42,8 +42,10 @@ module fru_clamp (
     logic [11:0]      box_low;
     logic [11:0]      box_high;
 
-    for (genvar p = 0; p < 6; p++) begin : g_port
-      assign sample[p] = read_data[64*p + 12*c +: 12];
+    assign sample[0] = read_data[12*c +: 12];
+
+    for (genvar p = 1; p < 6; p++) begin : g_port
+      assign sample[p] = read_data[36*p + 28 + 12*c +: 12];
     end
 
     // First batch, ports 0 to 5

@@ -1,6 +1,6 @@
-// Sample register file of the tile: 32 entries of 64 bits, of which the 24
-// that a task can read are flops, with two write ports fed from the three
-// capture buses and six read ports.
+// Sample register file of the tile: 32 entries of 64 bits in flops, with
+// two write ports fed from the three capture buses and six read ports.
+// Port 0 reads the whole word, ports 1 to 5 the colour alone.
 // A third capture in one cycle waits in a one-entry skid and is written in
 // the next. A first read bypasses the capture registers and the skid, and a
 // second read one cycle later bypasses the skid alone, so that both return
@@ -14,13 +14,14 @@ module fru_regfile (
   input  logic [2:0]   cap_en,
   input  logic [14:0]  cap_addr,
 
-  // one-hot selects of port p: read_row[8p+7:8p] by entry bits 4:2,
-  // read_column[4p+3:4p] by entry bits 1:0; data two cycles later
+  // one-hot selects of port p: read_half[2p+1:2p] by entry bit 4,
+  // read_entry[16p+15:16p] by entry bits 3:0; data two cycles later, port
+  // 0 in read_data[63:0] and port p > 0 in read_data[36p+63:36p+28]
   input  logic         read_first,
   input  logic         read_second,
-  input  logic [47:0]  read_row,
-  input  logic [23:0]  read_column,
-  output logic [383:0] read_data
+  input  logic [11:0]  read_half,
+  input  logic [95:0]  read_entry,
+  output logic [243:0] read_data
 );
 
   localparam int ENTRIES = 32;
@@ -139,37 +140,31 @@ module fru_regfile (
   end
 
   // Storage
-  // Row 3 of each half (entries 12 to 15 and 28 to 31) is spare. No task
-  // reads it, so it has no flops and captures into it are dropped. Port B
-  // is the newer capture when both ports hit one entry (the skid and a bus
-  // of the next cycle), so it wins.
+  // Port B is the newer capture when both ports hit one entry (the skid and
+  // a bus of the next cycle), so it wins.
   logic [ENTRIES-1:0][63:0] stored;
 
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
-    if (k % 16 < 12) begin : g_used
-      logic        hit_a;
-      logic        hit_b;
-      logic        entry_clk;
-      logic [63:0] word;
+    logic        hit_a;
+    logic        hit_b;
+    logic        entry_clk;
+    logic [63:0] word;
 
-      assign hit_a = write_a_valid && write_a_entry == 5'(k);
-      assign hit_b = write_b_valid && write_b_entry == 5'(k);
+    assign hit_a = write_a_valid && write_a_entry == 5'(k);
+    assign hit_b = write_b_valid && write_b_entry == 5'(k);
 
-      fru_clock_gate u_gate (
-        .clk(clk),
-        .en(hit_a | hit_b),
-        .test_en(scan_en),
-        .gclk(entry_clk)
-      );
+    fru_clock_gate u_gate (
+      .clk(clk),
+      .en(hit_a | hit_b),
+      .test_en(scan_en),
+      .gclk(entry_clk)
+    );
 
-      always_ff @(posedge entry_clk) begin
-        word <= hit_b ? write_b_data : write_a_data;
-      end
-
-      assign stored[k] = word;
-    end else begin : g_spare
-      assign stored[k] = '0;
+    always_ff @(posedge entry_clk) begin
+      word <= hit_b ? write_b_data : write_a_data;
     end
+
+    assign stored[k] = word;
   end
 
   // Read requests
@@ -218,46 +213,48 @@ module fru_regfile (
 
   // Read ports
   // Ports 0 to 2 serve both batches, ports 3 to 5 the first alone. The
-  // address is held as one-hot row and column selects, which the bypass
+  // address is held as one-hot half and entry selects, which the bypass
   // compares read at the capture's entry.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int GROUP = p / 3;
+    localparam int BITS = p == 0 ? 64 : 36;
+    localparam int OFFSET = p == 0 ? 0 : 36 * p + 28;
 
-    logic [7:0]  row_select;
-    logic [3:0]  column_select;
-    logic [63:0] word;
-    logic [2:0]  bus_hit;
-    logic        skid_hit;
-    logic [63:0] value;
-    logic [63:0] data;
+    logic [1:0]      half_select;
+    logic [15:0]     entry_select;
+    logic [BITS-1:0] word;
+    logic [2:0]      bus_hit;
+    logic            skid_hit;
+    logic [BITS-1:0] value;
+    logic [BITS-1:0] data;
 
     always_ff @(posedge address_clk[GROUP]) begin
-      row_select <= read_row[8*p +: 8];
-      column_select <= read_column[4*p +: 4];
+      half_select <= read_half[2*p +: 2];
+      entry_select <= read_entry[16*p +: 16];
     end
 
     always_comb begin
       word = '0;
       for (int k = 0; k < ENTRIES; k++) begin
-        word = word | ({64{row_select[k / 4] & column_select[k % 4]}} & stored[k]);
+        word = word | ({BITS{half_select[k / 16] & entry_select[k % 16]}} & stored[k][BITS-1:0]);
       end
     end
 
     for (genvar b = 0; b < 3; b++) begin : g_hit
-      assign bus_hit[b] = read_fresh && cap_valid[b] && row_select[cap_entry[b][4:2]] && column_select[cap_entry[b][1:0]];
+      assign bus_hit[b] = read_fresh && cap_valid[b] && half_select[cap_entry[b][4]] && entry_select[cap_entry[b][3:0]];
     end
 
-    assign skid_hit = skid_valid && row_select[skid_entry[4:2]] && column_select[skid_entry[1:0]];
+    assign skid_hit = skid_valid && half_select[skid_entry[4]] && entry_select[skid_entry[3:0]];
 
     always_comb begin
       if (bus_hit[0]) begin
-        value = cap_data[0];
+        value = cap_data[0][BITS-1:0];
       end else if (bus_hit[1]) begin
-        value = cap_data[1];
+        value = cap_data[1][BITS-1:0];
       end else if (bus_hit[2]) begin
-        value = cap_data[2];
+        value = cap_data[2][BITS-1:0];
       end else if (skid_hit) begin
-        value = skid_data;
+        value = skid_data[BITS-1:0];
       end else begin
         value = word;
       end
@@ -267,7 +264,7 @@ module fru_regfile (
       data <= value;
     end
 
-    assign read_data[64*p +: 64] = data;
+    assign read_data[OFFSET +: BITS] = data;
   end
 
   // Assertions judge nothing until the reset has been seen asserted,

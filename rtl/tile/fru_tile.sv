@@ -2,8 +2,9 @@
 // bilinear history filter and the blend. The top broadcasts samples into
 // the register file and sends one task per pixel, and a task sees exactly
 // the captures up to its own cycle. The task reads six neighbourhood
-// positions in the next cycle and three in the one after, and its result
-// leaves the output register nine cycles after the task.
+// positions in the next cycle and three in the one after, the band test
+// takes the centre's motion from the first read, and the result leaves the
+// output register nine cycles after the task.
 module fru_tile (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,10 +19,11 @@ module fru_tile (
 
   // one task per pixel
   input  logic         task_valid,
-  input  logic [6:0]   task_nb,
+  input  logic [8:0]   task_nb,
   input  logic [159:0] task_hist,
   input  logic [5:0]   task_frac,
-  input  logic         task_outside,
+  input  logic [4:0]   task_row,
+  input  logic [3:0]   task_clamp,
   input  logic [11:0]  cfg_threshold,
   input  logic [127:0] cfg_blend,
 
@@ -67,11 +69,12 @@ module fru_tile (
   // Task registers
   logic [159:0] texels;
   logic [1:0]   nearest;
-  logic         outside;
+  logic [4:0]   band_row;
+  logic [3:0]   band_clamp;
   logic [11:0]  threshold;
   logic [127:0] blend_table;
   logic         later_half;
-  logic [1:0]   later_column;
+  logic [3:0]   later_base;
   logic         later_clip_left;
   logic         later_clip_right;
   logic         later_clip_bottom;
@@ -79,71 +82,83 @@ module fru_tile (
   always_ff @(posedge stage_clk[0]) begin
     texels <= task_hist;
     nearest <= {task_frac[5], task_frac[2]};
-    outside <= task_outside;
+    band_row <= task_row;
+    band_clamp <= task_clamp;
     threshold <= cfg_threshold;
     blend_table <= cfg_blend;
     later_half <= task_nb[0];
-    later_column <= task_nb[2:1];
-    later_clip_left <= task_nb[3];
-    later_clip_right <= task_nb[4];
-    later_clip_bottom <= task_nb[6];
+    later_base <= task_nb[4:1];
+    later_clip_left <= task_nb[5];
+    later_clip_right <= task_nb[6];
+    later_clip_bottom <= task_nb[8];
   end
 
-  // First batch: rows j = 0 and j = -1, centre on port 0
-  // The selects are one-hot, so that the task inputs reach the address
-  // registers through a rotate and a mux alone.
-  logic        half;
-  logic        clip_left;
-  logic        clip_right;
-  logic        clip_top;
-  logic [3:0]  ring;
-  logic [3:0]  ring_left;
-  logic [3:0]  ring_right;
-  logic [7:0]  row_centre;
-  logic [7:0]  row_top;
-  logic [47:0] first_row;
-  logic [23:0] first_column;
+  // Read selects
+  // Position (i, j) of a slot's grid with base b is in entry
+  // 16 half + (b + 3 c + r) mod 16, where c = i + 1 and r = j + 1 unless
+  // clipping makes the position repeat the centre column or row (c = 1,
+  // r = 1). The base is decoded to one-hot, so that every position is a
+  // constant rotate of it and the clip flags only pick a rotate, and the
+  // register file takes the one-hot entry as its address.
+  function automatic logic [15:0] rotate(logic [15:0] value, int amount);
+    logic [31:0] twice;
+    twice = {value, value} >> (16 - amount);
+    return twice[15:0];
+  endfunction
 
-  assign half = task_nb[0];
-  assign clip_left = task_nb[3];
-  assign clip_right = task_nb[4];
-  assign clip_top = task_nb[5];
+  function automatic logic [15:0] position_entry(logic [15:0] base, int i, int j, logic clip_column, logic clip_row);
+    if (clip_column && i != 0 && clip_row && j != 0) begin
+      return rotate(base, 4);
+    end else if (clip_column && i != 0) begin
+      return rotate(base, 3 + j + 1);
+    end else if (clip_row && j != 0) begin
+      return rotate(base, 3 * (i + 1) + 1);
+    end
+    return rotate(base, 3 * (i + 1) + j + 1);
+  endfunction
 
-  assign ring = 4'b0001 << task_nb[2:1];
-  assign ring_left = clip_left ? ring : {ring[0], ring[3:1]};
-  assign ring_right = clip_right ? ring : {ring[2:0], ring[3]};
-  assign row_centre = half ? 8'b0010_0000 : 8'b0000_0010;
-  assign row_top = half ? {2'b00, clip_top, !clip_top, 4'b0000} : {6'b000000, clip_top, !clip_top};
+  // Positions 0 to 5 are the first batch, rows j = 0 and j = -1 with the
+  // centre on port 0, from the task inputs. Positions 6 to 8 are the second
+  // batch, row j = +1 on ports 0 to 2, from the task registers.
+  localparam int COLUMN_OF [9] = '{0, -1, 1, -1, 0, 1, -1, 0, 1};
+  localparam int ROW_OF [9] = '{0, 0, 0, -1, -1, -1, 1, 1, 1};
 
-  assign first_row = {row_top, row_top, row_top, row_centre, row_centre, row_centre};
-  assign first_column = {ring_right, ring, ring_left, ring_right, ring_left, ring};
+  logic [15:0]      base_first;
+  logic [15:0]      base_second;
+  logic [8:0][1:0]  half_select;
+  logic [8:0][15:0] entry_select;
 
-  // Second batch: row j = +1, from the task registers
-  logic [3:0]  later_ring;
-  logic [3:0]  later_left;
-  logic [3:0]  later_right;
-  logic [7:0]  row_bottom;
-  logic [23:0] second_row;
-  logic [11:0] second_column;
+  assign base_first = 16'd1 << task_nb[4:1];
+  assign base_second = 16'd1 << later_base;
 
-  assign later_ring = 4'b0001 << later_column;
-  assign later_left = later_clip_left ? later_ring : {later_ring[0], later_ring[3:1]};
-  assign later_right = later_clip_right ? later_ring : {later_ring[2:0], later_ring[3]};
-  assign row_bottom = later_half ? {1'b0, !later_clip_bottom, later_clip_bottom, 5'b00000}
-                                 : {5'b00000, !later_clip_bottom, later_clip_bottom, 1'b0};
+  for (genvar q = 0; q < 9; q++) begin : g_position
+    localparam int I = COLUMN_OF[q];
+    localparam int J = ROW_OF[q];
 
-  assign second_row = {row_bottom, row_bottom, row_bottom};
-  assign second_column = {later_right, later_ring, later_left};
+    if (q < 6) begin : g_first
+      assign half_select[q] = {task_nb[0], !task_nb[0]};
+      assign entry_select[q] = position_entry(base_first, I, J, I < 0 ? task_nb[5] : task_nb[6], task_nb[7]);
+    end else begin : g_second
+      assign half_select[q] = {later_half, !later_half};
+      assign entry_select[q] = position_entry(base_second, I, J, I < 0 ? later_clip_left : later_clip_right,
+                                              later_clip_bottom);
+    end
+  end
 
   // Register file
-  logic [47:0]  read_row;
-  logic [23:0]  read_column;
-  logic [383:0] read_data;
+  logic [11:0]  read_half;
+  logic [95:0]  read_entry;
+  logic [243:0] read_data;
 
-  assign read_row[23:0] = stage_valid[1] ? second_row : first_row[23:0];
-  assign read_row[47:24] = first_row[47:24];
-  assign read_column[11:0] = stage_valid[1] ? second_column : first_column[11:0];
-  assign read_column[23:12] = first_column[23:12];
+  for (genvar p = 0; p < 6; p++) begin : g_port
+    if (p < 3) begin : g_both
+      assign read_half[2*p +: 2] = stage_valid[1] ? half_select[6 + p] : half_select[p];
+      assign read_entry[16*p +: 16] = stage_valid[1] ? entry_select[6 + p] : entry_select[p];
+    end else begin : g_first
+      assign read_half[2*p +: 2] = half_select[p];
+      assign read_entry[16*p +: 16] = entry_select[p];
+    end
+  end
 
   fru_regfile u_regfile (
     .clk(clk),
@@ -154,10 +169,39 @@ module fru_tile (
     .cap_addr(cap_addr),
     .read_first(task_valid),
     .read_second(stage_valid[1]),
-    .read_row(read_row),
-    .read_column(read_column),
+    .read_half(read_half),
+    .read_entry(read_entry),
     .read_data(read_data)
   );
+
+  // Band test
+  // The centre's motion is on port 0 in the second cycle after the task
+  // only, because the second batch reloads that port. The result register
+  // holds until the blend takes it two cycles later.
+  logic signed [11:0] motion_x;
+  logic signed [11:0] motion_y;
+  logic [5:0]         row_above;
+  logic [5:0]         row_below;
+  logic signed [11:0] reach_up;
+  logic signed [11:0] reach_down;
+  logic               inside_x;
+  logic               inside_y;
+  logic               outside;
+
+  assign motion_x = read_data[47:36];
+  assign motion_y = read_data[59:48];
+
+  assign row_above = {1'b0, band_row} + 6'd2;
+  assign row_below = {1'b0, band_row} - 6'd25;
+  assign reach_up = {3'b000, row_above, 3'b000};
+  assign reach_down = {{3{row_below[5]}}, row_below, 3'b000};
+
+  assign inside_x = band_clamp[0] ? band_clamp[1] : (motion_x >= -12'sd48 && motion_x <= 12'sd64);
+  assign inside_y = band_clamp[2] ? band_clamp[3] : (motion_y >= reach_down && motion_y <= reach_up);
+
+  always_ff @(posedge stage_clk[2]) begin
+    outside <= !(inside_x && inside_y);
+  end
 
   // Datapath
   logic [35:0] history;
@@ -216,5 +260,13 @@ module fru_tile (
 
   a_task_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     task_valid |-> !(|stage_valid[3:1]));
+
+  // The fractions come with the task. On an axis that is not clamped they
+  // must be those of the centre's motion, ax = -mx mod 8.
+  a_fraction_x : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    stage_valid[2] && !band_clamp[0] |-> $past(task_frac[2:0], 2) == 3'(3'd0 - read_data[38:36]));
+
+  a_fraction_y : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    stage_valid[2] && !band_clamp[2] |-> $past(task_frac[5:3], 2) == 3'(3'd0 - read_data[50:48]));
 
 endmodule

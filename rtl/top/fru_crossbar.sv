@@ -15,14 +15,16 @@ module fru_crossbar
   input  logic           px_valid,
   input  group_t         px_grp,
   input  logic [26:0]    px_info,
+  input  logic [11:0]    px_clamp,
   input  logic [639:0]   rd_data,
 
   // cycle 12, tile t in its own slice
   output logic [11:0]    task_valid,
-  output logic [83:0]    task_nb,
+  output logic [107:0]   task_nb,
   output logic [1919:0]  task_hist,
   output logic [71:0]    task_frac,
-  output logic [11:0]    task_outside,
+  output logic [59:0]    task_row,
+  output logic [47:0]    task_clamp,
   output logic           tgrp_valid,
   output group_t         tgrp
 );
@@ -36,30 +38,33 @@ module fru_crossbar
   logic [3:0]   copy_used;
   logic [7:0]   copy_select [4];
   logic [5:0]   copy_frac [4];
-  logic [3:0]   copy_outside;
-  logic [6:0]   copy_nb [4];
+  logic [4:0]   copy_row [4];
+  logic [3:0]   copy_clamp [4];
+  logic [8:0]   copy_nb [4];
   logic [11:0]  tile_valid;
 
   logic [3:0]   used_10;
   logic [7:0]   select_10 [4];
   logic [5:0]   frac_10 [4];
-  logic [3:0]   outside_10;
-  logic [6:0]   nb_10 [4];
+  logic [4:0]   row_10 [4];
+  logic [3:0]   clamp_10 [4];
+  logic [8:0]   nb_10 [4];
   logic [11:0]  tile_valid_10;
   logic [3:0]   used_11;
   logic [7:0]   select_11 [4];
   logic [5:0]   frac_11 [4];
-  logic [3:0]   outside_11;
-  logic [6:0]   nb_11 [4];
+  logic [4:0]   row_11 [4];
+  logic [3:0]   clamp_11 [4];
+  logic [8:0]   nb_11 [4];
   logic [11:0]  tile_valid_11;
 
   logic [159:0] quad [4];
-
   // packed, each copy on its own clock gate
   logic [3:0][159:0] hist_12;
   logic [3:0][5:0]   frac_12;
-  logic [3:0]        outside_12;
-  logic [3:0][6:0]   nb_12;
+  logic [3:0][4:0]   row_12;
+  logic [3:0][3:0]   clamp_12;
+  logic [3:0][8:0]   nb_12;
 
   // Cycle 9: the pixel that read each copy, its bank swap and repeats
 
@@ -69,8 +74,9 @@ module fru_crossbar
       copy_used[copy] = 1'b0;
       copy_select[copy] = 8'd0;
       copy_frac[copy] = 6'd0;
-      copy_outside[copy] = 1'b1;
-      copy_nb[copy] = 7'd0;
+      copy_row[copy] = 5'd0;
+      copy_clamp[copy] = 4'd0;
+      copy_nb[copy] = 9'd0;
       for (int pixel = 0; pixel < 3; pixel++) begin
         if (copy_pixel[copy] == 2'(pixel)) begin
           copy_used[copy] = px_valid;
@@ -79,8 +85,9 @@ module fru_crossbar
           copy_select[copy][5:4] = {px_info[9*pixel+7] ^ (px_info[9*pixel+3 +: 3] != 3'd0), px_info[9*pixel+6]};
           copy_select[copy][7:6] = {px_info[9*pixel+7] ^ (px_info[9*pixel+3 +: 3] != 3'd0), px_info[9*pixel+6] ^ (px_info[9*pixel +: 3] != 3'd0)};
           copy_frac[copy] = px_info[9*pixel +: 6];
-          copy_outside[copy] = px_info[9*pixel+8];
-          copy_nb[copy] = px_grp.nb[7*pixel +: 7];
+          copy_row[copy] = {px_grp.g, 1'b0} + {2'b00, px_grp.g} + 5'(pixel);
+          copy_clamp[copy] = px_clamp[4*pixel +: 4];
+          copy_nb[copy] = px_grp.nb[9*pixel +: 9];
         end
       end
     end
@@ -119,8 +126,10 @@ module fru_crossbar
     select_11 <= select_10;
     frac_10 <= copy_frac;
     frac_11 <= frac_10;
-    outside_10 <= copy_outside;
-    outside_11 <= outside_10;
+    row_10 <= copy_row;
+    row_11 <= row_10;
+    clamp_10 <= copy_clamp;
+    clamp_11 <= clamp_10;
     nb_10 <= copy_nb;
     nb_11 <= nb_10;
   end
@@ -153,7 +162,8 @@ module fru_crossbar
     always_ff @(posedge task_clk) begin
       hist_12[copy] <= quad[copy];
       frac_12[copy] <= frac_11[copy];
-      outside_12[copy] <= outside_11[copy];
+      row_12[copy] <= row_11[copy];
+      clamp_12[copy] <= clamp_11[copy];
       nb_12[copy] <= nb_11[copy];
     end
   end
@@ -178,8 +188,9 @@ module fru_crossbar
     localparam int COPY = (tile % 3 + tile / 3) % 4;
     assign task_hist[160*tile +: 160] = hist_12[COPY];
     assign task_frac[6*tile +: 6] = frac_12[COPY];
-    assign task_outside[tile] = outside_12[COPY];
-    assign task_nb[7*tile +: 7] = nb_12[COPY];
+    assign task_row[5*tile +: 5] = row_12[COPY];
+    assign task_clamp[4*tile +: 4] = clamp_12[COPY];
+    assign task_nb[9*tile +: 9] = nb_12[COPY];
   end
 
   // Assertions judge nothing until the reset has been seen asserted,

@@ -482,19 +482,26 @@ module fru_history_window
   // arrive and are written before that group reads. A start beat that is
   // not yet checked leaves the last pair complete.
   //
-  // We never look past the band's last column. The next band's first
-  // release needs its band-start beat first, and the ingest holds tready
-  // low for a cycle on each side of that beat, so sample_x is in the new
-  // band when the first hist_ok that can let it through is formed. Looking
-  // into the next band here would hold the last groups of a band until the
-  // DMA had started the next one, which it need not do.
+  // We never look past the band's last column, so a band's last groups
+  // never wait for the DMA to start the next band. The ingest moves
+  // next_eye to the new band with the last release, in t + 1 for a last
+  // release taken in t, and the new band's first release can be taken in
+  // t + 3. The hist_ok formed in t + 1 is therefore the one for column 0 of
+  // the new band, from the pairs of that band alone, and the regular one
+  // follows a cycle later.
+  logic [1:0] turn_lag;
+  logic       turn_now;
+  logic       ok_turn;
 
   assign band_lag = {sample_turn, sample_eye} - newest_band;
   assign burst_ok = (beats == 4'd0) | (beat_valid & (beat_index == 4'd0)) | ((beats >= 4'd5) & ~burst_gapped);
   assign look_next = ~sample_moved & (sample_age >= 3'd5);
   assign ok_here = pairs_written(need_here, band_lag, band_pairs, band_done, burst_ok);
   assign ok_next = sample_at_end | pairs_written(need_next, band_lag, band_pairs, band_done, burst_ok);
-  assign hist_ok_next = (mode != DRAIN) & ~drop_rise & ok_here & (~look_next | ok_next);
+  assign turn_lag = {sample_turn ^ sample_eye, ~sample_eye} - newest_band;
+  assign turn_now = next_eye != sample_eye;
+  assign ok_turn = pairs_written(11'd4, turn_lag, band_pairs, band_done, burst_ok);
+  assign hist_ok_next = (mode != DRAIN) & ~drop_rise & (turn_now ? ok_turn : (ok_here & (~look_next | ok_next)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

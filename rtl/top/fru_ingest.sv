@@ -69,7 +69,7 @@ module fru_ingest
   logic [11:0] plan_x;
   logic [2:0]  plan_g;
   logic        plan_last;
-  logic [20:0] plan_nb;
+  logic [26:0] plan_nb;
   logic        release_now;
   logic [2:0]  pop_valid;
   logic [8:0]  pop_bank;
@@ -91,6 +91,14 @@ module fru_ingest
   logic signed [12:0] window_hi;
   logic [11:0] band_last_x;
   logic        band_is_last;
+  logic        plan_eye;
+  logic [7:0]  plan_band;
+  logic        early;
+  logic        planned;
+  logic        planned_next;
+  logic        pending_ready;
+  logic        restart;
+  logic        replan;
 
   fru_ingest_plan u_plan (
     .clk         (clk),
@@ -99,8 +107,8 @@ module fru_ingest
     .band_valid  (band_valid),
     .band_ready  (band_ready),
     .band_set    (band_set),
-    .band_eye    (eye),
-    .band_index  (band),
+    .band_eye    (plan_eye),
+    .band_index  (plan_band),
     .flush       (flush),
     .next_valid  (plan_valid),
     .next_ok     (plan_ok),
@@ -270,8 +278,8 @@ module fru_ingest
   // Bounds, jitter and width for the next beat in the port register. They
   // follow the band that is expected next, from registered state alone,
   // and hold while a band is open or its start waits in the port register.
-  // After the expectation moves on they take a cycle to settle, and a band
-  // start that arrives then waits for them.
+  // They load with the band's last release already, because the band-start
+  // beat can be in the port register in the next cycle.
   logic signed [11:0] beat_bounds [4];
   logic [5:0]         beat_fovea_rows;
   logic [5:0]         beat_middle_rows;
@@ -284,7 +292,7 @@ module fru_ingest
   logic               dropping_next;
   logic               bounds_clk;
 
-  assign bounds_load = !band_open && !(port_valid && port_user[55] && bounds_fresh);
+  assign bounds_load = (!band_open || band_done) && !(port_valid && port_user[55] && bounds_fresh);
 
   fru_clock_gate u_bounds_gate (
     .clk     (clk),
@@ -339,8 +347,8 @@ module fru_ingest
   // counts as a mismatch. No legal stream has one, because group 0 needs
   // seven cells or more, which is three beats.
   assign marks_ok = beat_start && !beat_release && (beat_frame == (!eye && band == 8'd0)) && (beat_eye == eye) && (beat_band == band);
-  assign opening = port_valid && !band_open && marks_ok && band_ready && bounds_fresh;
-  assign hold = port_valid && !band_open && marks_ok && !(band_ready && bounds_fresh) && !s_smp_tready;
+  assign opening = port_valid && !band_open && marks_ok && (planned || band_ready) && bounds_fresh;
+  assign hold = port_valid && !band_open && marks_ok && !((planned || band_ready) && bounds_fresh) && !s_smp_tready;
   assign mark_error = port_valid && !dropping && (band_open ? (beat_start || (beat_release && !port_checked)) : !marks_ok);
   assign processed = opening || (port_valid && band_open && !beat_start);
   assign release_now = processed && beat_release;
@@ -472,7 +480,7 @@ module fru_ingest
       bounds_fresh <= 1'b0;
     end
     else begin
-      bounds_fresh <= (bounds_load || bounds_fresh) && !band_done && !mark_error;
+      bounds_fresh <= (bounds_load || bounds_fresh) && !mark_error;
     end
   end
 
@@ -491,15 +499,54 @@ module fru_ingest
   end
 
   // plan handshake
-  assign band_valid = opening;
-  assign band_set = beat_take ? set_next : active;
+  // The plan takes the next band as soon as its walk is free, with the eye
+  // and band index of the unit's own count, so that the band's first groups
+  // are laid out by its band-start beat. The beat is still checked against
+  // the count, and a mismatch flushes the plan.
+  //
+  // A new frame is laid out with the transfer set if it counts as pending
+  // then, by the same delayed flag that decides whether the frame-start
+  // beat applies it. That flag only rises before the beat, so the plan
+  // is wrong only for a set that comes to count later. The beat then
+  // flushes the plan, and the frame is laid out again with the set that it
+  // applied.
+  assign pending_ready = pending_delay[3];
+  assign early = band_open && !planned && band_ready && !replan;
+  assign restart = opening && planned && beat_frame && (beat_may_take != planned_next);
+  assign band_valid = early || (opening && !planned) || (replan && band_ready);
+  assign band_set = early ? ((upcoming_frame && pending_ready) ? set_next : active) : (beat_take ? set_next : active);
+  assign plan_eye = early ? upcoming_eye : eye;
+  assign plan_band = early ? (upcoming_frame ? 8'd0 : upcoming_band) : band;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || mark_error || opening) begin
+      planned <= 1'b0;
+      planned_next <= 1'b0;
+    end
+    else if (early) begin
+      planned <= 1'b1;
+      planned_next <= upcoming_frame && pending_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || mark_error) begin
+      replan <= 1'b0;
+    end
+    else if (restart) begin
+      replan <= 1'b1;
+    end
+    else if (band_valid) begin
+      replan <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush <= 1'b1;
     end
     else begin
-      flush <= mark_error;
+      flush <= mark_error || restart;
     end
   end
 
@@ -515,8 +562,10 @@ module fru_ingest
     end
   end
 
-  assign next_x = x;
-  assign next_eye = eye;
+  // The history gate follows the next group to release, so it moves to the
+  // new band with the band's last release.
+  assign next_x = band_done ? 12'd0 : x;
+  assign next_eye = band_done ? !eye : eye;
   assign smp_dropping = dropping;
 
   // Groups in flight, released and not yet in the collector's free counts.
@@ -545,17 +594,17 @@ module fru_ingest
   // ready for the next cycle
   logic ready_next;
   logic ready_checks;
-  logic last_next;
 
   assign dropping_next = mark_error || (dropping && !opening);
   assign open_next = !mark_error && (opening || (band_open && !band_done));
-  assign last_next = band_open && !band_done && (x == band_last_x) && (release_now ? (g == 3'd6) : (g == 3'd7));
 
-  // A band-start beat never releases, so after a cycle in which one may
-  // have been accepted we keep tready low once, and the plan sees the band
-  // before it is asked about its first group. The same is done after a
-  // beat that may have released the last group of a band, so that the
-  // next band start finds its bounds settled.
+  // Band turn. With the next band already in the plan, the band-start beat
+  // that follows the last release opens the band for certain, so tready
+  // stays high across it. The beat taken right after it is unchecked and
+  // cannot release, since group 0 needs seven cells or more. A band that
+  // the plan sees only at its start beat keeps tready low for a cycle
+  // after that beat, so that its first group is asked for once it is laid
+  // out.
   always_comb begin
     ready_next = 1'b0;
     ready_checks = 1'b0;
@@ -565,11 +614,17 @@ module fru_ingest
     else if (dropping_next) begin
       ready_next = 1'b1;
     end
+    else if (band_done && planned) begin
+      ready_next = 1'b1;
+    end
     else if (!open_next) begin
       ready_next = !s_smp_tready;
     end
+    else if (opening && (!planned || restart)) begin
+      ready_next = 1'b0;
+    end
     else begin
-      ready_next = plan_valid && plan_ok && hist_ok && room_ok && !(last_next && s_smp_tready);
+      ready_next = !replan && plan_valid && plan_ok && hist_ok && room_ok;
       ready_checks = 1'b1;
     end
   end
@@ -730,7 +785,7 @@ module fru_ingest
     .parity     (mir_parity),
     .grp_valid  (grp_valid),
     .grp_g      (grp.g),
-    .grp_parity ({grp.nb[15], grp.nb[8], grp.nb[1]}),
+    .grp_parity ({grp.nb[19], grp.nb[10], grp.nb[1]}),
     .mot_valid  (mot_valid),
     .mot        (mot)
   );
@@ -794,9 +849,9 @@ module fru_ingest
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) band_valid |-> band_ready)
     else $error("band announced while the plan is not ready");
 
-  // Band turn. The history gate moves on to the next band only after the
-  // last release of a band, and needs three cycles for it, so the first
-  // release of the next band must come four or more cycles later.
+  // Band turn. With the last release of a band taken in cycle t and the
+  // band-start beat in t + 1, the next band's first release comes in t + 3
+  // at the earliest, because group 0 needs three beats of cells.
   logic       turn_open;
   logic [2:0] turn_cycles;
 
@@ -820,8 +875,8 @@ module fru_ingest
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    release_now && turn_open |-> turn_cycles >= 3'd4)
-    else $error("band turn of %0d cycles, fewer than four", turn_cycles);
+    release_now && turn_open |-> turn_cycles >= 3'd3)
+    else $error("band turn of %0d cycles, fewer than three", turn_cycles);
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     next_pending && $past(next_pending) |-> set_next == $past(set_next))

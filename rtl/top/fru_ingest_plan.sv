@@ -27,7 +27,7 @@ module fru_ingest_plan
   output logic [11:0]   next_x,
   output logic [2:0]    next_g,
   output logic          next_last,
-  output logic [20:0]   next_nb,
+  output logic [26:0]   next_nb,
   input  logic          release_now,
 
   // pops (cycle p), three lanes; lanes on one bank read one cell
@@ -58,12 +58,14 @@ module fru_ingest_plan
   logic         col_take;
   plan_column_t col;
   logic         col_band_last;
+  logic [23:0]  released_base;
 
   fru_plan_walk u_walk (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .flush         (flush),
+    .flush_base    (released_base),
     .start         (start),
     .width4        (band_set.width4),
     .fovea_col     (fovea[11:0]),
@@ -90,6 +92,12 @@ module fru_ingest_plan
   plan_context_t    grp_context;
   logic             grp_pair;
   logic [2:0]       grp_first_size;
+  logic [17:0]      grp_prefill;
+  plan_pick_t [8:0] grp_prefill_option;
+  plan_context_t    grp_prefill_context;
+  logic             taken_write;
+  logic [2:0]       taken_g;
+  logic [17:0]      taken_value;
   logic             record_push;
   logic             record_room;
   plan_group_t      record;
@@ -115,6 +123,12 @@ module fru_ingest_plan
     .grp_context   (grp_context),
     .grp_pair      (grp_pair),
     .grp_first_size (grp_first_size),
+    .grp_prefill   (grp_prefill),
+    .grp_prefill_option (grp_prefill_option),
+    .grp_prefill_context (grp_prefill_context),
+    .taken_write   (taken_write),
+    .taken_g       (taken_g),
+    .taken_value   (taken_value),
     .record_push   (record_push),
     .record_room   (record_room),
     .record        (record)
@@ -124,6 +138,9 @@ module fru_ingest_plan
   logic             pick_valid;
   logic             pick_take;
   plan_pick_t [3:0] picks;
+  logic [3:0][1:0]  pick_cell_rate;
+  logic [3:1][3:0]  pick_x_low;
+  logic [3:1][6:0]  pick_cell_base;
   plan_issue_t      pick_issue;
   plan_context_t    pick_context;
   logic             step_busy;
@@ -146,17 +163,31 @@ module fru_ingest_plan
     .grp_context (grp_context),
     .grp_pair    (grp_pair),
     .grp_first_size (grp_first_size),
+    .grp_prefill (grp_prefill),
+    .grp_prefill_option (grp_prefill_option),
+    .grp_prefill_context (grp_prefill_context),
+    .taken_write (taken_write),
+    .taken_g     (taken_g),
+    .taken_value (taken_value),
     .out_valid   (pick_valid),
     .out_take    (pick_take),
     .out_pick    (picks),
+    .out_cell_rate (pick_cell_rate),
+    .out_x_low   (pick_x_low),
+    .out_cell_base (pick_cell_base),
     .out_issue   (pick_issue),
     .out_context (pick_context),
     .busy        (step_busy)
   );
 
+  // Lane 0 reads x_low and the cell base from the context, the other lanes
+  // from copies of their own
   for (genvar j = 0; j < 4; j++) begin : g_value
     fru_plan_value u_value (
       .pick    (picks[j]),
+      .cell_rate (pick_cell_rate[j]),
+      .cell_x_low ((j == 0) ? pick_context.x_low : pick_x_low[(j == 0) ? 1 : j]),
+      .cell_base ((j == 0) ? pick_context.cell_base : pick_cell_base[(j == 0) ? 1 : j]),
       .issue   (pick_issue),
       .lane    (2'(j)),
       .column  (pick_context),
@@ -226,7 +257,8 @@ module fru_ingest_plan
     .next_x      (next_x),
     .next_g      (next_g),
     .next_last   (next_last),
-    .next_nb     (next_nb)
+    .next_nb     (next_nb),
+    .released_base (released_base)
   );
 
   // Assertions judge nothing until the reset has been seen asserted,

@@ -2,7 +2,8 @@
 package fru_plan_pkg;
 
   // One column of the band: rate codes (1x1, 2x2, 4x4 as 0, 1, 2) of the
-  // six block rows at block columns bx - 1, bx and bx + 1, and the modes
+  // six block rows at block columns bx - 1, bx and bx + 1, the modes, and
+  // the ring base of each block row for this column
   typedef struct packed {
     logic [11:0] x;
     logic [6:0]  cell_base;   // x - 8 modulo 85
@@ -12,18 +13,21 @@ package fru_plan_pkg;
     logic [11:0] right;
     logic [5:0]  reload;
     logic [5:0]  shift;
+    logic [23:0] ring_base;
   } plan_column_t;
 
   // What the values of a group need of its column: the rate codes of four
   // block rows from the group's first block row on that their rows can
-  // fall in
+  // fall in, and the ring bases of all six, since the slots that capture a
+  // value reach further down than its rows
   typedef struct packed {
-    logic [3:0] x_low;
-    logic [2:0] near_right;
-    logic [6:0] cell_base;
-    logic [7:0] left;
-    logic [7:0] here;
-    logic [7:0] right;
+    logic [3:0]  x_low;
+    logic [2:0]  near_right;
+    logic [6:0]  cell_base;
+    logic [7:0]  left;
+    logic [7:0]  here;
+    logic [7:0]  right;
+    logic [23:0] ring_base;
   } plan_context_t;
 
   // Values owned by one origin for one column offset, and whether the
@@ -70,14 +74,15 @@ package fru_plan_pkg;
 
   // The slots that capture a value: cells origin, origin + s and
   // origin + 2s of rate s, the first at grid row kind, each next one a row
-  // lower in its own grid
+  // lower in its own grid, with the ring base of each cell's slots and the
+  // value's ring column (0 to 2 for the offsets -1, 0 and +1)
   typedef struct packed {
-    logic [4:0] origin;
-    logic [1:0] rate;
-    logic [1:0] kind;
-    logic [1:0] more;
-    logic [1:0] ring;
-    logic       centre;
+    logic [4:0]  origin;
+    logic [1:0]  rate;
+    logic [1:0]  kind;
+    logic [1:0]  more;
+    logic [11:0] ring_base;
+    logic [1:0]  column;
   } plan_capture_t;
 
   // One generated value
@@ -110,12 +115,14 @@ package fru_plan_pkg;
     plan_lane_t [2:0] lane;
   } plan_word_t;
 
-  // A group as the release control sees it
+  // A group as the release control sees it, with the ring bases of its
+  // first block row and the next
   typedef struct packed {
     logic       empty;
     logic       band_last;
     logic       right;
     logic [5:0] rates;
+    logic [7:0] ring_base;
     logic       reload;
     logic [2:0] reload_group;
   } plan_group_t;

@@ -168,6 +168,20 @@ module fru_plan_pop
     end
   end
 
+  // Ring entry of cell k: the base of its slots, three entries a ring
+  // column and the cell's grid row, kind - k. The mirror keeps a slot's
+  // centre-row motion under bit 0 of that entry, which toggles with every
+  // change of own cell but at column 0, and only the cell that takes the
+  // value at grid row 1 writes it.
+  function automatic logic mirror_parity(input plan_capture_t capture);
+    logic [3:0] ring_base;
+    if (capture.kind == 2'd0) begin
+      return 1'b0;
+    end
+    ring_base = 4'(capture.ring_base >> (4 * (int'(capture.kind) - 1)));
+    return ring_base[0] ^ capture.column[0] ^ 1'b1;
+  endfunction
+
   // Pops, then the capture descriptors three cycles later. One cycle ahead
   // of the captures each lane's cells are turned into slot bounds: its first
   // slot, the first slots of its second and third cells, and its last slot.
@@ -179,6 +193,7 @@ module fru_plan_pop
     logic       gap;
     logic [1:0] kind;
     logic       centre;
+    logic       parity;
   } bounds_t;
 
   plan_capture_t pop_capture [3];
@@ -186,7 +201,7 @@ module fru_plan_pop
   bounds_t       two_bounds [3];
   logic [2:0]    one_valid;
   logic [2:0]    two_valid;
-  logic [1:0]    ring [3];
+  logic [11:0]   entry [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -225,14 +240,19 @@ module fru_plan_pop
       two_bounds[l].last <= one_capture[l].origin + span - 5'd1;
       two_bounds[l].gap <= one_capture[l].more == 2'b10;
       two_bounds[l].kind <= one_capture[l].kind;
-      two_bounds[l].centre <= one_capture[l].centre;
-      ring[l] <= one_capture[l].ring;
+      two_bounds[l].centre <= one_capture[l].column != 2'd0;
+      two_bounds[l].parity <= mirror_parity(one_capture[l]);
+      for (int k = 0; k < 3; k++) begin
+        entry[l][4*k+:4] <= one_capture[l].ring_base[4*k+:4] + 4'(3 * int'(one_capture[l].column))
+                          + 4'(one_capture[l].kind) - 4'(k);
+      end
     end
   end
 
-  // Capturing slots and their grid rows
+  // Capturing slots, their grid rows and their cells
   logic [23:0] captured [3];
   logic [1:0]  grid_row [3][24];
+  logic [1:0]  slot_cell [3][24];
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
@@ -244,6 +264,7 @@ module fru_plan_pop
         captured[l][y] = two_valid[l] && 5'(y) >= two_bounds[l].first && 5'(y) <= two_bounds[l].last
                       && !(two_bounds[l].gap && past_second && !past_third);
         grid_row[l][y] = two_bounds[l].kind - 2'(past_second) - 2'(past_third);
+        slot_cell[l][y] = 2'(past_second) + 2'(past_third);
       end
     end
   end
@@ -261,12 +282,15 @@ module fru_plan_pop
     end
   end
 
-  // The ring column of the entry is the same for every tile of a lane, so
-  // one register per lane drives it, and the mirror's mask follows from the
-  // captures and their grid rows.
-  logic [2:0] half_row [12][3];
-  logic [1:0] cap_ring [3];
-  logic [2:0] cap_centre;
+  // Each lane's three ring entries, one for each of its cells, are the same
+  // in every tile, so one register per lane drives them and each tile picks
+  // its slot's cell. The mirror's mask follows from the captures and their
+  // grid rows.
+  logic [2:0]  half_row [12][3];
+  logic [1:0]  cap_cell [12][3];
+  logic [11:0] cap_entry [3];
+  logic [2:0]  cap_centre;
+  logic [2:0]  cap_parity;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 12; t++) begin
@@ -274,11 +298,13 @@ module fru_plan_pop
         logic half;
         half = captured[l][t+12];
         half_row[t][l] <= {half, half ? grid_row[l][t+12] : grid_row[l][t]};
+        cap_cell[t][l] <= half ? slot_cell[l][t+12] : slot_cell[l][t];
       end
     end
     for (int l = 0; l < 3; l++) begin
-      cap_ring[l] <= ring[l];
+      cap_entry[l] <= entry[l];
       cap_centre[l] <= two_bounds[l].centre;
+      cap_parity[l] <= two_bounds[l].parity;
     end
   end
 
@@ -286,14 +312,14 @@ module fru_plan_pop
     for (int t = 0; t < 12; t++) begin
       for (int l = 0; l < 3; l++) begin
         logic centre_row;
-        cap_addr[15*t+5*l+:5] = {half_row[t][l], cap_ring[l]};
+        cap_addr[15*t+5*l+:5] = {half_row[t][l][2], cap_entry[l][4*cap_cell[t][l]+:4]};
         centre_row = cap_en[3*t+l] && half_row[t][l][1:0] == 2'd1 && cap_centre[l];
         mir_mask[24*l+t] = centre_row && !half_row[t][l][2];
         mir_mask[24*l+t+12] = centre_row && half_row[t][l][2];
       end
     end
     for (int l = 0; l < 3; l++) begin
-      mir_parity[l] = cap_ring[l][0];
+      mir_parity[l] = cap_parity[l];
     end
   end
 

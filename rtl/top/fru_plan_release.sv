@@ -30,7 +30,8 @@ module fru_plan_release
   output logic [11:0]        next_x,
   output logic [2:0]         next_g,
   output logic               next_last,
-  output logic [20:0]        next_nb
+  output logic [26:0]        next_nb,
+  output logic [23:0]        released_base
 );
 
   // Groups from the group stage. That stage takes one group a cycle, no
@@ -179,6 +180,7 @@ module fru_plan_release
     logic       band_last;
     logic       right;
     logic [5:0] rates;
+    logic [7:0] ring_base;
     logic       reload;
     logic [2:0] reload_group;
     logic       fresh_word;
@@ -239,6 +241,7 @@ module fru_plan_release
     entry.band_last = head_group.band_last;
     entry.right = head_group.right;
     entry.rates = head_group.rates;
+    entry.ring_base = head_group.ring_base;
     entry.reload = head_group.reload;
     entry.reload_group = head_group.reload_group;
     entry.fresh_word = !head_sum.shared;
@@ -337,6 +340,7 @@ module fru_plan_release
       window[e].band_last <= next_entry.band_last;
       window[e].right <= next_entry.right;
       window[e].rates <= next_entry.rates;
+      window[e].ring_base <= next_entry.ring_base;
       window[e].reload <= next_entry.reload;
       window[e].reload_group <= next_entry.reload_group;
       window[e].fresh_word <= next_entry.fresh_word;
@@ -464,6 +468,36 @@ module fru_plan_release
     end
   end
 
+  // Ring base of each block row as its last released group left it, which
+  // a flush gives back to the walk
+  for (genvar r = 0; r < 6; r++) begin : g_released
+    logic first_row;
+    logic second_row;
+    logic released_clk;
+
+    assign first_row = (3 * int'(g)) / 4 == r;
+    assign second_row = (3 * int'(g)) / 4 != (3 * int'(g) + 2) / 4 && (3 * int'(g)) / 4 + 1 == r;
+
+    fru_clock_gate u_gate (
+      .clk     (clk),
+      .en      (!rst_n || (release_now && (first_row || second_row))),
+      .test_en (scan_en),
+      .gclk    (released_clk)
+    );
+
+    always_ff @(posedge released_clk) begin
+      if (!rst_n) begin
+        released_base[4*r+:4] <= '0;
+      end
+      else if (first_row) begin
+        released_base[4*r+:4] <= window[0].ring_base[3:0];
+      end
+      else begin
+        released_base[4*r+:4] <= window[0].ring_base[7:4];
+      end
+    end
+  end
+
   // Release decision for the next cycle
   logic maybe;
 
@@ -492,7 +526,7 @@ module fru_plan_release
     else begin
       ok = fits_alone(window[0], lag) && (!maybe || fits_after(window[0], window[1], lag));
     end
-    next_ok = !band_valid && (idle || ok);
+    next_ok = !(band_valid && idle) && (idle || ok);
   end
 
   always_ff @(posedge clk) begin
@@ -510,20 +544,24 @@ module fru_plan_release
   assign next_g = g;
   assign next_last = window[0].band_last;
 
+  // Task descriptors: the slot's half and ring base, and its clips at the
+  // left, right, top and bottom
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [1:0] code;
       logic [4:0] y;
       logic [4:0] oy;
+      logic       lower_block;
       code = window[0].rates[2*k+:2];
       y = 5'(3 * int'(g) + k);
       oy = y & ~5'((5'd1 << code) - 5'd1);
-      next_nb[7*k+6] = oy == 5'd23;
-      next_nb[7*k+5] = oy == 5'd0;
-      next_nb[7*k+4] = code == 2'd0 && window[0].right;
-      next_nb[7*k+3] = (x >> code) == 12'd0;
-      next_nb[7*k+2-:2] = 2'(x >> code);
-      next_nb[7*k] = y >= 5'd12;
+      lower_block = y[4:2] != 3'((3 * int'(g)) / 4);
+      next_nb[9*k+8] = oy == 5'd23;
+      next_nb[9*k+7] = oy == 5'd0;
+      next_nb[9*k+6] = code == 2'd0 && window[0].right;
+      next_nb[9*k+5] = (x >> code) == 12'd0;
+      next_nb[9*k+1+:4] = lower_block ? window[0].ring_base[7:4] : window[0].ring_base[3:0];
+      next_nb[9*k] = y >= 5'd12;
     end
   end
 

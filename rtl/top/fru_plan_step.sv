@@ -4,7 +4,9 @@
 // those of offset -1, each for the first block row of the group and then
 // for the second where the two differ in rate. Two small steps share an
 // issue. Within a step the values go by owning slot and row, so that rows
-// rise. The generated order is the order of the broadcast.
+// rise. Values that the group takes from the next column follow in an
+// issue of their own, with that column's context. The generated order is
+// the order of the broadcast.
 module fru_plan_step
   import fru_plan_pkg::*;
 (
@@ -25,10 +27,20 @@ module fru_plan_step
   input  plan_context_t    grp_context,
   input  logic             grp_pair,
   input  logic [2:0]       grp_first_size,
+  input  logic [17:0]      grp_prefill,
+  input  plan_pick_t [8:0] grp_prefill_option,
+  input  plan_context_t    grp_prefill_context,
+
+  output logic             taken_write,
+  output logic [2:0]       taken_g,
+  output logic [17:0]      taken_value,
 
   output logic             out_valid,
   input  logic             out_take,
   output plan_pick_t [3:0] out_pick,
+  output logic [3:0][1:0]  out_cell_rate,
+  output logic [3:1][3:0]  out_x_low,
+  output logic [3:1][6:0]  out_cell_base,
   output plan_issue_t      out_issue,
   output plan_context_t    out_context,
   output logic             busy
@@ -47,9 +59,15 @@ module fru_plan_step
   logic [8:0]    issued;
   logic [4:0]    prior_tag;
   plan_context_t context_q;
+  logic [17:0]   prefill_offered;
+  plan_pick_t    prefill_option [9];
+  plan_context_t prefill_context;
+  logic          prefill_left;
+  logic          in_prefill;
 
   logic          issue;
   logic          last_issue;
+  logic          steps_last;
 
   logic          group_clk;
 
@@ -73,7 +91,57 @@ module fru_plan_step
     merged <= grp_merged;
     big <= grp_big;
     context_q <= grp_context;
+    prefill_offered <= grp_prefill;
+    for (int i = 0; i < 9; i++) begin
+      prefill_option[i] <= grp_prefill_option[i];
+    end
+    prefill_context <= grp_prefill_context;
   end
+
+  // Values of the next column that a group without values of its own
+  // takes: the first three candidates
+  logic [17:0]   prefill_chosen;
+  plan_pick_t    prefill_pick [3];
+  logic [1:0]    prefill_count;
+
+  always_comb begin
+    logic [1:0] n;
+    plan_pick_t p;
+    n = '0;
+    p = '0;
+    prefill_chosen = '0;
+    for (int j = 0; j < 3; j++) begin
+      prefill_pick[j] = '0;
+    end
+    for (int i = 0; i < 18; i++) begin
+      p = prefill_option[i % 9];
+      p.offset = (i < 9) ? 2'd0 : 2'd2;
+      if (prefill_offered[i] && n < 2'd3) begin
+        prefill_chosen[i] = 1'b1;
+        prefill_pick[n] = p;
+        n = n + 2'd1;
+      end
+    end
+    prefill_count = n;
+  end
+
+  // The choice goes back to the group stage in the first cycle of the
+  // group here, at least seven advances before that stage reaches the same
+  // group of the next column.
+  logic took;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      took <= 1'b0;
+    end
+    else begin
+      took <= grp_take;
+    end
+  end
+
+  assign taken_write = took && prefill_left;
+  assign taken_g = g;
+  assign taken_value = prefill_chosen;
 
   // Candidates of the first two pending steps, entry 3d + kind
   logic [7:0] step;
@@ -147,21 +215,20 @@ module fru_plan_step
     return n;
   endfunction
 
-  always_comb begin
-    phase = '0;
-    block = 1'b0;
-    phase_next = '0;
-    block_next = 1'b0;
+  // Phase and block row of a one-hot step, kept in registers beside the
+  // steps, so that the decode stays off the path to the picks
+  function automatic logic [2:0] step_code(input logic [7:0] one);
+    logic [2:0] code;
+    code = '0;
     for (int j = 0; j < 8; j++) begin
-      if (step[j]) begin
-        phase = 2'(j / 2);
-        block = 1'(j % 2);
-      end
-      if (step_next[j]) begin
-        phase_next = 2'(j / 2);
-        block_next = 1'(j % 2);
+      if (one[j]) begin
+        code = 3'(j);
       end
     end
+    return code;
+  endfunction
+
+  always_comb begin
     case (g[1:0])
       2'd1: second = 3'b110;
       2'd2: second = 3'b100;
@@ -259,7 +326,9 @@ module fru_plan_step
   assign step_done = (big & step) == 8'd0 || issued != 9'd0;
   assign taken_steps = step | (pair ? step_next : 8'd0);
   assign pending_after = step_done ? pending & ~taken_steps : pending;
-  assign last_issue = (pending & ~taken_steps) == 8'd0 && step_done;
+  assign steps_last = (pending & ~taken_steps) == 8'd0 && step_done;
+  assign in_prefill = prefill_left && pending == 8'd0;
+  assign last_issue = in_prefill || (steps_last && !prefill_left);
 
   assign step_after = first_step(pending_after);
   assign next_after = first_step(pending_after & ~step_after);
@@ -278,6 +347,18 @@ module fru_plan_step
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      prefill_left <= 1'b0;
+    end
+    else if (grp_take) begin
+      prefill_left <= grp_steps == 8'd0 && grp_prefill != 18'd0;
+    end
+    else if (issue && in_prefill) begin
+      prefill_left <= 1'b0;
+    end
+  end
+
   logic steps_clk;
 
   fru_clock_gate u_steps_gate (
@@ -292,6 +373,8 @@ module fru_plan_step
       pending <= '0;
       step <= '0;
       step_next <= '0;
+      {phase, block} <= '0;
+      {phase_next, block_next} <= '0;
       pair <= 1'b0;
       pair_base <= '0;
       issued <= '0;
@@ -301,6 +384,8 @@ module fru_plan_step
       pending <= grp_steps;
       step <= first_step(grp_steps);
       step_next <= first_step(grp_steps & ~first_step(grp_steps));
+      {phase, block} <= step_code(first_step(grp_steps));
+      {phase_next, block_next} <= step_code(first_step(grp_steps & ~first_step(grp_steps)));
       pair <= grp_pair;
       pair_base <= grp_first_size;
       issued <= '0;
@@ -310,6 +395,8 @@ module fru_plan_step
       pending <= pending_after;
       step <= step_after;
       step_next <= next_after;
+      {phase, block} <= step_code(step_after);
+      {phase_next, block_next} <= step_code(next_after);
       pair <= pair_after;
       pair_base <= size_of(step_after);
       issued <= step_done ? 9'd0 : issued | chosen[8:0];
@@ -372,15 +459,20 @@ module fru_plan_step
     out_issue.turn <= 4'(1 << g[1:0]);
     out_issue.first_slot <= 5'(3 * int'(g));
     out_issue.tag <= tag;
-    out_issue.count <= count;
+    out_issue.count <= in_prefill ? 3'(prefill_count) : count;
     out_issue.first <= !started;
     out_issue.delta <= started ? 2'd0 : ((5'(tag - prior_tag) == 5'd1) ? 2'd1 : 2'd2);
-    out_issue.fresh <= !started && phase == 2'd0;
+    out_issue.fresh <= !started && phase == 2'd0 && !in_prefill;
     out_issue.last <= last_issue;
-    out_issue.prio_last <= phase == 2'd0 && (pending_after & 8'b0000_0011) == 8'd0;
-    out_issue.prio_count <= (phase == 2'd0 ? 3'(ones(chosen[8:0])) : 3'd0)
-                          + (phase_next == 2'd0 ? 3'(ones(chosen[17:9])) : 3'd0);
-    out_context <= context_q;
+    out_issue.prio_last <= phase == 2'd0 && (pending_after & 8'b0000_0011) == 8'd0 && !in_prefill;
+    out_issue.prio_count <= in_prefill ? 3'd0
+                          : (phase == 2'd0 ? 3'(ones(chosen[8:0])) : 3'd0)
+                            + (phase_next == 2'd0 ? 3'(ones(chosen[17:9])) : 3'd0);
+    out_context <= in_prefill ? prefill_context : context_q;
+    for (int j = 1; j < 4; j++) begin
+      out_x_low[j] <= in_prefill ? prefill_context.x_low : context_q.x_low;
+      out_cell_base[j] <= in_prefill ? prefill_context.cell_base : context_q.cell_base;
+    end
     for (int j = 0; j < 4; j++) begin
       plan_pick_t p;
       p = '0;
@@ -402,7 +494,11 @@ module fru_plan_step
           p.block = block_of[e];
         end
       end
+      if (in_prefill) begin
+        p = (j < 3) ? prefill_pick[(j < 3) ? j : 0] : '0;
+      end
       out_pick[j] <= p;
+      out_cell_rate[j] <= p.rate;
     end
   end
 

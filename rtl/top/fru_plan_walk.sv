@@ -3,7 +3,8 @@
 // time: the rate of each block row at the column's block and at both
 // neighbouring blocks, and the mode of each block row. Block column flags
 // move along one block every four columns, so only the block two to the
-// right is compared against the bounds.
+// right is compared against the bounds. Each block row also keeps the base
+// of its slots' register-file rings, moved on with every column taken.
 module fru_plan_walk
   import fru_plan_pkg::*;
 (
@@ -11,6 +12,7 @@ module fru_plan_walk
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         flush,
+  input  logic [23:0]  flush_base,
 
   input  logic         start,
   input  logic [9:0]   width4,
@@ -158,6 +160,32 @@ module fru_plan_walk
     end
   end
 
+  // Ring bases of the column taken last. They run on across bands. The walk
+  // can be a band ahead of the releases, so a flush takes the bases back to
+  // those of each block row's last released group, whose grid the entries
+  // still hold.
+  logic [23:0] ring_base;
+  logic        ring_clk;
+
+  fru_clock_gate u_ring_gate (
+    .clk     (clk),
+    .en      (!rst_n || flush || col_take),
+    .test_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      ring_base <= '0;
+    end
+    else if (flush) begin
+      ring_base <= flush_base;
+    end
+    else begin
+      ring_base <= col.ring_base;
+    end
+  end
+
   // Column record, straight from the column state; the group stage copies
   // what it needs when it takes the column
   function automatic logic [1:0] rate_code(input logic fovea, input logic middle);
@@ -189,6 +217,18 @@ module fru_plan_walk
       // Rates change only at block edges.
       col.reload[r] = changed;
       col.shift[r] = !changed && (here == 2'd0 || (here == 2'd1 && !x[0]) || x[1:0] == 2'd0);
+      if (x == 12'd0) begin
+        col.ring_base[4*r+:4] = ring_base[4*r+:4] + 4'd6;
+      end
+      else if (changed) begin
+        col.ring_base[4*r+:4] = ring_base[4*r+:4] + 4'd9;
+      end
+      else if (col.shift[r]) begin
+        col.ring_base[4*r+:4] = ring_base[4*r+:4] + 4'd3;
+      end
+      else begin
+        col.ring_base[4*r+:4] = ring_base[4*r+:4];
+      end
     end
     col_band_last = x == last_x;
   end

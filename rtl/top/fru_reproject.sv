@@ -1,6 +1,7 @@
 // Reprojection: for the three pixels of a group, the history footprint
-// from the own motion, its fractions, the band test and the bank
-// addresses in the pixels' copies.
+// from the own motion, its fractions, the band test, the clamp flags that
+// the tiles' own band test needs and the bank addresses in the pixels'
+// copies.
 //
 // Everything that does not depend on motion is prepared in cycles 2 to 6,
 // so that cycle 7 holds only the clamp compares and four short subtractions
@@ -24,7 +25,8 @@ module fru_reproject
   output logic [111:0]  rd_addr,
   output logic          px_valid,
   output group_t        px_grp,
-  output logic [26:0]   px_info
+  output logic [26:0]   px_info,
+  output logic [11:0]   px_clamp
 );
 
   logic         valid_3;
@@ -101,6 +103,7 @@ module fru_reproject
   logic [4:0]   footprint_row_8 [3];
   logic [3:0]   word_even_8 [3];
   logic         outside_8 [3];
+  logic [3:0]   clamp_8 [3];
 
   logic [3:0]   word_odd [3];
   logic [6:0]   pixel_addr [3][4];
@@ -267,7 +270,8 @@ module fru_reproject
       .ay            (ay_8[k]),
       .footprint_row (footprint_row_8[k]),
       .word_even     (word_even_8[k]),
-      .outside       (outside_8[k])
+      .outside       (outside_8[k]),
+      .clamp         (clamp_8[k])
     );
   end
 
@@ -337,6 +341,7 @@ module fru_reproject
   always_ff @(posedge clk) begin
     rd_addr <= copy_addr;
     px_info <= info_8;
+    px_clamp <= {clamp_8[2], clamp_8[1], clamp_8[0]};
   end
 
   // Assertions judge nothing until the reset has been seen asserted,

@@ -27,7 +27,8 @@ module fru_reproject_pixel (
   output logic [2:0]         ay,
   output logic [4:0]         footprint_row,
   output logic [3:0]         word_even,
-  output logic               outside
+  output logic               outside,
+  output logic [3:0]         clamp
 );
 
   logic       clamp_left;
@@ -118,5 +119,15 @@ module fru_reproject_pixel (
   end
 
   assign outside = ~(inside_x & inside_y);
+
+  // Clamp flags for the tile's band test: per axis, whether the position
+  // is clamped at the frame, and if so whether the clamped footprint passes
+
+  always_ff @(posedge clk) begin
+    clamp[0] <= clamp_left || clamp_right;
+    clamp[1] <= clamp_left ? in_left : (clamp_right && in_right);
+    clamp[2] <= clamp_top || clamp_bottom;
+    clamp[3] <= clamp_top ? in_top : (clamp_bottom && in_bottom);
+  end
 
 endmodule

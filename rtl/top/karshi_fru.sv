@@ -227,6 +227,7 @@ module karshi_fru (
   logic         px_valid;
   group_t       px_grp;
   logic [26:0]  px_info;
+  logic [11:0]  px_clamp;
 
   fru_reproject u_reproject (
     .clk,
@@ -240,15 +241,17 @@ module karshi_fru (
     .rd_addr,
     .px_valid,
     .px_grp,
-    .px_info
+    .px_info,
+    .px_clamp
   );
 
   // crossbar
   logic [TILES-1:0]     task_valid;
-  logic [7*TILES-1:0]   task_nb;
+  logic [9*TILES-1:0]   task_nb;
   logic [160*TILES-1:0] task_hist;
   logic [6*TILES-1:0]   task_frac;
-  logic [TILES-1:0]     task_outside;
+  logic [5*TILES-1:0]   task_row;
+  logic [4*TILES-1:0]   task_clamp;
   logic                 tgrp_valid;
   group_t               tgrp;
 
@@ -259,12 +262,14 @@ module karshi_fru (
     .px_valid,
     .px_grp,
     .px_info,
+    .px_clamp,
     .rd_data,
     .task_valid,
     .task_nb,
     .task_hist,
     .task_frac,
-    .task_outside,
+    .task_row,
+    .task_clamp,
     .tgrp_valid,
     .tgrp
   );
@@ -285,10 +290,11 @@ module karshi_fru (
       .cap_en(cap_en[3*t+:3]),
       .cap_addr(cap_addr[15*t+:15]),
       .task_valid(task_valid[t]),
-      .task_nb(task_nb[7*t+:7]),
+      .task_nb(task_nb[9*t+:9]),
       .task_hist(task_hist[160*t+:160]),
       .task_frac(task_frac[6*t+:6]),
-      .task_outside(task_outside[t]),
+      .task_row(task_row[5*t+:5]),
+      .task_clamp(task_clamp[4*t+:4]),
       .cfg_threshold,
       .cfg_blend,
       .res_valid(res_valid[t]),

@@ -18,10 +18,11 @@ module reset_tile_tb;
   logic [2:0] cap_en = '0;
   logic [14:0] cap_addr = 'x;
   logic task_valid = 1'b0;
-  logic [6:0] task_nb = 'x;
+  logic [8:0] task_nb = 'x;
   logic [159:0] task_hist = 'x;
   logic [5:0] task_frac = 'x;
-  logic task_outside = 1'bx;
+  logic [4:0] task_row = 'x;
+  logic [3:0] task_clamp = 'x;
   logic [11:0] cfg_threshold = 'x;
   logic [127:0] cfg_blend = 'x;
   logic res_valid;
@@ -37,7 +38,8 @@ module reset_tile_tb;
   // Captures and tasks at random, also in reset. Captures come one a
   // cycle at most, to keep within the register file's capture rules, and
   // a tile takes at most one task every four cycles. Data is random with
-  // its enable and unknown otherwise.
+  // its enable and unknown otherwise. Both axes of a task are clamped, so
+  // the tile's check of the fractions against the motion stays off.
   int since_task = TASK_SPACING;
 
   always @(negedge clk) begin
@@ -46,10 +48,11 @@ module reset_tile_tb;
     bcast_data = cap_en != 0 ? {6{$urandom}} : 'x;
     task_valid = since_task >= TASK_SPACING && ($urandom % 2) == 0;
     since_task = task_valid ? 1 : since_task + 1;
-    task_nb = task_valid ? 7'($urandom) : 'x;
+    task_nb = task_valid ? 9'($urandom) : 'x;
     task_hist = task_valid ? {5{$urandom}} : 'x;
     task_frac = task_valid ? 6'($urandom) : 'x;
-    task_outside = task_valid ? 1'($urandom) : 1'bx;
+    task_row = task_valid ? 5'($urandom) : 'x;
+    task_clamp = task_valid ? {1'($urandom), 1'b1, 1'($urandom), 1'b1} : 'x;
     cfg_threshold = 12'($urandom);
     cfg_blend = {4{$urandom}};
   end

@@ -176,10 +176,25 @@ module fru_tb_dma (
         pair_resets = core_resets;
       if (q == 0 && user_q[13])
         dropping = 0;
+      if (q == PAIR_BEATS - 1 && pair == 3 && band_stream < 8)
+        first_pairs_cycle[frame][band_stream] = cycle;
       progress_cycle = cycle;
       @(negedge clk);
     end
     dma_pairs_accepted++;
+  endtask
+
+  // A held frame sends no pair of a band before the last group of the band before it has been released.
+  task automatic hold_band(int frame, int band_stream);
+    int release_beat;
+    if (!hold_prefetch[frame] || band_stream == 0)
+      return;
+    release_beat = release_of(group_at(case_frame_of[frame], band_stream - 1, width - 1, 7));
+    if (release_beat < 0)
+      return;
+    valid_q = 0;
+    while (smp_accept_frame[release_beat] != frame)
+      next_cycle();
   endtask
 
   always @(negedge rst_n)
@@ -203,6 +218,8 @@ module fru_tb_dma (
             repeat (1 + below(gap_state, 6))
               next_cycle();
           end
+          if (pair == 0)
+            hold_band(frame, band_stream);
           while (loopback && !pair_ready(frame, image, band_stream % 2, band_stream / 2, pair)) begin
             valid_q = 0;
             next_cycle();

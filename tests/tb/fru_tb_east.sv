@@ -215,7 +215,10 @@ module fru_tb_east #(
     wait (run_ready);
     forever begin
       @(negedge clk);
-      if (east_always_ready)
+      if (STREAM == 0 && pix_hold > 0) begin
+        pix_hold--;
+        ready_q = 0;
+      end else if (east_always_ready)
         ready_q = 1;
       else if (low_left > 0) begin
         low_left--;

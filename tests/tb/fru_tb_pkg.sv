@@ -15,7 +15,8 @@ package fru_tb_pkg;
   // Timing of the unit
   localparam int LATENCY = 24;
   localparam int LATENCY_LIMIT = 26;
-  localparam int SUSTAINED_STALL_LIMIT = 113;
+  localparam int SUSTAINED_STALL_LIMIT = 48;
+  localparam int EARLIEST_FIRST_RELEASE = 3;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
 
@@ -51,12 +52,84 @@ package fru_tb_pkg;
   function automatic int frame_stall_limit(string case_name, int case_frame);
     if (case_name == "loopback")
       case (case_frame)
-        0: return 294;
-        1: return 284;
-        2: return 264;
+        0: return 192;
+        1: return 197;
+        2: return 185;
         default: ;
       endcase
     return -1;
+  endfunction
+
+  // Stall cycles of the directed run at each region edge and band start,
+  // from the specification's delivery-rate table. Every edge owns the
+  // columns from 16 before it to 15 after it, and the band start owns the
+  // last 16 columns of the left band and the first 16 of the right. The
+  // frame start owns the fill and the left band's first 16 columns. A
+  // column's stall cycles are the beats refused from its group 0 release to
+  // the next column's.
+  localparam int EDGE_COUNT = 11;
+  localparam int EDGES_FILL_LIMIT = 10;
+  localparam int EDGES_TOTAL_LIMIT = 41;
+
+  function automatic string edge_name(int boundary);
+    case (boundary)
+      0: return "frame_start";
+      1: return "x64_left";
+      2: return "x96_left";
+      3: return "x160_left";
+      4: return "x192_left";
+      5: return "x0_right";
+      6: return "x64_right";
+      7: return "x96_right";
+      8: return "x160_right";
+      9: return "x192_right";
+      default: return "elsewhere";
+    endcase
+  endfunction
+
+  function automatic string edge_kind(int boundary);
+    case (boundary)
+      0: return "fill and the left band's first columns";
+      1, 6: return "4x4 to 2x2";
+      2: return "2x2 to a fovea of two block rows";
+      3: return "fovea of two block rows to 2x2";
+      4, 9: return "2x2 to 4x4";
+      5: return "band start in 4x4, inside a frame";
+      7: return "2x2 to a full-height fovea";
+      8: return "full-height fovea to 2x2";
+      default: return "inside a region";
+    endcase
+  endfunction
+
+  // A region edge cannot cost less than the bound that the plan's rules
+  // give it (schedule_model.py --rule-bound): a reloading group is released
+  // at least 9 cycles after the group that last read the entries b and b + 1
+  // it overwrites, which lies one group on at 2x2 and 1x1 (2 cycles) and up
+  // to three at 4x4 (4 cycles), and at x96_right the column's values need 3
+  // cycles more than its three lanes give. The total is the sum of the
+  // limits.
+  function automatic int edge_limit(int boundary);
+    case (boundary)
+      0: return EDGES_FILL_LIMIT;
+      1, 2, 3, 6: return 2;
+      4, 9: return 4;
+      7: return 3;
+      8: return 12;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int edge_of(int eye, int column);
+    int centres [0:3];
+    centres = '{64, 96, 160, 192};
+    if (eye == 0 && column < 16)
+      return 0;
+    if ((eye == 0 && column >= 240) || (eye == 1 && column < 16))
+      return 5;
+    for (int i = 0; i < 4; i++)
+      if (column >= centres[i] - 16 && column < centres[i] + 16)
+        return eye == 0 ? 1 + i : 6 + i;
+    return 10;
   endfunction
 
   function automatic logic [11:0] setting_addr(int index);
@@ -129,6 +202,7 @@ package fru_tb_pkg;
   logic [63:0] lat_mem [0:MAX_GROUPS-1];
   logic [0:0] fovea_mem [0:MAX_GROUPS-1];
   logic [31:0] errors_mem [0:MAX_FRAMES-1];
+  logic [31:0] errors_b_mem [0:MAX_FRAMES-1];
   logic [63:0] faults_mem [0:MAX_FAULTS-1];
 
   int num_frames = 0;
@@ -139,6 +213,7 @@ package fru_tb_pkg;
   bit has_b = 0;
   int late_frame = -1;
   bit has_errors = 0;
+  bit has_errors_b = 0;
   int num_regs = 0;
   int num_texels = 0;
   int num_faults = 0;
@@ -174,6 +249,7 @@ package fru_tb_pkg;
   bit probe_on = 0;
   logic [257:0] probe_word = '0;
   int stall_pct = 0;
+  int pix_hold = 0;
 
   // Sample stream progress
   longint smp_accept_cycle [0:MAX_BEATS-1];
@@ -187,15 +263,19 @@ package fru_tb_pkg;
   int smp_open = 0;
   int smp_waiting = -1;
   real smp_target_time = 0.0;
+  longint smp_target_cycle = 0;
   int smp_idle_cycles = 0;
   int smp_idle_at_last_beat = 0;
   int smp_beats_accepted = 0;
   int presented_beat = -1;
+  int smp_refused [0:MAX_BEATS-1];
 
   // Prefetch progress
   int dma_open = 0;
   int dma_waiting = -1;
   int dma_pairs_accepted = 0;
+  bit hold_prefetch [0:MAX_RUN_FRAMES-1];
+  longint first_pairs_cycle [0:MAX_RUN_FRAMES-1][0:7];
 
   // Core reset bookkeeping
   int core_resets = 0;
@@ -381,6 +461,11 @@ package fru_tb_pkg;
     has_errors = file_exists({dir, "/errors.hex"});
     if (has_errors)
       ok &= need_entries("errors.hex", num_frames);
+    has_errors_b = has_b && file_exists({dir, "/errors_b.hex"});
+    if (has_errors_b) begin
+      ok &= need_entries("errors_b.hex", num_frames);
+      ok &= need_entries("undef_b.hex", num_groups);
+    end
     num_faults = count_entries({dir, "/faults.hex"});
     if (num_faults > MAX_FAULTS) begin
       fail("faults.hex has too many entries");
@@ -409,6 +494,10 @@ package fru_tb_pkg;
       $readmemh({dir, "/undef_b.hex"}, undef_b_mem, 0, num_groups - 1);
     if (has_errors)
       $readmemh({dir, "/errors.hex"}, errors_mem, 0, num_frames - 1);
+    for (int k = 0; k < num_frames; k++)
+      errors_b_mem[k] = has_errors ? errors_mem[k] : 32'h0;
+    if (has_errors_b)
+      $readmemh({dir, "/errors_b.hex"}, errors_b_mem, 0, num_frames - 1);
     if (num_faults > 0)
       $readmemh({dir, "/faults.hex"}, faults_mem, 0, num_faults - 1);
     else
@@ -514,6 +603,28 @@ package fru_tb_pkg;
 
   function automatic int last_beat(int frame);
     return (frame + 1 < num_frames) ? int'(frames_mem[frame+1]) : num_beats;
+  endfunction
+
+  // Case group of a band in stream order, a column and a group of a case frame
+  function automatic int group_at(int frame, int band_stream, int column, int index);
+    return frame_first_group[frame] + 8 * width * band_stream + 8 * column + index;
+  endfunction
+
+  function automatic int release_of(int group);
+    return delivered[group] ? int'(lat_mem[group][31:0]) : -1;
+  endfunction
+
+  // Band-start beat of a band in stream order of a case frame, or -1
+  function automatic int band_start_beat(int frame, int band_stream);
+    int seen;
+    seen = -1;
+    for (int beat = frames_mem[frame]; beat < last_beat(frame); beat++)
+      if (smp_mem[beat][247] === 1'b1) begin
+        seen++;
+        if (seen == band_stream)
+          return beat;
+      end
+    return -1;
   endfunction
 
 endpackage

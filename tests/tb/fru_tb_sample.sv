@@ -57,9 +57,11 @@ module fru_tb_sample (
     smp_waiting = frame;
     valid_q = 0;
     while (smp_open <= frame ||
-           (smp_target_time > 0.0 && $realtime + 0.5 * clk_period_ns < smp_target_time))
+           (smp_target_time > 0.0 && $realtime + 0.5 * clk_period_ns < smp_target_time) ||
+           cycle < smp_target_cycle)
       next_cycle();
     smp_target_time = 0.0;
+    smp_target_cycle = 0;
     smp_waiting = -1;
   endtask
 
@@ -68,10 +70,12 @@ module fru_tb_sample (
     valid_q = 1;
     started = 1;
     presented_beat = beat;
+    smp_refused[beat] = 0;
     forever begin
       @(posedge clk);
       if (s_smp_tready === 1'b1)
         break;
+      smp_refused[beat]++;
     end
     smp_accept_cycle[beat] = cycle;
     smp_accept_frame[beat] = frame;

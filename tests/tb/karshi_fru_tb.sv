@@ -144,6 +144,11 @@ module karshi_fru_tb;
   bit errors_per_frame = 0;
   bit extra_frames = 0;
   bit frame_stalls = 0;
+  bit edge_stalls = 0;
+  bit band_turns = 0;
+  bit early_gate = 0;
+  bit early_release = 0;
+  bit mirror_holds = 0;
   bit finished = 0;
   int unsigned control_state = 1;
 
@@ -152,7 +157,11 @@ module karshi_fru_tb;
   int prog_set = -1;
   int prog_frame = -1;
   int pending_frame = -1;
-  int aim_count [-8:8];
+  localparam int OFFSET_LOW = -64;
+  localparam int OFFSET_HIGH = 8;
+  int offset_min = -8;
+  int offset_max = 8;
+  int aim_count [OFFSET_LOW:OFFSET_HIGH];
   int commit_attempts = 0;
   bit pending = 0;
   int pending_set = -1;
@@ -166,9 +175,16 @@ module karshi_fru_tb;
   int trials_done = 0;
   int normal_frames_owed = 0;
   int reset_checks = 0;
-  int offset_taken [-8:8];
-  int offset_late [-8:8];
-  bit offset_tried [-8:8];
+  int offset_taken [OFFSET_LOW:OFFSET_HIGH];
+  int offset_late [OFFSET_LOW:OFFSET_HIGH];
+  bit offset_tried [OFFSET_LOW:OFFSET_HIGH];
+  int reset_aim_count [OFFSET_LOW:OFFSET_HIGH];
+  bit reset_tried [OFFSET_LOW:OFFSET_HIGH];
+  int reset_trials = 0;
+  int aim_shift [OFFSET_LOW:OFFSET_HIGH];
+  bit reset_trial [0:MAX_RUN_FRAMES-1];
+  int trial_delay [0:MAX_RUN_FRAMES-1];
+  bit reset_follow = 0;
   int parity_seen [0:1];
   localparam int UNKNOWN_SET = -2;
 
@@ -264,6 +280,110 @@ module karshi_fru_tb;
       else if (cycle > max_cycles)
         finish_run($sformatf("watchdog: run longer than %0d cycles", max_cycles));
     end
+
+  // Holds of the pixel stream in the mirror_stall run. The first gap in the releases after a hold is
+  // recorded by the column and group before it.
+  localparam int HOLD_CYCLES = 10;
+  localparam int HOLD_GAP_MIN = 5;
+  localparam int HOLD_SPACING = 6;
+  localparam int PREFILL_COLUMN = 32;
+  int hold_lag = 2;
+  int holds_done = 0;
+  int left_holds = 0;
+  int gap_count [0:1][0:7];
+  int gap_longest [0:1][0:7];
+  bit prefill_hit [0:3][0:7];
+
+  function automatic bit mirror_covered();
+    for (int g = 0; g < 8; g++) begin
+      if (gap_count[0][g] == 0)
+        return 0;
+      for (int c = 0; c < 4; c++)
+        if (!prefill_hit[c][g])
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  // Releases are read half a cycle after the edge, when every driver has moved.
+  task automatic wait_release(int frame, int group, output longint taken);
+    int beat;
+    beat = release_of(group);
+    forever begin
+      @(negedge clk);
+      #(0.1 * clk_period_ns);
+      if (smp_accept_frame[beat] == frame)
+        break;
+    end
+    taken = smp_accept_cycle[beat];
+  endtask
+
+  task automatic hold_after(int frame, int band_stream, int target);
+    int first;
+    int trigger;
+    longint earlier;
+    longint later;
+    first = group_at(case_frame_of[frame], band_stream, 0, 0);
+    trigger = target - hold_lag;
+    if (trigger < first)
+      trigger = first;
+    wait_release(frame, trigger, earlier);
+    pix_hold = HOLD_CYCLES;
+    holds_done++;
+    for (int group = trigger + 1; group < first + 8 * width; group++) begin
+      wait_release(frame, group, later);
+      if (later - earlier > 1) begin
+        int place;
+        int gap;
+        place = group - 1 - first;
+        gap = int'(later - earlier) - 1;
+        if (band_stream == 0)
+          hold_lag = group - 1 - trigger;
+        if (gap >= HOLD_GAP_MIN) begin
+          gap_count[band_stream][place % 8]++;
+          if (gap > gap_longest[band_stream][place % 8])
+            gap_longest[band_stream][place % 8] = gap;
+          if (band_stream == 1 && place / 8 >= PREFILL_COLUMN - 4 && place / 8 < PREFILL_COLUMN)
+            prefill_hit[place / 8 - PREFILL_COLUMN + 4][place % 8] = 1;
+        end
+        return;
+      end
+      earlier = later;
+    end
+  endtask
+
+  initial begin
+    wait (run_ready);
+    if (mirror_holds)
+      for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
+        int k;
+        int next;
+        wait (frames_started > frame);
+        k = case_frame_of[frame];
+        for (int column = 3; column + 4 < width; column += HOLD_SPACING) begin
+          hold_after(frame, 0, group_at(k, 0, column, left_holds % 8));
+          left_holds++;
+        end
+        next = 0;
+        while (next < 31 && prefill_hit[next / 8][next % 8])
+          next++;
+        hold_after(frame, 1, group_at(k, 1, PREFILL_COLUMN - 4 + next / 8, next % 8));
+      end
+  end
+
+  task automatic mirror_checks();
+    for (int g = 0; g < 8; g++)
+      $display("gaps after group %0d of a column: %0d in the foveal band, longest %0d cycles; %0d in the right band, longest %0d",
+               g, gap_count[0][g], gap_longest[0][g], gap_count[1][g], gap_longest[1][g]);
+    for (int c = 0; c < 4; c++)
+      for (int g = 0; g < 8; g++)
+        if (!prefill_hit[c][g])
+          fail($sformatf("no gap of %0d cycles after group %0d of column %0d of the right band", HOLD_GAP_MIN, g,
+                         PREFILL_COLUMN - 4 + c));
+    for (int g = 0; g < 8; g++)
+      check(gap_count[0][g] > 0, $sformatf("no gap of %0d cycles after group %0d of a foveal column", HOLD_GAP_MIN, g));
+    $display("%0d holds of %0d cycles, release lag %0d groups", holds_done, HOLD_CYCLES, hold_lag);
+  endtask
 
   task automatic show_state();
     $display("state: frames started %0d, beats accepted %0d, prefetch pairs %0d, sample gate %0d (waiting %0d), dma gate %0d (waiting %0d)",
@@ -416,7 +536,7 @@ module karshi_fru_tb;
         check(status[31:16] === commit_frame_expect % 65536,
               $sformatf("COMMIT_FRAME %0d in run frame %0d, %0d expected", status[31:16], frame, commit_frame_expect));
     end
-    if (trial_frame[frame] && test == "commit") begin
+    if (trial_frame[frame] && (test == "commit" || (test == "commit_edge" && !reset_trial[frame]))) begin
       if (pending)
         $display("commit %0d cycles after the start of run frame %0d (case frame %0d): taken by the next frame",
                  trial_offset[frame], frame, k);
@@ -424,13 +544,13 @@ module karshi_fru_tb;
         $display("commit %0d cycles after the start of run frame %0d (case frame %0d): taken by this frame",
                  trial_offset[frame], frame, k);
       if (pending) begin
-        if (trial_offset[frame] >= -8 && trial_offset[frame] <= 8)
+        if (trial_offset[frame] >= offset_min && trial_offset[frame] <= offset_max)
           offset_late[trial_offset[frame]]++;
       end else begin
         check(trial_offset[frame] < 0,
               $sformatf("a commit %0d cycles after the frame start of run frame %0d was applied to that frame",
                         trial_offset[frame], frame));
-        if (trial_offset[frame] >= -8 && trial_offset[frame] <= 8)
+        if (trial_offset[frame] >= offset_min && trial_offset[frame] <= offset_max)
           offset_taken[trial_offset[frame]]++;
       end
     end
@@ -450,13 +570,17 @@ module karshi_fru_tb;
   task automatic check_errors(int frame);
     logic [31:0] errors;
     logic [15:0] expected;
+    int variant;
     int k;
     k = case_frame_of[frame];
     repeat (settle_cycles)
       @(posedge clk);
     pclk_cycles(4);
     apb.read(ADDR_ERRORS, errors);
-    expected = errors_mem[k][15:0];
+    variant = frame_variant[frame];
+    if (variant == VARIANT_EITHER)
+      variant = (mismatch_a[0][frame] == 0 && mismatch_a[1][frame] == 0) ? VARIANT_A : VARIANT_B;
+    expected = (variant == VARIANT_B) ? errors_b_mem[k][15:0] : errors_mem[k][15:0];
     case (injected_kind[frame])
       FAULT_GAP: expected[7:0] |= ERROR_HPF_GAP;
       FAULT_MARK: expected[7:0] |= ERROR_HPF_MARK;
@@ -567,9 +691,118 @@ module karshi_fru_tb;
     measured = int'(apb_complete_cycle - frame_start_cycle[frame]);
     trial_frame[frame] = 1;
     trial_offset[frame] = measured;
-    if (measured >= -8 && measured <= 8)
+    if (measured >= offset_min && measured <= offset_max)
       offset_tried[measured] = 1;
     aim_count[offset]++;
+    commit_attempts++;
+  endtask
+
+  // Value of the cycle count at a time between clk edges
+  function automatic longint cycle_at(real time_ns);
+    return longint'($floor((time_ns - clk_phase_ps / 1000.0) / (2.0 * clk_half_ps / 1000.0))) + 1;
+  endfunction
+
+  function automatic bit commit_ready(int frame);
+    return frame >= late_frame && !pending && core_set == canonical_set(late_frame - 1) && !reset_follow;
+  endfunction
+
+  // Lowest offset not yet reached, among those aimed at least often
+  function automatic int next_offset(bit with_reset);
+    int offset;
+    offset = offset_max;
+    for (int o = offset_max; o >= offset_min; o--)
+      if (with_reset) begin
+        if (!reset_tried[o] && (reset_tried[offset] || reset_aim_count[o] <= reset_aim_count[offset]))
+          offset = o;
+      end else if (!offset_tried[o] && (offset_tried[offset] || aim_count[o] <= aim_count[offset]))
+        offset = o;
+    return offset;
+  endfunction
+
+  function automatic int offsets_reached(bit with_reset);
+    int count;
+    count = 0;
+    for (int o = offset_min; o <= offset_max; o++)
+      count += with_reset ? reset_tried[o] : offset_tried[o];
+    return count;
+  endfunction
+
+  // Cycles until the sample driver has sent the last beat of case frame k in this run frame, from the last
+  // run of the same frame, which had the same stalls, or one a beat where there was none
+  function automatic longint remaining_cycles(int run_frame, int k);
+    int beat;
+    int last;
+    beat = presented_beat;
+    last = last_beat(k) - 1;
+    if (beat >= 0 && smp_accept_frame[beat] == run_frame)
+      beat++;
+    if (beat < int'(frames_mem[k]) || beat > last)
+      return 0;
+    if (smp_accept_frame[last] == -2)
+      return last - beat + 1;
+    return smp_accept_cycle[last] - smp_accept_cycle[beat] + 1;
+  endfunction
+
+  // The commit is written while the frame before is still streaming, and the gate holds the frame start
+  // back to the aimed offset at most. The unit can refuse the frame start for a cycle, so an offset that
+  // was missed is aimed again with the gate moved by the miss.
+  task automatic prepare_edge_trial(int frame, int offset, bit with_reset);
+    real commit_time;
+    longint natural;
+    longint written;
+    int measured;
+    int delay;
+    string what;
+    dma_open = frame + 1;
+    program_to(case_frame_of[frame]);
+    forever begin
+      @(posedge pclk);
+      commit_time = $realtime + 3.0 * PCLK_PERIOD_NS;
+      natural = cycle + remaining_cycles(frame - 1, case_frame_of[frame - 1]);
+      if (smp_waiting == frame || cycle_at(commit_time) >= natural + offset + aim_shift[offset])
+        break;
+    end
+    smp_target_cycle = cycle_at(commit_time) - offset - aim_shift[offset];
+    smp_open = frame + 1;
+    delay = reset_trials % 8;
+    what = $sformatf("presetn %0d cycles after a commit", delay);
+    if (with_reset) begin
+      fork
+        begin
+          commit(0);
+          written = apb_complete_cycle;
+        end
+        begin
+          #(mid_cycle(commit_time + delay * 2.0 * clk_half_ps / 1000.0) - $realtime);
+          pulse_resets(0, 1);
+        end
+      join
+      after_apb_reset(what);
+      commit_frame_expect = 0;
+      frame_variant[frame] = VARIANT_EITHER;
+      variant_fixed[frame] = 1;
+      reset_trial[frame] = 1;
+      trial_delay[frame] = delay;
+      reset_follow = 1;
+      reset_trials++;
+      reset_aim_count[offset]++;
+    end else begin
+      commit(0);
+      written = apb_complete_cycle;
+      aim_count[offset]++;
+    end
+    wait (frames_started > frame);
+    measured = int'(written - frame_start_cycle[frame]);
+    if (measured != offset && aim_shift[offset] + offset - measured >= -4 && aim_shift[offset] + offset - measured <= 4)
+      aim_shift[offset] += offset - measured;
+    trial_frame[frame] = 1;
+    trial_offset[frame] = measured;
+    if (measured >= offset_min && measured <= offset_max) begin
+      if (with_reset)
+        reset_tried[measured] = 1;
+      else
+        offset_tried[measured] = 1;
+    end
     commit_attempts++;
   endtask
 
@@ -702,7 +935,8 @@ module karshi_fru_tb;
   // Case frame and preparation of each run frame
   task automatic prepare_frame(int frame, output bit more);
     bit sweep;
-    sweep = test == "commit" || test == "reset_apb" || test == "reset_core" || test == "reset_both";
+    sweep = test == "commit" || test == "commit_edge" || test == "reset_apb" || test == "reset_core" ||
+            test == "reset_both";
     more = 1;
     if (sweep && trials_done >= trials) begin
       more = 0;
@@ -718,8 +952,39 @@ module karshi_fru_tb;
       prepare_extra_frame(frame, frame - passes * num_frames);
       return;
     end
-    if (!sweep && frame >= passes * num_frames) begin
+    if (!sweep && (frame >= passes * num_frames || (mirror_holds && mirror_covered()))) begin
       more = 0;
+      return;
+    end
+
+    // The edge sweep runs the late frame straight after the frame before it
+    if (test == "commit_edge") begin
+      int offset;
+      bit with_reset;
+      if (reset_follow) begin
+        reset_follow = 0;
+        case_frame_of[frame] = late_frame;
+        frame_variant[frame] = VARIANT_EITHER;
+        variant_fixed[frame] = 1;
+        open_frame(frame, cycle);
+      end else if (pending) begin
+        case_frame_of[frame] = pending_frame;
+        prepare_normal(frame);
+      end else if (!commit_ready(frame)) begin
+        case_frame_of[frame] = (frame < late_frame) ? frame : late_frame - 1;
+        prepare_normal(frame);
+      end else if (commit_attempts >= 3 * trials) begin
+        fail($sformatf("commit edge sweep: %0d of %0d offsets reached in %0d tries", offsets_reached(0) + offsets_reached(1),
+                       trials, commit_attempts));
+        more = 0;
+      end else begin
+        with_reset = offsets_reached(0) == offset_max - offset_min + 1 ||
+                     (offsets_reached(1) < offset_max - offset_min + 1 && commit_attempts % 2 == 1);
+        offset = next_offset(with_reset);
+        case_frame_of[frame] = late_frame;
+        prepare_edge_trial(frame, offset, with_reset);
+        trials_done = offsets_reached(0) + offsets_reached(1);
+      end
       return;
     end
 
@@ -729,10 +994,7 @@ module karshi_fru_tb;
       bit ready;
       int offset;
       ready = frame >= late_frame && !pending && core_set == canonical_set(late_frame - 1);
-      offset = 8;
-      for (int o = 8; o >= -8; o--)
-        if (!offset_tried[o] && (offset_tried[offset] || aim_count[o] <= aim_count[offset]))
-          offset = o;
+      offset = next_offset(0);
       if (pending)
         case_frame_of[frame] = pending_frame;
       else if (ready && test == "commit")
@@ -743,14 +1005,13 @@ module karshi_fru_tb;
         case_frame_of[frame] = (frame < late_frame) ? frame : late_frame - 1;
       if (test == "commit" && ready) begin
         if (commit_attempts >= 2 * trials) begin
-          fail($sformatf("commit offsets -8 to 8: %0d of 17 reached in %0d tries", trials_done, commit_attempts));
+          fail($sformatf("commit offsets %0d to %0d: %0d of %0d reached in %0d tries", offset_min, offset_max,
+                         trials_done, offset_max - offset_min + 1, commit_attempts));
           more = 0;
           return;
         end
         prepare_commit_trial(frame, offset);
-        trials_done = 0;
-        for (int o = -8; o <= 8; o++)
-          trials_done += offset_tried[o];
+        trials_done = offsets_reached(0);
       end else if (test == "reset_apb" && ready && normal_frames_owed == 0) begin
         prepare_apb_trial(frame, sweep_delay(trials_done));
         normal_frames_owed = 1 + trials_done % 2;
@@ -764,6 +1025,7 @@ module karshi_fru_tb;
     end
 
     case_frame_of[frame] = frame % num_frames;
+    hold_prefetch[frame] = band_turns && case_frame_of[frame] != num_frames - 1;
     if ((test == "reset_core" || test == "reset_both") && frame > 0) begin
       if (trials_done == 0 || trials_done == trials / 2)
         prepare_midband_trial(frame, test == "reset_both");
@@ -781,15 +1043,21 @@ module karshi_fru_tb;
       dma.run(MAX_RUN_FRAMES);
     join_none
     for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
+      // A frame that must follow the one before without a gap is prepared first. Its ERRORS are read with
+      // the next frame's, or in the band turn run after it has started.
       if (frame > 0) begin
         wait (frames_started >= frame);
         status_after_start(frame - 1);
-        if (errors_per_frame) begin
+        if (errors_per_frame && !early_gate && !(test == "commit_edge" && commit_ready(frame))) begin
           wait_output(frame - 1);
           check_errors(frame - 1);
         end
       end
       prepare_frame(frame, more);
+      if (frame > 0 && errors_per_frame && early_gate) begin
+        wait_output(frame - 1);
+        check_errors(frame - 1);
+      end
       if (!more)
         break;
       last_frame = frame;
@@ -876,6 +1144,159 @@ module karshi_fru_tb;
     open_frame(0, apb_complete_cycle + commit_margin);
   endtask
 
+  // Stall cycles of the directed run by column and by edge
+  task automatic edge_checks();
+    int k;
+    int stalls [0:EDGE_COUNT-1];
+    int total;
+    int fill;
+    int first_release;
+    k = case_frame_of[0];
+    check(smp_idle_at_last_beat == 0, $sformatf("sample stream idle for %0d cycles in the edges run", smp_idle_at_last_beat));
+    for (int boundary = 0; boundary < EDGE_COUNT; boundary++)
+      stalls[boundary] = 0;
+    first_release = release_of(group_at(k, 0, 0, 0));
+    fill = 0;
+    for (int beat = frames_mem[k]; beat <= first_release; beat++)
+      fill += smp_refused[beat];
+    stalls[0] = fill;
+    for (int band_stream = 0; band_stream < 2; band_stream++)
+      for (int x = 0; x < width; x++) begin
+        int from;
+        int to;
+        int refused;
+        int beats;
+        longint cycles;
+        bit last;
+        last = band_stream == 1 && x == width - 1;
+        from = release_of(group_at(k, band_stream, x, 0));
+        if (x + 1 < width)
+          to = release_of(group_at(k, band_stream, x + 1, 0));
+        else if (!last)
+          to = release_of(group_at(k, 1, 0, 0));
+        else
+          to = release_of(group_at(k, band_stream, x, 7));
+        refused = 0;
+        for (int beat = from + 1; beat <= to; beat++)
+          refused += smp_refused[beat];
+        cycles = smp_accept_cycle[to] - smp_accept_cycle[from] + last;
+        beats = to - from + last;
+        stalls[edge_of(band_stream, x)] += refused;
+        if (cycles != 8)
+          $display("%s band column %0d: %0d cycles, %0d stall cycles, %0d beats without a release",
+                   band_stream == 0 ? "left" : "right", x, cycles, refused, beats - 8);
+      end
+    total = 0;
+    for (int boundary = 0; boundary < EDGE_COUNT; boundary++) begin
+      total += stalls[boundary];
+      check(stalls[boundary] <= edge_limit(boundary),
+            $sformatf("%s (%s): %0d stall cycles, expected at most %0d", edge_name(boundary), edge_kind(boundary),
+                      stalls[boundary], edge_limit(boundary)));
+    end
+    check(total <= EDGES_TOTAL_LIMIT, $sformatf("edges run: %0d stall cycles, expected at most %0d", total, EDGES_TOTAL_LIMIT));
+    $display("FIGURE stall_cycles %0d", total);
+    $display("FIGURE fill_cycles %0d", fill);
+    for (int boundary = 0; boundary < EDGE_COUNT; boundary++)
+      $display("FIGURE stall_cycles_at_%s %0d", edge_name(boundary), stalls[boundary]);
+  endtask
+
+  // Band turns of the band turn run. A band's first release can come three cycles after the last release
+  // of the band before, with the band-start beat and one more beat in between.
+  task automatic band_turn_checks();
+    for (int frame = 0; frame <= last_frame; frame++) begin
+      int k;
+      k = case_frame_of[frame];
+      for (int band_stream = 1; band_stream < 2 * bands; band_stream++) begin
+        int last_group;
+        int first_group;
+        int start;
+        int earlier;
+        int turn;
+        last_group = group_at(k, band_stream - 1, width - 1, 7);
+        first_group = group_at(k, band_stream, 0, 0);
+        start = band_start_beat(k, band_stream);
+        if (!delivered[last_group] || start < 0)
+          continue;
+        earlier = release_of(last_group);
+        if (smp_accept_frame[earlier] != frame || smp_accept_frame[start] != frame) begin
+          fail($sformatf("run frame %0d, band %0d of the stream: the band turn was not seen", frame, band_stream));
+          continue;
+        end
+        check(smp_accept_cycle[start] == smp_accept_cycle[earlier] + 1,
+              $sformatf("run frame %0d, band %0d of the stream: band-start beat taken %0d cycles after the last release, not 1",
+                        frame, band_stream, smp_accept_cycle[start] - smp_accept_cycle[earlier]));
+        // A band laid out early keeps s_smp_tready high in the cycle after its start beat, and a frame start
+        // taken then waits in the port register while the plan is flushed. Otherwise s_smp_tready is low for
+        // one cycle after the bad beat. Either way the frame start is taken within three cycles.
+        if (!delivered[first_group]) begin
+          turn = int'(frame_start_cycle[frame + 1] - smp_accept_cycle[start]);
+          $display("run frame %0d, band %0d of the stream: band start with a wrong mark %0d cycles after the last release, next frame start %0d cycles after it",
+                   frame, band_stream, smp_accept_cycle[start] - smp_accept_cycle[earlier], turn);
+          check(frame < last_frame && turn <= 3,
+                $sformatf("run frame %0d: the frame start after a band mark mismatch was taken %0d cycles after it, more than 3",
+                          frame, turn));
+          continue;
+        end
+        turn = int'(smp_accept_cycle[release_of(first_group)] - smp_accept_cycle[earlier]);
+        $display("run frame %0d, band %0d of the stream: band start %0d and first release %0d cycles after the last release%s",
+                 frame, band_stream, smp_accept_cycle[start] - smp_accept_cycle[earlier], turn,
+                 hold_prefetch[frame] ? $sformatf(", prefetch held, pairs 0 to 3 in after %0d",
+                                                  first_pairs_cycle[frame][band_stream] - smp_accept_cycle[earlier]) : "");
+        check(smp_accept_cycle[start + 1] == smp_accept_cycle[earlier] + 2,
+              $sformatf("run frame %0d, band %0d of the stream: the beat after the band start taken %0d cycles after the last release, not 2",
+                        frame, band_stream, smp_accept_cycle[start + 1] - smp_accept_cycle[earlier]));
+        check(turn >= EARLIEST_FIRST_RELEASE,
+              $sformatf("run frame %0d, band %0d of the stream: first release %0d cycles after the last release", frame, band_stream, turn));
+        if (!hold_prefetch[frame])
+          check(turn == EARLIEST_FIRST_RELEASE,
+                $sformatf("run frame %0d, band %0d of the stream: first release %0d cycles after the last release, not %0d",
+                          frame, band_stream, turn, EARLIEST_FIRST_RELEASE));
+      end
+    end
+  endtask
+
+  // The early release must stop the run at the ingest's assertion, so reaching this point fails.
+  task automatic early_release_check();
+    int k;
+    int earlier;
+    int early;
+    int turn;
+    k = case_frame_of[0];
+    earlier = release_of(group_at(k, 0, width - 1, 7));
+    early = release_of(group_at(k, 1, 0, 0));
+    turn = int'(smp_accept_cycle[early] - smp_accept_cycle[earlier]);
+    if (smp_accept_frame[early] == 0 && turn == EARLIEST_FIRST_RELEASE - 1)
+      fail($sformatf("the right band's first release was taken %0d cycles after the left band's last, and no assertion stopped the run",
+                     turn));
+    else
+      fail($sformatf("the early release was not reached: the right band's first release was taken %0d cycles after the left band's last",
+                     turn));
+  endtask
+
+  // The presetn trials of the commit edge sweep, against the boundary of the trials without it
+  task automatic reset_trial_checks(int latest_taken, int earliest_late);
+    check(offsets_reached(1) == offset_max - offset_min + 1,
+          $sformatf("presetn trials reached %0d of %0d offsets", offsets_reached(1), offset_max - offset_min + 1));
+    for (int frame = 0; frame <= last_frame; frame++)
+      if (reset_trial[frame]) begin
+        bit new_here;
+        bit new_next;
+        new_here = mismatch_a[0][frame] == 0 && mismatch_a[1][frame] == 0;
+        new_next = frame < last_frame && mismatch_a[0][frame + 1] == 0 && mismatch_a[1][frame + 1] == 0;
+        $display("commit %0d cycles after the start of run frame %0d, presetn %0d cycles after the commit: %s set, then the %s set",
+                 trial_offset[frame], frame, trial_delay[frame], new_here ? "new" : "old", new_next ? "new" : "old");
+        if (new_here) begin
+          check(trial_offset[frame] <= latest_taken + 1,
+                $sformatf("run frame %0d took a commit %0d cycles after its start with presetn, later than without",
+                          frame, trial_offset[frame]));
+          check(new_next, $sformatf("run frame %0d took the new set and the frame after it the old one", frame));
+        end else if (new_next)
+          check(trial_offset[frame] >= earliest_late - 1,
+                $sformatf("run frame %0d kept the old set and the next frame took the commit at offset %0d, which is taken by its own frame without presetn",
+                          frame, trial_offset[frame]));
+      end
+  endtask
+
   task automatic final_checks();
     int frames;
     int offsets;
@@ -923,13 +1344,13 @@ module karshi_fru_tb;
       end
     end
 
-    if (test == "commit") begin
+    if (test == "commit" || test == "commit_edge") begin
       int latest_taken;
       int earliest_late;
       latest_taken = -100;
       earliest_late = 100;
       offsets = 0;
-      for (int o = -8; o <= 8; o++) begin
+      for (int o = offset_min; o <= offset_max; o++) begin
         if (offset_taken[o] + offset_late[o] > 0)
           offsets++;
         if (offset_taken[o] > 0)
@@ -938,9 +1359,13 @@ module karshi_fru_tb;
           earliest_late = o;
         $display("commit offset %0d cycles: %0d taken by that frame, %0d by the next", o, offset_taken[o], offset_late[o]);
       end
-      check(offsets == 17, $sformatf("commit offsets -8 to 8: %0d of 17 tried", offsets));
+      check(offsets == offset_max - offset_min + 1,
+            $sformatf("commit offsets %0d to %0d: %0d of %0d tried", offset_min, offset_max, offsets,
+                      offset_max - offset_min + 1));
       check(latest_taken < earliest_late,
             $sformatf("commit at offset %0d taken by its frame, at offset %0d not", latest_taken, earliest_late));
+      if (test == "commit_edge")
+        reset_trial_checks(latest_taken, earliest_late);
     end
     if (test == "reset_apb" || test == "reset_core" || test == "reset_both") begin
       $display("%s: %0d trials, %0d after an even and %0d after an odd number of commits",
@@ -989,6 +1414,14 @@ module karshi_fru_tb;
                           frame, k, stalls, frame_beats[frame], limit));
       end
     end
+    if (edge_stalls)
+      edge_checks();
+    if (mirror_holds)
+      mirror_checks();
+    if (band_turns)
+      band_turn_checks();
+    if (early_release)
+      early_release_check();
     if (latency_max >= 0 && east_always_ready)
       check(latency_max <= LATENCY_LIMIT, $sformatf("latency of %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
     $display("%0d cycles, %0d run frames, %0d core resets", cycle, last_frame + 1, core_resets);
@@ -1052,7 +1485,41 @@ module karshi_fru_tb;
         frames_limit = 2;
       end
       "errors": extra_frames = 1;
-      "motion", "lead", "coarse": ;
+      "motion", "lead", "coarse", "edge_motion": ;
+      "edges": begin
+        default_case = "edges_stream";
+        edge_stalls = 1;
+        probe_pct = 0;
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        junk_fields = 0;
+      end
+      // Holds of the pixel stream make the release control wait between two groups
+      "mirror_stall": begin
+        east_always_ready = 0;
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        passes = 40;
+        mirror_holds = 1;
+      end
+      "commit_edge": begin
+        offset_min = -56;
+        offset_max = 2;
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+      end
+      "band_turn": begin
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        early_gate = 1;
+        band_turns = 1;
+      end
+      "band_early": begin
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        probe_pct = 0;
+        early_release = 1;
+      end
       default: begin
         finish_run($sformatf("unknown test '%s'", test));
       end
@@ -1074,6 +1541,12 @@ module karshi_fru_tb;
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("extra_frames=%d", extra_frames));
     void'($value$plusargs("frame_stalls=%d", frame_stalls));
+    void'($value$plusargs("offset_min=%d", offset_min));
+    void'($value$plusargs("offset_max=%d", offset_max));
+    if (offset_min < OFFSET_LOW || offset_max > OFFSET_HIGH || offset_min > offset_max)
+      finish_run($sformatf("commit offsets %0d to %0d outside %0d to %0d", offset_min, offset_max, OFFSET_LOW, OFFSET_HIGH));
+    if (test == "commit_edge")
+      trials = 2 * (offset_max - offset_min + 1);
   endtask
 
   initial begin
@@ -1130,8 +1603,10 @@ module karshi_fru_tb;
     void'($value$plusargs("case_dir=%s", dir));
     if (!load_case(dir))
       finish_run("the case could not be loaded");
-    if ((test == "commit" || test == "reset_apb") && !has_b)
+    if ((test == "commit" || test == "commit_edge" || test == "reset_apb") && !has_b)
       finish_run({"the ", test, " run needs pix_b.hex and hwb_b.hex"});
+    if ((edge_stalls || early_release) && (num_frames != 1 || bands != 1 || (edge_stalls && width != 256)))
+      finish_run({"the ", test, " run needs one frame of one band for each eye, 256 columns wide for edges"});
     for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
       frame_variant[frame] = has_b ? VARIANT_NONE : VARIANT_A;
       variant_fixed[frame] = !has_b;
@@ -1150,11 +1625,14 @@ module karshi_fru_tb;
       mismatch_b[1][frame] = 0;
       frame_beats[frame] = 0;
     end
-    for (int o = -8; o <= 8; o++) begin
+    for (int o = OFFSET_LOW; o <= OFFSET_HIGH; o++) begin
       offset_taken[o] = 0;
       offset_late[o] = 0;
       offset_tried[o] = 0;
       aim_count[o] = 0;
+      reset_tried[o] = 0;
+      reset_aim_count[o] = 0;
+      aim_shift[o] = 0;
     end
     parity_seen[0] = 0;
     parity_seen[1] = 0;
@@ -1162,7 +1640,7 @@ module karshi_fru_tb;
       smp_accept_frame[beat] = -2;
     if (has_errors && errors_judged)
       for (int k = 0; k < num_frames; k++)
-        if (errors_mem[k][15:0] != 0)
+        if (errors_mem[k][15:0] != 0 || errors_b_mem[k][15:0] != 0)
           errors_per_frame = 1;
     if (extra_frames && errors_judged)
       errors_per_frame = 1;

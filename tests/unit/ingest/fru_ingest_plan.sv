@@ -28,7 +28,7 @@ module fru_ingest_plan
   output logic [11:0]   next_x,
   output logic [2:0]    next_g,
   output logic          next_last,
-  output logic [20:0]   next_nb,
+  output logic [26:0]   next_nb,
   input  logic          release_now,
 
   output logic [2:0]    pop_valid,
@@ -245,7 +245,7 @@ module fru_ingest_plan
     next_last <= sets.size() > 0 && gg == 7 && gx == 4 * int'(sets[0].width4) - 1;
     next_nb <= '0;
     for (int k = 0; k < 3; k++) begin
-      next_nb[7*k + 1] <= gx[0];
+      next_nb[9*k + 1] <= gx[0];
     end
   end
 

@@ -12,6 +12,7 @@ rtl/top/fru_ingest_bank.sv
 rtl/top/fru_ingest_mirror.sv
 rtl/top/fru_ingest.sv
 rtl/top/fru_plan_walk.sv
+rtl/top/fru_plan_prefill.sv
 rtl/top/fru_plan_group.sv
 rtl/top/fru_plan_step.sv
 rtl/top/fru_plan_value.sv

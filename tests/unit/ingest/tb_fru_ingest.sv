@@ -115,7 +115,7 @@ module tb_fru_ingest;
   typedef struct {
     int          cycle;
     int          group;
-    logic [20:0] nb;
+    logic [26:0] nb;
   } due_t;
 
   typedef struct {

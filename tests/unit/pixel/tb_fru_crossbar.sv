@@ -8,12 +8,14 @@ module tb_fru_crossbar;
   logic           px_valid = 1'b0;
   group_t         px_grp = '0;
   logic [26:0]    px_info = '0;
+  logic [11:0]    px_clamp = '0;
   logic [639:0]   rd_data = '0;
   logic [11:0]    task_valid;
-  logic [83:0]    task_nb;
+  logic [107:0]   task_nb;
   logic [1919:0]  task_hist;
   logic [71:0]    task_frac;
-  logic [11:0]    task_outside;
+  logic [59:0]    task_row;
+  logic [47:0]    task_clamp;
   logic           tgrp_valid;
   group_t         tgrp;
 
@@ -21,6 +23,7 @@ module tb_fru_crossbar;
     bit           valid;
     group_t       grp;
     logic [26:0]  info;
+    logic [11:0]  clamp;
     logic [639:0] data;
   } job_t;
 
@@ -39,12 +42,14 @@ module tb_fru_crossbar;
     .px_valid     (px_valid),
     .px_grp       (px_grp),
     .px_info      (px_info),
+    .px_clamp     (px_clamp),
     .rd_data      (rd_data),
     .task_valid   (task_valid),
     .task_nb      (task_nb),
     .task_hist    (task_hist),
     .task_frac    (task_frac),
-    .task_outside (task_outside),
+    .task_row     (task_row),
+    .task_clamp   (task_clamp),
     .tgrp_valid   (tgrp_valid),
     .tgrp         (tgrp)
   );
@@ -81,7 +86,7 @@ module tb_fru_crossbar;
       quad[159:120] = ny ? (nx ? bank(j, copy, 1 - rp, 1 - cp) : quad[119:80]) : quad[79:40];
       repeats += !nx || !ny;
       tasks++;
-      if (task_hist[160*tile +: 160] !== quad || task_frac[6*tile +: 6] !== j.info[9*k +: 6] || task_outside[tile] !== j.info[9*k+8] || task_nb[7*tile +: 7] !== j.grp.nb[7*k +: 7]) begin
+      if (task_hist[160*tile +: 160] !== quad || task_frac[6*tile +: 6] !== j.info[9*k +: 6] || task_row[5*tile +: 5] !== 5'(3 * int'(j.grp.g) + k) || task_clamp[4*tile +: 4] !== j.clamp[4*k +: 4] || task_nb[9*tile +: 9] !== j.grp.nb[9*k +: 9]) begin
         failures++;
         if (failures < 10) $error("g %0d pixel %0d tile %0d: task differs", j.grp.g, k, tile);
       end
@@ -106,6 +111,7 @@ module tb_fru_crossbar;
     j.valid = rst_n && groups > 0 && $urandom_range(0, 9) < 8;
     j.grp = group_t'({$urandom, $urandom, $urandom});
     j.info = 27'({$urandom});
+    j.clamp = 12'($urandom);
     for (int w = 0; w < 20; w++) begin
       j.data[32*w +: 32] = $urandom;
     end
@@ -116,6 +122,7 @@ module tb_fru_crossbar;
     px_valid <= j.valid;
     px_grp <= j.grp;
     px_info <= j.info;
+    px_clamp <= j.clamp;
     rd_data <= line[11].data;
   end
 

@@ -1,5 +1,6 @@
 // Reprojection unit bench: random groups, geometry and motion, with the
-// footprint, band test and bank words checked against the reference
+// footprint, band test, clamp flags and bank words checked against the
+// reference
 module tb_fru_reproject;
   import fru_pkg::*;
   import tb_pixel_pkg::*;
@@ -16,6 +17,7 @@ module tb_fru_reproject;
   logic         px_valid;
   group_t       px_grp;
   logic [26:0]  px_info;
+  logic [11:0]  px_clamp;
 
   typedef struct {
     bit     valid;
@@ -47,8 +49,23 @@ module tb_fru_reproject;
     .rd_addr   (rd_addr),
     .px_valid  (px_valid),
     .px_grp    (px_grp),
-    .px_info   (px_info)
+    .px_info   (px_info),
+    .px_clamp  (px_clamp)
   );
+
+  // Pixels whose band test turns on a clamped axis: x, band, row, mx, my,
+  // width in blocks and bands of the frame
+  localparam int DIRECTED = 7;
+  int directed [DIRECTED][7] = '{
+    '{8, 0, 10, 73, 0, 64, 4},
+    '{9, 0, 10, 73, 0, 64, 4},
+    '{249, 1, 10, -49, 0, 64, 4},
+    '{248, 1, 10, -57, 0, 64, 4},
+    '{40, 0, 0, 0, 17, 64, 4},
+    '{40, 1, 0, 0, 200, 64, 4},
+    '{40, 3, 23, 0, -17, 64, 4}
+  };
+  int directed_next = 0;
 
   function automatic job_t random_job();
     job_t j;
@@ -67,13 +84,34 @@ module tb_fru_reproject;
     j.grp.band = 8'($urandom_range(0, int'(j.grp.bands) - 1));
     j.grp.g = 3'($urandom);
     j.grp.eye = 1'($urandom);
-    j.grp.nb = 21'($urandom);
+    j.grp.nb = 27'($urandom);
     j.grp.frame_first = 1'($urandom);
     j.grp.band_last = 1'($urandom);
     j.base = $urandom_range(0, 8);
     for (int k = 0; k < 3; k++) begin
       j.mx[k] = motion();
       j.my[k] = motion();
+      // motion at the edges of the unclamped test, near the frame's sides
+      if ($urandom_range(0, 3) == 0) begin
+        j.mx[k] = $urandom_range(0, 1) ? 64 + $signed($urandom_range(0, 20)) - 10 : -48 + $signed($urandom_range(0, 20)) - 10;
+      end
+    end
+    if (pick != 2 && $urandom_range(0, 1) == 0) begin
+      j.grp.x = 12'((pick == 0) ? $urandom_range(0, 9) : width - 1 - $urandom_range(0, 8));
+    end
+    if (directed_next < DIRECTED && j.valid) begin
+      int d [7];
+      d = directed[directed_next];
+      directed_next++;
+      j.grp.width4 = 10'(d[5]);
+      j.grp.bands = 8'(d[6]);
+      j.grp.x = 12'(d[0]);
+      j.grp.band = 8'(d[1]);
+      j.grp.g = 3'(d[2] / 3);
+      for (int k = 0; k < 3; k++) begin
+        j.mx[k] = d[3];
+        j.my[k] = d[4];
+      end
     end
     return j;
   endfunction
@@ -97,6 +135,10 @@ module tb_fru_reproject;
       copy = (k + int'(j.grp.g)) % 4;
       info = px_info[9*k +: 9];
       checked++;
+      if (px_clamp[4*k +: 4] !== f.clamp || band_outside(y, j.mx[k], j.my[k], f.clamp) != f.outside) begin
+        failures++;
+        if (failures < 10) $error("x %0d band %0d y %0d motion (%0d, %0d) width %0d bands %0d: clamp %b, expected %b, band test from the flags %b, expected %b", j.grp.x, j.grp.band, y, j.mx[k], j.my[k], width, j.grp.bands, px_clamp[4*k +: 4], f.clamp, band_outside(y, j.mx[k], j.my[k], f.clamp), f.outside);
+      end
       if (8 * int'(j.grp.x) - j.mx[k] < 0 || 8 * int'(j.grp.x) - j.mx[k] > 8 * (width - 1)) begin
         clamped++;
       end

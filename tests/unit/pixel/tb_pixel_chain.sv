@@ -32,11 +32,13 @@ module tb_pixel_chain;
   logic          px_valid;
   group_t        px_grp;
   logic [26:0]   px_info;
+  logic [11:0]   px_clamp;
   logic [11:0]   task_valid;
-  logic [83:0]   task_nb;
+  logic [107:0]  task_nb;
   logic [1919:0] task_hist;
   logic [71:0]   task_frac;
-  logic [11:0]   task_outside;
+  logic [59:0]   task_row;
+  logic [47:0]   task_clamp;
   logic          tgrp_valid;
   group_t        tgrp;
   logic [ERRORS-1:0] err_event;
@@ -95,7 +97,8 @@ module tb_pixel_chain;
     .rd_addr   (rd_addr),
     .px_valid  (px_valid),
     .px_grp    (px_grp),
-    .px_info   (px_info)
+    .px_info   (px_info),
+    .px_clamp  (px_clamp)
   );
 
   fru_crossbar u_crossbar (
@@ -105,12 +108,14 @@ module tb_pixel_chain;
     .px_valid     (px_valid),
     .px_grp       (px_grp),
     .px_info      (px_info),
+    .px_clamp     (px_clamp),
     .rd_data      (rd_data),
     .task_valid   (task_valid),
     .task_nb      (task_nb),
     .task_hist    (task_hist),
     .task_frac    (task_frac),
-    .task_outside (task_outside),
+    .task_row     (task_row),
+    .task_clamp   (task_clamp),
     .tgrp_valid   (tgrp_valid),
     .tgrp         (tgrp)
   );
@@ -193,9 +198,10 @@ module tb_pixel_chain;
         my = $signed(record_12.mot[24*k+12 +: 12]);
         f = footprint(int'(record_12.x), int'(record_12.band), 3 * int'(record_12.g) + k, mx, my, width, bands);
         pixels++;
-        if (task_outside[tile] !== f.outside || task_frac[6*tile +: 6] !== {3'(f.ay), 3'(f.ax)} && !f.outside || task_nb[7*tile +: 7] !== record_12.nb[7*k +: 7]) begin
+        if (task_clamp[4*tile +: 4] !== f.clamp || task_row[5*tile +: 5] !== 5'(3 * int'(record_12.g) + k)
+            || task_frac[6*tile +: 6] !== {3'(f.ay), 3'(f.ax)} && !f.outside || task_nb[9*tile +: 9] !== record_12.nb[9*k +: 9]) begin
           failures++;
-          if (failures < 10) $error("x %0d band %0d y %0d motion (%0d, %0d): task outside %b frac %b, expected %b %0d %0d", record_12.x, record_12.band, 3 * record_12.g + k, mx, my, task_outside[tile], task_frac[6*tile +: 6], f.outside, f.ay, f.ax);
+          if (failures < 10) $error("x %0d band %0d y %0d motion (%0d, %0d): task clamp %b row %0d frac %b, expected %b %0d %0d", record_12.x, record_12.band, 3 * record_12.g + k, mx, my, task_clamp[4*tile +: 4], task_row[5*tile +: 5], task_frac[6*tile +: 6], f.clamp, f.ay, f.ax);
         end
         if (!f.outside) begin
           in_band++;

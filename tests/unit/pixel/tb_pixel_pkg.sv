@@ -20,25 +20,44 @@ package tb_pixel_pkg;
     int ax;
     int ay;
     bit outside;
+    logic [3:0] clamp;
   } footprint_t;
 
   // Reprojection as the specification states it, in plain integers
   function automatic footprint_t footprint(input int x, input int band, input int y, input int mx, input int my, input int width, input int bands);
     int hx;
     int hy;
+    bit in_x;
+    bit in_y;
     footprint_t f;
     hx = 8 * x - mx;
+    f.clamp[0] = hx < 0 || hx > 8 * (width - 1);
     if (hx < 0) hx = 0;
     if (hx > 8 * (width - 1)) hx = 8 * (width - 1);
     hy = 8 * (24 * band + y) - my;
+    f.clamp[2] = hy < 0 || hy > 8 * (24 * bands - 1);
     if (hy < 0) hy = 0;
     if (hy > 8 * (24 * bands - 1)) hy = 8 * (24 * bands - 1);
     f.fx = hx >>> 3;
     f.ax = hx & 7;
     f.fy = (hy >>> 3) - 24 * band;
     f.ay = hy & 7;
-    f.outside = !((x - 8 <= f.fx) && (f.fx + int'(f.ax != 0) <= x + 6) && (f.fy >= -2) && (f.fy + int'(f.ay != 0) <= 25));
+    in_x = (x - 8 <= f.fx) && (f.fx + int'(f.ax != 0) <= x + 6);
+    in_y = (f.fy >= -2) && (f.fy + int'(f.ay != 0) <= 25);
+    f.outside = !(in_x && in_y);
+    f.clamp[1] = f.clamp[0] && in_x;
+    f.clamp[3] = f.clamp[2] && in_y;
     return f;
+  endfunction
+
+  // The tile's band test: the motion alone on an axis that is not clamped,
+  // the clamp flag's verdict on one that is
+  function automatic bit band_outside(input int y, input int mx, input int my, input logic [3:0] clamp);
+    bit in_x;
+    bit in_y;
+    in_x = clamp[0] ? clamp[1] : (mx >= -48 && mx <= 64);
+    in_y = clamp[2] ? clamp[3] : (my >= -8 * (25 - y) && my <= 8 * (y + 2));
+    return !(in_x && in_y);
   endfunction
 
   function automatic int slot_of(input int base, input int column);
@@ -74,7 +93,7 @@ package tb_pixel_pkg;
     logic [11:0] x;
     logic [2:0]  g;
     logic [71:0] mot;
-    logic [20:0] nb;
+    logic [26:0] nb;
     logic [3:0]  base;
   } record_t;
 

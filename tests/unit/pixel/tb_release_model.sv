@@ -108,7 +108,7 @@ module tb_release_model
           fresh.mot[24*k +: 12] = 12'(motion());
           fresh.mot[24*k+12 +: 12] = 12'(motion());
         end
-        fresh.nb = 21'($urandom);
+        fresh.nb = 27'($urandom);
         releases++;
         g++;
         if (g == 8) begin

@@ -2,6 +2,7 @@ rtl/fru_pkg.sv
 rtl/top/fru_plan_pkg.sv
 rtl/common/fru_clock_gate.sv
 rtl/top/fru_plan_walk.sv
+rtl/top/fru_plan_prefill.sv
 rtl/top/fru_plan_group.sv
 rtl/top/fru_plan_step.sv
 rtl/top/fru_plan_value.sv

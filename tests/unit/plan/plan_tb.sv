@@ -17,7 +17,7 @@ module plan_tb;
   logic [11:0]   next_x;
   logic [2:0]    next_g;
   logic          next_last;
-  logic [20:0]   next_nb;
+  logic [26:0]   next_nb;
   logic          release_now;
   logic [2:0]    pop_valid;
   logic [8:0]    pop_bank;
@@ -51,9 +51,11 @@ module plan_tb;
     int x;
     int g;
     int last;
-    int nb;
+    longint nb;
     int first_value;
     int values;
+    int own_bank [3];
+    int own_addr [3];
     longint released;
   } group_t_;
 
@@ -67,6 +69,7 @@ module plan_tb;
     int mirror;
     int parity;
     int reload;
+    int after;
     longint popped;
   } value_t;
 
@@ -96,7 +99,9 @@ module plan_tb;
         bands.push_back(b);
       end else if (kind == "G") begin
         group_t_ g;
-        code = $fscanf(fd, "%d %d %d %d %d", g.x, g.g, g.last, g.nb, g.values);
+        code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d", g.x, g.g, g.last, g.nb, g.values,
+                       g.own_bank[0], g.own_addr[0], g.own_bank[1], g.own_addr[1],
+                       g.own_bank[2], g.own_addr[2]);
         g.band = bands.size() - 1;
         g.first_value = values.size();
         g.released = -1;
@@ -104,8 +109,8 @@ module plan_tb;
         bands[bands.size() - 1].groups++;
       end else if (kind == "V") begin
         value_t v;
-        code = $fscanf(fd, "%d %d %d %d %d %d %d %d", v.bank, v.addr, v.prio, v.tiles,
-                       v.addrs, v.mirror, v.parity, v.reload);
+        code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d", v.bank, v.addr, v.prio, v.tiles,
+                       v.addrs, v.mirror, v.parity, v.reload, v.after);
         v.group = groups.size() - 1;
         v.popped = -1;
         values.push_back(v);
@@ -114,11 +119,20 @@ module plan_tb;
     $fclose(fd);
   endtask
 
-  // Stimulus settings
+  // Stimulus settings; hold keeps tready low for that many cycles after
+  // every release of a group 0, and flush_band takes the band-start beat of
+  // that band, laid out early, as a mark mismatch: the plan is flushed in
+  // the second cycle after the beat, as the ingest does, and the band is
+  // offered again as a fresh one. The bases then return to the last
+  // released groups' own, so the expectations are those of the run
+  // without the flush.
   int     seed;
   int     valid_pct;
   int     ready_pct;
-  int     flush_group;
+  int     hold_cycles;
+  int     hold_left;
+  int     flush_band;
+  int     flush_wait;
   longint cycle = 0;
   int     errors = 0;
 
@@ -129,14 +143,24 @@ module plan_tb;
     end
   endtask
 
-  // Ingest model: tready from next_ok, one band start beat, then releases
+  // Ingest model: tready from next_ok, one band start beat, then releases.
+  // The next band goes to the plan as soon as the plan is free, at a frame
+  // start too, and tready stays high across the band turn. A band that the
+  // plan gets only with its start beat drops tready for a cycle after that
+  // beat, as the ingest does. The beat right after a band-start beat never
+  // releases, because group 0 needs three beats of cells.
   logic   tready;
+  logic   planned;
+  logic   early;
   int     band_at;
   int     group_at;
   int     released_in_band;
   logic   band_open;
+  logic   band_fresh;
   logic   accept_release;
   int     stall_cycles;
+  int     stall_fill;
+  int     stall_start;
   int     offered;
 
   always_ff @(posedge clk) begin
@@ -153,20 +177,33 @@ module plan_tb;
 
   pop_t pops[$];
 
-  function automatic longint prev_release(input int group, input int slot);
-    // release cycle of the previous column's group of the slot, or -1
-    int gi;
-    int prev_g;
-    prev_g = slot / 3;
-    gi = group - groups[group].g - 8 + prev_g;
-    if (gi < 0) begin
-      return -1;
+  // Motion mirror as the ingest keeps it: for each slot and tag, the
+  // buffer word whose motion it holds, or -1
+  int mirror_word [24][2];
+
+  task automatic write_mirror(input pop_t p);
+    for (int y = 0; y < 24; y++) begin
+      if (mir_mask[24*p.lane+y]) begin
+        mirror_word[y][mir_parity[p.lane]] = 256 * p.bank + p.addr;
+      end
     end
-    if (groups[group].x == 0 && groups[gi].band != groups[group].band - 1) begin
-      return -1;
+  endtask
+
+  // In cycle 6 of its group reprojection takes the motion of each pixel's
+  // own cell from the entry tagged by bit 0 of its slot's base
+  task automatic check_mirror(input int gi);
+    for (int k = 0; k < 3; k++) begin
+      int y;
+      int tag;
+      y = 3 * groups[gi].g + k;
+      tag = (groups[gi].nb >> (9 * k + 1)) & 1;
+      if (mirror_word[y][tag] != 256 * groups[gi].own_bank[k] + groups[gi].own_addr[k]) begin
+        fail($sformatf("group %0d (x %0d g %0d): mirror entry %0d of slot %0d holds word %0d, not its own cell's %0d",
+                       gi, groups[gi].x, groups[gi].g, tag, y, mirror_word[y][tag],
+                       256 * groups[gi].own_bank[k] + groups[gi].own_addr[k]));
+      end
     end
-    return groups[gi].released;
-  endfunction
+  endtask
 
   task automatic match_capture(input pop_t p);
     int tiles;
@@ -192,7 +229,7 @@ module plan_tb;
           if (found < 0 && values[vi].popped < 0 && values[vi].bank == p.bank
               && values[vi].addr == p.addr && values[vi].tiles == tiles
               && values[vi].addrs == addrs && values[vi].mirror == mirror
-              && values[vi].parity == parity) begin
+              && (mirror == 0 || values[vi].parity == parity)) begin
             found = vi;
           end
         end
@@ -208,17 +245,15 @@ module plan_tb;
       fail($sformatf("priority value of group %0d popped in cycle %0d",
                      values[found].group, p.cycle - groups[values[found].group].released));
     end
-    for (int y = 0; y < 24; y++) begin
-      if (values[found].reload >> y & 1) begin
-        longint task_cycle;
-        task_cycle = prev_release(values[found].group, y);
-        // A pop in cycle p is captured in p + 3, so a reloading slot may
-        // take it only from cycle 11 after its previous task's release, whose
-        // reads end in cycle 14.
-        if (task_cycle >= 0 && p.cycle < task_cycle + 11) begin
-          fail($sformatf("slot %0d reloads with a pop in cycle %0d after the task of the previous column, released in %0d",
-                         y, p.cycle - task_cycle, task_cycle));
-        end
+    // A pop in cycle p is captured in p + 3, so it may overwrite an entry
+    // only from cycle 11 after the release of the task that read it last,
+    // whose reads end in cycle 14.
+    if (values[found].after >= 0) begin
+      longint task_cycle;
+      task_cycle = groups[values[found].after].released;
+      if (task_cycle < 0 || p.cycle < task_cycle + 11) begin
+        fail($sformatf("value %0d of group %0d popped in cycle %0d after the release of group %0d, its entries' last reader",
+                       found, values[found].group, p.cycle - task_cycle, values[found].after));
       end
     end
   endtask
@@ -252,9 +287,16 @@ module plan_tb;
           end
         end
       end
-      // captures of pops three cycles back
+      // captures of pops three cycles back, then the mirror reads of the
+      // groups in their cycle 6, which see this cycle's captures
       while (pops.size() > 0 && pops[0].cycle + 3 == cycle) begin
+        write_mirror(pops[0]);
         match_capture(pops.pop_front());
+      end
+      for (int gi = group_at - 8; gi < group_at; gi++) begin
+        if (gi >= 0 && groups[gi].released + 6 == cycle) begin
+          check_mirror(gi);
+        end
       end
       for (int l = 0; l < 3; l++) begin
         if (pop_valid[l]) begin
@@ -286,12 +328,25 @@ module plan_tb;
   logic beat_release;
   logic beat_band;
 
+  task automatic offer_band(input band_t b);
+    band_valid = 1'b1;
+    band_eye = b.eye[0];
+    band_index = 8'(b.index);
+    band_set = '0;
+    band_set.width4 = 10'(b.width4);
+    band_set.fovea_left = {12'(b.ly), 12'(b.lx)};
+    band_set.fovea_right = {12'(b.ry), 12'(b.rx)};
+    band_set.region_left = 32'(b.region_left);
+    band_set.region_right = 32'(b.region_right);
+  endtask
+
   always @(negedge clk) begin
     beat = 1'b0;
     beat_release = 1'b0;
     beat_band = 1'b0;
     band_valid = 1'b0;
-    flush = 1'b0;
+    early = 1'b0;
+    flush = flush_wait == 1;
     if (rst_n && band_at < bands.size()) begin
       if (($urandom % 100) < valid_pct) begin
         offered++;
@@ -299,26 +354,27 @@ module plan_tb;
           beat = 1'b1;
           if (!band_open) begin
             beat_band = 1'b1;
-          end else if (released_in_band < bands[band_at].groups) begin
+          end else if (released_in_band < bands[band_at].groups && !band_fresh) begin
             beat_release = ($urandom % 100) < 90 || valid_pct == 100;
           end
         end else if (band_open) begin
+          // by cause: before the first release, in column 0 of a band, or
+          // in the other columns
           stall_cycles++;
+          if (group_at == 0) begin
+            stall_fill++;
+          end else if (released_in_band < 8) begin
+            stall_start++;
+          end
         end
       end
     end
-    if (beat_band) begin
-      band_t b;
-      b = bands[band_at];
-      band_valid = 1'b1;
-      band_eye = b.eye[0];
-      band_index = 8'(b.index);
-      band_set = '0;
-      band_set.width4 = 10'(b.width4);
-      band_set.fovea_left = {12'(b.ly), 12'(b.lx)};
-      band_set.fovea_right = {12'(b.ry), 12'(b.rx)};
-      band_set.region_left = 32'(b.region_left);
-      band_set.region_right = 32'(b.region_right);
+    if (beat_band && !planned) begin
+      offer_band(bands[band_at]);
+    end
+    else if (rst_n && band_open && !planned && band_ready && band_at + 1 < bands.size()) begin
+      early = 1'b1;
+      offer_band(bands[band_at + 1]);
     end
   end
 
@@ -327,15 +383,40 @@ module plan_tb;
       tready <= 1'b0;
       release_now <= 1'b0;
       band_open <= 1'b0;
+      band_fresh <= 1'b0;
+      planned <= 1'b0;
       released_in_band <= 0;
       band_at <= 0;
     end else begin
-      tready <= next_ok && (($urandom % 100) < ready_pct);
+      tready <= next_ok && (($urandom % 100) < ready_pct) && !(beat_band && !planned)
+             && hold_left == 0 && !(beat_release && released_in_band % 8 == 0 && hold_cycles > 0)
+             && flush_wait == 0 && !(beat_band && band_at == flush_band && planned);
+      if (flush_wait > 0) begin
+        flush_wait <= flush_wait - 1;
+      end
+      if (beat) begin
+        band_fresh <= beat_band;
+      end
+      if (beat_release && released_in_band % 8 == 0) begin
+        hold_left <= hold_cycles;
+      end
+      else if (hold_left > 0) begin
+        hold_left <= hold_left - 1;
+      end
       release_now <= beat_release;
-      if (beat_band) begin
-        if (!band_ready) begin
+      if (early) begin
+        planned <= 1'b1;
+      end
+      if (beat_band && band_at == flush_band && planned) begin
+        planned <= 1'b0;
+        flush_band <= -1;
+        flush_wait <= 2;
+      end
+      else if (beat_band) begin
+        if (!planned && !band_ready) begin
           fail("band start while the plan is busy");
         end
+        planned <= 1'b0;
         band_open <= 1'b1;
         released_in_band <= 0;
       end
@@ -357,7 +438,7 @@ module plan_tb;
       if (!next_valid) begin
         fail("release while next_valid is low");
       end
-      if (next_x != 12'(g.x) || next_g != 3'(g.g) || next_last != g.last[0] || next_nb != 21'(g.nb)) begin
+      if (next_x != 12'(g.x) || next_g != 3'(g.g) || next_last != g.last[0] || next_nb != 27'(g.nb)) begin
         fail($sformatf("group %0d: next x %0d g %0d last %0d nb %06x, expected x %0d g %0d last %0d nb %06x",
                        group_at, next_x, next_g, next_last, next_nb, g.x, g.g, g.last, g.nb));
       end
@@ -382,10 +463,24 @@ module plan_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("flush_band=%d", flush_band)) begin
+      flush_band = -1;
+    end
+    flush_wait = 0;
+    if (!$value$plusargs("hold=%d", hold_cycles)) begin
+      hold_cycles = 0;
+    end
+    hold_left = 0;
+    for (int y = 0; y < 24; y++) begin
+      mirror_word[y][0] = -1;
+      mirror_word[y][1] = -1;
+    end
     void'($urandom(seed));
     read_run(path);
     group_at = 0;
     stall_cycles = 0;
+    stall_fill = 0;
+    stall_start = 0;
     offered = 0;
     band_valid = 1'b0;
     flush = 1'b0;
@@ -420,6 +515,8 @@ module plan_tb;
         end
       end
     end
+    $display("STALLS fill %0d column_0 %0d columns %0d", stall_fill, stall_start,
+             stall_cycles - stall_fill - stall_start);
     $display("RESULT %s groups %0d values %0d cycles %0d stalled %0d errors %0d", path,
              groups.size(), values.size(), groups[groups.size() - 1].released - first_release + 1,
              stall_cycles, errors);

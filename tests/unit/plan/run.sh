@@ -1,6 +1,8 @@
 #!/bin/sh
 # Delivery-plan unit tests in Verilator: expectations from plan_rules.py,
-# then every run of cases.txt at full rate and with random gaps.
+# then every run of cases.txt at full rate, with random gaps, with five
+# cycles of hold after every group 0, and at full rate with a flush on the
+# second band's start beat.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${PLAN_OUT:-$root/build/plan}
@@ -11,7 +13,8 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
 passed=0
 failed=0
 for run in $(sed -n 's/^run //p' tests/unit/plan/cases.txt); do
-  for stimulus in "+valid=100 +ready=100 +seed=1" "+valid=75 +ready=90 +seed=2"; do
+  for stimulus in "+valid=100 +ready=100 +seed=1" "+valid=75 +ready=90 +seed=2" "+hold=5 +seed=3" \
+                  "+valid=100 +ready=100 +flush_band=1 +seed=4"; do
     if "$out/vl/plan_tb" +run="$out/exp/$run.txt" $stimulus > "$out/$run.log" 2>&1 \
        && grep -q "errors 0$" "$out/$run.log"; then
       passed=$((passed + 1))
@@ -19,7 +22,7 @@ for run in $(sed -n 's/^run //p' tests/unit/plan/cases.txt); do
       failed=$((failed + 1))
       grep -E "^ERROR|^RESULT" "$out/$run.log" | head -5
     fi
-    grep "^RESULT" "$out/$run.log" || true
+    grep "^STALLS\|^RESULT" "$out/$run.log" || true
   done
 done
 echo "$passed passed, $failed failed"

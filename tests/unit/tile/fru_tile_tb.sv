@@ -27,10 +27,11 @@ module fru_tile_tb;
   logic [2:0]   cap_en = '0;
   logic [14:0]  cap_addr;
   logic         task_valid = 1'b0;
-  logic [6:0]   task_nb;
+  logic [8:0]   task_nb;
   logic [159:0] task_hist;
   logic [5:0]   task_frac;
-  logic         task_outside;
+  logic [4:0]   task_row;
+  logic [3:0]   task_clamp;
   logic [11:0]  cfg_threshold;
   logic [127:0] cfg_blend;
   logic         res_valid;
@@ -50,7 +51,8 @@ module fru_tile_tb;
     .task_nb(task_nb),
     .task_hist(task_hist),
     .task_frac(task_frac),
-    .task_outside(task_outside),
+    .task_row(task_row),
+    .task_clamp(task_clamp),
     .cfg_threshold(cfg_threshold),
     .cfg_blend(cfg_blend),
     .res_valid(res_valid),
@@ -59,17 +61,38 @@ module fru_tile_tb;
   );
 
   localparam int LATENCY = 9;
-  localparam int CYCLE_LIMIT = 400000;
+  localparam int CYCLE_LIMIT = 600000;
   localparam int ERROR_LIMIT = 20;
 
+  // Band test of a task: from the centre's motion, or forced by clamp flags
+  localparam int BAND_FREE = 0;
+  localparam int BAND_OUT = 1;
+  localparam int BAND_IN = 2;
+
+  // A task whose geometry is placed gives its column, width, band, band
+  // count and row; otherwise they are chosen when the task is driven. With
+  // free_fraction its fractions are then made those of the centre's motion.
   typedef struct {
-    logic [6:0]   nb;
+    logic [8:0]   nb;
     logic [159:0] hist;
     logic [5:0]   frac;
-    logic         outside;
+    int           band;
+    bit           free_fraction;
+    bit           placed;
+    int           column;
+    int           width;
+    int           band_index;
+    int           bands;
+    int           row;
     logic [11:0]  threshold;
     logic [127:0] blend;
   } task_t;
+
+  typedef struct {
+    bit clamped;
+    bit passes;
+    bit in_band;
+  } axis_t;
 
   typedef struct {
     int          due;
@@ -95,6 +118,10 @@ module fru_tile_tb;
   int          bypass_cases [6][3];
   int          sweep_rounds = 0;
   int          clock_cycles = 0;
+  int          centre_reads [32];
+  int          band_kinds [2][2][2];
+  int          band_bounds [8];
+  int          edge_pixels = 0;
 
   // Stimulus of the coming cycle
   logic [2:0]  slot_valid = '0;
@@ -104,29 +131,27 @@ module fru_tile_tb;
   task_t       armed_task;
 
   // Reference
-  function automatic int position_entry(logic [6:0] nb, int i, int j);
-    int half;
-    int k0;
+  // Entry of position (i, j) of a task: half in nb[0], base in nb[4:1],
+  // clipped left, right, top and bottom in nb[5] to nb[8]
+  function automatic int position_entry(logic [8:0] nb, int i, int j);
     int column;
     int row;
-    half = int'(nb[0]);
-    k0 = int'(nb[2:1]);
-    column = i;
+    column = i + 1;
     row = j + 1;
-    if ((i == -1 && nb[3]) || (i == 1 && nb[4])) begin
-      column = 0;
+    if ((i == -1 && nb[5]) || (i == 1 && nb[6])) begin
+      column = 1;
     end
-    if ((j == -1 && nb[5]) || (j == 1 && nb[6])) begin
+    if ((j == -1 && nb[7]) || (j == 1 && nb[8])) begin
       row = 1;
     end
-    return 16 * half + 4 * row + ((k0 + column + 4) % 4);
+    return 16 * int'(nb[0]) + (int'(nb[4:1]) + 3 * column + row) % 16;
   endfunction
 
   function automatic int channel(logic [35:0] colour, int c);
     return int'(colour[12*c +: 12]);
   endfunction
 
-  function automatic void reference(task_t t, output logic [39:0] pixel, output logic [39:0] texel,
+  function automatic void reference(task_t t, bit outside, output logic [39:0] pixel, output logic [39:0] texel,
                                     output bit rejected, output bit by_band);
     int ax;
     int ay;
@@ -142,8 +167,8 @@ module fru_tile_tb;
     ay = int'(t.frac[5:3]);
     n = int'(t.hist[40 * (2 * (ay >= 4) + (ax >= 4)) + 36 +: 4]);
     centre = position_entry(t.nb, 0, 0);
-    rejected = t.outside;
-    by_band = t.outside;
+    rejected = outside;
+    by_band = outside;
     for (int c = 0; c < 3; c++) begin
       lo[c] = 4095;
       hi[c] = 0;
@@ -178,6 +203,200 @@ module fru_tile_tb;
     count = rejected ? 4'd1 : (n >= 14 ? 4'd15 : 4'(n + 1));
     pixel = {shadow[centre][63:60], colour};
     texel = {count, colour};
+  endfunction
+
+  // Band test by the definition: fx and fy of the clamped history position
+  function automatic int floor8(int v);
+    return v >= 0 ? v / 8 : -((7 - v) / 8);
+  endfunction
+
+  function automatic bit inside_x_definition(int x, int width, int mx);
+    int hx;
+    int fx;
+    int ax;
+    hx = 8 * x - mx;
+    if (hx < 0) hx = 0;
+    if (hx > 8 * (width - 1)) hx = 8 * (width - 1);
+    fx = hx / 8;
+    ax = hx % 8;
+    return x - 8 <= fx && fx + int'(ax != 0) <= x + 6;
+  endfunction
+
+  function automatic bit inside_y_definition(int band_index, int bands, int row, int my);
+    int hy;
+    int fy;
+    int ay;
+    hy = 8 * (24 * band_index + row) - my;
+    if (hy < 0) hy = 0;
+    if (hy > 8 * (24 * bands - 1)) hy = 8 * (24 * bands - 1);
+    fy = hy / 8 - 24 * band_index;
+    ay = hy % 8;
+    return -2 <= fy && fy + int'(ay != 0) <= 25;
+  endfunction
+
+  // Clamp flags as reprojection makes them, and the definition's verdict
+  function automatic axis_t axis_x(int x, int width, int mx);
+    axis_t a;
+    int hx;
+    hx = 8 * x - mx;
+    a.clamped = hx < 0 || hx > 8 * (width - 1);
+    a.passes = hx < 0 ? x <= 8 : x >= width - 7;
+    a.in_band = inside_x_definition(x, width, mx);
+    return a;
+  endfunction
+
+  function automatic axis_t axis_y(int band_index, int bands, int row, int my);
+    axis_t a;
+    int hy;
+    hy = 8 * (24 * band_index + row) - my;
+    a.clamped = hy < 0 || hy > 8 * (24 * bands - 1);
+    a.passes = hy < 0 ? band_index == 0 : band_index == bands - 1;
+    a.in_band = inside_y_definition(band_index, bands, row, my);
+    return a;
+  endfunction
+
+  // A clamped axis whose motion cannot clamp: only the flag counts
+  function automatic axis_t forced_axis(bit passes);
+    axis_t a;
+    a.clamped = 1'b1;
+    a.passes = passes;
+    a.in_band = passes;
+    return a;
+  endfunction
+
+  // Attempts at a geometry before a forced flag. A variable rather than a
+  // constant, so that the simulator does not unroll the search into every
+  // call of step().
+  int          geometry_attempts = 64;
+
+  function automatic int random_width();
+    case ($urandom_range(0, 3))
+      0: return 32;
+      1: return 3840;
+      default: return 4 * $urandom_range(8, 960);
+    endcase
+  endfunction
+
+  function automatic int clip(int v, int low, int high);
+    return v < low ? low : (v > high ? high : v);
+  endfunction
+
+  // A column near a frame edge or the motion's reach, clamped or not as
+  // wanted (0 either, 1 not clamped, 2 clamped)
+  function automatic bit choose_x(int mx, int want, output int x, output int width, output axis_t a);
+    for (int attempt = 0; attempt < geometry_attempts; attempt++) begin
+      width = random_width();
+      case ($urandom_range(0, 3))
+        0: x = $urandom_range(0, 9);
+        1: x = width - 1 - $urandom_range(0, 9);
+        2: x = mx >= 0 ? mx / 8 - 1 + $urandom_range(0, 2) : width - 1 + floor8(mx) + $urandom_range(0, 2);
+        default: x = $urandom_range(0, width - 1);
+      endcase
+      x = clip(x, 0, width - 1);
+      a = axis_x(x, width, mx);
+      if (want == 0 || (want == 2) == a.clamped) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A band and row near the band edges or the motion's reach
+  function automatic bit choose_y(int my, int want, output int band_index, output int bands, output int row,
+                                  output axis_t a);
+    for (int attempt = 0; attempt < geometry_attempts; attempt++) begin
+      case ($urandom_range(0, 3))
+        0: bands = 1;
+        1: bands = 160;
+        default: bands = $urandom_range(2, 160);
+      endcase
+      case ($urandom_range(0, 4))
+        0: band_index = 0;
+        1: band_index = 1;
+        2: band_index = bands - 1;
+        3: band_index = bands - 2;
+        default: band_index = $urandom_range(0, bands - 1);
+      endcase
+      band_index = clip(band_index, 0, bands - 1);
+      case ($urandom_range(0, 4))
+        0: row = -floor8(-my) - 2 - $urandom_range(0, 1);
+        1: row = floor8(my) + 25 + $urandom_range(0, 1);
+        2: row = $urandom_range(0, 1) == 0 ? 0 : 23;
+        default: row = $urandom_range(0, 23);
+      endcase
+      row = clip(row, 0, 23);
+      a = axis_y(band_index, bands, row, my);
+      if (want == 0 || (want == 2) == a.clamped) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [2:0] fraction_of(int m);
+    return 3'(-m);
+  endfunction
+
+  // Clamp flags, row and verdict of a task, from the centre's motion in the
+  // cycle that drives it. A fraction that the motion does not give can
+  // only come with a clamped axis, where the tile does not compare it.
+  function automatic void band_setup(inout task_t t, output logic [4:0] row, output logic [3:0] clamp,
+                                     output bit outside);
+    logic [63:0] centre;
+    int          mx;
+    int          my;
+    int          x;
+    int          width;
+    int          band_index;
+    int          bands;
+    int          y;
+    axis_t       ax;
+    axis_t       ay;
+    centre = shadow[position_entry(t.nb, 0, 0)];
+    mx = int'($signed(centre[47:36]));
+    my = int'($signed(centre[59:48]));
+    y = $urandom_range(0, 23);
+    if (t.placed) begin
+      ax = axis_x(t.column, t.width, mx);
+      ay = axis_y(t.band_index, t.bands, t.row, my);
+      y = t.row;
+    end else if (t.band == BAND_IN) begin
+      ax = forced_axis(1'b1);
+      ay = forced_axis(1'b1);
+    end else begin
+      if (t.band == BAND_OUT) begin
+        ax = forced_axis(1'b0);
+      end else if (!choose_x(mx, t.free_fraction || t.frac[2:0] == fraction_of(mx) ? 0 : 2, x, width, ax)) begin
+        ax = forced_axis(1'($urandom()));
+      end
+      if (!choose_y(my, t.free_fraction || t.frac[5:3] == fraction_of(my) ? 0 : 2, band_index, bands, y, ay)) begin
+        ay = forced_axis(1'($urandom()));
+      end
+    end
+    if (t.free_fraction) begin
+      t.frac[2:0] = ax.clamped ? 3'd0 : fraction_of(mx);
+      t.frac[5:3] = ay.clamped ? 3'd0 : fraction_of(my);
+      t.hist = footprint(t.hist[39:0], t.hist[79:40], t.hist[119:80], t.hist[159:120], t.frac);
+    end
+    row = 5'(y);
+    clamp = {ay.passes, ay.clamped, ax.passes, ax.clamped};
+    outside = !(ax.in_band && ay.in_band);
+
+    band_kinds[0][ax.clamped][ax.in_band]++;
+    band_kinds[1][ay.clamped][ay.in_band]++;
+    if (!ax.clamped) begin
+      band_bounds[0] += int'(mx == -49);
+      band_bounds[1] += int'(mx == -48);
+      band_bounds[2] += int'(mx == 64);
+      band_bounds[3] += int'(mx == 65);
+    end
+    if (!ay.clamped) begin
+      band_bounds[4] += int'(my == 8 * (y - 25) - 1);
+      band_bounds[5] += int'(my == 8 * (y - 25));
+      band_bounds[6] += int'(my == 8 * (y + 2));
+      band_bounds[7] += int'(my == 8 * (y + 2) + 1);
+    end
+    centre_reads[position_entry(t.nb, 0, 0)]++;
   endfunction
 
   // Mismatch report
@@ -255,23 +474,25 @@ module fru_tile_tb;
     task_nb = 'x;
     task_hist = 'x;
     task_frac = 'x;
-    task_outside = 1'bx;
+    task_row = 'x;
+    task_clamp = 'x;
     cfg_threshold = 'x;
     cfg_blend = 'x;
     if (task_armed) begin
       result_t r;
       bit rejected;
       bit by_band;
+      bit outside;
       if (now - last_task < 4) begin
         $fatal(1, "bench: tasks %0d cycles apart", now - last_task);
       end
+      band_setup(armed_task, task_row, task_clamp, outside);
       task_nb = armed_task.nb;
       task_hist = armed_task.hist;
       task_frac = armed_task.frac;
-      task_outside = armed_task.outside;
       cfg_threshold = armed_task.threshold;
       cfg_blend = armed_task.blend;
-      reference(armed_task, r.pixel, r.texel, rejected, by_band);
+      reference(armed_task, outside, r.pixel, r.texel, rejected, by_band);
       r.due = now + LATENCY;
       expected.push_back(r);
       last_task = now;
@@ -317,7 +538,7 @@ module fru_tile_tb;
   logic [27:0]  reset_trace [MAX_RECORDS];
   logic [43:0]  capture_trace [MAX_RECORDS];
   logic [215:0] bus_trace [MAX_RECORDS];
-  logic [199:0] task_trace [MAX_RECORDS];
+  logic [211:0] task_trace [MAX_RECORDS];
   logic [163:0] settings_trace [MAX_RECORDS];
   logic [31:0]  trace_info [9];
 
@@ -327,7 +548,7 @@ module fru_tile_tb;
       0: value = reset_trace[r][27:4];
       1: value = capture_trace[r][43:20];
       2: value = bus_trace[r][215:192];
-      3: value = task_trace[r][199:176];
+      3: value = task_trace[r][211:188];
       default: value = settings_trace[r][163:140];
     endcase
     return (value === '1 || $isunknown(value)) ? -1 : int'(value);
@@ -357,6 +578,41 @@ module fru_tile_tb;
     return 1'b1;
   endfunction
 
+  // Band verdict of a recorded task by the tile's rule, from its row,
+  // clamp flags and the centre in the shadow. The recorder does not know
+  // the geometry, so the rule stands in for the definition here, which
+  // band_test.py holds equal to it. On an axis that is not clamped the
+  // recorded fraction must be that of the centre's motion.
+  function automatic bit replay_outside(task_t t, logic [4:0] row, logic [3:0] clamp);
+    logic [63:0] centre;
+    int          mx;
+    int          my;
+    bit          inside_x;
+    bit          inside_y;
+    centre = shadow[position_entry(t.nb, 0, 0)];
+    if ($isunknown(centre[59:36]) || $isunknown(row) || $isunknown(clamp)) begin
+      fail($sformatf("cycle %0d: task with an unknown centre motion, row or clamp flag", now));
+      return 1'b1;
+    end
+    mx = int'($signed(centre[47:36]));
+    my = int'($signed(centre[59:48]));
+    if (int'(row) > 23) begin
+      fail($sformatf("cycle %0d: task in row %0d of a band", now, row));
+    end
+    inside_x = clamp[0] ? clamp[1] : (mx >= -48 && mx <= 64);
+    inside_y = clamp[2] ? clamp[3] : (my >= 8 * (int'(row) - 25) && my <= 8 * (int'(row) + 2));
+    if (!clamp[0] && t.frac[2:0] != fraction_of(mx)) begin
+      fail($sformatf("cycle %0d: x fraction %0d, motion %0d", now, t.frac[2:0], mx));
+    end
+    if (!clamp[2] && t.frac[5:3] != fraction_of(my)) begin
+      fail($sformatf("cycle %0d: y fraction %0d, motion %0d", now, t.frac[5:3], my));
+    end
+    band_kinds[0][clamp[0]][inside_x]++;
+    band_kinds[1][clamp[2]][inside_y]++;
+    centre_reads[position_entry(t.nb, 0, 0)]++;
+    return !(inside_x && inside_y);
+  endfunction
+
   task automatic replay(string dir);
     int total;
     int count [5];
@@ -370,7 +626,7 @@ module fru_tile_tb;
     bit ok;
     logic [17:0]  capture_value;
     logic [191:0] bus_value;
-    logic [174:0] task_value;
+    logic [184:0] task_value;
     logic [139:0] settings_value;
 
     // All ones marks a word that no file filled
@@ -444,8 +700,8 @@ module fru_tile_tb;
         bus_value = bus_trace[next[2]][191:0];
         next[2]++;
       end
-      if (next[3] < count[3] && int'(task_trace[next[3]][199:176]) == c) begin
-        task_value = task_trace[next[3]][174:0];
+      if (next[3] < count[3] && int'(task_trace[next[3]][211:188]) == c) begin
+        task_value = task_trace[next[3]][184:0];
         next[3]++;
       end
       if (next[4] < count[4] && int'(settings_trace[next[4]][163:140]) == c) begin
@@ -456,10 +712,11 @@ module fru_tile_tb;
       cap_en = capture_value[17:15];
       cap_addr = capture_value[14:0];
       bcast_data = bus_value;
-      task_valid = task_value[174];
-      task_nb = task_value[173:167];
-      task_frac = task_value[166:161];
-      task_outside = task_value[160];
+      task_valid = task_value[184];
+      task_nb = task_value[183:175];
+      task_frac = task_value[174:169];
+      task_row = task_value[168:164];
+      task_clamp = task_value[163:160];
       task_hist = task_value[159:0];
       cfg_threshold = settings_value[139:128];
       cfg_blend = settings_value[127:0];
@@ -500,10 +757,9 @@ module fru_tile_tb;
           t.nb = task_nb;
           t.hist = task_hist;
           t.frac = task_frac;
-          t.outside = task_outside;
           t.threshold = cfg_threshold;
           t.blend = cfg_blend;
-          reference(t, r.pixel, r.texel, rejected, by_band);
+          reference(t, replay_outside(t, task_row, task_clamp), r.pixel, r.texel, rejected, by_band);
           r.due = now + LATENCY;
           expected.push_back(r);
           last_task = now;
@@ -548,7 +804,9 @@ module fru_tile_tb;
       cap_addr = 15'($urandom());
       bcast_data = {6{32'($urandom())}};
       task_valid = 1'($urandom());
-      task_nb = 7'($urandom());
+      task_nb = 9'($urandom());
+      task_row = 5'($urandom());
+      task_clamp = 4'($urandom());
       expected.delete();
       last_captures = 0;
       last_task = -100;
@@ -572,8 +830,21 @@ module fru_tile_tb;
     return {random_value(), random_value(), random_value()};
   endfunction
 
+  // Motion near the band test's bounds: x at -48 and 64, y at 8 (y + 2)
+  // and -8 (25 - y) of some row y
+  function automatic logic [11:0] random_motion(bit vertical);
+    int row;
+    row = $urandom_range(0, 23);
+    case ($urandom_range(0, 3))
+      0: return vertical ? 12'(8 * (row + 2) + $urandom_range(0, 2) - 1) : 12'(64 + $urandom_range(0, 2) - 1);
+      1: return vertical ? 12'(8 * (row - 25) + $urandom_range(0, 2) - 1) : 12'(-48 + $urandom_range(0, 2) - 1);
+      2: return 12'($urandom_range(0, 400) - 200);
+      default: return 12'($urandom());
+    endcase
+  endfunction
+
   function automatic logic [63:0] sample(logic [35:0] colour, logic [3:0] flags);
-    return {flags, 24'($urandom()), colour};
+    return {flags, random_motion(1'b1), random_motion(1'b0), colour};
   endfunction
 
   function automatic logic [63:0] random_sample();
@@ -651,7 +922,7 @@ module fru_tile_tb;
 
   // A colour near the box of the task's nine positions, to bring the
   // threshold compares to their edges
-  function automatic logic [35:0] near_box(logic [6:0] nb, logic [11:0] threshold);
+  function automatic logic [35:0] near_box(logic [8:0] nb, logic [11:0] threshold);
     logic [35:0] colour;
     for (int c = 0; c < 3; c++) begin
       int lo;
@@ -683,10 +954,11 @@ module fru_tile_tb;
   function automatic task_t random_task();
     task_t t;
     logic [35:0] base;
-    t.nb = 7'($urandom());
+    t.nb = 9'($urandom());
     t.frac = random_fraction();
     t.threshold = random_threshold();
-    t.outside = $urandom_range(0, 9) == 0;
+    t.band = $urandom_range(0, 9) == 0 ? BAND_OUT : BAND_FREE;
+    t.free_fraction = $urandom_range(0, 3) != 0;
     t.blend = $urandom_range(0, 3) == 0 ? default_blend() : random_blend();
     if ($urandom_range(0, 1) == 0) begin
       base = near_box(t.nb, t.threshold);
@@ -744,7 +1016,7 @@ module fru_tile_tb;
     slot_data[bus] = data;
   endfunction
 
-  function automatic logic [31:0] entries_of(logic [6:0] nb);
+  function automatic logic [31:0] entries_of(logic [8:0] nb);
     logic [31:0] mask;
     mask = '0;
     for (int i = -1; i <= 1; i++) begin
@@ -778,20 +1050,20 @@ module fru_tile_tb;
     logic [35:0] other;
     logic [63:0] background;
     fill(1000, 3000);
-    for (int nb = 0; nb < 128; nb++) begin
+    for (int nb = 0; nb < 512; nb++) begin
       for (int p = 0; p < 9; p++) begin
         task_t t;
         int entry;
         int early;
-        entry = position_entry(7'(nb), p % 3 - 1, p / 3 - 1);
+        entry = position_entry(9'(nb), p % 3 - 1, p / 3 - 1);
         marked = {12'($urandom_range(1000, 3000)), 12'd4095, 12'd0};
         other = {12'($urandom_range(1000, 3000)), 12'd0, 12'd4095};
         background = sample({3{12'($urandom_range(1000, 3000))}}, 4'($urandom()));
 
-        t.nb = 7'(nb);
+        t.nb = 9'(nb);
         t.frac = random_fraction();
         t.hist = flat({12'd2000, 12'd4095, 12'd0}, random_count());
-        t.outside = 1'b0;
+        t.band = BAND_IN;
         t.threshold = 12'd4095;
         t.blend = uniform_blend(8'd0);
 
@@ -809,7 +1081,7 @@ module fru_tile_tb;
         step();
         idle(2);
 
-        t.outside = 1'b1;
+        t.band = BAND_OUT;
         arm(t);
         step();
         capture(0, 5'(entry), background);
@@ -829,13 +1101,13 @@ module fru_tile_tb;
       bit [5:0] hits;
       int bus [6];
 
-      t.nb = 7'($urandom());
+      t.nb = 9'($urandom());
       t.frac = random_fraction();
       t.hist = flat({12'd2000, 12'd4095, 12'd0}, random_count());
       t.threshold = 12'd4095;
       t.blend = uniform_blend(8'd0);
       p = $urandom_range(0, 8);
-      t.outside = p == 4 && $urandom_range(0, 1) == 1;
+      t.band = p == 4 ? BAND_FREE : BAND_IN;
       entry = position_entry(t.nb, p % 3 - 1, p / 3 - 1);
       reads = entries_of(t.nb);
       hits = 6'($urandom());
@@ -897,37 +1169,39 @@ module fru_tile_tb;
   // at the offset from the task: alone (write port A), beside one other bus
   // (port B unless on bus 0), with both other buses (bus 2 through the
   // skid), or in the cycle after three others (port B beside the skid).
-  task automatic bypass_round(int i, int j, int clip, int offset, int bus, int pattern, int column, int half);
+  task automatic bypass_round(int i, int j, int clip, int offset, int bus, int pattern, int column, int half,
+                              int row = -1);
     task_t t;
-    logic [6:0] nb;
-    int shown;
+    logic [8:0] nb;
+    int target;
     int entry;
 
-    nb = 7'($urandom());
+    nb = 9'($urandom());
     nb[0] = 1'(half);
     if (i == -1) begin
-      nb[3] = clip[0];
+      nb[5] = clip[0];
     end
     if (i == 1) begin
-      nb[4] = clip[0];
+      nb[6] = clip[0];
     end
     if (j == -1) begin
-      nb[5] = clip[1];
+      nb[7] = clip[1];
     end
     if (j == 1) begin
-      nb[6] = clip[1];
+      nb[8] = clip[1];
     end
-    shown = clip[0] ? 0 : i;
-    nb[2:1] = 2'((column - shown + 4) % 4);
+    target = 4 * (row < 0 ? $urandom_range(0, 3) : row) + column;
+    nb[4:1] = 4'd0;
+    nb[4:1] = 4'((target - position_entry(nb, i, j) % 16 + 16) % 16);
     entry = position_entry(nb, i, j);
-    if (entry % 4 != column || entry / 16 != half) begin
+    if (entry != 16 * half + target) begin
       $fatal(1, "bench: position (%0d, %0d) of task %b in entry %0d", i, j, nb, entry);
     end
 
     t.nb = nb;
     t.frac = random_fraction();
     t.hist = flat({12'd2000, 12'd4095, 12'd0}, random_count());
-    t.outside = 1'b0;
+    t.band = i == 0 && j == 0 ? BAND_FREE : BAND_IN;
     t.threshold = 12'd4095;
     t.blend = uniform_blend(8'd0);
 
@@ -996,6 +1270,26 @@ module fru_tile_tb;
     end
   endtask
 
+  // Every position in every entry of both halves, so that each read port
+  // selects each of the 32 entries through the bypass and from storage
+  task automatic test_bypass_entries();
+    fill(1000, 3000);
+    for (int position = 0; position < 9; position++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        int clip;
+        clip = $urandom_range(0, 3);
+        if (position % 3 == 1) begin
+          clip[0] = 1'b0;
+        end
+        if (position / 3 == 1) begin
+          clip[1] = 1'b0;
+        end
+        bypass_round(position % 3 - 1, position / 3 - 1, clip, $urandom_range(0, 3) - 2, $urandom_range(0, 2),
+                     $urandom_range(0, 3), entry % 4, entry / 16, (entry % 16) / 4);
+      end
+    end
+  endtask
+
   // Threshold edges on flat texels, so that H is exactly the texel colour
   task automatic test_rejection();
     int edges [3];
@@ -1038,7 +1332,7 @@ module fru_tile_tb;
               box_low = {3{12'(lo)}};
               box_high = {3{12'(hi)}};
               // The box: every entry of the half at lo, the centre at hi
-              t.nb = {4'b0000, 2'($urandom()), 1'(half)};
+              t.nb = {4'b0000, 4'($urandom()), 1'(half)};
               quiet();
               for (int e = 0; e < 16; e++) begin
                 capture(e % 3, 5'(16 * half + e), sample(box_low, 4'($urandom())));
@@ -1058,12 +1352,12 @@ module fru_tile_tb;
               h[12*c +: 12] = 12'(v);
               t.hist = flat(h, random_count());
               t.frac = random_fraction();
-              t.outside = 1'b0;
+              t.band = BAND_IN;
               t.threshold = 12'(threshold);
               t.blend = random_blend();
               arm(t);
               step();
-              t.outside = 1'b1;
+              t.band = BAND_OUT;
               arm(t);
               step();
             end
@@ -1095,7 +1389,7 @@ module fru_tile_tb;
         colour_h = {3{12'(hc)}};
         // Every entry of half 0 at Hc and the centre at E, so that the box
         // runs from one to the other and H = Hc
-        t.nb = {4'b0000, 2'($urandom()), 1'b0};
+        t.nb = {4'b0000, 4'($urandom()), 1'b0};
         quiet();
         for (int k = 0; k < 16; k++) begin
           capture(k % 3, 5'(k), sample(colour_h, 4'($urandom())));
@@ -1109,7 +1403,7 @@ module fru_tile_tb;
         capture(1, 5'(position_entry(t.nb, 0, 0)), sample(colour_e, 4'($urandom())));
         t.hist = flat(colour_h, 4'($urandom()));
         t.frac = random_fraction();
-        t.outside = 1'b0;
+        t.band = BAND_IN;
         t.threshold = 12'd0;
         t.blend = uniform_blend(8'(weights[w]));
         if (steps[s] == 1000 && w == 4) begin
@@ -1123,7 +1417,7 @@ module fru_tile_tb;
           logic [39:0] texel;
           bit rejected;
           bit by_band;
-          reference(t, pixel, texel, rejected, by_band);
+          reference(t, 1'b0, pixel, texel, rejected, by_band);
           if (pixel[11:0] != 12'd1500) begin
             fail($sformatf("reference gives %0d for the example of the specification", pixel[11:0]));
           end
@@ -1145,25 +1439,26 @@ module fru_tile_tb;
     end
     step();
     step();
-    for (int half = 0; half < 2; half++) begin
-      for (int column = 0; column < 4; column++) begin
-        capture(0, 5'(16 * half + 4 + column), sample({3{12'd4095}}, 4'($urandom())));
-        step();
-        step();
-      end
-    end
     for (int frac = 0; frac < 64; frac++) begin
       for (int r = 0; r < 4; r++) begin
         task_t t;
-        t.nb = {2'($urandom()), 1'b0, 4'($urandom())};
+        logic [4:0] centre;
+        t.nb = {2'($urandom()), 1'b0, 1'($urandom()), 4'($urandom()), 1'($urandom())};
+        centre = 5'(position_entry(t.nb, 0, 0));
         t.frac = 6'(frac);
         t.hist = footprint(texel_of(random_colour(), random_count()), texel_of(random_colour(), random_count()),
                            texel_of(random_colour(), random_count()), texel_of(random_colour(), random_count()),
                            t.frac);
-        t.outside = 1'b0;
+        t.band = BAND_IN;
         t.threshold = 12'd4095;
         t.blend = r == 0 ? uniform_blend(8'd0) : random_blend();
+        wait_task_slot();
+        quiet();
+        capture(0, centre, sample({3{12'd4095}}, 4'($urandom())));
+        step();
         arm(t);
+        step();
+        capture(0, centre, sample(36'd0, 4'($urandom())));
         step();
       end
     end
@@ -1180,11 +1475,11 @@ module fru_tile_tb;
         for (int k = 0; k < 4; k++) begin
           texel_count[k] = 4'(counts[(k + r) % 4]);
         end
-        t.nb = 7'($urandom());
+        t.nb = 9'($urandom());
         t.frac = 6'(frac);
         t.hist = {texel_of(random_colour(), texel_count[3]), texel_of(random_colour(), texel_count[2]),
                   texel_of(random_colour(), texel_count[1]), texel_of(random_colour(), texel_count[0])};
-        t.outside = r == 3;
+        t.band = r == 3 ? BAND_OUT : BAND_IN;
         t.threshold = 12'd4095;
         t.blend = random_blend();
         arm(t);
@@ -1192,6 +1487,108 @@ module fru_tile_tb;
       end
     end
   endtask
+
+  // One band-test task on a placed geometry, with the centre captured
+  // just before it
+  task automatic band_task(int mx, int my, int column, int width, int band_index, int bands, int row);
+    task_t t;
+    axis_t ax;
+    axis_t ay;
+    t.nb = 9'($urandom());
+    t.placed = 1'b1;
+    t.column = column;
+    t.width = width;
+    t.band_index = band_index;
+    t.bands = bands;
+    t.row = row;
+    ax = axis_x(column, width, mx);
+    ay = axis_y(band_index, bands, row, my);
+    t.frac = {ay.clamped ? 3'd0 : fraction_of(my), ax.clamped ? 3'd0 : fraction_of(mx)};
+    t.hist = flat(random_colour(), random_count());
+    t.threshold = 12'd4095;
+    t.blend = random_blend();
+    wait_task_slot();
+    quiet();
+    capture($urandom_range(0, 2), 5'(position_entry(t.nb, 0, 0)), {4'($urandom()), 12'(my), 12'(mx), random_colour()});
+    step();
+    arm(t);
+    step();
+  endtask
+
+  // Seven pixels at the frame and band edges, with their verdicts from
+  // tests/unit/tile/band_test.py: a clamped axis is decided by its
+  // position, not by the motion
+  task automatic test_band_edge_pixels();
+    int  x_cases [4][3];
+    int  y_cases [3][4];
+    bit  x_inside [4];
+    bit  y_inside [3];
+    x_cases = '{'{8, 3840, 73}, '{9, 3840, 73}, '{3833, 3840, -49}, '{3832, 3840, -57}};
+    x_inside = '{1'b1, 1'b0, 1'b1, 1'b0};
+    y_cases = '{'{0, 160, 0, 17}, '{1, 160, 0, 200}, '{159, 160, 23, -17}};
+    y_inside = '{1'b1, 1'b0, 1'b1};
+    for (int k = 0; k < 4; k++) begin
+      if (inside_x_definition(x_cases[k][0], x_cases[k][1], x_cases[k][2]) != x_inside[k]) begin
+        fail($sformatf("bench definition differs at edge pixel x = %0d", x_cases[k][0]));
+      end
+      band_task(x_cases[k][2], 0, x_cases[k][0], x_cases[k][1], 80, 160, $urandom_range(0, 23));
+      edge_pixels++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (inside_y_definition(y_cases[k][0], y_cases[k][1], y_cases[k][2], y_cases[k][3]) != y_inside[k]) begin
+        fail($sformatf("bench definition differs at edge pixel band %0d", y_cases[k][0]));
+      end
+      band_task(0, y_cases[k][3], 1920, 3840, y_cases[k][0], y_cases[k][1], y_cases[k][2]);
+      edge_pixels++;
+    end
+  endtask
+
+  // Motion at the bounds, in the columns 0 to 9 and W - 9 to W - 1 and the
+  // first and last bands, where clamping takes over from the motion test
+  task automatic test_band_edges(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int mx;
+      int my;
+      int row;
+      int width;
+      int column;
+      int bands;
+      int band_index;
+      row = $urandom_range(0, 23);
+      width = random_width();
+      bands = $urandom_range(0, 1) == 0 ? 160 : $urandom_range(1, 4);
+      case ($urandom_range(0, 2))
+        0: mx = 64 + $urandom_range(0, 6) - 3;
+        1: mx = -48 + $urandom_range(0, 6) - 3;
+        default: mx = $urandom_range(0, 160) - 80;
+      endcase
+      case ($urandom_range(0, 2))
+        0: my = 8 * (row + 2) + $urandom_range(0, 4) - 2;
+        1: my = 8 * (row - 25) + $urandom_range(0, 4) - 2;
+        default: my = $urandom_range(0, 400) - 200;
+      endcase
+      case ($urandom_range(0, 2))
+        0: column = $urandom_range(0, 9);
+        1: column = width - 1 - $urandom_range(0, 8);
+        default: column = $urandom_range(0, width - 1);
+      endcase
+      case ($urandom_range(0, 2))
+        0: band_index = 0;
+        1: band_index = bands - 1;
+        default: band_index = $urandom_range(0, bands - 1);
+      endcase
+      band_task(mx, my, column, width, band_index, bands, row);
+    end
+  endtask
+
+  function automatic int centre_entries();
+    int count;
+    count = 0;
+    for (int k = 0; k < 32; k++) begin
+      count += int'(centre_reads[k] != 0);
+    end
+    return count;
+  endfunction
 
   // Random traffic: captures in every pattern that the rules allow, tasks at
   // the highest rate or with random gaps
@@ -1237,6 +1634,13 @@ module fru_tile_tb;
         bypass_cases[offset][b] = 0;
       end
     end
+    for (int k = 0; k < 32; k++) begin
+      centre_reads[k] = 0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      band_kinds[k / 4][(k / 2) % 2][k % 2] = 0;
+      band_bounds[k] = 0;
+    end
     cap_addr = 'x;
     bcast_data = 'x;
 
@@ -1248,6 +1652,10 @@ module fru_tile_tb;
       idle(LATENCY + 2);
       $display("tasks %0d, results %0d, kept %0d, rejected by band %0d and by threshold %0d",
                tasks, results, kept, band_rejects, threshold_rejects);
+      $display("band test x: unclamped %0d in %0d out, clamped %0d in %0d out; y: unclamped %0d in %0d out, clamped %0d in %0d out",
+               band_kinds[0][0][1], band_kinds[0][0][0], band_kinds[0][1][1], band_kinds[0][1][0],
+               band_kinds[1][0][1], band_kinds[1][0][0], band_kinds[1][1][1], band_kinds[1][1][0]);
+      $display("centre reads: %0d of 32 entries", centre_entries());
     end else if (test == "unit") begin
       reset_tile(3);
       fill(0, 4095);
@@ -1255,10 +1663,13 @@ module fru_tile_tb;
       test_clipping();
       test_bypass(1500);
       test_bypass_sweep();
+      test_bypass_entries();
       test_rejection();
       test_rounding();
       test_fractions();
       test_count();
+      test_band_edge_pixels();
+      test_band_edges(3000);
       fill(0, 4095);
       test_random(3000, 60);
       test_reset(1);
@@ -1278,7 +1689,44 @@ module fru_tile_tb;
       end
       $display("tasks %0d, results %0d, kept %0d, rejected by band %0d and by threshold %0d, count 15 %0d, skid captures %0d",
                tasks, results, kept, band_rejects, threshold_rejects, full_counts, skid_reads);
+      // Band test: every axis clamped and not, inside and out, each bound
+      // and the value beyond it, and every entry that a task can make the
+      // centre
+      for (int axis = 0; axis < 2; axis++) begin
+        for (int clamped = 0; clamped < 2; clamped++) begin
+          for (int in_band = 0; in_band < 2; in_band++) begin
+            if (band_kinds[axis][clamped][in_band] == 0) begin
+              fail($sformatf("no band test on axis %s with clamped %0d and in band %0d", axis == 0 ? "x" : "y",
+                             clamped, in_band));
+            end
+          end
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (band_bounds[k] == 0) begin
+          fail($sformatf("band bound %0d never met", k));
+        end
+      end
+      for (int nb = 0; nb < 512; nb++) begin
+        if (centre_reads[position_entry(9'(nb), 0, 0)] == 0) begin
+          fail($sformatf("entry %0d never read as the centre", position_entry(9'(nb), 0, 0)));
+        end
+      end
+      if (edge_pixels != 7) begin
+        fail($sformatf("%0d of the 7 edge pixels run", edge_pixels));
+      end
       $display("bypass sweep rounds %0d, cycles %0d", sweep_rounds, now);
+      for (int offset = 0; offset < 6; offset++) begin
+        $display("bypass captures at offset %0d: bus 0 %0d, bus 1 %0d, bus 2 %0d", offset - 3,
+                 bypass_cases[offset][0], bypass_cases[offset][1], bypass_cases[offset][2]);
+      end
+      $display("band test x: unclamped %0d in %0d out, clamped %0d in %0d out; y: unclamped %0d in %0d out, clamped %0d in %0d out",
+               band_kinds[0][0][1], band_kinds[0][0][0], band_kinds[0][1][1], band_kinds[0][1][0],
+               band_kinds[1][0][1], band_kinds[1][0][0], band_kinds[1][1][1], band_kinds[1][1][0]);
+      $display("band bounds mx -49 %0d, -48 %0d, 64 %0d, 65 %0d; my 8(y-25)-1 %0d, 8(y-25) %0d, 8(y+2) %0d, 8(y+2)+1 %0d",
+               band_bounds[0], band_bounds[1], band_bounds[2], band_bounds[3],
+               band_bounds[4], band_bounds[5], band_bounds[6], band_bounds[7]);
+      $display("centre reads: %0d of 32 entries, edge pixels %0d", centre_entries(), edge_pixels);
     end else begin
       $fatal(1, "BENCH FAIL: unknown test '%s'", test);
     end

@@ -30,7 +30,7 @@ module fru_tile_trace;
   logic         last_reset;
   logic [17:0]  last_capture;
   logic [191:0] last_bus;
-  logic [174:0] last_task;
+  logic [184:0] last_task;
   logic [139:0] last_settings;
 
   initial begin
@@ -59,7 +59,7 @@ module fru_tile_trace;
     logic         reset_value;
     logic [17:0]  capture_value;
     logic [191:0] bus_value;
-    logic [174:0] task_value;
+    logic [184:0] task_value;
     logic [139:0] settings_value;
 
     if (bench.dut.g_tile[0].u_tile.rst_n === 1'b0)
@@ -68,8 +68,8 @@ module fru_tile_trace;
     capture_value = {bench.dut.g_tile[0].u_tile.cap_en, bench.dut.g_tile[0].u_tile.cap_addr};
     bus_value = bench.dut.g_tile[0].u_tile.bcast_data;
     task_value = {bench.dut.g_tile[0].u_tile.task_valid, bench.dut.g_tile[0].u_tile.task_nb,
-                  bench.dut.g_tile[0].u_tile.task_frac, bench.dut.g_tile[0].u_tile.task_outside,
-                  bench.dut.g_tile[0].u_tile.task_hist};
+                  bench.dut.g_tile[0].u_tile.task_frac, bench.dut.g_tile[0].u_tile.task_row,
+                  bench.dut.g_tile[0].u_tile.task_clamp, bench.dut.g_tile[0].u_tile.task_hist};
     settings_value = {bench.dut.g_tile[0].u_tile.cfg_threshold, bench.dut.g_tile[0].u_tile.cfg_blend};
 
     if (cycles == 0 || reset_value !== last_reset) begin
@@ -85,7 +85,7 @@ module fru_tile_trace;
       bus_records++;
     end
     if (cycles == 0 || task_value !== last_task) begin
-      $fdisplay(task_file, "%06h%044h", cycles, task_value);
+      $fdisplay(task_file, "%06h%047h", cycles, task_value);
       task_records++;
     end
     if (cycles == 0 || settings_value !== last_settings) begin
