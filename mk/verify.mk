@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 LEVELS := fru_tile karshi_fru
 
-.PHONY: model model-test bench signoff-function signoff-function-tile signoff-early signoff signoff-top signoff-tile ci
+.PHONY: model model-test bench tile-unit signoff-function signoff-function-tile signoff-early signoff signoff-top signoff-tile ci
 
 model:
 	python3 model/gen_cases.py
@@ -14,6 +14,9 @@ model-test:
 
 bench:
 	tests/tb/run.sh
+
+tile-unit:
+	$(MAKE) -C tests/unit/tile all
 
 signoff-function: signoff-function-tile
 	$(SIGNOFF) run signoff/karshi_fru.toml --only lock,design,bench,mutants --out build/signoff/function_karshi_fru -j $(SIGNOFF_JOBS)
@@ -52,3 +55,13 @@ check-slack:
 
 check-slack-case:
 	! python3 scripts/check_slack.py --level fru_tile tests/cases/slack_bad.log --pending /dev/null
+
+# Delivery-plan unit bench, and its entry-reuse check on an expectation in
+# which one value overwrites an entry that its own group's task reads
+.PHONY: plan-unit plan-unit-case
+plan-unit:
+	PLAN_OUT=$(CURDIR)/build/plan sh tests/unit/plan/run.sh
+
+plan-unit-case: plan-unit
+	! build/plan/vl/plan_tb +run=tests/cases/plan_reader_early.txt > build/plan/reader_early.log 2>&1
+	grep -q "its entries' last reader" build/plan/reader_early.log

@@ -503,7 +503,7 @@ def check_chains(check, settings, macros, design, cells, blocks):
             for inst, pin in loads.get(current, []):
                 if pin == "SI" or pin.startswith("scan_in") or (inst == "PIN" and pin.startswith("scan_out")):
                     found.append((inst, pin))
-                elif inst != "PIN" and re.match(r"^(BUF|INV|HB)", design["components"][inst]["master"]):
+                elif inst != "PIN" and re.match(r"^(BUF|INV|CKINV|HB)", design["components"][inst]["master"]):
                     queue.append(net_of.get((inst, "Y")))
         return found
 

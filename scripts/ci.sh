@@ -18,9 +18,13 @@ check() {
   fi
 }
 
-# Reference model, the layout checks' bad inputs and the sources' sign-off
+# Reference model, unit benches, the testbench, the layout checks' bad
+# inputs and the sources' sign-off
 function_lane() {
   check function model-test make model-test
+  check function plan-unit make plan-unit-case
+  check function tile-unit make tile-unit
+  check function bench make bench
   check function floorplan-bad-case make check-floorplan-case
   check function scan-bad-case make check-scan-case
   check function equivalence-bad-case make equivalence-case
@@ -61,4 +65,4 @@ passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
 failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
 echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
