@@ -14,13 +14,16 @@ Tile
 Outline
 ~~~~~~~
 
-The core is the synthesized cell area times 1.20, for scan, clock tree and
-repair growth, over 64% utilization. It is 1.45:1 wide, under the 1.5:1
-limit once snapped. The width is a multiple of 0.432 um, which is a whole
-number of sites (0.054 um) and of the M4, M5 and M6 pitches, so that the
-top can place tiles on its tracks. The height is a multiple of two rows
-(0.54 um). A margin of 1.08 um on every side holds the pins clear of the
-M5 power straps.
+The core is the synthesized cell area times 1.25, for the scan flops,
+the clock tree and repair, over 64% utilization. The growth is what the
+routed tile needs: with all 32 entries of the register file in flops, its
+cell area came out at 1.25 times the synthesized one, and at the 1.20 of
+the smaller file the routed tile filled 66% of its rows. The core is
+1.45:1 wide, under the 1.5:1 limit once snapped. The width is a multiple
+of 0.432 um, which is a whole number of sites (0.054 um) and of the M4, M5
+and M6 pitches, so that the top can place tiles on its tracks. The height
+is a multiple of two rows (0.54 um). A margin of 1.08 um on every side
+holds the pins clear of the M5 power straps.
 
 .. list-table::
    :header-rows: 1
@@ -29,29 +32,46 @@ M5 power straps.
    * - Quantity
      - Value
    * - Synthesized cells, area
-     - 13,791 cells, 2,119.3 um2
-   * - Core area, 2,119.3 x 1.20 / 0.64
-     - 3,974 um2
-   * - Core
-     - 76.032 x 52.380 um
+     - 17,979 cells, 2,859.1 um2
+   * - Core area, 2,859.1 x 1.25 / 0.64
+     - 5,584 um2
+   * - Core, width snapped up from sqrt(5,584 x 1.45)
+     - 90.288 x 62.100 um
    * - Die
-     - 78.192 x 54.540 um (1.43:1)
+     - 92.448 x 64.260 um (1.439:1)
    * - Placed utilization of the rows
-     - 61.1%, before the clock tree and hold repair
+     - 60.1%, before the clock tree and hold repair
    * - Routed utilization of the rows
-     - 65.2%, with 179 clock and 1,957 repair buffers
+     - 63.8%, with 279 clock and 2,976 repair buffers and inverters
+
+These are the figures of run tile-8 (``runs/tile-8.rst``).
 
 Register file fence
 ~~~~~~~~~~~~~~~~~~~
 
 The register file's storage and read muxes (all cells under
 ``u_regfile``, kept as a module in synthesis so that its cells carry the
-name) sit in one exclusive region on the west side, where the broadcast
-buses enter. The filter, clamp and blend fill the east side, between the
-read ports and the result pins. The fence is sized like the core, from its
-own cells: 1,057.9 um2 x 1.20 / 0.64 over the core height gives 38.0 um,
-the full height of the core. ``scripts/check_floorplan.py`` fails if any
-register-file cell lies outside the fence.
+name) sit in one region on the west side, where the broadcast buses enter.
+The filter, clamp and blend fill the east side, between the read ports and
+the result pins. The fence is sized like the core, from its own cells, and
+takes the full core height. In tile-8 that is 1,768.5 um2 x 1.25 / 0.64
+over 62.100 um, 55.62 um, snapped up to 55.728 um, so the fence runs from
+x = 1.080 to 56.808 um and takes 62% of the core. Its routed cells fill
+57.1% of it.
+
+The region is inclusive, so the tree builder can put the buffers of the
+gated clocks among the file's gates and flops, and after the tree every
+buffer whose loads all lie in the fence joins the fence's group. With an
+exclusive fence the tree builder put those buffers on the fence's east
+edge, 20 to 36 um from their flops (``runs/trees.rst``).
+``scripts/check_floorplan.py`` fails if any register-file cell lies
+outside the fence or any other cell inside it.
+
+The file's 2,048 storage flops are placed by bit, each bit of all 32
+entries beside the read muxes of that bit, so the 64 flops of one entry
+lie across the whole fence. Each entry gate therefore clocks a tree that
+spans the fence, and the flow moves every clock gate to the middle of its
+registers before the tree is built (Clocks).
 
 Pins
 ~~~~
@@ -77,9 +97,9 @@ Each pin is placed on the edge that faces the top's source of its net.
      - Results go east and south to the collector
 
 The datapath's south pins (``cfg_*``, ``task_hist``, ``task_frac``,
-``task_outside``) stand on the stretch of the south edge east of the
-register-file fence. Spread along the whole edge, their 300 nets ran east
-on M4 through the fence's muxes and filled its south half at global route
+``task_row``, ``task_clamp``) stand on the stretch of the south edge east
+of the register-file fence. Spread along the whole edge, their 300 nets ran
+east on M4 through the fence's muxes and filled its south half at global route
 (``runs/tile_route.rst``). To fit that stretch, pins are at least 0.096 um
 apart, two M5 tracks. Horizontal pins are on M4, vertical ones on M5.
 
@@ -133,9 +153,9 @@ Outline
 The tiles stand in 3 rows and 4 columns. Every tile origin lies on the
 0.048 um pitch of the M4 and M5 tracks, so that the tiles' pins meet the
 top's tracks, and the channels are the widest that keep the next tile on
-that pitch: 12.000 um across and 11.988 um up, since 54.540 + 11.988 =
-66.528 um is 1,386 pitches. The grid is 4 x 78.192 + 3 x 12.000 =
-348.768 um by 3 x 54.540 + 2 x 11.988 = 187.596 um. Around it, the strips
+that pitch: 12.000 um across and 11.988 um up, since 63.180 + 11.988 =
+75.168 um is 1,566 pitches. The grid is 4 x 90.720 + 3 x 12.000 =
+398.880 um by 3 x 63.180 + 2 x 11.988 = 213.516 um. Around it, the strips
 must hold:
 
 * the top's own cells at 55% utilization after 20% growth,
@@ -147,7 +167,11 @@ must hold:
 
 The die is 1.8:1 west to east, and the floorplan grows its height in
 steps of one row pair until all of these fit. The extra width goes to the
-west strip and the extra height to the south strip.
+west strip and the extra height to the south strip. With the present tile
+the first height fits: the grid, the south strip of 33.6 + 2 + 8 =
+43.6 um and 8 um above the grid give a core 265.1 um tall, so the die is
+269.460 um tall and 485.136 um wide, and the strips have 31,039 um2 for
+the 22,162 um2 that the top's cells need.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +179,16 @@ west strip and the extra height to the south strip.
 
    * - Quantity
      - Value
+   * - Tile
+     - 90.720 x 63.180 um (1.436:1)
    * - Top cells (tiles and SRAMs aside)
-     - 10,747.2 um2, of which the collector 1,294.1 um2
-   * - Strip area needed, 10,747.2 x 1.20 / 0.55
-     - 23,449 um2 (27,155 um2 available)
+     - 10,157.4 um2, of which the collector 1,302.8 um2
+   * - Strip area needed, 10,157.4 x 1.20 / 0.55
+     - 22,162 um2 (31,039 um2 available)
    * - Die
-     - 438.480 x 243.540 um (1.800:1)
+     - 485.136 x 269.460 um (1.800:1)
    * - West, east and south strips
-     - 70.368, 15.012 and 43.584 um
+     - 68.640, 13.284 and 43.584 um
 
 Tiles and history copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,11 +228,13 @@ The SRAM pins all lie on one edge, on M4, as 24 nm squares. Under column
 ``c``, copy ``c``'s four history banks stand upright as two pairs that
 face each other: bank 0 with its pins east, bank 1 west, bank 2 east and
 bank 3 west. Banks 1 and 2 stand back to back, and each pair faces a gap
-of logic (78.192 - 4 x 8.36 - 1.08) / 2 = 21.8 um wide, which holds the
-logic that reads both banks. The backs of bank 3 and of the next copy's
-bank 0 meet across the channel. The eight neighbourhood banks stand in two
+of logic (90.720 - 4 x 8.36 - 1.08) / 2 = 28.1 um wide, which holds the
+logic that reads both banks. The copies stand at y = 3.168 um, copy 0
+from x = 70.792 um and one copy every 102.720 um. The backs of bank 3 and
+of the next copy's bank 0 meet across the channel. The eight neighbourhood banks stand in two
 columns of four in the west strip, mirrored so that their pins face east,
-with 8 um of logic in front of each column. A hard blockage of 1 um round
+with 8 um of logic in front of each column, at x = 8.144 and 33.872 um
+from y = 66.720 to 195.936 um. A hard blockage of 1 um round
 every macro keeps cells off its edges. The floorplan check fails if a pin
 edge faces another macro or the die edge within 8 um.
 
@@ -238,14 +266,15 @@ Pins
 The history macros stand along the south edge and shut in any pin below
 them, so the south pins keep to the west strip's stretch of that edge.
 The clock pins and ``scan_en`` stand in the gap under the central channel
-(x = 246.9 um), so that their trees start from the middle of the die.
+(x = 264.2 to 276.2 um), so that their trees start from the middle of the
+die.
 Pins are on M4 and M6 (horizontal) and M5 and M7 (vertical). Signals route
 on M2 to M7 at the top and on M2 to M5 in the tiles.
 
 Power grid
 ----------
 
-The tile has M1 and M2 rails under the rows and M5 straps 0.12 um wide,
+The tile has M1 and M2 rails under the rows and M5 straps 0.216 um wide,
 one VDD and one VSS every 5.4 um, which are its power pins. The top has
 the same rails and M5 straps over its own cells, M5, M6 and M7 straps over
 the SRAMs down to their M4 rails, and a mesh of M8 and M9 straps, 1.6 um
@@ -253,6 +282,14 @@ wide, one pair every 8.1 um, over the whole die. Via stacks join the mesh
 to the tiles' M5 straps. The macro grids of the SRAMs and the tiles have a
 halo of 1 um, which keeps the core's M5 straps and their via stacks off
 the macro edges, where the pins need every M5 track.
+
+Beside each SRAM the rows run from the core's last strap to the macro's
+halo, and are fed from that strap alone. Where that stretch is over half
+a strap pitch, the top's grid adds a strap pair 0.5 um outside the halo
+(14 pairs). Without them, the densest logic of the south strip, in front
+of the history banks' pins, was fed over up to 5.4 um of rail from one
+side, and was the worst point of the top's drop (2.249%, against 1.600%
+with them, ``runs/top-22.rst``).
 
 The pitches follow from the drop shares, 0.5% (3.5 mV at 0.7 V) in the
 tile and 2.5% at the top. We take a tile at 60 mW, which is above what we
@@ -268,34 +305,53 @@ runs.
 Clocks
 ------
 
-``clk`` enters on the south edge. The tile has one clock and 41 clock
-gates (stage gates, capture and skid gates, one per register-file entry
-and the read gates), each an ICG behind ``fru_clock_gate`` with its test
-enable on ``scan_en``. The tile's tree is built from its ``clk`` pin with
-LVT buffers (BUFx4, BUFx8, BUFx12), bounded to 30 ps of skew, the port
-registers' allowance round the mean arrival, and a slew of 60 ps at the
-clock pins. It has 179 buffers, and sign-off reads 183 ps of latency,
-46 ps of skew and 24.6 ps of port skew at the slow corner. Each tile
-carries its own insertion delay, which its Liberty views give to the top.
+``clk`` enters on the south edge. The tile has one clock and 49 clock
+gates (nine stage gates, three capture gates, the skid gate, one gate per
+register-file entry and four read gates), each an ICG behind
+``fru_clock_gate`` with its test enable on ``scan_en``. Placement leaves
+every gate near the ``clk`` pin, which pulls it through the unbuffered
+clock net, so before the tree is built each gate moves to the middle of
+the registers that it clocks and detailed placement makes it legal there.
+Left in the fence's south-west corner, the entry gates and the buffers
+behind them crowded one spot, which gave the tile's worst drop (0.61%).
+The tree is built from the ``clk`` pin with SLVT buffers (BUFx16f at the
+root, BUFx4, BUFx8 and BUFx12f below it), bounded to 20 ps of skew and
+40 ps of slew at the clock pins by the layout tool's own options. In
+tile-8 it has 279 buffers, and the project's check reads 150.9 to
+211.2 ps of insertion and 60.3 ps of skew at the slow corner, against
+targets of 148.1 and 37.0 ps that it misses (``runs/tile-8.rst``). Each
+tile carries its own insertion delay, which its Liberty views give to the
+top.
 
 At the top one tree from the central ``clk`` pin reaches the tiles'
 ``clk`` pins and the top's registers. The tree builder takes each tile pin
 as a sink with the insertion delay of the routed tile's views, so the tile
-pins are clocked about 220 ps ahead of the top's registers and the
-registers inside the tiles line up with those of the top. The top has 218
+pins are clocked about 180 ps ahead of the top's registers and the
+registers inside the tiles line up with those of the top. The top has 219
 clock gates on ``clk`` and 13 on ``pclk``, one for every register bank of
 three bits or more, outside the stream port registers, that does not load
 in every cycle. The registers behind a gate are a branch of their own,
 which the tree builder balances against the free registers, so the top's
-trees have 1,343 buffers and 70 mm of wire, against 592 buffers and 27 mm
-before the banks were gated (``runs/top_clock_gating.rst``). The SRAM
+trees have about 2,100 buffers (``runs/top_clock_gating.rst``). The SRAM
 clock pins are taken off the net before the tree is built, because a tree
 of their own clocks the SRAMs early against the flops and costs hold
-buffers at every SRAM input. After it, each SRAM pin is driven by a BUFx12
-beside the nearest register leaf, on that leaf buffer's input, so the
-SRAMs are clocked with the registers around them. Hung on the leaf itself,
-their pins slowed the leaf's register clock edges to 191 ps at the typical
-corner, against the 60 ps limit.
+buffers at every SRAM input. After it, each SRAM clock pin gets a BUFx12
+of its own, in front of the pin and on the input of the register leaf
+nearest the pin, so the SRAMs are clocked with the registers around them.
+Hung on the leaf itself, their pins slowed the leaf's register clock
+edges to 191 ps at the typical corner, and one buffer for both of a
+history bank's clock pins made them the latest sinks of the tree. The
+leaf inputs that feed SRAM buffers get a BUFx16 driver. The tree builder
+bounds the slew only at register pins, so after the tree every net whose
+edge reaches a load slower than 60 ps, or that spans more than 80 um into
+gates or registers, gets a stronger driver.
+
+Everything behind the clk pin passes the same trunk levels, which reach
+the tiles' clk pins 183 to 193 ps after the pin at the slow corner. Each
+tile's registers lie behind its own 167.6 to 211.5 ps, so the top's
+registers are balanced to about 360 to 400 ps, which is over the 296.3 ps
+insertion target (``runs/top-22.rst``).
+
 ``pclk`` reaches about 600 APB registers in the west strip and gets a
 small tree of its own. No path is timed between ``clk`` and ``pclk``,
 beyond the one-period bound on each crossing.
@@ -329,7 +385,7 @@ along a snake of 10 um bands (west to east, then back) and cut into chains.
      - Contents
    * - tile
      - 0, 1
-     - Half the flops each, about 1,470
+     - Half the flops each, 2,098
    * - top
      - 0 to 11
      - Half of its share of top ``clk`` flops, tile ``t``'s chain 0, its

@@ -3,14 +3,11 @@ Results
 
 These are the latency and register-file results that go with the
 hand-off. The testbench figures are from commit ``d45a65d``, whose RTL is
-the frozen RTL of ``b6bc637``. The register-file figures are from the
-routed tile of run tile-6, built from the same RTL. Both the register file
-and the throughput are being reworked. At this commit the register file
-keeps 24 of its 32 entries in flops and the sustained run stalls for 113
-cycles at band starts and region edges, so every table here describes
-commit ``d45a65d`` and tile-6 only. The clock gating of ``d644382`` left
-the testbench figures as they were, and the register-file timing of
-tile-7 is in ``runs/release.rst``.
+the frozen RTL of ``b6bc637``, and the sustained run there stalls for 113
+cycles at band starts and region edges. The clock gating of ``d644382``
+left the testbench figures as they were. The register-file figures are
+from the routed tile of run tile-8 (``runs/tile-8.rst``), whose file
+keeps all 32 entries in flops.
 
 Latency
 -------
@@ -172,28 +169,26 @@ Register file
 
 Each tile's register file holds 32 entries of 64 bits with six read
 ports, two write ports and a bypass, so that a capture can be read in the
-next cycle. As built in tile-6 it is smaller than its address space,
-because two rows of entries and the motion bits are never read.
+next cycle. Port 0 reads the whole word, for the centre's motion, and
+ports 1 to 5 the colour.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - As built (tile-6)
+     - As built (tile-8)
    * - Address space
      - 32 entries of 64 bits, 2,048 bits
    * - Storage flops
-     - 960, that is 24 entries of 40 bits. Entries 12 to 15 and 28 to 31
-       have no flops, and synthesis removed bits 36 to 59 (the motion),
-       which the tile never reads
+     - 2,048, 64 in each entry
    * - Other flops
-     - 138 capture registers, 46 in the skid, 72 one-hot read selects, 220
-       port data registers and 2 read requests
+     - 210 capture registers, 70 in the skid, 108 one-hot read selects,
+       244 port data registers and 2 read requests
    * - All flops
-     - 1,438 of the tile's 2,941
+     - 2,682 of the tile's 4,196
    * - Clock gates
-     - 32, one an entry, one a capture bus, one for the skid and four for
+     - 40, one an entry, one a capture bus, one for the skid and four for
        the read ports
    * - Read ports
      - 6. Ports 0 to 2 serve both batches of a task and ports 3 to 5 the
@@ -205,14 +200,14 @@ because two rows of entries and the motion bits are never read.
      - The first read takes the three capture registers and the skid, the
        second read the skid
    * - Cells under ``u_regfile``
-     - 6,064, of 1,120.3 um2
+     - 10,374, of 1,976.8 um2
 
-The storage count is that of the scan flops under
+The storage count is that of the distinct storage flops under
 ``u_regfile.g_entry`` in ``build/fru_tile/final.v``:
 
 .. code-block:: text
 
-   grep -cE '^ *SDFH\w* \\u_regfile\.g_entry' build/fru_tile/final.v
+   grep -oE '\\u_regfile\.g_entry\[[0-9]+\]\.word\[[0-9]+\]' build/fru_tile/final.v | sort -u | wc -l
 
 Timing
 ~~~~~~
@@ -231,21 +226,21 @@ reports the worst setup and hold slack of four groups.
      - From
      - To
    * - write
-     - The capture registers, the skid and the read requests (185)
-     - D of the storage flops and the enables of the entry gates (984)
+     - The capture registers, the skid and the read request (281)
+     - D of the storage flops and the enables of the entry gates (2,080)
    * - read
-     - The storage flops and the read selects (1,032)
-     - D of the port data registers (220)
+     - The storage flops and the read selects (2,156)
+     - D of the port data registers (244)
    * - read out
-     - The port data registers (220)
-     - D of every register outside the file (1,503)
+     - The port data registers (244)
+     - D of every register outside the file (1,514)
    * - bypass
-     - The capture registers, the skid and the read requests (185)
-     - D of the port data registers (220)
+     - The capture registers, the skid and the read request (281)
+     - D of the port data registers (244)
 
 Scan inputs are left out, because a chain from one storage flop to the
-next is not a read. The four sessions took 5 s together on commit
-``d45a65d`` and tile-6, with these results in ps (setup, then hold).
+next is not a read. The four sessions took 10 s together on tile-8, with
+these results in ps (setup, then hold).
 
 .. list-table::
    :header-rows: 1
@@ -257,77 +252,78 @@ next is not a read. The four sessions took 5 s together on commit
      - shift SS
      - shift FF
    * - write
-     - +58.3, +96.2
-     - +357.5, +30.5
-     - +9,317.6, +96.2
-     - +9,616.8, +30.5
+     - +101.5, +102.1
+     - +361.9, +37.4
+     - +9,360.8, +102.1
+     - +9,621.2, +37.4
    * - read
-     - +45.8, +121.3
-     - +331.4, +51.2
-     - +9,305.1, +131.1
-     - +9,590.7, +51.9
+     - +31.3, +141.4
+     - +307.8, +58.9
+     - +9,290.6, +141.4
+     - +9,567.1, +58.9
    * - read out
-     - +48.3, +87.6
-     - +345.3, +51.0
-     - +9,307.6, +87.6
-     - +9,604.6, +51.0
+     - +40.2, +70.6
+     - +349.4, +35.6
+     - +9,299.5, +70.6
+     - +9,608.7, +35.6
    * - bypass
-     - +46.5, +78.8
-     - +344.1, +26.0
-     - +9,306.0, +78.8
-     - +9,603.4, +26.0
+     - +37.4, +97.9
+     - +305.6, +39.2
+     - +9,296.7, +97.9
+     - +9,564.9, +39.2
 
-The worst setup path is a read, from the row select of port 4 to its data
-register (``g_port[4].row_select[4]`` to ``g_port[4].data[20]``). The
-worst write runs from a capture's entry number through the write decode
-(``g_bus[2].entry[3]`` to ``g_entry[6].g_used.word[8]``), and the worst
-bypass from the skid's entry number (``skid_entry[3]`` to
-``g_port[0].data[22]``). The worst hold is the bypass from the skid at FF,
-+26.0 ps (``skid_data[22]`` to ``g_port[4].data[22]``). In shift the
-clock is 10 ns, so only hold counts there. Every path report is in
+The worst setup path is a read, from a half select of port 0 to its data
+register (``g_port[0].half_select[1]`` to ``g_port[0].data[12]``). The
+worst read out runs from port 0's motion bits into the band test's
+result register (``g_port[0].data[52]`` to ``outside``), and the worst
+bypass from a capture's entry number (``g_bus[2].entry[0]`` to
+``g_port[0].data[60]``). The worst hold is the read out into the clamp at
+FF, +35.6 ps (``g_port[3].data[15]`` to
+``u_clamp.g_channel[1].second_low[3]``). In shift the clock is 10 ns, so
+only hold counts there. Every path report is in
 ``build/checks/regfile_MODE_CORNER.paths.txt``.
 
 A group fails on negative slack and on matching no path, and a session
 that gives no verdict fails too. ``make check-regfile-timing-case`` adds
 400 ps of setup uncertainty on ``clk``
-(``tests/cases/regfile_timing_tight.tcl``) and must fail. It did, with
-setup at -341.7 ps (write), -354.2 ps (read), -351.7 ps (read out) and
--353.5 ps (bypass). We also saw a group with no path fail once by hand,
-with every register endpoint set false in a scratch file.
+(``tests/cases/regfile_timing_tight.tcl``) and must fail. On tile-8 it
+did, with setup at -298.5 ps (write), -368.7 ps (read), -359.8 ps (read
+out) and -362.6 ps (bypass).
 
 The file closes with no multicycle or false path.
 ``constraints/fru_tile.sdc`` holds no ``set_false_path``,
 ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``,
 ``set_clock_groups`` or ``set_disable_timing``, and nothing else in
-``flow/`` or ``signoff/`` adds one to the tile. Sign-off's exceptions
-check on tile-6 counts two, the ``scan_en`` case analysis of func and of
-shift, with no excepted endpoint. The slacks above are timed with those
-constraints alone, and sign-off's own run of tile-6 passes the whole tile
-at +22.6 ps of setup and +9.1 ps of hold.
+``flow/`` or ``signoff/`` adds one to the tile. Sign-off's early run on
+tile-8's final DEF counts two exceptions, the ``scan_en`` case analysis
+of func and of shift, with no excepted endpoint among 17,006 timed
+endpoints. The slacks above are timed with those constraints alone, and
+sign-off's own run of tile-8 passes the whole tile at +21.7 ps of setup
+and +8.9 ps of hold.
 
 Region and area
 ~~~~~~~~~~~~~~~
 
-``make check-floorplan-tile`` on tile-6's ``final.def`` prints:
+``make check-floorplan-tile`` on tile-8's ``final.def`` prints:
 
 .. code-block:: text
 
-   PASS  fence  6064 register-file cells, 0 outside regfile; 0 other cells
-         inside; region (1.080 1.080) to (39.096 53.460) um, 1991.3 um2,
-         cells 1120.3 um2 (56.3%)
+   PASS  fence  10374 register-file cells, 0 outside regfile; 0 other cells
+         inside; region (1.080 1.080) to (56.808 63.180) um, 3460.7 um2,
+         cells 1976.8 um2 (57.1%)
 
-The region is the west half of the core, 38.016 um wide and the full
-52.380 um high, where the broadcast buses enter. It takes 1,991.3 um2,
-50.0% of the 3,982.6 um2 core, and its cells fill 56.3% of it. Every
+The region is the west part of the core, 55.728 um wide and the full
+62.100 um high, where the broadcast buses enter. It takes 3,460.7 um2,
+61.7% of the 5,606.9 um2 core, and its cells fill 57.1% of it. Every
 register-file cell lies inside and no other cell does.
 
 Power
 ~~~~~
 
-The share of power comes from the last sign-off run of tile-6, which
-gives every instance's power in ``power/instances.tsv`` at the typical
-corner in the functional mode, with the activity of tile 0 in the
-``workload`` run. The tile draws 4.328 mW there.
+The share of power comes from the sign-off run of tile-8, which gives
+every instance's power in ``power/instances.tsv`` at the typical corner in
+the functional mode, with the activity of tile 0 in the ``workload`` run.
+The tile draws 5.708 mW there.
 
 .. list-table::
    :header-rows: 1
@@ -338,28 +334,28 @@ corner in the functional mode, with the activity of tile 0 in the
      - Power (mW)
      - Share of the tile
    * - Cells under ``u_regfile``
-     - 6,064
-     - 1.158
-     - 26.7%
+     - 10,374
+     - 1.745
+     - 30.6%
    * - of which its clock gates
-     - 32
-     - 0.163
-     - 3.8%
+     - 40
+     - 0.120
+     - 2.1%
    * - Clock buffers on its gated clocks
-     - 137
-     - 0.109
-     - 2.5%
+     - 206
+     - 0.186
+     - 3.3%
    * - Register file with those buffers
-     - 6,201
-     - 1.267
-     - 29.3%
+     - 10,580
+     - 1.932
+     - 33.8%
    * - Rest of the tile
      -
-     - 3.061
-     - 70.7%
+     - 3.777
+     - 66.2%
 
-Of the register file's 1.158 mW, 0.817 mW is internal, 0.333 mW switching
-and 0.007 mW leakage. The other 42 clock buffers of the tile (0.472 mW)
+Of the register file's 1.745 mW, 1.186 mW is internal, 0.548 mW switching
+and 0.011 mW leakage. The other 73 clock buffers of the tile (0.715 mW)
 also feed its clock gates and storage, but the report does not split a
 buffer's power by its loads, so they count in the rest of the tile.
 

@@ -3,9 +3,56 @@
 
 source flow/load.tcl
 load_stage -corners
+set block [ord::get_db_block]
+
+# Loads of a cell's outputs, and their middle
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc middle {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Clock gates at their registers
+# Placement leaves every clock gate where the clk pin pulls it through the
+# one unbuffered clock net. The 32 entry gates gathered in the fence's
+# south-west corner, although the 64 flops of each span the whole fence,
+# and the clock buffers behind them crowded there, which gave the worst
+# drop of the tile (0.61%). Each gate moves to the middle of the registers
+# that it clocks before the tree is built.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set loads [output_loads $inst]
+    if {[llength $loads]} {
+      $inst setLocation {*}[middle $loads]
+      incr gates
+    }
+  }
+}
+detailed_placement
+puts "clock gates moved to their registers: $gates"
 
 # Tree
-# One tree from the clk pin through the 41 clock gates. The layout tool's
+# One tree from the clk pin through the 49 clock gates. The layout tool's
 # bound on skew keeps the port registers near the mean arrival that the
 # port budgets count from.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options tree]
@@ -17,7 +64,6 @@ report_clock_skew -digits 1
 # and crowded the edge. A tree buffer whose loads all lie in the fence joins
 # the fence's group at the middle of its loads, the leaves first, and
 # detailed placement legalizes it there.
-set block [ord::get_db_block]
 set group [$block findGroup $fence_name]
 set moved 1
 while {$moved} {
@@ -26,27 +72,11 @@ while {$moved} {
     if {[$inst getGroup] ne "NULL" || ![string match clkbuf* [$inst getName]]} {
       continue
     }
-    set loads {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load getInst] ne $inst} {
-            lappend loads [$load getInst]
-          }
-        }
-      }
-    }
+    set loads [output_loads $inst]
     if {![llength $loads] || [llength [lsearch -all -not -exact [lmap load $loads {$load getGroup}] $group]]} {
       continue
     }
-    set x 0
-    set y 0
-    foreach load $loads {
-      lassign [$load getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $inst setLocation {*}[middle $loads]
     $group addInst $inst
     incr moved
   }

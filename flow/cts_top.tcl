@@ -1,11 +1,12 @@
 # karshi_fru clock tree to the tiles' clk pins and the top's registers,
-# the SRAMs hung on the register tree, then setup and hold repair on
-# propagated clocks at the slow and fast corners
+# the SRAMs hung on the register tree, slow edges mended, then setup and
+# hold repair on propagated clocks at the slow and fast corners
 
 source flow/load.tcl
 load_stage -corners
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins off the tree
 # Built with the SRAMs as sinks, the tree puts them on a macro branch of
@@ -35,15 +36,39 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[t
 report_clock_skew -digits 1
 
 # SRAM clock pins on the register tree
-# Each pin goes beside the nearest leaf of its own clock's tree that drives
-# register clock pins: the strongest clock buffer, on the leaf buffer's
-# input, drives the clock pins of one SRAM alone. Shared by the SRAMs of
-# one leaf, a buffer drove up to 60 um of wire and left 116 ps of slew at
-# the farthest SRAM's pin. On the leaf itself, the SRAMs' pins
-# slowed its registers' clock edges to 190 ps.
+# Each clock pin gets a buffer of its own, the strongest of the tree's, in
+# front of the pin and on the input of the register leaf nearest it.
+# Shared by the SRAMs of one leaf, a buffer drove up to 60 um of wire and
+# left 116 ps of slew at the farthest pin. On the leaf itself, the SRAMs'
+# pins slowed its registers' clock edges to 190 ps. Shared by a history
+# bank's rclk and wclk (50 fF), and placed at the macro's middle, half a
+# macro from the pins, it made those pins the latest sinks of the tree.
 proc center {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Lower left corner for a cell of master beside the pin, clear of the
+# macro's halo
+proc beside_pin {iterm master} {
+  lassign [pin_center $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set clearance [dbu_of [expr {$::macro_halo + 0.5}]]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $clearance - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $clearance}]
+  }
+  list $x [expr {$y - [$master getHeight] / 2}]
+}
+
+proc dbu_of {value} {
+  expr {round($value * $::dbu)}
 }
 
 proc register_leaves {root} {
@@ -81,13 +106,14 @@ proc register_leaves {root} {
 
 set leaves_of {}
 set sram_nets {}
+set tap_nets {}
 foreach item $held {
   lassign $item iterm net
   set name [$net getName]
   if {![dict exists $leaves_of $name]} {
     dict set leaves_of $name [register_leaves $net]
   }
-  lassign [center $iterm] x y
+  lassign [pin_center $iterm] x y
   set best ""
   set best_distance 0
   foreach leaf [dict get $leaves_of $name] {
@@ -106,7 +132,7 @@ foreach item $held {
     error "cts: no register leaf under $name for [[$iterm getInst] getName]"
   }
   set leaf_name [$best getName]
-  set sram_key "$leaf_name [[$iterm getInst] getName]"
+  set sram_key "$leaf_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {![dict exists $sram_nets $sram_key]} {
     foreach other [$best getITerms] {
       if {[$other isOutputSignal]} {
@@ -114,10 +140,12 @@ foreach item $held {
       }
     }
     set copy_name "sram_clock_[dict size $sram_nets]"
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] $copy_name]
-    $copy setLocation {*}[center $iterm]
+    set copy_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+    set copy [odb::dbInst_create $block $copy_master $copy_name]
+    $copy setLocation {*}[beside_pin $iterm $copy_master]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    lappend tap_nets [[$leaf_buffer findITerm A] getNet]
     set copy_net [odb::dbNet_create $block "${copy_name}_net"]
     $copy_net setSigType CLOCK
     [$copy findITerm Y] connect $copy_net
@@ -128,12 +156,120 @@ foreach item $held {
     $leaf_name [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# The tree builder sized the taps' drivers before the SRAM buffers joined
+# them, and on a tap driven by a BUFx4 the SRAM pins came 13 ps after the
+# latest register. Every tap that feeds SRAM buffers gets the largest of
+# clock_sizes.
+set tap_size [expr {[llength $clock_sizes] - 1}]
+foreach net [lsort -unique $tap_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+  if {$size >= 0 && $size < $tap_size} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $tap_size]]
+  }
+}
+
 # Constraints again, now on the built tree
 set ::clock_tree_built 1
 set_tree_mode
 read_constraints placement
 set_propagated_clock [all_clocks]
 report_stage
+
+# Slow clock edges
+# The tree builder bounds the slew at register pins only. Inside the tree,
+# nets with five or more loads over long wires reached 80 ps at the slow
+# corner. Each net whose edge reaches a load slower than clock_slew_guard
+# gets a stronger driver, up to the largest of clock_sizes. Across the
+# south strip the routes detour round the macros, and one net into clock
+# gates and buffers, 105 um wide, read 60 ps here and 85 ps routed, so a
+# net into gates or registers wider than clock_span_guard is taken too.
+proc span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}
+}
+
+proc drives_sinks {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(ICG|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ([load_slew $net] <= $clock_slew_guard
+        && ([span $net] <= $clock_span_guard || ![drives_sinks $net]))} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "cts: $resized clock drivers upsized for slew (round $round)"
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Port buffers
+# Repair at placement can take a port's buffer out, and the ECO only puts
+# one back after the last repair. At m_pix_tready that cost 33 ps that no
+# repair saw (top-23a). Bare ports get their buffer here, kept by
+# dont_touch, so that the repairs behind the tree time it.
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set is_buffer [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && !$is_buffer} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr rebuffered
+  }
+}
+puts "cts: $rebuffered ports buffered again"
+estimate_parasitics -placement
 
 # Repair
 repair_design

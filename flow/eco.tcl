@@ -7,6 +7,11 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 set_tree_mode
 extract_corners $::env(OUTPUT)_routed {slow fast} {slow fast}
+# Once read, the parasitics are not needed again, and at the top they
+# take 200 MB a corner
+foreach corner {slow fast} {
+  file delete $::env(OUTPUT)_routed_$corner.spef
+}
 read_constraints extracted
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -166,6 +171,9 @@ proc swap_thresholds {setup_margin hold_margin} {
 }
 
 extract_corners $::env(OUTPUT)_swap {slow fast} {slow fast}
+foreach corner {slow fast} {
+  file delete $::env(OUTPUT)_swap_$corner.spef
+}
 swap_thresholds $swap_setup_margin $swap_hold_margin
 
 report_stage

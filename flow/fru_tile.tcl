@@ -5,9 +5,12 @@ set macro_lefs {}
 set macro_libs {}
 
 # Floorplan
-# Core from the synthesized cell area: 20% room for scan, tree and
-# repair, placed at 64%, at most 1.5:1 wide.
-set growth 1.20
+# Core from the synthesized cell area, placed at 64%, at most 1.5:1 wide.
+# The growth is the routed tile's cell area over the synthesized one
+# (scan, tree and repair). With all 32 entries in flops it came out at
+# 1.25, against 1.20 with the smaller file, which left the routed tile at
+# 66% and the global route short of tracks on two edges.
+set growth 1.25
 set utilization 0.64
 set utilization_band 0.04
 set aspect 1.45
@@ -25,7 +28,7 @@ set pin_edges {
   south {task_* cfg_* clk rst_n scan_en scan_in* scan_out*}
   east  {res_*}
 }
-set pin_south_datapath {cfg_* task_hist* task_frac* task_outside*}
+set pin_south_datapath {cfg_* task_hist* task_frac* task_row* task_clamp*}
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 set pin_spacing 0.096

@@ -62,6 +62,9 @@ set macro_strap_pitch 4.32
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 8.1
+# Pairs of core straps beside the SRAMs stand this far outside the
+# macros' halo
+set strap_clearance 0.5
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -103,6 +106,15 @@ set slvt_share_max 0.32
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_pins {clk rclk wclk}
+# Drivers inside the tree with a slow edge at a load, or across a wide
+# net into gates and registers, step up these sizes
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_slew_guard 60.0
+set clock_span_guard 80.0
+
+# Port buffers behind the tree and in the ECO. A BUFx2 took 44.7 ps from
+# m_pix_tready into the collector's 6 fF (top-23a).
+set port_buffer BUFx4f_ASAP7_75t_SL
 
 # Repair after the tree
 # Behind the tree the top is timed in the functional mode, with scan_en at
@@ -116,7 +128,6 @@ set hold_margin 8
 
 # ECO on the routed database
 set eco_setup_margin 0
-set port_buffer BUFx2_ASAP7_75t_R
 set eco_hold_margin 3
 
 # Global route
