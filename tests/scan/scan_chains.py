@@ -9,7 +9,7 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 OTHER_STATE = re.compile(r"^(DFF|DHL|DLL|ASYNC|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 
 
