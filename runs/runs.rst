@@ -195,6 +195,36 @@ components without taps and fillers.
      - 118,287
      - 17,580
      - ``top_clock_gating.rst``
+   * - tile-8
+     - GDS, ECO
+     - +18.6
+     - 0
+     - +9.2
+     - 3,817
+     - 0
+     - 21,046
+     - 3,553
+     - ``tile-8.rst``
+   * - top-22
+     - final database, ECO
+     - +3.3
+     - 0
+     - +7.7
+     - 47
+     - 0
+     - 118,561
+     - 17,161
+     - ``top-22.rst``
+   * - top-23
+     - GDS, ECO
+     - +0.4
+     - 0
+     - +7.1
+     - 138
+     - 0
+     - 127,832
+     - 18,374
+     - ``top-23.rst``
    * - top-4 to top-8
      - detailed route
      - 
@@ -279,8 +309,12 @@ scan chains ordered by clock gate.
 The clean-checkout build of commit ``ed867ed`` (``release.rst``) came
 out with the figures of tile-7 and top-21, and its sign-off runs are the
 whole runs of those two layouts.
-top-18 puts every register bank of the top that does not load in every
-cycle on a clock gate of its own, on the views of tile-6.
+tile-8 is the tile with all 32 register-file entries, whose RTL is the
+tile's part of ``0335b82``. top-22 is the top on that tile with an
+intermediate RTL before the band-turn and prefill changes. top-23 is the RTL frozen at
+``0335b82`` on tile-8, and its sign-off runs are the whole runs of those
+two layouts. From tile-8 and top-22 on, area counts every cell of the
+final cell report but macros, fill and taps.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the

@@ -4,7 +4,8 @@ tile-8: the tile with the whole register file
 This run takes the tile with all 32 entries of 64 bits in flops, port 0
 reading the whole centre word and the band test inside the tile (from
 ``task_row`` and ``task_clamp``) from synthesis to the final database.
-The RTL is that of the working tree on top of ``5545bc5``. Every stage
+The tile's RTL is the one frozen later at ``0335b82``, which left the
+tile as it was here. Every stage
 ran at ``TOOL_THREADS=4``, and each layout from the floorplan to the final
 database took 1.5 to 5 minutes, most of it in detailed routing. Figures
 are at SS for setup and FF for hold, from the final database with its

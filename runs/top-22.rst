@@ -1,10 +1,12 @@
 top-22: the top on the larger tile, its clock tree and its drop
 ===============================================================
 
-These runs build the top on the tile with the full register file
-(commit ``83cd992``), whose outline grew from 78.192 x 54.540 um to
-90.720 x 63.180 um and its placed cells from 15,626 to 21,092. The top's
-RTL is the partial one of that commit. Both levels ran from synthesis to
+These runs build the top on the tile with the full register file (the
+tile's RTL as frozen later at ``0335b82``, with the tile's scripts of
+tile-7), whose outline grew from 78.192 x 54.540 um to 90.720 x 63.180 um
+and its placed cells from 15,626 to 21,092. The top's RTL is an
+intermediate one, with the entry ring but before the band-turn and
+prefill changes, and is not kept in the history. Both levels ran from synthesis to
 the final database at 4 threads, the tile in 5 min 46 s (its GDS and
 abstract included) and the top in 4 min 2 s. top-22a is the first top
 build with the scripts as they were, top-22 the build with the changes
