@@ -153,9 +153,9 @@ Outline
 The tiles stand in 3 rows and 4 columns. Every tile origin lies on the
 0.048 um pitch of the M4 and M5 tracks, so that the tiles' pins meet the
 top's tracks, and the channels are the widest that keep the next tile on
-that pitch: 12.000 um across and 11.988 um up, since 63.180 + 11.988 =
-75.168 um is 1,566 pitches. The grid is 4 x 90.720 + 3 x 12.000 =
-398.880 um by 3 x 63.180 + 2 x 11.988 = 213.516 um. Around it, the strips
+that pitch: 12.000 um across and 11.964 um up, since 64.260 + 11.964 =
+76.224 um is 1,588 pitches. The grid is 4 x 92.448 + 3 x 12.000 =
+405.792 um by 3 x 64.260 + 2 x 11.964 = 216.708 um. Around it, the strips
 must hold:
 
 * the top's own cells at 55% utilization after 20% growth,
@@ -169,9 +169,9 @@ The die is 1.8:1 west to east, and the floorplan grows its height in
 steps of one row pair until all of these fit. The extra width goes to the
 west strip and the extra height to the south strip. With the present tile
 the first height fits: the grid, the south strip of 33.6 + 2 + 8 =
-43.6 um and 8 um above the grid give a core 265.1 um tall, so the die is
-269.460 um tall and 485.136 um wide, and the strips have 31,039 um2 for
-the 22,162 um2 that the top's cells need.
+43.6 um and 8 um above the grid give a core 268.3 um tall, so the die is
+272.700 um tall and 490.752 um wide, and the strips have 31,333 um2 for
+the 23,028 um2 that the top's cells need.
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +180,20 @@ the 22,162 um2 that the top's cells need.
    * - Quantity
      - Value
    * - Tile
-     - 90.720 x 63.180 um (1.436:1)
+     - 92.448 x 64.260 um (1.439:1)
    * - Top cells (tiles and SRAMs aside)
-     - 10,157.4 um2, of which the collector 1,302.8 um2
-   * - Strip area needed, 10,157.4 x 1.20 / 0.55
-     - 22,162 um2 (31,039 um2 available)
+     - 10,554.3 um2, of which the collector 1,301.7 um2
+   * - Strip area needed, 10,554.3 x 1.20 / 0.55
+     - 23,028 um2 (31,333 um2 available)
    * - Die
-     - 485.136 x 269.460 um (1.800:1)
+     - 490.752 x 272.700 um (1.800:1)
    * - West, east and south strips
-     - 68.640, 13.284 and 43.584 um
+     - 67.536, 13.068 and 43.632 um
+   * - Channels in the routed top
+     - 11.96 to 12.00 um
+
+These are the figures of run top-23 (``runs/top-23.rst``), whose
+floorplan step printed the cell areas and strip widths.
 
 Tiles and history copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,13 +233,13 @@ The SRAM pins all lie on one edge, on M4, as 24 nm squares. Under column
 ``c``, copy ``c``'s four history banks stand upright as two pairs that
 face each other: bank 0 with its pins east, bank 1 west, bank 2 east and
 bank 3 west. Banks 1 and 2 stand back to back, and each pair faces a gap
-of logic (90.720 - 4 x 8.36 - 1.08) / 2 = 28.1 um wide, which holds the
+of logic (92.448 - 4 x 8.36 - 1.08) / 2 = 29.0 um wide, which holds the
 logic that reads both banks. The copies stand at y = 3.168 um, copy 0
-from x = 70.792 um and one copy every 102.720 um. The backs of bank 3 and
+from x = 69.688 um and one copy every 104.448 um. The backs of bank 3 and
 of the next copy's bank 0 meet across the channel. The eight neighbourhood banks stand in two
 columns of four in the west strip, mirrored so that their pins face east,
-with 8 um of logic in front of each column, at x = 8.144 and 33.872 um
-from y = 66.720 to 195.936 um. A hard blockage of 1 um round
+with 8 um of logic in front of each column, at x = 8.144 and 33.872 um,
+their lower edges from y = 68.352 to 197.568 um. A hard blockage of 1 um round
 every macro keeps cells off its edges. The floorplan check fails if a pin
 edge faces another macro or the die edge within 8 um.
 
@@ -266,7 +271,7 @@ Pins
 The history macros stand along the south edge and shut in any pin below
 them, so the south pins keep to the west strip's stretch of that edge.
 The clock pins and ``scan_en`` stand in the gap under the central channel
-(x = 264.2 to 276.2 um), so that their trees start from the middle of the
+(x = 266.6 to 278.6 um), so that their trees start from the middle of the
 die.
 Pins are on M4 and M6 (horizontal) and M5 and M7 (vertical). Signals route
 on M2 to M7 at the top and on M2 to M5 in the tiles.
@@ -286,10 +291,11 @@ the macro edges, where the pins need every M5 track.
 Beside each SRAM the rows run from the core's last strap to the macro's
 halo, and are fed from that strap alone. Where that stretch is over half
 a strap pitch, the top's grid adds a strap pair 0.5 um outside the halo
-(14 pairs). Without them, the densest logic of the south strip, in front
-of the history banks' pins, was fed over up to 5.4 um of rail from one
-side, and was the worst point of the top's drop (2.249%, against 1.600%
-with them, ``runs/top-22.rst``).
+(13 pairs in top-23). Without them, the densest logic of the south strip,
+in front of the history banks' pins, was fed over up to 5.4 um of rail
+from one side, and was the worst point of the top's drop (2.249%, against
+1.600% with them, ``runs/top-22.rst``). On the larger die of top-23 the
+top's own drop reads 1.772%.
 
 The pitches follow from the drop shares, 0.5% (3.5 mV at 0.7 V) in the
 tile and 2.5% at the top. We take a tile at 60 mW, which is above what we
@@ -327,13 +333,13 @@ At the top one tree from the central ``clk`` pin reaches the tiles'
 ``clk`` pins and the top's registers. The tree builder takes each tile pin
 as a sink with the insertion delay of the routed tile's views, so the tile
 pins are clocked about 180 ps ahead of the top's registers and the
-registers inside the tiles line up with those of the top. The top has 219
-clock gates on ``clk`` and 13 on ``pclk``, one for every register bank of
-three bits or more, outside the stream port registers, that does not load
-in every cycle. The registers behind a gate are a branch of their own,
-which the tree builder balances against the free registers, so the top's
-trees have about 2,100 buffers (``runs/top_clock_gating.rst``). The SRAM
-clock pins are taken off the net before the tree is built, because a tree
+registers inside the tiles line up with those of the top. The top has 237
+clock gates on ``clk`` and 13 on ``pclk`` in top-23, one for every
+register bank of three bits or more, outside the stream port registers,
+that does not load in every cycle. The registers behind a gate are a
+branch of their own, which the tree builder balances against the free
+registers, so it made 2,122 buffers for ``clk`` and 94 for ``pclk``. The
+SRAM clock pins are taken off the net before the tree is built, because a tree
 of their own clocks the SRAMs early against the flops and costs hold
 buffers at every SRAM input. After it, each SRAM clock pin gets a BUFx12
 of its own, in front of the pin and on the input of the register leaf
@@ -347,10 +353,10 @@ edge reaches a load slower than 60 ps, or that spans more than 80 um into
 gates or registers, gets a stronger driver.
 
 Everything behind the clk pin passes the same trunk levels, which reach
-the tiles' clk pins 183 to 193 ps after the pin at the slow corner. Each
-tile's registers lie behind its own 167.6 to 211.5 ps, so the top's
-registers are balanced to about 360 to 400 ps, which is over the 296.3 ps
-insertion target (``runs/top-22.rst``).
+the tiles' clk pins about 172 to 195 ps after the pin at the slow corner
+in top-23. Each tile's registers lie behind its own 150.9 to 211.2 ps,
+so the top's registers are balanced to 345.4 to 393.4 ps, which is over
+the 296.3 ps insertion target (``runs/top-23.rst``, ``signoff/pending``).
 
 ``pclk`` reaches about 600 APB registers in the west strip and gets a
 small tree of its own. No path is timed between ``clk`` and ``pclk``,

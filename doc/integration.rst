@@ -10,11 +10,14 @@ do or provide, with the figures. The function, the stream formats and the
 registers are in ``doc/specification.rst`` and ``doc/interface.rst``, and
 this note points to their sections rather than repeating them.
 
-The figures are from the routed tile of run tile-6 and the routed top of
-run top-17 (``runs/``). The design is not signed off. The tile's sign-off
-run passes, and the top's ends in SIGNOFF OPEN, every check passing but the
-throughput goal (``signoff/pending``). The clock trees are still to be
-redesigned, so every insertion delay below carries its run and will change.
+The figures are from the layout of the RTL frozen at ``0335b82``: the
+routed tile of run tile-8 and the routed top of run top-23 (``runs/``),
+with the pin, supply and timing-view figures read from the hand-off views
+of that build. The design is not signed off. Both levels close timing in
+the flow, and the top closes flat across the hierarchy with +0.4 ps of
+setup and +7.1 ps of hold. The clock trees miss the project's own targets
+(``signoff/pending``), so every insertion delay below carries its run and
+can change.
 
 Outline, pins and layers
 ------------------------
@@ -27,12 +30,12 @@ Outline, pins and layers
      - Outline
      - Layers
    * - ``karshi_fru``
-     - 438.480 x 243.540 um, 1.800:1, origin at the lower left corner
+     - 490.752 x 272.700 um, 1.800:1, origin at the lower left corner
      - Signals on M2 to M7, power rails on M1 and M2, straps on M5 to M7,
        and a mesh on M8 and M9 over the whole die. Pins on M4 and M6 (west
        and east edges) and on M5 and M7 (south edge)
    * - ``fru_tile``
-     - 78.192 x 54.540 um, 1.434:1
+     - 92.448 x 64.260 um, 1.439:1
      - Signals on M2 to M5, power straps and pins on M5. Pins on M4 (west
        and east edges) and M5 (south edge)
 
@@ -42,7 +45,8 @@ The tile is placed only inside ``karshi_fru``, and its hand-off files serve
 to rebuild the top and to time the two levels flat.
 
 The pins of ``karshi_fru`` stand on three edges, each group in the span
-below. The exact shapes are in ``karshi_fru.lef``.
+below, measured at the pin centres in the hand-off LEF. The exact shapes
+are in ``karshi_fru.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -53,24 +57,24 @@ below. The exact shapes are in ``karshi_fru.lef``.
      - Span along the edge
    * - west
      - ``s_smp_*``
-     - y = 24.59 to 204.30 um (``tuser`` and the handshake 24.59 to
-       39.57 um)
+     - y = 26.46 to 208.72 um (``tuser`` and the handshake 26.46 to
+       59.68 um)
    * - west
      - ``s_hpf_*``
-     - y = 0.73 to 242.65 um (``tuser`` and the handshake 6.11 to
-       23.82 um), interleaved with ``s_smp_tdata``
+     - y = 0.73 to 271.84 um (``tuser`` and the handshake 35.73 to
+       42.01 um), interleaved with ``s_smp_tdata``
    * - east
      - ``m_pix_*``, ``m_hwb_*``
-     - y = 72.02 to 201.62 um
+     - y = 107.92 to 202.00 um
    * - south
      - ``scan_in``, ``scan_out``
-     - x = 2.27 to 3.66 um and 55.07 to 56.46 um
+     - x = 2.27 to 3.66 um and 52.24 to 53.72 um
    * - south
      - ``rst_n``, ``presetn``, ``apb_*``
-     - x = 56.60 to 64.48 um
+     - x = 53.78 to 61.65 um
    * - south
      - ``clk``, ``pclk``, ``scan_en``
-     - x = 241.12, 240.92 and 240.98 um
+     - x = 266.70, 266.65 and 266.84 um
 
 Power
 -----
@@ -78,10 +82,11 @@ Power
 The unit runs from one supply, 0.63 V at the slow corner and 0.7 V at
 the typical corner at which the drop is analysed. The top's power pins
 are its M9 straps, 1.6 um wide and 8.1 um apart on each net, from
-y = 2.15 um to 241.39 um. There are 53 VDD straps centred at
-x = 8.81 + 8.1k um (k = 0 to 52) and 54 VSS straps at x = 6.21 + 8.1k um
-(k = 0 to 53). The M8 straps below them run east to west at the same
-pitch and join them at every crossing.
+y = 2.15 um to 270.55 um. There are 60 VDD straps centred at
+x = 8.81 + 8.1k um and 60 VSS straps at x = 6.21 + 8.1k um (k = 0 to 59).
+The 33 M8 straps of each net below them run east to west at the same
+pitch, centred at y = 8.81 + 8.1k um (VDD) and 6.21 + 8.1k um (VSS) for
+k = 0 to 32, and join them at every crossing.
 
 The requirement allows 3% of static drop on each rail. It is spent inside
 the unit, 0.5% in the tile and 2.5% in the top, because a tile's cells see
@@ -101,13 +106,15 @@ a grid of the parent's comes on top of the 3%.
    * - ``fru_tile``
      - 0.5%
      - 3.5 mV
-     - 0.41%, 2.87 mV at 4.3 mW (tile-6)
-     - 0.554% at 13.3 mW, listed in ``signoff/pending``
+     - 0.275% VDD and 0.278% VSS at 5.709 mW (tile-8)
+     - 0.459% VDD and 0.483% VSS (3.38 mV) at 19.9 mW (tile-8)
    * - ``karshi_fru``
      - 2.5%
      - 17.5 mV
-     - 2.19% VDD and 2.09% VSS, 15.4 mV at 425.5 mW (top-17)
-     - 2.379% at 398 mW, 1.213% stacked with the tile at ``g_tile[11]``
+     - not run on top-23. On the smaller die of top-22, 1.433% VDD
+       (10.03 mV) and 1.37% VSS
+     - 1.298% VDD and 1.772% VSS (12.40 mV) at 499.0 mW, 0.921% stacked
+       with the tile at ``g_tile[3]`` (top-23)
 
 The two analyses feed the top differently. The sign-off configuration
 names no feed points, so sign-off holds every M9 strap at the supply over
@@ -115,13 +122,16 @@ its whole length. Our own split (``make check-ir``, ``doc/verification.rst``,
 Static drop) feeds the top through 10 um bumps every 25 um both ways, the
 VDD bumps at (6.25 + 25i, 6.25 + 25j) um and the VSS bumps half a pitch
 off, at (18.75 + 25i, 18.75 + 25j) um, each moved onto the nearest M9
-strap of its net. The parent's bumps must be at least that dense over the
-whole die, the south strip of history SRAMs included, where the worst
-drop lies (at the SRAM clock buffers, ``sram_clock_7`` in top-17). Each
-SRAM is taken at 6 mW.
+strap of its net, which gives 220 VDD and 209 VSS feed points on this
+die. The parent's bumps must be at least that dense over the whole die,
+the south strip of history SRAMs included, where the worst drop lies. In
+top-23 the worst VSS point is at the SRAM clock buffers ``sram_clock_24``
+and ``sram_clock_25`` at (393.4, 35.1) um, and the worst VDD point
+(9.09 mV) at a clock buffer in the channel above tile row 0 of column 3,
+at (432.9, 120.2) um. Each SRAM is taken at 6 mW.
 
-Inside the top, each tile is fed on its 14 VDD and 14 VSS straps on M5
-(0.12 um wide, every 5.4 um), through via stacks from the top's M8 straps
+Inside the top, each tile is fed on its 17 VDD and 17 VSS straps on M5
+(0.216 um wide, every 5.4 um), through via stacks from the top's M8 straps
 wherever they cross, every 8.1 um. This is built by ``flow/pdn_top.tcl``
 and needs nothing from the parent.
 
@@ -170,46 +180,49 @@ parent's registers on the streams must be clocked at that arrival.
      - Run
    * - ``clk``
      - Top registers and SRAM clock pins
-     - 416.1 to 488.2
-     - 236.6 to 293.2
-     - top-17
+     - 345.4 to 393.4
+     - 238.2 to 273.8
+     - top-23
    * - ``clk``
      - Tile registers, from the top's pin
-     - up to 452.3
-     - up to 279.1
-     - top-17
+     - up to 406.6
+     - up to 278.0
+     - top-23
    * - ``clk``
      - Tile registers, from the tile's pin
-     - 173.5 to 224.7
-     - 93.1 to 144.4
-     - tile-6
+     - 150.9 to 211.2
+     - 91.5 to 139.0
+     - tile-8
    * - ``clk``
-     - Mean arrival at the top (TT 308.0)
-     - 419.6
-     - 245.6
-     - top-17
+     - Mean arrival at the top
+     - 371.6
+     - 251.2
+     - top-23
    * - ``clk``
-     - Mean arrival in the tile (TT 136.0)
-     - 183.2
-     - 110.7
-     - tile-6
+     - Mean arrival in the tile
+     - 176.9
+     - 113.9
+     - tile-8
    * - ``pclk``
      - Top registers
-     - 249.9 to 274.1
-     - 145.6 to 164.3
-     - top-17
+     - 184.8 to 203.4
+     - 123.3 to 138.2
+     - top-23
    * - ``pclk``
-     - Mean arrival at the top (TT 184.9)
-     - 249.8
-     - 148.9
-     - top-17
+     - Mean arrival at the top
+     - 187.9
+     - 125.3
+     - top-23
 
-The ranges are from our clock-tree check and the mean arrivals from
-sign-off. The tile's clock pins are reached about 228 ps after the top's
-``clk`` pin at SS, and the mean arrival in each tile lies within 15.2 ps of
-the top's (at most 20). These trees miss our own targets of
-``doc/verification.rst`` (Clock tree targets), as ``signoff/pending``
-lists, while sign-off's own clock checks pass at both levels.
+The ranges and the mean arrivals are from our clock-tree check
+(``make checks``), which reads the slow and fast corners only. The tiles'
+clock pins are reached about 172 to 195 ps after the top's ``clk`` pin at
+SS. The mean arrival in the earliest tile (``g_tile[7]``) lies 22.9 ps
+before the top's at SS and 21.3 ps before it at FF, over our own bound of
+20 ps. These trees miss our own targets of ``doc/verification.rst`` (Clock
+tree targets) at both levels, as ``signoff/pending`` lists. Sign-off's
+whole run of tile-8 passes its clock checks, and no whole sign-off run of
+top-23 is recorded.
 
 Resets
 ------
@@ -323,9 +336,11 @@ Every stream output comes straight from a register, and no stream input
 reaches a stream output through logic alone. The APB read data and
 ``apb_pslverr`` are decoded from ``apb_paddr``, ``apb_psel`` and
 ``apb_penable`` within the access, in the 2 ns that the two 4 ns budgets
-leave of the ``pclk`` cycle. Sign-off reads a port skew of 19.0 ps at SS over the 759 registers
-at the ``clk`` ports (at most 37.0), and the top closes with +3.6 ps of
-setup and +7.8 ps of hold over every mode and corner (top-17).
+leave of the ``pclk`` cycle. Timed flat across the hierarchy over both
+modes and corners, the top closes with +0.4 ps of setup at SS and +7.1 ps
+of hold at FF (top-23). Sign-off's port skew at the top was not measured
+on top-23. In tile-8's whole sign-off run the clock port skew reads
+19.4 ps (at most 37.0).
 
 The views carry the budgets in two ways. ``karshi_fru_func.sdc`` and
 ``karshi_fru_shift.sdc`` hold them as input and output delays, so a
@@ -460,15 +475,19 @@ depends on its length and its inverters.
 
    * - Chains
      - Clock
-     - Flops a chain (top-17)
+     - Flops a chain (top-23)
      - End to end
    * - 0 to 11
      - ``clk``
-     - 3,508, of which 2,941 are the two chains of tile ``k``
-     - not inverting
-   * - 12 to 14
+     - 4,631, of which 4,196 are the two chains of tile ``k``
+     - inverting
+   * - 12 and 13
      - ``clk``
-     - 3,509
+     - 4,631
+     - inverting
+   * - 14
+     - ``clk``
+     - 4,633
      - inverting
    * - 15
      - ``pclk``
@@ -476,10 +495,10 @@ depends on its length and its inverters.
      - inverting
 
 The lengths and polarities are what ``tests/scan/scan_chains.py`` finds in
-top-17's netlist. Inside the tile, chain 0 has 1,471 flops and inverts,
-and chain 1 has 1,470 and does not. ``make scan-sim`` shifts a pattern
-through every chain of both levels. No test patterns have been made for
-the chains.
+top-23's netlist. Inside the tile, chains 0 and 1 have 2,098 flops each
+and neither inverts. ``make scan-sim`` shifts a pattern through every
+chain of both levels, and on these netlists every chain returned it. No
+test patterns have been made for the chains.
 
 Hand-off files
 --------------
@@ -513,7 +532,7 @@ top`` rebuilds both levels to GDS with the tools that
      - Timing views at SS, TT and FF, each written in a session of its own
        from the extracted parasitics, with propagated clocks and no
        driving cells. ``scan_en`` is left free, so the scan ports have
-       arcs, and the top's ``scan_en`` setup (about 1.5 ns at SS) holds
+       arcs, and the top's ``scan_en`` setup (about 1.0 ns at SS) holds
        only in shift. The top's views rest on typical-only SRAM models and
        are estimates
    * - ``LEVEL.v``
@@ -534,3 +553,29 @@ match every netlist port against each Liberty view, and read each SDC
 into the timer on the netlist, failing on any object that is not found.
 ``make check-handoff-cases`` shows each check failing on its bad input
 in ``tests/cases/``.
+
+On the views of tile-8 and top-23 every check passes, with these
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - ``fru_tile``
+     - ``karshi_fru``
+   * - LEF against GDS
+     - 92.448 x 64.260 um, 625 pin names agree
+     - 490.752 x 272.700 um, 926 pin names agree
+   * - Pin edges
+     - 623 signal pins, 210 west, 81 east and 332 south
+     - 924 signal pins, 540 west, 266 east and 118 south
+   * - Supplies and blockages
+     - 17 VDD and 17 VSS straps on M5, M1 to M5 blocked
+     - 33 M8 and 60 M9 straps a net, M1 to M7 blocked
+   * - Liberty against netlist
+     - 623 ports in each of the three views
+     - 924 ports in each of the three views
+   * - SDC in the timer
+     - every object found, 1,891 lines in each mode
+     - every object found, 2,817 lines (func) and 2,818 (shift)

@@ -2,12 +2,10 @@ Results
 =======
 
 These are the latency and register-file results that go with the
-hand-off. The testbench figures are from commit ``d45a65d``, whose RTL is
-the frozen RTL of ``b6bc637``, and the sustained run there stalls for 113
-cycles at band starts and region edges. The clock gating of ``d644382``
-left the testbench figures as they were. The register-file figures are
-from the routed tile of run tile-8 (``runs/tile-8.rst``), whose file
-keeps all 32 entries in flops.
+hand-off. Both come from the build of the RTL frozen at ``0335b82``. The
+testbench figures are from its 18 runs, and the register-file figures
+from its routed tile, run tile-8 (``runs/tile-8.rst``), whose file keeps
+all 32 entries in flops.
 
 Latency
 -------
@@ -18,8 +16,11 @@ Every testbench run was made with
 
    BENCH_DIR=build/bench/tb tests/tb/run.sh
 
-which built the bench with Verilator 5.046 in 77 s and ran the 12 lines of
-``tests/tb/runs.txt`` in 0.8 to 9.9 s each. All 12 ended in BENCH PASS.
+which built the bench with Verilator 5.046 in 90 s and ran the 18 lines
+of ``tests/tb/runs.txt`` in 0.2 to 153.2 s each. Seventeen ended in BENCH
+PASS, ``band_early`` among them because the ingest's band-turn assertion
+stopped it as it must. ``edges`` failed 6 of its stall-cycle checks and
+is the one listed miss (``tests/tb/misses.txt``).
 
 Each run prints the latency of every pixel from its releasing beat, and
 for the foveal groups (all three pixels at rate 1) the latency from the
@@ -41,89 +42,124 @@ port (``doc/verification.rst``, Checks in every run).
      - 1
      - 24 to 24
      - 3,584
-     - 24 to 55
-     - 115,638
+     - 24 to 49
+     - 115,571
    * - ``backpressure``
      - 2
-     - 24 to 349
+     - 24 to 351
      - 3,072
-     - 24 to 349
-     - 31,673
+     - 24 to 351
+     - 31,601
    * - ``reset_core``
      - 17
      - 24 to 24
      - 1,264
      - 35 to 83
-     - 103,321
+     - 102,599
    * - ``reset_apb``
      - 26
      - 24 to 24
      - 1,248
-     - 28 to 73
-     - 83,360
+     - 28 to 72
+     - 82,113
    * - ``reset_both``
      - 9
      - 24 to 24
      - 624
      - 35 to 79
-     - 58,497
+     - 58,120
    * - ``errors``
      - 12
      - 24 to 24
      - 672
-     - 35 to 79
-     - 50,384
+     - 35 to 73
+     - 49,910
    * - ``commit``
-     - 78
+     - 65
      - 24 to 24
-     - 3,744
+     - 3,120
      - 28 to 79
-     - 247,008
+     - 202,847
    * - ``motion``
      - 2
      - 24 to 24
      - 3,072
      - 24 to 45
-     - 25,355
+     - 25,268
    * - ``lead``
      - 4
      - 24 to 24
      - 896
-     - 30 to 817
-     - 44,914
+     - 30 to 804
+     - 44,721
    * - ``loopback``
      - 3
      - 24 to 24
      - 328
-     - 24 to 69
-     - 25,438
+     - 24 to 51
+     - 23,331
    * - ``coarse``
      - 2
      - 24 to 24
      - 128
      - 24 to 75
-     - 24,929
+     - 24,796
    * - ``apb``
      - 2
      - 24 to 24
      - 160
-     - 36 to 75
-     - 24,273
+     - 35 to 75
+     - 24,188
+   * - ``edges``
+     - 1
+     - 24 to 24
+     - 640
+     - 24 to 49
+     - 29,562, 6 failed
+   * - ``mirror_stall``
+     - 33
+     - 24 to 34
+     - 13,728
+     - 24 to 55
+     - 185,669
+   * - ``edge_motion``
+     - 2
+     - 24 to 24
+     - 1,600
+     - 24 to 44
+     - 24,888
+   * - ``commit_edge``
+     - 629
+     - 24 to 24
+     - 64,288
+     - 163 to 358
+     - 2,463,956
+   * - ``band_turn``
+     - 4
+     - 24 to 24
+     - 704
+     - 24 to 32
+     - 22,868
+
+``band_early`` has no row, because the assertion stops it at 520 ns,
+before any pixel leaves.
 
 The latency from the releasing beat is 24 cycles for every pixel of every
 run in which both east ``tready`` stay high, and the bench fails a run on
 any other value. The ``backpressure`` run holds the east streams back at
-random, so a pixel waits there as long as its stream is held, and the
-bench only checks that none leaves in under 24 cycles.
+random and ``mirror_stall`` holds ``m_pix_tready`` low for 10 cycles at a
+time, so a pixel waits there as long as its stream is held, and the bench
+only checks that none leaves in under 24 cycles.
 
 The latency from the last sample is not constant, and the specification
 says why (``doc/specification.rst``, Release and latency). In the
 ``workload`` run it is 24 in the columns that are foveal over the whole
-band and up to 55 where foveal rows share a column with 2x2 and 4x4 rows,
-whose cells the render pipe sends ahead of the foveal ones. The other runs
-leave 20% of the sample beats idle and send their cases' own schedules, so
-more cycles pass between a group's last sample and its release. The
-``lead`` run sends samples up to 64 columns ahead, hence its 817 cycles.
+band and up to 49 where foveal rows share a column with 2x2 and 4x4 rows,
+whose cells the render pipe sends ahead of the foveal ones. Most other
+runs leave 20% of the sample beats idle and send their cases' own
+schedules, so more cycles pass between a group's last sample and its
+release, up to 358 in ``commit_edge``. The ``lead`` run sends samples up
+to 64 columns ahead, hence its 804 cycles.
 
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
@@ -139,30 +175,39 @@ The ``workload`` run keeps both input streams valid and both east
      - Value
      - Target
    * - ``pixels_per_cycle``
-     - 2.979
-     - at least 2.99, missed
+     - 2.991
+     - at least 2.99, met
    * - ``stall_cycles``
-     - 113
-     - at most 113 in the bench
+     - 48
+     - at most 48 in the bench
    * - Pixel beats, cycles from the first to the last
-     - 16,384 in 16,497
+     - 16,384 in 16,432
      -
    * - ``latency_cycles_min``, ``latency_cycles_max``
      - 24, 24
      - at most 26, the same for every pixel
    * - ``latency_last_sample_min``, ``latency_last_sample_max``
-     - 24, 55
+     - 24, 49
      -
    * - ``cycles``
-     - 17,123
+     - 17,056
      -
    * - ``workload_from_ns``, ``workload_to_ns``
-     - 339.0, 12,546.1
+     - 339.0, 12,498.0
      -
 
-The 113 stall cycles lie at the right eye's band start and at the region
+The 48 stall cycles come from the fill after reset and from the region
 edges of the delivery-rate table (``doc/specification.rst``, Delivery
-rate). They are the whole gap to the goal, which allows 54 in this run.
+rate). The goal of 2.99 pixels a cycle allows 54 in this run. Before the
+delivery plan prefilled its reload columns, the RTL frozen at ``d644382``
+stalled for 113 cycles here and gave 2.979 pixels a cycle.
+
+The directed ``edges`` run, one frame of two bands of 256 columns, stalls
+for 56 cycles against its bound of 41. The frame start and the region
+edges at columns 96 and 160 of both bands stall beyond their bounds,
+because the prefill reaches only the column before a reload
+(``doc/verification.rst``, Results on the present RTL). Its latency is 24
+for every pixel.
 
 Register file
 -------------
@@ -239,8 +284,8 @@ reports the worst setup and hold slack of four groups.
      - D of the port data registers (244)
 
 Scan inputs are left out, because a chain from one storage flop to the
-next is not a read. The four sessions took 10 s together on tile-8, with
-these results in ps (setup, then hold).
+next is not a read. On the routed tile of this build (tile-8) the four
+sessions gave these results in ps (setup, then hold).
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +343,9 @@ The file closes with no multicycle or false path.
 tile-8's final DEF counts two exceptions, the ``scan_en`` case analysis
 of func and of shift, with no excepted endpoint among 17,006 timed
 endpoints. The slacks above are timed with those constraints alone, and
-sign-off's own run of tile-8 passes the whole tile at +21.7 ps of setup
-and +8.9 ps of hold.
+sign-off's whole run of tile-8 times the tile at +21.7 ps of setup and
++8.9 ps of hold. That run fails only on ``record``, because
+``runs/signoff.csv`` still held tile-7's figures (``runs/tile-8.rst``).
 
 Region and area
 ~~~~~~~~~~~~~~~
@@ -323,7 +369,7 @@ Power
 The share of power comes from the sign-off run of tile-8, which gives
 every instance's power in ``power/instances.tsv`` at the typical corner in
 the functional mode, with the activity of tile 0 in the ``workload`` run.
-The tile draws 5.708 mW there.
+The tile draws 5.709 mW there.
 
 .. list-table::
    :header-rows: 1
@@ -364,5 +410,4 @@ Not covered
 
 The timing check reads the slow and fast corners only, not the typical
 one. The power share rests on one tile's activity in one run. The
-testbench figures were taken in Verilator alone, not in the team's
-four-state simulator.
+testbench figures in this document are those of the Verilator runs.
