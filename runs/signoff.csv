@@ -1,19 +1,19 @@
 name,figure,value
-fru_tile,bench_cycles,17123
+fru_tile,bench_cycles,17055
 fru_tile,bench_workload_from_ns,336.7
-fru_tile,bench_workload_to_ns,12541.5
-fru_tile,cell_area_um2,2540.74
-fru_tile,core_area_um2,3982.56
-fru_tile,die_area_um2,4264.59
+fru_tile,bench_workload_to_ns,12493.4
+fru_tile,cell_area_um2,3552.74
+fru_tile,core_area_um2,5606.88
+fru_tile,die_area_um2,5940.71
 fru_tile,excepted_endpoints,0
 fru_tile,exceptions,2
-fru_tile,hold_slack_ns,0.006968
+fru_tile,hold_slack_ns,0.00888
 fru_tile,period_ns,0.7407
-fru_tile,power_mw,4.46535
-fru_tile,setup_slack_ns,0.03044
-fru_tile,synth_cells,13791
-fru_tile,timed_endpoints,11922
-fru_tile,wire_length_um,112564
+fru_tile,power_mw,5.72406
+fru_tile,setup_slack_ns,0.021711
+fru_tile,synth_cells,17979
+fru_tile,timed_endpoints,17006
+fru_tile,wire_length_um,200698
 karshi_fru,bench_cycles,17123
 karshi_fru,bench_latency_cycles_max,24
 karshi_fru,bench_latency_cycles_min,24
