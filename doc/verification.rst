@@ -197,8 +197,11 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        and the earliest late offset lies after the latest taken one
    * - ``motion``
      - motion
-     - Motion swept over -10 to +10 pixels at every column and row
-     - Req. 2, finding 7
+     - Motion swept over -10 to +10 pixels at every column and row in
+       frames 0 and 1. In frame 2 every cell's motion lies within 9
+       eighth pixels of the lower or the upper limit of the band test for
+       its own row, and the threshold rejects nothing
+     - Req. 2, finding 7; the band test at every band row
    * - ``lead``
      - lead
      - Render pipe 0, 8 and 16 beats ahead and at the 64-column bound.
@@ -224,7 +227,9 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        3 unaligned addresses, ``CTRL`` with 0 and with ``CLEAR_ERRORS``,
        then a second
        commit while ``PENDING`` with another ``GEOMETRY``, which frame 0
-       must ignore
+       must ignore. Frames 1, 3, 5, 7 and 9 then each take a commit while
+       ``CTRL.COMMIT`` is written back to back from before their start
+       until 24 ``pclk`` cycles after it (below)
      - Registers and commit in ``doc/interface.rst``
    * - ``edges``
      - edges_stream
@@ -1041,12 +1046,22 @@ a cycle and a latency of 24 cycles for every pixel.
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage over all of a level's runs together. At the
-top the twelve runs reach every line and branch, 2,250 lines and 746
-branches. Without the added frames of the ``errors`` run the history
-window's handling of a wrong pair mark is missed. The tile's own bench
-reaches all 183 lines and 65 branches of the tile. No exclusion is
-needed at either level.
+Sign-off measures coverage over all of a level's runs together. On the
+RTL at its freeze the twelve runs of the top reach 2,588 of 2,594 lines
+and 820 of 824 branches (99.8% and 99.5%), the same points with the bench
+before and after the additions below. Without the added frames of the
+``errors`` run the history window's handling of a wrong pair mark is
+missed. The tile's own bench reaches all 183 lines and 65 branches of the
+tile. No exclusion is used at either level.
+
+These branches of the top are not reached, and have no test yet:
+
+* ``fru_ingest.sv`` line 536, ``replan`` set by a frame start that takes
+  a commit the plan had not laid out for, or the reverse
+* ``fru_plan_group.sv`` line 244, an advance out of group 7 with no
+  column waiting to load
+* ``fru_plan_group.sv`` line 643, a reload value four groups on
+* ``fru_plan_release.sv`` line 375, an end word above 7
 
 .. list-table::
    :header-rows: 1
@@ -1057,9 +1072,9 @@ needed at either level.
      - In control logic (bar 14 of 20)
      - Lines and branches
    * - ``karshi_fru``
-     - 27 of 30, 1 proved equivalent
-     - 19 of 20
-     - 100% and 100%
+     - 26 of 30, 1 proved equivalent
+     - 18 of 20
+     - 99.8% and 99.5%
    * - ``fru_tile``
      - 30 of 30, 2 proved equivalent
      - 20 of 20, 1 set aside
@@ -1093,12 +1108,35 @@ of a neighbourhood the only extreme of one channel, and the first frame's
 history at the ends of the range makes every pixel blend from those
 extremes.
 
+Frame 2 of the ``motion`` case was added for a tile whose lower band limit
+lost bit 2 of the band row. The limit of row ``y`` is ``my >= 8 (y - 25)``,
+so row 12 needs ``my`` below -104 to be outside, and the sweep of frames 0
+and 1 reaches the lower limit only in rows 15 to 23 (the upper one only in
+rows 0 to 8). Tile 0 takes rows 0 and 12 alone, so the mutant changed row
+12 of tile 0 only, for ``my`` of -136 to -105. Frame 2 sets every cell's
+``my`` to the lower limit of its row plus -9 to +8 in one cell of two, or
+to the upper limit plus the same offsets in the other, with ``mx`` inside
+-48 to 64. With a threshold of 4095 the band test alone then chooses
+between the estimate (count 1) and a blend (count ``n + 1``). The case has
+two bands, so rows of band 0 reach below the band without a clamp.
+
+The ``apb`` run's commit bursts were added for a handshake that starts a
+new transfer while the last one is still acknowledged. Such a start in the
+``pclk`` cycle in which the acknowledge arrives holds the request high, so
+the acknowledge never falls and ``PENDING`` stays 1 for good. A commit
+written at that cycle must be ignored (``PENDING`` still reads 1 there),
+and the first one written after ``PENDING`` clears must be taken. The
+burst writes ``CTRL.COMMIT`` every second ``pclk`` cycle, so each frame
+start has an even chance of meeting the acknowledge, and five bursts are
+run. After each burst ``PENDING`` must read 1, and it must read 0 after
+the next frame start, which is left without a commit of its own.
+
 Mutants that no input reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the top's draw survive, and we know no input that shows
-them. We list them as weaknesses of the bench, because a test cannot
-tell them from the design.
+These mutants of the top's draws survive, and we know no input that
+shows them at the ports. We list them as weaknesses of the bench, because
+a test cannot tell them from the design.
 
 .. list-table::
    :header-rows: 1
@@ -1106,21 +1144,28 @@ tell them from the design.
 
    * - Mutant
      - Why no output changes
-   * - ``fru_crossbar.sv`` line 75: ``ax`` bit 2 of pixel 0 stuck at 1
-       in the column swap of ``T01``
-     - It only changes which bank feeds ``T01`` when ``ax`` is 0. The
-       filter weighs ``T01`` by ``ax (8 - ay)``, which is then 0, and the
-       count is taken from the right column only when ``ax >= 4``
-       (specification, Arithmetic)
-   * - ``fru_reproject_pixel.sv`` line 76: pair offset 1 instead of 0
+   * - ``fru_crossbar.sv`` lines 83 and 84: ``ax`` bit 2 of pixel 0
+       stuck at 1 in the column swap of ``T01`` or of ``T11``
+     - It only changes which bank feeds ``T01`` or ``T11`` when ``ax`` is
+       0. The filter weighs ``T01`` by ``ax (8 - ay)`` and ``T11`` by
+       ``ax ay``, which are then 0, and the count is taken from the right
+       column only when ``ax >= 4`` (specification, Arithmetic)
+   * - ``fru_plan_value.sv`` line 77: bit 4 of ``wrapped - 8'd85`` stuck
+       at 0, in the cell column of the 4x4 code
+     - ``cell_base`` starts at 77 in every band and counts modulo 85, so
+       it never exceeds 84, and the cell offset plus 8 lies between -2
+       and 12. Where the sum is above 84, the
+       difference is 0 to 11, or 169 and 170 where a negative offset
+       wraps the sum below 0. Bit 4 is 0 in all of them
+   * - ``fru_reproject_pixel.sv`` line 77: pair offset 1 instead of 0
        for a footprint clamped at the left frame edge, pixel 1
      - A clamped footprint has ``ax`` 0, so the changed offset only moves
        the read of the odd column's banks to the next pair of the window,
        which the pixel may read, and the crossbar then repeats the even
        column into ``T01`` and ``T11``. The data of that read reaches no
        output
-   * - ``fru_plan_release.sv`` line 233: the core reset lost from the
-       clear of the release window
+   * - ``fru_plan_release.sv``: the core reset lost from the clear of the
+       release window (line 233 in an earlier draw)
      - The ingest's flush register is set by the first cycle of a core
        reset and clears the window in the second. A core reset lasts at
        least 8 ``pclk`` cycles, about 108 ``clk`` cycles
@@ -1128,7 +1173,7 @@ tell them from the design.
        the ingest held in it, and ``s_smp_tready`` stays 0 after it until
        the core holds its transfer set again. No release or beat can meet
        the stale entries
-   * - ``fru_regfile.sv`` line 182: ``read_fresh`` set, not cleared, in
+   * - ``fru_regfile.sv`` line 177: ``read_fresh`` set, not cleared, in
        reset
      - It loads the read data of ports 3 to 5 in every reset cycle and in
        the first cycle after the reset. A task's first read loads those
@@ -1136,14 +1181,51 @@ tell them from the design.
        clamp takes them, and no task that started before the end of the
        reset leaves the tile, because the reset clears its stage valids
 
-The RTL with every register bank gated (``d644382``) gave a new draw at the
-top, in the whole run of ``runs/release.rst``: 27 of 30 caught, control 19
-of 20. Survivor 16 (``fru_reproject_pixel.sv`` line 76) and control 98
-(``fru_regfile.sv`` line 182) are the unreachable survivors above under
-new numbers. Survivors 2 (``fru_history_window.sv`` line 250, ``beats ==
-4'd0`` stuck at 1 in ``drain_done``) and 7 (``fru_crossbar.sv`` line 78,
-``px_info[2]`` stuck at 1 in the copy select) have not been analysed and
-have no test yet. They are listed as open.
+Two more survivors are reached by the runs, but what they change is
+left free by the interface or is not reached by any of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - What it changes, and why no run fails
+   * - ``fru_history_window.sv`` line 250: ``beats == 4'd0`` stuck at 1
+       in ``drain_done``
+     - After a mark mismatch on the sample stream the window drains for
+       10 cycles and then waits for the pair in burst to end. The mutant
+       restarts the window while that pair is still arriving. Its rest
+       is still taken and dropped, since the drop cleared
+       ``pair_writing``, so the only change is that ``s_hpf_tready``
+       stays high after the pair instead of falling for a cycle or two.
+       The next beats are dropped either way until a pair with frame
+       start. The interface does not state when ``s_hpf_tready`` rises
+       after a drop, so the bench does not judge that cycle
+   * - ``fru_plan_step.sv`` line 133: ``took`` stuck at 1
+     - ``taken_write`` is then repeated in every cycle in which the step
+       stage holds a group that has prefill left, with the same group and
+       choice, because both registers load only as a group is taken. The
+       repeat matters only if the group stage has meanwhile left the same
+       group of the next column and cleared its entry, which takes eight
+       advances. It can skip empty groups without the step stage, so a
+       long hold of a prefill group that is followed by seven empty groups
+       could reach it. No case of the twelve runs has a prefill group held
+       that long, and no test reaches it yet. It is open
+
+The draw on the RTL at its freeze, with the bench before the two
+additions above, gave 25 of 30 caught (1 proved equivalent) and control
+17 of 20. Survivors 9 and 19 and control 95 are in the first table,
+survivor 2 there as well, and survivor 1 and control 91 in the second.
+Survivor 14 (``fru_tile.sv`` line 195, bit 2 of the band row lost in the
+lower band limit of tile 0) and control 108 (``fru_apb_regs.sv`` line
+230, the start of a transfer no longer waits for the handshake to be
+idle) now fail the ``motion`` and ``apb`` runs. We applied each to a copy
+of the RTL outside the repository. With the band limit changed in every
+tile, the ``motion`` run failed 40 checks in frame 2, from band 0 group 7
+on. Sign-off's own mutated model, with tile 0 alone changed, failed the
+same run with 40 checks at row 12 of band 0 in frame 2. The ``apb`` run
+failed after the first burst, with ``PENDING`` still 1 in frame 2. Both
+runs pass on the RTL.
 
 Layout checks beside sign-off
 -----------------------------

@@ -367,13 +367,33 @@ def swept_motion(settings, eye, band, cell, frame):
     return motion_x, motion_y
 
 
+# Frame 2 puts every cell's motion within 9 eighths of the band test's lower
+# or upper limit for its own row, with mx inside the horizontal limits. The
+# limits move with the row, so the sweep of frames 0 and 1 reaches the lower
+# one only in rows 15 to 23 and the upper one only in rows 0 to 8.
+def band_limit_motion(settings, eye, band, cell, frame):
+    if frame < 2:
+        return swept_motion(settings, eye, band, cell, frame)
+    column, row = cell
+    offset = (column + 7 * row + 5 * eye + 3 * band) % 18 - 9
+    motion_x = -48 + (5 * column + 11 * row + 13 * eye) % 113
+    if (column + row + eye) % 2 == 0:
+        motion_y = 8 * (row - fm.BAND_ROWS - 1) + offset
+    else:
+        motion_y = 8 * (row + 2) + offset
+    return motion_x, motion_y
+
+
 def motion_case():
     settings = fm.Settings(
         width=48, bands=2, jitter=(0, 0), threshold=300,
         fovea=((24, 24), (24, 24)),
         regions=((64, 64, 64, 64), (64, 64, 64, 64)))
-    return Case("motion", [settings, replace(settings, jitter=(1, 1))],
-                Scene(motion=swept_motion), seed=3)
+    # A threshold that rejects nothing leaves the band test alone to choose
+    # between the estimate and a blend in frame 2
+    limits = replace(settings, jitter=(2, 3), threshold=4095)
+    return Case("motion", [settings, replace(settings, jitter=(1, 1)), limits],
+                Scene(motion=band_limit_motion), seed=3)
 
 
 # Each channel rises or falls with the column, and with the row inside it,

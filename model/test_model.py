@@ -438,7 +438,7 @@ class Cases(unittest.TestCase):
 
     def test_regions_of_every_case(self):
         mixed = [{1, 2, 4}, {1, 2, 4}]
-        expected = {"workload": [mixed], "coarse": [[{2}, {4}], mixed], "motion": [[{1}, {1}]] * 2,
+        expected = {"workload": [mixed], "coarse": [[{2}, {4}], mixed], "motion": [[{1}, {1}]] * 3,
                     "lead": [mixed] * 4, "errors": [mixed] * 8, "commit": [mixed] * 4,
                     "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
                     "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
@@ -482,6 +482,34 @@ class Cases(unittest.TestCase):
                 self.assertIn(("x", column, motion), edges)
             for row in (0, last_row):
                 self.assertIn(("y", row, motion), edges)
+
+    def test_motion_band_limits(self):
+        # Frame 2 of either eye's band 0 has pixels on both sides of both
+        # band limits in every row
+        built = gen.build(gen.motion_case())
+        record = built.records[2]
+        found = set()
+        for group in built.groups[2]:
+            if group.band != 0:
+                continue
+            samples = record.bands[(group.eye, 0)].arrivals
+            for lane in range(3):
+                y = 3 * group.index + lane
+                sample = samples[(group.column, y)][1]
+                lower = sample.motion_y - 8 * (y - 25)
+                upper = sample.motion_y - 8 * (y + 2)
+                if -9 <= lower <= -1:
+                    found.add((group.eye, y, "below"))
+                if 0 <= lower <= 8:
+                    found.add((group.eye, y, "above lower"))
+                if 1 <= upper <= 8:
+                    found.add((group.eye, y, "above"))
+                if -9 <= upper <= 0:
+                    found.add((group.eye, y, "below upper"))
+        for eye in range(2):
+            for y in range(fm.BAND_ROWS):
+                for side in ("below", "above lower", "above", "below upper"):
+                    self.assertIn((eye, y, side), found)
 
     def test_workload(self):
         built = gen.build(gen.workload_case())

@@ -186,6 +186,9 @@ module karshi_fru_tb;
   int trial_delay [0:MAX_RUN_FRAMES-1];
   bit reset_follow = 0;
   int parity_seen [0:1];
+  localparam int COMMIT_BURSTS = 5;
+  localparam int BURST_PCLK_AFTER_START = 24;
+  int burst_due_frame = -1;
   localparam int UNKNOWN_SET = -2;
 
   // Clock edges
@@ -520,6 +523,10 @@ module karshi_fru_tb;
       @(posedge clk);
     read_status(status);
     apb.read(ADDR_FRAME_COUNT, count);
+    if (frame == burst_due_frame)
+      check(status[0] === 1'b0,
+            $sformatf("STATUS.PENDING is still 1 in run frame %0d, which must take the commit written after PENDING cleared",
+                      frame));
     check(count === core_count_of[frame] % 65536,
           $sformatf("FRAME_COUNT %0d after run frame %0d started, %0d expected", count, frame, core_count_of[frame]));
     check(status[1] === 1'b1, $sformatf("STATUS.CORE_READY is not 1 in run frame %0d", frame));
@@ -1144,6 +1151,34 @@ module karshi_fru_tb;
     open_frame(0, apb_complete_cycle + commit_margin);
   endtask
 
+  // Commits written back to back from before a frame start until well after
+  // it. Those written while PENDING reads 1 are ignored, and the first one
+  // after the frame start's commit clears it is taken, so the next frame
+  // start must apply it. One of these writes can fall in the pclk cycle in
+  // which the acknowledge arrives, which no single commit reaches.
+  task automatic commit_burst(int frame);
+    logic [31:0] status;
+    int writes;
+    program_to(case_frame_of[frame]);
+    commit(1);
+    dma_open = frame + 1;
+    open_frame(frame, apb_complete_cycle + commit_margin);
+    writes = 0;
+    while (writes < 400 && !(frames_started > frame &&
+                             cycle >= frame_start_cycle[frame] + longint'(BURST_PCLK_AFTER_START * PCLK_PERIOD_NS / clk_period_ns))) begin
+      apb.write(ADDR_CTRL, CTRL_COMMIT);
+      writes++;
+    end
+    check(frames_started > frame, $sformatf("run frame %0d did not start during %0d commit writes", frame, writes));
+    read_status(status);
+    check(status[0] === 1'b1, $sformatf("STATUS.PENDING is 0 after commits written until %0d pclk cycles after the start of run frame %0d",
+                                         BURST_PCLK_AFTER_START, frame));
+    pending = 1;
+    burst_due_frame = frame + 1;
+    while (cycle < apb_complete_cycle + commit_margin)
+      @(posedge clk);
+  endtask
+
   // Stall cycles of the directed run by column and by edge
   task automatic edge_checks();
     int k;
@@ -1482,7 +1517,7 @@ module karshi_fru_tb;
       end
       "apb": begin
         default_case = "reset";
-        frames_limit = 2;
+        frames_limit = 2 * COMMIT_BURSTS + 1;
       end
       "errors": extra_frames = 1;
       "motion", "lead", "coarse", "edge_motion": ;
@@ -1672,7 +1707,10 @@ module karshi_fru_tb;
         wait (frames_started >= frame);
         status_after_start(frame - 1);
         case_frame_of[frame] = frame % num_frames;
-        prepare_normal(frame);
+        if (frame % 2 == 1 && frame < 2 * COMMIT_BURSTS)
+          commit_burst(frame);
+        else
+          prepare_normal(frame);
         last_frame = frame;
       end
       wait (frames_started > last_frame);
