@@ -1,10 +1,16 @@
-Release run of commit ed867ed
-=============================
+Sign-off runs of the frozen RTL
+===============================
 
-This is the run from a clean checkout that the release procedure asks
-for, on commit ``ed867ed`` (RTL frozen at ``d644382``). It was made in a
-fresh clone with an empty build folder, so every result below comes from
-committed files and the installed tools.
+These are the recording runs of the layouts of the RTL frozen at
+``0335b82`` (tile-8 and top-23), made in the order that ``make signoff``
+gives: the tile's whole run, then the top's, each with ``--record``, and
+then the tile's ``--release`` run against the committed record. The
+build was made from the files of commit ``965e017`` with 4 threads; its
+stamps are content hashes, so ``make tile top`` in the repository's own
+checkout found nothing to rebuild. It was not rebuilt from an empty
+folder for these runs. The top's run read the testbench of ``525be39``,
+whose new checks came after the build. The earlier release run from a clean checkout is
+``release_ed867ed.rst``.
 
 Commands and times
 ------------------
@@ -16,50 +22,43 @@ Commands and times
    * - Command
      - Time
      - Result
-   * - ``make -k signoff SIGNOFF_FLAGS="--release --record"``
-     - 8 min 18 s
-     - Both levels rebuilt from RTL to GDS, ECO stage included, own
-       checks and hand-off views; the sign-off steps refused (below)
-   * - ``signoff run signoff/karshi_fru.toml --out build/signoff/karshi_fru -j 4 --record``
-     - 76 min 28 s
-     - SIGNOFF FAIL, on ``levels`` alone, with ``goals`` open
-   * - ``signoff run signoff/fru_tile.toml --out build/signoff/fru_tile -j 4 --record``
-     - 10 min 41 s
-     - SIGNOFF PASS, 25 checks
-   * - ``signoff run signoff/karshi_fru.toml --only levels --out build/signoff/karshi_fru_levels -j 4``
-     - 20 s
-     - ``levels`` passes (SIGNOFF PARTIAL)
+   * - ``make signoff-tile SIGNOFF_FLAGS=--record``
+     - 18 min 35 s
+     - SIGNOFF PASS, 26 checks
    * - ``signoff run signoff/fru_tile.toml --release --out build/signoff/fru_tile_release -j 4``
-     - 10 min 16 s
-     - SIGNOFF PASS, 26 checks, ``record`` 17 of 17 against the
-       recorded figures
+     - 18 min 33 s
+     - SIGNOFF PASS, 27 checks, ``record`` 17 of 17
+   * - ``make signoff-top SIGNOFF_FLAGS=--record``
+     - 99 min 54 s
+     - SIGNOFF PASS, 29 checks
+   * - ``make -k own-checks`` and ``make handoff``
+     - 
+     - Every own check passes but the clock-tree check and the placed
+       top's slack, both listed in ``signoff/pending``
 
-The sign-off command does not take ``--release`` together with
-``--record``::
+Tile figures
+------------
 
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-A release therefore needs a recording run of each level first, the
-committed ``runs/signoff.csv`` from it, and then ``signoff run --release``
-on each level. The recording runs were made, in the wrong order for the
-top (below). The tile's release run followed and passed; no
-``--release`` run was made of the top.
-
-The top's whole run came first, and its ``levels`` check failed because
-no run of the tile had yet judged the tile GDS of this build::
-
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail fru_tile: no run of its own has judged this GDS; see 'signoff help levels'
-   OPEN  goals        2 of 3 items passed, 0 s
-           fail bench_pixels_per_cycle: 2.979 (at least 2.99) [open: ...]
-   SIGNOFF FAIL karshi_fru (not signed off): 26 passed; failed: levels; open: goals; ...
-
-Every other check of the top passed: size, structure, design, crossings,
-equiv, placement, bench (16 runs), coverage (lines 2,291 of 2,291,
-branches 697 of 697), lvs, rtl, electrical, parasitics, slack, corners,
-grid, power, ir, macros, gatesim, constrained, exceptions, clocks, sdc,
-routing, mutants and drc. ``lock`` is not applicable in the clone, which
-has no lock folder beside it.
+   * - Figure
+     - Value
+   * - Setup, worst over modes and corners
+     - +21.7 ps
+   * - Hold, worst
+     - +8.9 ps
+   * - Static drop
+     - VDD 0.275%, VSS 0.278% (limit 0.5), at ``clkbuf_leaf_6_clk``
+   * - Power at the workload replay (TT)
+     - 5.724 mW
+   * - Mutants
+     - 30 of 30 (bar 85%), control 20 of 20 (bar 70%)
+   * - Coverage
+     - lines 187 of 187, branches 56 of 56
+   * - Synthesized cells
+     - 17,979
 
 Top figures
 -----------
@@ -71,25 +70,36 @@ Top figures
    * - Figure
      - Value
    * - Setup, worst over modes and corners
-     - +10.0 ps (func, SS), ``u_history.u_window.beat_user[6]`` to
-       ``u_history.bank_waddr[4]``
+     - +5.5 ps (func, SS), ``u_ingest.u_plan.u_step.out_context[56]`` to
+       ``u_ingest.u_plan.u_pack.queue[705]``
    * - Hold, worst
-     - +7.4 ps (func and shift, FF), a scan path in ``u_ingest.u_check``
+     - +7.0 ps (FF)
    * - Static drop
-     - VDD 2.396%, VSS 2.269% (limit 2.5), worst at (242.3, 20.3) um
-       beside the middle history strips
+     - VDD 1.431%, VSS 1.456% (limit 2.5)
    * - Power at the workload (TT)
-     - 361.5 mW, the tiles taken from their Liberty views
+     - 440.4 mW, 361.9 mW of it in the SRAMs and the tiles' views
+   * - Goals
+     - 2.991 pixels a cycle (at least 2.99), latency 24 (at most 26),
+       spread 0
    * - Mutants
-     - 27 of 30 (bar 85%), control 19 of 20 (bar 70%); survivors 2, 7
-       and 16, control 98
-   * - Clock slew, port skew
-     - 46.5 ps at the registers (limit 60); 11.0 ps at the ``clk`` port
-       registers (37.0)
+     - 26 of 30 (bar 85%), control 18 of 20 (bar 70%)
+   * - Coverage
+     - lines 2,588 of 2,594, branches 820 of 824 (bar 90%)
+   * - Clock skew, port skew, slew
+     - 43.1 ps; 21.3 ps at the ``clk`` port registers (37.0); 32.5 ps
+       (60)
    * - DRC
-     - 258 rules on 220 of the die's 1,100 windows, no judged marker
+     - 258 rules, no judged marker
+   * - Levels
+     - ``fru_tile`` judged PASS by its release run
    * - Synthesized cells
-     - 58,776
+     - 64,337
+
+The top's design bench is the top-level testbench with the 12 runs of
+``design.json``; the six further runs of ``tests/tb/runs.txt`` run in
+``make bench`` and CI only. No ``--release`` run of the top
+was made: at about 100 minutes it did not fit before the session's
+landing.
 
 Own checks on the same build
 ----------------------------
@@ -101,41 +111,29 @@ Own checks on the same build
    * - Check
      - Result
    * - Flat timing, SS and FF, func and shift
-     - PASS: setup +5.1 ps, hold +7.8 ps worst
+     - PASS: setup +0.4 ps (func SS), hold +7.1 ps (FF)
    * - Flow slack (``make check-slack``)
-     - PASS: tile +26.3 / +7.9 ps, top +5.1 / +7.8 ps
+     - PASS with one listed miss: tile placed +17.8 / +28.0 ps and final
+       +18.6 / +9.2 ps, top final +0.4 / +7.1 ps, top placed -22.5 ps
+       (pending)
    * - Floorplan and scan targets, both levels
-     - PASS: die 438.480 x 243.540 um, 1.800:1, channels 11.99 to
-       12.00 um; tile 78.192 x 54.540 um, 1.434:1, 64.3%; SLVT 10.4% in
-       the tile and 21.3% in the top
+     - PASS: die 490.752 x 272.700 um, 1.800:1, channels 11.96 to
+       12.00 um; tile 92.448 x 64.260 um, 1.439:1, 63.8%; SLVT 9.1% in the
+       tile and 26.1% in the top
    * - Scan flush
      - PASS: 0 of 2 tile chains and 0 of 16 top chains failed
    * - Four-state reset
      - PASS on the RTL and both netlists
    * - Equivalence of the final netlists
-     - PASS: tile in 6 s, top in 17 s
+     - PASS: tile in 7 s, top in 21 s
    * - Register-file timing
-     - PASS: worst setup +35.0 ps (read, func SS), worst hold +30.6 ps
-       (bypass, func FF)
+     - PASS: worst setup +31.3 ps (read, func SS), worst hold +35.6 ps
+       (read out, func FF)
+   * - Static drop split at an activity of 0.2
+     - PASS: tile 0.483%, top 1.772%, stacked 0.921%
+   * - Clock trees
+     - FAIL at both levels against the own targets (pending)
    * - Hand-off views and their checks
-     - PASS, both levels
-   * - Static drop split (own, activity 0.2)
-     - FAIL: tile 0.416% passes, top 2.659% against 2.5%
-   * - Clock trees (own targets)
-     - FAIL at SS: tile insertion 169.7 ps (148.1); top ``clk``
-       insertion 385.8 ps (296.3), skew 58.8 ps (37.0), slew 75.7 ps
-       (74.1); ``pclk`` passes
-
-The two own misses stand in ``signoff/pending``.
-
-Tile figures
-------------
-
-The tile's run passed every check: setup +30.4 ps (func, SS, in the
-filter), hold +7.7 ps (FF, ``task_hist`` to the texel registers), drop
-0.271% VDD and 0.204% VSS, 4.465 mW at TT on the replay of tile 0's
-inputs from the top-level ``workload`` run, mutants 30 of 30 and control
-20 of 20 from its own bench, coverage 183 of 183 lines and 65 of 65
-branches, drc and lvs. After it, ``signoff run signoff/karshi_fru.toml
---only levels`` passed on the same build (``PASS  levels  1 of 1``), which
-leaves ``goals`` as the top's only miss over its two runs.
+     - PASS at both levels
+   * - Early sign-off of both placed levels
+     - SIGNOFF PARTIAL, every early check passing

@@ -306,7 +306,7 @@ top-20 puts every register bank of the top that does not load in every
 cycle on a clock gate of its own, on the views of tile-6. top-21 is the
 same RTL with the clock trees of ``trees.rst``, on tile-7, and with the
 scan chains ordered by clock gate.
-The clean-checkout build of commit ``ed867ed`` (``release.rst``) came
+The clean-checkout build of commit ``ed867ed`` (``release_ed867ed.rst``) came
 out with the figures of tile-7 and top-21, and its sign-off runs are the
 whole runs of those two layouts.
 tile-8 is the tile with all 32 register-file entries, whose RTL is the

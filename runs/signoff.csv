@@ -14,26 +14,26 @@ fru_tile,setup_slack_ns,0.021711
 fru_tile,synth_cells,17979
 fru_tile,timed_endpoints,17006
 fru_tile,wire_length_um,200698
-karshi_fru,bench_cycles,17123
+karshi_fru,bench_cycles,17056
 karshi_fru,bench_latency_cycles_max,24
 karshi_fru,bench_latency_cycles_min,24
-karshi_fru,bench_latency_last_sample_max,55
+karshi_fru,bench_latency_last_sample_max,49
 karshi_fru,bench_latency_last_sample_min,24
-karshi_fru,bench_pixels_per_cycle,2.979
-karshi_fru,bench_stall_cycles,113
+karshi_fru,bench_pixels_per_cycle,2.991
+karshi_fru,bench_stall_cycles,48
 karshi_fru,bench_workload_from_ns,339
-karshi_fru,bench_workload_to_ns,12546.1
-karshi_fru,cell_area_um2,16233.9
-karshi_fru,core_area_um2,103860
-karshi_fru,die_area_um2,106787
+karshi_fru,bench_workload_to_ns,12498
+karshi_fru,cell_area_um2,18374.3
+karshi_fru,core_area_um2,130549
+karshi_fru,die_area_um2,133828
 karshi_fru,excepted_endpoints,1252
 karshi_fru,exceptions,8
-karshi_fru,hold_slack_ns,0.007404
+karshi_fru,hold_slack_ns,0.007009
 karshi_fru,latency_spread_cycles,0
 karshi_fru,max_delays_ns,0.7407
 karshi_fru,period_ns,0.7407
-karshi_fru,power_mw,361.511
-karshi_fru,setup_slack_ns,0.010019
-karshi_fru,synth_cells,58776
-karshi_fru,timed_endpoints,86530
-karshi_fru,wire_length_um,1.42517e+06
+karshi_fru,power_mw,440.415
+karshi_fru,setup_slack_ns,0.005503
+karshi_fru,synth_cells,64337
+karshi_fru,timed_endpoints,95592
+karshi_fru,wire_length_um,1.67362e+06
