@@ -5,10 +5,11 @@ Each tile of karshi-fru reads its neighbourhood samples from a register
 file of 32 entries of 64 bits, held in flops, and the unit sends every
 pixel east a fixed number of cycles after the sample beat that releases
 it, while both east streams are ready. The latency figures below are from
-the 18 testbench runs at commit ``f9987fa``, whose RTL is the one frozen
-at ``0335b82``. The register-file figures are from the routed tile of run
-tile-8 (``runs/tile-8.rst``), built from the files of ``965e017``, and
-from its recording sign-off run (``runs/recording_0335b82.rst``).
+the 18 testbench runs at commit ``6484dae``, whose RTL is the one frozen
+at ``96f94e7`` for release 1.1. The register-file figures are from the
+routed tile of run tile-23 (``runs/runs.rst``, ``runs/recovery.rst``),
+built from the files of ``6c3e0b8``, and from its recording sign-off run
+(``runs/recording_96f94e7.rst``).
 
 Latency
 -------
@@ -17,13 +18,22 @@ Every testbench run was made with
 
 .. code-block:: text
 
-   BENCH_DIR=build/bench/tb tests/tb/run.sh
+   make bench TOOL_THREADS=4
 
-which built the bench with Verilator 5.046 in 90 s and ran the 18 lines
-of ``tests/tb/runs.txt`` in 0.2 to 138.0 s each. Seventeen ended in BENCH
+which runs the 18 lines of ``tests/tb/runs.txt`` in two simulators
+(``tools/README.rst``). The 15 lines that start from zero ran in the
+simulator in 0.6 to 81.3 s each. The bench was then built with Verilator
+5.046 in 78 s for the three lines that start from a random state
+(``reset_core``, ``reset_both`` and ``apb``), which ran in 9.8 to 14.2 s
+each. The whole target took 4 min 03 s. Seventeen lines ended in BENCH
 PASS, ``band_early`` among them because the ingest's band-turn assertion
-stopped it as it must. ``edges`` failed 6 of its stall-cycle checks and
-is the one listed miss (``tests/tb/misses.txt``).
+fired as it must. ``edges`` failed 6 of its stall-cycle checks and is the
+one listed miss (``tests/tb/misses.txt``).
+
+Every figure below is the one that the release 1.0 RTL (frozen at
+``0335b82``) gave at ``f9987fa`` in Verilator, check counts included. The
+clock gates added since, at the SRAM clock pins and four for each
+register-file entry, move no register to another cycle.
 
 Each run prints the latency of every pixel from its releasing beat, and
 for the foveal groups (all three pixels at rate 1) the latency from the
@@ -144,8 +154,11 @@ port (``doc/verification.rst``, Checks in every run).
      - 24 to 32
      - 22,868
 
-``band_early`` has no row, because the assertion stops it at 520 ns,
-before any pixel leaves.
+``band_early`` has no row, because it is judged on the ingest's
+assertion alone, which fires at 519.6 ns. The simulator reports a failed
+assertion and runs on, so the run then ends on the bench's watchdog at
+4,409.8 ns, and the runner passes the line on that first assertion
+(``tools/bench_sim.sh``).
 
 The latency from the releasing beat is 24 cycles for every pixel of every
 run in which both east ``tready`` stay high, and the bench fails a run on
@@ -227,19 +240,21 @@ ports 1 to 5 the colour.
    :widths: 40 60
 
    * - Item
-     - As built (tile-8)
+     - As built (tile-23)
    * - Address space
      - 32 entries of 64 bits, 2,048 bits
    * - Storage flops
-     - 2,048, 64 in each entry
+     - 2,048, 64 in each entry (12 for each colour channel and 28 for the
+       motion and flags)
    * - Other flops
      - 210 capture registers, 70 in the skid, 108 one-hot read selects,
        244 port data registers and 2 read requests
    * - All flops
      - 2,682 of the tile's 4,196
    * - Clock gates
-     - 40, one an entry, one a capture bus, one for the skid and four for
-       the read ports
+     - 136, all ICGx8DC. Four an entry (``u_gate_red``, ``u_gate_green``,
+       ``u_gate_blue`` and ``u_gate_motion``), one a capture bus, one for
+       the skid and four for the read ports
    * - Read ports
      - 6. Ports 0 to 2 serve both batches of a task and ports 3 to 5 the
        first
@@ -250,14 +265,17 @@ ports 1 to 5 the colour.
      - The first read takes the three capture registers and the skid, the
        second read the skid
    * - Cells under ``u_regfile``
-     - 10,374, of 1,976.8 um2
+     - 11,012, of 2,094.4 um2
 
 The storage count is that of the distinct storage flops under
 ``u_regfile.g_entry`` in ``build/fru_tile/final.v``:
 
 .. code-block:: text
 
-   grep -oE '\\u_regfile\.g_entry\[[0-9]+\]\.word\[[0-9]+\]' build/fru_tile/final.v | sort -u | wc -l
+   grep -oE '\\u_regfile\.g_entry\[[0-9]+\]\.word_(red|green|blue|motion)\[[0-9]+\]' build/fru_tile/final.v | sort -u | wc -l
+
+In tile-8 of release 1.0 each entry had one gate, so the file had 40
+gates and 10,374 cells of 1,976.8 um2. The flops are the same.
 
 Timing
 ~~~~~~
@@ -277,7 +295,7 @@ reports the worst setup and hold slack of four groups.
      - To
    * - write
      - The capture registers, the skid and the read request (281)
-     - D of the storage flops and the enables of the entry gates (2,080)
+     - D of the storage flops and the enables of the entry gates (2,176)
    * - read
      - The storage flops and the read selects (2,156)
      - D of the port data registers (244)
@@ -289,8 +307,9 @@ reports the worst setup and hold slack of four groups.
      - D of the port data registers (244)
 
 Scan inputs are left out, because a chain from one storage flop to the
-next is not a read. On the routed tile of this build (tile-8) the four
-sessions gave these results in ps (setup, then hold).
+next is not a read. On the routed tile of this build (tile-23) the four
+sessions gave these results in ps (setup, then hold). They were run on
+``final.odb`` of tile-23 and its extracted wires, and took 5 s together.
 
 .. list-table::
    :header-rows: 1
@@ -302,78 +321,87 @@ sessions gave these results in ps (setup, then hold).
      - shift SS
      - shift FF
    * - write
-     - +101.5, +102.1
-     - +361.9, +37.4
-     - +9,360.8, +102.1
-     - +9,621.2, +37.4
+     - +23.0, +139.6
+     - +307.9, +61.3
+     - +9,282.3, +139.6
+     - +9,567.2, +61.3
    * - read
-     - +31.3, +141.4
-     - +307.8, +58.9
-     - +9,290.6, +141.4
-     - +9,567.1, +58.9
+     - +20.9, +128.2
+     - +286.8, +51.4
+     - +9,280.2, +128.2
+     - +9,546.1, +51.4
    * - read out
-     - +40.2, +70.6
-     - +349.4, +35.6
-     - +9,299.5, +70.6
-     - +9,608.7, +35.6
+     - +21.5, +81.1
+     - +335.8, +39.4
+     - +9,280.8, +81.1
+     - +9,595.1, +39.4
    * - bypass
-     - +37.4, +97.9
-     - +305.6, +39.2
-     - +9,296.7, +97.9
-     - +9,564.9, +39.2
+     - +20.6, +76.3
+     - +312.1, +29.5
+     - +9,279.9, +76.3
+     - +9,571.4, +29.5
 
-The worst setup path is a read, from a half select of port 0 to its data
-register (``g_port[0].half_select[1]`` to ``g_port[0].data[12]``). The
-worst read out runs from port 0's motion bits into the band test's
-result register (``g_port[0].data[52]`` to ``outside``), and the worst
-bypass from a capture's entry number (``g_bus[2].entry[0]`` to
-``g_port[0].data[60]``). The worst hold is the read out into the clamp at
-FF, +35.6 ps (``g_port[3].data[15]`` to
-``u_clamp.g_channel[1].second_low[3]``). In shift the clock is 10 ns, so
-only hold counts there. Every path report is in
+At SS every group's worst setup lies between +20.6 and +23.0 ps,
+because the ECO's leakage swaps (``flow/eco.tcl``) turn the slack above
+20 ps at an end into leakage. In tile-8, before the swaps, the groups had
++31.3 to +101.5 ps. The worst setup path is a bypass, from the skid's
+entry number to a data register of port 5 (``skid_entry[0]`` to
+``g_port[5].data[5]``). The worst read runs from a half select of port 1
+to its data register (``g_port[1].half_select[1]`` to
+``g_port[1].data[28]``), and the worst read out from port 1 into the
+clamp (``g_port[1].data[3]`` to ``u_clamp.g_channel[0].third_low[3]``).
+The worst write ends at the enable of an entry gate (``skid_valid`` to
+``g_entry[5].u_gate_motion``). The worst hold is a bypass at FF, +29.5 ps
+(``skid_data[18]`` to ``g_port[0].data[18]``). In shift the clock is
+10 ns, so only hold counts there. Every path report is in
 ``build/checks/regfile_MODE_CORNER.paths.txt``.
 
 A group fails on negative slack and on matching no path, and a session
 that gives no verdict fails too. ``make check-regfile-timing-case`` adds
 400 ps of setup uncertainty on ``clk``
-(``tests/cases/regfile_timing_tight.tcl``) and must fail. On tile-8 it
-did, with setup at -298.5 ps (write), -368.7 ps (read), -359.8 ps (read
-out) and -362.6 ps (bypass).
+(``tests/cases/regfile_timing_tight.tcl``) and must fail. On tile-23 it
+did, with setup at -377.0 ps (write), -379.1 ps (read), -378.5 ps (read
+out) and -379.4 ps (bypass).
 
 The file closes with no multicycle or false path.
 ``constraints/fru_tile.sdc`` holds no ``set_false_path``,
 ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``,
 ``set_clock_groups`` or ``set_disable_timing``, and nothing else in
-``flow/`` or ``signoff/`` adds one to the tile. Sign-off's early run on
-tile-8's final DEF counts two exceptions, the ``scan_en`` case analysis
-of func and of shift, with no excepted endpoint among 17,006 timed
-endpoints. The slacks above are timed with those constraints alone, and
-sign-off's recording run of tile-8 (``runs/recording_0335b82.rst``) passes with
-+21.7 ps of setup and +8.9 ps of hold.
+``flow/`` or ``signoff/`` adds one to the tile. Sign-off's recording run
+of tile-23 (``runs/recording_96f94e7.rst``) counts two exceptions, the
+``scan_en`` case analysis of func and of shift, with no excepted endpoint
+among 17,198 timed endpoints. The slacks above are timed with those
+constraints alone, and the same run passes with +23.8 ps of setup and
++9.6 ps of hold (release 1.0's tile-8 had +21.7 and +8.9 ps).
 
 Region and area
 ~~~~~~~~~~~~~~~
 
-``make check-floorplan-tile`` on tile-8's ``final.def`` prints:
+The check of ``make check-floorplan-tile`` (``scripts/check_floorplan.py``
+with that target's arguments) on tile-23's ``final.def`` prints:
 
 .. code-block:: text
 
-   PASS  fence  10374 register-file cells, 0 outside regfile; 0 other cells
-         inside; region (1.080 1.080) to (56.808 63.180) um, 3460.7 um2,
-         cells 1976.8 um2 (57.1%)
+   PASS  fence  11012 register-file cells, 0 outside regfile; 0 other cells
+         inside; region (1.080 1.080) to (57.672 63.180) um, 3514.4 um2,
+         cells 2094.4 um2 (59.6%)
 
-The region is the west part of the core, 55.728 um wide and the full
-62.100 um high, where the broadcast buses enter. It takes 3,460.7 um2,
-61.7% of the 5,606.9 um2 core, and its cells fill 57.1% of it. Every
-register-file cell lies inside and no other cell does.
+The region is the west part of the core, 56.592 um wide and the full
+62.100 um high, where the broadcast buses enter. It takes 3,514.4 um2,
+62.7% of the 5,606.9 um2 core, and its cells fill 59.6% of it. Every
+register-file cell lies inside and no other cell does. The floorplan sizes
+the region from the file's own cells, and it came out 0.864 um wider than
+tile-8's (55.728 um) in the same core.
 
 Power
 ~~~~~
 
-The share of power comes from sign-off's recording run of tile-8, which
+The share of power comes from sign-off's recording run of tile-23, which
 gives every instance's power in ``power/instances.tsv`` at the typical
 corner in the functional mode, with the activity of tile 0 in the
-``workload`` run. The tile draws 5.724 mW there.
+``workload`` run. The tile draws 6.573 mW there. The clock buffers on the
+gated clocks are those reached from the outputs of the register file's
+gates through buffers and inverters in ``final.v``.
 
 .. list-table::
    :header-rows: 1
@@ -384,34 +412,48 @@ corner in the functional mode, with the activity of tile 0 in the
      - Power (mW)
      - Share of the tile
    * - Cells under ``u_regfile``
-     - 10,374
-     - 1.750
-     - 30.6%
+     - 11,012
+     - 1.984
+     - 30.2%
    * - of which its clock gates
-     - 40
-     - 0.121
-     - 2.1%
+     - 136
+     - 0.302
+     - 4.6%
    * - Clock buffers on its gated clocks
-     - 206
-     - 0.187
-     - 3.3%
+     - 95
+     - 0.159
+     - 2.4%
    * - Register file with those buffers
-     - 10,580
-     - 1.937
-     - 33.8%
+     - 11,107
+     - 2.143
+     - 32.6%
    * - Rest of the tile
      -
-     - 3.787
-     - 66.2%
+     - 4.430
+     - 67.4%
 
-Of the register file's 1.750 mW, 1.190 mW is internal, 0.549 mW switching
-and 0.011 mW leakage. The other 73 clock buffers of the tile (0.716 mW)
-also feed its clock gates and storage, but the report does not split a
-buffer's power by its loads, so they count in the rest of the tile.
+Of the register file's 1.984 mW, 1.369 mW is internal, 0.596 mW switching
+and 0.018 mW leakage. The 65 clock buffers ahead of the gates (1.329 mW)
+drive the register file's gates together with the tile's 9 other gates and
+its 15 ungated registers. The report gives a net's switching power to its
+driver and does not split a buffer's power by its loads, so they count in
+the rest of the tile, as do the 43 buffers on the other gated clocks
+(0.231 mW).
+
+Against tile-8 of release 1.0 (5.724 mW) the tile draws 0.849 mW more.
+The buffers ahead of the gates account for more than that, from 22
+buffers of 0.455 mW to 65 of 1.329 mW. They now reach 145 gates, 128 of
+them spread among the entries' flops, where tile-8's reached 49. The
+register file's own cells add 0.234 mW, 0.181 mW of it in the gates, and
+the buffers behind its gates take 0.028 mW less. In tile-8 the register
+file with its buffers drew 1.937 mW, 33.8% of the tile.
 
 Not covered
 ~~~~~~~~~~~
 
 The timing check reads the slow and fast corners only, not the typical
-one. The power share rests on one tile's activity in one run. The
-testbench figures in this document are those of the Verilator runs.
+one. The power share rests on one tile's activity in one run. The 15
+lines that start from zero ran in the simulator only and the three
+random-start lines in Verilator only, so this RTL's figures were not
+compared between the two simulators line by line. The sign-off figures of
+the top are not used here.
