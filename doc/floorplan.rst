@@ -14,16 +14,19 @@ Tile
 Outline
 ~~~~~~~
 
-The core is the synthesized cell area times 1.25, for the scan flops,
-the clock tree and repair, over 64% utilization. The growth is what the
-routed tile needs: with all 32 entries of the register file in flops, its
-cell area came out at 1.25 times the synthesized one, and at the 1.20 of
-the smaller file the routed tile filled 66% of its rows. The core is
-1.45:1 wide, under the 1.5:1 limit once snapped. The width is a multiple
-of 0.432 um, which is a whole number of sites (0.054 um) and of the M4, M5
-and M6 pitches, so that the top can place tiles on its tracks. The height
-is a multiple of two rows (0.54 um). A margin of 1.08 um on every side
-holds the pins clear of the M5 power straps.
+The core is the synthesized cell area times 1.22, for the scan flops, the
+clock tree and repair, over 64% utilization. The growth is what the routed
+tile needs. With all 32 entries of the register file in flops, its cell
+area came out at 1.25 times the synthesized one, and at the 1.20 of the
+smaller file the routed tile filled 66% of its rows. The four clock gates
+of each entry then took synthesis from 2,859 to 2,933 um2, and 1.22 keeps
+the outline that the top places, with the routed cells at 1.23 times the
+synthesized area. The core is 1.45:1 wide, under the 1.5:1 limit once
+snapped. The width is a multiple of 0.432 um, which is a whole number of
+sites (0.054 um) and of the M4, M5 and M6 pitches, so that the top can
+place tiles on its tracks. The height is a multiple of two rows (0.54 um).
+A margin of 1.08 um on every side holds the pins clear of the M5 power
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -32,19 +35,20 @@ holds the pins clear of the M5 power straps.
    * - Quantity
      - Value
    * - Synthesized cells, area
-     - 17,979 cells, 2,859.1 um2
-   * - Core area, 2,859.1 x 1.25 / 0.64
-     - 5,584 um2
-   * - Core, width snapped up from sqrt(5,584 x 1.45)
+     - 18,621 cells, 2,933.2 um2
+   * - Core area, 2,933.2 x 1.22 / 0.64
+     - 5,591 um2
+   * - Core, width snapped up from sqrt(5,591 x 1.45)
      - 90.288 x 62.100 um
    * - Die
      - 92.448 x 64.260 um (1.439:1)
    * - Placed utilization of the rows
-     - 60.1%, before the clock tree and hold repair
+     - 61.3%, before the clock tree and hold repair
    * - Routed utilization of the rows
-     - 63.8%, with 279 clock and 2,976 repair buffers and inverters
+     - 64.8%, with 203 clock and 2,558 repair buffers and inverters
 
-These are the figures of run tile-8 (``runs/tile-8.rst``).
+These are the figures of run tile-23 (``runs/runs.rst``,
+``runs/recovery.rst``).
 
 Register file fence
 ~~~~~~~~~~~~~~~~~~~
@@ -54,23 +58,27 @@ The register file's storage and read muxes (all cells under
 name) sit in one region on the west side, where the broadcast buses enter.
 The filter, clamp and blend fill the east side, between the read ports and
 the result pins. The fence is sized like the core, from its own cells, and
-takes the full core height. In tile-8 that is 1,768.5 um2 x 1.25 / 0.64
-over 62.100 um, 55.62 um, snapped up to 55.728 um, so the fence runs from
-x = 1.080 to 56.808 um and takes 62% of the core. Its routed cells fill
-57.1% of it.
+takes the full core height. In tile-23 that is 1,838.5 um2 x 1.22 / 0.64
+over 62.100 um, 56.44 um, snapped up to 56.592 um, so the fence runs from
+x = 1.080 to 57.672 um and takes 63% of the core. Its 11,012 routed cells
+fill 59.6% of it.
 
 The region is inclusive, so the tree builder can put the buffers of the
 gated clocks among the file's gates and flops, and after the tree every
-buffer whose loads all lie in the fence joins the fence's group. With an
-exclusive fence the tree builder put those buffers on the fence's east
-edge, 20 to 36 um from their flops (``runs/trees.rst``).
+buffer whose loads all lie in the fence joins the fence's group (146 in
+tile-23). With an exclusive fence the tree builder put those buffers on
+the fence's east edge, 20 to 36 um from their flops (``runs/trees.rst``).
 ``scripts/check_floorplan.py`` fails if any register-file cell lies
 outside the fence or any other cell inside it.
 
 The file's 2,048 storage flops are placed by bit, each bit of all 32
 entries beside the read muxes of that bit, so the 64 flops of one entry
-lie across the whole fence. Each entry gate therefore clocks a tree that
-spans the fence, and the flow moves every clock gate to the middle of its
+lie across the whole fence. Each entry therefore has four clock gates
+(``u_gate_red``, ``u_gate_green``, ``u_gate_blue`` and
+``u_gate_motion``), which drive 12 or 28 flops each with no leaf tree
+across the fence. The 12 flops of a colour field lie along a stripe of 25
+to 40 um and the 28 of the motion field along 50 to 55 um
+(``runs/trees.rst``). The flow moves every clock gate to the middle of its
 registers before the tree is built (Clocks).
 
 Pins
@@ -102,6 +110,10 @@ of the register-file fence. Spread along the whole edge, their 300 nets ran
 east on M4 through the fence's muxes and filled its south half at global route
 (``runs/tile_route.rst``). To fit that stretch, pins are at least 0.096 um
 apart, two M5 tracks. Horizontal pins are on M4, vertical ones on M5.
+``clk`` stands at the middle of the south edge (x = 45.756 um), about
+2 um east of the registers' centre of mass, so that the tree starts near
+the middle of its sinks rather than 24 um from the west corner, where pin
+placement had put it (``runs/trees.rst``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -171,7 +183,7 @@ west strip and the extra height to the south strip. With the present tile
 the first height fits: the grid, the south strip of 33.6 + 2 + 8 =
 43.6 um and 8 um above the grid give a core 268.3 um tall, so the die is
 272.700 um tall and 490.752 um wide, and the strips have 31,333 um2 for
-the 23,028 um2 that the top's cells need.
+the 23,107 um2 that the top's cells need.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +194,9 @@ the 23,028 um2 that the top's cells need.
    * - Tile
      - 92.448 x 64.260 um (1.439:1)
    * - Top cells (tiles and SRAMs aside)
-     - 10,554.3 um2, of which the collector 1,301.7 um2
-   * - Strip area needed, 10,554.3 x 1.20 / 0.55
-     - 23,028 um2 (31,333 um2 available)
+     - 10,590.5 um2, of which the collector 1,301.7 um2
+   * - Strip area needed, 10,590.5 x 1.20 / 0.55
+     - 23,107 um2 (31,333 um2 available)
    * - Die
      - 490.752 x 272.700 um (1.800:1)
    * - West, east and south strips
@@ -192,8 +204,9 @@ the 23,028 um2 that the top's cells need.
    * - Channels in the routed top
      - 11.96 to 12.00 um
 
-These are the figures of run top-23 (``runs/top-23.rst``), whose
-floorplan step printed the cell areas and strip widths.
+These are the figures of run top-28 (``runs/runs.rst``,
+``runs/recovery.rst``), whose floorplan step printed the cell areas and
+strip widths.
 
 Tiles and history copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,100 +294,128 @@ Power grid
 ----------
 
 The tile has M1 and M2 rails under the rows and M5 straps 0.216 um wide,
-one VDD and one VSS every 5.4 um, which are its power pins. The top has
-the same rails and M5 straps over its own cells, M5, M6 and M7 straps over
-the SRAMs down to their M4 rails, and a mesh of M8 and M9 straps, 1.6 um
-wide, one pair every 8.1 um, over the whole die. Via stacks join the mesh
-to the tiles' M5 straps. The macro grids of the SRAMs and the tiles have a
-halo of 1 um, which keeps the core's M5 straps and their via stacks off
-the macro edges, where the pins need every M5 track.
+one VDD and one VSS every 4.32 um, which are its power pins. The top has
+the same rails, M5 straps 0.12 um wide every 5.4 um over its own cells,
+M5, M6 and M7 straps over the SRAMs down to their M4 rails, and a mesh of
+M8 and M9 straps, 1.6 um wide, one pair every 8.1 um, over the whole die.
+Via stacks join the mesh to the tiles' M5 straps. The macro grids of the
+SRAMs and the tiles have a halo of 1 um, which keeps the core's M5 straps
+and their via stacks off the macro edges, where the pins need every M5
+track.
 
 Beside each SRAM the rows run from the core's last strap to the macro's
 halo, and are fed from that strap alone. Where that stretch is over half
 a strap pitch, the top's grid adds a strap pair 0.5 um outside the halo
-(13 pairs in top-23). Without them, the densest logic of the south strip,
+(13 pairs in top-28). Without them, the densest logic of the south strip,
 in front of the history banks' pins, was fed over up to 5.4 um of rail
 from one side, and was the worst point of the top's drop (2.249%, against
-1.600% with them, ``runs/top-22.rst``). On the larger die of top-23 the
-top's own drop reads 1.772%.
+1.600% with them, ``runs/top-22.rst``).
+
+.. TODO top drop
 
 The pitches follow from the drop shares, 0.5% (3.5 mV at 0.7 V) in the
 tile and 2.5% at the top. We take a tile at 60 mW, which is above what we
 expect, or about 20 uA/um2. A row then draws 5.4 uA per um, and the M1 and
-M2 rails together (about 28 ohm/um) drop 5.4 uA x 28 x 5.4^2 / 8 = 0.55 mV
-between straps, 0.08%. Each M5 strap (about 3.9 ohm/um) collects a band
-5.4 um wide, 108 uA per um of its length, and is fed by the mesh every
-8.1 um, so it drops 108 uA x 3.9 x 8.1^2 / 8 = 3.5 mV, the tile's whole
-0.5% share. At a 12.5 um mesh that would have been 8.2 mV, which is why
-the mesh is this dense. Sign-off's analysis reads 0.275% VDD and 0.278%
-VSS in tile-8 and 1.431% and 1.456% in top-23 (``runs/release.rst``).
+M2 rails together (about 28 ohm/um) drop 5.4 uA x 28 x 4.32^2 / 8 =
+0.35 mV between straps, 0.05%. Each M5 strap (about 3.9 ohm/um) collects
+a band 4.32 um wide, 86 uA per um of its length, and is fed by the mesh
+every 8.1 um, so it drops 86 uA x 3.9 x 8.1^2 / 8 = 2.8 mV, 0.39%. At a
+12.5 um mesh it would be 6.6 mV, which is why the mesh is this
+dense.
+
+An even load would take 3.5 mV, the tile's whole share, with straps every
+5.4 um, but the register file's clock gates and the tree buffers beside
+them draw far more than the average row. With four gates an entry, the
+rails under such a row gave 0.52 to 0.65% at 5.4 um, so the tile's straps
+stand every 4.32 um (``runs/trees.rst``). In tile-23 the project's own
+check reads 0.374% VDD and 0.394% VSS at an activity of 0.2, and
+sign-off's analysis 0.177% and 0.209% (``runs/recording_96f94e7.rst``).
+
+.. TODO top drop
 
 Clocks
 ------
 
-``clk`` enters on the south edge. The tile has one clock and 49 clock
-gates (nine stage gates, three capture gates, the skid gate, one gate per
-register-file entry and four read gates), each an ICG behind
+``clk`` enters on the south edge. The tile has one clock and 145 clock
+gates (nine stage gates, three capture gates, the skid gate, four gates
+per register-file entry and four read gates), each an ICG behind
 ``fru_clock_gate`` with its test enable on ``scan_en``. Placement leaves
 every gate near the ``clk`` pin, which pulls it through the unbuffered
 clock net, so before the tree is built each gate moves to the middle of
 the registers that it clocks and detailed placement makes it legal there.
 Left in the fence's south-west corner, the entry gates and the buffers
 behind them crowded one spot, which gave the tile's worst drop (0.61%).
-The tree is built from the ``clk`` pin with SLVT buffers (BUFx16f at the
-root, BUFx4, BUFx8 and BUFx12f below it), bounded to 20 ps of skew and
-40 ps of slew at the clock pins by the layout tool's own options. In
-tile-8 it has 279 buffers, and the project's check reads 150.9 to
-211.2 ps of insertion and 60.3 ps of skew at the slow corner, against
-targets of 148.1 and 37.0 ps that it misses (``runs/tile-8.rst``). Each
-tile carries its own insertion delay, which its Liberty views give to the
-top.
+Each gate also takes its final size there, ICGx8DC, and is locked. Grown
+to that size by the repair after the tree, the gates put 5.9 fF clock
+pins on leaves that the tree builder had sized for 2.2 fF, with up to
+99 ps of slew at the slow corner. The tree is built from the ``clk`` pin
+with SLVT buffers (BUFx16f at the root, BUFx4, BUFx8 and BUFx12f below
+it), bounded to 20 ps of skew and 40 ps of slew at the clock pins by the
+layout tool's own options. In tile-23 it has 203 buffers, and the
+project's check reads 150.8 to 187.3 ps of insertion, 36.5 ps of skew and
+54.4 ps of slew at the slow corner. Skew and slew meet their targets of
+37.0 and 74.1 ps, and so does every figure at the fast corner, but the
+insertion misses its 148.1 ps (``runs/trees.rst``, ``signoff/pending``).
+The latest register is five cells behind the pin, and at the slow corner
+each cell takes 24 to 41 ps. Each tile carries its own insertion delay,
+which its Liberty views give to the top.
 
-At the top the tiles' ``clk`` pins have a trunk of their own, planned
-from the tile grid, and the tree builder builds the tree of the top's
+At the top the tiles' ``clk`` pins have a trunk of their own, planned from
+the tile grid, and the tree builder builds the tree of the top's
 registers. The trunk starts with a BUFx16f at the ``clk`` pin, which
 drives a centre buffer in the channel under the middle tile row, 128 um
 away. The centre drives a west and an east half buffer (104 um each way),
-and each half drives the column buffers of its two tile columns (52 um).
-A column buffer sits on the middle row's pin line and drives a leaf buffer
+and each half drives the column buffers of its two tile columns (52 um). A
+column buffer sits on the middle row's pin line and drives a leaf buffer
 under each of the three pins of its column, so the outer rows hang 76 um
 away on the upper layers, over the tiles, and the middle row a few
-microns. The middle row's leaves are sized down until every pin is
-reached at the same time. The leaves keep the long wires off the nets
-into the tile pins, which are routed on the signal layers. The trunk has
-20 buffers, all SLVT.
+microns. Each leaf then takes the size that brings its pin nearest the
+latest one. In top-28 that made the four leaves of the middle row BUFx4
+and two of the upper row BUFx3, and the estimates reach every pin between
+197.1 and 200.3 ps. The leaves keep the long wires off the nets into the
+tile pins, which are routed on the signal layers. The trunk has 20
+buffers, all SLVT.
 
 The top has 237 clock gates on ``clk`` and 13 on ``pclk``, one for every
 register bank of three bits or more, outside the stream port registers,
 that does not load in every cycle, and another 40 on ``clk``, one for each
 SRAM clock pin. The registers behind a gate are a branch of their own,
-which the tree builder balances against the free registers, so it makes
-about 1,900 buffers for ``clk`` and 72 for ``pclk``. Its root wire from
-the pin to its first branch is 168 um long, and a repeater halfway takes
-the edge at its end from 79 ps to 33 ps once routed. The SRAM clock gates
-are taken off the net before the tree is built, because a tree of their
-own clocks the SRAMs early against the flops and costs hold buffers at
-every SRAM input. After it, each gate is placed beside its pin and takes
-its clock from the input of the register leaf nearest the pin, or from one
-level higher. It keeps the level and size (ICGx4 or ICGx5) that bring its
-SRAM pin nearest the registers' mean, because the gate into the pin's 25
-fF is some 20 ps slower than a leaf buffer. Every driver of such a tap is
-a BUFx16f. The tree builder bounds the slew only at register pins, so
-after the tree every net whose edge reaches a load slower than 60 ps, or
-that spans more than 80 um into gates or registers, gets a stronger
-driver.
+which the tree builder balances against the free registers. In top-28 it
+made 1,803 buffers for ``clk`` and 71 for ``pclk``. A clock net with a
+single load whose driver is already a BUFx16f and whose edge is slower
+than 60 ps gets a repeater halfway along. In top-t4 the tree builder's
+root wire ran 168 um from the pin to its first branch and reached 79 ps of
+slew once routed. In top-28 no net met that rule, and the tree has no
+repeater. The SRAM clock gates are taken off the net before the tree is
+built, because a tree of their own clocks the SRAMs early against the
+flops and costs hold buffers at every SRAM input. After it, each gate is
+placed beside its pin and takes its clock from the input of the register
+leaf nearest the pin, or from one level higher, whichever brings its SRAM
+pin nearest the registers' mean, because the gate into the pin's 25 fF is
+some 20 ps slower than a leaf buffer. In top-28 all 40 take it one level
+higher. Every gate is an ICGx5, since each routed ICGx4 gave 70 to 76 ps
+of slew at its SRAM pin (``runs/sram_gates.rst``), and every driver of
+such a tap is a BUFx16f. The tree builder bounds the slew only at register
+pins, so after the tree every net whose edge reaches a load slower than
+60 ps, or that spans more than 80 um into gates or registers, gets a
+stronger driver.
 
 The tiles' registers lie behind each pin by the clock tree latency of the
 tile's slow Liberty view (``max_clock_tree_path``). Once both trees stand,
 a delay cell at the ``clk`` pin goes in front of the early side, trunk or
-register tree, so that the mean arrival of the top's registers meets
-that of the tiles' registers at the slow corner. In top-t5 the cell
-(18 ps) is in front of the trunk, which reaches the tile pins 204 to
-209 ps after the ``clk`` pin. Each tile's registers lie behind its own
-150.9 to 211.2 ps, and the top's registers and SRAM pins are reached 365.1
-to 402.1 ps after the pin, which is over the 296.3 ps insertion target
-(``runs/trees.rst``, ``signoff/pending``). The depth of the register tree,
-whose gated branches are eleven to fourteen cells deep, sets that figure.
+register tree, so that the mean arrival of the top's registers meets that
+of the tiles' registers at the slow corner. In top-28 the two sides came
+out within 0.1 ps of each other on the estimates, so the pin has no delay
+cell. Routed, the trunk reaches the tile pins after about 190 ps at the
+slow corner, and each tile's registers lie behind its own 150.8 to
+187.3 ps, so the latest of them is reached 377.0 ps after the ``clk`` pin.
+The top's registers and SRAM pins are reached 327.7 to 358.8 ps after the
+pin, and the tiles' registers sit at most 11.2 ps after the top's mean.
+Skew, slew and the tiles' place against the mean meet their targets, and
+both insertion figures are over the 296.3 ps target (``runs/trees.rst``,
+``signoff/pending``). The trunk and the tile's own tree each take about
+190 ps, and the register tree's gated branches are eleven to fourteen
+cells deep, so both sides would need about 80 ps less.
 
 ``pclk`` reaches about 600 APB registers in the west strip and gets a
 small tree of its own. No path is timed between ``clk`` and ``pclk``,
