@@ -1380,9 +1380,9 @@ their own registers.
 Results
 ~~~~~~~
 
-The figures below are from the final layouts of tile-8 and top-23, each
-with its extracted parasitics, in the build of ``965e017`` that sign-off's
-recording runs used (``runs/recording_0335b82.rst``).
+The figures below are from the final layouts of tile-23 and top-28, each
+with its extracted parasitics, in the build of the files of ``6c3e0b8``
+that sign-off's recording runs used (``runs/recording_96f94e7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1393,59 +1393,71 @@ recording runs used (``runs/recording_0335b82.rst``).
      - Figures
      - Verdict
    * - Flat timing
-     - Both levels routed, 380,408 cells
-     - Setup and hold in ps: ``func`` slow +0.4 and +19.8, fast +147.0
-       and +7.1. ``shift`` slow +444.2 and +19.8, fast +594.2 and +7.1
+     - Both levels routed, 344,697 cells
+     - Setup and hold in ps: ``func`` slow +4.7 and +21.0, fast +177.6
+       and +7.7. ``shift`` slow +466.4 and +21.0, fast +618.6 and +7.7
      - pass
    * - Static drop
-     - Both levels routed
-     - Tile 0.459% (VDD) and 0.483% (VSS) at 19.9 mW. Top 1.298% and
-       1.772% at 499.0 mW. Stacked 0.921% at ``g_tile[3]`` (VDD)
-     - pass
+     - Tile routed
+     - Tile 0.374% (VDD) and 0.394% (VSS) at 20.2 mW
+
+       .. TODO top drop
+     - pass, tile
    * - Clock tree, tile
      - Routed
-     - Slow corner: insertion 150.9 to 211.2 ps, skew 60.3 ps, slew
-       74.7 ps at ``clkbuf_leaf_0_clk/A``. Fast corner: 91.5 to 139.0 ps,
-       47.5 ps, 76.4 ps
-     - fail, listed in ``signoff/pending``
+     - Slow corner: insertion 150.8 to 187.3 ps, skew 36.5 ps, slew
+       54.4 ps at ``u_regfile.u_address_gate_low.u_icg/CLK``. Fast corner:
+       93.5 to 119.8 ps, 26.3 ps, 47.5 ps
+     - fail on insertion at the slow corner, listed in
+       ``signoff/pending``
    * - Clock tree, top
      - Routed
-     - ``clk`` at the slow corner: insertion 345.4 to 393.4 ps, skew
-       48.0 ps, slew 68.3 ps, tile registers 22.9 ps early at
-       ``g_tile[7]`` and 406.6 ps from the pin. At the fast corner 238.2
-       to 273.8 ps, skew 35.6 ps, and the tiles 21.3 ps early and 278.0 ps
-       from the pin. ``pclk`` at the slow corner: 184.8 to 203.4 ps, skew
-       18.6 ps, slew 52.5 ps
-     - fail, listed in ``signoff/pending``
+     - ``clk`` at the slow corner: insertion 327.7 to 358.8 ps, skew
+       31.1 ps, slew 66.8 ps, tile registers 11.2 ps late at
+       ``g_tile[8]`` and 377.0 ps from the pin. At the fast corner 220.8
+       to 242.2 ps, skew 21.4 ps, slew 60.2 ps, and the tiles 4.1 ps
+       early and 251.6 ps from the pin. ``pclk`` at the slow corner: 188.6
+       to 193.6 ps, skew 5.1 ps, slew 45.8 ps
+     - fail on insertion at the slow corner, listed in
+       ``signoff/pending``
    * - Floorplan
      - Both ``final.def``
-     - Tile 63.8% of the rows, 1.439:1, SLVT 1,918 of 21,046 cells
-       (9.1%). Top 1.800:1, channels 11.96 to 12.00 um, SLVT 33,409 of
-       127,832 cells (26.1%)
+     - Tile 64.8% of the rows, 1.439:1, SLVT 1,154 of 21,185 cells
+       (5.4%). Top 1.800:1, channels 11.96 to 12.00 um, SLVT 6,029 of
+       90,453 cells (6.7%)
      - pass
    * - Register file
      - Tile routed
-     - Worst setup +31.3 ps (read, ``func`` slow), worst hold +35.6 ps
-       (read out, ``func`` fast)
+     - Worst setup +20.6 ps (bypass, ``func`` slow), worst hold +29.5 ps
+       (bypass, ``func`` fast)
      - pass
 
-On this build the register-file case failed as it must, with setup at
--298.5 to -368.7 ps, and so did the floorplan case. The flat timing, drop
-and clock-tree cases were not run again on it.
+On tile-23 the register-file case failed as it must, with setup at -377.0
+to -379.4 ps, and both floorplan cases failed as well. The flat timing,
+drop and clock-tree cases were not run again on this build.
 
-The worst flat setup path (+0.4 ps) lies inside the delivery plan's step
-stage, from ``owned`` to ``out_pick``. The step-to-packer paths that
-sign-off reports follow at +0.9 ps, and writes into the history SRAMs at
-+1.2 ps. Those rest on the SRAMs' typical-only timing views and are
-estimates. The flat session takes the mean clock arrival over every
-register, the tiles' included, so its port paths are counted from another
-reference than in sign-off's run of the top alone.
+The worst flat setup path (+4.7 ps) lies inside tile 3's blend unit, from
+``u_blend.reject`` to ``u_blend.g_sum[1].first_value[18]``, and the next
+(+9.4 ps) ends in the same register bank. No path of the tile's own run
+reads under +20.4 ps, and the same paths in the other eleven copies read
++20.3 ps or more. Every copy has the same netlist and parasitics, so the
+difference comes from the clock edge at tile 3's ``clk`` pin. Every other
+path in ``func`` at the slow corner, the top's own and those across a
+tile's edge included, meets setup with at least +20.3 ps. The flat session
+takes the mean clock arrival over every register, the tiles' included, so
+its port paths are counted from another reference than in sign-off's run
+of the top alone.
 
-The tile's tree misses its targets because the 64 flops of each
-register-file entry span the whole fence (``runs/tile-8.rst``). The top's
-tree misses its insertion target because the farthest tile clock pin lies
-371 um from ``clk`` and the tile's own tree adds up to 211 ps
-(``runs/top-22.rst``).
+Both trees now miss only their insertion targets at the slow corner. The
+tile's latest register is five cells behind the ``clk`` pin on the south
+edge, and at the slow corner every cell takes 24 to 41 ps, so four buffers
+and a gate to the far corners of the fence come to about 150 ps before any
+skew. Planned trees of three cells lost more on their long root nets than
+the cell saved (``runs/trees.rst``). At the top the trunk reaches the tile
+pins after about 190 ps and the tile's own tree adds up to 187 ps, while
+the register tree's gated branches are eleven to fourteen cells deep, so
+both sides would need about 80 ps less. Each level has had four attempts
+(``signoff/pending``).
 
 First routed levels
 ~~~~~~~~~~~~~~~~~~~
