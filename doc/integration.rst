@@ -9,16 +9,18 @@ pins, and feeds the power mesh on M9. The function, the stream formats
 and the registers are specified in ``doc/specification.rst`` and
 ``doc/interface.rst``.
 
-The figures are from the layout of the RTL frozen at ``0335b82``, which
-is the routed tile of run tile-8 and the routed top of run top-23
-(``runs/``). The pin, supply and timing-view figures are read from the
-hand-off views of that build. Both levels give SIGNOFF PASS in the
-recording runs of ``runs/recording_0335b82.rst`` (tile +21.7 ps setup and +8.9 ps
-hold, top +5.5 ps and +7.0 ps), and the top closes flat across the
-hierarchy with +0.4 ps of setup and +7.1 ps of hold. The design is not
-signed off, because the clock trees miss the project's own targets at
-both levels (``signoff/pending``). Every insertion delay below therefore
-carries its run and can change.
+The figures are from the layout of the RTL frozen at ``96f94e7`` for
+release 1.1, which is the routed tile of run tile-23 and the routed top
+of run top-28, both built from the files of commit ``6c3e0b8``
+(``runs/recovery.rst``). The pin, supply and timing-view figures are read
+from the hand-off views of that build. Both levels give SIGNOFF PASS in
+the recording runs of ``runs/recording_96f94e7.rst`` (tile +23.8 ps setup
+and +9.6 ps hold, top +18.3 ps and +7.5 ps), and the top closes flat
+across the hierarchy with +4.7 ps of setup and +7.7 ps of hold. The
+design is not signed off, because the clock trees miss the project's own
+insertion targets at the slow corner at both levels
+(``signoff/pending``). Every insertion delay below therefore carries its
+run and can change.
 
 Outline, pins and layers
 ------------------------
@@ -58,15 +60,15 @@ are in ``karshi_fru.lef``.
      - Span along the edge
    * - west
      - ``s_smp_*``
-     - y = 26.46 to 208.72 um (``tuser`` and the handshake 26.46 to
-       59.68 um)
+     - y = 29.01 to 209.24 um (``tuser`` and the handshake 29.01 to
+       57.23 um)
    * - west
      - ``s_hpf_*``
-     - y = 0.73 to 271.84 um (``tuser`` and the handshake 35.73 to
-       42.01 um), interleaved with ``s_smp_tdata``
+     - y = 0.73 to 271.84 um (``tuser`` and the handshake 34.58 to
+       42.06 um), interleaved with ``s_smp_tdata``
    * - east
      - ``m_pix_*``, ``m_hwb_*``
-     - y = 107.92 to 202.00 um
+     - y = 107.29 to 201.42 um
    * - south
      - ``scan_in``, ``scan_out``
      - x = 2.27 to 3.66 um and 52.24 to 53.72 um
@@ -107,15 +109,15 @@ a grid of the parent's comes on top of the 3%.
    * - ``fru_tile``
      - 0.5%
      - 3.5 mV
-     - 0.275% VDD and 0.278% VSS at 5.724 mW (tile-8)
-     - 0.459% VDD and 0.483% VSS (3.38 mV) at 19.9 mW (tile-8)
+     - 0.177% VDD and 0.209% VSS at 6.573 mW (tile-23)
+     - 0.374% VDD and 0.394% VSS (2.76 mV) at 20.2 mW (tile-23)
    * - ``karshi_fru``
      - 2.5%
      - 17.5 mV
-     - 1.431% VDD and 1.456% VSS at 440.4 mW (top-23), an estimate
+     - 1.247% VDD and 1.195% VSS at 386.9 mW (top-28), an estimate
        with each SRAM at 6 mW
-     - 1.298% VDD and 1.772% VSS (12.40 mV) at 499.0 mW, 0.921% stacked
-       with the tile at ``g_tile[3]`` (top-23)
+     - 1.611% VDD (11.28 mV) and 1.573% VSS at 487.0 mW, 0.784% stacked
+       with the tile at ``g_tile[3]`` (top-28)
 
 The two analyses feed the top differently. The sign-off configuration
 names no feed points, so sign-off holds every M9 strap at the supply over
@@ -125,14 +127,18 @@ VDD bumps at (6.25 + 25i, 6.25 + 25j) um and the VSS bumps half a pitch
 off, at (18.75 + 25i, 18.75 + 25j) um, each moved onto the nearest M9
 strap of its net, which gives 220 VDD and 209 VSS feed points on this
 die. The parent's bumps must be at least that dense over the whole die,
-the south strip of history SRAMs included, where the worst drop lies. In
-top-23 the worst VSS point is at the SRAM clock buffers ``sram_clock_24``
-and ``sram_clock_25`` at (393.4, 35.1) um, and the worst VDD point
-(9.09 mV) at a clock buffer in the channel above tile row 0 of column 3,
-at (432.9, 120.2) um. Each SRAM is taken at 6 mW.
+the south strip of history SRAMs included, where sign-off finds its
+worst drop. In top-28 that is at the macros of history copy 0, 8.73 mV
+on VDD at bank 3 (157.9, 20.1) um and 8.37 mV on VSS at bank 1
+(111.1, 19.7) um. The worst points of our own split lie in the channels
+of tile column 3, at the clock gates of the collector's output buffer
+(``u_collector.u_buffer.g_entry[*].u_gate``) and the clock buffers
+behind them. Its worst VDD point (11.28 mV) is above tile row 0 at
+(428.8, 120.2) um, and its worst VSS point (11.01 mV) above tile row 1 at
+(426.7, 187.9) um. Each SRAM is taken at 6 mW.
 
-Inside the top, each tile is fed on its 17 VDD and 17 VSS straps on M5
-(0.216 um wide, every 5.4 um), through via stacks from the top's M8 straps
+Inside the top, each tile is fed on its 21 VDD and 21 VSS straps on M5
+(0.216 um wide, every 4.32 um), through via stacks from the top's M8 straps
 wherever they cross, every 8.1 um. This is built by ``flow/pdn_top.tcl``
 and needs nothing from the parent.
 
@@ -141,8 +147,9 @@ Clocks
 
 Both clocks come from the parent and enter on the south edge. The unit
 makes no clock of its own, and its clock gates are ICG cells inside each
-level. In shift mode both ``clk`` and ``pclk`` are the tester's shift
-clock.
+level. Each SRAM has a clock gate of its own (ICGx5, SLVT) beside its
+clock pin, so the macro is clocked only in the cycles of an access. In
+shift mode both ``clk`` and ``pclk`` are the tester's shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -181,51 +188,54 @@ parent's registers on the streams must be clocked at that arrival.
      - Run
    * - ``clk``
      - Top registers and SRAM clock pins
-     - 345.4 to 393.4
-     - 238.2 to 273.8
-     - top-23
+     - 327.7 to 358.8
+     - 220.8 to 242.2
+     - top-28
    * - ``clk``
      - Tile registers, from the top's pin
-     - up to 406.6
-     - up to 278.0
-     - top-23
+     - up to 377.0
+     - up to 251.6
+     - top-28
    * - ``clk``
      - Tile registers, from the tile's pin
-     - 150.9 to 211.2
-     - 91.5 to 139.0
-     - tile-8
+     - 150.8 to 187.3
+     - 93.5 to 119.8
+     - tile-23
    * - ``clk``
      - Mean arrival at the top
-     - 371.6
-     - 251.2
-     - top-23
+     - 342.5
+     - 232.0
+     - top-28
    * - ``clk``
      - Mean arrival in the tile
-     - 176.9
-     - 113.9
-     - tile-8
+     - 164.0
+     - 103.8
+     - tile-23
    * - ``pclk``
      - Top registers
-     - 184.8 to 203.4
-     - 123.3 to 138.2
-     - top-23
+     - 188.6 to 193.6
+     - 122.7 to 128.1
+     - top-28
    * - ``pclk``
      - Mean arrival at the top
-     - 187.9
-     - 125.3
-     - top-23
+     - 191.8
+     - 125.4
+     - top-28
 
 The ranges and the mean arrivals are from our clock-tree check
-(``make checks``), which reads the slow and fast corners only. The tiles'
-clock pins are reached about 172 to 195 ps after the top's ``clk`` pin at
-SS. The mean arrival in the earliest tile (``g_tile[7]``) lies 22.9 ps
-before the top's at SS and 21.3 ps before it at FF, over our own bound of
-20 ps. These trees miss our own targets of ``doc/verification.rst`` (Clock
-tree targets) at both levels, as ``signoff/pending`` lists. Sign-off's
-recording runs of tile-8 and top-23 pass their clock checks, with at most
-32.5 ps of slew at the top's clock pins at TT (at most 60). Their
-port-register figures are under Port timing. Sign-off also reports a skew
-of 43.1 ps at the top, which it does not bound.
+(``make checks``), which reads the slow and fast corners only. Read in
+the same session, the tiles' clock pins are reached 184.5 to 189.7 ps
+after the top's ``clk`` pin at SS and 124.2 to 131.9 ps after it at FF.
+The tile whose registers lie farthest from the top's mean is
+``g_tile[8]`` at SS, 11.2 ps late, and ``g_tile[4]`` at FF, 4.1 ps early,
+both within our own bound of 20 ps. Skew and slew meet our own targets of
+``doc/verification.rst`` (Clock tree targets) at both levels, and every
+figure meets them at FF. The insertion at SS misses its target at both
+levels, as ``signoff/pending`` lists. Sign-off's recording runs of
+tile-23 and top-28 pass their clock checks, with at most 28.8 ps of slew
+at the top's clock pins at TT (at most 60). Their port-register figures
+are under Port timing. Sign-off also reports a skew of 26.8 ps at the
+top, which it does not bound.
 
 Resets
 ------
@@ -340,10 +350,10 @@ reaches a stream output through logic alone. The APB read data and
 ``apb_pslverr`` are decoded from ``apb_paddr``, ``apb_psel`` and
 ``apb_penable`` within the access, in the 2 ns that the two 4 ns budgets
 leave of the ``pclk`` cycle. Timed flat across the hierarchy over both
-modes and corners, the top closes with +0.4 ps of setup at SS and +7.1 ps
-of hold at FF (top-23). In sign-off's recording runs the ``clk`` port
-registers arrive within 21.3 ps of their mean at the top and within
-19.4 ps in the tile, at SS (at most 37.0).
+modes and corners, the top closes with +4.7 ps of setup at SS and +7.7 ps
+of hold at FF (top-28 with tile-23). In sign-off's recording runs the
+``clk`` port registers arrive within 12.1 ps of their mean at the top and
+within 19.1 ps in the tile, at SS (at most 37.0).
 
 The views carry the budgets in two ways. ``karshi_fru_func.sdc`` and
 ``karshi_fru_shift.sdc`` hold them as input and output delays, so a
@@ -478,7 +488,7 @@ depends on its length and its inverters.
 
    * - Chains
      - Clock
-     - Flops a chain (top-23)
+     - Flops a chain (top-28)
      - End to end
    * - 0 to 11
      - ``clk``
@@ -490,15 +500,15 @@ depends on its length and its inverters.
      - inverting
    * - 14
      - ``clk``
-     - 4,633
-     - inverting
+     - 4,632
+     - not inverting
    * - 15
      - ``pclk``
      - 615
      - inverting
 
 The lengths and polarities are what ``tests/scan/scan_chains.py`` finds in
-top-23's netlist. Inside the tile, chains 0 and 1 have 2,098 flops each
+top-28's netlist. Inside the tile, chains 0 and 1 have 2,098 flops each
 and neither inverts. ``make scan-sim`` shifts a pattern through every
 chain of both levels, and on these netlists every chain returned it. No
 test patterns have been made for the chains.
@@ -535,9 +545,9 @@ GDS with the tools that ``tools/README.rst`` lists.
      - Timing views at SS, TT and FF, each written in a session of its own
        from the extracted parasitics, with propagated clocks and no
        driving cells. ``scan_en`` is left free, so the scan ports have
-       arcs, and the top's ``scan_en`` setup (about 1.0 ns at SS) holds
-       only in shift. The top's views rest on typical-only SRAM models and
-       are estimates
+       arcs, and the top's ``scan_en`` setup (about 0.6 ns against
+       ``clk`` at SS) holds only in shift. The top's views rest on
+       typical-only SRAM models and are estimates
    * - ``LEVEL.v``
      - The final netlist, without taps and fillers
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
@@ -557,7 +567,7 @@ into the timer on the netlist, failing on any object that is not found.
 ``make check-handoff-cases`` shows each check failing on its bad input
 in ``tests/cases/``.
 
-On the views of tile-8 and top-23 every check passes, with these
+On the views of tile-23 and top-28 every check passes, with these
 results.
 
 .. list-table::
@@ -574,7 +584,7 @@ results.
      - 623 signal pins, 210 west, 81 east and 332 south
      - 924 signal pins, 540 west, 266 east and 118 south
    * - Supplies and blockages
-     - 17 VDD and 17 VSS straps on M5, M1 to M5 blocked
+     - 21 VDD and 21 VSS straps on M5, M1 to M5 blocked
      - 33 M8 and 60 M9 straps a net, M1 to M7 blocked
    * - Liberty against netlist
      - 623 ports in each of the three views
