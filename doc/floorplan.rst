@@ -309,9 +309,8 @@ a strap pitch, the top's grid adds a strap pair 0.5 um outside the halo
 (13 pairs in top-28). Without them, the densest logic of the south strip,
 in front of the history banks' pins, was fed over up to 5.4 um of rail
 from one side, and was the worst point of the top's drop (2.249%, against
-1.600% with them, ``runs/top-22.rst``).
-
-.. TODO top drop
+1.600% with them, ``runs/top-22.rst``). In top-28 the top's own drop
+reads 1.611%.
 
 The pitches follow from the drop shares, 0.5% (3.5 mV at 0.7 V) in the
 tile and 2.5% at the top. We take a tile at 60 mW, which is above what we
@@ -330,8 +329,7 @@ rails under such a row gave 0.52 to 0.65% at 5.4 um, so the tile's straps
 stand every 4.32 um (``runs/trees.rst``). In tile-23 the project's own
 check reads 0.374% VDD and 0.394% VSS at an activity of 0.2, and
 sign-off's analysis 0.177% and 0.209% (``runs/recording_96f94e7.rst``).
-
-.. TODO top drop
+At the top, sign-off reads 1.247% VDD and 1.195% VSS in top-28.
 
 Clocks
 ------

@@ -1398,11 +1398,10 @@ that sign-off's recording runs used (``runs/recording_96f94e7.rst``).
        and +7.7. ``shift`` slow +466.4 and +21.0, fast +618.6 and +7.7
      - pass
    * - Static drop
-     - Tile routed
-     - Tile 0.374% (VDD) and 0.394% (VSS) at 20.2 mW
-
-       .. TODO top drop
-     - pass, tile
+     - Both levels routed
+     - Tile 0.374% (VDD) and 0.394% (VSS) at 20.2 mW. Top 1.611% and
+       1.573% at 487.0 mW. Stacked 0.784% at ``g_tile[3]``
+     - pass
    * - Clock tree, tile
      - Routed
      - Slow corner: insertion 150.8 to 187.3 ps, skew 36.5 ps, slew

@@ -89,6 +89,6 @@ Routed, every ICGx4 gave 70 to 76 ps of slew at its SRAM pin at SS,
 against the clock-tree check's 74.1 ps, so the gates are ICGx5 from
 commit ``4b04a87`` on. In top-28, with the planned clock trunk and the
 crosstalk cures off, the SRAM pins are no longer the tree's slowest edges
-(66.8 ps at a trunk buffer), and the SRAM power is as in top-s1
+(66.8 ps at a tree buffer behind a register clock gate), and the SRAM power is as in top-s1
 (``recovery.rst``).
 
