@@ -30,6 +30,10 @@ Commands and times
    * - ``make signoff-top SIGNOFF_FLAGS=--record``
      - 94 min 40 s
      - SIGNOFF PASS, 29 checks, 23 figures written
+   * - ``make -k own-checks handoff``, after both runs
+     - 3 min 23 s
+     - Every own check passes but the clock-tree check, which is listed
+       in ``signoff/pending``
 
 Tile figures
 ------------
@@ -145,3 +149,43 @@ Verdict lines
    PASS  goals        4 of 4 items passed, 0 s
    N/A   record       23 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS karshi_fru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks on the same build
+----------------------------
+
+The hand-off views of the top and the top's drop split had last been
+made on an earlier ECO of top-28, so ``make -k own-checks handoff`` ran
+again on this build after the two sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Flat timing, SS and FF, func and shift
+     - PASS: setup +4.7 ps (func SS), hold +7.7 ps (FF), 344,697 cells
+   * - Flow slack (``make check-slack``)
+     - PASS: tile placed +16.4 / +27.5 ps and final +20.4 / +9.8 ps, top
+       placed +22.0 / +24.0 ps and final +28.4 / +7.7 ps
+   * - Floorplan and scan targets, both levels
+     - PASS: tile 92.448 x 64.260 um, 1.439:1, 64.8%, SLVT 5.4%. Die
+       490.752 x 272.700 um, 1.800:1, channels 11.96 to 12.00 um, SLVT
+       6.7%
+   * - Scan flush
+     - PASS: 0 of 2 tile chains and 0 of 16 top chains failed
+   * - Four-state reset
+     - PASS on the RTL and both netlists
+   * - Equivalence of the final netlists
+     - PASS: tile in 6 s, top in 19 s
+   * - Register-file timing
+     - PASS: worst setup +20.6 ps (bypass, func SS), worst hold +29.5 ps
+       (bypass, func FF)
+   * - Static drop split at an activity of 0.2
+     - PASS: tile 0.394%, top 1.611%, stacked 0.784%
+   * - Clock trees
+     - FAIL at both levels on insertion at SS, as listed: tile 150.8 to
+       187.3 ps (148.1), top ``clk`` 327.7 to 358.8 ps and 377.0 ps to
+       the tiles' registers (296.3). Skew, slew and every FF target pass
+   * - Hand-off views and their checks
+     - PASS at both levels
