@@ -1050,12 +1050,13 @@ Coverage and mutants
 --------------------
 
 Sign-off measures coverage over all of a level's runs together. On the
-RTL at its freeze the twelve runs of the top reach 2,588 of 2,594 lines
-and 820 of 824 branches (99.8% and 99.5%), the same points with the bench
-before and after the additions below. Without the added frames of the
-``errors`` run the history window's handling of a wrong pair mark is
-missed. The tile's own bench reaches all 187 lines and 56 branches of the
-tile. No exclusion is used at either level.
+RTL frozen at ``96f94e7`` the twelve runs of the top reach 2,605 of 2,611
+lines and 820 of 824 branches (99.8% and 99.5%), the same points as on
+release 1.0's RTL (2,588 of 2,594 lines) and with the bench before and
+after the additions below. Without the added frames of the ``errors`` run
+the history window's handling of a wrong pair mark is missed. The tile's
+own bench reaches all 194 lines and 56 branches of the tile. No exclusion
+is used at either level (recording runs of ``runs/recording_96f94e7.rst``).
 
 These branches of the top are not reached, and have no test yet:
 
@@ -1440,12 +1441,21 @@ The worst flat setup path (+4.7 ps) lies inside tile 3's blend unit, from
 (+9.4 ps) ends in the same register bank. No path of the tile's own run
 reads under +20.4 ps, and the same paths in the other eleven copies read
 +20.3 ps or more. Every copy has the same netlist and parasitics, so the
-difference comes from the clock edge at tile 3's ``clk`` pin. Every other
+difference can only come from the clock's arrival at tile 3's ``clk``
+pin, which we have not traced further. Every other
 path in ``func`` at the slow corner, the top's own and those across a
 tile's edge included, meets setup with at least +20.3 ps. The flat session
 takes the mean clock arrival over every register, the tiles' included, so
 its port paths are counted from another reference than in sign-off's run
 of the top alone.
+
+Sign-off's ``rtl`` check of the top passes with a note that 76 of its
+69,002 compare points, in the packer queue of the delivery plan
+(``u_ingest.u_plan.u_pack.queue``), rest on 20,000 random cycles rather
+than a proof (63 of 68,965 on release 1.0's RTL). Our own equivalence
+check of each final netlist with its RTL (``make equivalence``) ends in
+a proof at both levels, with ``scan_en`` held at 0 and, at the top, the
+tiles and SRAMs compared at their pins, in 6 s and 19 s on this build.
 
 Both trees now miss only their insertion targets at the slow corner. The
 tile's latest register is five cells behind the ``clk`` pin on the south
