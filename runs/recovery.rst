@@ -1,5 +1,5 @@
-Power and area recovery: the release 1.0 baseline
-=================================================
+Power and area recovery: release 1.0 and release 1.1
+====================================================
 
 Release 1.1 takes power and area out of release 1.0, which is commit
 ``f9987fa`` with the layouts tile-8 and top-23. This record keeps one
@@ -52,11 +52,14 @@ Baseline
 
 Power is at TT with the ``workload`` activity, dynamic / leakage in mW.
 Buffer counts are given as top / tile, for one tile. Cell counts in the
-first column's labels are release 1.0's, and main's stand beside its
-figures. Main's column was read from the layouts tile-23 and top-28
-(files of commit ``6c3e0b8``) with sign-off's ``power``, ``slack`` and
-``electrical`` checks run alone, since no whole sign-off run was made on
-them.
+first column's labels are release 1.0's, and release 1.1's stand beside
+its figures. The second column was read from the layouts tile-23 and
+top-28 (files of commit ``6c3e0b8``) with sign-off's ``power``,
+``slack`` and ``electrical`` checks run alone, before any whole run. The
+whole recording runs (``recording_96f94e7.rst``) and the release runs of
+release 1.1 (``release.rst``) gave the same power, slack and drop
+figures, and the release build's netlists and parasitics are byte for
+byte those that the column was read from.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +67,7 @@ them.
 
    * - Figure
      - 1.0 (tile-8, top-23)
-     - main (tile-23, top-28)
+     - 1.1 (tile-23, top-28)
    * - Top power, total
      - 440.415 (291.983 dynamic, 4.433 leakage, 144.000 stated for the
        SRAMs), an estimate
@@ -198,8 +201,8 @@ The own clock-tree check fails at both levels on this baseline, as
 ``signoff/pending`` lists. Its targets at SS are 148.1 ps of insertion in
 the tile and 296.3 ps at the top, 37.0 ps of skew and 74.1 ps of slew.
 
-Main against release 1.0
-------------------------
+Release 1.1 against release 1.0
+-------------------------------
 
 The top draws 386.9 mW at the workload, 53.5 mW (12.2%) less than
 release 1.0's 440.4 mW, with every testbench figure unchanged. The SRAMs'
@@ -214,15 +217,16 @@ and the top's logic draws 3.2 mW more. Leakage of the standard cells fell
 from 667.1 to 189.1 uW at the top and from 56.0 to 46.8 uW in a tile
 (``leakage.rst``), but leakage is about 1% of the total either way.
 
-A whole sign-off run of tile-23 (16 minutes) passes 27 checks, the
-die-area goal of 5,941 um2 among them, and fails only ``record``::
+Against release 1.0's recorded figures, a whole sign-off run of tile-23
+passed 27 checks, the die-area goal of 5,941 um2 among them, and failed
+only ``record``::
 
    fail power_mw: 6.5732, recorded as 5.7241 (within 0.114)
    fail synth_cells: 18621, recorded as 17979 (within 360)
    fail wire_length_um: 1.9192e+05, recorded as 2.007e+05 (within 4.01e+03)
 
-The recorded figures are release 1.0's, so both levels need a new
-recording before release 1.1. The top was not run whole.
+Both levels were then recorded again, and their whole runs give SIGNOFF
+PASS (``recording_96f94e7.rst``).
 
 Where the top's buffers come from
 ---------------------------------

@@ -1,5 +1,170 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``a737fea``, the RTL frozen at ``96f94e7`` with the
+layouts of tile-23 and top-28. Its runs were made in a fresh clone of
+that commit whose ``build`` link pointed to an empty folder, so every
+result below comes from committed files and the installed tools, at 4
+threads. The recorded figures that the ``--release`` runs compare with
+come from the recording runs of the same layouts
+(``recording_96f94e7.rst``) and stand in ``runs/signoff.csv``.
+
+Both levels give SIGNOFF PASS in their ``--release`` runs, with every
+recorded figure matched. The design is still not signed off in full: the
+project's own clock-tree check fails at both levels on insertion at SS,
+as it did on the recorded build, and ``signoff/pending`` lists it.
+
+Commands and times
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Command
+     - Time
+     - Result
+   * - ``make -k tile top own-checks handoff``
+     - 12 min 3 s
+     - Both levels from RTL to GDS, ECO stage included; own checks and
+       hand-off views (below)
+   * - ``make -k signoff SIGNOFF_FLAGS=--release``
+     - 114 min 35 s
+     - Nothing rebuilt. The tile's and then the top's ``--release`` runs,
+       the own checks and the hand-off views once more, with the same
+       results
+   * - of which ``signoff run signoff/fru_tile.toml -j 4 --release``
+     - 16 min 54 s
+     - SIGNOFF PASS, 27 checks, ``record`` 17 of 17
+   * - of which ``signoff run signoff/karshi_fru.toml -j 4 --release``
+     - 94 min 40 s
+     - SIGNOFF PASS, 29 checks, ``record`` 25 of 25
+   * - ``signoff lock`` in the repository's own checkout
+     - 1 s
+     - LOCK PASS
+
+The clone has no lock folder beside it, so ``lock`` was not applicable in
+its two runs, and ``signoff lock`` in the repository's own checkout,
+whose locked files are those of ``a737fea``, compared them instead. The
+clean build's synthesized and final netlists, DEF and SPEF files are
+byte for byte those of the recorded build, and so are its hand-off
+views but the GDS files, which hold the same geometry (KLayout
+LayoutDiff) and differ only in the date stamp of the GDS header.
+
+Verdict lines
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fru_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 5675 s
+           note: the deck ran on 280 of the die's 1400 windows; --seed draws others
+           note: 194652 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS karshi_fru: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Figures
+~~~~~~~
+
+The ``--release`` runs read the same figures as the recording runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup, worst over modes and corners
+     - +23.8 ps
+     - +18.3 ps (func, SS, the broadcast to tile 5)
+   * - Hold, worst
+     - +9.6 ps
+     - +7.5 ps
+   * - Static drop, worst rail
+     - 0.209% (1.46 mV)
+     - 1.247% (8.73 mV), an estimate
+   * - Power at the workload (TT)
+     - 6.573 mW
+     - 386.9 mW, an estimate (SRAMs and tiles from their views)
+   * - Clock skew, port skew, clock slew
+     - 34.6 ps, 19.1 ps, 38.8 ps
+     - 26.8 ps, 12.1 ps, 28.8 ps
+   * - Goals
+     - die area 5,940.7 um2 (at most 5,941)
+     - 2.991 pixels a cycle, latency 24, spread 0, die area 133,828 um2
+       (at most 133,830)
+   * - Mutants
+     - 30 of 30, control 20 of 20
+     - 26 of 30, control 18 of 20
+   * - Coverage
+     - 100% of lines and branches
+     - 99.8% of lines, 99.5% of branches
+   * - Synthesized cells, placed cells
+     - 18,621, 21,185
+     - 64,912, 90,453
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+
+Own checks on the clean build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Flat timing, SS and FF, func and shift
+     - PASS: setup +4.7 ps (func SS), hold +7.7 ps (FF)
+   * - Flow slack (``make check-slack``)
+     - PASS: tile placed +16.4 / +27.5 ps and final +20.4 / +9.8 ps, top
+       placed +22.0 / +24.0 ps and final +28.4 / +7.7 ps
+   * - Floorplan and scan targets, both levels
+     - PASS: tile 92.448 x 64.260 um, 1.439:1, 64.8%, SLVT 5.4%. Die
+       490.752 x 272.700 um, 1.800:1, channels 11.96 to 12.00 um, SLVT
+       6.7%
+   * - Scan flush
+     - PASS: 0 of 2 tile chains and 0 of 16 top chains failed
+   * - Four-state reset, RTL and netlists
+     - PASS: no control output unknown after reset
+   * - Equivalence of the final netlists with the RTL
+     - PASS: tile in 5 s, top in 19 s
+   * - Register-file timing
+     - PASS: worst setup +20.6 ps (bypass, func SS), worst hold +29.5 ps
+       (bypass, func FF)
+   * - Static drop split at an activity of 0.2
+     - PASS: tile 0.394%, top 1.611%, stacked 0.784%
+   * - Clock trees
+     - FAIL at both levels on insertion at SS, as listed: tile 150.8 to
+       187.3 ps (148.1), top ``clk`` 327.7 to 358.8 ps and 377.0 ps to
+       the tiles' registers (296.3). Skew, slew, ``pclk`` and every FF
+       target pass
+   * - Hand-off views and their checks
+     - PASS at both levels: LEF and GDS agree, pins on their edges,
+       supplies and blockages as given, every port in each Liberty view,
+       every SDC object found on the final netlist
+
+Not run in the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The directed testbench runs beyond the design bench (``make bench``) and
+``make ci`` are not part of ``make signoff``. ``make bench`` ran at
+``6484dae``, whose RTL is the release's, with 17 of 18 runs passing and
+``edges`` the listed miss (``doc/results.rst``). CI runs them on every
+commit after the release, which change documents and records only.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``f9987fa``, the RTL frozen at ``0335b82`` with the
 layouts of tile-8 and top-23. Its runs were made in a fresh clone of that
@@ -15,7 +180,7 @@ levels, as it did on the recorded build, and ``signoff/pending`` lists it
 with the placed top's setup miss.
 
 Commands and times
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +216,7 @@ recorded build, and its GDS files hold the same geometry (they differ
 only in the date stamp of the GDS header).
 
 Verdict lines
--------------
+~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -67,7 +232,7 @@ Verdict lines
    SIGNOFF PASS karshi_fru: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Figures
--------
+~~~~~~~
 
 The ``--release`` runs read the same figures as the recording runs.
 
@@ -110,7 +275,7 @@ The ``--release`` runs read the same figures as the recording runs.
      - 0, 0
 
 Own checks on the clean build
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +315,7 @@ Own checks on the clean build
        every SDC object found on the final netlist
 
 Not run in the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The directed testbench runs beyond the design bench (``make bench``) and
 ``make ci`` are not part of ``make signoff``. They run in CI, also on the

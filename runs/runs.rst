@@ -604,8 +604,11 @@ tile-20 is kept. tile-21 and tile-22 are tile-20 with smaller gates for
 few registers, not kept (tile-21's cell count was not kept either).
 tile-23 is tile-20 with the ECO's leakage swaps, and top-28 the top on
 it with the SRAM clock gates (ICGx5), the crosstalk cures off, the
-planned clock trunk and the leakage swaps: main's layouts, built from the
-files of commit ``6c3e0b8``.
+planned clock trunk and the leakage swaps, built from the files of commit
+``6c3e0b8``. They are release 1.1's layouts, and their sign-off runs are
+the whole runs of ``recording_96f94e7.rst``. The clean-checkout build of
+release 1.1 (commit ``a737fea``, ``release.rst``) came out with the
+netlists, DEF and SPEF files of tile-23 and top-28 byte for byte.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
@@ -643,8 +646,8 @@ Twelve tiles come nearest the 316,000 placed cells of the requirement, so
 plan had a body, and the placed count of the top is swollen by the repair
 of a clock that synthesis missed by 937 ps (``top_second.rst``).
 
-The baseline of release 1.0 for power and area recovery, to which every
-run of release 1.1 adds a column, is ``recovery.rst``.
+The baseline of release 1.0 for power and area recovery, beside the
+figures of release 1.1, is ``recovery.rst``.
 
 Testbench runs on the RTL are recorded in ``bench_first.rst``.
 Equivalence of the placed netlists with the RTL (commit ``83be684``):
