@@ -470,3 +470,149 @@ on a synchronizer's first stage (``*.meta``). ``scan_en`` drives a tree
 of BUFx4 buffers, one for every 24 sinks, grouped by place. The flow's
 constraints leave ``scan_en`` free so that repair sees the shift paths,
 and sign-off holds it at 0 (func) or 1 (shift).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made in metal
+alone on the released base layers. The spares are placed and fixed in a
+stage of their own (``flow/spares.tcl``), after the power grid and
+before global placement, so that the placer, the tree builder and repair
+see them as obstacles and leave them where they are.
+
+Group
+~~~~~
+
+A group holds the kinds that a control fix in this netlist needs, in
+the drives that the flow lets stand (no ``xp`` or ``x1p`` cell, for pin
+access). The synthesized netlists use mostly inverters, buffers, the
+non-inverting AND-OR and OR-AND gates (``AO21``, ``AO22``, ``OA21``,
+``AO32``, ``OA332``), two-input AND and OR, and scan flops; the kit has no
+two-input multiplexer, so the group's ``AO22`` with one of its
+inverters is the mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, the mux's select
+   * - ``BUFx2``
+     - 1
+     - a buffer or a delay for hold
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gating terms
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - the netlist's most used two-input gates
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - inverting and-or terms
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - non-inverting and-or terms
+   * - ``AO22x1``
+     - 1
+     - a two-input mux, with an ``INVx2``
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 2
+     - state: a flag, a delayed enable
+   * - ``ICGx1``
+     - 1
+     - a clock gate for a new register
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants; the ``TIELO`` also ties the group's inputs
+
+That is 18 cells a group. The cells are RVT, the lowest leakage, since a
+spare leaks for the life of the part and a change of threshold is not a
+metal change.
+
+Every input of a spare is tied to its group's ``TIELO`` and every output
+is open. The flops' ``CLK``, ``D``, ``SI`` and ``SE`` and the clock gate's
+``CLK``, ``ENA`` and ``SE`` are tied low too. The spare flops are not on
+the scan chains and their clocks are held low rather than hung on the
+tree: on a chain they would need the clock, which would load the tree,
+add clock power and skew for cells that do nothing, and add hold paths
+to the chains; off it they are quiet and need no timing. A fix that uses
+a spare flop joins its ``CLK`` to the nearest leaf net of the clock tree
+and, where the new register must be testable, splices it into the chain
+that passes nearest, in metal (``SI`` from the flop before it, its ``QN``
+to the next), and gives that chain's new length in the fix's record.
+Because the spares drive nothing, sign-off's equivalence, structure and
+scan checks and the project's scan flush see no change from them; the
+project's scan check passes over the cells named ``spare_*``.
+
+Every spare cell and its tie net is ``dont_touch`` in the database, so
+repair, resizing, the leakage swaps and the tree builder leave them as
+they are, and no buffer is put on a tie net.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+About 1% of each level's standard cells (fill and taps aside) are
+spares. The groups are named ``spare_<site>_<n>`` after the site that the
+stage gives them, and each group's cells lie in three abutting rows around
+its site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Level
+     - Groups
+     - Cells
+     - Sites
+   * - tile
+     - 12
+     - 216 (1.0% of 21,185 in tile-23)
+     - A grid of 3 by 3 over the east side of the core, outside the
+       register-file fence, where the filter, clamp and blend and their
+       control lie (9 groups, one for every 70 um2), and 3 inside the
+       fence, on its centre line at a quarter, a half and three quarters
+       of its height (one for every 1,170 um2); the fence's three join its
+       group
+   * - top
+     - 50
+     - 900 (1.0% of 90,453 in top-28)
+     - The middle of each of the 6 channel crossings between the tiles;
+       the middle of each of the 17 channel runs beside a tile (9 upright,
+       8 across); 8 along the south strip, one above each pair of history
+       macros and between the pairs; 4 in the west strip in front of the
+       neighbourhood banks; 4 along the north strip; 6 in the east strip,
+       beside the collector; 3 beside the APB registers and the settings
+       transfer, in the south-west corner; 2 beside the delivery plan's
+       centre, at the channel crossings next to the die's centre
+
+The top's sites follow the tiles' places, which the floorplan fixes, so
+the sites move with the floorplan rather than standing at written
+coordinates. The places where a late fix is likeliest get the most
+groups: the delivery plan's cells fill the channels (31 groups lie in
+them or at their crossings), the APB registers and settings transfer lie
+in the south-west corner (3 more beside the 2 of the south strip there),
+and the collector in the east strip (6). In the tile the control of the
+filter, clamp and blend lies on the east side, which has 9 of the 12
+groups on 37% of the core.
+
+A site that falls on a macro, its halo or a blockage moves to the nearest
+place where the whole group fits in free rows, and the stage fails if
+none lies within 20 um. The stage then checks, and the floorplan check
+checks again on the final layout, that each level has its number of
+groups, that each group is whole (18 cells of the listed kinds, placed,
+fixed and within 10 um of its site), and that the groups are spread: no
+two within 8 um, and every point of the core within the level's bound of
+a group (top 70 um, tile 30 um), with the tiles and macros counted as
+covered. After routing, no group lies on a GCell that the final global
+route's congestion report lists.
+
+The tile's outline and the die stay as in release 1.1: the spares take
+1.0% of each level's cells and about 0.8% of the cell area, which the
+outlines' growth allows for.

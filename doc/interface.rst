@@ -474,6 +474,27 @@ The status registers show the core, so they return to 0 on ``rst_n`` and
      - 0
      - Frame starts accepted since the last core reset, wrapping at 16
        bits
+   * - 0x014
+     - ``REVISION``
+     - 3:0
+     - ``METAL``
+     - RO
+     - 0
+     - Metal revision, from tie cells of the layout (see Revision)
+   * -
+     -
+     - 23:16
+     - ``MINOR``
+     - RO
+     - 2
+     - Minor release number, from the RTL
+   * -
+     -
+     - 31:24
+     - ``MAJOR``
+     - RO
+     - 1
+     - Major release number, from the RTL
    * - 0x020
      - ``GEOMETRY``
      - 9:0
@@ -584,6 +605,8 @@ The reset values of whole words are:
      - Reset
    * - ``STATUS``, ``ERRORS``, ``FRAME_COUNT``
      - 0x00000000
+   * - ``REVISION``
+     - 0x01020000 in release 1.2, before any metal change
    * - ``GEOMETRY``
      - 0x00A003C0
    * - ``JITTER``
@@ -611,6 +634,29 @@ stored and read back, and the unit's behaviour with it is not specified.
 The unit places the fovea in 4-pixel blocks (``cx div 4``, ``cy div 4``),
 so bits 1:0 of ``COLUMN`` and ``ROW`` are kept and read back but change no
 pixel.
+
+Revision
+--------
+
+``REVISION`` tells software which release and which metal revision of
+the unit it runs on. ``MAJOR`` and ``MINOR`` are constants of the RTL
+(1 and 2 in release 1.2) and change only with a new RTL release, which
+also means new base layers. ``METAL`` starts at 0 in each release and
+counts the metal-only revisions of its layout.
+
+Each ``METAL`` bit is the output of a tie cell that the RTL instantiates
+and the layout keeps: a pair of cells side by side, one tying low and one
+tying high, with the bit's net on the low cell's output and the high
+cell's output left open. A metal revision moves a bit's net from one
+cell's output pin to the other's, which changes only wires and vias, so
+each bit can be flipped, and flipped back, by a metal-only change. The
+pairs stand beside the APB registers at the top; their instances are
+``u_regs.u_metal.g_bit[k].u_lo`` and ``u_regs.u_metal.g_bit[k].u_hi``
+for bit ``k``. A metal change that fixes the design sets ``METAL`` to the
+next value, so four bits count 15 metal revisions of one release.
+
+Like ``ID``, ``REVISION`` has no reset and reads the same value at every
+access.
 
 Commit and status
 -----------------
