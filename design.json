@@ -29,6 +29,7 @@
     "rtl/top/fru_ingest_check.sv",
     "rtl/top/fru_ingest_mirror.sv",
     "rtl/top/fru_ingest_plan.sv",
+    "rtl/top/fru_metal_revision.sv",
     "rtl/top/fru_plan_group.sv",
     "rtl/top/fru_plan_pack.sv",
     "rtl/top/fru_plan_pop.sv",

@@ -38,6 +38,7 @@ module fru_apb_regs
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_ERRORS = 12'h00C;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h010;
+  localparam logic [11:0] ADDR_REVISION = 12'h014;
   localparam logic [11:0] ADDR_GEOMETRY = 12'h020;
   localparam logic [11:0] ADDR_JITTER = 12'h024;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h028;
@@ -48,6 +49,8 @@ module fru_apb_regs
   localparam logic [11:0] ADDR_BLEND = 12'h040;
 
   localparam logic [31:0] ID_VALUE = 32'h4B465255;
+  localparam logic [7:0] REVISION_MAJOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd2;
 
   // Fovea centres hold {row, column}, the blend table entry n in bits
   // 8n+7:8n, all other fields as in their registers.
@@ -300,6 +303,15 @@ module fru_apb_regs
     assign frame_count[i] = ^frame_gray_sync[15:i];
   end
 
+  // metal revision
+  logic [3:0] metal_revision;
+
+  fru_metal_revision #(
+    .BITS(4)
+  ) u_metal (
+    .value(metal_revision)
+  );
+
   // read mux
   // A core reset clears several bits of the Gray count in one edge, and the
   // per-bit synchronizers can pass any mix of them, so FRAME_COUNT reads 0
@@ -313,6 +325,7 @@ module fru_apb_regs
       ADDR_STATUS: read_value = core_rst_n ? {commit_frame_seen, 14'd0, ready_sync, xfer_req || deferred} : '0;
       ADDR_ERRORS: read_value = 32'(errors_sync);
       ADDR_FRAME_COUNT: read_value = core_rst_n ? 32'(frame_count) : '0;
+      ADDR_REVISION: read_value = {REVISION_MAJOR, REVISION_MINOR, 12'd0, metal_revision};
       ADDR_GEOMETRY: read_value = {8'd0, programmed.bands, 6'd0, programmed.width4};
       ADDR_JITTER: read_value = 32'(programmed.jitter);
       ADDR_THRESHOLD: read_value = 32'(programmed.threshold);
@@ -341,17 +354,28 @@ module fru_apb_regs
     reset_seen = 1'b0;
   end
 
+  // Judging starts one edge after the reset was seen, because a random
+  // start can release the synchronized reset for one cycle on the very edge
+  // that sets the flag, and simulators differ on which value disable iff
+  // then reads.
+  logic judging;
+
+  initial begin
+    judging = 1'b0;
+  end
+
   always @(posedge pclk) begin
     if (rst_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
+    judging <= reset_seen && rst_n === 1'b1;
   end
 
   // assertions
-  a_transfer_held: assert property (@(posedge pclk) disable iff (!reset_seen || rst_n !== 1'b1)
+  a_transfer_held: assert property (@(posedge pclk) disable iff (!judging || rst_n !== 1'b1)
     xfer_req && $past(xfer_req) |-> $stable(xfer_set));
 
-  a_pending_with_request: assert property (@(posedge pclk) disable iff (!reset_seen || rst_n !== 1'b1)
+  a_pending_with_request: assert property (@(posedge pclk) disable iff (!judging || rst_n !== 1'b1)
     pending |-> xfer_req);
 
 endmodule

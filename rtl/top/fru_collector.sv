@@ -143,8 +143,13 @@ module fru_collector
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) res_valid_22 == (group_valid[DELAY-1] ? (12'b111 << (3 * tile_set)) : 12'd0));
 
   // A tile's pixel and texel carry one colour
+  // A result built from unknown SRAM data has no defined colour, and the two
+  // copies can resolve different bits of it, so only known results are
+  // compared.
   for (genvar tile = 0; tile < 12; tile++) begin : g_colour_check
-    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) res_valid[tile] |-> res_texel[40*tile +: 36] == res_pixel[40*tile +: 36]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      res_valid[tile] && !$isunknown({res_texel[40*tile +: 36], res_pixel[40*tile +: 36]}) |->
+      res_texel[40*tile +: 36] == res_pixel[40*tile +: 36]);
   end
 
 endmodule

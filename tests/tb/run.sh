@@ -6,15 +6,16 @@ cd "$(dirname "$0")/../.."
 
 out=${BENCH_DIR:-build/bench/tb}
 period_ns=0.7407
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells="$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 mkdir -p "$out"
 
-# Packages first, then the rest of the RTL, the macro models, the kit's sequential cells and the bench
+# Packages first, then the rest of the RTL, the macro models, the kit's clock gate and tie cells and the bench
 {
   ls rtl/*_pkg.sv rtl/*/*_pkg.sv 2>/dev/null || true
   ls rtl/*.sv rtl/*/*.sv | grep -v '_pkg\.sv$'
   ls sim/macros/*.sv 2>/dev/null || true
-  echo "$cells"
+  printf '%s\n' $cells
   cat tests/tb/bench.f
 } > "$out/files.f"
 
