@@ -67,6 +67,15 @@ if {[llength $gates]} {
 }
 puts "clock gates held: [llength $gates]"
 
+# Tie cells of the RTL
+# The metal revision's tie cells stay as instantiated, with their outputs
+# read as signals, so that a metal change can swap one for its twin.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*" *]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+puts "tie cells held: [llength $ties]"
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The stages guide the equivalence check and leave the netlist as it is
