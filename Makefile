@@ -51,7 +51,8 @@ $(TILE)/synth.v: $(TILE)/synth.stamp
 $(eval $(call stage,fru_tile,floorplan,flow/floorplan_tile.tcl,synth.v,))
 $(eval $(call stage,fru_tile,scan,flow/scan_swap.tcl,floorplan.odb,))
 $(eval $(call stage,fru_tile,pdn,flow/pdn_tile.tcl,scan.odb,))
-$(eval $(call stage,fru_tile,gplace,flow/gplace.tcl,pdn.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,fru_tile,spares,flow/spares.tcl,pdn.odb,))
+$(eval $(call stage,fru_tile,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,fru_tile,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,fru_tile,place,flow/place.tcl,repair.odb,))
 
@@ -74,12 +75,13 @@ $(TILE)/abstract.lef: $(TILE)/abstract.stamp
 	    $(call run_layout,flow/abstract.tcl,$(TILE)/abstract_$$corner.log) || exit 1; \
 	done
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-repair tile-place tile-abstract
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-spares tile-gplace tile-repair tile-place tile-abstract
 .PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-gds
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-scan: $(TILE)/scan.odb
 tile-pdn: $(TILE)/pdn.odb
+tile-spares: $(TILE)/spares.odb
 tile-gplace: $(TILE)/gplace.odb
 tile-repair: $(TILE)/repair.odb
 tile-place: $(TILE)/place.odb
@@ -103,7 +105,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 $(eval $(call stage,karshi_fru,floorplan,flow/floorplan_top.tcl,synth.v,$(TILE)/abstract.lef $(TILE)/abstract_slow.lib $(LAYOUT_SETTINGS_karshi_fru)))
 $(eval $(call stage,karshi_fru,scan,flow/scan_swap.tcl,floorplan.odb,))
 $(eval $(call stage,karshi_fru,pdn,flow/pdn_top.tcl,scan.odb,))
-$(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,pdn.odb,flow/scan_stitch.tcl $(TILE)/gplace.odb))
+$(eval $(call stage,karshi_fru,spares,flow/spares.tcl,pdn.odb,))
+$(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitch.tcl $(TILE)/gplace.odb))
 $(eval $(call stage,karshi_fru,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,karshi_fru,place,flow/place.tcl,repair.odb,))
 
@@ -115,12 +118,13 @@ $(eval $(call stage,karshi_fru,eco,flow/eco.tcl,route.odb,))
 $(eval $(call stage,karshi_fru,final,flow/final.tcl,eco.odb,))
 $(TOP)/final.v: $(TOP)/final.odb
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-repair top-place
+.PHONY: top-synth top-floorplan top-scan top-pdn top-spares top-gplace top-repair top-place
 .PHONY: top-cts top-groute top-route top-eco top-final top-gds
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
 top-pdn: $(TOP)/pdn.odb
+top-spares: $(TOP)/spares.odb
 top-gplace: $(TOP)/gplace.odb
 top-repair: $(TOP)/repair.odb
 top-place: $(TOP)/place.odb

@@ -96,3 +96,24 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Spares
+# Groups of 18 RVT cells, 1% of the tile's cells: a 3 by 3 grid east of
+# the fence and three in the fence's west part. In the fence's middle the
+# groups pushed the file's cells east, where its global route is busiest,
+# and left 120 violations after detailed routing.
+set spare_group {
+  TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_search 20.0
+set spare_groups 12
+set spare_min_gap 8.0
+set spare_reach 30.0
+set spare_layout tile
+set spare_east_grid {3 3}
+set spare_fence_heights {0.2 0.5 0.8}
+set spare_fence_across 0.2

@@ -144,3 +144,33 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Spares
+# Groups of 18 RVT cells, 1% of the top's cells, in the channels and their
+# crossings, round the tile grid and beside the APB registers, the
+# settings transfer and the delivery plan. The register points are the
+# middle of those units' cells in top-28.
+set spare_group {
+  TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_search 20.0
+set spare_groups 50
+set spare_min_gap 8.0
+set spare_reach 70.0
+set spare_layout top
+set spare_south_count 8
+set spare_west_count 4
+set spare_west_inset 14.0
+set spare_north_count 4
+set spare_east_count 6
+set spare_register_points {{88.0 18.0} {100.0 30.0} {103.0 20.0}}
+set spare_plan_channel 1
+set spare_plan_offset 16.0
+# The metal revision's tie pairs, beside the APB registers' read mux
+set spare_metal_pattern {u_regs\.u_metal\.g_bit\\?\[(\d+)\\?\]}
+set spare_metal_bits 4
+set spare_metal_point {95.0 25.0}

@@ -120,8 +120,22 @@ proc tool_options {name} {
   expr {[info exists ::env($variable)] ? $::env($variable) : ""}
 }
 
-# Markers that detailed routing left, from its report; any one stops the
-# flow
+# Markers that detailed routing left, from its report
+proc router_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+# Any marker left stops the flow
 proc check_router_violations {report} {
   set count 0
   if {[file exists $report]} {

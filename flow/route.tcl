@@ -5,6 +5,15 @@ load_stage -corners -tree
 
 # Route
 detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
+
+# A second call goes on from the first one's wires. The router stops once
+# its count no longer falls, and in the tile's register file, under the M5
+# straps, that left a few dozen markers that a second call cleared.
+set left [router_violations $::env(OUTPUT).drc.rpt]
+if {$left > 0} {
+  puts "route: $left violations left, routing again"
+  detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_router_violations $::env(OUTPUT).drc.rpt
 
 # Antennas

@@ -181,9 +181,14 @@ proc register_of {flop} {
 }
 
 # Flops by clock port
+# Spare flops stay off the chains, with their clocks held
 set flops_by_clock {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && [string match spare_*_tie [$clock_net getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

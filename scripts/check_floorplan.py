@@ -158,6 +158,7 @@ def read_def(path):
         design["components"][unescape(match.group(1))] = {
             "master": match.group(2),
             "place": (float(place.group(2)), float(place.group(3)), place.group(4)) if place else None,
+            "status": place.group(1) if place else None,
         }
 
     for text in statements(sections["PINS"]):
@@ -273,6 +274,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--congestion", help="global route congestion report of the same layout")
     args = parser.parse_args()
 
     try:
@@ -287,6 +289,8 @@ def main():
         design = read_def(args.def_path)
         check = Check()
         run_checks(check, settings, macros, design)
+        if "spare_group" in settings:
+            check_spares(check, settings, macros, design, args.congestion)
     except (Failed, OSError, KeyError, ValueError, IndexError) as error:
         print("FAIL  %s: the check could not run: %s" % (args.level, error))
         return 1
@@ -508,7 +512,11 @@ def check_chains(check, settings, macros, design, cells, blocks):
         return found
 
     first_stage = re.compile(settings["scan_first_stage"].replace(".", r"\.").replace("*", ".*").replace("[", r"\[").replace("]", r"\]"))
-    flops = {name for name, c in cells.items() if c["master"].startswith("SDF")}
+    # A spare flop whose clock and scan enable are still on its group's tie
+    # net is quiet and stays off the chains; one that a fix has used is not
+    quiet = {name for name, c in cells.items() if c["master"].startswith("SDF")
+             and all(re.fullmatch(r"spare_\w+_tie", net_of.get((name, pin)) or "") for pin in ("CLK", "SE"))}
+    flops = {name for name, c in cells.items() if c["master"].startswith("SDF") and name not in quiet}
     plain = [name for name, c in cells.items() if re.match(r"^(DFF|ASYNC)", c["master"])]
     domains = tcl_list(settings["scan_domains"])
     wanted = []
@@ -567,6 +575,129 @@ def check_chains(check, settings, macros, design, cells, blocks):
     fanout = len(loads.get(enable, []))
     check.judge("scan_enable", enable is not None and 0 < fanout <= int(settings["scan_enable_fanout"]),
                 "scan_en drives %d loads, at most %s" % (fanout, settings["scan_enable_fanout"]))
+
+
+def read_congestion(path, dbu):
+    """GCells that the global route's congestion report lists, in um."""
+    boxes = []
+    with open(path) as handle:
+        for line in handle:
+            if line.strip().startswith("bbox ="):
+                numbers = [float(v) for v in re.findall(r"-?\d+\.\d+", line)]
+                if len(numbers) != 4:
+                    raise Failed("unreadable line in %s: %s" % (path, line.strip()))
+                boxes.append(tuple(numbers))
+            elif line.strip() and not re.match(r"^(violation type|srcs|comment|bbox)", line.strip()):
+                raise Failed("unreadable line in %s: %s" % (path, line.strip()))
+    return boxes
+
+
+def check_spares(check, settings, macros, design, congestion):
+    """Spare groups: number, contents, placement, ties and spread."""
+    dbu = design["dbu"]
+    components = design["components"]
+    wanted = {}
+    words = tcl_list(settings["spare_group"])
+    for master, count in zip(words[0::2], words[1::2]):
+        wanted[master] = int(count)
+    groups = defaultdict(list)
+    for name, component in components.items():
+        match = re.fullmatch(r"spare_([a-z]\d+)_(\d\d)", name)
+        if match:
+            groups[match.group(1)].append(name)
+        elif name.startswith("spare_"):
+            raise Failed("spare cell %s is not named by its group" % name)
+
+    # Contents, status and ties
+    connected_pins = {member for members in design["nets"].values() for member in members}
+    faults = []
+    centres = {}
+    for group, names in sorted(groups.items()):
+        have = defaultdict(int)
+        for name in names:
+            have[components[name]["master"]] += 1
+        if dict(have) != wanted:
+            faults.append("group %s holds %s" % (group, " ".join("%s %d" % item for item in sorted(have.items()))))
+        loose = [name for name in names if components[name]["status"] != "FIXED"]
+        if loose:
+            faults.append("group %s has %d cells not fixed" % (group, len(loose)))
+        tie = "spare_%s_tie" % group
+        tied = set(design["nets"].get(tie, []))
+        for name in names:
+            master = macros[components[name]["master"]]
+            for pin, info in master["pins"].items():
+                if info.get("use") in ("POWER", "GROUND"):
+                    continue
+                on_tie = (name, pin) in tied
+                connected = (name, pin) in connected_pins
+                if info["direction"] == "INPUT" and not on_tie:
+                    faults.append("%s/%s is not on %s" % (name, pin, tie))
+                elif info["direction"] == "OUTPUT" and components[name]["master"] == settings["spare_tie"]:
+                    if not on_tie:
+                        faults.append("%s/%s does not drive %s" % (name, pin, tie))
+                elif info["direction"] == "OUTPUT" and connected:
+                    faults.append("%s/%s is not open" % (name, pin))
+        if any(components[name]["place"] is None for name in names):
+            continue
+        boxes = [bbox(components[name], macros, dbu) for name in names]
+        centres[group] = (sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes), sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes),
+                          (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)))
+    count = len(groups)
+    cells = sum(len(names) for names in groups.values())
+    standard = sum(1 for name, c in components.items()
+                   if macros[c["master"]]["class"] == "CORE" and not PHYSICAL.match(c["master"]) and not name.startswith("spare_"))
+    check.judge("spare_groups", count == int(settings["spare_groups"]) and not faults,
+                "%d groups of %d cells (%d wanted), %d spare cells, %.2f%% of %d standard cells; %s" % (
+                    count, sum(wanted.values()), int(settings["spare_groups"]), cells,
+                    100.0 * cells / max(1, standard), standard, "; ".join(faults[:4]) or "each whole, fixed, inputs tied, outputs open"))
+
+    # Fence: groups named f* lie in it and belong to its group
+    if "fence_name" in settings:
+        region = design["regions"].get(settings["fence_name"], [])
+        members = set(design["groups"].get(settings["fence_name"], {}).get("members", []))
+        wrong = []
+        for group, (x, y, box) in centres.items():
+            inside = any(b[0] / dbu <= box[0] and box[2] <= b[2] / dbu and b[1] / dbu <= box[1] and box[3] <= b[3] / dbu for b in region)
+            touching = any(overlap(box, tuple(v / dbu for v in b)) for b in region)
+            in_group = all(name in members for name in groups[group])
+            if group.startswith("f") != inside or (group.startswith("f") and not in_group) or (not group.startswith("f") and touching):
+                wrong.append(group)
+        fenced = sum(1 for group in centres if group.startswith("f"))
+        check.judge("spare_fence", not wrong and fenced == len(tcl_list(settings["spare_fence_heights"])),
+                    "%d groups in %s, %d in its way or astray %s" % (fenced, settings["fence_name"], len(wrong), " ".join(wrong[:4])))
+
+    # Spread: apart from each other, and every free point of the core near one
+    gap = float(settings["spare_min_gap"])
+    close = [(a, b) for a in sorted(centres) for b in sorted(centres) if a < b
+             and math.hypot(centres[a][0] - centres[b][0], centres[a][1] - centres[b][1]) < gap]
+    rows = design["rows"]
+    core = (min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
+            max(r[0] + r[2] for r in rows) / dbu, max(r[1] for r in rows) / dbu + 0.27)
+    blocks = [bbox(c, macros, dbu) for c in components.values() if macros[c["master"]]["class"] == "BLOCK"]
+    farthest, where = 0.0, None
+    step = 2.0
+    y = core[1]
+    while y <= core[3] and centres:
+        x = core[0]
+        while x <= core[2]:
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blocks):
+                distance = min(math.hypot(x - cx, y - cy) for cx, cy, _ in centres.values())
+                if distance > farthest:
+                    farthest, where = distance, (x, y)
+            x += step
+        y += step
+    reach = float(settings["spare_reach"])
+    check.judge("spare_spread", centres and not close and farthest <= reach,
+                "groups at least %.0f um apart (%d pairs closer), farthest free point %.1f um from a group at %s, at most %.0f" % (
+                    gap, len(close), farthest, "(%.0f, %.0f)" % where if where else "none", reach))
+
+    # Congestion
+    if congestion:
+        spots = read_congestion(congestion, dbu)
+        crowded = [group for group, (_, _, box) in sorted(centres.items())
+                   if any(overlap(box, spot) for spot in spots)]
+        check.judge("spare_congestion", not crowded, "%d congested GCells in %s, %d groups on one %s" % (
+            len(spots), os.path.basename(congestion), len(crowded), " ".join(crowded[:4])))
 
 
 if __name__ == "__main__":

@@ -197,7 +197,13 @@ def analyse(def_path, macros, liberty, blocks, first_stage, domains):
         return int(match.group(2) or 0)
 
     faults = []
-    scan_flops = sorted(instance for instance, role in roles.items() if role["role"] == "scan")
+    # A spare flop whose clock and scan enable are still on its group's tie
+    # net is quiet and stays off the chains; one that a fix has used is not
+    def quiet(instance):
+        return all(re.fullmatch(r"spare_\w+_tie", net_of.get((instance, pin)) or "") for pin in ("CLK", "SE"))
+
+    spares = sorted(instance for instance, role in roles.items() if role["role"] == "scan" and quiet(instance))
+    scan_flops = sorted(instance for instance, role in roles.items() if role["role"] == "scan" and not quiet(instance))
     plain = sorted(instance for instance, role in roles.items() if role["role"] in ("flop", "latch"))
     if plain:
         faults.append("%d flops or latches without scan, such as %s" % (len(plain), plain[0]))
@@ -297,7 +303,7 @@ def analyse(def_path, macros, liberty, blocks, first_stage, domains):
     if missed:
         faults.append("scan_en misses %d scan flops or blocks, such as %s" % (len(missed), missed[0]))
 
-    return {"chains": chains, "faults": faults, "flops": len(scan_flops), "blocks": sorted(scan_blocks)}
+    return {"chains": chains, "faults": faults, "flops": len(scan_flops), "blocks": sorted(scan_blocks), "spares": len(spares)}
 
 
 def main():
@@ -354,9 +360,9 @@ def main():
     if result["faults"]:
         print("FAIL  %s: %d scan faults" % (args.level, len(result["faults"])))
         return 1
-    print("PASS  %s: %d chains, %d scan flops of its own%s, all on one chain each" % (
+    print("PASS  %s: %d chains, %d scan flops of its own%s, all on one chain each; %d spare flops off the chains" % (
         args.level, len(result["chains"]), result["flops"],
-        " and %d blocks" % len(result["blocks"]) if result["blocks"] else ""))
+        " and %d blocks" % len(result["blocks"]) if result["blocks"] else "", result["spares"]))
     return 0
 
 

@@ -294,7 +294,11 @@ def trace(netlist, blocks, report):
             inversions += head_inversions
         results.append((length, inversions % 2, fault))
 
-    flops = [instance for instance, master in netlist.masters.items() if OTHER_STATE.match(master)]
+    # A spare flop whose clock and scan enable are still on its group's tie
+    # net is quiet and stays off the chains; one that a fix has used is not
+    quiet = {instance for instance, master in netlist.masters.items() if SCAN_FLOP.match(master)
+             and all(re.fullmatch(r"spare_\w+_tie", netlist.pins.get(instance, {}).get(pin, "")) for pin in ("CLK", "SE"))}
+    flops = [instance for instance, master in netlist.masters.items() if OTHER_STATE.match(master) and instance not in quiet]
     off_chain = [instance for instance in flops if instance not in used]
     for instance in off_chain[:20]:
         print(f"{netlist.name}: {netlist.masters[instance]} {instance} is on no chain", file=report)

@@ -5,4 +5,5 @@ rtl/common/fru_clock_gate.sv
 rtl/top/fru_apb_reg.sv
 rtl/top/fru_apb_regs.sv
 rtl/top/fru_core_settings.sv
+rtl/top/fru_metal_revision.sv
 tests/unit/control/control_tb.sv

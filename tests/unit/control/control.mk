@@ -11,8 +11,10 @@ VERILATOR ?= verilator
 CONTROL_DIR := tests/unit/control
 CONTROL_OUT := build/control
 CONTROL_RTL := rtl/fru_pkg.sv rtl/common/fru_sync.sv rtl/common/fru_reset_sync.sv \
-	rtl/common/fru_clock_gate.sv rtl/top/fru_apb_reg.sv rtl/top/fru_apb_regs.sv rtl/top/fru_core_settings.sv
+	rtl/common/fru_clock_gate.sv rtl/top/fru_apb_reg.sv rtl/top/fru_apb_regs.sv rtl/top/fru_core_settings.sv \
+	rtl/top/fru_metal_revision.sv
 CONTROL_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CONTROL_TIE_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 CONTROL_TESTS := registers commit errors reset_core reset_apb reset_both stale frame_reset
 CONTROL_RANDOM_MODULES := fru_core_settings fru_apb_regs fru_reset_sync
 CONTROL_SEEDS ?= 1 2
@@ -26,7 +28,7 @@ control_run = if $(2) > $(CONTROL_OUT)/$(1).log 2>&1 && grep -q "^PASS $(3)$$" $
 
 $(CONTROL_OUT)/files.f: $(CONTROL_RTL) $(CONTROL_DIR)/control_tb.sv
 	mkdir -p $(CONTROL_OUT)
-	printf '%s\n' $(abspath $^) "-v $(CONTROL_CELLS)" > $@
+	printf '%s\n' $(abspath $^) "-v $(CONTROL_CELLS)" "-v $(CONTROL_TIE_CELLS)" > $@
 
 # Every test in four states and from random start states. The reset sweeps
 # run once more with a 5 ns core clock, where the core clock sets the
@@ -57,5 +59,5 @@ control-lint:
 	mkdir -p $(CONTROL_OUT)
 	$(VERILATOR) --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 	  $(CONTROL_ALL_RTL) sim/macros/*.sv \
-	  -v $(CONTROL_CELLS) --top-module karshi_fru > $(CONTROL_OUT)/lint.log 2>&1
-	@grep "^%Warning" $(CONTROL_OUT)/lint.log | grep -v "$(CONTROL_CELLS)" || true
+	  -v $(CONTROL_CELLS) -v $(CONTROL_TIE_CELLS) --top-module karshi_fru > $(CONTROL_OUT)/lint.log 2>&1
+	@grep "^%Warning" $(CONTROL_OUT)/lint.log | grep -v -e "$(CONTROL_CELLS)" -e "$(CONTROL_TIE_CELLS)" || true

@@ -503,7 +503,7 @@ module control_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic error;
-    logic [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h050, 12'h100, 12'hFFC, 12'h022};
+    logic [11:0] unmapped[8] = '{12'h060, 12'h018, 12'h01C, 12'h02C, 12'h050, 12'h100, 12'hFFC, 12'h022};
     settings_t s;
 
     // reset values, core still in reset
@@ -513,6 +513,7 @@ module control_tb;
     presetn = 1'b1;
     apb_expect(12'h008, 32'h0);
     apb_expect(12'h000, 32'h4B465255);
+    apb_expect(12'h014, 32'h01020000);
     apb_expect(12'h004, 32'h0);
     apb_expect(12'h00C, 32'h0);
     apb_expect(12'h010, 32'h0);
