@@ -325,7 +325,7 @@ foreach site $sites {
     $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
       if {[$mterm getIoType] eq "INPUT"} {
