@@ -51,8 +51,8 @@ $(TILE)/synth.v: $(TILE)/synth.stamp
 $(eval $(call stage,fru_tile,floorplan,flow/floorplan_tile.tcl,synth.v,))
 $(eval $(call stage,fru_tile,scan,flow/scan_swap.tcl,floorplan.odb,))
 $(eval $(call stage,fru_tile,pdn,flow/pdn_tile.tcl,scan.odb,))
-$(eval $(call stage,fru_tile,spares,flow/spares.tcl,pdn.odb,))
-$(eval $(call stage,fru_tile,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,fru_tile,spares,flow/spares.tcl,pdn.odb,flow/spare_groups.tcl))
+$(eval $(call stage,fru_tile,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitch.tcl flow/spare_groups.tcl))
 $(eval $(call stage,fru_tile,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,fru_tile,place,flow/place.tcl,repair.odb,))
 
@@ -105,8 +105,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 $(eval $(call stage,karshi_fru,floorplan,flow/floorplan_top.tcl,synth.v,$(TILE)/abstract.lef $(TILE)/abstract_slow.lib $(LAYOUT_SETTINGS_karshi_fru)))
 $(eval $(call stage,karshi_fru,scan,flow/scan_swap.tcl,floorplan.odb,))
 $(eval $(call stage,karshi_fru,pdn,flow/pdn_top.tcl,scan.odb,))
-$(eval $(call stage,karshi_fru,spares,flow/spares.tcl,pdn.odb,))
-$(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitch.tcl $(TILE)/gplace.odb))
+$(eval $(call stage,karshi_fru,spares,flow/spares.tcl,pdn.odb,flow/spare_groups.tcl))
+$(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitch.tcl flow/spare_groups.tcl $(TILE)/gplace.odb))
 $(eval $(call stage,karshi_fru,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,karshi_fru,place,flow/place.tcl,repair.odb,))
 
@@ -167,14 +167,22 @@ signoff-top: $(TOP)/final.gds $(TOP)/final.v
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
 check-floorplan: check-floorplan-tile check-floorplan-top
 check-floorplan-tile: $(TILE)/final.odb
-	$(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(TILE)/final.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
+	$(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(TILE)/final.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	  --congestion $(TILE)/groute.congestion.rpt
 check-floorplan-top: $(TOP)/final.odb
-	$(PYTHON) scripts/check_floorplan.py --level karshi_fru --def $(TOP)/final.def --settings flow/karshi_fru.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(TILE)/abstract.lef
+	$(PYTHON) scripts/check_floorplan.py --level karshi_fru --def $(TOP)/final.def --settings flow/karshi_fru.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(TILE)/abstract.lef \
+	  --congestion $(TOP)/groute.congestion.rpt
 
-# The check must fail on a floorplan that misses its targets
+# The check must fail on a floorplan that misses its targets, and on the
+# routed tile with one spare group taken out
 .PHONY: check-floorplan-case
-check-floorplan-case:
+check-floorplan-case: $(TILE)/final.odb
 	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def tests/cases/floorplan_bad_tile.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
+	mkdir -p $(BUILD)/checks
+	grep -v -E '^ *- spare_e4_[0-9]+ ' $(TILE)/final.def > $(BUILD)/checks/spare_group_removed.def
+	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(BUILD)/checks/spare_group_removed.def --settings flow/fru_tile.tcl \
+	  --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/checks/spare_group_removed.txt
+	grep -q -E "FAIL  spare_groups +11 groups" $(BUILD)/checks/spare_group_removed.txt
 
 # Equivalence of each level's final netlist with its RTL, scan held off.
 # At the top the tiles and SRAMs are boxes compared at their pins.

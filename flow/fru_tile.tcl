@@ -99,9 +99,10 @@ foreach vt {R L SL} {
 
 # Spares
 # Groups of 18 RVT cells, 1% of the tile's cells: a 3 by 3 grid east of
-# the fence and three in the fence's west part. In the fence's middle the
-# groups pushed the file's cells east, where its global route is busiest,
-# and left 120 violations after detailed routing.
+# the fence and three in the fence's west part. The fence's groups are
+# placed after global placement. Fixed before it, anywhere in the fence,
+# they cost 6.5% more wire at global route and 40% more overflowing
+# GCells, and detailed routing left 42 to 111 markers in the fence.
 set spare_group {
   TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
   NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
@@ -117,3 +118,5 @@ set spare_layout tile
 set spare_east_grid {3 3}
 set spare_fence_heights {0.2 0.5 0.8}
 set spare_fence_across 0.2
+set spare_late_areas {fence}
+set spare_late_search 8.0

@@ -11,6 +11,13 @@ source flow/scan_stitch.tcl
 
 # Placement with the chains and the scan_en tree in
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Spares of the areas that take them only now
+if {[info exists spare_late_areas] && [llength $spare_late_areas]} {
+  set spare_pass late
+  source flow/spare_groups.tcl
+  global_connect
+}
 estimate_parasitics -placement
 report_stage
 
