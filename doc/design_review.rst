@@ -690,3 +690,127 @@ in the kit's views.
      - 290 gates in the synthesized top, 250 for register banks and 40
        for SRAM pins.
      - Synthesis report
+
+Review of the spare cells and the revision register
+---------------------------------------------------
+
+The spare cells (``doc/floorplan.rst``, Spare cells) and the ``REVISION``
+register (``doc/interface.rst``, Revision) were reviewed before their RTL
+and flow, from the requirements and the changed specification and
+floorplan, with release 1.1's layouts for figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 67
+     - A spare flop has its clock on a tie net. The scan stitcher, which
+       takes every scan flop and walks its clock back to a port, stops on
+       it, and the three scan checks count 24 tile and 100 top flops on no
+       chain. Exempted by name alone, a spare that a fix has clocked but
+       not stitched would pass too.
+     - high
+     - A spare flop is quiet while its ``CLK`` and ``SE`` are on its
+       group's tie net. The stitcher and the three checks pass over
+       exactly those, and any other scan flop must be on a chain.
+     - Layout flow through placement; scan checks and scan flush on
+       both levels; the floorplan check's ``spare_groups`` item
+   * - 68
+     - Spare flops held with ``dont_touch`` are known to stop the tree
+       builder when they sit on the clock net.
+     - high
+     - None needed: their clocks are on the tie net, which the tree
+       builder never takes up.
+     - Tree stage of both levels
+   * - 69
+     - The revision's tie cells can be merged with the design's other
+       constants in synthesis, folded into the read mux, or moved and
+       cloned by the layout tool's tie repair, which at the top adds about
+       1,500 tie cells. A metal change would then find no pair to move
+       the bit between.
+     - high
+     - Synthesis holds the RTL's tie cells. The spare stage places each
+       pair abutting beside the APB registers and holds both cells and
+       their nets.
+     - Synthesized and final netlists (each bit's net from ``u_lo`` to a
+       read-mux gate); metal ECO try
+   * - 70
+     - After a metal change, the RTL, the equivalence checks and the
+       bench still expect ``METAL`` 0, and the frozen check's ``logic``
+       item refuses a rewired gate.
+     - medium
+     - A metal change carries an RTL patch of the revision bit (and of
+       the fix), and the bench takes the expected ``METAL`` as a plusarg.
+       Its own sign-off configuration keeps the base layers, pins, outline
+       and ports, not ``logic``.
+     - Metal ECO procedure (``doc/eco.rst``) and its try
+   * - 71
+     - The timing check's set-up check might count the held spare clocks
+       as unclocked registers.
+     - medium
+     - Checked before the plan was kept: sign-off's early check of the
+       placed tile with its spares passes ``constrained``.
+     - ``signoff run --early`` on the tile (CI)
+   * - 72
+     - "The nearest leaf net" can give a new register the clock of an
+       unrelated clock gate, or ``pclk`` for a ``clk`` fix, and leaves
+       hold unchecked. A stitched spare with ``SE`` still tied breaks its
+       chain in shift.
+     - medium
+     - A fix takes the leaf of the same gate (or ungated branch) as the
+       registers it talks to, puts ``SE`` on ``scan_en`` and stitches into
+       a chain of that clock, then reruns the clock-tree check and hold in
+       both modes.
+     - Metal ECO procedure
+   * - 73
+     - The fence's groups on its centre line leave its corners 32 um from
+       a group, and sit where tile-23's global route is busiest.
+     - medium
+     - The fence's groups stand in its quieter west part. Placed before
+       global placement anywhere in the fence they cost 6.5% more wire and
+       left router markers, so they are placed right after it.
+     - Floorplan check (``spare_spread``, ``spare_fence``,
+       ``spare_congestion``); tile routing
+   * - 74
+     - A group 70 um from a fix adds about 195 ps to the path through it
+       (30 um in the tile, about 72 ps), more than the setup slack left.
+     - medium
+     - The floorplan says which paths a distant spare can serve: the
+       spread bound is for logic fixes with that much slack, and the
+       dense groups sit at the likeliest places.
+     - Documented; a fix's own sign-off run
+   * - 75
+     - The benches and the plan take 0x014 as an unmapped offset, and
+       "reads the same in either reset" cannot be tested while
+       ``apb_pready`` is 0 in the APB reset.
+     - medium
+     - The benches use another unmapped offset and check the whole
+       ``REVISION`` word. The register map says it reads the same value at
+       every access.
+     - ``apb`` run and every run's first reads; control unit bench
+   * - 76
+     - Two groups at one channel crossing cannot be 8 um apart, and the
+       top's central crossing is its busiest spot.
+     - low
+     - The delivery plan's two extra groups sit in the channel runs 16 um
+       from the crossings.
+     - Floorplan check (``spare_spread``, ``spare_congestion``)
+   * - 77
+     - The site table's arithmetic was wrong in places (one group for
+       every 232 um2 east of the fence, not 70), and a site's move was not
+       defined.
+     - low
+     - Figures corrected; a group is judged where the stage put it.
+     - Spare stage log; floorplan check
+   * - 78
+     - The RTL now holds kit cells, so every own simulation needs their
+       models.
+     - low
+     - Every RTL file list carries the kit's tie-cell models from the
+       installed platform.
+     - ``make bench``, control unit bench, reset simulation

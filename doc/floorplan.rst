@@ -478,7 +478,15 @@ Both levels carry spare cells, so that a late fix can be made in metal
 alone on the released base layers. The spares are placed and fixed in a
 stage of their own (``flow/spares.tcl``), after the power grid and
 before global placement, so that the placer, the tree builder and repair
-see them as obstacles and leave them where they are.
+see them as obstacles and leave them where they are. The tile's three
+groups inside the register-file fence are the exception: they are placed
+and fixed right after global placement, before repair and detailed
+placement, each within 8 um of its site where it covers the least area of
+placed cells, so that detailed placement moves few of the file's cells.
+Fixed before global placement, anywhere in the fence, they took the
+tile's global-route wire from 249,500 to 266,400 um and its overflowing
+GCells from about 1,700 to 2,100 to 3,000, and detailed routing ended with
+42 to 111 markers in the fence's south-east corner, by the clock pin.
 
 Group
 ~~~~~
@@ -542,18 +550,39 @@ is open. The flops' ``CLK``, ``D``, ``SI`` and ``SE`` and the clock gate's
 the scan chains and their clocks are held low rather than hung on the
 tree: on a chain they would need the clock, which would load the tree,
 add clock power and skew for cells that do nothing, and add hold paths
-to the chains; off it they are quiet and need no timing. A fix that uses
-a spare flop joins its ``CLK`` to the nearest leaf net of the clock tree
-and, where the new register must be testable, splices it into the chain
-that passes nearest, in metal (``SI`` from the flop before it, its ``QN``
-to the next), and gives that chain's new length in the fix's record.
-Because the spares drive nothing, sign-off's equivalence, structure and
-scan checks and the project's scan flush see no change from them; the
-project's scan check passes over the cells named ``spare_*``.
+to the chains; off it they are quiet and need no timing. A spare flop
+counts as quiet while its ``CLK`` and ``SE`` are on its group's tie net.
+The scan stitching and the project's three scan checks pass over exactly
+those, and count them, and any other scan flop must be on a chain.
+
+A fix that uses a spare flop takes its ``CLK`` from a leaf net of the same
+clock and the same clock gate (or ungated branch) as the registers it
+exchanges data with, never simply the nearest leaf, which in the fence
+belongs to one entry's gate and in the south-west corner may be
+``pclk``. Where the new register must be testable it moves ``SE`` to the
+nearest ``scan_en`` net and splices the flop into a chain of its clock
+(``SI`` from the flop before it, its ``QN`` to the next), and the fix's
+record gives that chain's new length. A spare clock gate takes ``SE``
+from ``scan_en`` too. The fix then reruns the clock-tree check and hold at
+FF in both modes. Because unused spares drive nothing, sign-off's
+equivalence, structure and timing checks see no change from them.
 
 Every spare cell and its tie net is ``dont_touch`` in the database, so
 repair, resizing, the leakage swaps and the tree builder leave them as
-they are, and no buffer is put on a tie net.
+they are, and no buffer is put on a tie net. The tree builder never meets
+the spare flops, whose clocks are on the tie net.
+
+A spare is slow over distance: an ``x1`` gate 30 um from the point it
+fixes adds about 70 ps to the path, and 70 um about 195 ps, more than the
+setup slack that either level leaves. The groups at the likeliest places
+serve timing-critical fixes, and the spread bound below is for logic
+fixes with that much slack.
+
+The top's four ``REVISION`` metal bits (``doc/interface.rst``, Revision)
+are placed by the same stage: each bit's ``TIELO`` and its unused
+``TIEHI`` twin abut in one row beside the APB registers' read mux, about
+(94.8, 25) um, fixed and held with their nets, so that the layout tool's
+tie repair neither moves nor clones them.
 
 Number and places
 ~~~~~~~~~~~~~~~~~
@@ -576,10 +605,10 @@ its site.
      - 216 (1.0% of 21,185 in tile-23)
      - A grid of 3 by 3 over the east side of the core, outside the
        register-file fence, where the filter, clamp and blend and their
-       control lie (9 groups, one for every 70 um2), and 3 inside the
-       fence, on its centre line at a quarter, a half and three quarters
-       of its height (one for every 1,170 um2); the fence's three join its
-       group
+       control lie (9 groups, one for every 232 um2), and 3 inside the
+       fence, at a fifth of its width from its west edge and at a fifth,
+       a half and four fifths of its height (one for every 1,170 um2); the
+       fence's three join its group
    * - top
      - 50
      - 900 (1.0% of 90,453 in top-28)
@@ -590,7 +619,8 @@ its site.
        neighbourhood banks; 4 along the north strip; 6 in the east strip,
        beside the collector; 3 beside the APB registers and the settings
        transfer, in the south-west corner; 2 beside the delivery plan's
-       centre, at the channel crossings next to the die's centre
+       centre, in the upright channel between tile columns 1 and 2, 16 um
+       above each crossing
 
 The top's sites follow the tiles' places, which the floorplan fixes, so
 the sites move with the floorplan rather than standing at written
@@ -604,14 +634,16 @@ groups on 37% of the core.
 
 A site that falls on a macro, its halo or a blockage moves to the nearest
 place where the whole group fits in free rows, and the stage fails if
-none lies within 20 um. The stage then checks, and the floorplan check
-checks again on the final layout, that each level has its number of
-groups, that each group is whole (18 cells of the listed kinds, placed,
-fixed and within 10 um of its site), and that the groups are spread: no
-two within 8 um, and every point of the core within the level's bound of
-a group (top 70 um, tile 30 um), with the tiles and macros counted as
-covered. After routing, no group lies on a GCell that the final global
-route's congestion report lists.
+none lies within 20 um. It prints each group's place and its distance
+from the site. The floorplan check holds the final layout to the plan:
+each level has its number of groups, each group is whole (18 cells of
+the listed kinds, fixed, every input on the group's tie net, every
+output open but the tie cell's), the fence's groups lie in the fence and
+no other group touches it, and the groups are spread: no two centres
+within 8 um, and every point of the core within the level's bound of a
+group centre, in a straight line (top 70 um, tile 30 um), with the tiles
+and macros counted as covered. No group lies on a GCell that the
+level's global-route congestion report lists.
 
 The tile's outline and the die stay as in release 1.1: the spares take
 1.0% of each level's cells and about 0.8% of the cell area, which the
