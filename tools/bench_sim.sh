@@ -1,7 +1,14 @@
 #!/usr/bin/env bash
 # Four-state runs of the testbench in Poppy, one for each line of tests/tb/runs.txt or for the tests named as arguments.
+# With --random-start the design starts from a random two-state value instead of 0.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+random_start=0
+if [ "${1:-}" = "--random-start" ]; then
+  random_start=1
+  shift
+fi
 
 POPPY=${POPPY:-poppy}
 threads=${SIMULATION_THREADS:-4}
@@ -20,15 +27,22 @@ while read -r line; do
   fi
   seed=$(echo "$line" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
   log="$out/poppy_$name.log"
+  # Registers and memories start at 0, as in Verilator's runs
+  start_state=(--x-initial 0)
+  if [ "$random_start" -eq 1 ]; then
+    log="$out/poppy_random_$name.log"
+    start_state=(--two-state="random:${seed:-1}" --two-state-module karshi_fru)
+  fi
   start=$(date +%s.%N)
   status=0
-  # Registers and memories start at 0, as in Verilator. From unknown, the errors run trips the collector's
-  # colour assertion on results that its case leaves undefined (tools/logs/bench_errors_unknown_start.txt).
   # shellcheck disable=SC2086
-  "$POPPY" sim --timescale 1ns/1ps -f "$out/files.f" --top karshi_fru_tb --seed "${seed:-1}" --x-initial 0 \
+  "$POPPY" sim --timescale 1ns/1ps -f "$out/files.f" --top karshi_fru_tb --seed "${seed:-1}" "${start_state[@]}" \
     --threads "$threads" --build-threads "$threads" $line +period_ns=$period_ns > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^FIGURE |^poppy: ' "$log" | tail -n 1)
+  if [ "$random_start" -eq 1 ]; then
+    name="$name (random start)"
+  fi
   result=$(grep -E '^[0-9]+ passed' "$log" || true)
 
   # Poppy reports a failed assertion as ERROR and runs on, so a run with +expect_assertion=PATTERN passes

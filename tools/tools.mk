@@ -50,6 +50,16 @@ run_simulation_random = $(call run_simulation,$(1),$(2),$(3)) --two-state=random
 # $(run_bench) [TEST...]
 run_bench = tools/bench_sim.sh
 
+# The same from a random two-state start of karshi_fru, drawn from each
+# line's +seed: $(run_bench_random) [TEST...]
+run_bench_random = tools/bench_sim.sh --random-start
+
+# One top-level testbench line from a zero start on a file list of its own,
+# for a bad input that stands in for a file of the RTL:
+# $(call run_bench_files,FILELIST,PLUSARGS)
+run_bench_files = $(POPPY) sim --timescale 1ns/1ps -f $(1) --top karshi_fru_tb --seed 1 --x-initial 0 \
+	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $(2) +period_ns=0.7407
+
 # The shell scripts take the simulator and its thread count from here
 export POPPY SIMULATION_THREADS
 
