@@ -90,7 +90,7 @@
       "+test=motion +seed=8",
       "+test=lead +seed=9",
       "+test=loopback +seed=10",
-      "+test=coarse +seed=11",
+      "+test=coarse +seed=11 +then=prefill_hold",
       "+test=apb +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },

@@ -665,9 +665,9 @@ A write of 1 to ``CTRL.COMMIT`` copies the programmed set into a transfer
 set and sets ``STATUS.PENDING``. The core applies the transfer set at the
 next beat with frame start that it accepts on the sample stream, and every
 group of that frame and no earlier group uses it. ``PENDING`` then
-clears, within about 4 ``pclk`` cycles, and ``COMMIT_FRAME`` shows the
-core's frame count of that frame (the count after the frame start was
-counted).
+clears at most 4 ``pclk`` cycles after that beat (Status timing), and
+``COMMIT_FRAME`` shows the core's frame count of that frame (the count
+after the frame start was counted).
 A commit written while ``PENDING`` is 1 is ignored, and one written while
 it is 0 is always taken. Software therefore writes the settings, commits,
 and can tell from ``COMMIT_FRAME`` which frame took them.
@@ -690,9 +690,9 @@ and can tell from ``COMMIT_FRAME`` which frame took them.
        cycle in which that frame's first group reaches the tiles, cycle 12
        after its releasing beat
    * - ``CTRL.CLEAR_ERRORS``
-     - In the core within 4 ``pclk`` cycles. ``ERRORS`` reads 0 about 3
-       ``pclk`` cycles later, unless a new error has set a bit since. The
-       testbench reads it 8 cycles after the write
+     - In the core before the next ``pclk`` edge. ``ERRORS`` reads 0 at
+       most 3 ``pclk`` cycles after the write (Status timing), unless a
+       new error has set a bit since
 
 The core needs a few cycles of both clocks to take the set, so a commit
 must come some time before the frame start that should apply it. In the
@@ -723,9 +723,71 @@ APB reset alone, ``PENDING`` and ``COMMIT_FRAME`` read 0 and
 
 Reads have no side effects. An ``ERRORS`` bit stays set until
 ``CLEAR_ERRORS`` or a core reset clears it. ``FRAME_COUNT`` and ``ERRORS``
-are core values seen through synchronizers, so they can lag the core by
-about 3 ``pclk`` cycles. An error that happens in the cycle of a clear
-stays set.
+are core values seen through synchronizers, so ``FRAME_COUNT`` counts a
+frame start up to 3 ``pclk`` cycles after its beat and ``ERRORS`` shows a
+bit up to 2 cycles after the core sets it (Status timing). An error that
+happens in the cycle of a clear stays set.
+
+Status timing
+-------------
+
+The status registers follow the core through the two-flop synchronizers
+and registered status of the specification (Clocks, resets and modes).
+Each bound below counts the rising ``pclk`` edges after the edge of its
+event. An APB read completes on the ``pclk`` edge that ends its access
+phase and returns what the registers held just before that edge, so a
+bound of N cycles means that every read which completes on edge N + 1 or
+later returns the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - Register
+     - Counted from
+     - Bound
+     - Before the bound
+   * - ``STATUS.PENDING`` falls, ``COMMIT_FRAME`` loads
+     - The ``clk`` edge that takes the frame-start beat which applies the
+       commit
+     - 4 cycles, 0 from edge 5
+     - 1, or 0 with the new ``COMMIT_FRAME``
+   * - ``FRAME_COUNT`` counts a frame start
+     - The ``clk`` edge that takes the frame-start beat
+     - 3 cycles, new count from edge 4
+     - The old count or the new one
+   * - ``ERRORS`` after ``CTRL.CLEAR_ERRORS``
+     - The ``pclk`` edge that completes the write
+     - 2 cycles, 0 from edge 3
+     - The bits set before the clear, or 0
+   * - ``ERRORS`` after an error
+     - The ``clk`` edge at which the core sets the bit
+     - 2 cycles, set from edge 3
+     - 0 or 1
+
+The core registers a frame start on the ``clk`` edge after the one that
+takes its beat, or on the edge after that where the beat waits in the
+west port register while the plan is flushed after a band mark mismatch.
+The core's acknowledge of an applied commit rises on the next edge, and
+the Gray copy of the frame count changes one edge later. Both have
+changed by the fourth ``clk`` edge after the beat (3.0 ns), so before the
+second ``pclk`` edge. A synchronizer passes a change on the second
+``pclk`` edge after it, so the APB side has the acknowledge on edge 3 at
+the latest and drops its request, and with it ``PENDING``, on edge 4.
+``FRAME_COUNT`` is decoded from the synchronizer's output and has the new
+count after edge 3. For example, if the beat is taken 1 ns before a ``pclk`` edge, the
+acknowledge rises 0.5 ns after that edge, which is then edge 1, and
+``PENDING`` falls on edge 4. A ``CLEAR_ERRORS`` write toggles its flag on
+its own ``pclk`` edge. The core's synchronizer passes the toggle on the
+second ``clk`` edge after it and the core clears its bits on the third,
+at most 2.2 ns after the write, and the error bits' synchronizer passes
+the cleared bits on the second ``pclk`` edge after the write.
+
+These are the bounds of a simulation, in which no flop goes metastable.
+In silicon a synchronizer flop that does can keep the old value for one
+more edge of its clock, so each bound above can be one ``pclk`` cycle
+longer, and the core's clear one ``clk`` cycle later, which is still
+before the next ``pclk`` edge.
 
 Resets
 ------

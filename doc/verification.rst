@@ -39,9 +39,11 @@ Testbench
        assertion whose message matches the pattern stops the run, with no
        check failed before it
 
-``make bench`` runs the lines that start from zero in the simulator that
-the team uses, through ``tools/bench_sim.sh``, and the three that start
-from a random state through ``run.sh`` (``tools/README.rst`` says why).
+``make bench`` runs every line in the simulator that the team uses,
+through ``tools/bench_sim.sh``. The three lines that start from a random
+state (``+verilator+rand+reset+2``) run there from a random two-state
+start of ``karshi_fru`` drawn from the line's ``+seed``, and again in
+Verilator through ``run.sh``, because sign-off runs the bench in Verilator.
 
 ``clk`` runs at ``+period_ns`` (0.7407 ns by default) and ``pclk`` at 10 ns,
 with a phase drawn from ``+seed``. The pclk edges are kept off the clk
@@ -111,10 +113,16 @@ Checks in every run
        cycles of the rise of ``presetn`` may wait up to three cycles.
        ``apb_pslverr`` follows the register map, and no read returns an
        unknown bit
+   * - Revision
+     - The first APB access after the power-up resets reads ``REVISION``,
+       which must be exactly 0x01020000 with ``METAL`` set to ``+metal``
+       (0 unless given)
    * - Status
      - After every frame start: ``FRAME_COUNT`` equals the frame starts
        since the last core reset, ``CORE_READY`` is 1, and ``PENDING`` and
        ``COMMIT_FRAME`` show whether a pending commit was taken there
+   * - Status timing
+     - The bounds of ``doc/interface.rst`` (Status timing), below
    * - Errors
      - ``ERRORS`` is 0 at the end of the run, or, where ``errors.hex`` has
        errors, matches it after every frame and clears with
@@ -125,13 +133,60 @@ Checks in every run
    * - Case files
      - A missing, short or inconsistent case file fails the run
 
+Status timing
+~~~~~~~~~~~~~
+
+The register map bounds the time that ``PENDING``, ``FRAME_COUNT`` and
+``ERRORS`` take to follow the core, in ``pclk`` edges after the event. The
+bench reads them back to back after each event and counts the edge on
+which every read completes from the time of the event's own edge, so a
+read lands on each edge in turn over a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Reads and rule
+   * - Every frame start
+     - ``FRAME_COUNT``, and ``STATUS`` in turn with it while a commit is
+       pending, up to edge 7. ``FRAME_COUNT`` must hold the new count from
+       edge 4, and the old or the new count before. Odd run frames start
+       their reads one cycle later, and every other pair of frames reads
+       ``STATUS`` first
+   * - Every commit that a frame start applies
+     - ``PENDING`` must read 0 from edge 5. The bench tells that the frame
+       start applied the commit from its read of ``STATUS`` 8 cycles after
+       it
+   * - Every ``CLEAR_ERRORS``
+     - ``ERRORS`` up to edge 7, 0 from edge 3 and before that 0 or the bits
+       read before the clear. Every other clear starts its reads one cycle
+       later. The read 8 cycles after the write follows
+
+The reads end before the bench's own read 8 cycles after the event, so
+every later access keeps its time. A frame start is skipped where a core
+reset came after it, or where the control process reaches it too late for
+a read by edge 7. Each run prints the latest edge on which a read still
+returned the old value and the number of events read, in a line that
+begins ``status timing:``.
+
+``make bench-status-case`` runs the ``errors`` and ``apb`` lines with
+``tests/cases/status_sync_slow.sv``, a synchronizer of four flops, in
+place of ``fru_sync``. Both must end in ``BENCH FAIL``, ``errors`` with a
+read of ``ERRORS`` after a clear and ``apb`` with reads of ``PENDING`` and
+``FRAME_COUNT`` past their bounds.
+
 Runs
 ----
 
 Each run ends with a line ``N passed, M failed`` and then ``BENCH PASS``
 or ``BENCH FAIL``. A run's case, frame count and sweep size can be changed
 with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
-``+coarse_ns``, ``+settle`` and ``+commit_margin``.
+``+coarse_ns``, ``+settle`` and ``+commit_margin``. ``+then=CASE`` plays
+each frame of another case once after the run's own frames, without gaps
+in either input stream and without a reset between, so that the geometry
+changes with a commit as between any two frames. ``+metal=N`` sets the
+``METAL`` field that ``REVISION`` must read, for a later metal revision.
 
 .. list-table::
    :header-rows: 1
@@ -217,20 +272,22 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        cycles (below)
      - Finding 11; delivery rate at region edges that move every frame
    * - ``coarse``
-     - coarse
+     - coarse, then prefill_hold
      - All 2x2 and all 4x4 frames, region corners across band and frame
-       edges, a middle region 9 blocks high on each side of the centre
-     - Req. 2, findings 2 and 3
+       edges, a middle region 9 blocks high on each side of the centre.
+       Then the two frames of ``prefill_hold`` (``+then``)
+     - Req. 2, findings 2 and 3; a geometry change between cases
    * - ``apb``
      - reset
      - Reset values, every setting written with ones, zeros and a random
-       value and read back, writes to read-only registers, 17 unmapped and
-       3 unaligned addresses, ``CTRL`` with 0 and with ``CLEAR_ERRORS``,
-       then a second
-       commit while ``PENDING`` with another ``GEOMETRY``, which frame 0
-       must ignore. Frames 1, 3, 5, 7 and 9 then each take a commit while
-       ``CTRL.COMMIT`` is written back to back from before their start
-       until 24 ``pclk`` cycles after it (below)
+       value and read back, writes to read-only registers (``REVISION``
+       with its value inverted, which must complete without
+       ``apb_pslverr`` and leave it as it was), 17 unmapped and 3
+       unaligned addresses, ``CTRL`` with 0 and with ``CLEAR_ERRORS``,
+       then a second commit while ``PENDING`` with another ``GEOMETRY``,
+       which frame 0 must ignore. Frames 1, 3, 5, 7 and 9 then each take a
+       commit while ``CTRL.COMMIT`` is written back to back from before
+       their start until 24 ``pclk`` cycles after it (below)
      - Registers and commit in ``doc/interface.rst``
    * - ``edges``
      - edges_stream
@@ -274,6 +331,12 @@ with ``+case``, ``+frames``, ``+passes``, ``+trials``, ``+fine_steps``,
        band start, one cycle before the earliest legal release. The run
        must stop at the ingest's assertion on the band turn
      - That assertion
+   * - ``prefill_hold``
+     - prefill_hold
+     - A prefill group followed by seven empty groups, with its release
+       held back by the render pipe, at four columns of each frame. Both
+       input streams without gaps (below)
+     - Prefill mask of the delivery plan while the plan runs ahead
 
 The sweep runs choose their frames from the expected files that exist.
 The commit case has a second result only for frame 3 on frame 2's
@@ -360,7 +423,7 @@ fails where its case has none.
 Region edges, band turns and frame starts
 -----------------------------------------
 
-Six runs test the delivery with prefill and the full register file of the
+Seven runs test the delivery with prefill and the full register file of the
 specification. They drive the ports only and check pixels, texels, latency
 and marks as every other run does. Where the present RTL does not yet do
 what they check, they fail, as the last table of this section shows.
@@ -657,15 +720,40 @@ not reached. ``run.sh`` and ``tools/bench_sim.sh`` pass the line only when
 an assertion whose message matches ``band.turn`` stops it, which is the
 message of the ingest's band-turn assertion.
 
+Prefill holds
+~~~~~~~~~~~~~
+
+The ``prefill_hold`` case is 32 columns and one band, in two frames. In
+each eye rows 0 to 3 are 2x2 over one block of 8 columns (16 to 23 on the
+left, 8 to 15 on the right) and every other row is 4x4, so the column
+before each reload of those rows (15 and 23 on the left, 7 and 15 on the
+right) has no values of its own. Its group 0 takes three values of the
+reload column as prefill, and its groups 1 to 7 are empty. The render
+pipe sends 24 empty beats before the beat that releases that group 0, so
+the plan runs ahead of the release as far as its records allow, and the
+group stage skips the seven empty groups and reaches group 0 of the
+reload column while the prefill group waits for its release. The run
+streams without gaps and checks every pixel and texel as every other run
+does. The ``coarse`` line plays the case again after its own frames, so
+that sign-off's mutants and coverage see it.
+
+The case was written for mutant 91 of the top's draw (Mutants that no
+input reaches, below), which needs the step stage to hold such a prefill
+group for eight cycles. On the present RTL the step stage issues every
+prefill group in the cycle after it takes it, in this case as in every
+other run, so the case gives the shape that the mutant needs but not the
+hold.
+
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on the RTL with the prefill of the specification's
-Delivery plan, all 18 lines in Verilator (``run.sh``) and in the four-state
-simulator (``tools/bench_sim.sh``), with the same verdicts and check counts
-in both. The twelve runs of the earlier sections
-pass (``workload``: 2.991 pixels a cycle, 48 stall cycles, latency 24 for
-every pixel, 17,056 cycles).
+These runs were made on release 1.2's RTL, all 19 lines in Verilator
+(``run.sh``) and in the four-state simulator (``tools/bench_sim.sh``), with
+the same verdicts and check counts in both (``runs/bench_1_2.rst``). The
+twelve runs of the earlier sections pass (``workload``: 2.991 pixels a
+cycle, 48 stall cycles, latency 24 for every pixel, 17,083 cycles, of which
+27 are the read of ``REVISION`` before the first frame). The times below
+are the four-state simulator's.
 
 .. list-table::
    :header-rows: 1
@@ -686,23 +774,28 @@ every pixel, 17,056 cycles).
        full-height entry column 95 takes 24 of column 96's 72 values.
        Latency is 24 for every pixel
    * - ``mirror_stall``
-     - pass, 6.8 s
+     - pass, 7.1 s
      - Holds of 10 cycles after every group of a column, every pixel
        against the model
    * - ``edge_motion``
-     - pass, 1.1 s
+     - pass, 1.7 s
      - The band test in the tile, from the motion and ``task_clamp``
    * - ``commit_edge``
-     - pass, 163 s
+     - pass, 97 s
      - Every commit offset against the model, as before the prefill
    * - ``band_turn``
-     - pass, 1.0 s
+     - pass, 1.2 s
      - Band-start beat 1 cycle and first release 3 cycles after the band's
        last release. After a wrong mark the next frame start was taken,
        and every pixel of the band before matched
    * - ``band_early``
-     - pass, 0.2 s
+     - pass, 0.6 s
      - Stopped by the ingest's assertion, band turn of 2 cycles
+   * - ``prefill_hold``
+     - pass, 0.6 s
+     - Every pixel and texel against the model, with the release of each
+       prefill group held back by 24 beats. The step stage issued each of
+       the 8 prefill groups in the cycle after it took it
 
 Plan unit bench
 ~~~~~~~~~~~~~~~
@@ -802,9 +895,15 @@ beat in 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
 The specification gives no time from a ``CTRL.COMMIT`` write to the
 earliest frame start that can take it. The bench leaves 96 cycles.
 
-The six runs of the previous section are not in the sign-off bench list
+The seven runs of the previous section are not in the sign-off bench list
 (``design.json``), which takes at most twelve runs that last under 40
-seconds together. ``make bench`` runs all 18, and so does CI.
+seconds together, but its ``coarse`` line plays the ``prefill_hold``
+case. ``make bench`` runs all 19, and so does CI.
+
+The bound on ``ERRORS`` after an error is not checked, because the ports
+do not show the ``clk`` edge at which the core sets a bit. The status
+timing is checked only as a simulation gives it, without the extra edge
+that a metastable synchronizer flop can add in silicon.
 
 ``ERRORS`` is not judged in the ``reset_core`` and ``reset_both`` runs,
 because the specification does not say whether beats dropped after a core
@@ -1058,10 +1157,16 @@ the history window's handling of a wrong pair mark is missed. The tile's
 own bench reaches all 194 lines and 56 branches of the tile. No exclusion
 is used at either level (recording runs of ``runs/recording_96f94e7.rst``).
 
-These branches of the top are not reached, and have no test yet:
+On release 1.2's RTL, with the bench of that release, the twelve runs reach
+2,611 of 2,615 lines and 822 of 825 branches (99.8% and 99.6%), and
+sign-off's draw of mutants gives the figures and survivors of the table
+below, as on the frozen RTL (``runs/bench_1_2.rst``). The
+``coarse`` line now reaches ``fru_ingest.sv`` line 536, ``replan`` set by a
+frame start that takes a commit the plan had not laid out for: the commit
+of the ``prefill_hold`` case comes after the plan has laid out the next
+frame on ``coarse``'s set, so the frame-start beat lays it out again. These
+branches of the top are not reached, and have no test yet:
 
-* ``fru_ingest.sv`` line 536, ``replan`` set by a frame start that takes
-  a commit the plan had not laid out for, or the reverse
 * ``fru_plan_group.sv`` line 244, an advance out of group 7 with no
   column waiting to load
 * ``fru_plan_group.sv`` line 643, a reload value four groups on
@@ -1078,7 +1183,7 @@ These branches of the top are not reached, and have no test yet:
    * - ``karshi_fru``
      - 26 of 30, 1 proved equivalent
      - 18 of 20
-     - 99.8% and 99.5%
+     - 99.8% and 99.6%
    * - ``fru_tile``
      - 30 of 30, 2 proved equivalent
      - 20 of 20, 1 set aside
@@ -1185,8 +1290,8 @@ a test cannot tell them from the design.
        clamp takes them, and no task that started before the end of the
        reset leaves the tile, because the reset clears its stage valids
 
-Two more survivors are reached by the runs, but what they change is
-left free by the interface or is not reached by any of the twelve runs.
+Two more survivors are reached by the runs. What the first changes is
+left free by the interface, and the second changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -1207,14 +1312,23 @@ left free by the interface or is not reached by any of the twelve runs.
        after a drop, so the bench does not judge that cycle
    * - ``fru_plan_step.sv`` line 133: ``took`` stuck at 1
      - ``taken_write`` is then repeated in every cycle in which the step
-       stage holds a group that has prefill left, with the same group and
-       choice, because both registers load only as a group is taken. The
-       repeat matters only if the group stage has meanwhile left the same
-       group of the next column and cleared its entry, which takes eight
-       advances. It can skip empty groups without the step stage, so a
-       long hold of a prefill group that is followed by seven empty groups
-       could reach it. No case of the twelve runs has a prefill group held
-       that long, and no test reaches it yet. It is open
+       stage holds a group ``g`` of column ``x`` that has prefill left,
+       with the same group and choice. The repeat changes a state only in
+       the cycle in which the group stage leaves group ``g`` of the reload
+       column ``x + 1``, where it keeps that group's mask entry valid. The
+       next group to read the entry is group ``g`` of column ``x + 2``,
+       and the mask can only remove values of reloading rows, which that
+       column has none of, because rates change only at multiples of 4.
+       That group clears the entry as it leaves, and the step stage cannot
+       hold group ``g`` of ``x`` until then, since the release control
+       keeps only 10 records behind a group that is not laid out and
+       ``x + 2`` lies 16 groups on. So no output changes. The
+       ``prefill_hold`` run gives the prefill group with seven empty groups
+       behind it, but not the hold (Prefill holds, above). In a trial copy
+       of the RTL that held every prefill group in the step stage for 12
+       cycles, the case reached the kept entry in all 8 of its prefill
+       groups, and the mutant still passed ``prefill_hold`` and ``coarse``
+       with the check counts of the same trial copy without it
 
 The draw on the RTL at its freeze, with the bench before the two
 additions above, gave 25 of 30 caught (1 proved equivalent) and control

@@ -12,8 +12,9 @@ model:
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# Testbench lines that start from a random state run in Verilator, and the
-# rest in the simulator (tools/README.rst gives the reason).
+# Every testbench line runs in the simulator. The lines that start from a
+# random state do so there as well, and run once more in Verilator, which
+# sign-off uses.
 BENCH_TESTS := $(shell sed -n 's/^+test=\([a-z_]*\).*/\1/p' tests/tb/runs.txt)
 BENCH_RANDOM_START := $(shell sed -n 's/^+test=\([a-z_]*\) .*+verilator+rand+reset.*/\1/p' tests/tb/runs.txt)
 BENCH_ZERO_START := $(filter-out $(BENCH_RANDOM_START),$(BENCH_TESTS))
@@ -21,8 +22,29 @@ BENCH_ZERO_START := $(filter-out $(BENCH_RANDOM_START),$(BENCH_TESTS))
 bench:
 	@status=0; \
 	$(if $(BENCH_ZERO_START),$(run_bench) $(BENCH_ZERO_START) || status=1;) \
+	$(if $(BENCH_RANDOM_START),$(run_bench_random) $(BENCH_RANDOM_START) || status=1;) \
 	$(if $(BENCH_RANDOM_START),tests/tb/run.sh $(BENCH_RANDOM_START) || status=1;) \
 	exit $$status
+
+# The testbench's status timing checks on synchronizers of four flops
+# (tests/cases/status_sync_slow.sv). The errors run must fail the bound of
+# CLEAR_ERRORS, and the apb run those of PENDING and FRAME_COUNT.
+STATUS_CASE := build/bench/status_case
+
+.PHONY: bench-status-case
+bench-status-case:
+	mkdir -p $(STATUS_CASE)
+	BENCH_DIR=$(STATUS_CASE) tests/tb/run.sh --files-only
+	sed 's#^rtl/common/fru_sync.sv$$#tests/cases/status_sync_slow.sv#' $(STATUS_CASE)/files.f > $(STATUS_CASE)/slow.f
+	grep -q '^tests/cases/status_sync_slow.sv$$' $(STATUS_CASE)/slow.f
+	$(call run_bench_files,$(STATUS_CASE)/slow.f,+test=errors +seed=6) > $(STATUS_CASE)/errors.log 2>&1 || true
+	$(call run_bench_files,$(STATUS_CASE)/slow.f,+test=apb +seed=12) > $(STATUS_CASE)/apb.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(STATUS_CASE)/errors.log
+	grep -q 'after CLEAR_ERRORS, 0 expected' $(STATUS_CASE)/errors.log
+	grep -q '^BENCH FAIL' $(STATUS_CASE)/apb.log
+	grep -q 'STATUS.PENDING read 1 on pclk edge' $(STATUS_CASE)/apb.log
+	grep -q 'FRAME_COUNT [0-9]* on pclk edge [0-9]* after the frame-start beat' $(STATUS_CASE)/apb.log
+	grep -h 'CHECK FAIL' $(STATUS_CASE)/errors.log $(STATUS_CASE)/apb.log | sed 's/ at [0-9.]* ns, cycle [0-9]*//' | sort | uniq -c
 
 tile-unit:
 	$(MAKE) -C tests/unit/tile all

@@ -312,6 +312,14 @@ def cut_band(beats, geometry, settings, _):
     del beats[1:]
 
 
+# Pauses of the render pipe, which break no rule
+
+def pause_before_release(beats, group, count):
+    """Put count empty beats before the beat that releases a group of the band."""
+    target = release_positions(beats)[group]
+    beats[target:target] = [fm.Beat(eye=beats[0].eye, band=beats[0].band) for _ in range(count)]
+
+
 # Cases
 
 @dataclass
@@ -325,6 +333,7 @@ class Case:
     errors: dict = field(default_factory=dict)
     late_commit: int = None
     late_whole: bool = False
+    pauses: dict = field(default_factory=dict)
 
 
 def random_blend(rng):
@@ -599,6 +608,21 @@ def band_turn_case():
     return Case("band_turn", [settings] * 4, Scene(), seed=11, schedules=["lead0"], errors=errors)
 
 
+# Rows 0 to 3 of each eye are 2x2 over one block of 8 columns and every
+# other row is 4x4, so the column before each reload of those rows carries
+# only the prefill of its group 0, and its groups 1 to 7 are empty. The
+# render pipe holds the release of that group 0 back for 24 beats, which
+# lets the plan run ahead of it.
+def prefill_hold_case():
+    settings = fm.Settings(
+        width=32, bands=1, jitter=(1, 2), threshold=256,
+        fovea=((20, 0), (12, 0)),
+        regions=((0, 0, 1, 1), (0, 0, 1, 1)))
+    columns = {0: (15, 23), 1: (7, 15)}
+    pauses = {frame: [(eye, 8 * x, 24) for eye in range(2) for x in columns[eye]] for frame in range(2)}
+    return Case("prefill_hold", [settings] * 2, Scene(), seed=15, schedules=["lead0"], pauses=pauses)
+
+
 # The right band's group 0 is released in the beat after the band start
 def band_early_case():
     settings = fm.Settings(
@@ -612,7 +636,7 @@ def band_early_case():
 CASES = {case.__name__[:-5]: case for case in (
     workload_case, coarse_case, motion_case, lead_case, errors_case, commit_case,
     loopback_case, reset_case, edges_stream_case, mirror_stall_case, edge_motion_case,
-    commit_edge_case, band_turn_case, band_early_case)}
+    commit_edge_case, band_turn_case, band_early_case, prefill_hold_case)}
 
 
 # Building a case
@@ -714,6 +738,9 @@ def build(case):
                 if place == eye and band == 0 or place == (eye, band):
                     inject(band_beats, fm.band_geometry(settings, eye, band), settings, where)
                     cut = cut or inject is cut_band
+            for place, group, count in case.pauses.get(number, []):
+                if place == eye and band == 0 or place == (eye, band):
+                    pause_before_release(band_beats, group, count)
             frame_beats.extend(band_beats)
             if cut:
                 break

@@ -442,7 +442,8 @@ class Cases(unittest.TestCase):
                     "lead": [mixed] * 4, "errors": [mixed] * 8, "commit": [mixed] * 4,
                     "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
                     "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
-                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed]}
+                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed],
+                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2}
         self.assertEqual(set(expected), set(gen.CASES))
         for name, make in gen.CASES.items():
             for number, settings in enumerate(make().frames):
@@ -597,6 +598,22 @@ class Cases(unittest.TestCase):
         start = next(index for index, beat in enumerate(built.beats) if beat.band_start and beat.eye == 1)
         self.assertEqual(group.release_beat, start + 1)
         self.assertNotEqual(group.undefined, 0)
+
+    def test_prefill_hold_pauses(self):
+        built = gen.build(gen.prefill_hold_case())
+        width = built.case.frames[0].width
+        self.assertTrue(all(group.delivered and group.undefined == 0
+                            for frame in built.groups for group in frame))
+        self.assertTrue(all(record.errors_required == 0 and record.errors_allowed == 0
+                            for record in built.records))
+        for frame in built.groups:
+            for eye, columns in ((0, (15, 23)), (1, (7, 15))):
+                for x in columns:
+                    group = frame[8 * width * eye + 8 * x]
+                    self.assertEqual((group.eye, group.column, group.index), (eye, x, 0))
+                    before = built.beats[group.release_beat - 24:group.release_beat]
+                    self.assertTrue(all(not beat.lanes and not beat.release for beat in before))
+                    self.assertTrue(built.beats[group.release_beat - 25].release)
 
     def test_lead_frames_share_samples(self):
         built = gen.build(gen.lead_case())

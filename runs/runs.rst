@@ -649,7 +649,8 @@ of a clock that synthesis missed by 937 ps (``top_second.rst``).
 The baseline of release 1.0 for power and area recovery, beside the
 figures of release 1.1, is ``recovery.rst``.
 
-Testbench runs on the RTL are recorded in ``bench_first.rst``.
+Testbench runs on the RTL are recorded in ``bench_first.rst``, and the
+testbench's additions for release 1.2 in ``bench_1_2.rst``.
 Equivalence of the placed netlists with the RTL (commit ``83be684``):
 the tile proved equal in 4 s and the top, with its 12 tiles and 24 SRAMs
 compared at their pins, in 49 s. The scan check found 2 chains in the

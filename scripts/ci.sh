@@ -25,6 +25,7 @@ function_lane() {
   check function plan-unit make plan-unit-case
   check function tile-unit make tile-unit
   check function bench make bench
+  check function bench-status-bad-case make bench-status-case
   check function floorplan-bad-case make check-floorplan-case
   check function scan-bad-case make check-scan-case
   check function equivalence-bad-case make equivalence-case
@@ -65,4 +66,4 @@ passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
 failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
 echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]

@@ -88,6 +88,7 @@ module fru_tb_apb (
     rdata = prdata;
     error = pslverr;
     apb_complete_cycle = cycle;
+    apb_complete_time = $realtime;
     apb_transfers++;
     progress_cycle = cycle;
     check(!$isunknown(pslverr) && (write || !$isunknown(prdata)),

@@ -20,15 +20,24 @@ package fru_tb_pkg;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
 
+  // First pclk edge, counted after the edge of the event, from which a read
+  // that completes there returns the new value (doc/interface.rst)
+  localparam int PENDING_CLEAR_EDGE = 5;
+  localparam int FRAME_COUNT_EDGE = 4;
+  localparam int ERRORS_CLEAR_EDGE = 3;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_ERRORS = 12'h00C;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h010;
+  localparam logic [11:0] ADDR_REVISION = 12'h014;
   localparam logic [11:0] ADDR_GEOMETRY = 12'h020;
   localparam logic [11:0] ADDR_JITTER = 12'h024;
   localparam logic [31:0] ID_VALUE = 32'h4B46_5255;
+  localparam logic [7:0] REVISION_MAJOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd2;
   localparam int NUM_SETTINGS = 11;
   localparam logic [31:0] CTRL_COMMIT = 32'h1;
   localparam logic [31:0] CTRL_CLEAR_ERRORS = 32'h2;
@@ -183,7 +192,7 @@ package fru_tb_pkg;
   endfunction
 
   function automatic bit mapped(logic [11:0] addr);
-    return addr inside {12'h000, 12'h004, 12'h008, 12'h00C, 12'h010} || setting_index(addr) >= 0;
+    return addr inside {12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014} || setting_index(addr) >= 0;
   endfunction
 
   // Case data
@@ -258,6 +267,8 @@ package fru_tb_pkg;
   int smp_frame_beats_sent = 0;
   int frames_started = 0;
   longint frame_start_cycle [0:MAX_RUN_FRAMES-1];
+  real frame_start_time [0:MAX_RUN_FRAMES-1];
+  int frame_start_resets [0:MAX_RUN_FRAMES-1];
   int core_count_of [0:MAX_RUN_FRAMES-1];
   int core_frames = 0;
   int smp_open = 0;
@@ -284,9 +295,11 @@ package fru_tb_pkg;
   bit resync_wanted = 0;
   int resync_frame = -1;
 
-  // Last APB transfer
+  // Last APB transfer, and the time of the pclk edge that completed it
   longint apb_complete_cycle = 0;
+  real apb_complete_time = 0.0;
   int apb_transfers = 0;
+  real pclk_phase_ns = 0.0;
 
   // East streams, index 0 pixels and 1 write-back
   int received [0:1][0:MAX_RUN_FRAMES-1];
@@ -364,6 +377,13 @@ package fru_tb_pkg;
     for (int i = 0; i < 8; i++)
       void'(draw(state));
     return state;
+  endfunction
+
+  // Rising pclk edges after one time and up to another. A time on an edge counts that edge as reached,
+  // whatever the rounding of the division.
+  function automatic int pclk_edges(real from_ns, real to_ns);
+    return int'($floor((to_ns - pclk_phase_ns) / PCLK_PERIOD_NS + 1.0e-6)) -
+           int'($floor((from_ns - pclk_phase_ns) / PCLK_PERIOD_NS + 1.0e-6));
   endfunction
 
   function automatic bit chance(ref int unsigned state, input int percent);

@@ -86,6 +86,8 @@ module fru_tb_sample (
     progress_cycle = cycle;
     if (frame_first) begin
       frame_start_cycle[frame] = cycle;
+      frame_start_time[frame] = $realtime;
+      frame_start_resets[frame] = core_resets;
       core_frames++;
       core_count_of[frame] = core_frames;
       if (resync_wanted) begin

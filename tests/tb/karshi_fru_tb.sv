@@ -151,6 +151,21 @@ module karshi_fru_tb;
   bit mirror_holds = 0;
   bit finished = 0;
   int unsigned control_state = 1;
+  int metal = 0;
+  logic [31:0] revision_value = '0;
+  string next_case = "";
+  int first_run_frame = 0;
+
+  // Status timing. For each bound, the latest pclk edge after its event at which a read still returned
+  // the old value, and the events that were read.
+  int pending_late = -1;
+  int pending_events = 0;
+  int count_late = -1;
+  int count_events = 0;
+  int errors_late = -1;
+  int errors_events = 0;
+  int watch_pending_last = -1;
+  bit watch_pending_read = 0;
 
   // Settings and commit state as the testbench sees them
   logic [31:0] shadow [0:NUM_SETTINGS-1];
@@ -513,12 +528,86 @@ module karshi_fru_tb;
     smp_open = frame + 1;
   endtask
 
+  // pclk edge, counted after a time, on which a read started now completes
+  function automatic int read_edge(real from_ns);
+    if ($realtime == apb.chain_time)
+      return pclk_edges(from_ns, $realtime) + 2;
+    return pclk_edges(from_ns, $realtime) + 3;
+  endfunction
+
+  // FRAME_COUNT, and STATUS while a commit is pending, read in turn up to the seventh pclk edge after a
+  // frame start. Odd run frames start a cycle later, and every other pair of frames reads STATUS first, so
+  // that each register is read on every edge.
+  task automatic watch_frame_start(int frame);
+    logic [31:0] value;
+    logic [15:0] new_count;
+    logic [15:0] old_count;
+    int edge_number;
+    bit status_next;
+    bit counted;
+    watch_pending_last = -1;
+    watch_pending_read = 0;
+    if (core_in_reset || frame_start_resets[frame] != core_resets)
+      return;
+    new_count = 16'(core_count_of[frame]);
+    old_count = new_count - 16'd1;
+    if (frame % 2 == 1 && read_edge(frame_start_time[frame]) == 3)
+      @(posedge pclk);
+    status_next = pending && frame % 4 >= 2;
+    counted = 0;
+    while (read_edge(frame_start_time[frame]) <= 7) begin
+      if (status_next) begin
+        read_status(value);
+        edge_number = pclk_edges(frame_start_time[frame], apb_complete_time);
+        watch_pending_read = 1;
+        if (value[0] === 1'b1)
+          watch_pending_last = edge_number;
+      end else begin
+        apb.read(ADDR_FRAME_COUNT, value);
+        edge_number = pclk_edges(frame_start_time[frame], apb_complete_time);
+        check(value[15:0] === new_count || (edge_number < FRAME_COUNT_EDGE && value[15:0] === old_count),
+              $sformatf("FRAME_COUNT %0d on pclk edge %0d after the frame-start beat of run frame %0d, %0d expected%s",
+                        value, edge_number, frame, new_count,
+                        edge_number < FRAME_COUNT_EDGE ? $sformatf(" or %0d", old_count) : ""));
+        if (value[15:0] === old_count && edge_number > count_late)
+          count_late = edge_number;
+        counted = 1;
+      end
+      status_next = pending && !status_next;
+    end
+    count_events += counted;
+  endtask
+
+  // ERRORS read back to back from a CLEAR_ERRORS write until the eighth pclk edge after it. Every
+  // other clear starts a cycle later.
+  task automatic watch_clear(logic [31:0] cleared);
+    real written;
+    logic [31:0] value;
+    int edge_number;
+    written = apb_complete_time;
+    if (errors_events % 2 == 1)
+      #(1.0);
+    while (read_edge(written) <= 7) begin
+      apb.read(ADDR_ERRORS, value);
+      edge_number = pclk_edges(written, apb_complete_time);
+      check(value === 32'h0 || (edge_number < ERRORS_CLEAR_EDGE && (value & ~cleared) === 32'h0),
+            $sformatf("ERRORS 0x%02h on pclk edge %0d after CLEAR_ERRORS, 0%s expected", value, edge_number,
+                      edge_number < ERRORS_CLEAR_EDGE ? $sformatf(" or bits of 0x%02h", cleared) : ""));
+      if (value !== 32'h0 && edge_number > errors_late)
+        errors_late = edge_number;
+    end
+    errors_events++;
+    while (pclk_edges(written, $realtime) < 8)
+      @(posedge pclk);
+  endtask
+
   // Status after a frame start
   task automatic status_after_start(int frame);
     logic [31:0] status;
     logic [31:0] count;
     int k;
     k = case_frame_of[frame];
+    watch_frame_start(frame);
     while (cycle < frame_start_cycle[frame] + longint'(8.0 * PCLK_PERIOD_NS / clk_period_ns))
       @(posedge clk);
     read_status(status);
@@ -537,6 +626,14 @@ module karshi_fru_tb;
       check(status[31:16] === commit_frame_expect % 65536,
             $sformatf("COMMIT_FRAME %0d after a commit taken by run frame %0d, %0d expected",
                       status[31:16], frame, commit_frame_expect));
+      if (watch_pending_read) begin
+        check(watch_pending_last < PENDING_CLEAR_EDGE,
+              $sformatf("STATUS.PENDING read 1 on pclk edge %0d after the frame-start beat of run frame %0d, which applied the commit, and must read 0 from edge %0d",
+                        watch_pending_last, frame, PENDING_CLEAR_EDGE));
+        if (watch_pending_last > pending_late)
+          pending_late = watch_pending_last;
+        pending_events++;
+      end
     end else if (!pending) begin
       check(status[0] === 1'b0, $sformatf("STATUS.PENDING is 1 in run frame %0d with no commit outstanding", frame));
       if (commit_frame_expect >= 0)
@@ -602,7 +699,7 @@ module karshi_fru_tb;
                     errors, frame, k, expected[15:8] | expected[7:0], expected[7:0]));
     if (errors !== 0) begin
       apb.write(ADDR_CTRL, CTRL_CLEAR_ERRORS);
-      pclk_cycles(8);
+      watch_clear(errors);
       apb.expect_read(ADDR_ERRORS, 32'h0, '1, $sformatf("ERRORS after CLEAR_ERRORS in run frame %0d", frame));
     end
   endtask
@@ -945,6 +1042,14 @@ module karshi_fru_tb;
     sweep = test == "commit" || test == "commit_edge" || test == "reset_apb" || test == "reset_core" ||
             test == "reset_both";
     more = 1;
+    if (first_run_frame > 0) begin
+      more = frame - first_run_frame < num_frames && frame < MAX_RUN_FRAMES - 1;
+      if (more) begin
+        case_frame_of[frame] = frame - first_run_frame;
+        prepare_normal(frame);
+      end
+      return;
+    end
     if (sweep && trials_done >= trials) begin
       more = 0;
       return;
@@ -1044,15 +1149,19 @@ module karshi_fru_tb;
   endtask
 
   task automatic run_frames();
-    bit more;
     fork
       sample.run(MAX_RUN_FRAMES);
       dma.run(MAX_RUN_FRAMES);
     join_none
-    for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
+    play_frames(0);
+  endtask
+
+  task automatic play_frames(int first);
+    bit more;
+    for (int frame = first; frame < MAX_RUN_FRAMES; frame++) begin
       // A frame that must follow the one before without a gap is prepared first. Its ERRORS are read with
       // the next frame's, or in the band turn run after it has started.
-      if (frame > 0) begin
+      if (frame > first) begin
         wait (frames_started >= frame);
         status_after_start(frame - 1);
         if (errors_per_frame && !early_gate && !(test == "commit_edge" && commit_ready(frame))) begin
@@ -1061,7 +1170,7 @@ module karshi_fru_tb;
         end
       end
       prepare_frame(frame, more);
-      if (frame > 0 && errors_per_frame && early_gate) begin
+      if (frame > first && errors_per_frame && early_gate) begin
         wait_output(frame - 1);
         check_errors(frame - 1);
       end
@@ -1073,6 +1182,58 @@ module karshi_fru_tb;
       wait_output(last_frame);
     repeat (settle_cycles)
       @(posedge clk);
+  endtask
+
+  // Another case after the run's own frames, each of its frames once, from the next frame start on. The
+  // unit is not reset, so the geometry changes with a commit, as between any two frames. Both input
+  // streams go without gaps.
+  task automatic play_next_case(string name);
+    first_run_frame = last_frame + 1;
+    $display("case %s from run frame %0d", name, first_run_frame);
+    if (!load_case({"tests/cases/", name}))
+      finish_run("the next case could not be loaded");
+    if (has_b)
+      finish_run({"the next case ", name, " has a second result, which only a sweep uses"});
+    for (int frame = first_run_frame; frame < MAX_RUN_FRAMES; frame++) begin
+      frame_variant[frame] = VARIANT_A;
+      variant_fixed[frame] = 1;
+      frame_cut[frame] = 0;
+      injected_kind[frame] = 0;
+      hold_prefetch[frame] = 0;
+      received[0][frame] = 0;
+      received[1][frame] = 0;
+      mismatch_a[0][frame] = 0;
+      mismatch_a[1][frame] = 0;
+      mismatch_b[0][frame] = 0;
+      mismatch_b[1][frame] = 0;
+      frame_beats[frame] = 0;
+    end
+    for (int beat = 0; beat < num_beats; beat++)
+      smp_accept_frame[beat] = -2;
+    for (int i = 0; i < num_regs; i++)
+      if (setting_index(regs_mem[i][43:32]) < 0)
+        finish_run($sformatf("regs.hex entry %0d writes 0x%03h, which is not a setting", i, regs_mem[i][43:32]));
+    errors_per_frame = 0;
+    if (has_errors && errors_judged)
+      for (int k = 0; k < num_frames; k++)
+        if (errors_mem[k][15:0] != 0)
+          errors_per_frame = 1;
+    extra_frames = 0;
+    frame_stalls = 0;
+    sustained = 0;
+    smp_gap_pct = 0;
+    hpf_gap_pct = 0;
+
+    // The shadow still holds what the unit has, but the sets are counted in the new case's frames.
+    prog_set = -1;
+    prog_frame = -1;
+    core_set = -1;
+    pixels.frame = first_run_frame;
+    pixels.index = -1;
+    write_back.frame = first_run_frame;
+    write_back.index = -1;
+    play_frames(first_run_frame);
+    final_checks();
   endtask
 
   // Register block checks of the apb run, before any traffic
@@ -1103,13 +1264,15 @@ module karshi_fru_tb;
     apb.write(ADDR_STATUS, '1);
     apb.write(ADDR_ERRORS, '1);
     apb.write(ADDR_FRAME_COUNT, '1);
+    apb.write(ADDR_REVISION, ~revision_value);
     apb.expect_read(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    apb.expect_read(ADDR_REVISION, revision_value, '1, "REVISION after a write");
     apb.expect_read(ADDR_STATUS, 32'h2, '1, "STATUS after a write");
     apb.expect_read(ADDR_ERRORS, 32'h0, '1, "ERRORS after a write");
     apb.expect_read(ADDR_FRAME_COUNT, 32'h0, '1, "FRAME_COUNT after a write");
 
     // Unmapped and unaligned addresses answer with pslverr and change nothing
-    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h050, 12'h054, 12'h07C, 12'h080, 12'h0FC, 12'h100,
+    unmapped = '{12'h058, 12'h018, 12'h01C, 12'h02C, 12'h050, 12'h054, 12'h07C, 12'h080, 12'h0FC, 12'h100,
                  12'h200, 12'h400, 12'h800, 12'hFFC, 12'h001, 12'h022, 12'h043, 12'h000, 12'h000, 12'h000};
     for (int i = 17; i < 20; i++)
       unmapped[i] = {draw(control_state) % 1024, 2'b00} | 12'h100;
@@ -1131,7 +1294,7 @@ module karshi_fru_tb;
     apb.write(ADDR_CTRL, 32'h0);
     apb.expect_read(ADDR_STATUS, 32'h2, '1, "STATUS after CTRL written with 0");
     apb.write(ADDR_CTRL, CTRL_CLEAR_ERRORS);
-    pclk_cycles(8);
+    watch_clear(32'h0);
     apb.expect_read(ADDR_ERRORS, 32'h0, '1, "ERRORS after CLEAR_ERRORS");
     apb.expect_read(ADDR_STATUS, 32'h2, '1, "STATUS after CLEAR_ERRORS");
   endtask
@@ -1345,7 +1508,7 @@ module karshi_fru_tb;
     wait_core_ready("at the end of the run");
 
     frames = last_frame + 1;
-    for (int frame = 0; frame < frames; frame++) begin
+    for (int frame = first_run_frame; frame < frames; frame++) begin
       int k;
       k = case_frame_of[frame];
       for (int stream = 0; stream < 2; stream++) begin
@@ -1432,7 +1595,7 @@ module karshi_fru_tb;
     if (frame_stalls && (smp_gap_pct != 0 || !east_always_ready))
       fail("stall cycles are judged only with a sample stream without gaps and both east streams ready");
     else if (frame_stalls) begin
-      for (int frame = 0; frame < frames; frame++) begin
+      for (int frame = first_run_frame; frame < frames; frame++) begin
         int k;
         int stalls;
         int limit;
@@ -1460,6 +1623,9 @@ module karshi_fru_tb;
     if (latency_max >= 0 && east_always_ready)
       check(latency_max <= LATENCY_LIMIT, $sformatf("latency of %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
     $display("%0d cycles, %0d run frames, %0d core resets", cycle, last_frame + 1, core_resets);
+    $display("status timing: PENDING 1 up to pclk edge %0d after %0d frame-start beats that applied a commit (0 from edge %0d), FRAME_COUNT old up to edge %0d after %0d frame starts (new from edge %0d), ERRORS set up to edge %0d after %0d clears (0 from edge %0d)",
+             pending_late, pending_events, PENDING_CLEAR_EDGE, count_late, count_events, FRAME_COUNT_EDGE,
+             errors_late, errors_events, ERRORS_CLEAR_EDGE);
     $display("latency from the releasing beat %0d to %0d cycles; from the last sample, over %0d foveal groups, %0d to %0d",
              latency_min, latency_max, last_sample_groups, last_sample_min, last_sample_max);
   endtask
@@ -1521,6 +1687,11 @@ module karshi_fru_tb;
       end
       "errors": extra_frames = 1;
       "motion", "lead", "coarse", "edge_motion": ;
+      // Pauses of the case's own render pipe hold the releases back, and nothing else may
+      "prefill_hold": begin
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+      end
       "edges": begin
         default_case = "edges_stream";
         edge_stalls = 1;
@@ -1578,6 +1749,13 @@ module karshi_fru_tb;
     void'($value$plusargs("frame_stalls=%d", frame_stalls));
     void'($value$plusargs("offset_min=%d", offset_min));
     void'($value$plusargs("offset_max=%d", offset_max));
+    void'($value$plusargs("metal=%d", metal));
+    void'($value$plusargs("then=%s", next_case));
+    if (metal < 0 || metal > 15)
+      finish_run($sformatf("metal revision %0d outside 0 to 15", metal));
+    revision_value = {REVISION_MAJOR, REVISION_MINOR, 12'h000, 4'(metal)};
+    if (next_case != "" && !(test inside {"backpressure", "errors", "motion", "lead", "coarse", "edge_motion", "prefill_hold"}))
+      finish_run({"+then is for runs that play their case without a sweep, not for ", test});
     if (offset_min < OFFSET_LOW || offset_max > OFFSET_HIGH || offset_min > offset_max)
       finish_run($sformatf("commit offsets %0d to %0d outside %0d to %0d", offset_min, offset_max, OFFSET_LOW, OFFSET_HIGH));
     if (test == "commit_edge")
@@ -1611,6 +1789,7 @@ module karshi_fru_tb;
     if (step < 4)
       pclk_phase_ps = clk_phase_ps + 1 + below(control_state, 9999);
     reset_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
+    pclk_phase_ns = pclk_phase_ps / 1000.0;
     fork
       begin
         #(clk_phase_ps / 1000.0);
@@ -1694,6 +1873,7 @@ module karshi_fru_tb;
     core_in_reset = 0;
     checks_on = 1;
     progress_cycle = cycle;
+    apb.expect_read(ADDR_REVISION, revision_value, '1, "REVISION after the first reset");
 
     if (test == "apb") begin
       register_checks();
@@ -1721,6 +1901,8 @@ module karshi_fru_tb;
     end else
       run_frames();
     final_checks();
+    if (next_case != "")
+      play_next_case(next_case);
     finish_run("");
   end
 
