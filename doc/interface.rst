@@ -287,7 +287,11 @@ then takes the rest of the frame's pairs at the pace of its window and
 drops them, and after that accepts and drops beats until the next pair
 with frame start. After a core reset, and after the sample stream
 resynchronizes, prefetch beats are accepted and dropped until a pair with
-frame start, so that both streams restart at left band 0. After a core
+frame start, so that both streams restart at left band 0. The cycle in
+which ``s_hpf_tready`` rises again after such a drop is not specified,
+and may come before or after the end of a pair that was in burst when the
+drop began: every beat up to the next pair with frame start is dropped
+whenever it comes, so no master has a reason to depend on it. After a core
 reset the DMA must restart the prefetch at a frame's left band 0, because
 pairs of the next frame that it sent before the reset are lost.
 

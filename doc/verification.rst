@@ -1308,8 +1308,10 @@ left free by the interface, and the second changes no output.
        ``pair_writing``, so the only change is that ``s_hpf_tready``
        stays high after the pair instead of falling for a cycle or two.
        The next beats are dropped either way until a pair with frame
-       start. The interface does not state when ``s_hpf_tready`` rises
-       after a drop, so the bench does not judge that cycle
+       start. The interface leaves free the cycle in which ``s_hpf_tready``
+       rises after a drop, because every beat up to the next pair with
+       frame start is dropped whenever it comes, so the bench does not
+       judge that cycle and the survivor stays
    * - ``fru_plan_step.sv`` line 133: ``took`` stuck at 1
      - ``taken_write`` is then repeated in every cycle in which the step
        stage holds a group ``g`` of column ``x`` that has prefill left,
