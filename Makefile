@@ -173,6 +173,11 @@ check-floorplan-top: $(TOP)/final.odb
 	$(PYTHON) scripts/check_floorplan.py --level karshi_fru --def $(TOP)/final.def --settings flow/karshi_fru.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(TILE)/abstract.lef \
 	  --congestion $(TOP)/groute.congestion.rpt
 
+# Spare-cell map of the routed levels, for the hand-off notes
+.PHONY: spare-map
+spare-map: $(TILE)/final.odb $(TOP)/final.odb
+	$(PYTHON) scripts/spare_map.py --level fru_tile $(TILE)/final.def --level karshi_fru $(TOP)/final.def --output doc/spare_map.rst
+
 # The check must fail on a floorplan that misses its targets, and on the
 # routed tile with one spare group taken out
 .PHONY: check-floorplan-case

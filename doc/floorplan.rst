@@ -612,11 +612,14 @@ its site.
    * - top
      - 50
      - 900 (1.0% of 90,453 in top-28)
-     - The middle of each of the 6 channel crossings between the tiles;
+     - The middle of each of the 6 channel crossings between the tiles,
+       but the one at the die's centre, the top's busiest spot, whose
+       group stands 16 um down its upright channel;
        the middle of each of the 17 channel runs beside a tile (9 upright,
-       8 across); 8 along the south strip, one above each pair of history
-       macros and between the pairs; 4 in the west strip in front of the
-       neighbourhood banks; 4 along the north strip; 6 in the east strip,
+       8 across); 8 evenly along the south strip, above the history
+       macros; 4 in the west strip in front of the neighbourhood banks,
+       spread over the core's height so that its corners are covered; 4
+       along the north strip; 6 in the east strip,
        beside the collector; 3 beside the APB registers and the settings
        transfer, in the south-west corner; 2 beside the delivery plan's
        centre, in the upright channel between tile columns 1 and 2, 16 um

@@ -132,7 +132,11 @@ set setup_margin 10
 set hold_margin 8
 
 # ECO on the routed database
-set eco_setup_margin 0
+# Setup is repaired to 15 ps, because flat timing across the tiles reads
+# the top's setup up to 14 ps worse than the top alone (release 1.1: +4.7
+# against +18.3 ps), and a build that ended at +7.5 ps in sign-off would
+# have left nothing there.
+set eco_setup_margin 15
 set eco_hold_margin 3
 
 # Global route
@@ -170,6 +174,11 @@ set spare_east_count 6
 set spare_register_points {{88.0 18.0} {100.0 30.0} {103.0 20.0}}
 set spare_plan_channel 1
 set spare_plan_offset 16.0
+# The crossing at the die's centre is the top's busiest spot: 41 of the
+# 130 overflowing GCells of the first build with spares lay within 20 um
+# of it, one under its group. That group stands 16 um down its upright
+# channel.
+set spare_site_moves {x3 {0.0 -16.0}}
 # The metal revision's tie pairs, beside the APB registers' read mux
 set spare_metal_pattern {u_regs\.u_metal\.g_bit\\?\[(\d+)\\?\]}
 set spare_metal_bits 4

@@ -125,7 +125,7 @@ switch $spare_layout {
     }
     set west_x [expr {$grid_x0 - [dbu $spare_west_inset]}]
     for {set i 0} {$i < $spare_west_count} {incr i} {
-      lappend sites [list w$i $west_x [expr {$grid_y0 + ($grid_y1 - $grid_y0) * ($i + 0.5) / $spare_west_count}] outside]
+      lappend sites [list w$i $west_x [expr {$core_y0 + ($core_y1 - $core_y0) * ($i + 0.5) / $spare_west_count}] outside]
     }
     set north_y [expr {($grid_y1 + $core_y1) / 2}]
     for {set i 0} {$i < $spare_north_count} {incr i} {
@@ -152,6 +152,20 @@ switch $spare_layout {
   default {
     error "spares: no layout $spare_layout"
   }
+}
+
+# Sites that the settings move off a busy spot
+if {[info exists spare_site_moves]} {
+  set moved {}
+  foreach site $sites {
+    lassign $site name x y area
+    if {[dict exists $spare_site_moves $name]} {
+      lassign [dict get $spare_site_moves $name] dx dy
+      set site [list $name [expr {$x + [dbu $dx]}] [expr {$y + [dbu $dy]}] $area]
+    }
+    lappend moved $site
+  }
+  set sites $moved
 }
 
 # Obstacles
