@@ -513,6 +513,28 @@ and neither inverts. ``make scan-sim`` shifts a pattern through every
 chain of both levels, and on these netlists every chain returned it. No
 test patterns have been made for the chains.
 
+Spare cells and metal revisions
+-------------------------------
+
+Both levels carry spare cells for a fix in metal alone: 12 groups in each
+tile and 50 in the top, 18 cells each (``doc/floorplan.rst``, Spare
+cells). ``doc/spare_map.rst`` gives every group's place, and the top's
+``REVISION`` tie pairs, in the released layouts. It is written by ``make
+spare-map`` from the final DEF files. A group's cells are named
+``spare_<group>_00`` to ``spare_<group>_17``, and every input sits on the
+net ``spare_<group>_tie``, driven by the group's ``TIELO``.
+
+A fix takes the cells it needs from the group nearest to the logic it
+changes. Each input that it uses leaves the tie net for its new signal,
+and the inputs it leaves unused stay tied. A spare flop's clock comes
+from a leaf net of the same clock and clock gate as the registers that it
+talks to, and a flop that must be testable moves ``SE`` to ``scan_en`` and
+joins a chain of its clock. Each tile is one master, so a fix inside the
+tile changes all twelve copies. The fix then moves the next ``METAL`` bit
+of ``REVISION`` from its ``TIELO`` to its ``TIEHI`` twin, so software can
+tell the revision (``doc/interface.rst``, Revision). The procedure, its
+make target and its sign-off configuration are in ``doc/eco.rst``.
+
 Hand-off files
 --------------
 
