@@ -565,6 +565,46 @@ components without taps and fillers.
      - 90,453
      - 14,371
      - ``recovery.rst``
+   * - tile-24 to tile-27
+     - detailed route
+     - 
+     - 
+     - 
+     - 3,201 to 3,760
+     - 42 to 120
+     - not kept
+     - not kept
+     - ``spares_1_2.rst``
+   * - tile-28
+     - GDS, ECO
+     - +18.5
+     - 0
+     - +8.5
+     - 2,711
+     - 0
+     - 21,163
+     - 3,630
+     - ``spares_1_2.rst``
+   * - top-29 to top-31
+     - GDS, ECO
+     - +8.8 to +24.0
+     - 0
+     - +7.6 to +8.4
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - ``spares_1_2.rst``
+   * - top-32
+     - GDS, ECO
+     - +16.6
+     - 0
+     - +7.6
+     - 75
+     - 0
+     - 92,868
+     - 14,748
+     - ``spares_1_2.rst``
 
 top-16 is top-15 with the routed ECO's threshold swaps (9 cells to a
 faster flavour of the same footprint), from commit ``fb97f21``; its
@@ -609,6 +649,11 @@ planned clock trunk and the leakage swaps, built from the files of commit
 the whole runs of ``recording_96f94e7.rst``. The clean-checkout build of
 release 1.1 (commit ``a737fea``, ``release.rst``) came out with the
 netlists, DEF and SPEF files of tile-23 and top-28 byte for byte.
+tile-24 to tile-28 and top-29 to top-32 carry the spare cells and, at
+the top, the ``REVISION`` register of the RTL frozen at ``147e058``
+(``spares_1_2.rst``). tile-24 to tile-27 placed the fence's spares
+before global placement and did not route clean. tile-28 and top-32 are
+release 1.2's layouts.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
