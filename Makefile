@@ -180,9 +180,11 @@ spare-map: $(TILE)/final.odb $(TOP)/final.odb
 
 # The check must fail on a floorplan that misses its targets, and on the
 # routed tile with one spare group taken out
-.PHONY: check-floorplan-case
-check-floorplan-case: $(TILE)/final.odb
+.PHONY: check-floorplan-case check-floorplan-spares-case
+check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def tests/cases/floorplan_bad_tile.def --settings flow/fru_tile.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+check-floorplan-spares-case: $(TILE)/final.odb
 	mkdir -p $(BUILD)/checks
 	grep -v -E '^ *- spare_e4_[0-9]+ ' $(TILE)/final.def > $(BUILD)/checks/spare_group_removed.def
 	! $(PYTHON) scripts/check_floorplan.py --level fru_tile --def $(BUILD)/checks/spare_group_removed.def --settings flow/fru_tile.tcl \

@@ -39,6 +39,7 @@ layout_lane() {
   check layout tile-flow make tile
   check layout top-flow make top
   check layout floorplan make check-floorplan
+  check layout floorplan-spares-bad-case make check-floorplan-spares-case
   check layout slack make check-slack
   check layout scan make check-scan
   check layout scan-sim make scan-sim
@@ -66,4 +67,4 @@ passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
 failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
 echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 26 ]
