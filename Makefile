@@ -69,11 +69,14 @@ $(TILE)/final.v: $(TILE)/final.odb
 $(TILE)/abstract.stamp: $(TILE)/$(ABSTRACT_FROM).odb FORCE
 	@STAMP_TEXT="$(TOOL_VERSIONS)" scripts/stamp.sh $@ $(TILE)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(FLOW_COMMON) flow/fru_tile.tcl constraints/fru_tile.sdc
 
-$(TILE)/abstract.lef: $(TILE)/abstract.stamp
-	for corner in slow typical fast; do \
-	  LEVEL=fru_tile CORNER=$$corner INPUT=$(TILE)/$(ABSTRACT_FROM).odb OUTPUT=$(TILE)/abstract FRU_VIEWS=1 \
-	    $(call run_layout,flow/abstract.tcl,$(TILE)/abstract_$$corner.log) || exit 1; \
+# $(call tile_abstract,DATABASE,OUTPUT)
+tile_abstract = for corner in slow typical fast; do \
+	  LEVEL=fru_tile CORNER=$$corner INPUT=$(1) OUTPUT=$(2) FRU_VIEWS=1 \
+	    $(call run_layout,flow/abstract.tcl,$(2)_$$corner.log) || exit 1; \
 	done
+
+$(TILE)/abstract.lef: $(TILE)/abstract.stamp
+	$(call tile_abstract,$(TILE)/$(ABSTRACT_FROM).odb,$(TILE)/abstract)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-spares tile-gplace tile-repair tile-place tile-abstract
 .PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-gds
@@ -144,14 +147,15 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 PYTHON_EXE ?= python3
 
-# $(call merge_gds,LEVEL,LEFS,GDS)
+# $(call merge_gds,LEVEL,LEFS,GDS,FOLDER), FOLDER being the level's build
+# folder unless given
 define merge_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
-	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(2) > $(BUILD)/$(1)/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
-	  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
-	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/gds.log 2>&1
+	  --output $(or $(4),$(BUILD)/$(1))/klayout.lyt --reference-dir $(or $(4),$(BUILD)/$(1)) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(2) > $(or $(4),$(BUILD)/$(1))/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(or $(4),$(BUILD)/$(1))/final.def \
+	  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$(or $(4),$(BUILD)/$(1))/final.gds \
+	  -rd tech_file=$(or $(4),$(BUILD)/$(1))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(or $(4),$(BUILD)/$(1))/gds.log 2>&1
 endef
 
 $(TILE)/final.gds: $(TILE)/final.odb

@@ -50,6 +50,7 @@ layout_lane() {
   check layout regfile-timing-bad-case make check-regfile-timing-case
   check layout handoff make handoff
   check layout handoff-bad-cases make check-handoff-cases
+  check layout metal-eco-bad-case make metal-eco-case
   check layout signoff-early make signoff-early
   check layout equivalence make equivalence
 }
@@ -67,4 +68,4 @@ passed=$(cat build/ci/*.passed 2>/dev/null | wc -l)
 failed=$(cat build/ci/*.failed 2>/dev/null | wc -l)
 echo "failed checks: $(cat build/ci/*.failed 2>/dev/null | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 26 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 27 ]
