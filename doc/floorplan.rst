@@ -43,12 +43,13 @@ straps.
    * - Die
      - 92.448 x 64.260 um (1.439:1)
    * - Placed utilization of the rows
-     - 61.3%, before the clock tree and hold repair
+     - 61.6%, before the clock tree and hold repair
    * - Routed utilization of the rows
-     - 64.8%, with 203 clock and 2,558 repair buffers and inverters
+     - 65.2%, with 256 clock and 2,268 repair buffers and inverters
 
-These are the figures of run tile-23 (``runs/runs.rst``,
-``runs/recovery.rst``).
+These are the figures of run tile-28 (``runs/runs.rst``,
+``runs/spares_1_2.rst``), whose synthesized netlist is tile-23's of
+release 1.1, byte for byte.
 
 Register file fence
 ~~~~~~~~~~~~~~~~~~~
@@ -58,15 +59,15 @@ The register file's storage and read muxes (all cells under
 name) sit in one region on the west side, where the broadcast buses enter.
 The filter, clamp and blend fill the east side, between the read ports and
 the result pins. The fence is sized like the core, from its own cells, and
-takes the full core height. In tile-23 that is 1,838.5 um2 x 1.22 / 0.64
+takes the full core height. In tile-28 that is 1,838.5 um2 x 1.22 / 0.64
 over 62.100 um, 56.44 um, snapped up to 56.592 um, so the fence runs from
-x = 1.080 to 57.672 um and takes 63% of the core. Its 11,012 routed cells
-fill 59.6% of it.
+x = 1.080 to 57.672 um and takes 63% of the core. Its 10,964 routed cells
+fill 59.5% of it.
 
 The region is inclusive, so the tree builder can put the buffers of the
 gated clocks among the file's gates and flops, and after the tree every
-buffer whose loads all lie in the fence joins the fence's group (146 in
-tile-23). With an exclusive fence the tree builder put those buffers on
+buffer whose loads all lie in the fence joins the fence's group (191 in
+tile-28). With an exclusive fence the tree builder put those buffers on
 the fence's east edge, 20 to 36 um from their flops (``runs/trees.rst``).
 ``scripts/check_floorplan.py`` fails if any register-file cell lies
 outside the fence or any other cell inside it.
@@ -183,7 +184,7 @@ west strip and the extra height to the south strip. With the present tile
 the first height fits: the grid, the south strip of 33.6 + 2 + 8 =
 43.6 um and 8 um above the grid give a core 268.3 um tall, so the die is
 272.700 um tall and 490.752 um wide, and the strips have 31,333 um2 for
-the 23,107 um2 that the top's cells need.
+the 23,119 um2 that the top's cells need.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +195,9 @@ the 23,107 um2 that the top's cells need.
    * - Tile
      - 92.448 x 64.260 um (1.439:1)
    * - Top cells (tiles and SRAMs aside)
-     - 10,590.5 um2, of which the collector 1,301.7 um2
-   * - Strip area needed, 10,590.5 x 1.20 / 0.55
-     - 23,107 um2 (31,333 um2 available)
+     - 10,596.0 um2, of which the collector 1,303.3 um2
+   * - Strip area needed, 10,596.0 x 1.20 / 0.55
+     - 23,119 um2 (31,333 um2 available)
    * - Die
      - 490.752 x 272.700 um (1.800:1)
    * - West, east and south strips
@@ -204,8 +205,8 @@ the 23,107 um2 that the top's cells need.
    * - Channels in the routed top
      - 11.96 to 12.00 um
 
-These are the figures of run top-28 (``runs/runs.rst``,
-``runs/recovery.rst``), whose floorplan step printed the cell areas and
+These are the figures of run top-32 (``runs/runs.rst``,
+``runs/spares_1_2.rst``), whose floorplan step printed the cell areas and
 strip widths.
 
 Tiles and history copies
@@ -306,11 +307,11 @@ track.
 Beside each SRAM the rows run from the core's last strap to the macro's
 halo, and are fed from that strap alone. Where that stretch is over half
 a strap pitch, the top's grid adds a strap pair 0.5 um outside the halo
-(13 pairs in top-28). Without them, the densest logic of the south strip,
+(13 pairs in top-32). Without them, the densest logic of the south strip,
 in front of the history banks' pins, was fed over up to 5.4 um of rail
 from one side, and was the worst point of the top's drop (2.249%, against
-1.600% with them, ``runs/top-22.rst``). In top-28 the top's own drop
-reads 1.611%.
+1.600% with them, ``runs/top-22.rst``). In top-32 the top's own drop
+reads 1.719%.
 
 The pitches follow from the drop shares, 0.5% (3.5 mV at 0.7 V) in the
 tile and 2.5% at the top. We take a tile at 60 mW, which is above what we
@@ -326,10 +327,10 @@ An even load would take 3.5 mV, the tile's whole share, with straps every
 5.4 um, but the register file's clock gates and the tree buffers beside
 them draw far more than the average row. With four gates an entry, the
 rails under such a row gave 0.52 to 0.65% at 5.4 um, so the tile's straps
-stand every 4.32 um (``runs/trees.rst``). In tile-23 the project's own
-check reads 0.374% VDD and 0.394% VSS at an activity of 0.2, and
-sign-off's analysis 0.177% and 0.209% (``runs/recording_96f94e7.rst``).
-At the top, sign-off reads 1.247% VDD and 1.195% VSS in top-28.
+stand every 4.32 um (``runs/trees.rst``). In tile-28 the project's own
+check reads 0.344% VDD and 0.370% VSS at an activity of 0.2, and
+sign-off's analysis 0.256% and 0.220% (``runs/recording_147e058.rst``).
+At the top, sign-off reads 1.246% VDD and 1.194% VSS in top-32.
 
 Clocks
 ------
@@ -349,9 +350,9 @@ pins on leaves that the tree builder had sized for 2.2 fF, with up to
 99 ps of slew at the slow corner. The tree is built from the ``clk`` pin
 with SLVT buffers (BUFx16f at the root, BUFx4, BUFx8 and BUFx12f below
 it), bounded to 20 ps of skew and 40 ps of slew at the clock pins by the
-layout tool's own options. In tile-23 it has 203 buffers, and the
-project's check reads 150.8 to 187.3 ps of insertion, 36.5 ps of skew and
-54.4 ps of slew at the slow corner. Skew and slew meet their targets of
+layout tool's own options. In tile-28 it has 256 buffers, and the
+project's check reads 151.1 to 177.6 ps of insertion, 26.4 ps of skew and
+49.0 ps of slew at the slow corner. Skew and slew meet their targets of
 37.0 and 74.1 ps, and so does every figure at the fast corner, but the
 insertion misses its 148.1 ps (``runs/trees.rst``, ``signoff/pending``).
 The latest register is five cells behind the pin, and at the slow corner
@@ -368,9 +369,9 @@ column buffer sits on the middle row's pin line and drives a leaf buffer
 under each of the three pins of its column, so the outer rows hang 76 um
 away on the upper layers, over the tiles, and the middle row a few
 microns. Each leaf then takes the size that brings its pin nearest the
-latest one. In top-28 that made the four leaves of the middle row BUFx4
-and two of the upper row BUFx3, and the estimates reach every pin between
-197.1 and 200.3 ps. The leaves keep the long wires off the nets into the
+latest one. In top-32 that made the four leaves of the middle row BUFx4
+and one of the upper row BUFx3, and the estimates reach every pin between
+197.6 and 201.8 ps. The leaves keep the long wires off the nets into the
 tile pins, which are routed on the signal layers. The trunk has 20
 buffers, all SLVT.
 
@@ -378,20 +379,20 @@ The top has 237 clock gates on ``clk`` and 13 on ``pclk``, one for every
 register bank of three bits or more, outside the stream port registers,
 that does not load in every cycle, and another 40 on ``clk``, one for each
 SRAM clock pin. The registers behind a gate are a branch of their own,
-which the tree builder balances against the free registers. In top-28 it
-made 1,803 buffers for ``clk`` and 71 for ``pclk``. A clock net with a
+which the tree builder balances against the free registers. In top-32 it
+made 2,123 buffers for ``clk`` and 78 for ``pclk``. A clock net with a
 single load whose driver is already a BUFx16f and whose edge is slower
 than 60 ps gets a repeater halfway along. In top-t4 the tree builder's
 root wire ran 168 um from the pin to its first branch and reached 79 ps of
-slew once routed. In top-28 no net met that rule, and the tree has no
+slew once routed. In top-32 no net met that rule, and the tree has no
 repeater. The SRAM clock gates are taken off the net before the tree is
 built, because a tree of their own clocks the SRAMs early against the
 flops and costs hold buffers at every SRAM input. After it, each gate is
 placed beside its pin and takes its clock from the input of the register
 leaf nearest the pin, or from one level higher, whichever brings its SRAM
 pin nearest the registers' mean, because the gate into the pin's 25 fF is
-some 20 ps slower than a leaf buffer. In top-28 all 40 take it one level
-higher. Every gate is an ICGx5, since each routed ICGx4 gave 70 to 76 ps
+some 20 ps slower than a leaf buffer. In top-32, 25 of the 40 take it
+one level higher. Every gate is an ICGx5, since each routed ICGx4 gave 70 to 76 ps
 of slew at its SRAM pin (``runs/sram_gates.rst``), and every driver of
 such a tap is a BUFx16f. The tree builder bounds the slew only at register
 pins, so after the tree every net whose edge reaches a load slower than
@@ -402,18 +403,22 @@ The tiles' registers lie behind each pin by the clock tree latency of the
 tile's slow Liberty view (``max_clock_tree_path``). Once both trees stand,
 a delay cell at the ``clk`` pin goes in front of the early side, trunk or
 register tree, so that the mean arrival of the top's registers meets that
-of the tiles' registers at the slow corner. In top-28 the two sides came
-out within 0.1 ps of each other on the estimates, so the pin has no delay
-cell. Routed, the trunk reaches the tile pins after about 190 ps at the
-slow corner, and each tile's registers lie behind its own 150.8 to
-187.3 ps, so the latest of them is reached 377.0 ps after the ``clk`` pin.
-The top's registers and SRAM pins are reached 327.7 to 358.8 ps after the
-pin, and the tiles' registers sit at most 11.2 ps after the top's mean.
-Skew, slew and the tiles' place against the mean meet their targets, and
-both insertion figures are over the 296.3 ps target (``runs/trees.rst``,
-``signoff/pending``). The trunk and the tile's own tree each take about
-190 ps, and the register tree's gated branches are eleven to fourteen
-cells deep, so both sides would need about 80 ps less.
+of the tiles' registers at the slow corner. In top-32 the tiles' registers
+came out 20.0 ps early on the estimates, and one delay cell (BUFx3) in
+front of the trunk brought them to within 1.1 ps. Routed, the trunk reaches the
+latest tile pin 209.6 ps after the ``clk`` pin at the slow corner, and
+each tile's registers lie behind its own 151.1 to 177.6 ps, so the latest
+of them is reached 387.2 ps after the pin. The top's registers and SRAM
+pins are reached 334.6 to 379.6 ps after the pin, and the tiles'
+registers sit up to 26.2 ps after the top's mean. Both insertion figures
+are over the 296.3 ps target, and the top's skew (45.0 ps), slew
+(80.7 ps) and tile offset miss their targets of 37.0 ps, 74.1 ps and
+20 ps (``runs/spares_1_2.rst``, ``signoff/pending``). The slew is at the
+four buffers under the collector gate of entry 25, which one BUFx16f
+drives over 68 um of the east strip. The trunk takes about 210 ps and the
+tile's own tree up to 178 ps, and the register tree's gated branches are
+eleven to fourteen cells deep, so both sides would need 80 to 90 ps
+less.
 
 ``pclk`` reaches about 600 APB registers in the west strip and gets a
 small tree of its own. No path is timed between ``clk`` and ``pclk``,

@@ -7,9 +7,10 @@ pixel east a fixed number of cycles after the sample beat that releases
 it, while both east streams are ready. The latency figures below are from
 the 18 testbench runs at commit ``6484dae``, whose RTL is the one frozen
 at ``96f94e7`` for release 1.1. The register-file figures are from the
-routed tile of run tile-23 (``runs/runs.rst``, ``runs/recovery.rst``),
-built from the files of ``6c3e0b8``, and from its recording sign-off run
-(``runs/recording_96f94e7.rst``).
+routed tile of run tile-28 of release 1.2 (``runs/runs.rst``,
+``runs/spares_1_2.rst``), built from the files of ``edaf7e3``, and from
+its recording sign-off run (``runs/recording_147e058.rst``). The tile's
+RTL and synthesized netlist are the same in both releases.
 
 Latency
 -------
@@ -240,7 +241,7 @@ ports 1 to 5 the colour.
    :widths: 40 60
 
    * - Item
-     - As built (tile-23)
+     - As built (tile-28)
    * - Address space
      - 32 entries of 64 bits, 2,048 bits
    * - Storage flops
@@ -250,7 +251,7 @@ ports 1 to 5 the colour.
      - 210 capture registers, 70 in the skid, 108 one-hot read selects,
        244 port data registers and 2 read requests
    * - All flops
-     - 2,682 of the tile's 4,196
+     - 2,682 of the tile's 4,196, with the 24 spare flops aside
    * - Clock gates
      - 136, all ICGx8DC. Four an entry (``u_gate_red``, ``u_gate_green``,
        ``u_gate_blue`` and ``u_gate_motion``), one a capture bus, one for
@@ -265,7 +266,7 @@ ports 1 to 5 the colour.
      - The first read takes the three capture registers and the skid, the
        second read the skid
    * - Cells under ``u_regfile``
-     - 11,012, of 2,094.4 um2
+     - 10,964, of 2,091.8 um2
 
 The storage count is that of the distinct storage flops under
 ``u_regfile.g_entry`` in ``build/fru_tile/final.v``:
@@ -301,15 +302,17 @@ reports the worst setup and hold slack of four groups.
      - D of the port data registers (244)
    * - read out
      - The port data registers (244)
-     - D of every register outside the file (1,514)
+     - D of every register outside the file (1,538, the 24 spare flops
+       included)
    * - bypass
      - The capture registers, the skid and the read request (281)
      - D of the port data registers (244)
 
 Scan inputs are left out, because a chain from one storage flop to the
-next is not a read. On the routed tile of this build (tile-23) the four
+next is not a read. On the routed tile of this build (tile-28) the four
 sessions gave these results in ps (setup, then hold). They were run on
-``final.odb`` of tile-23 and its extracted wires, and took 5 s together.
+``final.odb`` of tile-28 and its extracted wires, and took about 4 s
+together.
 
 .. list-table::
    :header-rows: 1
@@ -321,74 +324,74 @@ sessions gave these results in ps (setup, then hold). They were run on
      - shift SS
      - shift FF
    * - write
-     - +23.0, +139.6
-     - +307.9, +61.3
-     - +9,282.3, +139.6
-     - +9,567.2, +61.3
+     - +20.7, +105.0
+     - +320.8, +51.9
+     - +9,280.0, +105.0
+     - +9,580.1, +51.9
    * - read
-     - +20.9, +128.2
-     - +286.8, +51.4
-     - +9,280.2, +128.2
-     - +9,546.1, +51.4
+     - +20.2, +142.3
+     - +319.2, +62.2
+     - +9,279.5, +142.3
+     - +9,578.5, +62.2
    * - read out
-     - +21.5, +81.1
-     - +335.8, +39.4
-     - +9,280.8, +81.1
-     - +9,595.1, +39.4
+     - +20.6, +76.9
+     - +345.9, +35.3
+     - +9,279.9, +76.9
+     - +9,605.2, +35.3
    * - bypass
-     - +20.6, +76.3
-     - +312.1, +29.5
-     - +9,279.9, +76.3
-     - +9,571.4, +29.5
+     - +20.5, +84.9
+     - +318.2, +32.6
+     - +9,279.8, +84.9
+     - +9,577.5, +32.6
 
-At SS every group's worst setup lies between +20.6 and +23.0 ps,
+At SS every group's worst setup lies between +20.2 and +20.7 ps,
 because the ECO's leakage swaps (``flow/eco.tcl``) turn the slack above
 20 ps at an end into leakage. In tile-8, before the swaps, the groups had
-+31.3 to +101.5 ps. The worst setup path is a bypass, from the skid's
-entry number to a data register of port 5 (``skid_entry[0]`` to
-``g_port[5].data[5]``). The worst read runs from a half select of port 1
-to its data register (``g_port[1].half_select[1]`` to
-``g_port[1].data[28]``), and the worst read out from port 1 into the
-clamp (``g_port[1].data[3]`` to ``u_clamp.g_channel[0].third_low[3]``).
-The worst write ends at the enable of an entry gate (``skid_valid`` to
-``g_entry[5].u_gate_motion``). The worst hold is a bypass at FF, +29.5 ps
-(``skid_data[18]`` to ``g_port[0].data[18]``). In shift the clock is
++31.3 to +101.5 ps. The worst setup path is a read, from an entry select
+of port 4 to its data register (``g_port[4].entry_select[10]`` to
+``g_port[4].data[15]``). The worst bypass runs from a capture bus to a
+data register of port 2 (``g_bus[0].entry[0]`` to ``g_port[2].data[13]``),
+and the worst read out from port 0 into the blend's ``outside`` register
+(``g_port[0].data[51]`` to ``outside``). The worst write ends at the
+enable of an entry gate (``skid_valid`` to ``g_entry[4].u_gate_red``).
+The worst hold is a bypass at FF, +32.6 ps (``skid_data[7]`` to
+``g_port[0].data[7]``). In shift the clock is
 10 ns, so only hold counts there. Every path report is in
 ``build/checks/regfile_MODE_CORNER.paths.txt``.
 
 A group fails on negative slack and on matching no path, and a session
 that gives no verdict fails too. ``make check-regfile-timing-case`` adds
 400 ps of setup uncertainty on ``clk``
-(``tests/cases/regfile_timing_tight.tcl``) and must fail. On tile-23 it
-did, with setup at -377.0 ps (write), -379.1 ps (read), -378.5 ps (read
-out) and -379.4 ps (bypass).
+(``tests/cases/regfile_timing_tight.tcl``) and must fail. It was not run
+on tile-28. On tile-23 of release 1.1 it did, with setup at -377.0 ps
+(write), -379.1 ps (read), -378.5 ps (read out) and -379.4 ps (bypass).
 
 The file closes with no multicycle or false path.
 ``constraints/fru_tile.sdc`` holds no ``set_false_path``,
 ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``,
 ``set_clock_groups`` or ``set_disable_timing``, and nothing else in
 ``flow/`` or ``signoff/`` adds one to the tile. Sign-off's recording run
-of tile-23 (``runs/recording_96f94e7.rst``) counts two exceptions, the
+of tile-28 (``runs/recording_147e058.rst``) counts two exceptions, the
 ``scan_en`` case analysis of func and of shift, with no excepted endpoint
 among 17,198 timed endpoints. The slacks above are timed with those
-constraints alone, and the same run passes with +23.8 ps of setup and
-+9.6 ps of hold (release 1.0's tile-8 had +21.7 and +8.9 ps).
+constraints alone, and the same run passes with +21.3 ps of setup and
++8.1 ps of hold (release 1.1's tile-23 had +23.8 and +9.6 ps).
 
 Region and area
 ~~~~~~~~~~~~~~~
 
 The check of ``make check-floorplan-tile`` (``scripts/check_floorplan.py``
-with that target's arguments) on tile-23's ``final.def`` prints:
+with that target's arguments) on tile-28's ``final.def`` prints:
 
 .. code-block:: text
 
-   PASS  fence  11012 register-file cells, 0 outside regfile; 0 other cells
+   PASS  fence  10964 register-file cells, 0 outside regfile; 0 other cells
          inside; region (1.080 1.080) to (57.672 63.180) um, 3514.4 um2,
-         cells 2094.4 um2 (59.6%)
+         cells 2091.8 um2 (59.5%)
 
 The region is the west part of the core, 56.592 um wide and the full
 62.100 um high, where the broadcast buses enter. It takes 3,514.4 um2,
-62.7% of the 5,606.9 um2 core, and its cells fill 59.6% of it. Every
+62.7% of the 5,606.9 um2 core, and its cells fill 59.5% of it. Every
 register-file cell lies inside and no other cell does. The floorplan sizes
 the region from the file's own cells, and it came out 0.864 um wider than
 tile-8's (55.728 um) in the same core.
@@ -396,10 +399,10 @@ tile-8's (55.728 um) in the same core.
 Power
 ~~~~~
 
-The share of power comes from sign-off's recording run of tile-23, which
+The share of power comes from sign-off's recording run of tile-28, which
 gives every instance's power in ``power/instances.tsv`` at the typical
 corner in the functional mode, with the activity of tile 0 in the
-``workload`` run. The tile draws 6.573 mW there. The clock buffers on the
+``workload`` run. The tile draws 6.734 mW there. The clock buffers on the
 gated clocks are those reached from the outputs of the register file's
 gates through buffers and inverters in ``final.v``.
 
@@ -412,41 +415,41 @@ gates through buffers and inverters in ``final.v``.
      - Power (mW)
      - Share of the tile
    * - Cells under ``u_regfile``
-     - 11,012
-     - 1.984
-     - 30.2%
+     - 10,964
+     - 1.944
+     - 28.9%
    * - of which its clock gates
      - 136
-     - 0.302
-     - 4.6%
+     - 0.273
+     - 4.1%
    * - Clock buffers on its gated clocks
-     - 95
-     - 0.159
-     - 2.4%
+     - 99
+     - 0.187
+     - 2.8%
    * - Register file with those buffers
-     - 11,107
-     - 2.143
-     - 32.6%
+     - 11,063
+     - 2.131
+     - 31.7%
    * - Rest of the tile
      -
-     - 4.430
-     - 67.4%
+     - 4.602
+     - 68.3%
 
-Of the register file's 1.984 mW, 1.369 mW is internal, 0.596 mW switching
-and 0.018 mW leakage. The 65 clock buffers ahead of the gates (1.329 mW)
+Of the register file's 1.944 mW, 1.342 mW is internal, 0.585 mW switching
+and 0.017 mW leakage. The 113 clock buffers ahead of the gates (1.524 mW)
 drive the register file's gates together with the tile's 9 other gates and
 its 15 ungated registers. The report gives a net's switching power to its
 driver and does not split a buffer's power by its loads, so they count in
-the rest of the tile, as do the 43 buffers on the other gated clocks
+the rest of the tile, as do the 44 buffers on the other gated clocks
 (0.231 mW).
 
-Against tile-8 of release 1.0 (5.724 mW) the tile draws 0.849 mW more.
+Against tile-8 of release 1.0 (5.724 mW) the tile draws 1.010 mW more.
 The buffers ahead of the gates account for more than that, from 22
-buffers of 0.455 mW to 65 of 1.329 mW. They now reach 145 gates, 128 of
+buffers of 0.455 mW to 113 of 1.524 mW. They now reach 145 gates, 128 of
 them spread among the entries' flops, where tile-8's reached 49. The
-register file's own cells add 0.234 mW, 0.181 mW of it in the gates, and
-the buffers behind its gates take 0.028 mW less. In tile-8 the register
-file with its buffers drew 1.937 mW, 33.8% of the tile.
+register file's own cells add 0.194 mW, 0.152 mW of it in the gates, and
+the buffers behind its gates take the same 0.187 mW. In tile-8 the
+register file with its buffers drew 1.937 mW, 33.8% of the tile.
 
 Not covered
 ~~~~~~~~~~~

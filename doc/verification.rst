@@ -1497,9 +1497,9 @@ their own registers.
 Results
 ~~~~~~~
 
-The figures below are from the final layouts of tile-23 and top-28, each
-with its extracted parasitics, in the build of the files of ``6c3e0b8``
-that sign-off's recording runs used (``runs/recording_96f94e7.rst``).
+The figures below are from the final layouts of tile-28 and top-32, each
+with its extracted parasitics, in the build that sign-off's recording
+runs used (``runs/recording_147e058.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1510,79 +1510,87 @@ that sign-off's recording runs used (``runs/recording_96f94e7.rst``).
      - Figures
      - Verdict
    * - Flat timing
-     - Both levels routed, 344,697 cells
-     - Setup and hold in ps: ``func`` slow +4.7 and +21.0, fast +177.6
-       and +7.7. ``shift`` slow +466.4 and +21.0, fast +618.6 and +7.7
+     - Both levels routed, 346,848 cells
+     - Setup and hold in ps: ``func`` slow +6.8 and +22.4, fast +156.9
+       and +7.6. ``shift`` slow +464.3 and +22.4, fast +617.4 and +7.6
      - pass
    * - Static drop
      - Both levels routed
-     - Tile 0.374% (VDD) and 0.394% (VSS) at 20.2 mW. Top 1.611% and
-       1.573% at 487.0 mW. Stacked 0.784% at ``g_tile[3]``
+     - Tile 0.344% (VDD) and 0.370% (VSS) at 20.5 mW. Top 1.719% and
+       1.287% at 493.0 mW. Stacked 0.756% at ``g_tile[3]`` (VDD) and
+       0.724% at ``g_tile[2]`` (VSS)
      - pass
    * - Clock tree, tile
      - Routed
-     - Slow corner: insertion 150.8 to 187.3 ps, skew 36.5 ps, slew
-       54.4 ps at ``u_regfile.u_address_gate_low.u_icg/CLK``. Fast corner:
-       93.5 to 119.8 ps, 26.3 ps, 47.5 ps
+     - Slow corner: insertion 151.1 to 177.6 ps, skew 26.4 ps, slew
+       49.0 ps at ``u_regfile.g_entry[16].word_red[10]``. Fast corner:
+       92.9 to 113.6 ps, 20.7 ps, 42.7 ps
      - fail on insertion at the slow corner, listed in
        ``signoff/pending``
    * - Clock tree, top
      - Routed
-     - ``clk`` at the slow corner: insertion 327.7 to 358.8 ps, skew
-       31.1 ps, slew 66.8 ps, tile registers 11.2 ps late at
-       ``g_tile[8]`` and 377.0 ps from the pin. At the fast corner 220.8
-       to 242.2 ps, skew 21.4 ps, slew 60.2 ps, and the tiles 4.1 ps
-       early and 251.6 ps from the pin. ``pclk`` at the slow corner: 188.6
-       to 193.6 ps, skew 5.1 ps, slew 45.8 ps
-     - fail on insertion at the slow corner, listed in
+     - ``clk`` at the slow corner: insertion 334.6 to 379.6 ps, skew
+       45.0 ps, slew 80.7 ps, tile registers 26.2 ps late at
+       ``g_tile[9]`` and 387.2 ps from the pin. At the fast corner 221.6
+       to 258.7 ps, skew 37.1 ps, slew 74.2 ps, and the tiles 13.1 ps
+       late and 257.0 ps from the pin. ``pclk`` at the slow corner: 180.0
+       to 183.5 ps, skew 3.4 ps, slew 39.6 ps
+     - fail at the slow corner on insertion, skew, slew and tile offset,
+       and at the fast corner on skew and slew, listed in
        ``signoff/pending``
    * - Floorplan
      - Both ``final.def``
-     - Tile 64.8% of the rows, 1.439:1, SLVT 1,154 of 21,185 cells
-       (5.4%). Top 1.800:1, channels 11.96 to 12.00 um, SLVT 6,029 of
-       90,453 cells (6.7%)
+     - Tile 65.2% of the rows, 1.439:1, SLVT 1,147 of 21,163 cells
+       (5.4%). Top 1.800:1, channels 11.96 to 12.00 um, SLVT 5,842 of
+       92,868 cells (6.3%)
      - pass
    * - Register file
      - Tile routed
-     - Worst setup +20.6 ps (bypass, ``func`` slow), worst hold +29.5 ps
+     - Worst setup +20.2 ps (read, ``func`` slow), worst hold +32.6 ps
        (bypass, ``func`` fast)
      - pass
 
-On tile-23 the register-file case failed as it must, with setup at -377.0
-to -379.4 ps, and both floorplan cases failed as well. The flat timing,
-drop and clock-tree cases were not run again on this build.
+On this build the floorplan check failed as it must on its bad floorplan
+and on the routed tile with spare group e4 taken out (11 of 12 groups).
+The register-file, flat timing, drop and clock-tree cases were not run
+again on it. On tile-23 of release 1.1 the register-file case failed with
+setup at -377.0 to -379.4 ps.
 
-The worst flat setup path (+4.7 ps) lies inside tile 3's blend unit, from
-``u_blend.reject`` to ``u_blend.g_sum[1].first_value[18]``, and the next
-(+9.4 ps) ends in the same register bank. No path of the tile's own run
-reads under +20.4 ps, and the same paths in the other eleven copies read
-+20.3 ps or more. Every copy has the same netlist and parasitics, so the
-difference can only come from the clock's arrival at tile 3's ``clk``
-pin, which we have not traced further. Every other
-path in ``func`` at the slow corner, the top's own and those across a
-tile's edge included, meets setup with at least +20.3 ps. The flat session
-takes the mean clock arrival over every register, the tiles' included, so
-its port paths are counted from another reference than in sign-off's run
-of the top alone.
+The worst flat setup path (+6.8 ps) lies inside tile 3's blend unit, from
+``u_blend.weight[1]`` to ``u_blend.g_sum[1].first_value[18]``, and the next
+(+9.0 ps) ends in the same register bank. No path of the tile's own run
+reads under +18.5 ps in the flow, and no other copy's path is among the
+ten worst of the flat session, which reach +13.1 ps. Every copy has the
+same netlist and parasitics, so the difference can only come from the
+clock's arrival at tile 3's ``clk`` pin, which we have not traced
+further. The next paths are the top's own, from ``m_pix_tready`` into the
+collector's beat registers (+10.9 ps) and from ``s_hpf_tvalid`` into
+``u_history.beat_data`` (+11.8 ps). The flat session takes the mean clock
+arrival over every register, the tiles' included, so its port paths are
+counted from another reference than in sign-off's run of the top alone.
 
-Sign-off's ``rtl`` check of the top passes with a note that 76 of its
-69,002 compare points, in the packer queue of the delivery plan
+Sign-off's ``rtl`` check of the top passes with a note that 72 of its
+69,005 compare points, in the packer queue of the delivery plan
 (``u_ingest.u_plan.u_pack.queue``), rest on 20,000 random cycles rather
-than a proof (63 of 68,965 on release 1.0's RTL). Our own equivalence
+than a proof (76 of 69,002 on release 1.1's RTL). Our own equivalence
 check of each final netlist with its RTL (``make equivalence``) ends in
 a proof at both levels, with ``scan_en`` held at 0 and, at the top, the
-tiles and SRAMs compared at their pins, in 6 s and 19 s on this build.
+tiles and SRAMs compared at their pins, in 6 s and 22 s on this build.
 
-Both trees now miss only their insertion targets at the slow corner. The
-tile's latest register is five cells behind the ``clk`` pin on the south
-edge, and at the slow corner every cell takes 24 to 41 ps, so four buffers
-and a gate to the far corners of the fence come to about 150 ps before any
-skew. Planned trees of three cells lost more on their long root nets than
-the cell saved (``runs/trees.rst``). At the top the trunk reaches the tile
-pins after about 190 ps and the tile's own tree adds up to 187 ps, while
-the register tree's gated branches are eleven to fourteen cells deep, so
-both sides would need about 80 ps less. Each level has had four attempts
-(``signoff/pending``).
+The tile's tree misses only its insertion target at the slow corner, and
+the top's tree also its skew, slew and tile-offset targets. The top's
+slew is at the four buffers under the collector gate of entry 25, which
+one BUFx16f drives over 68 um of the east strip. The flow's slew guard
+cannot grow that driver further, and nothing in the flow splits such a
+net. In top-28 of release 1.1 these items passed. The tile's latest
+register is five cells behind the ``clk`` pin on the south edge, and at
+the slow corner every cell takes 24 to 41 ps, so four buffers and a gate
+to the far corners of the fence come to about 150 ps before any skew. Planned trees of three cells lost more on their long root nets than
+the cell saved (``runs/trees.rst``). At the top the trunk reaches the
+latest tile pin after 209.6 ps, its delay cell included, and the tile's
+own tree adds up to 178 ps, while the register tree's gated branches are
+eleven to fourteen cells deep, so both sides would need 80 to 90 ps
+less. Each level has had four attempts (``signoff/pending``).
 
 First routed levels
 ~~~~~~~~~~~~~~~~~~~
