@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that added this section and the README's
+release result (tag ``release-1.2``), the RTL frozen at ``147e058`` with the
+layouts of tile-28 and top-32. Its runs were made in a fresh clone of
+commit ``348bdaa``, which holds the recorded figures, with its ``build``
+link on an empty folder, so every result below comes from committed files
+and the installed tools, at 4 threads. The commits after ``348bdaa`` up to
+the release commit change documents, the metal-only change procedure
+(``doc/eco.rst``, ``flow/metal_eco.tcl``, ``mk/eco.mk``), which no build
+of the release runs, and the split of each level's sign-off configuration
+into its own file and a shared include, whose merged content is the same.
+``rtl/``, ``constraints/``, the layout's stage scripts and settings,
+``design.json`` and the locked limits are those of ``348bdaa``.
+
+Both levels give SIGNOFF PASS in their ``--release`` runs, with every
+recorded figure matched. The design is still not signed off in full: the
+project's own clock-tree check fails at both levels on insertion at SS,
+and at the top also on skew, slew and the tiles' offset, as on the
+recorded build (``signoff/pending``).
+
+Commands and times
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Command
+     - Time
+     - Result
+   * - ``make -k tile top own-checks handoff``
+     - 11 min 30 s
+     - Both levels from RTL to GDS, ECO stage included; own checks and
+       hand-off views (below)
+   * - ``make -k signoff SIGNOFF_FLAGS=--release``
+     - 119 min 32 s
+     - Nothing rebuilt. The tile's and then the top's ``--release`` runs,
+       the own checks and the hand-off views once more; exit 2 only from
+       the listed clock-tree check
+   * - of which ``signoff run signoff/fru_tile.toml -j 4 --release``
+     - 17 min 52 s
+     - SIGNOFF PASS, 27 checks, ``record`` 17 of 17
+   * - of which ``signoff run signoff/karshi_fru.toml -j 4 --release``
+     - 98 min 29 s
+     - SIGNOFF PASS, 29 checks, ``record`` 25 of 25
+
+The clone has no lock folder beside it, so ``lock`` was not applicable in
+its two runs; ``signoff lock`` in the repository's own checkout gives LOCK
+PASS. The clean build's synthesized and final netlists, DEF and SPEF
+files and the tile's abstract are byte for byte those of the recorded
+build, and its GDS files hold the same geometry (KLayout LayoutDiff).
+
+Verdict lines
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fru_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 5908 s
+           note: the deck ran on 280 of the die's 1400 windows; --seed draws others
+           note: 195852 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS karshi_fru: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Own checks on the clean build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks gave the results of the recorded build
+(``recording_147e058.rst``): flat timing +6.8 / +7.6 ps, flow slack,
+floorplan and scan targets with the spare groups, scan flush of 2 and 16
+chains, four-state reset, equivalence of both final netlists,
+register-file timing, drop split 0.370% / 1.719% / 0.756%, and the
+hand-off views all pass, and the clock-tree check fails as listed.
+
+Not run in the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` (all 19 runs, both simulators) and ``make ci`` are not
+part of ``make signoff``. ``make bench`` ran on the frozen RTL with 18 of
+19 runs passing and ``edges`` the listed miss (``bench_1_2.rst``).
+
+
 Release 1.1
 -----------
 

@@ -653,7 +653,9 @@ tile-24 to tile-28 and top-29 to top-32 carry the spare cells and, at
 the top, the ``REVISION`` register of the RTL frozen at ``147e058``
 (``spares_1_2.rst``). tile-24 to tile-27 placed the fence's spares
 before global placement and did not route clean. tile-28 and top-32 are
-release 1.2's layouts.
+release 1.2's layouts, and the clean-checkout build of ``348bdaa``
+(``release.rst``) came out with their netlists, DEF and SPEF files byte
+for byte.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
