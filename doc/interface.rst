@@ -490,7 +490,7 @@ The status registers show the core, so they return to 0 on ``rst_n`` and
      - 23:16
      - ``MINOR``
      - RO
-     - 2
+     - 3
      - Minor release number, from the RTL
    * -
      -
@@ -610,7 +610,7 @@ The reset values of whole words are:
    * - ``STATUS``, ``ERRORS``, ``FRAME_COUNT``
      - 0x00000000
    * - ``REVISION``
-     - 0x01020000 in release 1.2, before any metal change
+     - 0x01030000 in release 1.3, before any metal change
    * - ``GEOMETRY``
      - 0x00A003C0
    * - ``JITTER``
@@ -644,7 +644,7 @@ Revision
 
 ``REVISION`` tells software which release and which metal revision of
 the unit it runs on. ``MAJOR`` and ``MINOR`` are constants of the RTL
-(1 and 2 in release 1.2) and change only with a new RTL release, which
+(1 and 3 in release 1.3) and change only with a new RTL release, which
 also means new base layers. ``METAL`` starts at 0 in each release and
 counts the metal-only revisions of its layout.
 

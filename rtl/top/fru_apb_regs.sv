@@ -50,7 +50,7 @@ module fru_apb_regs
 
   localparam logic [31:0] ID_VALUE = 32'h4B465255;
   localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd2;
+  localparam logic [7:0] REVISION_MINOR = 8'd3;
 
   // Fovea centres hold {row, column}, the blend table entry n in bits
   // 8n+7:8n, all other fields as in their registers.

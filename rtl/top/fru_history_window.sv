@@ -476,8 +476,12 @@ module fru_history_window
     sample_at_end <= (next_x[1:0] == 2'b11) & (next_x[11:2] == width4_last);
   end
 
-  // A release in cycle c + 1 can be three groups past sample_x, and so in
-  // the next column only once sample_x has stood for five cycles. The pair
+  // hist_ok_next in cycle c sets s_smp_tready in c + 2, and the release of
+  // the beat taken then is issued in c + 3. sample_x takes a column two
+  // cycles after the ingest issues the last release of the column before,
+  // so with releases on consecutive beats the group issued in c + 3 is at
+  // most group sample_age + 4 of sample_x's column, and can be in the next
+  // column once sample_age is 4. The pair
   // in burst counts once five of its beats are in, because the rest then
   // arrive and are written before that group reads. A start beat that is
   // not yet checked leaves the last pair complete.
@@ -495,7 +499,7 @@ module fru_history_window
 
   assign band_lag = {sample_turn, sample_eye} - newest_band;
   assign burst_ok = (beats == 4'd0) | (beat_valid & (beat_index == 4'd0)) | ((beats >= 4'd5) & ~burst_gapped);
-  assign look_next = ~sample_moved & (sample_age >= 3'd5);
+  assign look_next = ~sample_moved & (sample_age >= 3'd4);
   assign ok_here = pairs_written(need_here, band_lag, band_pairs, band_done, burst_ok);
   assign ok_next = sample_at_end | pairs_written(need_next, band_lag, band_pairs, band_done, burst_ok);
   assign turn_lag = {sample_turn ^ sample_eye, ~sample_eye} - newest_band;

@@ -350,7 +350,9 @@ module fru_ingest
   assign opening = port_valid && !band_open && marks_ok && (planned || band_ready) && bounds_fresh;
   assign hold = port_valid && !band_open && marks_ok && !((planned || band_ready) && bounds_fresh) && !s_smp_tready;
   assign mark_error = port_valid && !dropping && (band_open ? (beat_start || (beat_release && !port_checked)) : !marks_ok);
-  assign processed = opening || (port_valid && band_open && !beat_start);
+  // A beat that mark_error flags is dropped whole, its release and its
+  // samples.
+  assign processed = opening || (port_valid && band_open && !beat_start && !(beat_release && !port_checked));
   assign release_now = processed && beat_release;
   assign band_done = release_now && (g == 3'd7) && (x == band_last_x);
   assign beat_take = opening && beat_frame && beat_may_take;

@@ -37,7 +37,7 @@ package fru_tb_pkg;
   localparam logic [11:0] ADDR_JITTER = 12'h024;
   localparam logic [31:0] ID_VALUE = 32'h4B46_5255;
   localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd2;
+  localparam logic [7:0] REVISION_MINOR = 8'd3;
   localparam int NUM_SETTINGS = 11;
   localparam logic [31:0] CTRL_COMMIT = 32'h1;
   localparam logic [31:0] CTRL_CLEAR_ERRORS = 32'h2;

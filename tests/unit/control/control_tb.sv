@@ -513,7 +513,7 @@ module control_tb;
     presetn = 1'b1;
     apb_expect(12'h008, 32'h0);
     apb_expect(12'h000, 32'h4B465255);
-    apb_expect(12'h014, 32'h01020000);
+    apb_expect(12'h014, 32'h01030000);
     apb_expect(12'h004, 32'h0);
     apb_expect(12'h00C, 32'h0);
     apb_expect(12'h010, 32'h0);
