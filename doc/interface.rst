@@ -196,7 +196,9 @@ Rules for the render pipe:
 * No sample is sent more than 64 columns ahead of the first group that
   needs it.
 * Exactly ``8 * W`` releases are sent in each band, and the first beat of
-  each band carries band start with its frame start, eye and band index.
+  each band carries band start with its frame start, eye and band index,
+  so the beat after a band's last release is the next band's band-start
+  beat.
 
 The unit accepts and drops, and records in ``ERRORS``, any sample that is
 not in the order above (``SMP_ORDER``), whose cell column is left of the
@@ -222,10 +224,9 @@ its band-start beat. With the band before's last release taken in cycle
 ``t``, ``s_smp_tready`` is then high in ``t + 1`` and ``t + 2`` unless the
 output buffers or the history hold the stream, so the band-start beat and
 the beat after it can be taken there, and the band's first release can be
-taken in ``t + 3``. A band-start beat taken later,
-or one of a band that the unit could not lay out ahead (the first after a
-core reset or a mark mismatch), is followed by at least one cycle with
-``s_smp_tready`` low.
+taken in ``t + 3``. A band-start beat taken later is followed by ``s_smp_tready`` low in the next cycle, or in the second
+cycle after it for a band that the unit could not lay out ahead (the first
+after a core reset or a mark mismatch).
 
 History prefetch stream
 -----------------------
@@ -285,9 +286,10 @@ band before has left. A gap inside a pair sets ``HPF_GAP``. A
 pair whose marks differ from the unit's count sets ``HPF_MARK``; the unit
 then takes the rest of the frame's pairs at the pace of its window and
 drops them, and after that accepts and drops beats until the next pair
-with frame start. After a core reset, and after the sample stream
-resynchronizes, prefetch beats are accepted and dropped until a pair with
-frame start, so that both streams restart at left band 0. The cycle in
+with frame start. After a core reset, and from a sample mark mismatch
+on, prefetch beats are accepted and dropped until a pair with frame start,
+which may come before or after the sample stream's next frame start, so
+that both streams restart at left band 0. The cycle in
 which ``s_hpf_tready`` rises again after such a drop is not specified,
 and may come before or after the end of a pair that was in burst when the
 drop began: every beat up to the next pair with frame start is dropped
@@ -336,11 +338,12 @@ holding band row ``3g + k`` in bits 40k+39:40k. Bits 127:120 are zero.
 first beat of left band 0 and bit 1 gives the eye. Both streams carry the
 same groups in the same order. Each reads a shared group store with a
 pointer of its own, so either may be held back by its ``tready`` without
-the other. With both ``tready``
-high, each group leaves on both streams exactly 24 cycles after the beat
-that released it was accepted, for every group (the specification derives
-the figure). While a stream is held back the unit stops releasing groups
-once the store cannot take every group in flight for that stream; no pixel is
+the other. A stream whose ``tready`` stays high takes each group exactly
+24 cycles after the beat that released it was accepted, whether or not the
+other stream is held back (the specification derives the figure). While a
+stream is held back the unit stops releasing groups once the store cannot
+take every group in flight for that stream, so at most 27 groups, one of
+them in the port register, are released and not yet taken. No pixel is
 ever lost.
 
 APB registers
@@ -448,7 +451,8 @@ The status registers show the core, so they return to 0 on ``rst_n`` and
      - RO
      - 0
      - Band-start marks that differ from the unit's count, a band start
-       inside a band, or a release beyond the band's ``8 * W``
+       inside a band, a release beyond the band's ``8 * W``, or another
+       beat after a band's last release
    * -
      -
      - 4
@@ -699,13 +703,11 @@ and can tell from ``COMMIT_FRAME`` which frame took them.
        new error has set a bit since
 
 The core needs a few cycles of both clocks to take the set, so a commit
-must come some time before the frame start that should apply it. In the
-testbench's ``commit`` run, no commit written within 8 ``clk`` cycles
-before a frame-start beat was applied by that frame, and in the
-``commit_edge`` sweep every commit that completed 11 or more cycles before
-the frame-start beat was applied by that frame and every later one by the
-next. Every other run commits at least 96 ``clk`` cycles ahead, which was
-always enough. A set that the core confirms after it has laid out the new
+must come some time before the frame start that should apply it. A commit
+whose write completes 11 or more ``clk`` cycles before the ``clk`` edge
+that takes a frame-start beat is applied by that frame, and a later one
+at a later frame start. In silicon the bound can be one cycle longer
+(Status timing). A set that the core confirms after it has laid out the new
 frame but in time for the frame-start beat is applied there, and that
 frame start then holds ``s_smp_tready`` low for about 12 cycles while the
 frame is laid out again.
@@ -715,9 +717,12 @@ few ``pclk`` cycles after ``PENDING`` clears. A commit written then reads
 as pending at once and goes to the core when the handshake is idle, so it
 is applied at a later frame start like any other.
 
-``PENDING`` is also 1 while the core reloads after a core reset, and a
+``PENDING`` is also 1 while the core reloads after a core reset, from the
+fourth ``pclk`` edge after ``rst_n`` rises until the reload ends, and a
 commit written then is ignored, because the reload reads the transfer
-set. ``STATUS`` and ``FRAME_COUNT`` read 0 while the core is in reset,
+set. A commit that completes before the fourth edge is completed by the
+reload with ``COMMIT_FRAME`` 0. At the end of the reload ``CORE_READY``
+reads 1 one cycle before ``PENDING`` falls. ``STATUS`` and ``FRAME_COUNT`` read 0 while the core is in reset,
 from the second ``pclk`` edge after ``rst_n`` falls until the second edge
 after it rises. Up to the first of these edges ``FRAME_COUNT`` reads the
 count from before the reset or 0, and never a mix of the two.
@@ -768,6 +773,10 @@ later returns the new value.
      - The ``clk`` edge at which the core sets the bit
      - 2 cycles, set from edge 3
      - 0 or 1
+
+The core sets an error bit at most four ``clk`` edges after the edge that
+takes the beat at fault, or for ``HPF_GAP`` after the cycle in which
+``s_hpf_tvalid`` is low.
 
 The core registers a frame start on the ``clk`` edge after the one that
 takes its beat, or on the edge after that where the beat waits in the

@@ -182,7 +182,11 @@ Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
 
 The ``workload`` run keeps both input streams valid and both east
-``tready`` high for one frame of 1,024 columns and one band per eye.
+``tready`` high for one frame of 1,024 columns and one band per eye (W
+1024, NB 1, jitter (1, 2), left fovea centre (512, 12) with half sizes 64,
+1, 96 and 2, right (400, 12) with 40, 3, 80 and 3). Each sample is sent in
+the latest beat that still lets every beat after the band's first few
+release a group.
 
 .. list-table::
    :header-rows: 1

@@ -199,7 +199,8 @@ port, with ``m_pix_tready`` high. It is exactly 24 cycles for every pixel
 The requirement counts latency from the last sample that a pixel needs.
 In a column whose every row is foveal, with samples sent as late as the
 release rule allows, the releasing beat carries the group's last sample,
-so both readings give 24. Where coarse rows share the column with the
+so both readings give 24, except in column ``W - 1``, whose cells column
+``W - 2`` already needed. Where coarse rows share the column with the
 fovea, the cell order makes the render pipe send the foveal samples of the
 next few columns ahead of the 4x4 cell four columns on, so there too the
 release beat is the last input that counts. In 2x2 and 4x4 regions up to 16 pixels share one last sample and
@@ -537,8 +538,8 @@ are:
 A beat that is refused waits. Samples are never refused for lack of room,
 since the lead bound keeps every write inside the window. After a band
 mark mismatch or a core reset the ingest accepts and drops beats until the
-next frame start, and ``s_smp_tready`` is 1 meanwhile, except in the cycle
-right after a mismatch, while the plan is flushed.
+next frame start, and ``s_smp_tready`` is 1 meanwhile, except in the
+second cycle after the mismatching beat, while the plan is flushed.
 
 The plan starts the next band when its walk finishes the band before,
 because the eye and band index follow the unit's own count, and the
@@ -548,7 +549,8 @@ has laid out: the band-start beat can be taken in the cycle after the
 band's last release, and the beat after it in the next cycle. That beat is
 taken unchecked, so a release on it is a mark mismatch. A band that the
 plan gets only with its band-start beat (the first after a core reset or
-a mismatch) keeps ``s_smp_tready`` low for the cycle after that beat.
+a mismatch) keeps ``s_smp_tready`` low in the second cycle after that
+beat.
 With the band before's last release in
 cycle ``t`` and the band-start beat in ``t + 1`` at the earliest, the
 band's first release comes in ``t + 3`` at the earliest, because group 0
@@ -746,7 +748,9 @@ Directed run
 Run ``edges_stream`` of ``tests/unit/plan/cases.txt`` crosses one edge of
 every kind with a continuous stream (a beat offered every cycle, and every
 output ready) and prints the stall cycles of every column and band start.
-The top-level run ``edges`` has the same geometry. The run is two
+The top-level run ``edges`` has the same geometry, and sends each sample
+in the latest beat that still lets every beat after the band's first few
+release a group. The run is two
 bands of 256 columns, left then right eye, with a middle region from
 column 64 to 191, over rows 4 to 19 in the left band and over every row in
 the right. The left band has a fovea of two
