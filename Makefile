@@ -113,16 +113,32 @@ $(eval $(call stage,karshi_fru,gplace,flow/gplace.tcl,spares.odb,flow/scan_stitc
 $(eval $(call stage,karshi_fru,repair,flow/repair.tcl,gplace.odb,))
 $(eval $(call stage,karshi_fru,place,flow/place.tcl,repair.odb,))
 
-# Top: clock tree, routing, the timing ECO and the final database
+# Top: clock tree, routing, the timing ECO and the final database. The
+# stages behind the tree time the top in the functional mode, and two more
+# repair the hold of the shift paths in the shift mode, after the tree
+# and after the ECO.
 $(eval $(call stage,karshi_fru,cts,flow/cts_top.tcl,place.odb,tools/tools.mk))
-$(eval $(call stage,karshi_fru,groute,flow/groute.tcl,cts.odb,))
+$(eval $(call stage,karshi_fru,cts_shift,flow/shift_hold.tcl,cts.odb,))
+$(eval $(call stage,karshi_fru,groute,flow/groute.tcl,cts_shift.odb,))
 $(eval $(call stage,karshi_fru,route,flow/route.tcl,groute.odb,))
 $(eval $(call stage,karshi_fru,eco,flow/eco.tcl,route.odb,))
-$(eval $(call stage,karshi_fru,final,flow/final.tcl,eco.odb,))
+$(eval $(call stage,karshi_fru,eco_shift,flow/shift_hold.tcl,eco.odb,))
+$(eval $(call stage,karshi_fru,final,flow/final.tcl,eco_shift.odb,))
 $(TOP)/final.v: $(TOP)/final.odb
 
+# Top: shift-mode timing of the final database, for check-slack. The log
+# is kept only once the session has ended well.
+$(TOP)/final_shift.stamp: $(TOP)/final.odb FORCE
+	@STAMP_TEXT="$(TOOL_VERSIONS)" scripts/stamp.sh $@ $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+	  flow/final_shift.tcl $(FLOW_COMMON) flow/karshi_fru.tcl constraints/karshi_fru.sdc
+
+$(TOP)/final_shift.log: $(TOP)/final_shift.stamp
+	rm -f $@
+	LEVEL=karshi_fru INPUT=$(TOP)/final.odb PARASITICS=$(TOP)/final OUTPUT=$(TOP)/final_shift \
+	  $(call run_layout,flow/final_shift.tcl,$@.partial) && mv $@.partial $@
+
 .PHONY: top-synth top-floorplan top-scan top-pdn top-spares top-gplace top-repair top-place
-.PHONY: top-cts top-groute top-route top-eco top-final top-gds
+.PHONY: top-cts top-cts-shift top-groute top-route top-eco top-eco-shift top-final top-final-shift top-gds
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
@@ -132,12 +148,15 @@ top-gplace: $(TOP)/gplace.odb
 top-repair: $(TOP)/repair.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
+top-cts-shift: $(TOP)/cts_shift.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-eco-shift: $(TOP)/eco_shift.odb
 top-final: $(TOP)/final.odb
+top-final-shift: $(TOP)/final_shift.log
 top-gds: $(TOP)/final.gds
-top: top-final top-gds
+top: top-final top-final-shift top-gds
 
 # GDS of a routed level: the DEF streamed by KLayout with the cells' GDS
 # merged in. The technology file is written beside the DEF, because its LEF

@@ -121,7 +121,8 @@ set port_buffer BUFx4f_ASAP7_75t_SL
 # 0. The flow's own mode times scan_en at the core clock from the mean
 # arrival, which no buffer tree can meet across the die and which sign-off
 # never times, and repair spent itself on those ends and left real paths
-# unrepaired. The scan muxes' hold checks stay in the functional mode.
+# unrepaired. Stages of their own after the tree and after the ECO repair
+# the hold of the scan inputs and outputs once more in the shift mode.
 set tree_mode func
 # scan_en stands at 0 in that mode, so its tree is repaired once on the
 # global routes with the port free. Left to placement, four clock-gate
@@ -130,6 +131,10 @@ set constant_ports {scan_en 0}
 set constant_port_slew_margin 10
 set setup_margin 10
 set hold_margin 8
+set shift_hold_margin 8
+# The shift repair sets aside every other hold end under this slack, far
+# above any margin
+set shift_hold_reach 200
 
 # ECO on the routed database
 # Setup is repaired to 15 ps, because flat timing across the tiles reads
@@ -138,6 +143,7 @@ set hold_margin 8
 # have left nothing there.
 set eco_setup_margin 15
 set eco_hold_margin 3
+set shift_eco_hold_margin 3
 
 # Global route
 set route_layer_adjustment {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
