@@ -78,14 +78,22 @@ signoff: signoff-tile signoff-top own-checks handoff
 ci:
 	scripts/ci.sh
 
-# Placed and final timing of both levels, misses only where signoff/pending lists them
+# Placed and final timing of both levels, and the final top in the shift
+# mode, misses only where signoff/pending lists them
 .PHONY: check-slack check-slack-case
 check-slack:
 	python3 scripts/check_slack.py --stage place --level fru_tile build/fru_tile/place.log --level karshi_fru build/karshi_fru/place.log
 	python3 scripts/check_slack.py --stage final --level fru_tile build/fru_tile/final.log --level karshi_fru build/karshi_fru/final.log
+	python3 scripts/check_slack.py --stage final_shift --level karshi_fru build/karshi_fru/final_shift.log
 
+# The shift-mode case must fail on its negative hold
 check-slack-case:
 	! python3 scripts/check_slack.py --level fru_tile tests/cases/slack_bad.log --pending /dev/null
+	mkdir -p build/checks
+	! python3 scripts/check_slack.py --stage final_shift --level karshi_fru tests/cases/slack_shift_bad.log --pending /dev/null \
+	  > build/checks/slack_shift_case.txt
+	cat build/checks/slack_shift_case.txt
+	grep -q "^karshi_fru_final_shift_hold_slack -4.6 ps FAIL$$" build/checks/slack_shift_case.txt
 
 # Delivery-plan unit bench, and its entry-reuse check on an expectation in
 # which one value overwrites an entry that its own group's task reads

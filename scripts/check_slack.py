@@ -16,7 +16,10 @@ def pending_keys(path):
 
 
 def slacks(log):
-    text = Path(log).read_text()
+    try:
+        text = Path(log).read_text()
+    except OSError as error:
+        raise SystemExit(f"{log}: cannot be read ({error.strerror})")
     found = {}
     for kind in ("max", "min"):
         values = re.findall(rf"^worst slack {kind} (-?[0-9.]+)\s*$", text, re.M)
