@@ -435,6 +435,21 @@ functional mode, with ``scan_en`` at 0. The flow's own mode times
 cycle, which no buffer tree meets across the die and which sign-off never
 times, and repair spent itself on those ends.
 
+The functional mode still times the hold of every scan input, because
+the scan flop's hold check on ``SI`` without a condition stays in force
+with ``SE`` at 0. On the final top without the stages below, no scan
+input read worse in the shift mode than in the functional one
+(``runs/shift_hold.rst``). The shift mode is repaired and checked all the
+same. ``cts_shift`` after the tree and ``eco_shift`` after the ECO read
+the SDC in the shift mode and repair the hold of the scan inputs and
+outputs to 8 ps and 3 ps. Every other hold end is set aside there and no
+existing cell may change, because that session sees no functional setup.
+Left free on the placed top, it resized 268 functional hold and port
+buffers and cost 42 ps of functional setup. A session on the final
+database and its parasitics then reports the shift mode's slack
+(``build/karshi_fru/final_shift.log``), and ``make check-slack`` fails on
+a negative figure there that ``signoff/pending`` does not list.
+
 Scan
 ----
 
@@ -472,9 +487,11 @@ chain end across the die missed it by 100 ps. The tiles sit inside their
 chains for the same reason: straight from a port, ``scan_in[8]`` reached
 tile 8's ``scan_in[0]`` 120 ps late. No chain mixes clocks, and none ends
 on a synchronizer's first stage (``*.meta``). ``scan_en`` drives a tree
-of BUFx4 buffers, one for every 24 sinks, grouped by place. The flow's
-constraints leave ``scan_en`` free so that repair sees the shift paths,
-and sign-off holds it at 0 (func) or 1 (shift).
+of BUFx4 buffers, one for every 24 sinks, grouped by place. The tile's
+flow leaves ``scan_en`` free so that repair sees the shift paths. The
+top's flow does so up to the clock tree, and behind it repairs the shift
+paths' hold in the shift mode as well (Clock tree). Sign-off holds
+``scan_en`` at 0 (func) or 1 (shift).
 
 Spare cells
 -----------

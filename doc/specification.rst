@@ -909,9 +909,12 @@ scan flop; ASAP7's scan flops have no asynchronous reset, so every reset
 is synchronous, from a two-flop synchronizer in its own domain (``rst_n``
 to ``clk``, ``presetn`` to ``pclk``). No scan chain mixes clocks. Clock
 gates are ICG cells behind ``fru_clock_gate`` with their test enable on
-``scan_en``. The flow's constraints leave ``scan_en`` free, so that shift
-paths through clock gates get hold repair; only sign-off's shift mode
-holds it at 1.
+``scan_en``. The tile's flow leaves ``scan_en`` free, so that the shift
+paths get hold repair. The top's flow leaves it free up to the clock tree
+and holds it at 0 behind it. There, a stage after the tree and one after
+the ECO repair the hold of the scan inputs and outputs in the shift mode
+(``scan_en`` at 1), and the final top's shift-mode slack is checked with
+the rest of its timing.
 
 Settings cross from ``pclk`` to ``clk`` only as the held transfer set,
 under a request and acknowledge handshake. The core captures the set when
