@@ -605,6 +605,26 @@ components without taps and fillers.
      - 92,868
      - 14,748
      - ``spares_1_2.rst``
+   * - top-h1
+     - GDS, ECO
+     - +26.4
+     - 0
+     - +8.2
+     - 90
+     - 0
+     - 92,079
+     - 14,518
+     - ``shift_hold.rst``
+   * - top-h2
+     - GDS, ECO
+     - +24.8
+     - 0
+     - +8.0
+     - 106
+     - 0
+     - 92,150
+     - 14,513
+     - ``shift_hold.rst``
 
 top-16 is top-15 with the routed ECO's threshold swaps (9 cells to a
 faster flavour of the same footprint), from commit ``fb97f21``; its
@@ -656,6 +676,9 @@ before global placement and did not route clean. tile-28 and top-32 are
 release 1.2's layouts, and the clean-checkout build of ``348bdaa``
 (``release.rst``) came out with their netlists, DEF and SPEF files byte
 for byte.
+top-h1 and top-h2 are the top of the RTL at ``5fd8a22`` on tile-28,
+top-h2 with the shift-mode hold stages after the tree and after the ECO
+(``shift_hold.rst``).
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
