@@ -547,8 +547,8 @@ two rows are the faults that the change itself fixes.
        band-start beat with its release bit set is a mark mismatch.
      - ``band_turn`` (band-start beat in ``t + 1`` and first release in
        ``t + 3``, and with the DMA holding the next band's first pairs until
-       ``t``), ``band_early`` (a release in ``t + 2`` must stop the run at
-       the ingest's assertion ``band turn``); ``errors``
+       ``t``), ``band_early`` (a release in ``t + 2`` is dropped with the
+       rest of the frame and sets ``SMP_MARK``); ``errors``
    * - 55
      - Nothing said what the bases and last-reader records become after a
        flush. With the plan ahead in band ``n + 1`` and a mark mismatch on

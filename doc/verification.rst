@@ -115,7 +115,7 @@ Checks in every run
        unknown bit
    * - Revision
      - The first APB access after the power-up resets reads ``REVISION``,
-       which must be exactly 0x01020000 with ``METAL`` set to ``+metal``
+       which must be exactly 0x01030000 with ``METAL`` set to ``+metal``
        (0 unless given)
    * - Status
      - After every frame start: ``FRAME_COUNT`` equals the frame starts
@@ -327,10 +327,10 @@ changes with a commit as between any two frames. ``+metal=N`` sets the
        mark mismatch
    * - ``band_early``
      - band_early
-     - The right band's group 0 released in the beat right after the
-       band start, one cycle before the earliest legal release. The run
-       must stop at the ingest's assertion on the band turn
-     - That assertion
+     - Frame 1 releases the right band's group 0 in the beat taken right
+       after the band-start beat (below)
+     - The beat dropped whole with the rest of the frame, ``SMP_MARK``, the
+       next frame exact
    * - ``prefill_hold``
      - prefill_hold
      - A prefill group followed by seven empty groups, with its release
@@ -711,14 +711,19 @@ in the next cycle. ``ERRORS`` is read once the next frame has started.
 The run prints every band turn with its figures and, where the prefetch
 was held back, the cycle in which pairs 0 to 3 of the new band were in.
 
-The ``band_early`` case releases the right band's group 0 in the beat
-after its band-start beat, which without gaps comes two cycles after the
-left band's last release. The ingest's assertion must stop the run then.
-If the release is taken that early and the run goes on, the run fails,
-and it fails as well if the release comes later, because the case was then
-not reached. ``run.sh`` and ``tools/bench_sim.sh`` pass the line only when
-an assertion whose message matches ``band.turn`` stops it, which is the
-message of the ingest's band-turn assertion.
+The ``band_early`` case has three frames of 32 columns. Frame 1 moves
+the right band's first release into the beat after its band-start beat,
+and takes the band's last release out, so the band still has ``8 * W``.
+Streamed without gaps, the band-start beat is taken one cycle after the
+left band's last release and that beat one cycle later, so the interface
+drops it whole: no group of it is released, ``SMP_MARK`` is set and every
+beat up to the next frame start is dropped. The expected files hold no
+group of that right band, the errors file requires ``SMP_MARK`` in frame 1
+and nothing in frames 0 and 2, and frames 0 and 2 are compared in full.
+A pixel from the dropped release would arrive before frame 2 starts and
+fail as a group of a frame that has not started. The run also fails if
+the two beats were not taken 1 and 2 cycles after the last release, since
+the case was then not reached.
 
 Prefill holds
 ~~~~~~~~~~~~~

@@ -490,6 +490,7 @@ class Ingest:
         self.expected = None
         self.count = 0
         self.last_cell = None
+        self.after_start = False
 
     def flag(self, bits):
         frame = self.frames[-1]
@@ -515,6 +516,8 @@ class Ingest:
         return self
 
     def step(self, index, beat):
+        after_start = self.after_start
+        self.after_start = False
         if beat.frame_start:
             settings = self.frame_settings[len(self.frames)]
             frame = FrameRecord(settings, {})
@@ -534,12 +537,20 @@ class Ingest:
         elif self.current is None:
             if beat.band_start and (beat.frame_start, beat.eye, beat.band) == self.expected:
                 self.start_band(beat.eye, beat.band)
+                self.after_start = True
             elif beat.band_start or beat.release:
                 self.lose_sync()
                 return
             else:
                 return
         elif beat.band_start:
+            self.lose_sync()
+            return
+
+        # A band laid out ahead takes the beat after its band-start beat in
+        # the next cycle, unchecked, so a release there is a mark error. The
+        # band after a resynchronizing frame start holds that cycle off.
+        if beat.release and (beat.band_start or after_start):
             self.lose_sync()
             return
 

@@ -623,14 +623,16 @@ def prefill_hold_case():
     return Case("prefill_hold", [settings] * 2, Scene(), seed=15, schedules=["lead0"], pauses=pauses)
 
 
-# The right band's group 0 is released in the beat after the band start
+# In frame 1 the right band's group 0 is released in the beat after the
+# band start. The unit must drop that beat whole and the rest of the frame,
+# and frame 2 must come out whole again.
 def band_early_case():
     settings = fm.Settings(
         width=32, bands=1, jitter=(0, 3), threshold=256,
         fovea=((24, 12), (20, 12)),
         regions=((2, 1, 3, 2), (2, 2, 3, 3)))
-    errors = {0: [(1, early_first_release, None)]}
-    return Case("band_early", [settings], Scene(), seed=12, schedules=["lead0"], errors=errors)
+    errors = {1: [(1, early_first_release, None)]}
+    return Case("band_early", [settings] * 3, Scene(), seed=12, schedules=["lead0"], errors=errors)
 
 
 CASES = {case.__name__[:-5]: case for case in (

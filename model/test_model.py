@@ -442,7 +442,7 @@ class Cases(unittest.TestCase):
                     "lead": [mixed] * 4, "errors": [mixed] * 8, "commit": [mixed] * 4,
                     "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
                     "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
-                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed],
+                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed] * 3,
                     "prefill_hold": [[{2, 4}, {2, 4}]] * 2}
         self.assertEqual(set(expected), set(gen.CASES))
         for name, make in gen.CASES.items():
@@ -594,10 +594,54 @@ class Cases(unittest.TestCase):
 
     def test_early_release(self):
         built = gen.build(gen.band_early_case())
-        group = built.groups[0][8 * built.case.frames[0].width]
-        start = next(index for index, beat in enumerate(built.beats) if beat.band_start and beat.eye == 1)
-        self.assertEqual(group.release_beat, start + 1)
-        self.assertNotEqual(group.undefined, 0)
+        per_band = 8 * built.case.frames[0].width
+        starts = [index for index, beat in enumerate(built.beats) if beat.band_start and beat.eye == 1]
+        early = [built.beats[start + 1].release for start in starts]
+        self.assertEqual(early, [False, True, False])
+        groups = built.groups[1]
+        self.assertTrue(all(group.delivered and group.undefined == 0 for group in groups[:per_band]))
+        self.assertTrue(all(not group.delivered for group in groups[per_band:]))
+        self.assertEqual([(record.errors_required, record.errors_allowed) for record in built.records],
+                         [(0, 0), (fm.SMP_MARK, fm.SMP_MARK), (0, 0)])
+        for number in (0, 2):
+            self.assertTrue(all(group.delivered and group.undefined == 0 for group in built.groups[number]))
+
+    def test_release_beside_band_start(self):
+        settings = fm.Settings(width=32, bands=1, fovea=((16, 12), (16, 12)), regions=FOVEAL)
+        samples = {key: gen.random_samples(random.Random(3), gen.Scene(), settings, *key, 0)
+                   for key in fm.band_order(1)}
+
+        def frame(change):
+            beats = []
+            for eye, band in fm.band_order(1):
+                band_beats = gen.schedule_band(settings, eye, band, samples[(eye, band)], "lead0")
+                change(eye, band_beats)
+                beats.extend(band_beats)
+            return beats
+
+        def marked(beats):
+            return [record.errors_required for record in fm.ingest(beats, [settings] * 2)]
+
+        # The band's last release moves to the beat at the position
+        def release_on(moved_eye, position):
+            def change(eye, beats):
+                if eye == moved_eye:
+                    releases = [index for index, beat in enumerate(beats) if beat.release]
+                    beats[position].release = True
+                    beats[releases[-1]].release = False
+            return change
+
+        clean = frame(lambda eye, beats: None)
+        self.assertEqual(marked(clean + clean), [0, 0])
+        self.assertEqual(marked(frame(release_on(1, 0)) + clean), [fm.SMP_MARK, 0])
+        self.assertEqual(marked(frame(release_on(1, 1)) + clean), [fm.SMP_MARK, 0])
+        self.assertEqual(marked(clean + frame(release_on(0, 1))), [0, fm.SMP_MARK])
+
+        # After a resynchronizing frame start the unit holds the next cycle
+        # off, so a release in the next beat is only early.
+        records = fm.ingest(frame(release_on(0, 1)), [settings])
+        self.assertEqual(records[0].errors_required, 0)
+        self.assertEqual(records[0].bands[(0, 0)].releases[0], 1)
 
     def test_prefill_hold_pauses(self):
         built = gen.build(gen.prefill_hold_case())

@@ -1453,22 +1453,37 @@ module karshi_fru_tb;
     end
   endtask
 
-  // The early release must stop the run at the ingest's assertion, so reaching this point fails.
+  // A release in the beat right after a band-start beat is dropped with the
+  // rest of the frame. The expected files hold that outcome, so here we only
+  // make sure that the case reached it: the band-start beat taken in the
+  // cycle after the left band's last release, and the beat with the release
+  // in the cycle after that.
   task automatic early_release_check();
-    int k;
-    int earlier;
-    int early;
-    int turn;
-    k = case_frame_of[0];
-    earlier = release_of(group_at(k, 0, width - 1, 7));
-    early = release_of(group_at(k, 1, 0, 0));
-    turn = int'(smp_accept_cycle[early] - smp_accept_cycle[earlier]);
-    if (smp_accept_frame[early] == 0 && turn == EARLIEST_FIRST_RELEASE - 1)
-      fail($sformatf("the right band's first release was taken %0d cycles after the left band's last, and no assertion stopped the run",
-                     turn));
-    else
-      fail($sformatf("the early release was not reached: the right band's first release was taken %0d cycles after the left band's last",
-                     turn));
+    int reached;
+    reached = 0;
+    for (int frame = 0; frame <= last_frame; frame++) begin
+      int k;
+      int start;
+      int earlier;
+      k = case_frame_of[frame];
+      start = band_start_beat(k, 1);
+      if (start < 0 || start + 1 >= last_beat(k) || smp_mem[start + 1][246] !== 1'b1)
+        continue;
+      earlier = release_of(group_at(k, 0, width - 1, 7));
+      if (earlier < 0 || smp_accept_frame[earlier] != frame || smp_accept_frame[start + 1] != frame) begin
+        fail($sformatf("run frame %0d: the release beside the right band's start was not taken", frame));
+        continue;
+      end
+      $display("run frame %0d: right band start %0d and the beat with the release %0d cycles after the left band's last release",
+               frame, smp_accept_cycle[start] - smp_accept_cycle[earlier], smp_accept_cycle[start + 1] - smp_accept_cycle[earlier]);
+      check(smp_accept_cycle[start] == smp_accept_cycle[earlier] + 1 &&
+            smp_accept_cycle[start + 1] == smp_accept_cycle[earlier] + 2,
+            $sformatf("run frame %0d: band-start beat and the beat with the release taken %0d and %0d cycles after the left band's last release, not 1 and 2",
+                      frame, smp_accept_cycle[start] - smp_accept_cycle[earlier],
+                      smp_accept_cycle[start + 1] - smp_accept_cycle[earlier]));
+      reached++;
+    end
+    check(reached > 0, "no run frame had a release in the beat after the right band's start");
   endtask
 
   // The presetn trials of the commit edge sweep, against the boundary of the trials without it
@@ -1819,8 +1834,10 @@ module karshi_fru_tb;
       finish_run("the case could not be loaded");
     if ((test == "commit" || test == "commit_edge" || test == "reset_apb") && !has_b)
       finish_run({"the ", test, " run needs pix_b.hex and hwb_b.hex"});
-    if ((edge_stalls || early_release) && (num_frames != 1 || bands != 1 || (edge_stalls && width != 256)))
-      finish_run({"the ", test, " run needs one frame of one band for each eye, 256 columns wide for edges"});
+    if (edge_stalls && (num_frames != 1 || bands != 1 || width != 256))
+      finish_run({"the ", test, " run needs one frame of one band for each eye, 256 columns wide"});
+    if (early_release && bands != 1)
+      finish_run({"the ", test, " run needs one band for each eye"});
     for (int frame = 0; frame < MAX_RUN_FRAMES; frame++) begin
       frame_variant[frame] = has_b ? VARIANT_NONE : VARIANT_A;
       variant_fixed[frame] = !has_b;
