@@ -93,6 +93,12 @@ Checks in every run
        east beat, exactly 24 cycles on both streams while both ``tready``
        are high, and never below 24 otherwise. The latency from the beat
        with the group's last sample is recorded for foveal groups
+   * - History before release
+     - Every pair that the group's column ``x`` may read, ``(x - 8) div 2``
+       to ``(x + 6) div 2`` of its band, has its last beat accepted before
+       cycle 9 after the releasing beat, in which the group reads its
+       history (Release control and Pipeline in the specification). Not
+       judged in a frame with a prefetch fault or a core reset
    * - Stream handshake
      - An east beat, once valid, stays valid and unchanged until taken
    * - No path through
@@ -337,6 +343,17 @@ changes with a commit as between any two frames. ``+metal=N`` sets the
        held back by the render pipe, at four columns of each frame. Both
        input streams without gaps (below)
      - Prefill mask of the delivery plan while the plan runs ahead
+   * - ``slow_prefetch``
+     - slow_prefetch
+     - 40 idle cycles before every prefetch pair, samples without gaps,
+       both east streams ready (below)
+     - History gate of the release control with the prefetch behind, at
+       4x4, 2x2 and mixed regions
+   * - ``slow_prefetch_random``
+     - slow_prefetch
+     - 10 to 60 idle cycles before every pair, at random, and each east
+       ``tready`` low at random as in ``backpressure``
+     - The same, with the east streams holding the releases back
 
 The sweep runs choose their frames from the expected files that exist.
 The commit case has a second result only for frame 3 on frame 2's
@@ -423,7 +440,7 @@ fails where its case has none.
 Region edges, band turns and frame starts
 -----------------------------------------
 
-Seven runs test the delivery with prefill and the full register file of the
+Nine runs test the delivery with prefill and the full register file of the
 specification. They drive the ports only and check pixels, texels, latency
 and marks as every other run does. Where the present RTL does not yet do
 what they check, they fail, as the last table of this section shows.
@@ -725,6 +742,28 @@ fail as a group of a frame that has not started. The run also fails if
 the two beats were not taken 1 and 2 cycles after the last release, since
 the case was then not reached.
 
+Slow prefetch
+~~~~~~~~~~~~~
+
+The ``slow_prefetch`` case is 64 columns and one band, in three frames,
+with a threshold of 4095 and history counts of 1 to 15, so that every
+texel that a pixel reads shows in its colour or count. Frame 0 is 4x4
+everywhere and frame 1 2x2 everywhere, and every sample has a motion of
+(-47, 0), so each pixel reads columns ``x + 5`` and ``x + 6``, which lie
+in pair ``(x + 6) div 2``, the last that its column may read. Frame 2 has
+a fovea of two block rows on the left and a full-height one on the right,
+each inside a middle region, with motion at random inside the band. The
+render pipe sends each sample as late as the release rule allows, so the
+coarse columns have a release on every beat.
+
+The DMA sends each pair as one burst after a run of idle cycles, 40 in
+``slow_prefetch`` and 10 to 60 at random in ``slow_prefetch_random``, so
+the prefetch brings a pair every 24 to 74 cycles while a coarse column pair
+could go in 16. The history gate then holds the sample stream, and the
+groups of a column are released in a run of consecutive beats once its
+last pair is in. Every pixel and texel is compared with the model, and the
+history check of every run holds every release to its column's pairs.
+
 Prefill holds
 ~~~~~~~~~~~~~
 
@@ -900,10 +939,10 @@ beat in 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
 The specification gives no time from a ``CTRL.COMMIT`` write to the
 earliest frame start that can take it. The bench leaves 96 cycles.
 
-The seven runs of the previous section are not in the sign-off bench list
+The nine runs of the previous section are not in the sign-off bench list
 (``design.json``), which takes at most twelve runs that last under 40
 seconds together, but its ``coarse`` line plays the ``prefill_hold``
-case. ``make bench`` runs all 19, and so does CI.
+case. ``make bench`` runs all 21, and so does CI.
 
 The bound on ``ERRORS`` after an error is not checked, because the ports
 do not show the ``clk`` edge at which the core sets a bit. The status

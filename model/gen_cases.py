@@ -635,10 +635,36 @@ def band_early_case():
     return Case("band_early", [settings] * 3, Scene(), seed=12, schedules=["lead0"], errors=errors)
 
 
+# Motion of the slow_prefetch case. With mx = -47 every pixel's footprint
+# is columns x + 5 and x + 6, so each column reads the newest pair that it
+# may read. Frame 2 takes motion at random inside the band.
+def newest_pair_motion(settings, eye, band, cell, frame):
+    if frame < 2:
+        return -47, 0
+    rng = random.Random(f"slow prefetch {eye} {band} {cell[0]} {cell[1]}")
+    return rng.randint(-48, 64), rng.randint(-16, 16)
+
+
+# Frame 0 is 4x4 everywhere and frame 1 2x2 everywhere, so the coarse
+# columns release a group on every beat and the history alone holds the
+# stream. Frame 2 has a fovea of two block rows on the left and a
+# full-height one on the right, each inside a middle region.
+def slow_prefetch_case():
+    coarse = fm.Settings(
+        width=64, bands=1, jitter=(0, 0), threshold=4095,
+        fovea=((32, 12), (32, 12)),
+        regions=((0, 0, 0, 0), (0, 0, 0, 0)))
+    middle = replace(coarse, jitter=(1, 1), regions=((0, 0, 255, 255), (0, 0, 255, 255)))
+    mixed = replace(coarse, jitter=(2, 1), fovea=((32, 12), (20, 12)),
+                    regions=((2, 1, 5, 2), (2, 3, 4, 3)))
+    scene = Scene(motion=newest_pair_motion, history_counts=(1, fm.COUNT_MAX))
+    return Case("slow_prefetch", [coarse, middle, mixed], scene, seed=16, schedules=["lead0"])
+
+
 CASES = {case.__name__[:-5]: case for case in (
     workload_case, coarse_case, motion_case, lead_case, errors_case, commit_case,
     loopback_case, reset_case, edges_stream_case, mirror_stall_case, edge_motion_case,
-    commit_edge_case, band_turn_case, band_early_case, prefill_hold_case)}
+    commit_edge_case, band_turn_case, band_early_case, prefill_hold_case, slow_prefetch_case)}
 
 
 # Building a case

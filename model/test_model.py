@@ -443,7 +443,8 @@ class Cases(unittest.TestCase):
                     "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
                     "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
                     "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed] * 3,
-                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2}
+                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2,
+                    "slow_prefetch": [[{4}, {4}], [{2}, {2}], mixed]}
         self.assertEqual(set(expected), set(gen.CASES))
         for name, make in gen.CASES.items():
             for number, settings in enumerate(make().frames):
@@ -643,6 +644,24 @@ class Cases(unittest.TestCase):
         self.assertEqual(records[0].errors_required, 0)
         self.assertEqual(records[0].bands[(0, 0)].releases[0], 1)
 
+    def test_slow_prefetch_reads_newest_pair(self):
+        built = gen.build(gen.slow_prefetch_case())
+        width = built.case.frames[0].width
+        for number in range(3):
+            self.assertTrue(all(group.delivered and group.undefined == 0 for group in built.groups[number]))
+            self.assertEqual(built.records[number].errors_allowed, 0)
+        for number in (0, 1):
+            for (eye, band), record in built.records[number].bands.items():
+                for cell, (_, sample) in record.arrivals.items():
+                    settings = built.case.frames[number]
+                    size = fm.band_geometry(settings, eye, band).cell_rate[cell]
+                    for x in range(cell[0], cell[0] + size):
+                        column, _, fraction_x, _, inside = fm.reproject(
+                            settings, band, x, cell[1], sample.motion_x, sample.motion_y)
+                        self.assertTrue(inside)
+                        if x + 6 < width:
+                            self.assertEqual((column, fraction_x), (x + 5, 7))
+
     def test_prefill_hold_pauses(self):
         built = gen.build(gen.prefill_hold_case())
         width = built.case.frames[0].width
@@ -692,7 +711,7 @@ class Cases(unittest.TestCase):
                         shallow=False)
                     self.assertEqual((mismatch, errors), ([], []))
                     self.check_format(os.path.join(root, name), info)
-            self.assertLessEqual(total, 60000)
+            self.assertLessEqual(total, 64000)
 
     def check_format(self, folder, info):
         frames, beats, groups, width, bands, variant, writes, texels = info

@@ -32,6 +32,9 @@ module fru_tb_dma (
     wait (run_ready);
     gap_state = seed_state(41);
     junk_state = seed_state(42);
+    for (int i = 0; i < PAIR_FRAMES; i++)
+      for (int j = 0; j < MAX_PAIRS; j++)
+        pair_taken_frame[i][j] = -1;
   end
 
   task automatic next_cycle();
@@ -178,6 +181,10 @@ module fru_tb_dma (
         dropping = 0;
       if (q == PAIR_BEATS - 1 && pair == 3 && band_stream < 8)
         first_pairs_cycle[frame][band_stream] = cycle;
+      if (q == PAIR_BEATS - 1) begin
+        pair_taken_cycle[frame % PAIR_FRAMES][pair_slot(band_stream, pair)] = cycle;
+        pair_taken_frame[frame % PAIR_FRAMES][pair_slot(band_stream, pair)] = frame;
+      end
       progress_cycle = cycle;
       @(negedge clk);
     end
@@ -216,6 +223,12 @@ module fru_tb_dma (
           if (hpf_gap_pct > 0 && chance(gap_state, hpf_gap_pct)) begin
             valid_q = 0;
             repeat (1 + below(gap_state, 6))
+              next_cycle();
+          end
+          // A prefetch slower than the pixels
+          if (pair_gap_max > 0) begin
+            valid_q = 0;
+            repeat (pair_gap_min + below(gap_state, pair_gap_max - pair_gap_min + 1))
               next_cycle();
           end
           if (pair == 0)

@@ -51,6 +51,41 @@ module fru_tb_east #(
                      NAME, group, run_frame, group_band(group), group_column(group), group_row_group(group));
   endfunction
 
+  // Every pair that the group's column may read must be in before the group
+  // reads its history. A prefetch fault or a core reset after the frame
+  // start leaves the frame's pairs unknown, so the check is left out there.
+  function automatic void check_pairs(int group, int run_frame, longint released);
+    int band_stream;
+    int x;
+    int first_pair;
+    int last_pair;
+    int missing;
+    longint taken;
+    if (injected_kind[run_frame] != 0 || num_faults > 0 || frame_start_resets[run_frame] != core_resets)
+      return;
+    band_stream = group_band(group);
+    x = group_column(group);
+    first_pair = (x < 8) ? 0 : (x - 8) / 2;
+    last_pair = (x + 6) / 2;
+    if (last_pair > width / 2 - 1)
+      last_pair = width / 2 - 1;
+    missing = -1;
+    taken = -1;
+    for (int pair = first_pair; pair <= last_pair && missing < 0; pair++) begin
+      int slot;
+      slot = pair_slot(band_stream, pair);
+      taken = (pair_taken_frame[run_frame % PAIR_FRAMES][slot] == run_frame) ?
+              pair_taken_cycle[run_frame % PAIR_FRAMES][slot] : -1;
+      if (taken < 0 || taken >= released + HISTORY_READ_CYCLE)
+        missing = pair;
+    end
+    check(missing < 0,
+          $sformatf("%s released in cycle %0d before pair %0d of its band was in (%s), and reads its history in cycle %0d",
+                    place(group, run_frame), released, missing,
+                    taken < 0 ? "not taken yet" : $sformatf("last beat taken in cycle %0d", taken),
+                    released + HISTORY_READ_CYCLE));
+  endfunction
+
   // Loopback image from the unit's own write-back
   task automatic store_texels(int group, logic [130:0] beat);
     int band_stream;
@@ -142,6 +177,8 @@ module fru_tb_east #(
       fail($sformatf("%s left before its releasing beat %0d was accepted", place(index, frame), release_beat));
     end else begin
       latency = int'(cycle - smp_accept_cycle[release_beat]);
+      if (STREAM == 0)
+        check_pairs(index, frame, smp_accept_cycle[release_beat]);
       if (east_always_ready)
         check(latency == LATENCY, $sformatf("%s: latency %0d cycles from the releasing beat, %0d expected",
                                             place(index, frame), latency, LATENCY));

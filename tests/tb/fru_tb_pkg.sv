@@ -17,6 +17,7 @@ package fru_tb_pkg;
   localparam int LATENCY_LIMIT = 26;
   localparam int SUSTAINED_STALL_LIMIT = 48;
   localparam int EARLIEST_FIRST_RELEASE = 3;
+  localparam int HISTORY_READ_CYCLE = 9;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
 
@@ -285,6 +286,14 @@ package fru_tb_pkg;
   int dma_open = 0;
   int dma_waiting = -1;
   int dma_pairs_accepted = 0;
+  int pair_gap_min = 0;
+  int pair_gap_max = 0;
+
+  // Cycle in which the last beat of each pair was taken, for the last four run frames
+  localparam int PAIR_FRAMES = 4;
+  localparam int MAX_PAIRS = MAX_TEXELS / 24 + 1;
+  longint pair_taken_cycle [0:PAIR_FRAMES-1][0:MAX_PAIRS-1];
+  int pair_taken_frame [0:PAIR_FRAMES-1][0:MAX_PAIRS-1];
   bit hold_prefetch [0:MAX_RUN_FRAMES-1];
   longint first_pairs_cycle [0:MAX_RUN_FRAMES-1][0:7];
 
@@ -628,6 +637,10 @@ package fru_tb_pkg;
   // Case group of a band in stream order, a column and a group of a case frame
   function automatic int group_at(int frame, int band_stream, int column, int index);
     return frame_first_group[frame] + 8 * width * band_stream + 8 * column + index;
+  endfunction
+
+  function automatic int pair_slot(int band_stream, int pair);
+    return band_stream * (width / 2) + pair;
   endfunction
 
   function automatic int release_of(int group);

@@ -1741,6 +1741,22 @@ module karshi_fru_tb;
         probe_pct = 0;
         early_release = 1;
       end
+      // A prefetch slower than the pixels holds the sample stream on the history
+      "slow_prefetch": begin
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        pair_gap_min = 40;
+        pair_gap_max = 40;
+      end
+      "slow_prefetch_random": begin
+        default_case = "slow_prefetch";
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        pair_gap_min = 10;
+        pair_gap_max = 60;
+        east_always_ready = 0;
+        stall_pct = 8;
+      end
       default: begin
         finish_run($sformatf("unknown test '%s'", test));
       end
@@ -1758,6 +1774,8 @@ module karshi_fru_tb;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("gap_pct=%d", smp_gap_pct));
     void'($value$plusargs("hpf_gap_pct=%d", hpf_gap_pct));
+    void'($value$plusargs("pair_gap_min=%d", pair_gap_min));
+    void'($value$plusargs("pair_gap_max=%d", pair_gap_max));
     void'($value$plusargs("probe_pct=%d", probe_pct));
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("extra_frames=%d", extra_frames));
@@ -1771,6 +1789,8 @@ module karshi_fru_tb;
     revision_value = {REVISION_MAJOR, REVISION_MINOR, 12'h000, 4'(metal)};
     if (next_case != "" && !(test inside {"backpressure", "errors", "motion", "lead", "coarse", "edge_motion", "prefill_hold"}))
       finish_run({"+then is for runs that play their case without a sweep, not for ", test});
+    if (pair_gap_min < 0 || pair_gap_max < pair_gap_min)
+      finish_run($sformatf("prefetch pair gaps %0d to %0d", pair_gap_min, pair_gap_max));
     if (offset_min < OFFSET_LOW || offset_max > OFFSET_HIGH || offset_min > offset_max)
       finish_run($sformatf("commit offsets %0d to %0d outside %0d to %0d", offset_min, offset_max, OFFSET_LOW, OFFSET_HIGH));
     if (test == "commit_edge")
