@@ -791,13 +791,16 @@ hold.
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on release 1.2's RTL, all 19 lines in Verilator
-(``run.sh``) and in the four-state simulator (``tools/bench_sim.sh``), with
-the same verdicts and check counts in both (``runs/bench_1_2.rst``). The
-twelve runs of the earlier sections pass (``workload``: 2.991 pixels a
-cycle, 48 stall cycles, latency 24 for every pixel, 17,083 cycles, of which
-27 are the read of ``REVISION`` before the first frame). The times below
-are the four-state simulator's.
+These runs were made on release 1.3's RTL, all 21 lines in Verilator
+(``run.sh``) and with ``make bench`` in the four-state simulator
+(``tools/bench_sim.sh``), with the same verdicts and check counts in both.
+Of the twelve runs of the earlier sections, eleven pass (``workload``:
+2.991 pixels a cycle, 48 stall cycles, latency 24 for every pixel, 17,083
+cycles). ``loopback`` is a listed miss: its frame 2 takes 186 stall cycles
+against the 185 that release 1.2's RTL gave, because release 1.3's history
+gate looks into the next column one cycle earlier and that run's prefetch
+waits for the frame before. ``make bench`` took 6 min 49 s. The times
+below are the four-state simulator's.
 
 .. list-table::
    :header-rows: 1
@@ -818,28 +821,44 @@ are the four-state simulator's.
        full-height entry column 95 takes 24 of column 96's 72 values.
        Latency is 24 for every pixel
    * - ``mirror_stall``
-     - pass, 7.1 s
+     - pass, 5.8 s
      - Holds of 10 cycles after every group of a column, every pixel
        against the model
    * - ``edge_motion``
-     - pass, 1.7 s
+     - pass, 1.2 s
      - The band test in the tile, from the motion and ``task_clamp``
    * - ``commit_edge``
-     - pass, 97 s
+     - pass, 76 s
      - Every commit offset against the model, as before the prefill
    * - ``band_turn``
-     - pass, 1.2 s
+     - pass, 1.1 s
      - Band-start beat 1 cycle and first release 3 cycles after the band's
        last release. After a wrong mark the next frame start was taken,
        and every pixel of the band before matched
    * - ``band_early``
-     - pass, 0.6 s
-     - Stopped by the ingest's assertion, band turn of 2 cycles
+     - pass, 0.8 s
+     - Band-start beat and the beat with the release taken 1 and 2 cycles
+       after the left band's last release. The right band of frame 1 gave
+       no group, ``ERRORS`` read ``SMP_MARK``, and frames 0 and 2 matched.
+       On release 1.2's RTL the run stops at the ingest's band-turn
+       assertion (band turn of 2 cycles)
    * - ``prefill_hold``
-     - pass, 0.6 s
+     - pass, 0.7 s
      - Every pixel and texel against the model, with the release of each
        prefill group held back by 24 beats. The step stage issued each of
        the 8 prefill groups in the cycle after it took it
+   * - ``slow_prefetch``
+     - pass, 1.4 s
+     - Every pixel, texel and release against the model and the history
+       check. On release 1.2's RTL 385 checks fail in all three frames:
+       group 0 of an even column is released before the column's last
+       pair was taken (159 times, first at column 8 of frame 0), and in
+       frames 0 and 1 every such group differs from the model on both
+       east streams
+   * - ``slow_prefetch_random``
+     - pass, 1.4 s
+     - On release 1.2's RTL the same failures, and the run stops at the
+       history buffer's assertion
 
 Plan unit bench
 ~~~~~~~~~~~~~~~
