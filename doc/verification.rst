@@ -93,6 +93,12 @@ Checks in every run
        east beat, exactly 24 cycles on both streams while both ``tready``
        are high, and never below 24 otherwise. The latency from the beat
        with the group's last sample is recorded for foveal groups
+   * - History before release
+     - Every pair that the group's column ``x`` may read, ``(x - 8) div 2``
+       to ``(x + 6) div 2`` of its band, has its last beat accepted before
+       cycle 9 after the releasing beat, in which the group reads its
+       history (Release control and Pipeline in the specification). Not
+       judged in a frame with a prefetch fault or a core reset
    * - Stream handshake
      - An east beat, once valid, stays valid and unchanged until taken
    * - No path through
@@ -115,7 +121,7 @@ Checks in every run
        unknown bit
    * - Revision
      - The first APB access after the power-up resets reads ``REVISION``,
-       which must be exactly 0x01020000 with ``METAL`` set to ``+metal``
+       which must be exactly 0x01030000 with ``METAL`` set to ``+metal``
        (0 unless given)
    * - Status
      - After every frame start: ``FRAME_COUNT`` equals the frame starts
@@ -327,16 +333,27 @@ changes with a commit as between any two frames. ``+metal=N`` sets the
        mark mismatch
    * - ``band_early``
      - band_early
-     - The right band's group 0 released in the beat right after the
-       band start, one cycle before the earliest legal release. The run
-       must stop at the ingest's assertion on the band turn
-     - That assertion
+     - Frame 1 releases the right band's group 0 in the beat taken right
+       after the band-start beat (below)
+     - The beat dropped whole with the rest of the frame, ``SMP_MARK``, the
+       next frame exact
    * - ``prefill_hold``
      - prefill_hold
      - A prefill group followed by seven empty groups, with its release
        held back by the render pipe, at four columns of each frame. Both
        input streams without gaps (below)
      - Prefill mask of the delivery plan while the plan runs ahead
+   * - ``slow_prefetch``
+     - slow_prefetch
+     - 40 idle cycles before every prefetch pair, samples without gaps,
+       both east streams ready (below)
+     - History gate of the release control with the prefetch behind, at
+       4x4, 2x2 and mixed regions
+   * - ``slow_prefetch_random``
+     - slow_prefetch
+     - 10 to 60 idle cycles before every pair, at random, and each east
+       ``tready`` low at random as in ``backpressure``
+     - The same, with the east streams holding the releases back
 
 The sweep runs choose their frames from the expected files that exist.
 The commit case has a second result only for frame 3 on frame 2's
@@ -423,7 +440,7 @@ fails where its case has none.
 Region edges, band turns and frame starts
 -----------------------------------------
 
-Seven runs test the delivery with prefill and the full register file of the
+Nine runs test the delivery with prefill and the full register file of the
 specification. They drive the ports only and check pixels, texels, latency
 and marks as every other run does. Where the present RTL does not yet do
 what they check, they fail, as the last table of this section shows.
@@ -711,14 +728,41 @@ in the next cycle. ``ERRORS`` is read once the next frame has started.
 The run prints every band turn with its figures and, where the prefetch
 was held back, the cycle in which pairs 0 to 3 of the new band were in.
 
-The ``band_early`` case releases the right band's group 0 in the beat
-after its band-start beat, which without gaps comes two cycles after the
-left band's last release. The ingest's assertion must stop the run then.
-If the release is taken that early and the run goes on, the run fails,
-and it fails as well if the release comes later, because the case was then
-not reached. ``run.sh`` and ``tools/bench_sim.sh`` pass the line only when
-an assertion whose message matches ``band.turn`` stops it, which is the
-message of the ingest's band-turn assertion.
+The ``band_early`` case has three frames of 32 columns. Frame 1 moves
+the right band's first release into the beat after its band-start beat,
+and takes the band's last release out, so the band still has ``8 * W``.
+Streamed without gaps, the band-start beat is taken one cycle after the
+left band's last release and that beat one cycle later, so the interface
+drops it whole: no group of it is released, ``SMP_MARK`` is set and every
+beat up to the next frame start is dropped. The expected files hold no
+group of that right band, the errors file requires ``SMP_MARK`` in frame 1
+and nothing in frames 0 and 2, and frames 0 and 2 are compared in full.
+A pixel from the dropped release would arrive before frame 2 starts and
+fail as a group of a frame that has not started. The run also fails if
+the two beats were not taken 1 and 2 cycles after the last release, since
+the case was then not reached.
+
+Slow prefetch
+~~~~~~~~~~~~~
+
+The ``slow_prefetch`` case is 64 columns and one band, in three frames,
+with a threshold of 4095 and history counts of 1 to 15, so that every
+texel that a pixel reads shows in its colour or count. Frame 0 is 4x4
+everywhere and frame 1 2x2 everywhere, and every sample has a motion of
+(-47, 0), so each pixel reads columns ``x + 5`` and ``x + 6``, which lie
+in pair ``(x + 6) div 2``, the last that its column may read. Frame 2 has
+a fovea of two block rows on the left and a full-height one on the right,
+each inside a middle region, with motion at random inside the band. The
+render pipe sends each sample as late as the release rule allows, so the
+coarse columns have a release on every beat.
+
+The DMA sends each pair as one burst after a run of idle cycles, 40 in
+``slow_prefetch`` and 10 to 60 at random in ``slow_prefetch_random``, so
+the prefetch brings a pair every 24 to 74 cycles while a coarse column pair
+could go in 16. The history gate then holds the sample stream, and the
+groups of a column are released in a run of consecutive beats once its
+last pair is in. Every pixel and texel is compared with the model, and the
+history check of every run holds every release to its column's pairs.
 
 Prefill holds
 ~~~~~~~~~~~~~
@@ -747,13 +791,16 @@ hold.
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on release 1.2's RTL, all 19 lines in Verilator
-(``run.sh``) and in the four-state simulator (``tools/bench_sim.sh``), with
-the same verdicts and check counts in both (``runs/bench_1_2.rst``). The
-twelve runs of the earlier sections pass (``workload``: 2.991 pixels a
-cycle, 48 stall cycles, latency 24 for every pixel, 17,083 cycles, of which
-27 are the read of ``REVISION`` before the first frame). The times below
-are the four-state simulator's.
+These runs were made on release 1.3's RTL, all 21 lines in Verilator
+(``run.sh``) and with ``make bench`` in the four-state simulator
+(``tools/bench_sim.sh``), with the same verdicts and check counts in both.
+Of the twelve runs of the earlier sections, eleven pass (``workload``:
+2.991 pixels a cycle, 48 stall cycles, latency 24 for every pixel, 17,083
+cycles). ``loopback`` is a listed miss: its frame 2 takes 186 stall cycles
+against the 185 that release 1.2's RTL gave, because release 1.3's history
+gate looks into the next column one cycle earlier and that run's prefetch
+waits for the frame before. ``make bench`` took 6 min 49 s. The times
+below are the four-state simulator's.
 
 .. list-table::
    :header-rows: 1
@@ -774,28 +821,44 @@ are the four-state simulator's.
        full-height entry column 95 takes 24 of column 96's 72 values.
        Latency is 24 for every pixel
    * - ``mirror_stall``
-     - pass, 7.1 s
+     - pass, 5.8 s
      - Holds of 10 cycles after every group of a column, every pixel
        against the model
    * - ``edge_motion``
-     - pass, 1.7 s
+     - pass, 1.2 s
      - The band test in the tile, from the motion and ``task_clamp``
    * - ``commit_edge``
-     - pass, 97 s
+     - pass, 76 s
      - Every commit offset against the model, as before the prefill
    * - ``band_turn``
-     - pass, 1.2 s
+     - pass, 1.1 s
      - Band-start beat 1 cycle and first release 3 cycles after the band's
        last release. After a wrong mark the next frame start was taken,
        and every pixel of the band before matched
    * - ``band_early``
-     - pass, 0.6 s
-     - Stopped by the ingest's assertion, band turn of 2 cycles
+     - pass, 0.8 s
+     - Band-start beat and the beat with the release taken 1 and 2 cycles
+       after the left band's last release. The right band of frame 1 gave
+       no group, ``ERRORS`` read ``SMP_MARK``, and frames 0 and 2 matched.
+       On release 1.2's RTL the run stops at the ingest's band-turn
+       assertion (band turn of 2 cycles)
    * - ``prefill_hold``
-     - pass, 0.6 s
+     - pass, 0.7 s
      - Every pixel and texel against the model, with the release of each
        prefill group held back by 24 beats. The step stage issued each of
        the 8 prefill groups in the cycle after it took it
+   * - ``slow_prefetch``
+     - pass, 1.4 s
+     - Every pixel, texel and release against the model and the history
+       check. On release 1.2's RTL 385 checks fail in all three frames:
+       group 0 of an even column is released before the column's last
+       pair was taken (159 times, first at column 8 of frame 0), and in
+       frames 0 and 1 every such group differs from the model on both
+       east streams
+   * - ``slow_prefetch_random``
+     - pass, 1.4 s
+     - On release 1.2's RTL the same failures, and the run stops at the
+       history buffer's assertion
 
 Plan unit bench
 ~~~~~~~~~~~~~~~
@@ -895,10 +958,10 @@ beat in 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
 The specification gives no time from a ``CTRL.COMMIT`` write to the
 earliest frame start that can take it. The bench leaves 96 cycles.
 
-The seven runs of the previous section are not in the sign-off bench list
+The nine runs of the previous section are not in the sign-off bench list
 (``design.json``), which takes at most twelve runs that last under 40
 seconds together, but its ``coarse`` line plays the ``prefill_hold``
-case. ``make bench`` runs all 19, and so does CI.
+case. ``make bench`` runs all 21, and so does CI.
 
 The bound on ``ERRORS`` after an error is not checked, because the ports
 do not show the ``clk`` edge at which the core sets a bit. The status

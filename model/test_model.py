@@ -442,8 +442,9 @@ class Cases(unittest.TestCase):
                     "lead": [mixed] * 4, "errors": [mixed] * 8, "commit": [mixed] * 4,
                     "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
                     "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
-                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed],
-                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2}
+                    "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed] * 3,
+                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2,
+                    "slow_prefetch": [[{4}, {4}], [{2}, {2}], mixed]}
         self.assertEqual(set(expected), set(gen.CASES))
         for name, make in gen.CASES.items():
             for number, settings in enumerate(make().frames):
@@ -594,10 +595,72 @@ class Cases(unittest.TestCase):
 
     def test_early_release(self):
         built = gen.build(gen.band_early_case())
-        group = built.groups[0][8 * built.case.frames[0].width]
-        start = next(index for index, beat in enumerate(built.beats) if beat.band_start and beat.eye == 1)
-        self.assertEqual(group.release_beat, start + 1)
-        self.assertNotEqual(group.undefined, 0)
+        per_band = 8 * built.case.frames[0].width
+        starts = [index for index, beat in enumerate(built.beats) if beat.band_start and beat.eye == 1]
+        early = [built.beats[start + 1].release for start in starts]
+        self.assertEqual(early, [False, True, False])
+        groups = built.groups[1]
+        self.assertTrue(all(group.delivered and group.undefined == 0 for group in groups[:per_band]))
+        self.assertTrue(all(not group.delivered for group in groups[per_band:]))
+        self.assertEqual([(record.errors_required, record.errors_allowed) for record in built.records],
+                         [(0, 0), (fm.SMP_MARK, fm.SMP_MARK), (0, 0)])
+        for number in (0, 2):
+            self.assertTrue(all(group.delivered and group.undefined == 0 for group in built.groups[number]))
+
+    def test_release_beside_band_start(self):
+        settings = fm.Settings(width=32, bands=1, fovea=((16, 12), (16, 12)), regions=FOVEAL)
+        samples = {key: gen.random_samples(random.Random(3), gen.Scene(), settings, *key, 0)
+                   for key in fm.band_order(1)}
+
+        def frame(change):
+            beats = []
+            for eye, band in fm.band_order(1):
+                band_beats = gen.schedule_band(settings, eye, band, samples[(eye, band)], "lead0")
+                change(eye, band_beats)
+                beats.extend(band_beats)
+            return beats
+
+        def marked(beats):
+            return [record.errors_required for record in fm.ingest(beats, [settings] * 2)]
+
+        # The band's last release moves to the beat at the position
+        def release_on(moved_eye, position):
+            def change(eye, beats):
+                if eye == moved_eye:
+                    releases = [index for index, beat in enumerate(beats) if beat.release]
+                    beats[position].release = True
+                    beats[releases[-1]].release = False
+            return change
+
+        clean = frame(lambda eye, beats: None)
+        self.assertEqual(marked(clean + clean), [0, 0])
+        self.assertEqual(marked(frame(release_on(1, 0)) + clean), [fm.SMP_MARK, 0])
+        self.assertEqual(marked(frame(release_on(1, 1)) + clean), [fm.SMP_MARK, 0])
+        self.assertEqual(marked(clean + frame(release_on(0, 1))), [0, fm.SMP_MARK])
+
+        # After a resynchronizing frame start the unit holds the next cycle
+        # off, so a release in the next beat is only early.
+        records = fm.ingest(frame(release_on(0, 1)), [settings])
+        self.assertEqual(records[0].errors_required, 0)
+        self.assertEqual(records[0].bands[(0, 0)].releases[0], 1)
+
+    def test_slow_prefetch_reads_newest_pair(self):
+        built = gen.build(gen.slow_prefetch_case())
+        width = built.case.frames[0].width
+        for number in range(3):
+            self.assertTrue(all(group.delivered and group.undefined == 0 for group in built.groups[number]))
+            self.assertEqual(built.records[number].errors_allowed, 0)
+        for number in (0, 1):
+            for (eye, band), record in built.records[number].bands.items():
+                for cell, (_, sample) in record.arrivals.items():
+                    settings = built.case.frames[number]
+                    size = fm.band_geometry(settings, eye, band).cell_rate[cell]
+                    for x in range(cell[0], cell[0] + size):
+                        column, _, fraction_x, _, inside = fm.reproject(
+                            settings, band, x, cell[1], sample.motion_x, sample.motion_y)
+                        self.assertTrue(inside)
+                        if x + 6 < width:
+                            self.assertEqual((column, fraction_x), (x + 5, 7))
 
     def test_prefill_hold_pauses(self):
         built = gen.build(gen.prefill_hold_case())
@@ -648,7 +711,7 @@ class Cases(unittest.TestCase):
                         shallow=False)
                     self.assertEqual((mismatch, errors), ([], []))
                     self.check_format(os.path.join(root, name), info)
-            self.assertLessEqual(total, 60000)
+            self.assertLessEqual(total, 64000)
 
     def check_format(self, folder, info):
         frames, beats, groups, width, bands, variant, writes, texels = info
