@@ -605,7 +605,7 @@ components without taps and fillers.
      - 92,868
      - 14,748
      - ``spares_1_2.rst``
-   * - top-h1
+   * - top-33
      - GDS, ECO
      - +26.4
      - 0
@@ -615,7 +615,7 @@ components without taps and fillers.
      - 92,079
      - 14,518
      - ``shift_hold.rst``
-   * - top-h2
+   * - top-34
      - GDS, ECO
      - +24.8
      - 0
@@ -676,9 +676,11 @@ before global placement and did not route clean. tile-28 and top-32 are
 release 1.2's layouts, and the clean-checkout build of ``348bdaa``
 (``release.rst``) came out with their netlists, DEF and SPEF files byte
 for byte.
-top-h1 and top-h2 are the top of the RTL at ``5fd8a22`` on tile-28,
-top-h2 with the shift-mode hold stages after the tree and after the ECO
-(``shift_hold.rst``).
+top-33 and top-34 are the top of the RTL at ``5fd8a22`` on tile-28,
+top-34 with the shift-mode hold stages after the tree and after the ECO
+(``shift_hold.rst``). tile-28 and top-34 are release 1.3's layouts: the
+build of ``4adb7aa`` repeated top-34's figures, and its tile those of
+tile-28.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the

@@ -1,10 +1,10 @@
 Shift-mode hold at the top
 ==========================
 
-In top-h1's flow the top is timed behind its clock tree in the
+In top-33's flow the top is timed behind its clock tree in the
 functional mode alone, with ``scan_en`` at 0, while sign-off also times
 the shift mode, with ``scan_en`` at 1 and the tester's 10 ns clock.
-top-h2's flow adds two repair stages in the shift mode, ``cts_shift``
+top-34's flow adds two repair stages in the shift mode, ``cts_shift``
 after the tree and ``eco_shift`` after the ECO, and a shift-mode report
 of the final top that ``make check-slack`` reads under the keys
 ``karshi_fru_final_shift_setup_slack`` and
@@ -17,7 +17,7 @@ What the functional mode already times
 The scan flop (SDFH) has hold checks on ``SI`` under the conditions
 ``D * SE`` and ``!D * SE`` and one more without a condition. With ``SE``
 at 0 the first two drop out and the third stays, so the functional mode
-times the hold of every shift path as well. In top-h1's final functional
+times the hold of every shift path as well. In top-33's final functional
 report the worst hold end is a shift path:
 
 .. code-block:: text
@@ -28,8 +28,8 @@ report the worst hold end is a shift path:
       0.1  249.3 v u_ingest.u_check.s3_data[0][0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
             8.2   slack (MET)
 
-OpenSTA reads the same end at +8.3 ps in the functional mode on top-h1's
-netlist and fast SPEF. On top-h1's final database the shift mode has
+OpenSTA reads the same end at +8.3 ps in the functional mode on top-33's
+netlist and fast SPEF. On top-33's final database the shift mode has
 32,940 hold checks (an end at a corner) under 60 ps of slack, 20,879 of
 them at scan inputs, and the functional mode times every one of them.
 Only one reads worse in the shift mode,
@@ -73,8 +73,8 @@ final figures every end.
    :widths: 40 30 30
 
    * - Figure
-     - top-h1
-     - top-h2
+     - top-33
+     - top-34
    * - Shift paths at ``cts_shift`` (SS / FF hold)
      - 
      - +18.1 / +6.4 to +18.1 / +8.0
@@ -107,24 +107,24 @@ Each new stage took seconds: ``cts_shift`` 7 s, ``eco_shift`` 12 s
 (extraction included) and the shift report 5 s, against about six and a
 half minutes for the top from synthesis to GDS. The 25 buffers of
 ``cts_shift`` sent the global route's repair another way, which ended at
--11.9 ps where top-h1's ended at +21.2 ps. Routed and extracted, the
-top read +25.4 ps ahead of the ECO (top-h1 +26.4 ps), and the final
-functional setup is 1.6 ps below top-h1's. That is worth watching,
+-11.9 ps where top-33's ended at +21.2 ps. Routed and extracted, the
+top read +25.4 ps ahead of the ECO (top-33 +26.4 ps), and the final
+functional setup is 1.6 ps below top-33's. That is worth watching,
 because the top's sign-off setup margin in release 1.2 was only +7.5 ps.
 
-The routed branch of the stage had nothing to repair in top-h2, so it
-was tried on top-h2's ``eco.odb`` with a copy of the SDC whose shift mode
+The routed branch of the stage had nothing to repair in top-34, so it
+was tried on top-34's ``eco.odb`` with a copy of the SDC whose shift mode
 has 20 ps of hold uncertainty in place of 8. The shift paths went from
 +11.0 / -4.0 ps to +23.8 / +5.4 ps at SS / FF (margin 3 ps), with 1,061
 buffers, routed with 0 markers in 27 s. On the extracted result the
 functional setup went from +24.8 to +24.6 ps, and the functional hold at
 FF from +8.0 to +14.3 ps, because its worst ends were those scan inputs.
 
-``make check-slack`` passes on top-h2 (shift mode +445.4 / +8.0 ps).
+``make check-slack`` passes on top-34 (shift mode +445.4 / +8.0 ps).
 ``make check-slack-case`` fails as it must on
 ``tests/cases/slack_shift_bad.log``, with
 ``karshi_fru_final_shift_hold_slack -4.6 ps FAIL``.
 
 Not run: sign-off, flat timing, the floorplan, scan and equivalence
-checks and the hand-off views on top-h2. The tile was not rebuilt, and
+checks and the hand-off views on top-34. The tile was not rebuilt, and
 its ``final.v`` and ``final.def`` are those of the built tile-28.
