@@ -814,3 +814,46 @@ floorplan, with release 1.1's layouts for figures.
      - Every RTL file list carries the kit's tie-cell models from the
        installed platform.
      - ``make bench``, control unit bench, reset simulation
+
+Defects found in release 1.2
+----------------------------
+
+Tests of release 1.2 at the ports of ``karshi_fru`` found two RTL
+defects, and a reading of the top's flow found a check weaker than the
+requirements ask. Release 1.3 mends all three in the RTL and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 79
+     - With releases on consecutive beats, the history gate admitted
+       group 0 of the next column on an answer formed at sample age 4,
+       which had checked only the present column. With a prefetch slower
+       than the pixels, a coarse column's group 0 read its window slot
+       before its pair was written.
+     - high
+     - The gate looks into the next column from sample age 4.
+     - ``slow_prefetch``, ``slow_prefetch_random``, the bench's history
+       check on every release
+   * - 80
+     - A release in the beat taken right after a band-start beat set
+       ``SMP_MARK`` but was still issued, so a group from a dropped beat
+       left both east streams.
+     - high
+     - The ingest drops such a beat whole, its release and its samples.
+     - ``band_early``
+   * - 81
+     - Behind the clock tree the top's flow timed the functional mode
+       only, so hold in the shift mode was neither repaired nor checked
+       before sign-off.
+     - medium
+     - Stages after the tree and after the ECO repair hold at the scan
+       inputs and outputs in the shift mode, and the final top's
+       shift-mode slack is checked with the rest of its timing.
+     - ``make check-slack`` and its bad case (``runs/shift_hold.rst``)
