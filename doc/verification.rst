@@ -408,9 +408,10 @@ The ``workload`` geometry has its region edges in fixed columns, so the
 ``loopback`` run holds a second geometry to the same kind of figure. Its
 samples come without gaps (the prefetch keeps its random gaps), both east
 streams stay ready, and each frame's stall cycles, from its first to its
-last pixel beat, must not exceed the figure measured on this plan. They
-came out the same with seeds 3 and 10, whose pclk phases and prefetch
-gaps differ.
+last pixel beat, must not exceed the figure measured on this plan with
+the bench line's seed 10. The prefetch gaps move them by a few cycles
+from seed to seed. Over seeds 1 to 16 on release 1.3's RTL frame 0 always
+took 192, frame 1 took 197 to 200 and frame 2 took 184 to 187.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +427,14 @@ gaps differ.
      - 197
      - (18, 20) and (14, 26), new jitter phase
    * - 2
-     - 185
+     - 186
      - (22, 28) and (12, 22), new jitter phase
+
+The table gives release 1.3's figures. Frame 2 took 185 on release 1.2's
+RTL and takes 186 on 1.3's, because the repaired history gate looks into
+the next column from sample age 4 and holds this run's late prefetch a
+cycle longer. The history check passes in this run on both RTLs (with
+seed 8, release 1.2's RTL fails it at column 2 of frame 2).
 
 These include the cycles in which the render pipe's late schedule has no
 release to send, so they are not the plan's stalls alone. A plan that
@@ -794,13 +801,11 @@ Results on the present RTL
 These runs were made on release 1.3's RTL, all 21 lines in Verilator
 (``run.sh``) and with ``make bench`` in the four-state simulator
 (``tools/bench_sim.sh``), with the same verdicts and check counts in both.
-Of the twelve runs of the earlier sections, eleven pass (``workload``:
-2.991 pixels a cycle, 48 stall cycles, latency 24 for every pixel, 17,083
-cycles). ``loopback`` is a listed miss: its frame 2 takes 186 stall cycles
-against the 185 that release 1.2's RTL gave, because release 1.3's history
-gate looks into the next column one cycle earlier and that run's prefetch
-waits for the frame before. ``make bench`` took 6 min 49 s. The times
-below are the four-state simulator's.
+All twelve runs of the earlier sections pass (``workload``: 2.991 pixels
+a cycle, 48 stall cycles, latency 24 for every pixel, 17,083 cycles, and
+``loopback`` at the figures of its table). ``make bench`` took 12 min
+23 s from an empty build folder. The times below are the four-state
+simulator's.
 
 .. list-table::
    :header-rows: 1
@@ -821,34 +826,34 @@ below are the four-state simulator's.
        full-height entry column 95 takes 24 of column 96's 72 values.
        Latency is 24 for every pixel
    * - ``mirror_stall``
-     - pass, 5.8 s
+     - pass, 8.1 s
      - Holds of 10 cycles after every group of a column, every pixel
        against the model
    * - ``edge_motion``
-     - pass, 1.2 s
+     - pass, 1.7 s
      - The band test in the tile, from the motion and ``task_clamp``
    * - ``commit_edge``
-     - pass, 76 s
+     - pass, 104 s
      - Every commit offset against the model, as before the prefill
    * - ``band_turn``
-     - pass, 1.1 s
+     - pass, 1.9 s
      - Band-start beat 1 cycle and first release 3 cycles after the band's
        last release. After a wrong mark the next frame start was taken,
        and every pixel of the band before matched
    * - ``band_early``
-     - pass, 0.8 s
+     - pass, 1.2 s
      - Band-start beat and the beat with the release taken 1 and 2 cycles
        after the left band's last release. The right band of frame 1 gave
        no group, ``ERRORS`` read ``SMP_MARK``, and frames 0 and 2 matched.
        On release 1.2's RTL the run stops at the ingest's band-turn
        assertion (band turn of 2 cycles)
    * - ``prefill_hold``
-     - pass, 0.7 s
+     - pass, 1.0 s
      - Every pixel and texel against the model, with the release of each
        prefill group held back by 24 beats. The step stage issued each of
        the 8 prefill groups in the cycle after it took it
    * - ``slow_prefetch``
-     - pass, 1.4 s
+     - pass, 1.9 s
      - Every pixel, texel and release against the model and the history
        check. On release 1.2's RTL 385 checks fail in all three frames:
        group 0 of an even column is released before the column's last
@@ -856,7 +861,7 @@ below are the four-state simulator's.
        frames 0 and 1 every such group differs from the model on both
        east streams
    * - ``slow_prefetch_random``
-     - pass, 1.4 s
+     - pass, 2.2 s
      - On release 1.2's RTL the same failures, and the run stops at the
        history buffer's assertion
 

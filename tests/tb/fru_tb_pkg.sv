@@ -64,7 +64,7 @@ package fru_tb_pkg;
       case (case_frame)
         0: return 192;
         1: return 197;
-        2: return 185;
+        2: return 186;
         default: ;
       endcase
     return -1;
