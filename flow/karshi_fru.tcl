@@ -183,8 +183,10 @@ set spare_plan_offset 16.0
 # The crossing at the die's centre is the top's busiest spot: 41 of the
 # 130 overflowing GCells of the first build with spares lay within 20 um
 # of it, one under its group. That group stands 16 um down its upright
-# channel.
-set spare_site_moves {x3 {0.0 -16.0}}
+# channel. Group v4, below it in the same channel, had an overflowing
+# GCell on its top edge in release 1.3's first layout and stands 8 um
+# lower.
+set spare_site_moves {x3 {0.0 -16.0} v4 {0.0 -8.0}}
 # The metal revision's tie pairs, beside the APB registers' read mux
 set spare_metal_pattern {u_regs\.u_metal\.g_bit\\?\[(\d+)\\?\]}
 set spare_metal_bits 4
