@@ -625,6 +625,16 @@ components without taps and fillers.
      - 92,150
      - 14,513
      - ``shift_hold.rst``
+   * - top-35
+     - GDS, ECO
+     - +19.7
+     - 0
+     - +7.7
+     - 92
+     - 0
+     - 92,441
+     - 14,510
+     - ``recording_5fd8a22.rst``
 
 top-16 is top-15 with the routed ECO's threshold swaps (9 cells to a
 faster flavour of the same footprint), from commit ``fb97f21``; its
@@ -678,9 +688,10 @@ release 1.2's layouts, and the clean-checkout build of ``348bdaa``
 for byte.
 top-33 and top-34 are the top of the RTL at ``5fd8a22`` on tile-28,
 top-34 with the shift-mode hold stages after the tree and after the ECO
-(``shift_hold.rst``). tile-28 and top-34 are release 1.3's layouts: the
-build of ``4adb7aa`` repeated top-34's figures, and its tile those of
-tile-28.
+(``shift_hold.rst``). top-34 failed the floorplan check's
+``spare_congestion`` item, with group v4 on an overflowing GCell, and
+top-35 is top-34 with that group 8 um lower (commit ``df90a9d``).
+tile-28 and top-35 are release 1.3's layouts.
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
