@@ -211,10 +211,10 @@ release a group.
      - 24, 49
      -
    * - ``cycles``
-     - 17,056
+     - 17,083
      -
    * - ``workload_from_ns``, ``workload_to_ns``
-     - 339.0, 12,498.0
+     - 359.0, 12,517.9
      -
 
 The 48 stall cycles come from the fill after reset and from the region
