@@ -9,19 +9,20 @@ pins, and feeds the power mesh on M9. The function, the stream formats
 and the registers are specified in ``doc/specification.rst`` and
 ``doc/interface.rst``.
 
-The figures are from the layout of the RTL frozen at ``147e058`` for
-release 1.2, which is the routed tile of run tile-28 and the routed top
-of run top-32 (``runs/spares_1_2.rst``), the tile built from the files of
-commit ``edaf7e3`` and the top from those of ``a6af6fb``. The pin, supply
-and timing-view figures are read from the hand-off views of that build.
-Both levels give SIGNOFF PASS in the recording runs of
-``runs/recording_147e058.rst`` (tile +21.3 ps setup and +8.1 ps hold, top
-+7.5 ps and +7.2 ps), and the top closes flat across the hierarchy with
-+6.8 ps of setup and +7.6 ps of hold. The design is not signed off,
-because the clock trees miss the project's own insertion targets at the
-slow corner at both levels, and the top's tree also misses its skew, slew
-and tile-offset targets (``signoff/pending``). Every insertion delay below
-therefore carries its run and can change.
+The figures are from the layout of the RTL frozen at ``5fd8a22`` for
+release 1.3, which is the routed tile of run tile-28, unchanged from
+release 1.2, and the routed top of run top-35
+(``runs/recording_5fd8a22.rst``), the tile built from the files of commit
+``edaf7e3`` and the top from those of ``df90a9d``. The pin, supply and
+timing-view figures are read from the hand-off views of that build.
+Release 1.2's layouts (tile-28 and top-32) gave SIGNOFF PASS in the
+recording runs of ``runs/recording_147e058.rst`` (tile +21.3 ps setup and
++8.1 ps hold, top +7.5 ps and +7.2 ps), and top-35 closes flat across the
+hierarchy with +6.8 ps of setup and +7.7 ps of hold. The design is not
+signed off, because the clock trees miss the project's own insertion
+targets at the slow corner at both levels, and the top's tree also misses
+its skew and tile-offset targets (``signoff/pending``). Every insertion
+delay below therefore carries its run and can change.
 
 Outline, pins and layers
 ------------------------
@@ -61,15 +62,16 @@ are in ``karshi_fru.lef``.
      - Span along the edge
    * - west
      - ``s_smp_*``
-     - y = 26.51 to 226.96 um (``tuser`` and the handshake 26.51 to
-       57.81 um)
+     - y = 37.84 to 207.52 um (``tuser`` and the handshake 37.84 to
+       59.73 um)
    * - west
      - ``s_hpf_*``
-     - y = 0.73 to 271.84 um (``tuser`` and the handshake 34.33 to
-       42.64 um), interleaved with ``s_smp_tdata``
+     - y = 0.73 to 271.84 um (``tuser`` and the handshake 36.88 to
+       43.79 um), with ``tdata`` at 0.73 to 23.77 um and 270.35 to
+       271.84 um
    * - east
      - ``m_pix_*``, ``m_hwb_*``
-     - y = 109.46 to 203.15 um
+     - y = 108.88 to 204.64 um
    * - south
      - ``scan_in``, ``scan_out``
      - x = 2.27 to 3.66 um and 52.24 to 53.72 um
@@ -117,8 +119,8 @@ a grid of the parent's comes on top of the 3%.
      - 17.5 mV
      - 1.246% VDD and 1.194% VSS at 391.9 mW (top-32), an estimate
        with each SRAM at 6 mW
-     - 1.719% VDD (12.03 mV) and 1.287% VSS at 493.0 mW, 0.756% stacked
-       with the tile at ``g_tile[3]`` (top-32)
+     - 1.606% VDD (11.24 mV) and 1.282% VSS at 489.0 mW, 0.753% stacked
+       with the tile at ``g_tile[3]`` (top-35)
 
 The two analyses feed the top differently. The sign-off configuration
 names no feed points, so sign-off holds every M9 strap at the supply over
@@ -131,11 +133,11 @@ die. The parent's bumps must be at least that dense over the whole die,
 the south strip of history SRAMs included, where sign-off finds its
 worst drop. In top-32 that is at the macros of history copy 0, 8.72 mV
 on VDD at bank 3 (157.9, 20.1) um and 8.36 mV on VSS at bank 1
-(111.1, 19.7) um. The worst VDD point of our own split (12.03 mV) lies in
-the channel above tile row 0 in tile column 3, at (432.5, 120.7) um,
+(111.1, 19.7) um. The worst VDD point of our own split (11.24 mV) lies in
+the channel above tile row 0 in tile column 3, at (426.5, 120.7) um,
 among the clock gates of the collector's output buffer
 (``u_collector.u_buffer.g_entry[*].u_gate``) and the clock buffers
-behind them. Its worst VSS point (9.01 mV) is in the south strip, at the
+behind them. Its worst VSS point (8.97 mV) is in the south strip, at the
 clock gates of history copy 3's bank 0, (393.5, 35.1) um. Each SRAM is
 taken at 6 mW.
 
@@ -190,14 +192,14 @@ parent's registers on the streams must be clocked at that arrival.
      - Run
    * - ``clk``
      - Top registers and SRAM clock pins
-     - 334.6 to 379.6
-     - 221.6 to 258.7
-     - top-32
+     - 330.6 to 393.2
+     - 221.3 to 263.5
+     - top-35
    * - ``clk``
      - Tile registers, from the top's pin
-     - up to 387.2
-     - up to 257.0
-     - top-32
+     - up to 390.6
+     - up to 260.0
+     - top-35
    * - ``clk``
      - Tile registers, from the tile's pin
      - 151.1 to 177.6
@@ -205,9 +207,9 @@ parent's registers on the streams must be clocked at that arrival.
      - tile-28
    * - ``clk``
      - Mean arrival at the top
-     - 347.1
-     - 233.1
-     - top-32
+     - 351.1
+     - 234.5
+     - top-35
    * - ``clk``
      - Mean arrival in the tile
      - 163.7
@@ -215,29 +217,28 @@ parent's registers on the streams must be clocked at that arrival.
      - tile-28
    * - ``pclk``
      - Top registers
-     - 180.0 to 183.5
-     - 119.0 to 124.2
-     - top-32
+     - 188.5 to 206.3
+     - 124.9 to 139.0
+     - top-35
    * - ``pclk``
      - Mean arrival at the top
-     - 181.4
-     - 120.5
-     - top-32
+     - 191.0
+     - 128.1
+     - top-35
 
 The ranges and the mean arrivals are from our clock-tree check
 (``make checks``), which reads the slow and fast corners only. Read in
-the same session, the latest tile clock pin is reached 209.6 ps after the
-top's ``clk`` pin at SS and 143.4 ps after it at FF. The earliest tile
+the same session, the latest tile clock pin is reached 213.0 ps after the
+top's ``clk`` pin at SS and 146.4 ps after it at FF. The earliest tile
 pin was not measured, because the check prints only the latest. The tile
 whose registers lie farthest from the top's mean is ``g_tile[9]`` at SS,
-26.2 ps late, over our own bound of 20 ps, and ``g_tile[2]`` at FF,
-13.1 ps late. In the tile, skew and slew meet our own targets of
+25.6 ps late, over our own bound of 20 ps, and ``g_tile[2]`` at FF,
+14.7 ps late. In the tile, skew and slew meet our own targets of
 ``doc/verification.rst`` (Clock tree targets) at both corners. At the top,
-``clk`` misses them at SS with 45.0 ps of skew and 80.7 ps of slew, and at
-FF with 37.1 ps and 74.2 ps, at the four buffers under the collector gate
-of entry 25, which one BUFx16f drives over 68 um of the east strip.
-``pclk`` meets every target. The insertion at SS misses its target at
-both levels. All of these misses are listed in ``signoff/pending``.
+``clk`` misses the skew target with 62.6 ps at SS and 42.2 ps at FF, and
+meets the slew target with 70.9 ps and 64.7 ps. ``pclk`` meets every
+target. The insertion at SS misses its target at both levels. All of
+these misses are listed in ``signoff/pending``.
 Sign-off's recording runs of tile-28 and top-32 pass their clock checks,
 with at most 31.6 ps of slew at the top's clock pins at TT (at most 60).
 Their port-register figures are under Port timing. Sign-off also reports
@@ -356,10 +357,10 @@ reaches a stream output through logic alone. The APB read data and
 ``apb_pslverr`` are decoded from ``apb_paddr``, ``apb_psel`` and
 ``apb_penable`` within the access, in the 2 ns that the two 4 ns budgets
 leave of the ``pclk`` cycle. Timed flat across the hierarchy over both
-modes and corners, the top closes with +6.8 ps of setup at SS and +7.6 ps
-of hold at FF (top-32 with tile-28). In sign-off's recording runs the
-``clk`` port registers arrive within 13.2 ps of their mean at the top and
-within 11.9 ps in the tile, at SS (at most 37.0).
+modes and corners, the top closes with +6.8 ps of setup at SS and +7.7 ps
+of hold at FF (top-35 with tile-28). In sign-off's recording runs of
+release 1.2 the ``clk`` port registers arrive within 13.2 ps of their mean
+at the top (top-32) and within 11.9 ps in the tile, at SS (at most 37.0).
 
 The views carry the budgets in two ways. ``karshi_fru_func.sdc`` and
 ``karshi_fru_shift.sdc`` hold them as input and output delays, so a
@@ -494,7 +495,7 @@ depends on its length and its inverters.
 
    * - Chains
      - Clock
-     - Flops a chain (top-32)
+     - Flops a chain (top-35)
      - End to end
    * - 0 to 11
      - ``clk``
@@ -506,15 +507,15 @@ depends on its length and its inverters.
      - inverting
    * - 14
      - ``clk``
-     - 4,633
-     - inverting
+     - 4,632
+     - not inverting
    * - 15
      - ``pclk``
      - 615
      - inverting
 
 The lengths and polarities are what ``tests/scan/scan_chains.py`` finds in
-top-32's netlist. Inside the tile, chains 0 and 1 have 2,098 flops each
+top-35's netlist. Inside the tile, chains 0 and 1 have 2,098 flops each
 and neither inverts. ``make scan-sim`` shifts a pattern through every
 chain of both levels, and on these netlists every chain returned it. No
 test patterns have been made for the chains.
@@ -573,7 +574,7 @@ GDS with the tools that ``tools/README.rst`` lists.
      - Timing views at SS, TT and FF, each written in a session of its own
        from the extracted parasitics, with propagated clocks and no
        driving cells. ``scan_en`` is left free, so the scan ports have
-       arcs, and the top's ``scan_en`` setup (about 0.9 ns against
+       arcs, and the top's ``scan_en`` setup (about 0.8 ns against
        ``clk`` at SS) holds only in shift. The top's views rest on
        typical-only SRAM models and are estimates
    * - ``LEVEL.v``
@@ -595,7 +596,7 @@ into the timer on the netlist, failing on any object that is not found.
 ``make check-handoff-cases`` shows each check failing on its bad input
 in ``tests/cases/``.
 
-On the views of tile-28 and top-32 every check passes, with these
+On the views of tile-28 and top-35 every check passes, with these
 results.
 
 .. list-table::
