@@ -23,17 +23,17 @@ karshi_fru,bench_pixels_per_cycle,2.991
 karshi_fru,bench_stall_cycles,48
 karshi_fru,bench_workload_from_ns,359
 karshi_fru,bench_workload_to_ns,12517.9
-karshi_fru,cell_area_um2,14747.5
+karshi_fru,cell_area_um2,14510.3
 karshi_fru,core_area_um2,130549
 karshi_fru,die_area_um2,133828
 karshi_fru,excepted_endpoints,1252
 karshi_fru,exceptions,8
-karshi_fru,hold_slack_ns,0.007192
+karshi_fru,hold_slack_ns,0.007646
 karshi_fru,latency_spread_cycles,0
 karshi_fru,max_delays_ns,0.7407
 karshi_fru,period_ns,0.7407
-karshi_fru,power_mw,391.878
-karshi_fru,setup_slack_ns,0.007488
-karshi_fru,synth_cells,65097
-karshi_fru,timed_endpoints,95672
-karshi_fru,wire_length_um,1.48746e+06
+karshi_fru,power_mw,388.167
+karshi_fru,setup_slack_ns,0.007373
+karshi_fru,synth_cells,65375
+karshi_fru,timed_endpoints,95668
+karshi_fru,wire_length_um,1.50253e+06
