@@ -11,18 +11,17 @@ and the registers are specified in ``doc/specification.rst`` and
 
 The figures are from the layout of the RTL frozen at ``5fd8a22`` for
 release 1.3, which is the routed tile of run tile-28, unchanged from
-release 1.2, and the routed top of run top-35
-(``runs/recording_5fd8a22.rst``), the tile built from the files of commit
-``edaf7e3`` and the top from those of ``df90a9d``. The pin, supply and
-timing-view figures are read from the hand-off views of that build.
-Release 1.2's layouts (tile-28 and top-32) gave SIGNOFF PASS in the
-recording runs of ``runs/recording_147e058.rst`` (tile +21.3 ps setup and
-+8.1 ps hold, top +7.5 ps and +7.2 ps), and top-35 closes flat across the
-hierarchy with +6.8 ps of setup and +7.7 ps of hold. The design is not
-signed off, because the clock trees miss the project's own insertion
-targets at the slow corner at both levels, and the top's tree also misses
-its skew and tile-offset targets (``signoff/pending``). Every insertion
-delay below therefore carries its run and can change.
+release 1.2, and the routed top of run top-35, the tile built from the
+files of commit ``edaf7e3`` and the top from those of ``df90a9d``. The
+pin, supply and timing-view figures are read from the hand-off views of
+that build. Both levels give SIGNOFF PASS in the recording runs of
+``runs/recording_5fd8a22.rst`` (tile +21.3 ps setup and +8.1 ps hold, top
++7.4 ps and +7.6 ps), and the top closes flat across the hierarchy with
++6.8 ps of setup and +7.7 ps of hold. The design is not signed off,
+because the clock trees miss the project's own insertion targets at the
+slow corner at both levels, and the top's tree also misses its skew and
+tile-offset targets (``signoff/pending``). Every insertion delay below
+therefore carries its run and can change.
 
 Outline, pins and layers
 ------------------------
@@ -117,7 +116,7 @@ a grid of the parent's comes on top of the 3%.
    * - ``karshi_fru``
      - 2.5%
      - 17.5 mV
-     - 1.246% VDD and 1.194% VSS at 391.9 mW (top-32), an estimate
+     - 1.246% VDD and 1.194% VSS at 388.2 mW (top-35), an estimate
        with each SRAM at 6 mW
      - 1.606% VDD (11.24 mV) and 1.282% VSS at 489.0 mW, 0.753% stacked
        with the tile at ``g_tile[3]`` (top-35)
@@ -131,7 +130,7 @@ off, at (18.75 + 25i, 18.75 + 25j) um, each moved onto the nearest M9
 strap of its net, which gives 220 VDD and 209 VSS feed points on this
 die. The parent's bumps must be at least that dense over the whole die,
 the south strip of history SRAMs included, where sign-off finds its
-worst drop. In top-32 that is at the macros of history copy 0, 8.72 mV
+worst drop. In top-35 that is at the macros of history copy 0, 8.72 mV
 on VDD at bank 3 (157.9, 20.1) um and 8.36 mV on VSS at bank 1
 (111.1, 19.7) um. The worst VDD point of our own split (11.24 mV) lies in
 the channel above tile row 0 in tile column 3, at (426.5, 120.7) um,
@@ -239,10 +238,10 @@ whose registers lie farthest from the top's mean is ``g_tile[9]`` at SS,
 meets the slew target with 70.9 ps and 64.7 ps. ``pclk`` meets every
 target. The insertion at SS misses its target at both levels. All of
 these misses are listed in ``signoff/pending``.
-Sign-off's recording runs of tile-28 and top-32 pass their clock checks,
-with at most 31.6 ps of slew at the top's clock pins at TT (at most 60).
+Sign-off's recording runs of tile-28 and top-35 pass their clock checks,
+with at most 31.8 ps of slew at the top's clock pins at TT (at most 60).
 Their port-register figures are under Port timing. Sign-off also reports
-a skew of 25.9 ps at the top, which it does not bound.
+a skew of 40.3 ps at the top, which it does not bound.
 
 Resets
 ------
@@ -358,9 +357,9 @@ reaches a stream output through logic alone. The APB read data and
 ``apb_penable`` within the access, in the 2 ns that the two 4 ns budgets
 leave of the ``pclk`` cycle. Timed flat across the hierarchy over both
 modes and corners, the top closes with +6.8 ps of setup at SS and +7.7 ps
-of hold at FF (top-35 with tile-28). In sign-off's recording runs of
-release 1.2 the ``clk`` port registers arrive within 13.2 ps of their mean
-at the top (top-32) and within 11.9 ps in the tile, at SS (at most 37.0).
+of hold at FF (top-35 with tile-28). In sign-off's recording runs the
+``clk`` port registers arrive within 14.7 ps of their mean at the top and
+within 11.9 ps in the tile, at SS (at most 37.0).
 
 The views carry the budgets in two ways. ``karshi_fru_func.sdc`` and
 ``karshi_fru_shift.sdc`` hold them as input and output delays, so a
