@@ -1,11 +1,56 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit that added this section and the README's
+release result (tag ``release-1.3``), the RTL frozen at ``5fd8a22`` with
+the layouts of tile-28 and top-35. A fresh clone of ``72219ac`` with its
+``build`` link on an empty folder rebuilt both levels, and its ``build``
+then served the runs below after the clone moved to ``1ae443e``, which
+holds the recorded figures. Between the two commits only
+``runs/signoff.csv`` changed, and the commits after ``1ae443e`` up to the
+release commit change documents and the generated spare map only, so
+``rtl/``, ``constraints/``, the layout's stage scripts and settings,
+``design.json`` and the locked limits are those of ``1ae443e``.
+
+The top's ``--release`` run has not completed, so release 1.3 has no run under the release bars yet. The design is not signed off in full in any case: the project's own clock-tree check fails at both levels on insertion at SS, and at the top also on skew and the tiles' offset, as on the recorded build (``signoff/pending``).
+
+Commands and times
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Command
+     - Time
+     - Result
+   * - ``make -k tile top own-checks handoff``
+     - 14 min 38 s
+     - Both levels from RTL to GDS, ECO and shift-mode stages included;
+       own checks and hand-off views, exit 2 only from the listed
+       clock-tree check
+   * - ``make signoff-top SIGNOFF_FLAGS=--release``
+     - not ended
+     - No verdict
+
+The tile's ``--release`` run was started and stopped after its first
+groups, to leave the time for the top's: it was not run for release 1.3.
+Its layout is release 1.2's tile byte for byte, whose ``--release`` run
+passed (below), and its release 1.3 recording run gave every figure
+unchanged. The clean build's synthesized and final netlists, DEF and
+SPEF files and the tile's abstract are byte for byte those of the
+recorded build, and its GDS files hold the same geometry (KLayout
+LayoutDiff). ``signoff lock`` in the repository's own checkout gives LOCK
+PASS.
+
 Release 1.2
 -----------
 
-Release 1.2 is the commit that added this section and the README's
-release result (tag ``release-1.2``), the RTL frozen at ``147e058`` with the
+Release 1.2 is commit ``77bd5ec`` (tag ``release-1.2``), the RTL frozen
+at ``147e058`` with the
 layouts of tile-28 and top-32. Its runs were made in a fresh clone of
 commit ``348bdaa``, which holds the recorded figures, with its ``build``
 link on an empty folder, so every result below comes from committed files
