@@ -638,7 +638,8 @@ its site.
        but the one at the die's centre, the top's busiest spot, whose
        group stands 16 um down its upright channel;
        the middle of each of the 17 channel runs beside a tile (9 upright,
-       8 across); 8 evenly along the south strip, above the history
+       8 across), but the upright run below that crossing, whose group
+       stands 8 um lower, clear of an overflowing GCell; 8 evenly along the south strip, above the history
        macros; 4 in the west strip in front of the neighbourhood banks,
        spread over the core's height so that its corners are covered; 4
        along the north strip; 6 in the east strip,
