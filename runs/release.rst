@@ -15,7 +15,7 @@ release commit change documents and the generated spare map only, so
 ``rtl/``, ``constraints/``, the layout's stage scripts and settings,
 ``design.json`` and the locked limits are those of ``1ae443e``.
 
-The top's ``--release`` run has not completed, so release 1.3 has no run under the release bars yet. The design is not signed off in full in any case: the project's own clock-tree check fails at both levels on insertion at SS, and at the top also on skew and the tiles' offset, as on the recorded build (``signoff/pending``).
+The top's ``--release`` run gave SIGNOFF FAIL with 27 checks passing and ``levels`` and ``record`` failing, because the tile's run in the same clone had been stopped: no run of the tile's own had judged its GDS, and the top's power counted no tile (307.36 mW against the recorded 388.17, within 7.76). Every other check passed. Release 1.3 therefore has no run under the release bars yet, and its release runs must be made again, the tile's and then the top's. The design is not signed off in full in any case: the project's own clock-tree check fails at both levels on insertion at SS, and at the top also on skew and the tiles' offset, as on the recorded build (``signoff/pending``).
 
 Commands and times
 ~~~~~~~~~~~~~~~~~~
@@ -33,11 +33,12 @@ Commands and times
        own checks and hand-off views, exit 2 only from the listed
        clock-tree check
    * - ``make signoff-top SIGNOFF_FLAGS=--release``
-     - not ended
-     - No verdict
+     - 108 min 4 s
+     - SIGNOFF FAIL: 27 passed, ``levels`` and ``record`` failed
 
 The tile's ``--release`` run was started and stopped after its first
-groups, to leave the time for the top's: it was not run for release 1.3.
+groups, to leave the time for the top's, which then lacked the tile's run
+(above).
 Its layout is release 1.2's tile byte for byte, whose ``--release`` run
 passed (below), and its release 1.3 recording run gave every figure
 unchanged. The clean build's synthesized and final netlists, DEF and
