@@ -262,11 +262,21 @@ module fru_tile (
     task_valid |-> !(|stage_valid[3:1]));
 
   // The fractions come with the task. On an axis that is not clamped they
-  // must be those of the centre's motion, ax = -mx mod 8.
+  // must be those of the centre's motion, ax = -mx mod 8. The level above
+  // sets cut_tasks in the cycles whose tasks may come from a group that a
+  // flush of its delivery plan cut short, whose centre entry may then hold
+  // another sample, and those tasks are not judged. A tile alone judges
+  // every task.
+`ifndef SYNTHESIS
+  bit cut_tasks;
+
   a_fraction_x : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    stage_valid[2] && !band_clamp[0] |-> $past(task_frac[2:0], 2) == 3'(3'd0 - read_data[38:36]));
+    stage_valid[2] && !band_clamp[0] && !$past(cut_tasks, 2) |->
+    $past(task_frac[2:0], 2) == 3'(3'd0 - read_data[38:36]));
 
   a_fraction_y : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    stage_valid[2] && !band_clamp[2] |-> $past(task_frac[5:3], 2) == 3'(3'd0 - read_data[50:48]));
+    stage_valid[2] && !band_clamp[2] && !$past(cut_tasks, 2) |->
+    $past(task_frac[5:3], 2) == 3'(3'd0 - read_data[50:48]));
+`endif
 
 endmodule

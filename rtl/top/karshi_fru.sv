@@ -303,6 +303,41 @@ module karshi_fru (
     );
   end
 
+`ifndef SYNTHESIS
+  // Tasks cut by a flush
+  // A flush of the delivery plan drops captures that groups released up
+  // to it may still need, and their tasks reach the tiles in the cycle of
+  // the flush and the ten cycles after it. Every later group is released
+  // after the flush. The tiles do not judge the tasks of those cycles
+  // against their register files.
+  localparam int CUT_CYCLES = TASK_CYCLE - GROUP_CYCLE;
+
+  logic                  reset_seen;
+  logic [CUT_CYCLES-1:0] flush_past;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    flush_past <= {flush_past[CUT_CYCLES-2:0], u_ingest.flush};
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_cut
+    always @* begin
+      g_tile[t].u_tile.cut_tasks = u_ingest.flush || (|flush_past);
+    end
+  end
+
+  // The span above holds because every task follows its group's release
+  // by exactly CUT_CYCLES cycles
+  a_task_after_release : assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    (|task_valid) |-> $past(grp_valid, CUT_CYCLES));
+`endif
+
   // collector
   fru_collector u_collector (
     .clk,
