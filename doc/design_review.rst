@@ -469,8 +469,9 @@ two rows are the faults that the change itself fixes.
      - Prefill of a reload column's offsets 0 and -1 into the empty groups
        of the column before, and the plan started in the next band before
        its band-start beat.
-     - ``workload`` (2.991 pixels a cycle, 48 stall cycles, latency 24 for
-       every pixel); plan unit bench, ``workload`` 55 stall cycles against
+     - ``workload`` (2.991 pixels a cycle, 48 cycles without a pixel beat
+       between the first and the last, latency 24 for every pixel); plan
+       unit bench, ``workload`` 55 stall cycles against
        108 and ``edges_stream`` 55 against 108. Partly open: ``edges`` fails
        at four edges (x = 96 left 5 against 2, x = 160 left 4 against 2,
        x = 96 right 11 against 3, x = 160 right 13 against 12), at the frame

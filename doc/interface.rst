@@ -721,7 +721,9 @@ is applied at a later frame start like any other.
 fourth ``pclk`` edge after ``rst_n`` rises until the reload ends, and a
 commit written then is ignored, because the reload reads the transfer
 set. A commit that completes before the fourth edge is completed by the
-reload with ``COMMIT_FRAME`` 0. At the end of the reload ``CORE_READY``
+reload with ``COMMIT_FRAME`` 0. Where a commit was pending when ``rst_n``
+rose, ``PENDING`` stays 1 from that commit until the reload ends and reads
+0 from the fourth or fifth edge. At the end of the reload ``CORE_READY``
 reads 1 one cycle before ``PENDING`` falls. ``STATUS`` and ``FRAME_COUNT`` read 0 while the core is in reset,
 from the second ``pclk`` edge after ``rst_n`` falls until the second edge
 after it rises. Up to the first of these edges ``FRAME_COUNT`` reads the

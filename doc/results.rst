@@ -198,7 +198,8 @@ release a group.
    * - ``pixels_per_cycle``
      - 2.991
      - at least 2.99, met
-   * - ``stall_cycles``
+   * - ``stall_cycles``, cycles without a pixel beat between the first and
+       the last
      - 48
      - at most 48, the bench's ``SUSTAINED_STALL_LIMIT``
    * - Pixel beats, cycles from the first to the last
@@ -217,13 +218,14 @@ release a group.
      - 359.0, 12,517.9
      -
 
-The 48 stall cycles come from the fill after reset and from the region
-edges of the delivery-rate table (``doc/specification.rst``, Delivery
-rate). The bench's limit of 48 is this plan's own figure, and a slower
-plan fails it. The sign-off goal of 2.99 pixels a cycle is looser and
-would allow 54 stall cycles in this run (16,384 beats in 16,438 cycles).
-Before the delivery plan prefilled its reload columns, the RTL frozen at
-``d644382`` stalled for 113 cycles here and gave 2.979 pixels a cycle.
+The bench's ``stall_cycles`` in this run counts the cycles without a pixel
+beat between the first pixel beat and the last, not the stall cycles of
+``doc/specification.rst`` (Delivery rate), which also count the fill
+after reset. The bench's limit of 48 is this plan's own figure, and a
+slower plan fails it. The sign-off goal of 2.99 pixels a cycle is looser
+and would allow 54 such cycles in this run (16,384 beats in 16,438
+cycles). Before the delivery plan prefilled its reload columns, the RTL
+frozen at ``d644382`` had 113 of them here and gave 2.979 pixels a cycle.
 
 The directed ``edges`` run, one frame of two bands of 256 columns, stalls
 for 56 cycles against its bound of 41. The frame start and the region

@@ -735,11 +735,12 @@ from the two rules above without the fill.
 
 For ``workload`` the RTL takes 16,431 cycles from the first release to the
 last for 16,384 groups in the plan's bench, 2.9914 pixels a cycle, and the
-top-level run measures 2.991 with 48 stall cycles. The model's figure is
-53 stall cycles. Of the region edges, a fovea exit gains nothing from the
-prefill, because the foveal column before it is full, and a full-height
-fovea entry keeps 48 values in its reload column, because the rule takes
-only column ``x - 1``. These are the places where a longer reach would
+top-level run measures 2.991, with 48 cycles without a pixel beat between
+its first and last pixel beats. The model's figure is 53 stall cycles.
+Of the region edges, a fovea exit gains nothing from the prefill, because
+the foveal column before it is full, and a full-height fovea entry keeps
+48 values in its reload column, because the rule takes only column
+``x - 1``. These are the places where a longer reach would
 pay.
 
 Directed run

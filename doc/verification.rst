@@ -396,8 +396,10 @@ The sustained run prints these lines, which sign-off takes up.
    * - ``workload_from_ns``, ``workload_to_ns``
      - Times of the first and the last pixel beat, the window for power
 
-The run has 48 stall cycles, from the fill after reset and the region
-edges of the specification's delivery-rate table, and fails with more.
+The run has 48 cycles without a pixel beat between the first and the
+last, and fails with more. These are not the stall cycles of the
+specification's delivery-rate table, which count the cycles in which a
+beat waits on ``s_smp_tready``.
 The pixels alone cannot show a plan that issues its words later than it
 could, since every group still leaves at its latency, so this count is
 where a slower plan shows. A change that makes the plan faster must lower
@@ -802,9 +804,9 @@ These runs were made on release 1.3's RTL, all 21 lines in Verilator
 (``run.sh``) and with ``make bench`` in the four-state simulator
 (``tools/bench_sim.sh``), with the same verdicts and check counts in both.
 All twelve runs of the earlier sections pass (``workload``: 2.991 pixels
-a cycle, 48 stall cycles, latency 24 for every pixel, 17,083 cycles, and
-``loopback`` at the figures of its table). ``make bench`` took 12 min
-23 s from an empty build folder. The times below are the four-state
+a cycle, 48 cycles without a pixel beat, latency 24 for every pixel,
+17,083 cycles, and ``loopback`` at the figures of its table). ``make
+bench`` took 12 min 23 s from an empty build folder. The times below are the four-state
 simulator's.
 
 .. list-table::
