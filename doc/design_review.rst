@@ -858,3 +858,16 @@ requirements ask. Release 1.3 mends all three in the RTL and the flow.
        inputs and outputs in the shift mode, and the final top's
        shift-mode slack is checked with the rest of its timing.
      - ``make check-slack`` and its bad case (``runs/shift_hold.rst``)
+   * - 82
+     - A band-start beat inside band 0, a few beats after the frame
+       start, flushes the delivery plan while the groups released just
+       before it still have captures to come. Their tasks reached the
+       tiles with another sample in the centre's entry, and the tiles'
+       fraction assertions stopped the simulation on a documented error
+       path.
+     - medium
+     - The top marks the tasks of the cycle of a flush and the ten cycles
+       after it, and the tiles' fraction assertions skip them. Simulation
+       code only, both netlists unchanged. A top assertion checks that
+       every task comes ten cycles after its group's release.
+     - ``band_start_inside``
