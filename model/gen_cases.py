@@ -306,6 +306,12 @@ def early_first_release(beats, geometry, settings, _):
     beats[first].release = False
 
 
+def band_start_inside(beats, geometry, settings, group):
+    """A band-start beat with the next band's marks, right after the release of a group of this band."""
+    target = release_positions(beats)[group]
+    beats.insert(target + 1, band_beat(1 - beats[0].eye, beats[0].band + beats[0].eye, True))
+
+
 def cut_band(beats, geometry, settings, _):
     """Keep only the band-start beat, with a band index that the unit does not expect."""
     beats[0].band += 1
@@ -635,6 +641,19 @@ def band_early_case():
     return Case("band_early", [settings] * 3, Scene(), seed=12, schedules=["lead0"], errors=errors)
 
 
+# Frames 1 and 3 take a band-start beat inside left band 0, with the marks
+# of right band 0, right after the releases of groups 7 and 6. Columns 0 to
+# 3 are 2x2 in every row and the rest 4x4. The unit must drop the rest of
+# each of those frames, and the frame after each must come out whole.
+def band_start_inside_case():
+    settings = fm.Settings(
+        width=32, bands=1, jitter=(2, 1), threshold=256,
+        fovea=((3, 15), (79, 6)),
+        regions=((0, 4, 1, 7), (0, 4, 0, 6)))
+    errors = {1: [(0, band_start_inside, 7)], 3: [(0, band_start_inside, 6)]}
+    return Case("band_start_inside", [settings] * 5, Scene(), seed=17, schedules=["lead0"], errors=errors)
+
+
 # Motion of the slow_prefetch case. With mx = -47 every pixel's footprint
 # is columns x + 5 and x + 6, so each column reads the newest pair that it
 # may read. Frame 2 takes motion at random inside the band.
@@ -664,7 +683,8 @@ def slow_prefetch_case():
 CASES = {case.__name__[:-5]: case for case in (
     workload_case, coarse_case, motion_case, lead_case, errors_case, commit_case,
     loopback_case, reset_case, edges_stream_case, mirror_stall_case, edge_motion_case,
-    commit_edge_case, band_turn_case, band_early_case, prefill_hold_case, slow_prefetch_case)}
+    commit_edge_case, band_turn_case, band_early_case, prefill_hold_case, slow_prefetch_case,
+    band_start_inside_case)}
 
 
 # Building a case

@@ -443,7 +443,7 @@ class Cases(unittest.TestCase):
                     "loopback": [mixed] * 3, "reset": [mixed] * 3, "edges_stream": [mixed],
                     "mirror_stall": [[{1}, {1, 2, 4}]], "edge_motion": [[{1}, {1, 2, 4}], [{1, 2, 4}, {1}]],
                     "commit_edge": [mixed] * 4, "band_turn": [mixed] * 4, "band_early": [mixed] * 3,
-                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2,
+                    "prefill_hold": [[{2, 4}, {2, 4}]] * 2, "band_start_inside": [[{2, 4}, {4}]] * 5,
                     "slow_prefetch": [[{4}, {4}], [{2}, {2}], mixed]}
         self.assertEqual(set(expected), set(gen.CASES))
         for name, make in gen.CASES.items():
@@ -605,6 +605,22 @@ class Cases(unittest.TestCase):
         self.assertEqual([(record.errors_required, record.errors_allowed) for record in built.records],
                          [(0, 0), (fm.SMP_MARK, fm.SMP_MARK), (0, 0)])
         for number in (0, 2):
+            self.assertTrue(all(group.delivered and group.undefined == 0 for group in built.groups[number]))
+
+    def test_band_start_inside(self):
+        built = gen.build(gen.band_start_inside_case())
+        for number, released in ((1, 8), (3, 7)):
+            groups = built.groups[number]
+            self.assertEqual([group.delivered for group in groups],
+                             [index < released for index in range(len(groups))])
+            self.assertTrue(all(group.undefined == 0 for group in groups[:released]))
+            first = built.frame_first[number]
+            releases = [index for index in range(first, len(built.beats)) if built.beats[index].release]
+            inside = built.beats[releases[released - 1] + 1]
+            self.assertEqual((inside.band_start, inside.frame_start, inside.eye, inside.band), (True, False, 1, 0))
+        self.assertEqual([(record.errors_required, record.errors_allowed) for record in built.records],
+                         [(0, 0), (fm.SMP_MARK, fm.SMP_MARK), (0, 0), (fm.SMP_MARK, fm.SMP_MARK), (0, 0)])
+        for number in (0, 2, 4):
             self.assertTrue(all(group.delivered and group.undefined == 0 for group in built.groups[number]))
 
     def test_release_beside_band_start(self):
