@@ -84,7 +84,10 @@ Checks in every run
      - Every beat on ``m_pix`` and ``m_hwb`` equals the expected group,
        ``tlast`` and ``tuser`` included, except lanes that ``undef.hex``
        marks. Bits 127:120 are 0. A frame that took another frame's
-       settings is held to ``pix_b.hex`` and ``hwb_b.hex``
+       settings is held to ``pix_b.hex`` and ``hwb_b.hex``. The groups
+       released in the 12 cycles before a band-start beat inside their
+       band have not reached the tiles when it is taken, and their lanes
+       are left free
    * - Groups
      - Every delivered group arrives once, in order, on both streams. A
        group of a frame that has not started fails
@@ -337,6 +340,14 @@ changes with a commit as between any two frames. ``+metal=N`` sets the
        after the band-start beat (below)
      - The beat dropped whole with the rest of the frame, ``SMP_MARK``, the
        next frame exact
+   * - ``band_start_inside``
+     - band_start_inside
+     - Frames 1 and 3 take a band-start beat inside left band 0, in the
+       cycle after the release of group 7 and of group 6. ``m_hwb_tready``
+       low at random in holds of up to 80 cycles, ``m_pix_tready`` high
+       (below)
+     - ``SMP_MARK``, the rest of the frame dropped, the next frame exact,
+       pixel latency 24 with the write-back held
    * - ``prefill_hold``
      - prefill_hold
      - A prefill group followed by seven empty groups, with its release
@@ -449,7 +460,7 @@ fails where its case has none.
 Region edges, band turns and frame starts
 -----------------------------------------
 
-Nine runs test the delivery with prefill and the full register file of the
+Ten runs test the delivery with prefill and the full register file of the
 specification. They drive the ports only and check pixels, texels, latency
 and marks as every other run does. Where the present RTL does not yet do
 what they check, they fail, as the last table of this section shows.
@@ -751,6 +762,23 @@ fail as a group of a frame that has not started. The run also fails if
 the two beats were not taken 1 and 2 cycles after the last release, since
 the case was then not reached.
 
+The ``band_start_inside`` case has five frames of 32 columns. Columns 0 to
+3 of the left eye are 2x2 and every other column is 4x4. In frames 1 and
+3 a band-start beat with the marks of right band 0 follows the release of
+group 7, and of group 6, of left band 0. Streamed without gaps, it is
+taken in the cycle after that release, while column 0's groups are still
+on their way to the tiles. The unit must drop it and every beat up to the
+next frame start. The expected files hold only the groups released before
+it, the errors file requires ``SMP_MARK`` in frames 1 and 3 and nothing
+elsewhere, and frames 0, 2 and 4 are compared in full. The groups of frames
+1 and 3 are checked in order, ``tlast``, ``tuser`` and latency, and their
+lanes are left free, because all of them were released in the 12 cycles
+before the beat. The write-back stream is held at random (8% of cycles
+start a hold of 1 to 80 cycles) while the pixel stream takes every beat,
+so every pixel must still leave 24 cycles after its release. The run
+fails if the band-start beat was not taken in the cycle after the release
+before it.
+
 Slow prefetch
 ~~~~~~~~~~~~~
 
@@ -800,7 +828,7 @@ hold.
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on release 1.3's RTL, all 21 lines in Verilator
+These runs were made on release 1.3's RTL, all 22 lines in Verilator
 (``run.sh``) and with ``make bench`` in the four-state simulator
 (``tools/bench_sim.sh``), with the same verdicts and check counts in both.
 All twelve runs of the earlier sections pass (``workload``: 2.991 pixels
@@ -965,10 +993,10 @@ beat in 39:36, kind in 47:40 as 1 drop, 2 gap, 3 eye mark).
 The specification gives no time from a ``CTRL.COMMIT`` write to the
 earliest frame start that can take it. The bench leaves 96 cycles.
 
-The nine runs of the previous section are not in the sign-off bench list
+The ten runs of the previous section are not in the sign-off bench list
 (``design.json``), which takes at most twelve runs that last under 40
 seconds together, but its ``coarse`` line plays the ``prefill_hold``
-case. ``make bench`` runs all 21, and so does CI.
+case. ``make bench`` runs all 22, and so does CI.
 
 The bound on ``ERRORS`` after an error is not checked, because the ports
 do not show the ``clk`` edge at which the core sets a bit. The status

@@ -112,6 +112,7 @@ module fru_tb_east #(
     int release_beat;
     int sample_beat;
     int latency;
+    int inside_beat;
 
     // The first beat after a core reset belongs to the first frame started after it.
     if (seen_resets != core_resets && !(core_in_reset && core_reset_edges < 3)) begin
@@ -150,6 +151,18 @@ module fru_tb_east #(
       undefined_a = 3'b111;
       undefined_b = 3'b111;
     end
+
+    // A band-start beat inside a band leaves free the pixels of the groups that have not reached the
+    // tiles when it is taken
+    release_beat = lat_mem[index][31:0];
+    inside_beat = inside_start[case_frame_of[frame]];
+    if (inside_beat >= 0 && smp_accept_frame[inside_beat] == frame && smp_accept_frame[release_beat] == frame &&
+        smp_accept_cycle[inside_beat] - smp_accept_cycle[release_beat] <= TILE_CYCLE) begin
+      undefined_a = 3'b111;
+      undefined_b = 3'b111;
+      if (STREAM == 0)
+        free_groups[frame]++;
+    end
     equal_a = same(beat, expected_a, undefined_a);
     equal_b = same(beat, expected_b, undefined_b);
     received[STREAM][frame]++;
@@ -171,7 +184,6 @@ module fru_tb_east #(
     check(beat[127:120] === 8'h00, $sformatf("%s: bits 127:120 are not zero", place(index, frame)));
 
     // Latency from the releasing beat and from the last needed sample
-    release_beat = lat_mem[index][31:0];
     sample_beat = lat_mem[index][63:32];
     if (smp_accept_frame[release_beat] != frame) begin
       fail($sformatf("%s left before its releasing beat %0d was accepted", place(index, frame), release_beat));
@@ -179,7 +191,7 @@ module fru_tb_east #(
       latency = int'(cycle - smp_accept_cycle[release_beat]);
       if (STREAM == 0)
         check_pairs(index, frame, smp_accept_cycle[release_beat]);
-      if (east_always_ready)
+      if (east_always_ready || (STREAM == 0 && pix_always_ready))
         check(latency == LATENCY, $sformatf("%s: latency %0d cycles from the releasing beat, %0d expected",
                                             place(index, frame), latency, LATENCY));
       else
@@ -255,13 +267,16 @@ module fru_tb_east #(
       if (STREAM == 0 && pix_hold > 0) begin
         pix_hold--;
         ready_q = 0;
-      end else if (east_always_ready)
+      end else if (east_always_ready || (STREAM == 0 && pix_always_ready))
         ready_q = 1;
       else if (low_left > 0) begin
         low_left--;
         ready_q = 0;
       end else if (chance(ready_state, stall_pct)) begin
-        low_left = chance(ready_state, 10) ? 40 + below(ready_state, 120) : below(ready_state, 8);
+        if (hold_max > 0)
+          low_left = below(ready_state, hold_max);
+        else
+          low_left = chance(ready_state, 10) ? 40 + below(ready_state, 120) : below(ready_state, 8);
         ready_q = 0;
       end else
         ready_q = 1;

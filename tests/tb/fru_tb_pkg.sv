@@ -18,6 +18,7 @@ package fru_tb_pkg;
   localparam int SUSTAINED_STALL_LIMIT = 48;
   localparam int EARLIEST_FIRST_RELEASE = 3;
   localparam int HISTORY_READ_CYCLE = 9;
+  localparam int TILE_CYCLE = 12;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
 
@@ -231,6 +232,7 @@ package fru_tb_pkg;
   int regs_first [0:MAX_FRAMES];
   int frame_first_group [0:MAX_FRAMES];
   int frame_groups [0:MAX_FRAMES-1];
+  int inside_start [0:MAX_FRAMES-1];
   bit delivered [0:MAX_GROUPS-1];
   int group_frame [0:MAX_GROUPS-1];
 
@@ -259,6 +261,8 @@ package fru_tb_pkg;
   bit probe_on = 0;
   logic [257:0] probe_word = '0;
   int stall_pct = 0;
+  int hold_max = 0;
+  bit pix_always_ready = 0;
   int pix_hold = 0;
 
   // Sample stream progress
@@ -317,6 +321,7 @@ package fru_tb_pkg;
   string first_mismatch_a [0:1][0:MAX_RUN_FRAMES-1];
   string first_mismatch_b [0:1][0:MAX_RUN_FRAMES-1];
   int frame_variant [0:MAX_RUN_FRAMES-1];
+  int free_groups [0:MAX_RUN_FRAMES-1];
   bit frame_cut [0:MAX_RUN_FRAMES-1];
 
   // Prefetch fault that a run adds to one of its frames. Groups from the
@@ -569,6 +574,22 @@ package fru_tb_pkg;
       for (int i = frame_first_group[k]; i < frame_first_group[k+1]; i++)
         frame_groups[k] += delivered[i];
     end
+
+    // First band-start beat of each case frame that comes before the band before has all its releases
+    for (int k = 0; k < num_frames; k++) begin
+      int releases;
+      releases = 0;
+      inside_start[k] = -1;
+      for (int beat = frames_mem[k]; beat < last_beat(k) && inside_start[k] < 0; beat++) begin
+        if (smp_mem[beat][247] === 1'b1) begin
+          if (beat != frames_mem[k] && releases < 8 * width)
+            inside_start[k] = beat;
+          releases = 0;
+        end else if (smp_mem[beat][246] === 1'b1)
+          releases++;
+      end
+    end
+
     if (has_b && (late_frame < 1 || late_frame >= num_frames)) begin
       fail($sformatf("info.hex names frame %0d as the late commit", late_frame));
       return 0;

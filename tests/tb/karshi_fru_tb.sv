@@ -148,6 +148,7 @@ module karshi_fru_tb;
   bit band_turns = 0;
   bit early_gate = 0;
   bit early_release = 0;
+  bit inside_starts = 0;
   bit mirror_holds = 0;
   bit finished = 0;
   int unsigned control_state = 1;
@@ -1207,6 +1208,7 @@ module karshi_fru_tb;
       mismatch_b[0][frame] = 0;
       mismatch_b[1][frame] = 0;
       frame_beats[frame] = 0;
+      free_groups[frame] = 0;
     end
     for (int beat = 0; beat < num_beats; beat++)
       smp_accept_frame[beat] = -2;
@@ -1486,6 +1488,39 @@ module karshi_fru_tb;
     check(reached > 0, "no run frame had a release in the beat after the right band's start");
   endtask
 
+  // A band-start beat inside a band is dropped with the rest of the frame,
+  // as the expected files have it. Here we only make sure that the case was
+  // reached: the beat taken in the cycle after the release before it.
+  task automatic inside_start_check();
+    int reached;
+    reached = 0;
+    for (int frame = 0; frame <= last_frame; frame++) begin
+      int k;
+      int inside_beat;
+      int group;
+      k = case_frame_of[frame];
+      inside_beat = inside_start[k];
+      if (inside_beat < 0)
+        continue;
+      group = -1;
+      for (int i = frame_first_group[k]; i < frame_first_group[k + 1]; i++)
+        if (release_of(i) == inside_beat - 1)
+          group = i;
+      if (group < 0 || smp_accept_frame[inside_beat] != frame || smp_accept_frame[inside_beat - 1] != frame) begin
+        fail($sformatf("run frame %0d: the band-start beat inside the band, beat %0d, was not taken after a release", frame, inside_beat));
+        continue;
+      end
+      $display("run frame %0d: band-start beat inside band %0d of the stream taken %0d cycles after the release of column %0d, group %0d, and %0d cycles after the frame start, %0d groups left free",
+               frame, group_band(group), smp_accept_cycle[inside_beat] - smp_accept_cycle[inside_beat - 1], group_column(group),
+               group_row_group(group), smp_accept_cycle[inside_beat] - frame_start_cycle[frame], free_groups[frame]);
+      check(smp_accept_cycle[inside_beat] == smp_accept_cycle[inside_beat - 1] + 1,
+            $sformatf("run frame %0d: band-start beat inside the band taken %0d cycles after the release before it, not 1",
+                      frame, smp_accept_cycle[inside_beat] - smp_accept_cycle[inside_beat - 1]));
+      reached++;
+    end
+    check(reached > 0, "no run frame had a band-start beat inside a band");
+  endtask
+
   // The presetn trials of the commit edge sweep, against the boundary of the trials without it
   task automatic reset_trial_checks(int latest_taken, int earliest_late);
     check(offsets_reached(1) == offset_max - offset_min + 1,
@@ -1635,6 +1670,8 @@ module karshi_fru_tb;
       band_turn_checks();
     if (early_release)
       early_release_check();
+    if (inside_starts)
+      inside_start_check();
     if (latency_max >= 0 && east_always_ready)
       check(latency_max <= LATENCY_LIMIT, $sformatf("latency of %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
     $display("%0d cycles, %0d run frames, %0d core resets", cycle, last_frame + 1, core_resets);
@@ -1740,6 +1777,16 @@ module karshi_fru_tb;
         hpf_gap_pct = 0;
         probe_pct = 0;
         early_release = 1;
+      end
+      // The write-back stream held in bursts while the pixel stream takes every beat
+      "band_start_inside": begin
+        smp_gap_pct = 0;
+        hpf_gap_pct = 0;
+        east_always_ready = 0;
+        pix_always_ready = 1;
+        stall_pct = 8;
+        hold_max = 80;
+        inside_starts = 1;
       end
       // A prefetch slower than the pixels holds the sample stream on the history
       "slow_prefetch": begin
@@ -1875,6 +1922,7 @@ module karshi_fru_tb;
       mismatch_b[0][frame] = 0;
       mismatch_b[1][frame] = 0;
       frame_beats[frame] = 0;
+      free_groups[frame] = 0;
     end
     for (int o = OFFSET_LOW; o <= OFFSET_HIGH; o++) begin
       offset_taken[o] = 0;
