@@ -828,14 +828,14 @@ hold.
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on release 1.3's RTL, all 22 lines in Verilator
-(``run.sh``) and with ``make bench`` in the four-state simulator
-(``tools/bench_sim.sh``), with the same verdicts and check counts in both.
-All twelve runs of the earlier sections pass (``workload``: 2.991 pixels
-a cycle, 48 cycles without a pixel beat, latency 24 for every pixel,
-17,083 cycles, and ``loopback`` at the figures of its table). ``make
-bench`` took 12 min 23 s from an empty build folder. The times below are the four-state
-simulator's.
+These runs were made on the RTL frozen at ``d1efe2a``, all 22 lines in
+Verilator (``run.sh``) and with ``make bench`` in the four-state simulator
+(``tools/bench_sim.sh``), with the same verdicts, check counts and
+figures in both. All twelve runs of the earlier sections pass
+(``workload``: 2.991 pixels a cycle, 48 cycles without a pixel beat,
+latency 24 for every pixel, 17,083 cycles, and ``loopback`` at the
+figures of its table). ``make bench`` took 16 min 42 s from an empty
+build folder. The times below are the four-state simulator's in that run.
 
 .. list-table::
    :header-rows: 1
@@ -856,34 +856,34 @@ simulator's.
        full-height entry column 95 takes 24 of column 96's 72 values.
        Latency is 24 for every pixel
    * - ``mirror_stall``
-     - pass, 8.1 s
+     - pass, 9.7 s
      - Holds of 10 cycles after every group of a column, every pixel
        against the model
    * - ``edge_motion``
-     - pass, 1.7 s
+     - pass, 2.2 s
      - The band test in the tile, from the motion and ``task_clamp``
    * - ``commit_edge``
-     - pass, 104 s
+     - pass, 142 s
      - Every commit offset against the model, as before the prefill
    * - ``band_turn``
-     - pass, 1.9 s
+     - pass, 2.6 s
      - Band-start beat 1 cycle and first release 3 cycles after the band's
        last release. After a wrong mark the next frame start was taken,
        and every pixel of the band before matched
    * - ``band_early``
-     - pass, 1.2 s
+     - pass, 1.8 s
      - Band-start beat and the beat with the release taken 1 and 2 cycles
        after the left band's last release. The right band of frame 1 gave
        no group, ``ERRORS`` read ``SMP_MARK``, and frames 0 and 2 matched.
        On release 1.2's RTL the run stops at the ingest's band-turn
        assertion (band turn of 2 cycles)
    * - ``prefill_hold``
-     - pass, 1.0 s
+     - pass, 0.9 s
      - Every pixel and texel against the model, with the release of each
        prefill group held back by 24 beats. The step stage issued each of
        the 8 prefill groups in the cycle after it took it
    * - ``slow_prefetch``
-     - pass, 1.9 s
+     - pass, 2.7 s
      - Every pixel, texel and release against the model and the history
        check. On release 1.2's RTL 385 checks fail in all three frames:
        group 0 of an even column is released before the column's last
@@ -891,9 +891,19 @@ simulator's.
        frames 0 and 1 every such group differs from the model on both
        east streams
    * - ``slow_prefetch_random``
-     - pass, 2.2 s
+     - pass, 3.0 s
      - On release 1.2's RTL the same failures, and the run stops at the
        history buffer's assertion
+   * - ``band_start_inside``
+     - pass, 1.9 s
+     - Both band-start beats taken in the cycle after the release before
+       them, 66 and 65 cycles after their frame starts, with 8 and 7
+       groups left free. ``ERRORS`` read ``SMP_MARK`` after frames 1 and
+       3 and 0 after the others, and frames 0, 2 and 4 matched. Compared
+       in full, groups 5 to 7 of frame 1 and group 6 of frame 3 differ
+       from the model on both east streams. Release 1.3's RTL as frozen
+       (``5fd8a22``) stops the run at ``a_fraction_y`` of tile 6, 12
+       cycles after the first of those beats
 
 Plan unit bench
 ~~~~~~~~~~~~~~~
