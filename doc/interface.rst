@@ -213,7 +213,10 @@ frame start, from which it runs normally. A release beyond the band's
 ``8 * W`` is dropped in the same way, and so is a band-start beat with its
 release bit set and a release in the beat taken in the cycle right after a
 band-start beat. No legal stream has either, because group 0 needs seven
-cells or more, which is three beats.
+cells or more, which is three beats. After any beat that sets
+``SMP_MARK``, the pixels of the groups released in the ten cycles before
+it are undefined as well, because the unit drops the samples that it has
+not yet delivered to the tiles.
 
 ``s_smp_tready`` is low for every beat while the next group cannot be
 issued on its fixed schedule. It never depends on ``s_smp_tvalid`` or on

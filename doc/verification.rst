@@ -85,9 +85,8 @@ Checks in every run
        ``tlast`` and ``tuser`` included, except lanes that ``undef.hex``
        marks. Bits 127:120 are 0. A frame that took another frame's
        settings is held to ``pix_b.hex`` and ``hwb_b.hex``. The groups
-       released in the 12 cycles before a band-start beat inside their
-       band have not reached the tiles when it is taken, and their lanes
-       are left free
+       released in the ten cycles before a band-start beat inside their
+       band are left free, as the interface allows
    * - Groups
      - Every delivered group arrives once, in order, on both streams. A
        group of a frame that has not started fails
@@ -772,8 +771,8 @@ next frame start. The expected files hold only the groups released before
 it, the errors file requires ``SMP_MARK`` in frames 1 and 3 and nothing
 elsewhere, and frames 0, 2 and 4 are compared in full. The groups of frames
 1 and 3 are checked in order, ``tlast``, ``tuser`` and latency, and their
-lanes are left free, because all of them were released in the 12 cycles
-before the beat. The write-back stream is held at random (8% of cycles
+lanes are left free, because all of them were released in the ten
+cycles before the beat. The write-back stream is held at random (8% of cycles
 start a hold of 1 to 80 cycles) while the pixel stream takes every beat,
 so every pixel must still leave 24 cycles after its release. The run
 fails if the band-start beat was not taken in the cycle after the release

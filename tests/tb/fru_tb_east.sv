@@ -152,12 +152,12 @@ module fru_tb_east #(
       undefined_b = 3'b111;
     end
 
-    // A band-start beat inside a band leaves free the pixels of the groups that have not reached the
-    // tiles when it is taken
+    // A band-start beat inside a band leaves free the pixels of the groups released in the ten cycles
+    // before it
     release_beat = lat_mem[index][31:0];
     inside_beat = inside_start[case_frame_of[frame]];
     if (inside_beat >= 0 && smp_accept_frame[inside_beat] == frame && smp_accept_frame[release_beat] == frame &&
-        smp_accept_cycle[inside_beat] - smp_accept_cycle[release_beat] <= TILE_CYCLE) begin
+        smp_accept_cycle[inside_beat] - smp_accept_cycle[release_beat] <= MARK_FREE_CYCLES) begin
       undefined_a = 3'b111;
       undefined_b = 3'b111;
       if (STREAM == 0)

@@ -18,7 +18,7 @@ package fru_tb_pkg;
   localparam int SUSTAINED_STALL_LIMIT = 48;
   localparam int EARLIEST_FIRST_RELEASE = 3;
   localparam int HISTORY_READ_CYCLE = 9;
-  localparam int TILE_CYCLE = 12;
+  localparam int MARK_FREE_CYCLES = 10;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
 
