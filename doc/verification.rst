@@ -770,9 +770,9 @@ on their way to the tiles. The unit must drop it and every beat up to the
 next frame start. The expected files hold only the groups released before
 it, the errors file requires ``SMP_MARK`` in frames 1 and 3 and nothing
 elsewhere, and frames 0, 2 and 4 are compared in full. The groups of frames
-1 and 3 are checked in order, ``tlast``, ``tuser`` and latency, and their
-lanes are left free, because all of them were released in the ten
-cycles before the beat. The write-back stream is held at random (8% of cycles
+1 and 3 are checked in order, ``tlast``, ``tuser`` and latency. Their
+lanes are left free where they were released in the ten cycles before
+the beat, which leaves only group 0 of frame 1 compared in full. The write-back stream is held at random (8% of cycles
 start a hold of 1 to 80 cycles) while the pixel stream takes every beat,
 so every pixel must still leave 24 cycles after its release. The run
 fails if the band-start beat was not taken in the cycle after the release
