@@ -858,6 +858,22 @@ requirements ask. Release 1.3 mends all three in the RTL and the flow.
        inputs and outputs in the shift mode, and the final top's
        shift-mode slack is checked with the rest of its timing.
      - ``make check-slack`` and its bad case (``runs/shift_hold.rst``)
+
+Defects found in release 1.3
+----------------------------
+
+A probe of release 1.3 with stream mark faults found one RTL assertion
+that stopped the simulation on a documented error path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
    * - 82
      - A band-start beat inside band 0, a few beats after the frame
        start, flushes the delivery plan while the groups released just
@@ -869,5 +885,7 @@ requirements ask. Release 1.3 mends all three in the RTL and the flow.
      - The top marks the tasks of the cycle of a flush and the ten cycles
        after it, and the tiles' fraction assertions skip them. Simulation
        code only, both netlists unchanged. A top assertion checks that
-       every task comes ten cycles after its group's release.
+       every task comes ten cycles after its group's release. The
+       interface states that the pixels of the groups released in the
+       ten cycles before a beat that sets ``SMP_MARK`` are undefined.
      - ``band_start_inside``
