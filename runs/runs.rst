@@ -691,7 +691,9 @@ top-34 with the shift-mode hold stages after the tree and after the ECO
 (``shift_hold.rst``). top-34 failed the floorplan check's
 ``spare_congestion`` item, with group v4 on an overflowing GCell, and
 top-35 is top-34 with that group 8 um lower (commit ``df90a9d``).
-tile-28 and top-35 are release 1.3's layouts.
+tile-28 and top-35 are release 1.3's layouts. The RTL frozen at
+``d1efe2a`` changes simulation code alone, and synthesis gives both of
+their netlists byte for byte (``flush_assertions.rst``).
 
 top-3 stopped at the start of detailed routing, with 7,268 block pins off
 the tracks, and its figures are the global route's. top-9 is read in the
