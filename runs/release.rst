@@ -5,17 +5,23 @@ Release 1.3
 -----------
 
 Release 1.3 is the commit that added this section and the README's
-release result (tag ``release-1.3``), the RTL frozen at ``5fd8a22`` with
-the layouts of tile-28 and top-35. A fresh clone of ``72219ac`` with its
-``build`` link on an empty folder rebuilt both levels, and its ``build``
-then served the runs below after the clone moved to ``1ae443e``, which
-holds the recorded figures. Between the two commits only
-``runs/signoff.csv`` changed, and the commits after ``1ae443e`` up to the
-release commit change documents and the generated spare map only, so
-``rtl/``, ``constraints/``, the layout's stage scripts and settings,
-``design.json`` and the locked limits are those of ``1ae443e``.
+release result (tag ``release-1.3``), the RTL frozen at ``d1efe2a`` with
+the layouts of tile-28 and top-35. Its logic is that of ``5fd8a22``, on
+which the layouts were made and whose figures were recorded at
+``1ae443e`` (``recording_5fd8a22.rst``), and ``d1efe2a`` changes only
+simulation code (``flush_assertions.rst``). The runs were made in a fresh
+clone of ``16ced97`` with its ``build`` link on an empty folder, so every
+result below comes from committed files and the installed tools, at 4
+threads. The commits after ``16ced97`` up to the release commit change
+documents and run records only, so ``rtl/``, ``tests/``,
+``constraints/``, the layout's stage scripts and settings,
+``design.json`` and the locked limits are those of ``16ced97``.
 
-The top's ``--release`` run gave SIGNOFF FAIL with 27 checks passing and ``levels`` and ``record`` failing, because the tile's run in the same clone had been stopped: no run of the tile's own had judged its GDS, and the top's power counted no tile (307.36 mW against the recorded 388.17, within 7.76). Every other check passed. Release 1.3 therefore has no run under the release bars yet, and its release runs must be made again, the tile's and then the top's. The design is not signed off in full in any case: the project's own clock-tree check fails at both levels on insertion at SS, and at the top also on skew and the tiles' offset, as on the recorded build (``signoff/pending``).
+Both levels give SIGNOFF PASS in their ``--release`` runs, with every
+recorded figure matched. The design is still not signed off in full: the
+project's own clock-tree check fails at both levels on insertion at SS,
+and at the top also on skew and the tiles' offset, as on the recorded
+build (``signoff/pending``).
 
 Commands and times
 ~~~~~~~~~~~~~~~~~~
@@ -28,24 +34,33 @@ Commands and times
      - Time
      - Result
    * - ``make -k tile top own-checks handoff``
-     - 14 min 38 s
+     - 17 min 20 s
      - Both levels from RTL to GDS, ECO and shift-mode stages included;
        own checks and hand-off views, exit 2 only from the listed
        clock-tree check
-   * - ``make signoff-top SIGNOFF_FLAGS=--release``
-     - 108 min 4 s
-     - SIGNOFF FAIL: 27 passed, ``levels`` and ``record`` failed
+   * - ``make -k signoff SIGNOFF_FLAGS=--release``, the tile's run
+     - about 23 min
+     - SIGNOFF PASS: 27 passed, ``record`` 17 of 17
+   * - The same command, the top's run
+     - 106 min 47 s
+     - SIGNOFF PASS: 29 passed, ``levels`` and ``record`` 25 of 25 among
+       them
+   * - The same command, own checks and hand-off views after the runs
+     - a few minutes
+     - As in the first line
 
-The tile's ``--release`` run was started and stopped after its first
-groups, to leave the time for the top's, which then lacked the tile's run
-(above).
-Its layout is release 1.2's tile byte for byte, whose ``--release`` run
-passed (below), and its release 1.3 recording run gave every figure
-unchanged. The clean build's synthesized and final netlists, DEF and
-SPEF files and the tile's abstract are byte for byte those of the
-recorded build, and its GDS files hold the same geometry (KLayout
-LayoutDiff). ``signoff lock`` in the repository's own checkout gives LOCK
-PASS.
+The whole second command took 135 min 44 s, and found nothing left to
+build. The top's run read setup +7.4 ps, hold +7.6 ps and 388.17 mW, and
+the tile's +21.3 ps, +8.1 ps and 6.734 mW, as recorded. The clean
+build's synthesized and final netlists, DEF and SPEF files and the
+tile's abstract are byte for byte those of the recorded build. ``signoff
+lock`` in the repository's own checkout gives LOCK PASS.
+
+An earlier attempt, in a clone of ``72219ac`` moved to ``1ae443e``, did
+not give a release result: its tile run was stopped after its first
+groups, so the top's run there found no run that had judged the tile's
+GDS (``levels``) and counted no tile power (307.36 mW against the
+recorded 388.17, ``record``), while its 27 other checks passed.
 
 Release 1.2
 -----------
