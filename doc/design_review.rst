@@ -862,7 +862,7 @@ requirements ask. Release 1.3 mends all three in the RTL and the flow.
 Defects found in release 1.3
 ----------------------------
 
-A probe of release 1.3 with stream mark faults found one RTL assertion
+Random runs of stream mark faults on release 1.3 found one RTL assertion
 that stopped the simulation on a documented error path.
 
 .. list-table::
