@@ -292,7 +292,9 @@ drops them, and after that accepts and drops beats until the next pair
 with frame start. After a core reset, and from a sample mark mismatch
 on, prefetch beats are accepted and dropped until a pair with frame start,
 which may come before or after the sample stream's next frame start, so
-that both streams restart at left band 0. The cycle in
+that both streams restart at left band 0. A pair with frame start whose
+pair index, eye or band index is not 0 ends no such drop: it sets
+``HPF_MARK`` and is dropped as well. The cycle in
 which ``s_hpf_tready`` rises again after such a drop is not specified,
 and may come before or after the end of a pair that was in burst when the
 drop began: every beat up to the next pair with frame start is dropped
